@@ -1,0 +1,352 @@
+Interface of lamp_detector
+==========================
+
+The block receives one split-pixel sensor stream on ``sns_clk`` and delivers a merged
+20-bit HDR pixel stream with a lamp bit per pixel, and a stream of 64-bit blob
+descriptors, on ``core_clk``. This document gives what is seen at the ports and
+registers, fully enough to verify the block from. Internal structure is described in
+the specification.
+
+Ports
+-----
+
+========================================================  =====  ====  ========  ==================================================
+Port                                                      Width  Dir   Clock     Function
+========================================================  =====  ====  ========  ==================================================
+``core_clk``                                              1      in              core clock, 75 MHz
+``sns_clk``                                               1      in              sensor clock, 37.125 MHz, asynchronous to core_clk
+``core_rst_n``                                            1      in    async     core domain reset, active low
+``sns_rst_n``                                             1      in    async     sensor domain reset, active low
+``sns_valid``                                             1      in    sns_clk   beat valid; the sensor cannot be stalled
+``sns_frame_start``, ``sns_frame_end``                    1      in    sns_clk   first and last beat of a sensor frame
+``sns_line_start``, ``sns_line_end``                      1      in    sns_clk   first and last beat of a sensor line
+``sns_config``                                            1      in    sns_clk   the beat is a configuration write
+``sns_lpd``                                               48     in    sns_clk   4 large-photodiode samples, pixel k in bits 12k+11..12k
+``sns_spd``                                               48     in    sns_clk   4 small-photodiode samples, same packing
+``pix_valid``                                             1      out   core_clk  pixel pair valid
+``pix_ready``                                             1      in    core_clk  pixel pair accepted when valid and ready are high
+``pix_frame_start``, ``pix_frame_end``                    1      out   core_clk  first and last pair of an output frame
+``pix_line_start``, ``pix_line_end``                      1      out   core_clk  first and last pair of an output line
+``pix_data``                                              40     out   core_clk  two merged pixels, left (even column) in bits 19..0
+``pix_lamp``                                              2      out   core_clk  lamp bit of each pixel, bit 0 for the left pixel
+``desc_valid``                                            1      out   core_clk  descriptor valid
+``desc_ready``                                            1      in    core_clk  descriptor accepted when valid and ready are high
+``desc_data``                                             64     out   core_clk  blob descriptor or frame summary
+``test_mode``                                             1      in              test mode; 0 in functional operation
+``scan_en``                                               1      in              scan shift enable; 0 in functional operation
+``scan_in``, ``scan_out``                                 8      in/out          scan chains
+========================================================  =====  ====  ========  ==================================================
+
+All port transfers are sampled on the rising edge of their clock. Outputs never depend
+combinationally on inputs.
+
+Sensor stream
+-------------
+
+A beat is a cycle of ``sns_clk`` with ``sns_valid`` high. A pixel beat
+(``sns_config`` low) carries four horizontally adjacent pixels, pixel 0 leftmost. A
+sensor frame consists of ``HEIGHT + 1`` sensor lines of ``WIDTH / 4`` beats each.
+The first beat of a line has ``sns_line_start`` high, the last has ``sns_line_end``
+high, the first beat of the frame also has ``sns_frame_start`` high and the last beat
+of the frame also has ``sns_frame_end`` high. Beats may be separated by any number of
+idle cycles. ``WIDTH`` and ``HEIGHT`` are the configured frame size.
+
+The large-photodiode (LPD) samples of sensor line ``r`` pair with the small-photodiode
+(SPD) samples of sensor line ``r + 1``. Output line ``r`` (0 to ``HEIGHT - 1``) is
+made from those two, so the SPD samples of sensor line 0 and the LPD samples of the
+last sensor line are not used.
+
+Legal frame sizes are ``WIDTH`` from 16 to 1920 in steps of 4 and ``HEIGHT`` from 4
+to 1080 in steps of 2. At the 1080p60 raster (2,200 x 1,125 pixels per frame at
+148.5 Mpix/s) a line lasts 550 beats and the vertical blank is 44 lines, or about
+48,900 core cycles.
+
+Configuration beats
+-------------------
+
+A beat with ``sns_config`` high is a register write: the address is ``sns_lpd[7:0]``
+and the data is ``sns_spd[23:0]``. Its other fields and its frame and line flags are
+ignored, and it does not enter the pixel path. Writes go to a shadow set of registers.
+The shadow set is copied to the active set on every pixel beat with
+``sns_frame_start`` high, before that beat is processed, whether the beat is accepted
+or dropped. The core side takes its copy of the active set when that frame's first
+entry leaves the input FIFO, and uses that copy until the next frame start, including
+tracking in the following blank. Writes to undefined addresses are ignored.
+Configuration beats are accepted at any time outside sensor-domain reset.
+
+=======  ===================  ======  =========  ====================================================================
+Address  Register             Bits    Reset      Meaning
+=======  ===================  ======  =========  ====================================================================
+0x00     FRAME_WIDTH          10:0    1920       pixels per line, multiple of 4, 16 to 1920
+0x01     FRAME_HEIGHT         10:0    1080       output lines per frame, even, 4 to 1080
+0x02     BLACK_LEVEL          11:0    64         LPD black level
+                              23:12   64         SPD black level
+0x03     EXPOSURE_RATIO       11:0    0x100      SPD gain, unsigned with 4 fractional bits (0x100 is 16.0)
+0x04     KNEE                 11:0    3072       knee start, in black-corrected LPD units
+                              15:12   8          blend width exponent W; values above 8 act as 8
+0x05     SATURATION           11:0    4032       LPD raw level at and above which a pixel is saturated
+0x06     PULSE_SHIFT          3:0     2          pulse ratio exponent P
+0x07     BLOB_THRESHOLD       21:0    65536      binned sum at and above which a binned pixel is foreground
+0x08     TRACKING             7:0     4          match margin M, in binned pixels
+                              17:8    64         alternation step D, in peak-code steps
+                              20:18   4          alternation count N; values below 2 act as 2
+=======  ===================  ======  =========  ====================================================================
+
+Bits not listed are ignored on write. A sensor-domain reset returns both sets to the
+reset values. A core-domain reset does not change them.
+
+Pixel processing
+----------------
+
+For each output pixel, with ``lpd`` the LPD sample of sensor line ``r`` and ``spd``
+the SPD sample of sensor line ``r + 1`` at the same column, all arithmetic on unsigned
+integers:
+
+============  ================================================================================
+Quantity      Definition
+============  ================================================================================
+``t``         ``max(lpd - BLACK_LPD, 0)``, 12 bits
+``u``         ``max(spd - BLACK_SPD, 0)``, 12 bits
+``s``         ``(u * EXPOSURE_RATIO) >> 4``, 20 bits
+``w``         ``min(KNEE_W, 8)``
+``a``         ``min(max(t - KNEE_START, 0), 2**w)``
+``merged``    ``(t * (2**w - a) + s * a) >> w``, 20 bits
+``sat``       ``lpd >= SATURATION``
+``pulsed``    ``not sat and (s >> PULSE_SHIFT) > t``
+============  ================================================================================
+
+``pix_data`` carries ``merged``. ``sat`` and ``pulsed`` are used by binning only.
+
+Binning and foreground
+----------------------
+
+Output lines ``2y`` and ``2y + 1`` and columns ``2x`` and ``2x + 1`` form binned
+pixel ``(x, y)``, so a full frame is 960 x 540 binned pixels. Its sum is the sum of
+the four merged values (22 bits), and its flags are the OR of the four pixels' flags.
+A binned pixel is foreground when its sum is at least BLOB_THRESHOLD, or any of its
+four pixels is saturated or pulsed.
+
+Peak code
+---------
+
+Peaks are kept and reported as a 10-bit code ``{e[3:0], m[5:0]}`` of a binned sum
+``v``. For ``v < 64`` the code is 0. Otherwise ``n = floor(log2(v))``,
+``e = n - 6`` and ``m = (v >> e) - 64``. The code decodes to ``(64 + m) * 2**e`` and
+code 0 decodes to 0, so the code is monotonic, sums of 0 to 64 share code 0, and the
+largest sum 4,194,300 gives code 1023.
+
+The area code is the number of significant bits of the area: 1 for an area of 1, 2
+for 2 and 3, and 14 for 8,192 to 16,383.
+
+Labeling
+--------
+
+Foreground binned pixels are grouped into 8-connected blobs in raster order. At
+pixel ``(x, y)`` the neighbours are W ``(x - 1, y)``, NW ``(x - 1, y - 1)``, N
+``(x, y - 1)`` and NE ``(x + 1, y - 1)``. Neighbours outside the frame are
+background. Each labeled pixel's neighbour labels are translated to their current
+roots. A foreground pixel takes the smallest root among its labeled neighbours. If
+none is labeled, it takes the lowest free label, from 0 to ``CAPACITY - 1``
+(``CAPACITY`` is 128). If no label is free, the pixel stays unlabeled (it is treated
+as background by later pixels) and the frame's count of blobs without a label
+increments, saturating at 255. When the roots of W or NW and of NE differ, the two
+blobs merge: the larger root is absorbed into the smaller one, and every label whose
+root was the absorbed one now has the smaller one as root.
+
+A label absorbed in binned row ``y`` becomes free for allocation from binned row
+``y + 2`` on. All labels are free at the start of each frame. The capacity therefore
+counts blobs alive at the same time, not labels used in the frame.
+
+Each blob's record holds its bounding box (``x_min``, ``x_max``, ``y_min``, ``y_max``,
+binned coordinates), its peak code (the largest code of its pixels) and its area (the
+count of its pixels, saturating at 16,383). When blobs merge, their records are
+combined. The live blobs of a frame are the labels allocated and not absorbed when
+the frame closes.
+
+Frames, overflow and broken frames
+----------------------------------
+
+The input FIFO holds 16 beats. When it is full, the pixels of a beat are dropped and
+the frame's overflow flag is set. The flags of a dropped beat are not lost: a dropped
+``sns_line_start`` or ``sns_frame_start`` is attached to the next beat written, and a
+dropped ``sns_line_end`` or ``sns_frame_end`` is written on its own, as an entry
+without pixels, as soon as the FIFO has room, and before any later beat. An end flag
+is never attached to a beat of a later line or frame.
+
+The core opens a frame on an entry with a frame start, and closes it at the first of:
+
+* the entry that carries the frame end,
+* the end of sensor line ``HEIGHT`` (the ``HEIGHT + 1``-th line), or
+* an entry with a frame start while a frame is open; the new frame then opens with it.
+
+Entries outside an open frame are discarded. A frame is broken when any beat of it
+was dropped, it was closed by a new frame start, it closed with a line count other
+than ``HEIGHT + 1``, a line of it held other than ``WIDTH / 4`` pixel entries, or it
+closed while tracking of the previous frame was still running. Pixels beyond
+``WIDTH`` in a line are discarded and make the line's length wrong.
+
+Every pixel pair of an open frame's lines 1 to ``HEIGHT`` is delivered on the pixel
+port, broken or not. ``pix_line_start`` marks the first pair of each output line and
+``pix_line_end`` the pair whose entry carried ``sns_line_end``. ``pix_frame_start``
+marks the first pair of the frame and ``pix_frame_end`` the last pair of the entry
+that closed it. An end flag that arrives in an entry without pixels is not shown on
+the pixel port, and the summary reports the frame as broken.
+
+Pixel port
+----------
+
+The pixel path does not stall: stalls of ``pix_ready`` are absorbed by the input
+FIFO. With ``pix_ready`` high, a pixel pair is presented at most 10 core cycles after
+its entry leaves the input FIFO, also after a stall. At the 1080p60 raster,
+``pix_ready`` may be low for up to 24 core cycles in each line without loss, and the
+block sustains two pixels per core cycle once ready is high. Longer stalls overflow
+as described above.
+
+Lamp bit
+--------
+
+Pixel ``(c, r)`` of output line ``r`` has its lamp bit set when binned pixel
+``(c >> 1, r >> 1)`` lies inside one of the active lamp boxes (bounds included).
+The active set is replaced only between frames: the set chosen by the last completed
+tracking becomes active when the next frame's first entry leaves the FIFO. After a
+core reset no box is active until the first tracking has completed.
+
+Tracking
+--------
+
+Tracking runs when a frame closes that is not broken. There are ``CAPACITY`` tracks,
+each with a bounding box, a miss count, a lamp flag and a history of eight peak codes
+``h[0]`` (newest) to ``h[7]``. A core reset makes every track invalid.
+
+1. Matching. For each valid track in ascending id, the live blobs not yet claimed in
+   this frame that overlap the track's box enlarged by ``M`` on every side are
+   candidates; the track claims the candidate with the highest peak code, the lowest
+   label among equal codes. Boxes overlap when both their x and their y ranges
+   overlap, bounds included.
+2. New tracks. Each live blob left unclaimed, in ascending label, takes the lowest
+   invalid track. If none is invalid, it takes the valid track not claimed and not
+   new in this frame that has the most misses, the lowest id among equals. The new
+   track's history starts all zero.
+3. History. Every valid track, in ascending id, shifts its history by one place. A
+   track with a blob this frame enters the blob's peak code as ``h[0]``, takes the
+   blob's box and clears its miss count. Any other track enters 0, keeps its box and
+   counts a miss; at eight consecutive misses it becomes invalid.
+4. Lamp flag. With ``d_i = h[i] - h[i + 1]`` for ``i`` from 0 to ``N - 1``, a valid
+   track is a lamp when every ``|d_i|`` is at least ``D`` and consecutive ``d_i``
+   have opposite signs. A new track is never a lamp in its first frame.
+5. Lamp boxes. The next lamp set holds the boxes of the flagged tracks with the
+   largest max-hold peak (the largest of ``h[0]`` to ``h[7]``), at most 32, the lower
+   id first among equals.
+
+A broken frame is not tracked: tracks, histories and the lamp set are left as they
+are, and the frame sends no blob descriptors.
+
+Descriptors
+-----------
+
+After tracking, each live blob of the frame is described in ascending label order,
+followed by the frame summary. Bit 63 is 0 for a blob descriptor and 1 for a summary.
+
+Blob descriptor:
+
+======  ==========  ===============================================================
+Bits    Field       Meaning
+======  ==========  ===============================================================
+63      type        0
+62      lamp        the blob's track is flagged as a lamp this frame
+61:55   track       id of the blob's track
+54:45   x_min       binned coordinates of the bounding box
+44:35   x_max
+34:25   y_min
+24:15   y_max
+14:5    peak        peak code
+4:0     area        area code
+======  ==========  ===============================================================
+
+Frame summary:
+
+======  ==================  ===============================================================
+Bits    Field               Meaning
+======  ==================  ===============================================================
+63      type                1
+62:47   frame               frames closed since core reset, counting from 0, modulo 65,536
+46:39   live                live blobs
+38:31   unlabeled           blobs without a label, saturating at 255
+30:23   lamps               tracks flagged as lamps (0 for a broken frame)
+22:15   unmarked            flagged tracks left out of the lamp set
+14:7    dropped             descriptors dropped, saturating at 255
+6       overflow            a beat of the frame was dropped
+5       broken              the frame is broken
+4:0     reserved            0
+======  ==================  ===============================================================
+
+Blob descriptors of a frame still unsent when the next frame closes are dropped, and
+the summary of their frame counts them. The block holds one pending summary. When a
+newer frame's summary becomes pending while an older one still waits, the newer one
+replaces it and adds the older one's dropped count to its own; the gap shows in the
+frame field. Descriptors already in the output queue (4 entries) are always sent.
+
+With ``desc_ready`` high, the summary of a frame of up to 128 live blobs and 128
+valid tracks leaves the block within 49,500 core cycles of the frame's last pixel
+handshake.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and released through a two-stage
+synchronizer. A domain leaves reset at the second rising edge of its clock after its
+reset input rises, and its ports can transfer from the next edge on.
+
+=========================  ==========================================================================
+Reset                      Effect
+=========================  ==========================================================================
+``core_rst_n`` alone       The core side returns to its reset state: ``pix_valid`` and ``desc_valid``
+                           low, pipeline and output queues empty, tracks invalid, no active lamp
+                           boxes, frame count 0. The input FIFO is cleared: the sensor side drops
+                           beats from when it sees the request until the clear is done, then
+                           resumes. The core discards entries until one with a frame start.
+                           Configuration registers are kept.
+``sns_rst_n`` alone        The sensor side returns to its reset state: configuration registers at
+                           reset values, overflow and held flags cleared. Entries already in the
+                           FIFO are kept and delivered in order. After release the sensor side
+                           drops beats until one with ``sns_frame_start``. The frame open in the
+                           core is then closed by that frame start, as broken.
+both                       Both effects.
+=========================  ==========================================================================
+
+No beat is repeated, reordered or corrupted by a reset of either domain, however short
+the reset pulse and wherever it falls against either clock. Both resets must be
+asserted together at power-up.
+
+Test inputs
+-----------
+
+``test_mode`` and ``scan_en`` are held low in functional operation. In test mode the
+reset synchronizers pass their reset inputs unsynchronized, so a tester controls
+them. ``scan_en`` high shifts the eight scan chains, ``scan_in[i]`` to
+``scan_out[i]``, each chain within one clock domain.
+
+Where requests meet
+-------------------
+
+=========================================================  ===================================================================
+Case                                                       Outcome
+=========================================================  ===================================================================
+FIFO full and a beat arrives                               pixels dropped, flags kept as above, overflow flag set
+FIFO empty                                                 the pixel path and binning idle; labeling keeps applying merges
+FIFO entry written and read in one cycle                   order is free; an entry is read only after its pointer has passed
+                                                           the synchronizer, at least two core cycles after it was written
+Row memory read and write on one address                   never happens: the read of a column precedes its write by a cycle
+Two updates of one blob record in consecutive cycles       the second sees the first, by forwarding
+A merge and an update of the absorbed label in one cycle   the update goes to the absorbed record, which is folded later
+Label freed and allocated                                  a label absorbed in binned row y is allocated again at the
+                                                           earliest in row y + 2
+Blob-table ports                                           labeling during binned rows first, then folds, then tracking,
+                                                           then descriptor reads
+Configuration write and frame start in one beat            impossible: a beat is either a configuration write or pixels
+Configuration write just before a frame start              the write is in the shadow set before the copy, so it applies to
+                                                           that frame
+Descriptors and bank reuse                                 a frame's descriptors are dropped when the next frame closes, before
+                                                           its bank is written again
+Lamp set ready and frame start in one cycle                the new set applies from the following frame start
+=========================================================  ===================================================================

@@ -1,0 +1,40 @@
+module sram_8x1024 (
+  input  logic       clk,
+  input  logic       write_enable,
+  input  logic [9:0] write_address,
+  input  logic [7:0] write_data,
+  input  logic       read_enable,
+  input  logic [9:0] read_address,
+  output logic [7:0] read_data
+);
+
+  logic [7:0] macro_dout0;
+  logic [7:0] macro_dout1;
+  logic       read_pending;
+
+  sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~write_enable),
+    .web0   (~write_enable),
+    .wmask0 (1'b1),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (macro_dout0),
+    .clk1   (clk),
+    .csb1   (~read_enable),
+    .addr1  (read_address),
+    .dout1  (macro_dout1)
+  );
+
+  // read data is valid after the falling edge: capture it next to the macro
+  always_ff @(posedge clk) begin
+    read_pending <= read_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_dout1;
+    end
+  end
+
+endmodule
