@@ -1,0 +1,232 @@
+Design review of lamp_detector
+==============================
+
+The plan was reviewed before any design work, with only the requirements and the plan
+as input. The review worked by reading and arithmetic alone. Concrete cases were
+traced through the plan step by step, its budgets were recomputed, and a fault was
+recorded only together with a case that shows it. The plan was then fixed, and a
+second review of the fixed plan, made the same way, found S1 to S6. Specification of
+lamp_detector and Interface of lamp_detector carry the fixes below.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A sensor reset alone in mid-line takes the Gray write pointer from 01110 to
+       00000. Three bits change at once, so the core's synchronizer can catch a value
+       never written and deliver old entries again. A 2 ns core reset pulse is missed
+       by the sensor side about 45% of the time, leaving the write pointer at 23 while
+       the read side restarts at 0.
+     - A FIFO reset asserted in both domains whenever either reset was low. This fix
+       was later replaced by that of S1.
+     - resets run
+   * - R2
+     - high
+     - With ``pix_ready`` low for 100 cycles at the end of a frame, the beat with the
+       frame end is dropped. The last binned row never ends, and tracking starts only
+       in the next frame, about 67,500 cycles late. A 721-line frame under a 1,081-line
+       configuration fails the same way.
+     - Overflow drops pixels but keeps flags. A frame closes at the first of its end
+       flag, its configured last line or an unexpected frame start. A broken frame
+       still sends its summary, and lamp boxes change only between frames.
+     - overflow run, case broken
+   * - R3
+     - high
+     - A core reset after a one-time configuration returns the registers to reset
+       values, so all later frames have the wrong size and coefficients. Stale tracks
+       in B2 flag a steady lamp one frame after a core reset, and random B2 contents
+       mark lamps at power-up.
+     - Configuration registers on the sensor side under the sensor reset, copied by
+       the core at each frame start. A track-valid vector in flip-flops, cleared by a
+       core reset, and B2 read only for valid tracks.
+     - resets run, case config, four-state reset simulation
+   * - R4
+     - medium
+     - With ``desc_ready`` low for 1.3 million cycles and 100 blobs per frame, the live
+       mask is rebuilt at the next frame's end, and the remaining descriptors of the
+       older frame are read against the newer frame's roots.
+     - Descriptors still unsent when the next frame closes are dropped and counted in
+       the summary. Tracking and folds come first on the blob table's ports. The
+       storage of waiting summaries was later bounded by S6.
+     - drops run
+   * - R5
+     - medium
+     - Forty alternating lamps are flagged but only 32 boxes load. Eight lamps leave
+       with a clear lamp bit, the set depends on track order, and nothing reports it.
+     - The boxes are the 32 flagged tracks with the highest max-hold peak. Each
+       flagged lamp is marked in its descriptor, and the summary counts the lamps left
+       out.
+     - case tracking
+   * - R6
+     - high
+     - A blob record of box, full peak and area needs 79 bits against 64, and a
+       saturated 12 x 12 lamp already needs 70. A track of 128 bits cannot hold a box
+       and eight 20-bit peaks.
+     - One 10-bit floating peak code in all tables and descriptors. The record is box,
+       peak code and a saturating 14-bit area, and the track is box, flags and eight
+       peak codes.
+     - case codes
+   * - R7
+     - high
+     - A merge made just before a gap in the binned stream is not applied to the stored
+       N value. Two pixels later the stale N merges with a label that already shares
+       its root, and one blob ends with two roots.
+     - Each merge is applied to the stored NE, N and NW values on the next clock,
+       whether a pixel is valid or not, so ``eq[eq[L]] = eq[L]`` holds on every clock.
+     - case gaps, case random, invariant assertion in all runs
+   * - R8
+     - medium
+     - After a 4-cycle stall, 11 pairs are in flight or buffered, and each pair then
+       leaves 11 cycles after its FIFO exit for about 400 cycles with ``pix_ready``
+       high.
+     - Ten credits, with a pipeline of at most 9 cycles and a credit returned in one.
+       The input FIFO absorbs stalls.
+     - latency assertion in all runs, with random stalls of 1 to 8 cycles in case
+       random
+   * - R9
+     - medium
+     - The NE read at the last binned column returns data never written. A narrow frame
+       after a wide one reads old labels at its edge, and binned row 0 reads the last
+       row of the previous frame, so a stale label extends an old record.
+     - The neighbour valid bits are masked for N, NE and NW on binned row 0, for NE at
+       the last column and for NW at column 0.
+     - case basic (blobs on all four edges, memories preloaded at random), case config (a
+       wide frame, then a narrow one)
+   * - R10
+     - low
+     - The throughput test assumed a FIFO never empty with ``pix_ready`` high, which
+       never holds because the core drains faster than the sensor fills. A count over a
+       whole line gives 1.979 or 1.981, so a correct design meets or misses 1.98 by
+       chance.
+     - Throughput is measured over a line that starts with a backlog, and whole
+       1080p60 frames check that pixels out equal pixels in.
+     - workload run
+   * - R11
+     - high
+     - A clock root at the trunk junction leaves a 966 um met4 port net on the chip's
+       buf_2 driver (1.14 ns). A root at the pin that drives the rise and about
+       1,450 um of met5 sees 381 fF, 0.58 ns at the slow corner.
+     - The root at the pin drives only the met4 rise. Each buffer of a first-level
+       pair at the junction drives one met5 branch, and no trunk driver carries more
+       than 0.3 pF.
+     - trunk report after the clock tree, sign-off slew checks
+   * - R12
+     - high
+     - A north row of A0 to A2, C0, C1 and the keep-out needs 2,665.5 um plus five gaps.
+       Under the floorplan step's own utilization count the core is 2,874 um wide,
+       which leaves 41.7 um gaps, under the 45 um needed, and less with fewer cells.
+     - North row B0, B1, C0, C1, one gap fewer, and south row A0 to A3, B2, with gaps
+       of about 52 and 72 um. Utilization is defined as the floorplan step and sign-off
+       count it.
+     - CI floorplan check
+   * - R13
+     - medium
+     - With 16 entries filling at 0.495 per core cycle, two 15-cycle gaps of
+       ``pix_ready`` in one line lose a beat, and the stored LPD line is then off by
+       four pixels.
+     - A stall budget of 24 cycles per line is stated at the interface, and overflow
+       behaves as in R2.
+     - overflow run (24 cycles without loss, 2 x 16 cycles with overflow)
+   * - R14
+     - high
+     - Absorbed labels stay allocated to the frame end, so each U-shaped blob costs two
+       labels. Sixty-five stacked U shapes exhaust 128 labels, a real capacity of 64
+       against the 96 accepted.
+     - Labels are recycled. An absorbed label's record is folded into its root in the
+       next even line and the label is freed at the end of the following binned row.
+       Allocation comes from a free mask.
+     - case capacity
+   * - R15
+     - medium
+     - The sensor inputs are timed from the pin with a 1.0 ns minimum input delay, and
+       the clock reaches the gated FIFO entries about 1.95 ns late at the slow corner.
+       Hold fails by about 0.4 ns on all sensor inputs there.
+     - An ungated capture register near the pins with a clock insertion of at most
+       1.0 ns at the slow corner, and the FIFO entries written from it. Hold is
+       repaired at both corners.
+     - slow-corner hold in func mode on sns_* paths, at sign-off and after the clock
+       tree
+   * - S1
+     - high
+     - Under R1's scheme a sensor reset alone clears the FIFO read side asynchronously
+       while the core runs. A pop can reach the credit counter but not the pipeline,
+       so a credit is lost for good and every later line overflows.
+     - A sensor reset no longer touches the FIFO pointers or entries, which drain in
+       order while the sensor side drops beats until a frame start. A core reset
+       clears the FIFO by a synchronized request and acknowledge, so no pointer
+       changes asynchronously while the other side runs.
+     - resets run
+   * - S2
+     - high
+     - The plan had no rule for a track whose lamp is dark in a frame, which is the
+       case the block exists to detect. Dropping unmatched tracks restarts the history
+       at every flash.
+     - Unmatched tracks are kept with a zero peak and freed after eight consecutive
+       misses. With no track free, a new blob replaces the unmatched track with the
+       most misses, the lowest id first.
+     - case tracking
+   * - S3
+     - medium
+     - A frame end dropped on overflow and held for the next entry written waits
+       through the whole blank, so the summary is late and the next good frame is
+       damaged.
+     - Held end flags are written as an entry without pixels as soon as the FIFO has
+       room, never attached to a later line or frame.
+     - overflow run
+   * - S4
+     - medium
+     - Broken frames were tracked like good ones, which gave false alternation and
+       sometimes left no blank to track in.
+     - Broken frames skip matching and the history update, leave tracks and lamp boxes
+       unchanged, and send only the summary with the broken flag.
+     - case broken, overflow run
+   * - S5
+     - high
+     - The 10-bit peak code had no formula, and the usual readings saturate at half of
+       full scale. Both levels of a lamp alternating between 2.1 and 4.1 million then
+       read alike, and it is not flagged.
+     - The code decodes to (64 + m) x 2^e, truncated, with code 0 for sums up to 64,
+       so the largest binned sum fits.
+     - case codes
+   * - S6
+     - medium
+     - A summary that is always sent needs unbounded storage when ``desc_ready`` stays
+       low for many frames.
+     - One pending summary. A newer one replaces it and adds its dropped count,
+       saturating, and the frame count shows the gap.
+     - drops run
+
+The runs named here are testbench runs, apart from the floorplan check in CI, the
+trunk report, the four-state reset simulation and the sign-off timing and slew
+checks.
+
+Other results
+-------------
+
+The plan first placed all pins of a macro's read port on the face toward the logic
+band. A few read-address bits (``addr1``) and the ``clk0`` pin of the 32x256 macros sit
+on the far face instead. They are registered a cycle ahead, so only the text changed.
+
+These parts of the plan were recomputed and found sound:
+
+* the SRAM half-cycle read, with derated data 0.61 ns after the falling edge and about
+  5 ns to spare,
+* the labeler recurrence, about 8 ns of 13.33,
+* the port budgets, which leave at least 5.6 ns inside the block on each port, and
+  fast-corner hold on the core ports,
+* the rule of one merge per decision in 8-connectivity,
+* the tracking count, about 18,000 of 49,500 cycles,
+* the pin counts per edge (104 west, 48 east, 86 south) and the routing tracks in the
+  macro gaps,
+* the met5 corridor of the clock trunks between the power straps,
+* the static drop estimate, about 6 mV of 54.

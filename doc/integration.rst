@@ -1,0 +1,147 @@
+Integration notes for lamp_detector
+===================================
+
+The block ``lamp_detector`` is a hard macro in sky130hd, 2,874 x 1,916 um, with about
+36,000 standard cells and nine SRAM macros. It takes the sensor stream of one camera
+input on ``sns_clk`` and delivers merged pixels and blob descriptors on ``core_clk``.
+The chip holds two instances of the same layout, one for each camera input. Each
+instance has its own sensor stream and ``sns_clk``, and both use the same views and
+the same budgets. A mirrored placement moves the keep-out and the pin edges
+with it.
+
+The ports and their behaviour are specified in Interface of lamp_detector.
+
+Clocks and resets
+-----------------
+
+=============  ===========  ==========  ============================================
+Clock          Frequency    Period      Source
+=============  ===========  ==========  ============================================
+``core_clk``   75 MHz       13.333 ns   chip core clock, entering on the south edge
+``sns_clk``    37.125 MHz   26.936 ns   camera link clock, entering on the west edge
+                                        with its data
+=============  ===========  ==========  ============================================
+
+The two clocks are asynchronous to each other, and the block synchronizes its
+crossings itself.
+
+``core_rst_n`` and ``sns_rst_n`` are active low, asserted asynchronously and released
+inside the block through two-flop synchronizers. Both must be asserted together at
+power-up. After that either can be asserted alone at any time. A core reset clears the
+block's input FIFO and its tracks but keeps the configuration, and a sensor reset
+returns the configuration to reset values and drops sensor beats until the next frame
+start (Interface of lamp_detector, section Resets).
+
+Port timing budgets
+-------------------
+
+The budgets below are those the block is closed against in func mode. The sensor
+inputs are counted from the ``sns_clk`` edge at the block's pin, because the clock
+travels with the data. The ``core_clk`` ports are counted from the mean arrival of
+``core_clk`` at the block's registers, so the chip must balance its clock to that
+point and not to the pin. The last column is the time left inside the block after the
+0.4 ns setup uncertainty.
+
+=====================================  ==========  ========  ========  ==============
+Ports                                  Clock       Min (ns)  Max (ns)  In block (ns)
+=====================================  ==========  ========  ========  ==============
+``sns_*`` inputs                       sns_clk     1.0       10.8      15.7
+``pix_ready``                          core_clk    1.0       6.0       6.9
+``pix_*`` outputs                      core_clk    0.0       6.0       6.9
+``desc_ready``                         core_clk    1.0       7.3       5.6
+``desc_valid``, ``desc_data``          core_clk    0.0       7.3       5.6
+=====================================  ==========  ========  ========  ==============
+
+Every input is driven by ``sky130_fd_sc_hd__buf_2``. Every output drives 10 fF, except
+``desc_valid`` and ``desc_data``, which drive 20 fF because the consumer sits across the
+die. For the same reason ``desc_ready`` crosses the die too and has the longer input
+budget. The scan ports take 2.5% to 40% of the period of their chain's clock on inputs
+and 0 to 40% on outputs, in both modes. In shift mode the other ports take the same
+share of the 40 ns period.
+
+Pin edges
+---------
+
+=======  =================================================================  ======
+Edge     Ports                                                              Count
+=======  =================================================================  ======
+west     the ``sns_*`` ports, ``sns_clk`` and ``sns_rst_n`` included,       104
+         within the logic band between the macro rows
+east     ``pix_*``, below the keep-out                                      48
+south    ``desc_*`` near the east end, ``core_clk`` between the third and   86
+         fourth macro of the south row, ``core_rst_n``, ``test_mode``,
+         ``scan_en``, ``scan_in``, ``scan_out``
+=======  =================================================================  ======
+
+Signal pins are on met1 to met4. The chip's ``core_clk`` driver sees a short port net,
+because the block's clock root stands next to the pin.
+
+Keep-out
+--------
+
+A region of 300 x 300 um at the northeast corner of the block is kept free for the
+chip's process and temperature monitor. The block places no cells there and routes
+nothing on met1 to met3. Its met4 and met5 power straps pass over the region, so the
+monitor and its wiring must use met1 to met3 only, and reach it across the north or
+east edge. The abstract LEF must leave met1 to met3 open over the region.
+
+Power
+-----
+
+The block has one supply and one ground, VDD and VSS. Its supply pins are the ends of
+the met5 power straps on the west and east edges, about every 100 um for each net. The
+chip must connect all strap ends on both edges, because the block's drop analysis
+feeds the grid at all of them.
+
+The static IR drop inside the block is limited to 3% per rail, measured from those
+pins, with 4 mW assumed for each SRAM. That is the block's share of the chip's drop
+budget, and the drop of the chip's grid up to the pins adds to it. The plan estimates
+about 37 mA per instance and about 6 mV of drop on met5.
+
+Test mode and scan
+------------------
+
+``test_mode`` and ``scan_en`` must be held low in functional operation. For scan shift
+the tester sets both high, holds both resets high and runs both clocks at 25 MHz.
+
+=======  ==============  ==========================================
+Chains   Shift clock     Ports
+=======  ==============  ==========================================
+0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``
+6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``
+=======  ==============  ==========================================
+
+No chain mixes clock domains, and chain lengths are within about 10% of each other.
+All flops, including those behind clock gates, are on a chain, because ``scan_en``
+enables the gates. In test mode the reset synchronizers pass the reset inputs
+through, so the tester controls both resets directly. Only shift is timed, and
+capture at speed is not part of the sign-off modes.
+
+Hand-off views
+--------------
+
+All views come from one build of the block and are built by make.
+
+===============  =================================================================
+View             Content
+===============  =================================================================
+GDS              complete layout, merged with the kit's cells and SRAM macros
+abstract LEF     outline, pins and obstructions, met1 to met3 open over the
+                 keep-out
+Liberty          timing model at the slow (ss, 1.60 V, 100 C) and fast (ff, 1.95 V,
+                 -40 C) corners
+netlist          gate-level Verilog after routing, with the scan chains stitched
+SPEF             parasitics of the routed block
+SDC              constraints for the func and shift modes
+===============  =================================================================
+
+The SRAMs have a typical timing view only, derated for the slow and fast corners.
+Figures of the Liberty model that pass through an SRAM are therefore estimates.
+
+Status
+------
+
+The block is not signed off. The RTL is being written, and layout, routing and the
+sign-off runs have not been done yet, so no view exists and the figures above are
+planned estimates. The outline will be fixed from the first synthesis's area and
+frozen with the RTL.

@@ -1,0 +1,588 @@
+Specification of lamp_detector
+==============================
+
+The block ``lamp_detector`` takes the split-pixel stream of one 1080p60 camera input.
+It merges the large-photodiode (LPD) and small-photodiode (SPD) sample of each pixel
+into one 20-bit HDR value, marks the pixels that belong to flickering lamps, and
+reports each bright blob of a frame as a 64-bit descriptor. It runs at 75 MHz in
+sky130hd with about 36,000 standard cells and nine SRAM macros. The chip has two
+camera inputs and holds one instance of the same layout for each.
+
+The block is hardened flat as one level. A partition would cut the labeler's
+one-cycle recurrence at a boundary and would save no run time at this size.
+Behaviour at the ports and registers is specified in Interface of lamp_detector and
+is not repeated here.
+
+Units
+-----
+
+Data flows from the sensor pins on the west edge to the pixel pins on the east edge.
+The sensor side captures each beat on ``sns_clk`` and writes it into an asynchronous
+FIFO, and everything behind the FIFO runs on ``core_clk``. The pixel path merges,
+classifies and bins two pixels per cycle and does not stall. The blob path labels
+the binned stream in one pass and keeps a record for each blob. When a frame closes,
+the tracker matches its blobs to tracks during the vertical blank and chooses the
+lamp boxes that the pixel path marks in the next frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 48 20
+
+   * - Unit
+     - Clock
+     - Function
+     - Storage
+   * - sensor_fifo
+     - both
+     - Capture register next to the pins, then an asynchronous FIFO of 16 entries of
+       four pixels with their flags. The read side unpacks each entry into two pixel
+       pairs.
+     - flip-flops
+   * - config_regs
+     - sns_clk
+     - Decodes configuration beats into the shadow set, which becomes the active set
+       at the next frame start.
+     - flip-flops
+   * - row_aligner
+     - core_clk
+     - Delays the LPD samples by one line to meet the SPD samples of the next sensor
+       line.
+     - A0 to A2
+   * - merge_lane (two)
+     - core_clk
+     - Black level, exposure-ratio scaling of the SPD sample and the blend across the
+       knee to 20 bits, one pixel per lane.
+     - registers
+   * - pixel_classifier
+     - core_clk
+     - Flags saturated and pulsed pixels.
+     -
+   * - binner
+     - core_clk
+     - Sums 2 x 2 merged values and ORs their flags. Even lines store the pair sums
+       and odd lines complete them.
+     - B0, B1
+   * - lamp_marker
+     - core_clk
+     - Sets the lamp bit of pixels inside the active lamp boxes.
+     - flip-flops
+   * - pixel_output
+     - core_clk
+     - Output buffer on valid/ready that returns a credit to the FIFO read for each
+       pair sent.
+     - flip-flops
+   * - labeler
+     - core_clk
+     - Labels binned pixels in raster order with 8-connectivity, one decision per
+       cycle, using an equivalence table and label recycling.
+     - A3, flip-flops
+   * - blob_table
+     - core_clk
+     - Bounding box, peak and area for each label, updated by read-modify-write and
+       double-buffered by frame.
+     - C0, C1
+   * - frame_resolver
+     - core_clk
+     - Folds the records of absorbed labels into their roots and builds the live-blob
+       mask.
+     - flip-flops
+   * - tracker
+     - core_clk
+     - Matches blobs to tracks, keeps eight peak codes per track, flags alternating
+       lamps and chooses the lamp boxes.
+     - B2, flip-flops
+   * - descriptor_output
+     - core_clk
+     - Sends the blob descriptors and the frame summary on valid/ready.
+     - 4-entry queue
+
+Binned coordinates are 10 bits each (960 x 540 at full size). The frame size comes
+from the configuration of each frame, up to 1920 x 1080.
+
+Pixel path
+----------
+
+Input FIFO
+~~~~~~~~~~
+
+The sensor cannot be stalled, so each beat is caught in an ungated capture register
+next to the west pins and written into the FIFO from there. An entry holds four LPD
+and four SPD samples (96 bits), the four frame and line flags, and a bit that marks an
+entry without pixels. Such an entry carries an end flag held over from a dropped beat.
+Configuration beats are decoded before the FIFO and never enter it.
+
+The pointers are 5-bit Gray counters, and each crosses to the other domain through a
+two-flop synchronizer (``sync_2ff``). The core reads an entry only after the write
+pointer has passed its synchronizer, and reads the storage directly under that
+pointer. Each entry gives two pixel pairs to the pixel path.
+
+When the writer sees the FIFO full, the beat's pixels are dropped and the frame's
+sticky overflow flag is set. Start flags of a dropped beat are held for the next beat
+written. End flags are held and written as an entry without pixels as soon as there is
+room, ahead of any later beat, so that the frame closes on time and the next frame is
+not damaged (Interface of lamp_detector, section Frames, overflow and broken frames).
+
+Depth and stall budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Within a line the sensor writes one entry per ``sns_clk`` cycle, which is
+37.125 / 75 = 0.495 entries per core cycle, and the core reads at most 0.5. A backlog
+built in a line therefore shrinks by only 0.005 entries per cycle, or under five
+entries over the 970 active cycles of a 1080p60 line. The ready-low cycles of one line
+add up, and the backlog clears in the horizontal blank of 141 core cycles.
+
+Of the 16 entries, the two pointer synchronizers hide about four from the writer.
+Those are the entries that wait for the write pointer to reach the core side, and the
+entries already read whose read pointer has not yet reached the sensor side, each for
+two to three cycles of its clock. The remaining 12 entries fill in
+12 / 0.495 = 24 core cycles of ``pix_ready`` low, which is the stall budget per line
+in Interface of lamp_detector, section Pixel port. Two stalls of 15 cycles in one line
+exceed it.
+
+Merge, classification and binning
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output line r is made from the LPD samples of sensor line r and the SPD samples of
+sensor line r + 1, so a sensor frame has one line more than its output frame. The
+row aligner keeps the LPD pair of each pair column of the previous sensor line in
+A0 to A2, 24 bits at each of 960 addresses. At pair column c it reads the stored pair
+on port 1 one cycle before it writes the new pair on port 0, so read and write never
+meet on one address.
+
+The two merge lanes each take one pixel of the pair and compute the merged value, and
+the classifier derives the saturated and pulsed flags, by the formulas of Interface
+of lamp_detector, section Pixel processing. The stage count of the lanes is left to
+the RTL within the latency below.
+
+A pair covers one binned column. On an even output line the binner writes the
+pair's sum (21 bits) and flags to B0 or B1, chosen by the parity of the binned column,
+because 960 sums do not fit in one 512-word macro. On the odd line it reads the stored
+value back, adds the new pair and passes the 22-bit sum, the flags and the foreground
+decision to the labeler. A line either writes or reads each address once, so only
+port 0 of B0 and B1 is used. Odd lines give one binned pixel per cycle and even lines
+give none.
+
+Lamp marking and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lamp marker holds the 32 active lamp boxes in flip-flops. Both pixels of a pair
+fall in one binned column, so one set of 32 box compares serves the pair. The active
+set is loaded from the tracker's next set when a frame's first entry leaves the FIFO.
+
+The pixel path has no back-pressure inside. A pair leaves the FIFO only when the
+output buffer holds a credit for it. The path from the FIFO read to the output buffer
+takes at most 9 cycles, and a credit returns to the FIFO read one cycle after its pair
+is sent, so the loop is 10 cycles long. Ten credits, and an output buffer of 10 pairs,
+are the fewest that sustain one pair per cycle. Since pairs in flight and buffered
+never exceed 10, a pair has at most nine ahead of it, and with ``pix_ready`` high it is
+presented at most 10 cycles after it left the FIFO, also right after a stall. An
+eleventh credit would hold each pair for 11 cycles after a stall until the next
+bubble.
+
+Frames
+~~~~~~
+
+The pixel path opens a frame on an entry with a frame start and closes it by the
+rules of Interface of lamp_detector, section Frames, overflow and broken frames. It
+counts lines and pixel entries against the frame's configuration, and tells the blob
+path when the frame closes and whether it lost beats, closed on a new frame start or
+had a wrong size. The blob path adds the last cause of a broken frame, a close while
+tracking of the previous frame still runs.
+
+Blob path
+---------
+
+Labeler
+~~~~~~~
+
+The labeler decides one binned pixel per cycle. The label of binned pixel x depends
+on the label of x - 1, decided the cycle before, and this loop is the critical
+recurrence of the block. Its other inputs are prepared ahead. The label row A3 holds
+a valid bit and a 7-bit label for each of the 960 binned columns of the row above.
+Port 1 reads the NE neighbour two columns ahead, and the label is translated to its
+root through the equivalence table one cycle before use. The N and NW values are the
+NE values of the two cycles before.
+
+In the decision cycle the neighbour roots are corrected for the merge of the cycle
+before. The pixel takes the smallest root among its valid neighbours, or a new label,
+and at most one merge is recorded. When N is foreground it already shares a root with
+NW and NE, and W shares one with NW when both are foreground, so the only merge possible is between the
+root of W or NW and the root of NE. The decision is written to A3 on port 0 and sent
+to the blob table.
+
+The equivalence table holds one root pointer per label in flip-flops (128 x 7 bits). A
+merge rewrites in the same cycle all entries that point to the absorbed root, so
+``eq[eq[L]] = eq[L]`` holds on every clock and a translation needs one lookup. The
+binned stream has gaps whenever the FIFO runs empty, about ten times a line. Each
+merge is therefore also applied to the stored NE, N and NW values on the next clock,
+whether a pixel is valid then or not, because a stale N value could otherwise merge
+two labels that already share a root and leave one blob with two roots.
+
+A3 is not cleared between rows or frames. The neighbour valid bits are masked instead:
+N, NE and NW on binned row 0, NE at the last column, and NW at column 0.
+
+Label recycling and capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capacity is 128 labels. Labels are recycled within the frame, so that a blob
+whose parts merge late (a U shape) does not keep two labels to the end of the frame.
+A label absorbed in binned row y can still be read from A3 during row y + 1, where it
+translates to its root. Its record is folded into the root's record during the even
+line that follows row y, when the blob table is otherwise idle, and the label returns
+to the free mask at the end of binned row y + 1. At most 127 labels can be absorbed in
+a row, and a fold takes about 3 cycles, so the folds need at most about 381 of the
+roughly 1,100 cycles of the even line.
+
+New labels come from the free mask through a find-next-set encoder, lowest first. The
+capacity therefore counts blobs alive at the same time, not labels used in the frame.
+When no label is free, the pixel stays unlabeled and the frame summary counts it.
+
+Blob table
+~~~~~~~~~~
+
+Each foreground binned pixel updates the record of its label by a read-modify-write,
+reading on port 1 and writing on port 0 of C0 and C1, which hold 64 bits across the
+pair. The update pipeline forwards a record that is still being written, so two
+updates of one label in consecutive cycles see each other and no read meets a write of
+the same address. A newly allocated label starts from a fresh record instead of the
+read data, so the table is never cleared. Area adds saturate at 16,383.
+
+The address is the frame parity followed by the label. Labeling writes one bank while
+the descriptors of the previous frame are read from the other. On the blob table's
+ports, labeling comes first during binned rows, then folds, then tracking, then
+descriptor reads.
+
+At frame close the frame resolver folds the absorbed labels of the last binned rows,
+which have no even line after them, and builds the live-blob mask, the roots among the
+allocated labels. The tracker and the descriptor output walk that mask with the
+find-next-set encoder. Should the walk take too many cycles, the mask can be compacted
+in one pass by the parallel bit gather described in Advanced Bit Manipulation
+Instructions, section 3.2.
+
+Tracker
+~~~~~~~
+
+Tracking runs in the blank after each frame that is not broken, by the rules of
+Interface of lamp_detector, section Tracking. A track is four 32-bit words of B2. A
+128-bit track-valid vector in flip-flops, cleared by a core reset, says which tracks
+are real, so B2 needs no reset and is read only for valid tracks. A new track's four
+words are written before its valid bit is set.
+
+A track whose blob is missing in a frame is kept, enters a zero peak and counts a
+miss, and is freed at the eighth consecutive miss. The history of a lamp thus survives
+the dark half of its flicker, which is the case the block exists to detect. When no
+track is free, a new blob takes the unclaimed track with the most misses, the lowest
+id first among equals.
+
+The next lamp set is built during the history pass as a list of the 32 flagged tracks
+with the highest max-hold peak, kept sorted. It replaces the active set at the next
+frame start. A broken frame skips matching and the history update, leaves tracks and
+lamp boxes as they are, and sends only its summary with the broken flag.
+
+Matching compares one blob with one track per cycle. The blob's record is read from
+the blob table while the track's box stays in a register, so 128 valid tracks against
+128 live blobs take 128 x 128 = 16,384 cycles. Folds of the last binned rows take about
+400 cycles, and the history update, with four words read and four written per track,
+about 1,000. Tracking therefore takes about 18,000 cycles, and 128 descriptors add
+about 130 with ``desc_ready`` high. The bound is 49,500 cycles from the last pixel
+handshake to the summary. The vertical blank at 1080p60 lasts about 48,900 cycles,
+which leaves a margin of about 2.7 times.
+
+Descriptors
+~~~~~~~~~~~
+
+After tracking, the descriptor output walks the live mask in ascending label order,
+reads each record from the frame's bank in cycles that the blob table has free, and
+then adds the summary. A 4-entry queue drives ``desc_data``. Descriptors may run into
+the next frame, and those still unsent when the next frame closes are dropped and
+counted, before their bank is written again.
+
+The block holds one pending summary. A newer summary replaces a waiting one and adds
+the older dropped count to its own, saturating, so storage stays bounded however long ``desc_ready``
+stays low, and the frame field shows the gap.
+
+Record formats
+~~~~~~~~~~~~~~
+
+Peaks are kept as the 10-bit code of Interface of lamp_detector, section Peak code, in
+all tables and in the descriptor, so the model and the RTL round alike. The code
+decodes to (64 + m) x 2^e, truncated, with code 0 for sums up to 64. The largest
+binned sum, 4 x (2^20 - 1) = 4,194,300, gives e = 15 and m = 63, which is code 1023.
+The full range therefore fits, and one code step is at most 1/64 of the value.
+
+=====================  ========  ==============================================================
+Word                   Bits      Fields
+=====================  ========  ==============================================================
+blob record (C0, C1)   64        box (4 x 10), peak code (10), area (14, saturating)
+track (B2)             4 x 32    box (40), flags with miss count and lamp flag (8),
+                                 eight peak codes (80)
+descriptor             64        Interface of lamp_detector, section Descriptors
+frame summary          64        Interface of lamp_detector, section Descriptors
+=====================  ========  ==============================================================
+
+Memories
+--------
+
+Each macro is reached through a wrapper (``sram_8x1024``, ``sram_32x512``,
+``sram_32x512_single``, ``sram_32x256``). Port 0 is read-write and port 1 read-only.
+
+=========  ==================================  ======================================================
+Macro      Kit cell                            Use
+=========  ==================================  ======================================================
+A0 to A2   sky130_sram_1kbyte_1rw1r_8x1024_8   LPD line, two 12-bit samples per address, 960
+                                               addresses. Port 1 reads a column, port 0 writes it a
+                                               cycle later.
+A3         sky130_sram_1kbyte_1rw1r_8x1024_8   label row, valid bit and 7-bit label, 960 addresses.
+                                               Port 1 reads the row above, port 0 writes.
+B0, B1     sky130_sram_2kbyte_1rw1r_32x512_8   pair sums of the even line, one bank per binned-column
+                                               parity. Port 0 only, port 1 deselected and tied.
+B2         sky130_sram_2kbyte_1rw1r_32x512_8   tracks, 128 x 4 words. Port 1 reads, port 0 writes.
+C0, C1     sky130_sram_1kbyte_1rw1r_32x256_8   blob records, 64 bits across the pair, two banks of
+                                               128. Port 1 reads, port 0 writes.
+=========  ==================================  ======================================================
+
+A read is launched on a rising edge, and its data is valid about 0.4 ns after the
+following falling edge, so it has half a cycle. The wrapper captures it in a register
+next to the macro with at most one gate in front. Derated, the data arrives about
+0.61 ns after the falling edge, which leaves about 5 ns of the half cycle. A read and
+a write of one address on different ports in the same cycle give undefined read data,
+so each unit keeps its read address apart from its write address or uses the
+forwarded value.
+
+Clocks and resets
+-----------------
+
+=============  ===========  ==========  ======================================================
+Clock          Frequency    Period      Domain
+=============  ===========  ==========  ======================================================
+``core_clk``   75 MHz       13.333 ns   everything behind the FIFO
+``sns_clk``    37.125 MHz   26.936 ns   capture register, configuration, FIFO write side
+=============  ===========  ==========  ======================================================
+
+The two clocks are asynchronous. These signals cross between them:
+
+* the FIFO write and read pointers, Gray coded, through ``sync_2ff``,
+* the FIFO storage, read by the core under the synchronized write pointer,
+* the active configuration set, copied by the core,
+* the FIFO clear request and its acknowledge, through ``sync_2ff``.
+
+Each crossing is bounded to one ``core_clk`` period (``set_max_delay
+-ignore_clock_latency``) and is not checked for hold. No clock groups are used, so the
+bound is still timed. The configuration copy needs no synchronizer. The active set
+changes when the frame-start beat is processed, before its entry is written, and the
+core copies it when that entry leaves the FIFO, at least two core cycles after the
+entry was written. The next frame start is at least 20 beats later
+and the FIFO holds 16, so for a frame that lost no beats the set is stable from before
+the write until well after the copy.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset input (``core_rst_n``, ``sns_rst_n``), asserted
+asynchronously and released through ``reset_sync``, a two-flop synchronizer. The
+configuration registers are in the sensor domain under ``sns_rst_n``, so a core reset
+does not lose them.
+
+No FIFO pointer changes asynchronously while the other domain runs. The resets act on
+the FIFO as follows.
+
+Core reset alone
+   The reset raises a clear request, a single bit that reaches the sensor side
+   through a synchronizer. The sensor side stops writing, drops beats from then on
+   and returns an acknowledge. Once its own reset is released and the acknowledge has
+   arrived, the core side reads the remaining entries out and discards them, so its
+   read pointer moves in single Gray steps as in normal operation. It then lowers the
+   request, and the sensor side resumes writing when it sees the request low. The
+   core then discards entries until one with a frame start. A clear that finds the
+   sensor side in reset completes after that reset ends.
+
+Sensor reset alone
+   The write pointer and the entries already written are kept and are delivered in
+   order. The sensor side clears its overflow and held flags, returns the
+   configuration to its reset values and, after release, drops beats until one with
+   ``sns_frame_start``.
+
+Both resets
+   Neither side runs, so both pointers return to zero together, and the clear
+   handshake then finds nothing to discard. Both resets must be asserted together at
+   power-up so that the pointers start equal.
+
+Timing corners and derates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is checked at the slow corner (ss, 1.60 V, 100 C) and hold at the slow and the
+fast corner (ff, 1.95 V, -40 C). Late cell delays are derated by 1.05 x 1.04 = 1.092
+for OCV and aging, early cell delays by 0.95, and nets by 1.05 and 0.95. The SRAMs have
+a typical view only, so they carry 1.10 x 1.04 = 1.144 late and 0.90 early. Setup
+uncertainty is 0.4 ns and hold uncertainty 50 ps in both modes. The maximum transition
+is 1.0 ns on data nets and 0.5 ns on clock nets. The aging derate and the limits are
+applied at build time by a script over the installed kit, which only tightens it.
+
+Modes and test
+--------------
+
+======  ===================================  ===========================================================
+Mode    Clocks                               Held by case analysis
+======  ===================================  ===========================================================
+func    core_clk 13.333 ns, sns_clk 26.936   ``scan_en`` = 0, ``test_mode`` = 0
+        ns
+shift   both clocks 40 ns (25 MHz)           ``scan_en`` = 1, ``test_mode`` = 1, ``core_rst_n`` = 1,
+                                             ``sns_rst_n`` = 1
+======  ===================================  ===========================================================
+
+Every flop is a scan flop. The flops are swapped after the floorplan and stitched by
+location after a first global placement into eight chains. Each chain stays in one
+clock domain. Chains 0 to 5 shift on ``core_clk`` and chains 6 and 7 on ``sns_clk``,
+in proportion to the flop counts, so that chain lengths stay within about 10% of each
+other. No chain ends on the first stage of a synchronizer. In test mode the reset
+synchronizers pass their inputs through, so the tester controls both resets.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper.
+They enable the FIFO entries, the equivalence table, the lamp boxes, the configuration
+registers and the tracker state. Their test enable is ``scan_en``, so gated flops shift
+like the others.
+
+Sizing
+------
+
+The blob capacity (labels and tracks) is the sizing parameter. It is planned at 128,
+and 96 to 128 is accepted. It sets the equivalence table, the free and live masks, the
+track-valid vector and the tracker's loops, which together differ by about 850 cells
+from one end of the range to the other. After the first synthesis the capacity is set
+within that range to bring the placed count nearest 36,000 cells. If the count is
+still off, the planned size is corrected, and nothing is padded or cut.
+
+Floorplan
+---------
+
+Utilization is counted as the floorplan step and sign-off count it, standard-cell area
+plus macro area over the whole core. The starting utilization, after synthesis and the
+scan-flop swap and before placement, is 45%.
+
+==========  ==================================  ===================  ===========
+Macros      Kit cell                            Size (um)            Area (mm2)
+==========  ==================================  ===================  ===========
+A0 to A3    sky130_sram_1kbyte_1rw1r_8x1024_8   455.30 x 446.46      4 x 0.203
+B0 to B2    sky130_sram_2kbyte_1rw1r_32x512_8   683.10 x 416.54      3 x 0.285
+C0, C1      sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.50      2 x 0.191
+==========  ==================================  ===================  ===========
+
+The macros take 2.048 mm2. With about 0.43 mm2 of cells the core is
+(0.43 + 2.048) / 0.45 = 5.51 mm2, and the 3:2 outline is 2,874 x 1,916 um. Counting
+standard cells alone would give about 3.1 mm2, in which the nine macros cannot be
+placed with a channel at each pin side. The outline is fixed from the first
+synthesis's area and frozen with the RTL.
+
+The macros stand in two rows along the north and south edges, each 40 um from the
+edge. The macros have pins on all four sides, so they keep gaps to its neighbours. Each
+is oriented so that its read port faces the logic band between the rows, because the
+read data has only half a cycle, and its write port faces the edge channel, where
+write data can take an extra register. A few read-address bits (``addr1``) and the
+``clk0`` pin of the 32x256 macros sit on the far face. They are registered a cycle
+ahead and reach it through the gaps.
+
+======  ===============================  ===============================================  ==========
+Row     Macros, west to east             Orientation                                      Gaps
+======  ===============================  ===============================================  ==========
+north   B0, B1, C0, C1, then keep-out    B0, B1 as drawn (port 0 faces south), C0, C1     52 um
+                                         mirrored so that port 1 faces south
+south   A0, A1, A2, A3, B2               as drawn (port 1 faces north)                    72 um
+======  ===============================  ===============================================  ==========
+
+The north row holds 2 x 683.10 + 2 x 479.78 = 2,325.8 um of macros, the 40 um channel
+and the 300 um keep-out, which leaves 208 um for four gaps, 52 um each. At 0.40 mm2 of
+cells the core narrows to 2,857 um and the gaps to 48 um. The south row holds
+4 x 455.30 + 683.10 = 2,504.3 um between two 40 um channels, which leaves 290 um for
+four gaps, 72 um each. A gap must be at least 45 um wide, so that the side pins of
+both neighbours and the far-face wires can be routed through it. The logic band
+between the rows is 1,916 - 2 x 40 - 416.54 - 446.46 = 973 um high.
+
+The keep-out for the chip's process and temperature monitor is 300 x 300 um at the
+northeast corner and blocks placement and met1 to met3. It ends the north row. Data
+flows west to east through the band. The FIFO sits at the west edge, the merge lanes
+between the aligner and B0 and B1, the labeler between A3 and C0 and C1, and the
+tracker between B2 and C0 and C1. The pixel output runs along the band to the east
+edge. The sensor pins are placed on the west edge within the band, the pixel pins on
+the east edge below the keep-out, and the descriptor, clock, reset and test pins on
+the south edge (Integration notes for lamp_detector, section Pin edges).
+
+Signals route on met1 to met4. Met5 carries power and the clock trunks only.
+
+Power grid
+----------
+
+The grid has met1 follow-pin rails, met4 vertical straps 1.6 um wide at 56 um pitch,
+and met5 horizontal straps 3.2 um wide at 100 um pitch for each net across the whole
+core. VDD and VSS straps alternate every 50 um on met5. The met5 straps also connect
+to the met4 ``vccd1`` and ``vssd1`` pins of each SRAM. Met4 and met5 pass over the
+keep-out, which blocks only met1 to met3. The supply pins are the met5 strap ends on
+the west and east edges, and sign-off feeds the grid at those points.
+
+The static drop limit is 3% of the supply on each rail, 54 mV at 1.8 V. The nine SRAMs
+are assumed to draw 4 mW each (36 mW), and the logic about 30 mW, which makes about
+37 mA. About 19 met5 straps per net share it, about 2 mA each. A strap across the
+2,874 um core has 0.0285 x 2,874 / 3.2 = 26 ohm from end to end. Fed at both ends and
+loaded evenly, it drops most at the middle, 2 mA x 26 ohm / 8 = 6 mV. The met4 straps
+and the rails add to this estimate, which the workload run's activity will replace.
+
+Clock structure
+---------------
+
+Each clock has a trunk from its root buffer through the first buffer level, routed on
+met4 and met5 under a non-default rule of double width and spacing. The estimates
+below take about 0.16 fF per um for such a wire with its neighbours. At the slow
+corner a ``clkbuf_16`` reaches about 0.58 ns at 381 fF, so no trunk driver may carry
+more than 0.3 pF, which keeps each segment near 0.46 ns and under the 0.5 ns clock
+limit.
+
+============================  ================================  =========  ==========
+Segment                       Route                             Length     Load
+============================  ================================  =========  ==========
+core_clk root to first level  met4 rise from the south pin      973 um     160 fF
+                              through the A2 and A3 gap
+first level to second level   met5 branch east or west along    1,450 um   240 fF
+(one of two)                  the band's centreline
+============================  ================================  =========  ==========
+
+The ``core_clk`` root (``clkbuf_16``) stands at the pin in the south channel, so the
+port net on the chip's driver stays short. It drives only the rise to the band's
+centreline. There each buffer of a first-level pair drives one met5 branch, east or west, to the
+second-level buffers, from which the tree builder starts. The met5 branches run midway
+between two power straps. The SRAM clock pins hang on the register tree of their
+region, so that the read data's half cycle is not lost to a separate macro tree.
+
+``sns_clk`` enters on the west edge with its data. Its root and first level serve the
+ungated capture register near the pins, whose clock insertion stays at or below 1.0 ns
+at the slow corner. With the 1.0 ns minimum input delay, hold at the capture register
+then needs only the short path from the pins, not delay cells on each input. A gated
+insertion of about 1.95 ns would fail hold by about 0.4 ns on all sensor inputs. The
+FIFO entries are written from the capture register through their clock gates, within
+a full ``sns_clk`` cycle.
+
+A report read from the routed database gives each trunk segment's layers, width,
+spacing, load and slow-corner transition. Each segment must lie on met4 or met5 at
+double width and spacing, with its transition under 0.5 ns.
+
+Throughput and tracking figures
+-------------------------------
+
+The testbench prints two figures, which the sign-off goals read.
+
+===================  ===========================================================  ===============
+Figure               Measured                                                     Bound
+===================  ===========================================================  ===============
+pixels_per_cycle     Merged pixels per core cycle from the first to the last      at least 1.98
+                     output beat of a line that begins with a backlog, built by
+                     holding ``pix_ready`` low within the stall budget, with
+                     ``pix_ready`` high afterwards.
+tracking_cycles      Core cycles from a frame's last pixel handshake to its       at most 49,500
+                     frame summary with ``desc_ready`` high, worst frame of the
+                     run.
+===================  ===========================================================  ===============
+
+The bound of 1.98 pixels per cycle is 148.5 Mpix/s at 75 MHz, and a design without
+bubbles gives 2.00. The core drains faster than the sensor fills, so the FIFO runs
+empty within a line, and a count over a whole line without a backlog would fall on
+either side of 1.98 by chance. The workload also runs whole frames at the 1080p60
+raster (2,200 x 1,125) with ``pix_ready`` high and checks that pixels out equal pixels
+in, with the overflow flag clear.

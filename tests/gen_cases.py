@@ -1,0 +1,933 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+import time
+from dataclasses import dataclass, replace
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import lamp_model as model  # noqa: E402
+
+CASES_DIR = ROOT / "tests" / "cases"
+BEAT_LIMIT = 150_000
+SIZE_LIMIT = 25_000_000
+SENTINEL_IDLE = 0xFFFF
+HBLANK = 8
+REGISTER_BITS = {
+    model.FRAME_WIDTH: 0x7FF,
+    model.FRAME_HEIGHT: 0x7FF,
+    model.BLACK_LEVEL: 0xFFFFFF,
+    model.EXPOSURE_RATIO: 0xFFF,
+    model.KNEE: 0xFFFF,
+    model.SATURATION: 0xFFF,
+    model.PULSE_SHIFT: 0xF,
+    model.BLOB_THRESHOLD: 0x3FFFFF,
+    model.TRACKING: 0x1FFFFF,
+}
+BLANK_MARGIN = 64
+MASK64 = (1 << 64) - 1
+
+
+# random numbers
+
+class Noise:
+    # splitmix64 on a counter in integer arithmetic, so the cases do not depend
+    # on the NumPy version
+    def __init__(self, seed):
+        self.seed = np.uint64((seed * 0x9E3779B97F4A7C15 + 0x632BE59BD9B4E019) & MASK64)
+        self.counter = 0
+
+    def bits(self, count):
+        index = np.arange(self.counter, self.counter + count, dtype=np.uint64)
+        self.counter += count
+        with np.errstate(over="ignore"):
+            z = index * np.uint64(0x9E3779B97F4A7C15) + self.seed
+            z = (z ^ (z >> np.uint64(30))) * np.uint64(0xBF58476D1CE4E5B9)
+            z = (z ^ (z >> np.uint64(27))) * np.uint64(0x94D049BB133111EB)
+            return z ^ (z >> np.uint64(31))
+
+    def integers(self, low, high, shape=None):
+        count = 1 if shape is None else int(np.prod(shape))
+        values = (self.bits(count) >> np.uint64(11)) % np.uint64(high - low)
+        values = values.astype(np.int64) + low
+        return int(values[0]) if shape is None else values.reshape(shape)
+
+    def chance(self, probability, shape=None):
+        scale = 1 << 24
+        return self.integers(0, scale, shape) < int(probability * scale)
+
+    def shuffle(self, items):
+        items = list(items)
+        for index in range(len(items) - 1, 0, -1):
+            other = self.integers(0, index + 1)
+            items[index], items[other] = items[other], items[index]
+        return items
+
+    def level(self, low, high):
+        # roughly even in log scale
+        exponent = self.integers(0, 1 << 16) / (1 << 16)
+        return int(low * (high / low) ** exponent)
+
+
+# scenes
+
+def exact_pixels(value, config):
+    key = (value, config.black_lpd, config.black_spd, config.exposure_ratio,
+           config.knee_start, config.knee_width, config.saturation, config.pulse_shift)
+    if key not in EXACT_CACHE:
+        EXACT_CACHE[key] = find_exact_pixels(value, config)
+    return EXACT_CACHE[key]
+
+
+def find_exact_pixels(value, config):
+    # full-blend pixels carry the bulk of the sum and linear pixels below the
+    # knee carry the rest
+    black_lpd, black_spd = config.black_lpd, config.black_spd
+    blend = 4095 - black_lpd - config.knee_start >= 1 << min(config.knee_width, 8)
+    linear_limit = min(config.knee_start, 4095 - black_lpd)
+    top = 4095 - black_spd
+
+    def s_of(u):
+        return (u * config.exposure_ratio) >> 4
+
+    lpd, spd = [], []
+    remaining = value
+    for index in range(4):
+        if remaining > linear_limit * (4 - index) and blend:
+            u = min(top, remaining * 16 // max(config.exposure_ratio, 1))
+            while u > 0 and s_of(u) > remaining:
+                u -= 1
+            while u < top and s_of(u + 1) <= remaining:
+                u += 1
+            lpd.append(4095)
+            spd.append(black_spd + u)
+            remaining -= s_of(u)
+        else:
+            t = min(remaining, linear_limit)
+            lpd.append(black_lpd + t)
+            spd.append(black_spd)
+            remaining -= t
+    merged, _, pulsed = model.merge_pixels(lpd, spd, config)
+    if remaining or int(merged.sum()) != value or pulsed.any():
+        raise ValueError(f"binned sum {value} is not reachable with this configuration")
+    return lpd, spd
+
+
+EXACT_CACHE = {}
+
+
+class Scene:
+    def __init__(self, config, noise, background=200, spread=24):
+        self.config = replace(config)
+        self.noise = noise
+        rows, columns = config.height, config.width
+        self.radiance = np.full((rows, columns), background, dtype=np.int64)
+        if spread:
+            self.radiance += noise.integers(-spread, spread + 1, (rows, columns))
+        self.lpd = np.full((rows, columns), -1, dtype=np.int64)
+        self.spd = np.full((rows, columns), -1, dtype=np.int64)
+
+    @property
+    def columns(self):
+        return self.config.width // 2
+
+    @property
+    def rows(self):
+        return self.config.height // 2
+
+    def fill(self, x, y, width, height, level):
+        area = np.s_[y:y + height, x:x + width]
+        self.radiance[area] = level
+        self.lpd[area] = -1
+        self.spd[area] = -1
+
+    def blob(self, x, y, width, height, level):
+        self.fill(2 * x, 2 * y, 2 * width, 2 * height, level)
+
+    def pattern(self, x, y, rows, level):
+        for dy, row in enumerate(rows):
+            for dx, mark in enumerate(row):
+                if mark == "#":
+                    self.blob(x + dx, y + dy, 1, 1, level)
+
+    def raw(self, x, y, width, height, lpd, spd):
+        area = np.s_[y:y + height, x:x + width]
+        self.lpd[area] = lpd
+        self.spd[area] = spd
+
+    def exact(self, x, y, value):
+        lpd, spd = exact_pixels(value, self.config)
+        for index, (dx, dy) in enumerate(((0, 0), (1, 0), (0, 1), (1, 1))):
+            self.raw(2 * x + dx, 2 * y + dy, 1, 1, lpd[index], spd[index])
+
+    def lamp(self, x, y, width, height, code):
+        value = model.code_value(code)
+        for dy in range(height):
+            for dx in range(width):
+                self.exact(x + dx, y + dy, value)
+
+    def pulse(self, x, y, width, height, level):
+        # the short exposure sees a pulse that the long one missed
+        config = self.config
+        spd = min(config.black_spd + (level * 16) // max(config.exposure_ratio, 1), 4095)
+        self.raw(x, y, width, height, config.black_lpd + 8, spd)
+
+    def raw_frame(self):
+        config = self.config
+        level = np.maximum(self.radiance, 0)
+        lpd = np.minimum(config.black_lpd + level, 4095)
+        spd = np.minimum(config.black_spd + (level * 16) // max(config.exposure_ratio, 1), 4095)
+        lpd = np.where(self.lpd >= 0, self.lpd, lpd)
+        spd = np.where(self.spd >= 0, self.spd, spd)
+        return lpd, spd
+
+    def sensor_lines(self, extra=0):
+        # Output line r pairs the LPD of sensor line r with the SPD of line r + 1.
+        # The unused halves get random data.
+        lpd, spd = self.raw_frame()
+        columns = self.config.width
+        filler = self.noise.integers(0, 4096, (2 + 2 * extra, columns))
+        lpd_lines = np.vstack([lpd, filler[:1 + extra]])
+        spd_lines = np.vstack([filler[1 + extra:2 + extra], spd, filler[2 + extra:]])
+        return lpd_lines, spd_lines
+
+
+# stimulus
+
+@dataclass
+class Span:
+    first: int
+    last: int
+    follows: bool
+
+
+class Stream:
+    def __init__(self, noise):
+        self.noise = noise
+        self.beats = []
+        self.spans = []
+        self.config = model.Config()
+
+    def write(self, address, data, idle=1, junk=False):
+        if junk:
+            # unused bits, fields and flags of a configuration beat must be ignored
+            data |= self.noise.integers(0, 1 << 24) & ~REGISTER_BITS.get(address, 0)
+        self.config.write(address, data)
+        beat = model.config_beat(address, data, idle)
+        if junk:
+            values = self.noise.integers(0, 4096, 8).tolist()
+            beat.lpd = (address | (values[0] & 0xF00),) + tuple(values[1:4])
+            beat.spd = beat.spd[:2] + tuple(values[4:6])
+            beat.frame_start, beat.frame_end, beat.line_start, beat.line_end = (
+                bool(values[6] >> bit & 1) for bit in range(4)
+            )
+        self.beats.append(beat)
+
+    def configure(self, junk=False, **values):
+        old = self.config.registers()
+        new = replace(self.config, **values).registers()
+        for address in sorted(new):
+            if new[address] != old[address]:
+                self.write(address, new[address], junk=junk)
+
+    def scene(self, **options):
+        return Scene(self.config, self.noise, **options)
+
+    def frame(self, scene, lines=None, frame_end=True, short_last=None, long_line=None,
+              gaps=None, follows=False, start_idle=1, writes=None):
+        config = scene.config
+        width, height = config.width, config.height
+        count = height + 1 if lines is None else lines
+        extra = max(count - height - 1, 0)
+        lpd_lines, spd_lines = scene.sensor_lines(extra)
+        writes = writes or {}
+        first = len(self.beats)
+
+        for line in range(count):
+            beats = width // 4
+            if long_line is not None and long_line[0] == line:
+                beats += long_line[1]
+            if short_last is not None and line == count - 1:
+                beats = short_last
+            lpd = lpd_lines[line]
+            spd = spd_lines[line]
+            if 4 * beats > width:
+                padding = self.noise.integers(0, 4096, (2, 4 * beats - width))
+                lpd = np.concatenate([lpd, padding[0]])
+                spd = np.concatenate([spd, padding[1]])
+
+            for beat in range(beats):
+                for address, data in writes.get((line, beat), []):
+                    self.write(address, data, idle=HBLANK if beat == 0 else 1, junk=True)
+                if beat == 0 and line == 0:
+                    idle = HBLANK if follows else start_idle
+                elif beat == 0:
+                    idle = HBLANK
+                else:
+                    idle = gaps(line, beat) if gaps else 0
+                last = beat == beats - 1
+                self.beats.append(model.Beat(
+                    idle=idle,
+                    frame_start=line == 0 and beat == 0,
+                    frame_end=frame_end and line == count - 1 and last,
+                    line_start=beat == 0,
+                    line_end=last,
+                    lpd=tuple(int(v) for v in lpd[4 * beat:4 * beat + 4]),
+                    spd=tuple(int(v) for v in spd[4 * beat:4 * beat + 4]),
+                ))
+        self.spans.append(Span(first, len(self.beats) - 1, follows))
+
+    def set_blanks(self, result):
+        # blank after each frame
+        if len(result.frames) != len(self.spans):
+            raise ValueError(f"{len(self.spans)} frames sent, {len(result.frames)} closed")
+        if self.spans and self.spans[-1].last != len(self.beats) - 1:
+            raise ValueError("beats after the last frame")
+        for index, span in enumerate(self.spans):
+            frame = result.frames[index]
+            required = 3000 + (frame.valid_tracks + 4) * (frame.live + 4) + BLANK_MARGIN
+            if index + 1 == len(self.spans):
+                if required > SENTINEL_IDLE:
+                    raise ValueError("final blank longer than the sentinel's idle field")
+                continue
+            following = self.spans[index + 1]
+            if following.follows:
+                continue
+            between = self.beats[span.last + 1:following.first + 1]
+            blank = sum(beat.idle for beat in between) + len(between) - 1
+            if blank < required:
+                self.beats[span.last + 1].idle += required - blank
+
+
+@dataclass
+class Case:
+    stream: Stream
+    overflow_frames: tuple = ()
+    check: object = None
+
+
+def summaries(result):
+    words = [word for word in result.descriptors if word >> 63]
+    return [
+        {
+            "frame": word >> 47 & 0xFFFF,
+            "live": word >> 39 & 0xFF,
+            "unlabeled": word >> 31 & 0xFF,
+            "lamps": word >> 23 & 0xFF,
+            "unmarked": word >> 15 & 0xFF,
+            "overflow": word >> 6 & 1,
+            "broken": word >> 5 & 1,
+        }
+        for word in words
+    ]
+
+
+def blob_words(result):
+    frames = []
+    current = []
+    for word in result.descriptors:
+        if word >> 63:
+            frames.append(current)
+            current = []
+        else:
+            current.append(word)
+    return frames
+
+
+def field(word, high, low):
+    return word >> low & ((1 << (high - low + 1)) - 1)
+
+
+def expect(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+# cases
+
+def case_basic():
+    noise = Noise(1)
+    stream = Stream(noise)
+    stream.configure(width=64, height=16, blob_threshold=8000)
+
+    for frame in range(3):
+        scene = stream.scene()
+        shift = frame % 2
+        scene.blob(0, 3 + shift, 2, 2, 30000)
+        scene.blob(29, 1, 3, 3, 12000 + 4000 * frame)
+        scene.blob(30, 2, 1, 1, 60000 - 10000 * frame)
+        scene.blob(10 + shift, 0, 4, 1, 2500)
+        scene.blob(18, 6, 3, 2, 50000)
+        scene.pattern(6 + frame, 4, ["#.", ".#"], 10000)
+        scene.blob(23, 3, 1, 1, 3500)
+        if frame == 2:
+            scene.blob(14, 4, 2, 1, 2200)
+        stream.frame(scene)
+
+    def check(result):
+        for summary in summaries(result):
+            expect(summary["live"] >= 6, "basic: a blob is missing")
+        first = blob_words(result)[0]
+        expect(any(field(w, 54, 45) == 0 for w in first), "basic: no blob on the left edge")
+        expect(any(field(w, 44, 35) == 31 for w in first), "basic: no blob on the right edge")
+        expect(any(field(w, 34, 25) == 0 for w in first), "basic: no blob on the top edge")
+        expect(any(field(w, 24, 15) == 7 for w in first), "basic: no blob on the bottom edge")
+
+    return Case(stream, check=check)
+
+
+def case_tracking():
+    noise = Noise(2)
+    stream = Stream(noise)
+    stream.configure(width=256, height=64, blob_threshold=65536)
+    slots = [(3 + 8 * (index % 16), 3 + 8 * (index // 16)) for index in range(64)]
+    order = noise.shuffle(range(40))
+    bright = [700 + order[index] for index in range(40)]
+    frames = 14
+
+    for frame in range(frames):
+        scene = stream.scene()
+        for index in range(30):
+            x, y = slots[index]
+            phase = (frame + index) % 2
+            scene.lamp(x, y, 2, 2, bright[index] if phase == 0 else bright[index] - 96)
+        for index in range(30, 40):
+            x, y = slots[index]
+            if (frame + index) % 2 == 0:
+                scene.lamp(x, y, 2, 2, bright[index])
+        for index in range(40, 46):
+            x, y = slots[index]
+            scene.lamp(x, y, 2, 2, 750 + index - 40)
+        for index in range(46, 50):
+            x, y = slots[index]
+            scene.lamp(x, y, 2, 2, 720 if (frame + index) % 2 == 0 else 680)
+        x, y = slots[50]
+        if frame < 4:
+            scene.lamp(x, y, 2, 2, 745)
+        x, y = slots[51]
+        if frame >= 6:
+            scene.lamp(x, y, 2, 2, 742)
+        x, y = slots[52]
+        scene.lamp(x + (0, 1, 2, 1, 0, -1, -2, -1)[frame % 8], y, 2, 2, 730)
+        stream.frame(scene)
+
+    def check(result):
+        table = summaries(result)
+        for summary in table[5:]:
+            expect(summary["lamps"] == 40 and summary["unmarked"] == 8,
+                   f"tracking: frame {summary['frame']} has {summary['lamps']} lamps, "
+                   f"{summary['unmarked']} unmarked")
+        last = result.frames[-1]
+        lamp_pixels = sum(
+            bin(word >> 40 & 3).count("1") for word in result.pairs[-last.pairs:]
+        )
+        expect(lamp_pixels == 32 * 16, f"tracking: {lamp_pixels} lamp pixels in the last frame")
+        expect(all(not (word >> 40 & 3) for word in result.pairs[:result.frames[0].pairs]),
+               "tracking: lamp bits in the first frame")
+
+    return Case(stream, check=check)
+
+
+def u_shape(scene, x, y, level):
+    scene.pattern(x, y, ["#.#", "#.#", "###"], level)
+
+
+def case_capacity():
+    noise = Noise(3)
+    stream = Stream(noise)
+    level = 40000
+
+    # 65 stacked U's and probe dots
+    stream.configure(width=256, height=32)
+    scene = stream.scene()
+    count = 0
+    for band in range(3):
+        for column in range(31):
+            if count == 65:
+                break
+            u_shape(scene, 4 * column, 4 * band, level)
+            count += 1
+        scene.blob(126, 4 * band + 3, 1, 1, level)
+    stream.frame(scene)
+
+    # 96 blobs with 33 U's
+    scene = stream.scene()
+    for column in range(31):
+        u_shape(scene, 4 * column, 0, level)
+    for column in range(2):
+        u_shape(scene, 4 * column, 4, level)
+    for column in range(30):
+        scene.blob(8 + 4 * column, 4, 3, 2, level)
+    for column in range(32):
+        scene.blob(4 * column, 8, 3, 2, level + 1000 * (column % 7))
+    scene.blob(60, 12, 2, 2, level)
+    stream.frame(scene)
+
+    # staircase comb
+    # One tooth closes in each row, and the dots take the freed labels.
+    stream.configure(height=128)
+    scene = stream.scene()
+    teeth = 60
+    for tooth in range(teeth):
+        scene.blob(2 * tooth, 0, 1, tooth + 2, level)
+        if tooth + 1 < teeth:
+            scene.blob(2 * tooth + 1, tooth + 1, 1, 1, level)
+    for row in range(3, 64, 3):
+        scene.blob(124 + (row % 2) * 2, row, 1, 1, level + 100 * row)
+    stream.frame(scene)
+
+    # combs closing in one row
+    stream.configure(height=32)
+    scene = stream.scene()
+    for tooth in range(64):
+        scene.blob(2 * tooth, 0, 1, 6, level)
+    scene.blob(0, 6, 128, 1, level)
+    scene.blob(0, 9, 128, 1, level)
+    for tooth in range(64):
+        scene.blob(2 * tooth, 10, 1, 4, level)
+    stream.frame(scene)
+
+    # more blobs than labels
+    scene = stream.scene()
+    for index in range(140):
+        scene.blob(2 * (index % 64), 2 * (index // 64), 1, 1, level + 50 * index)
+    stream.frame(scene)
+    scene = stream.scene()
+    for index in range(64 * 8):
+        scene.blob(2 * (index % 64), 2 * (index // 64), 1, 1, level)
+    stream.frame(scene)
+
+    def check(result):
+        table = summaries(result)
+        expect(table[0]["live"] == 65 + 3 and table[0]["unlabeled"] == 0, f"capacity: U frame {table[0]}")
+        expect(table[1]["live"] == 96 and table[1]["unlabeled"] == 0, f"capacity: 96 frame {table[1]}")
+        expect(table[2]["live"] == 1 + 21 and table[2]["unlabeled"] == 0, f"capacity: comb {table[2]}")
+        expect(table[3]["live"] == 2, f"capacity: classic comb {table[3]}")
+        expect(table[4]["live"] == 128 and table[4]["unlabeled"] == 12, f"capacity: 140 dots {table[4]}")
+        expect(table[5]["live"] == 128 and table[5]["unlabeled"] == 255, f"capacity: 512 dots {table[5]}")
+        expect(result.frames[2].merges == teeth - 1, "capacity: comb merges")
+
+    return Case(stream, check=check)
+
+
+PEAK_SUMS = [
+    63, 64, 65, 127, 128, 129, 191, 192, 255, 256, 8191, 8192, 65535, 65536,
+    1048575, 1048576, 2097151, 2097152, 4192256,
+]
+
+
+def case_codes():
+    noise = Noise(4)
+    stream = Stream(noise)
+
+    # saturated frame over the area limit
+    stream.configure(width=320, height=256)
+    scene = stream.scene()
+    scene.raw(0, 0, 320, 256, 4095, 2000)
+    scene.raw(100, 60, 6, 4, 4095, 4095)
+    stream.frame(scene)
+
+    # lamps on and across the binning grid
+    stream.configure(width=64, height=16)
+    scene = stream.scene()
+    scene.fill(8, 4, 4, 4, 50000)
+    scene.fill(25, 9, 4, 4, 50000)
+    scene.fill(50, 3, 1, 1, 20000)
+    stream.frame(scene)
+
+    # peak code limits
+    stream.configure(black_lpd=64, black_spd=0, exposure_ratio=0xFFF, blob_threshold=63)
+    scene = stream.scene(background=0, spread=0)
+    scene.raw(2, 2, 1, 1, 64, 1)
+    slots = [(x, y) for y in (3, 5, 7) for x in range(1, 32, 2)]
+    for (x, y), value in zip(slots, PEAK_SUMS + [62]):
+        scene.exact(x, y, value)
+    stream.frame(scene)
+
+    # area codes
+    areas = [1, 2, 3, 4, 5, 7, 8, 9, 15, 16, 17, 31, 32, 33, 63, 64, 65, 127, 128, 129, 255, 256, 257, 1000]
+    stream.configure(black_lpd=64, black_spd=64, exposure_ratio=0x100, blob_threshold=65536,
+                     width=256, height=80)
+    scene = stream.scene()
+    x, y, band = 0, 0, 0
+    for area in areas:
+        width = min(area, 16 if area < 1000 else 40)
+        height = -(-area // width)
+        if x + width > scene.columns:
+            x, y, band = 0, y + band + 1, 0
+        for index in range(area):
+            scene.blob(x + index % width, y + index // width, 1, 1, 20000 + 7 * index)
+        x += width + 1
+        band = max(band, height)
+    if y + band > scene.rows:
+        raise ValueError("area blobs do not fit")
+    stream.frame(scene)
+
+    def check(result):
+        saturated = blob_words(result)[0]
+        expect(len(saturated) == 1 and field(saturated[0], 4, 0) == 14, "codes: area saturation")
+        expect(field(saturated[0], 44, 35) == 159 and field(saturated[0], 24, 15) == 127,
+               "codes: saturated box")
+        limits = blob_words(result)[2]
+        peaks = sorted(field(word, 14, 5) for word in limits)
+        wanted = sorted([0] + [model.peak_code(v) for v in PEAK_SUMS])
+        expect(peaks == wanted, f"codes: peak codes {peaks}")
+        expect(max(peaks) == 1023, "codes: largest code")
+        area_codes = sorted(field(word, 4, 0) for word in blob_words(result)[3])
+        expect(area_codes == sorted(model.area_code(a) for a in areas), f"codes: area codes {area_codes}")
+
+    return Case(stream, check=check)
+
+
+def random_blobs(scene, noise, count, low, high, pulses=0):
+    for _ in range(count):
+        width = noise.integers(1, 6)
+        height = noise.integers(1, 5)
+        x = noise.integers(0, max(scene.columns - width, 1))
+        y = noise.integers(0, max(scene.rows - height, 1))
+        level = noise.level(low, high)
+        if noise.chance(0.3):
+            mask = noise.chance(0.7, (height, width))
+            for dy in range(height):
+                for dx in range(width):
+                    if mask[dy, dx]:
+                        scene.blob(x + dx, y + dy, 1, 1, level)
+        elif noise.chance(0.3):
+            scene.fill(2 * x + noise.integers(0, 2), 2 * y + noise.integers(0, 2),
+                       2 * width - 1, 2 * height - 1, level)
+        else:
+            scene.blob(x, y, width, height, level)
+    for _ in range(pulses):
+        x = noise.integers(0, scene.config.width)
+        y = noise.integers(0, scene.config.height)
+        scene.pulse(x, y, 1, 1, noise.level(2000, 60000))
+
+
+def r7_patterns(scene, level):
+    # merge just before a gap, then pixels whose neighbours hold the absorbed label
+    places = []
+    variants = [
+        (["#.###", ".#.#."], 1, 1),
+        (["#.###", ".###."], 1, 1),
+        (["#.##.#", ".#.##."], 1, 1),
+        ([".....#", "###..#", "...###"], 4, 2),
+        (["#.##", ".#.#"], 1, 1),
+    ]
+    for index in range(30):
+        rows, merge_x, merge_y = variants[index % len(variants)]
+        x = 10 * (index % 12) + (1 - merge_x) % 2
+        y = 1 + 5 * (index // 12)
+        scene.pattern(x, y, rows, level + 500 * index)
+        places.append((x + merge_x, y + merge_y))
+    return places
+
+
+def case_gaps():
+    noise = Noise(5)
+    stream = Stream(noise)
+    stream.configure(width=256, height=64, blob_threshold=20000)
+
+    def random_gaps(line, beat):
+        if noise.chance(0.08):
+            return noise.integers(20, 41)
+        if noise.chance(0.25):
+            return noise.integers(1, 7)
+        return 0
+
+    for frame in range(5):
+        scene = stream.scene()
+        random_blobs(scene, noise, 40, 6000, 200000, pulses=20)
+        stream.frame(scene, gaps=random_gaps)
+
+    lengths = [1, 2, 3, 4, 6, 8, 12, 16]
+    for frame in range(2):
+        scene = stream.scene()
+        places = r7_patterns(scene, 30000)
+        gap_at = {}
+        for index, (x, y) in enumerate(places):
+            # binned (x, y) completes in sensor line 2y + 2, beat x // 2
+            gap_at[(2 * y + 2, x // 2 + 1)] = lengths[(index + frame) % len(lengths)]
+        stream.frame(scene, gaps=lambda line, beat: gap_at.get((line, beat), 0))
+
+    def check(result):
+        expect(all(frame.merges > 0 for frame in result.frames[5:]), "gaps: no merges in the R7 frames")
+        expect(result.frames[5].live == 30, f"gaps: R7 frame has {result.frames[5].live} blobs")
+
+    return Case(stream, check=check)
+
+
+def case_config():
+    noise = Noise(6)
+    stream = Stream(noise)
+
+    # blobs on every edge and corner
+    stream.configure(width=128, height=32, blob_threshold=30000, junk=True)
+    stream.write(0x09, 0xFFFFFF, junk=True)
+    stream.write(0xFF, 0x000010, junk=True)
+    scene = stream.scene()
+    scene.blob(0, 0, 2, 1, 40000)
+    scene.blob(30, 0, 3, 2, 40000)
+    scene.blob(63, 0, 1, 1, 40000)
+    scene.blob(0, 7, 1, 3, 40000)
+    scene.blob(62, 6, 2, 4, 40000)
+    scene.blob(0, 15, 1, 1, 40000)
+    scene.blob(20, 14, 5, 2, 40000)
+    scene.blob(63, 15, 1, 1, 40000)
+    stream.frame(scene)
+
+    # new coefficients, bottom-edge blob
+    stream.configure(black_lpd=100, black_spd=80, exposure_ratio=0x0C0, knee_start=2000, knee_width=6,
+                     junk=True)
+    scene = stream.scene(background=300)
+    scene.blob(20, 15, 5, 1, 40000)
+    scene.blob(40, 6, 4, 4, 3000)
+    scene.fill(80, 13, 6, 6, 2600)
+    stream.frame(scene, start_idle=0)
+
+    # top-edge blob under the last bottom one
+    stream.configure(blob_threshold=9000, pulse_shift=0, saturation=3900, junk=True)
+    scene = stream.scene(background=300)
+    scene.blob(20, 0, 5, 1, 40000)
+    scene.blob(40, 6, 4, 4, 3000)
+    scene.pulse(90, 20, 2, 2, 30000)
+    stream.frame(scene, start_idle=0)
+
+    # wide frame leaving stale labels
+    stream.configure(width=1920, height=4, knee_width=0, saturation=3500, pulse_shift=3, junk=True)
+    scene = stream.scene(background=300)
+    scene.blob(956, 0, 4, 2, 40000)
+    scene.blob(30, 1, 4, 1, 40000)
+    scene.blob(500, 0, 1, 2, 2800)
+    stream.frame(scene)
+
+    # narrow frame, tracking changed mid-frame
+    stream.configure(width=64, height=16, knee_width=12, blob_threshold=12000, saturation=4032,
+                     pulse_shift=2, black_lpd=64, black_spd=64, exposure_ratio=0x100,
+                     knee_start=3072, junk=True)
+    tracking = model.Config(match_margin=0, alternation_step=10, alternation_count=1).registers()
+    scene = stream.scene()
+    scene.blob(31, 0, 1, 3, 40000)
+    scene.blob(28, 5, 4, 1, 40000)
+    scene.blob(30, 0, 1, 1, 40000)
+    scene.blob(5, 3, 2, 2, 40000)
+    stream.frame(scene, writes={
+        (6, 0): [(model.TRACKING, tracking[model.TRACKING])],
+        (9, 7): [(model.FRAME_WIDTH, 16), (0x80, 0x123)],
+    })
+    stream.write(model.FRAME_WIDTH, 64, junk=True)
+
+    # alternating lamp under the new tracking settings
+    for frame in range(4):
+        scene = stream.scene()
+        scene.lamp(5, 3, 2, 2, 600 if frame % 2 else 690)
+        scene.blob(31, 0, 1, 3, 40000)
+        scene.blob(28 - frame, 5, 4, 1, 40000)
+        stream.frame(scene)
+
+    def check(result):
+        sizes = [(frame.width, frame.height) for frame in result.frames]
+        expect(sizes[3] == (1920, 4) and sizes[4] == (64, 16), f"config: sizes {sizes}")
+        expect(any(summary["lamps"] for summary in summaries(result)[6:]), "config: lamp not flagged")
+        tops = [field(word, 34, 25) for word in blob_words(result)[2]]
+        expect(0 in tops, "config: no top-edge blob")
+
+    return Case(stream, check=check)
+
+
+def case_broken():
+    noise = Noise(7)
+    stream = Stream(noise)
+    stream.configure(width=64, height=16, blob_threshold=20000, alternation_count=2)
+    kinds = [
+        "good", "good", "fewer", "good", "more", "good", "no_end", "partial", "follow",
+        "short", "good", "long", "good", "good",
+    ]
+    broken_kinds = {"fewer", "partial", "short", "long"}
+    good = 0
+    for kind in kinds:
+        scene = stream.scene()
+        scene.lamp(3, 1, 2, 2, 700 if good % 2 == 0 else 600)
+        scene.blob(20, 2, 3, 2, 40000)
+        if kind in broken_kinds:
+            scene.blob(12, 1, 2, 1, 40000)
+        else:
+            scene.blob(27, 5, 2, 2, 40000)
+        options = {}
+        if kind == "fewer":
+            options = {"lines": 16 // 2 + 1}
+        elif kind == "more":
+            options = {"lines": 16 + 3}
+        elif kind == "no_end":
+            options = {"frame_end": False}
+        elif kind == "partial":
+            options = {"lines": 7, "frame_end": False}
+        elif kind == "follow":
+            options = {"follows": True}
+        elif kind == "short":
+            options = {"short_last": 6}
+        elif kind == "long":
+            options = {"long_line": (5, 3)}
+        stream.frame(scene, **options)
+        if kind not in broken_kinds:
+            good += 1
+
+    def check(result):
+        flags = [frame.broken for frame in result.frames]
+        expect(flags == [kind in broken_kinds for kind in kinds], f"broken: flags {flags}")
+        for frame, kind in zip(result.frames, kinds):
+            if kind in broken_kinds:
+                expect(frame.descriptors == 1, f"broken: frame {frame.index} sent blob descriptors")
+        expect(summaries(result)[-1]["lamps"] == 1, "broken: lamp lost across broken frames")
+
+    return Case(stream, check=check)
+
+
+def case_random():
+    noise = Noise(8)
+    stream = Stream(noise)
+    for frame in range(8):
+        background = noise.integers(0, 800)
+        spread = noise.integers(0, 200)
+        black_lpd = noise.integers(0, 257)
+        floor = 4 * (background + spread)
+        stream.configure(
+            width=4 * noise.integers(4, 65),
+            height=2 * noise.integers(2, 33),
+            black_lpd=black_lpd,
+            black_spd=noise.integers(0, 257),
+            exposure_ratio=noise.integers(0, 4096) if noise.chance(0.2) else noise.integers(16, 1024),
+            knee_start=noise.integers(0, 4096),
+            knee_width=noise.integers(0, 16),
+            saturation=noise.integers(black_lpd + background + spread + 100, 4096),
+            pulse_shift=noise.integers(0, 16),
+            blob_threshold=noise.level(floor + 200, max(4 * floor, 400000)),
+            match_margin=noise.integers(0, 13),
+            alternation_step=noise.integers(0, 150),
+            alternation_count=noise.integers(0, 8),
+        )
+        scene = stream.scene(background=background, spread=spread)
+        random_blobs(scene, noise, noise.integers(5, 50), 500, 300000, pulses=noise.integers(0, 30))
+        stream.frame(scene)
+    return Case(stream)
+
+
+def case_many():
+    noise = Noise(9)
+    stream = Stream(noise)
+    stream.configure(width=256, height=128, blob_threshold=30000)
+    sizes = [(noise.integers(1, 5), noise.integers(1, 4)) for _ in range(100)]
+    levels = [noise.level(40000, 250000) for _ in range(100)]
+    for frame in range(6):
+        scene = stream.scene()
+        for index in range(100):
+            x = 4 + 12 * (index % 10) + noise.integers(-1, 2)
+            y = 2 + 6 * (index // 10) + noise.integers(-1, 2)
+            width, height = sizes[index]
+            level = levels[index] if index % 5 or frame % 2 else levels[index] // 4
+            scene.blob(max(x, 0), max(y, 0), width, height, level)
+        stream.frame(scene)
+
+    def check(result):
+        expect(all(frame.live == 100 for frame in result.frames), "many: not 100 blobs per frame")
+
+    return Case(stream, check=check)
+
+
+def case_overflow():
+    noise = Noise(10)
+    stream = Stream(noise)
+    stream.configure(width=64, height=32, blob_threshold=20000, alternation_count=2)
+    for frame in range(4):
+        scene = stream.scene()
+        scene.blob(4, 3, 3, 2, 40000)
+        scene.blob(20 + frame, 9, 2, 3, 40000)
+        scene.lamp(26, 2, 2, 2, (700, 600, 600, 700)[frame])
+        scene.blob(31, 14, 1, 2, 40000)
+        stream.frame(scene)
+
+    def check(result):
+        table = summaries(result)
+        expect(table[1]["overflow"] and table[1]["broken"], "overflow: frame 1 not marked")
+        expect(result.frames[1].pairs == 0, "overflow: frame 1 pairs listed")
+        expect(not table[2]["broken"] and not table[3]["broken"], "overflow: later frames broken")
+
+    return Case(stream, overflow_frames=(1,), check=check)
+
+
+CASES = {
+    "basic": case_basic,
+    "tracking": case_tracking,
+    "capacity": case_capacity,
+    "codes": case_codes,
+    "gaps": case_gaps,
+    "config": case_config,
+    "broken": case_broken,
+    "random": case_random,
+    "many": case_many,
+    "overflow": case_overflow,
+}
+
+
+def build(name):
+    case = CASES[name]()
+    stream = case.stream
+    result = model.run_model(stream.beats, case.overflow_frames)
+    stream.set_blanks(result)
+    if len(stream.beats) > BEAT_LIMIT:
+        raise ValueError(f"{name}: {len(stream.beats)} beats, over {BEAT_LIMIT}")
+    if case.check:
+        case.check(result)
+    files, _ = model.case_files(name, stream.beats, case.overflow_frames, result)
+    return files, result
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Build the lamp_detector test cases.")
+    parser.add_argument("names", nargs="*", help="cases to build (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="directory of case directories")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing them")
+    args = parser.parse_args(argv)
+
+    names = args.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+
+    start = time.monotonic()
+    failed = False
+    total = 0
+    print(f"{'case':10} {'frames':>6} {'beats':>8} {'pairs':>8} {'descriptors':>11} {'bytes':>10}")
+    for name in names:
+        try:
+            files, result = build(name)
+        except (AssertionError, ValueError, model.ModelError) as error:
+            print(f"{name}: {error}", file=sys.stderr)
+            failed = True
+            continue
+        size = sum(len(text) for text in files.values())
+        total += size
+        print(f"{name:10} {len(result.frames):6} {result.beats:8} {len(result.pairs):8} "
+              f"{len(result.descriptors):11} {size:10}")
+        directory = args.out / name
+        if args.check:
+            for difference in model.compare_files(directory, files):
+                print(difference, file=sys.stderr)
+                failed = True
+        else:
+            directory.mkdir(parents=True, exist_ok=True)
+            for file_name, text in files.items():
+                (directory / file_name).write_text(text)
+    print(f"total {total} bytes in {time.monotonic() - start:.1f} s")
+    if total > SIZE_LIMIT:
+        print(f"case files exceed {SIZE_LIMIT} bytes", file=sys.stderr)
+        failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+import shutil
+import subprocess
+import sys
+import tempfile
+import traceback
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+import gen_cases  # noqa: E402
+import lamp_model as model  # noqa: E402
+from lamp_model import Blob, Config, ModelError  # noqa: E402
+
+
+def merged(lpd, spd, config=None):
+    values, saturated, pulsed = model.merge_pixels([lpd], [spd], config or Config())
+    return int(values[0]), bool(saturated[0]), bool(pulsed[0])
+
+
+def image(rows):
+    return np.array([[mark == "#" for mark in row] for row in rows], dtype=bool)
+
+
+def label(rows, capacity=model.CAPACITY):
+    foreground = image(rows)
+    return model.label_frame(foreground, np.zeros(foreground.shape, dtype=np.int64), capacity)
+
+
+def blob(label, box, peak, area=4):
+    x_min, x_max, y_min, y_max = box
+    return Blob(label, x_min, x_max, y_min, y_max, peak, area)
+
+
+def expect_error(error, function, *args, **kwargs):
+    try:
+        function(*args, **kwargs)
+    except error:
+        return
+    raise AssertionError(f"{function.__name__} accepted a bad input")
+
+
+# merge
+
+def test_merge_linear():
+    # t = 1000 and s = 1024, below the knee, so a = 0
+    assert merged(1064, 128) == (1000, False, False)
+
+
+def test_merge_blend():
+    # t = 3200, a = 128 and s = 3360 give (3200 * 128 + 3360 * 128) >> 8 = 3280
+    assert merged(3264, 274) == (3280, False, False)
+
+
+def test_merge_full_blend():
+    # t = 4031 and a = 256, so merged = s = 4031 * 16
+    assert merged(4095, 4095) == (64496, True, False)
+    assert merged(4095, 4095, Config(black_spd=0, exposure_ratio=0xFFF)) == (1048064, True, False)
+
+
+def test_merge_knee_width():
+    # W = 0 switches at knee_start + 1, and W = 12 acts as 8
+    assert merged(64 + 3072, 64 + 200, Config(knee_width=0)) == (3072, False, False)
+    assert merged(64 + 3073, 64 + 200, Config(knee_width=0)) == (3200, False, False)
+    assert merged(3264, 274, Config(knee_width=12)) == merged(3264, 274)
+
+
+def test_merge_black_clamp_and_pulse():
+    # t = 0 below the black level, and s >> 2 = 144 above t = 36 is a pulse
+    assert merged(10, 10) == (0, False, False)
+    assert merged(100, 100) == (36, False, True)
+    assert merged(100, 100, Config(pulse_shift=5)) == (36, False, False)
+    assert merged(4032, 4095, Config(saturation=4032))[1:] == (True, False)
+
+
+# codes
+
+def test_peak_code():
+    table = {0: 0, 63: 0, 64: 0, 65: 1, 127: 63, 128: 64, 129: 64, 130: 65, 4194300: 1023}
+    for value, code in table.items():
+        assert model.peak_code(value) == code, value
+    values = np.array(list(table))
+    assert model.peak_codes(values).tolist() == list(table.values())
+    samples = np.arange(0, 1 << 22, 997)
+    assert model.peak_codes(samples).tolist() == [model.peak_code(v) for v in samples.tolist()]
+    assert all(model.code_value(model.peak_code(v)) <= v for v in samples.tolist())
+
+
+def test_area_code():
+    for area, code in {1: 1, 2: 2, 3: 2, 4: 3, 8191: 13, 8192: 14, 16383: 14}.items():
+        assert model.area_code(area) == code
+
+
+# labeling
+
+def test_label_u_shape():
+    result = label([
+        "#.#",
+        "#.#",
+        "###",
+    ])
+    assert result.merges == 1 and result.unlabeled == 0
+    assert [(b.label, b.box, b.area) for b in result.blobs] == [(0, (0, 2, 0, 2), 7)]
+    assert result.labels[0].tolist() == [0, -1, 1]
+    assert result.labels[2].tolist() == [0, 0, 0]
+
+
+def test_label_comb():
+    result = label([
+        "#.#.#.#",
+        "#.#.#.#",
+        "#######",
+    ])
+    assert result.merges == 3
+    assert [(b.label, b.box, b.area) for b in result.blobs] == [(0, (0, 6, 0, 2), 15)]
+
+
+def test_label_diagonals():
+    result = label([
+        "#...#..#.#",
+        ".#.#......",
+        "..#.......",
+    ])
+    # both diagonals of the V are 8-connected, the last two dots are apart
+    assert [(b.label, b.box) for b in result.blobs] == [
+        (0, (0, 4, 0, 2)),
+        (2, (7, 7, 0, 0)),
+        (3, (9, 9, 0, 0)),
+    ]
+    assert result.merges == 1
+
+
+def test_label_larger_root_absorbed():
+    # the left root was allocated later, so it is the one absorbed
+    result = label([
+        ".....#",
+        "###..#",
+        "...###",
+    ])
+    assert [(b.label, b.box) for b in result.blobs] == [(0, (0, 5, 0, 2))]
+    assert result.labels[1].tolist()[:3] == [1, 1, 1]
+
+
+def test_label_recycling():
+    # label 1 is absorbed in row 1, still taken in row 2 and free in row 3
+    result = label([
+        "#.#.......",
+        "###.......",
+        "......#...",
+        ".........#",
+    ])
+    assert [b.label for b in result.blobs] == [0, 1, 2]
+    assert result.labels[2, 6] == 2
+    assert result.labels[3, 9] == 1
+
+
+def test_label_capacity():
+    # with four labels, the fifth dot and both pixels of the bar go unlabeled
+    result = label([
+        "#.#.#.#.#.##",
+    ], capacity=4)
+    assert [b.label for b in result.blobs] == [0, 1, 2, 3]
+    assert result.unlabeled == 3
+
+
+def test_label_capacity_with_recycling():
+    # three U's need six labels without recycling and fit in four with it
+    rows = [
+        "#.#.....",
+        "###.....",
+        "........",
+        "...#.#..",
+        "...###..",
+        "........",
+        "#.#.....",
+        "###.....",
+    ]
+    result = label(rows, capacity=4)
+    assert result.unlabeled == 0
+    assert [b.box for b in result.blobs] == [(0, 2, 0, 1), (3, 5, 3, 4), (0, 2, 6, 7)]
+
+
+# tracking
+
+def track_frames(peaks, config=None, box=(10, 11, 10, 11)):
+    tracker = model.Tracker()
+    config = config or Config()
+    flags = []
+    for peak in peaks:
+        blobs = [] if peak is None else [blob(0, box, peak)]
+        result = tracker.update(blobs, config)
+        flags.append(tracker.tracks[0].lamp)
+        if blobs:
+            assert result.lamp_of[0] == tracker.tracks[0].lamp
+    return tracker, flags
+
+
+def test_steady_lamp():
+    tracker, flags = track_frames([700] * 10)
+    assert not any(flags)
+    assert tracker.lamp_boxes == []
+
+
+def test_alternating_lamp():
+    # the fourth frame is the first with N = 4 alternating differences
+    tracker, flags = track_frames([700, 600] * 4)
+    assert flags == [False, False, False, True, True, True, True, True]
+    assert tracker.lamp_boxes == [(10, 11, 10, 11)]
+
+
+def test_alternating_below_step():
+    _, flags = track_frames([700, 640] * 4)
+    assert not any(flags)
+    _, flags = track_frames([700, 640] * 4, Config(alternation_step=60))
+    assert any(flags)
+
+
+def test_dark_frame_lamp():
+    # the track misses in odd frames, enters 0 and stays a lamp
+    tracker, flags = track_frames([700, None] * 4)
+    assert flags == [False, False, False, True, True, True, True, True]
+    assert tracker.tracks[0].valid and tracker.tracks[0].misses == 1
+    assert tracker.lamp_boxes == [(10, 11, 10, 11)]
+
+
+def test_track_expires():
+    tracker, _ = track_frames([700] + [None] * 8)
+    assert not tracker.tracks[0].valid
+    tracker, _ = track_frames([700] + [None] * 7)
+    assert tracker.tracks[0].valid
+
+
+def test_new_track_never_lamp():
+    tracker = model.Tracker()
+    config = Config(match_margin=0, alternation_step=0, alternation_count=2)
+    full = [blob(i, (4 * i, 4 * i, 0, 0), 500) for i in range(model.CAPACITY)]
+    tracker.update(full, config)
+    tracker.update(full[1:], config)
+    tracker.update(full[1:], config)
+    assert tracker.tracks[0].misses == 2
+
+    # a blob far from every track replaces the one with the most misses
+    newcomer = blob(0, (900, 901, 50, 51), 1000)
+    result = tracker.update(full[1:] + [newcomer], config)
+    track = tracker.tracks[0]
+    assert result.track_of[newcomer.label] == 0
+    assert track.history == [1000] + [0] * 7 and track.misses == 0
+    assert not track.lamp and not result.lamp_of[newcomer.label]
+
+
+def test_matching_priority():
+    tracker = model.Tracker()
+    config = Config(match_margin=2)
+    tracker.update([blob(0, (10, 11, 10, 11), 500)], config)
+    candidates = [
+        blob(0, (14, 14, 10, 10), 600),
+        blob(1, (13, 13, 12, 12), 700),
+        blob(2, (7, 8, 9, 9), 700),
+    ]
+    result = tracker.update(candidates, config)
+    assert result.track_of == {1: 0, 0: 1, 2: 2}
+
+
+def test_lamp_set_limit():
+    tracker = model.Tracker()
+    config = Config(match_margin=0, alternation_count=2)
+    boxes = [(3 * i, 3 * i + 1, 0, 1) for i in range(40)]
+    for frame in range(4):
+        blobs = [
+            blob(i, boxes[i], 300 + 10 * i + (100 if (frame + i) % 2 else 0))
+            for i in range(40)
+        ]
+        result = tracker.update(blobs, config)
+    assert result.lamps == 40 and result.unmarked == 8
+    assert sorted(tracker.lamp_boxes) == sorted(boxes[8:])
+
+
+# stream
+
+def frame_beats(config, rows, lpd=1000, spd=100, frame_end=True, short_last=None):
+    beats = []
+    for line in range(rows):
+        count = config.width // 4 if short_last is None or line < rows - 1 else short_last
+        for index in range(count):
+            beats.append(model.Beat(
+                idle=8 if index == 0 else 0,
+                frame_start=line == 0 and index == 0,
+                frame_end=frame_end and line == rows - 1 and index == count - 1,
+                line_start=index == 0,
+                line_end=index == count - 1,
+                lpd=(lpd,) * 4,
+                spd=(spd,) * 4,
+            ))
+    return beats
+
+
+def test_stream_frame():
+    config = Config(width=16, height=4)
+    setup = [model.config_beat(model.FRAME_WIDTH, 16), model.config_beat(model.FRAME_HEIGHT, 4)]
+    result = model.run_model(setup + frame_beats(config, 5))
+    assert len(result.pairs) == 4 * 8
+    first, last = result.pairs[0], result.pairs[-1]
+    assert first >> 45 & 1 and first >> 43 & 1 and not first >> 44 & 1
+    assert last >> 44 & 1 and last >> 42 & 1
+    assert first & 0xFFFFF == 936 and first >> 20 & 0xFFFFF == 936
+    assert result.descriptors == [model.frame_summary(0, 0, 0, 0, 0, 0, False, False)]
+
+
+def test_stream_broken_frames():
+    config = Config(width=16, height=4)
+    setup = [model.config_beat(model.FRAME_WIDTH, 16), model.config_beat(model.FRAME_HEIGHT, 4)]
+    beats = setup + frame_beats(config, 3) + frame_beats(config, 7) + frame_beats(config, 5, short_last=2)
+    result = model.run_model(beats)
+    assert [frame.reasons for frame in result.frames] == [["line count"], [], ["line length"]]
+    summaries = [word for word in result.descriptors if word >> 63]
+    assert [word >> 5 & 1 for word in summaries] == [1, 0, 1]
+    assert [word >> 47 & 0xFFFF for word in summaries] == [0, 1, 2]
+
+
+def test_stream_rejects_undefined_input():
+    config = Config(width=16, height=4)
+    setup = [model.config_beat(model.FRAME_WIDTH, 16), model.config_beat(model.FRAME_HEIGHT, 4)]
+    beats = frame_beats(config, 5)
+    short = setup + frame_beats(config, 2, short_last=2, frame_end=False) + beats[4:]
+    expect_error(ModelError, model.run_model, short)
+    expect_error(ModelError, model.run_model, setup + frame_beats(config, 3, frame_end=False))
+    expect_error(ModelError, model.run_model, [model.config_beat(model.FRAME_WIDTH, 18)] + beats)
+
+
+# case files
+
+def test_read_hex_rejects_bad_files():
+    with tempfile.TemporaryDirectory() as directory:
+        path = Path(directory) / "bad.hex"
+        for text in ["0123\n", "0123\nffff\n0000\n", "00AB\nffff\n", "012\nffff\n", "0x12\nffff\n"]:
+            path.write_text(text)
+            expect_error(ModelError, model.read_hex, path, 16)
+        path.write_text("00ab\nffff\n")
+        assert model.read_hex(path, 16) == [0xAB]
+
+
+def test_check_fails_on_a_wrong_expectation():
+    # a deliberately wrong descriptor must make the model's check fail
+    source = ROOT / "tests" / "cases" / "basic"
+    with tempfile.TemporaryDirectory() as directory:
+        case = Path(directory) / "basic"
+        shutil.copytree(source, case)
+        command = [sys.executable, str(ROOT / "model" / "lamp_model.py"), "--check", str(case)]
+        assert subprocess.run(command, capture_output=True).returncode == 0
+
+        lines = (case / "desc.hex").read_text().split("\n")
+        lines[1] = lines[1][:-1] + ("0" if lines[1][-1] != "0" else "1")
+        (case / "desc.hex").write_text("\n".join(lines))
+        run = subprocess.run(command, capture_output=True, text=True)
+        assert run.returncode == 1 and "desc.hex:2" in run.stderr
+
+
+def test_committed_cases():
+    # every committed case is exactly what the generator and the model give now
+    assert gen_cases.main(["--check"]) == 0
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+        else:
+            print(f"pass {name}")
+    print(f"{len(tests) - failed} of {len(tests)} passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
