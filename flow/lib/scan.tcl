@@ -1,0 +1,198 @@
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    $bterm getNet
+}
+
+proc is_flop_with_twin {master_name} {
+    regexp {^sky130_fd_sc_hd__df(xtp|rtp|stp|xbp|rbp|sbp|bbp|bbn|rtn)_\d$} $master_name
+}
+
+proc scan_twin {master_name} {
+    regsub {__df} $master_name {__sdf}
+}
+
+# The output pin of a cell that only buffers or inverts its input A, and
+# whether it inverts; empty for any other cell.
+proc repeater_output {master_name} {
+    if {[regexp {__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} $master_name]} { return {X 0} }
+    if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master_name]} { return {Y 1} }
+    return {}
+}
+
+proc is_scan_flop {inst} {
+    string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]
+}
+
+# Every flop becomes its scan twin (dfxtp to sdfxtp and so on) under the same
+# name, with SCE on scan_en and SCD left for the stitch.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [port_net scan_en]
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![is_flop_with_twin $name]} continue
+        set twin [$db findMaster [scan_twin $name]]
+        set inst_name [$inst getName]
+        set scan [odb::dbInst_create $block $twin ${inst_name}__scan]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            set target [$scan findITerm $pin]
+            if {$target eq "NULL"} { error "scan: $twin has no pin $pin" }
+            $target connect $net
+        }
+        [$scan findITerm SCE] connect $enable
+        odb::dbInst_destroy $inst
+        $scan rename $inst_name
+        incr count
+    }
+    puts "scan: $count flops swapped"
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock
+# gates. The second word is the edge at the pin: rise or fall.
+proc clock_source {iterm} {
+    set inverted 0
+    set net [$iterm getNet]
+    while {1} {
+        if {$net eq "NULL"} { error "scan: [[$iterm getInst] getName] has no clock" }
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] [expr {$inverted ? "fall" : "rise"}]]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { error "scan: clock net [$net getName] has no driver" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set repeater [repeater_output $master]
+        if {[regexp {clkp_\d$} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[llength $repeater]} {
+            if {[lindex $repeater 1]} { set inverted [expr {!$inverted}] }
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan: clock of [[$iterm getInst] getName] passes $master"
+        }
+    }
+}
+
+# A flop whose output feeds nothing but the D pin of one other flop, as the
+# first stage of a synchronizer does. Scan connections do not count. A chain
+# must not end on such a flop.
+proc feeds_one_flop {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} continue
+        if {[string match scan_out_buffer_* [[$iterm getInst] getName]]} continue
+        lappend loads $iterm
+    }
+    if {[llength $loads] != 1} { return 0 }
+    set load [lindex $loads 0]
+    expr {[is_scan_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"}
+}
+
+# Flops of one domain in a snake through bands of the die, so that each
+# chain cut from it covers one area.
+proc snake_order {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Stitches the chains by location. chains is a list of {clock count}, in
+# the order of scan_in and scan_out; each clock's flops are shared among its
+# chains as evenly as they go.
+proc stitch_scan_chains {chains} {
+    set block [ord::get_db_block]
+
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        lassign [clock_source [$inst findITerm CLK]] clock edge
+        if {$edge ne "rise"} { error "scan: [$inst getName] is clocked on the falling edge" }
+        dict lappend domains $clock $inst
+    }
+
+    set band [dbu 40.0]
+    set port 0
+    set lengths {}
+    foreach {clock count} [concat {*}$chains] {
+        if {![dict exists $domains $clock]} { error "scan: no flop on $clock" }
+        set order [snake_order [dict get $domains $clock] $band]
+        set total [llength $order]
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set first [expr {$chain * $total / $count}]
+            set last [expr {($chain + 1) * $total / $count - 1}]
+            set members [lrange $order $first $last]
+
+            # the chain's last flop feeds scan_out, so it must not be a first stage
+            set end [expr {[llength $members] - 1}]
+            set swap $end
+            while {$swap > 0 && [feeds_one_flop [lindex $members $swap]]} { incr swap -1 }
+            if {$swap != $end} {
+                set moved [lindex $members $swap]
+                set members [lreplace $members $swap $swap [lindex $members $end]]
+                lset members $end $moved
+            }
+
+            set previous [port_net scan_in\[$port\]]
+            foreach inst $members {
+                [$inst findITerm SCD] connect $previous
+                set q [$inst findITerm Q]
+                set previous [$q getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block [$inst getName]__q]
+                    $q connect $previous
+                }
+            }
+            connect_scan_out $port $previous [lindex $members end]
+            lappend lengths [list $port $clock [llength $members]]
+            incr port
+        }
+    }
+    if {$port != [llength [port_names scan_in*]]} {
+        error "scan: $port chains stitched for [llength [port_names scan_in*]] scan ports"
+    }
+    foreach entry $lengths { puts "scan: chain [lindex $entry 0] on [lindex $entry 1], [lindex $entry 2] flops" }
+    set sizes [lmap entry $lengths { lindex $entry 2 }]
+    set spread [expr {double([tcl::mathfunc::max {*}$sizes]) / [tcl::mathfunc::min {*}$sizes] - 1}]
+    puts [format "scan: chain lengths differ by %.1f%%" [expr {100 * $spread}]]
+}
+
+# scan_out comes tied low from synthesis. The tie goes, and a buffer beside
+# the chain's last flop drives the port.
+proc connect_scan_out {port net last} {
+    set block [ord::get_db_block]
+    set out [port_net scan_out\[$port\]]
+    foreach iterm [$out getITerms] {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        if {[string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
+            set used 0
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} { set used 1 }
+            }
+            if {!$used} { odb::dbInst_destroy $inst }
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_out_buffer_$port]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}

@@ -1,0 +1,54 @@
+# Sourced by every stage after it has set design_input, the synthesized
+# netlist or the database of the stage before.
+
+set top lamp_detector
+set results build/$top
+set pdk $::env(PDK_ROOT)/sky130A
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit $::env(KIT_DIR)
+set sram_masters {
+    sky130_sram_1kbyte_1rw1r_8x1024_8
+    sky130_sram_2kbyte_1rw1r_32x512_8
+    sky130_sram_1kbyte_1rw1r_32x256_8
+}
+
+# timing views
+# The SRAMs have a typical view only. It serves both corners, and the SDC
+# derates it by the typical view's margin.
+define_corners slow fast
+read_liberty -corner slow $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach master $sram_masters {
+    read_liberty -corner slow $kit/${master}_TT_1p8V_25C.lib
+    read_liberty -corner fast $kit/${master}_TT_1p8V_25C.lib
+}
+
+# design
+if {[file extension $design_input] eq ".odb"} {
+    read_db $design_input
+} else {
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    foreach master $sram_masters {
+        read_lef $kit/$master.lef
+    }
+    read_verilog $design_input
+    link_design $top
+}
+
+# constraints
+if {![info exists sdc_mode]} { set sdc_mode flow }
+read_sdc constraints/$top.sdc
+
+# wires
+source $platform/setRC.tcl
+if {[file extension $design_input] eq ".odb"} {
+    set_routing_layers -signal met1-met4 -clock met1-met5
+}
+
+set_dont_use {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+

@@ -1,0 +1,35 @@
+set design_input build/lamp_detector/floorplan.odb
+source flow/lib/setup.tcl
+source flow/lib/query.tcl
+source flow/lib/scan.tcl
+
+# global placement
+# conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density 0.55 -random_seed 1
+
+# scan chains
+# SCAN_CHAINS shares the eight chains among the clocks, in the order of the
+# scan ports, as the SDC times those ports.
+stitch_scan_chains $::env(SCAN_CHAINS)
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+report_tns -digits 3
+report_worst_slack -min -digits 3
+foreach clock {core_clk sns_clk} {
+    report_checks -path_delay max -path_group $clock -corner slow -digits 3 -fields {slew cap fanout}
+}
+report_design_area
+
+write_db $results/placed.odb
+write_def $results/placed.def
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $results/placed.v
