@@ -16,6 +16,31 @@ package lamp_pkg;
     logic [COORD_BITS-1:0] y_max;
   } box_t;
 
+  // blob record, C0 holds bits 63..32 and C1 bits 31..0
+  typedef struct packed {
+    box_t                  box;
+    logic [CODE_BITS-1:0]  peak;
+    logic [AREA_BITS-1:0]  area;
+  } record_t;
+
+  // result of tracking, written over the area of a live blob's record
+  typedef struct packed {
+    logic [LABEL_BITS-1:0] track;
+    logic                  lamp;
+    logic [5:0]            area_code;
+  } result_t;
+
+  // track, B2 word k holds bits 32k+31..32k, history[0] is the newest code
+  localparam int HISTORY_LENGTH = 8;
+  localparam int MISS_LIMIT = 8;
+
+  typedef struct packed {
+    box_t                                       box;
+    logic                                       lamp;
+    logic [6:0]                                 misses;
+    logic [HISTORY_LENGTH-1:0][CODE_BITS-1:0]   history;
+  } track_t;
+
   // core copy of the configuration
   typedef struct packed {
     logic [10:0] width;
