@@ -1,0 +1,1793 @@
+module lamp_detector_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lamp_bench_pkg::*;
+
+  localparam real SNS_PERIOD = 26.936;
+  localparam real SNS_OFFSET = 3.7;
+  localparam real SNS_RISE = SNS_OFFSET + SNS_PERIOD / 2.0;
+  localparam int STIM_WORDS = 262144;
+  localparam int PIX_WORDS = 524288;
+  localparam int DESC_WORDS = 65536;
+  localparam int FRAMES_MAX = 512;
+  localparam int SUMMARY_BOUND = 49500;
+  localparam int LATENCY_BOUND = 24;
+  localparam int STALL_BUDGET = 24;
+  localparam int RANDOM_STALL_BUDGET = 12;
+  localparam int ERRORS_SHOWN = 12;
+  localparam int RESET_ROUNDS = 24;
+  localparam int RESET_BLANK = 1500;
+  localparam int TRACKED_BLANK = 3100;
+  localparam int LOOP_BLANK = 14000;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_FILE = 1;
+  localparam int CHECK_GENERATED = 2;
+
+  localparam int PATTERN = 0;
+  localparam int NUMBERED = 1;
+  localparam int FLASHING = 2;
+
+  localparam int TRIGGER_NONE = 0;
+  localparam int TRIGGER_MEASURE = 1;
+  localparam int TRIGGER_EVERY_LINE = 2;
+  localparam int TRIGGER_OVERFLOW_LINE = 3;
+
+  logic        core_clk;
+  logic        sns_clk;
+  logic        core_rst_n;
+  logic        sns_rst_n;
+  logic        sns_valid;
+  logic        sns_frame_start;
+  logic        sns_frame_end;
+  logic        sns_line_start;
+  logic        sns_line_end;
+  logic        sns_config;
+  logic [47:0] sns_lpd;
+  logic [47:0] sns_spd;
+  logic        pix_valid;
+  logic        pix_ready;
+  logic        pix_frame_start;
+  logic        pix_frame_end;
+  logic        pix_line_start;
+  logic        pix_line_end;
+  logic [39:0] pix_data;
+  logic [1:0]  pix_lamp;
+  logic        desc_valid;
+  logic        desc_ready;
+  logic [63:0] desc_data;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  lamp_detector dut (
+    .core_clk        (core_clk),
+    .sns_clk         (sns_clk),
+    .core_rst_n      (core_rst_n),
+    .sns_rst_n       (sns_rst_n),
+    .sns_valid       (sns_valid),
+    .sns_frame_start (sns_frame_start),
+    .sns_frame_end   (sns_frame_end),
+    .sns_line_start  (sns_line_start),
+    .sns_line_end    (sns_line_end),
+    .sns_config      (sns_config),
+    .sns_lpd         (sns_lpd),
+    .sns_spd         (sns_spd),
+    .pix_valid       (pix_valid),
+    .pix_ready       (pix_ready),
+    .pix_frame_start (pix_frame_start),
+    .pix_frame_end   (pix_frame_end),
+    .pix_line_start  (pix_line_start),
+    .pix_line_end    (pix_line_end),
+    .pix_data        (pix_data),
+    .pix_lamp        (pix_lamp),
+    .desc_valid      (desc_valid),
+    .desc_ready      (desc_ready),
+    .desc_data       (desc_data),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // run settings
+  string test_name;
+  string case_name;
+  int stall_mode;
+  int seed;
+  int workload_frames;
+  int workload_lines;
+  int workload_tail;
+  real core_period;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 13.333;
+    end
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    sns_clk = 1'b0;
+    #(SNS_OFFSET);
+    forever #(SNS_PERIOD / 2.0) sns_clk = ~sns_clk;
+  end
+
+  // verdict
+  int error_count;
+  longint core_cycle;
+  bit checking;
+  realtime watchdog_ns;
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic void report_error(string text);
+    error_count++;
+    if (error_count <= ERRORS_SHOWN) begin
+      $display("ERROR at %0.1f ns, core cycle %0d: %s", $realtime, core_cycle, text);
+    end
+    if (error_count == ERRORS_SHOWN) begin
+      finish_run();
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      #(1.0e6);
+      if ($realtime > watchdog_ns) begin
+        report_error($sformatf("watchdog: the run is still going at %0.3f ms", $realtime / 1.0e6));
+        finish_run();
+      end
+    end
+  end
+
+  // sensor side as the bench sees it
+  longint sns_ticks;
+  longint window_tick;
+  int window_request;
+  int core_edges_since_release;
+  int sensor_lines_started;
+  settings_t shadow_settings;
+  settings_t active_settings;
+  realtime core_release_time;
+  realtime sns_release_time;
+  bit core_reset_busy;
+  bit sns_reset_busy;
+  bit reset_released;
+
+  // generated frames
+  typedef struct {
+    int kind;
+    int number;
+    int width;
+    int height;
+    settings_t settings;
+    int first_beat_number;
+    bit affected;
+    bit broken;
+    bit tracks_known;
+    int keep_pairs;
+  } frame_t;
+
+  frame_t frames [0:FRAMES_MAX-1];
+  int frames_sent;
+  int beats_numbered;
+  realtime line_time [0:7];
+  bit abort_frame;
+
+  // recent beats, for what an sns reset must keep
+  realtime recent_time [0:7];
+  int recent_line [0:7];
+  int recent_beat [0:7];
+  int recent_frame [0:7];
+  int recent_count;
+
+  // ready control
+  int pix_plan [$];
+  int pix_plan_left;
+  bit pix_plan_low;
+  bit desc_hold_low;
+  int desc_stall_left;
+  int toggle_left;
+  int line_low_used;
+  int line_low_mark;
+  int trigger_kind;
+  int stalled_lines;
+  longint trigger_done_key;
+  bit measure_armed;
+
+  // output side
+  int out_frame;
+  int out_line;
+  int out_pair;
+  longint last_pix_cycle [0:FRAMES_MAX-1];
+  longint last_pix_low_cycle;
+  longint last_desc_low_cycle;
+  int pixel_check;
+  int desc_check;
+  bit latency_check;
+  int latency_worst;
+  longint tracking_worst;
+
+  // throughput line
+  int measure_line;
+  int measure_pairs;
+  longint measure_first;
+  longint measure_last;
+  bit measure_done;
+
+  // case files
+  logic [119:0] stim [0:STIM_WORDS-1];
+  logic [47:0] pix_words [0:PIX_WORDS-1];
+  logic [63:0] desc_words [0:DESC_WORDS-1];
+  int stim_count;
+  int pix_count;
+  int desc_count;
+  int pix_index;
+  int pix_frame_first [0:FRAMES_MAX-1];
+  int pix_file_frames;
+  int desc_first [0:FRAMES_MAX-1];
+  int desc_blobs [0:FRAMES_MAX-1];
+  logic [63:0] desc_summary [0:FRAMES_MAX-1];
+  int desc_file_frames;
+  int stim_frames;
+  int stim_lines;
+  int skip_out_frame;
+  int overflow_frame;
+  bit drops_run;
+  realtime beat_time_of [longint];
+
+  // stim playback position
+  int play_frame;
+  int play_line;
+  int play_beat;
+  int stim_frame_of [0:FRAMES_MAX-1];
+  int first_replay;
+  int frames_closed;
+  int drops_phase;
+
+  // descriptor matching
+  int described_frame;
+  int described_position;
+  int delivered [0:FRAMES_MAX-1];
+  int last_summary_frame;
+  int summary_frames [$];
+  int epoch_first_frame;
+  int epoch_summaries;
+  int epoch_blobs;
+
+  // generated pixel matching
+  int expected_frame;
+  int expected_index;
+  int expected_line;
+  int expected_pair;
+
+  function automatic longint beat_key(int frame, int line, int beat);
+    return (longint'(frame) << 40) | (longint'(line) << 20) | longint'(beat);
+  endfunction
+
+  function automatic realtime next_sns_edge();
+    return $realtime + SNS_PERIOD / 2.0;
+  endfunction
+
+  // pixel values of generated frames
+
+  function automatic int cell_width(int f);
+    return frames[f].width / 32;
+  endfunction
+
+  function automatic int cell_height(int f);
+    return frames[f].height / 16;
+  endfunction
+
+  function automatic int square_side(int f, int index);
+    int side;
+    side = 4 + index % 6;
+    if (side > cell_width(f) / 3) begin
+      side = cell_width(f) / 3;
+    end
+    if (side > cell_height(f) / 3) begin
+      side = cell_height(f) / 3;
+    end
+    return side;
+  endfunction
+
+  function automatic int square_count(int f);
+    if (frames[f].kind != PATTERN || cell_width(f) < 6 || cell_height(f) < 6) begin
+      return 0;
+    end
+    return 128;
+  endfunction
+
+  function automatic int square_x(int f, int index);
+    return (index % 16) * cell_width(f) + cell_width(f) / 3;
+  endfunction
+
+  function automatic int square_y(int f, int index);
+    return (index / 16) * cell_height(f) + cell_height(f) / 3;
+  endfunction
+
+  // square layout of the frame size in use, by binned column and row
+  int layout_width;
+  int layout_height;
+  int grid_column [0:1023];
+  int grid_row [0:1023];
+  int offset_x [0:1023];
+  int offset_y [0:1023];
+  int side_of [0:127];
+
+  function automatic void build_layout(int f);
+    layout_width = frames[f].width;
+    layout_height = frames[f].height;
+    for (int x = 0; x < 1024; x++) begin
+      grid_column[x] = -1;
+      grid_row[x] = -1;
+      if (square_count(f) != 0 && x / cell_width(f) < 16) begin
+        grid_column[x] = x / cell_width(f);
+        offset_x[x] = x - square_x(f, grid_column[x]);
+      end
+      if (square_count(f) != 0 && x / cell_height(f) < 8) begin
+        grid_row[x] = x / cell_height(f);
+        offset_y[x] = x - square_y(f, 16 * grid_row[x]);
+      end
+    end
+    for (int index = 0; index < 128; index++) begin
+      side_of[index] = square_side(f, index);
+    end
+  endfunction
+
+  // square index of a binned pixel, or -1
+  function automatic int square_at(int f, int x, int y);
+    int index;
+    if (grid_column[x] < 0 || grid_row[y] < 0) begin
+      return -1;
+    end
+    index = 16 * grid_row[y] + grid_column[x];
+    if (offset_x[x] >= 0 && offset_x[x] < side_of[index] && offset_y[y] >= 0 && offset_y[y] < side_of[index]) begin
+      return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic int square_spd(int index);
+    return 64 + 1100 + 37 * (index % 32);
+  endfunction
+
+  function automatic int noise(int f, int line, int column);
+    int unsigned hash;
+    hash = column * 32'd2654435761 + line * 32'd40503 + frames[f].number * 32'd9973;
+    return int'((hash >> 9) & 32'd1023);
+  endfunction
+
+  function automatic int numbered_lpd(int f, int line, int column);
+    int beat_number;
+    beat_number = frames[f].first_beat_number + line * (frames[f].width >> 2) + (column >> 2);
+    if ((column & 1) == 0) begin
+      return 64 + (beat_number & 'h7ff);
+    end
+    return 64 + ((((beat_number >> 11) & 'h3ff) << 1) | ((column >> 1) & 1));
+  endfunction
+
+  // one blob that alternates between two peaks two code steps apart, so that its track turns into a lamp
+  function automatic bit in_flashing_box(int x, int y);
+    return x >= 8 && x <= 11 && y >= 2 && y <= 5;
+  endfunction
+
+  function automatic bit flashing_bright(int f);
+    return frames[f].number % 2 == 0;
+  endfunction
+
+  function automatic int sensor_lpd(int f, int line, int column);
+    if (frames[f].kind == NUMBERED) begin
+      return numbered_lpd(f, line, column);
+    end
+    if (frames[f].kind == FLASHING) begin
+      if (in_flashing_box(column >> 1, line >> 1)) begin
+        return flashing_bright(f) ? 4000 : 4032;
+      end
+      return 64 + noise(f, line, column);
+    end
+    if (square_at(f, column >> 1, line >> 1) >= 0) begin
+      return 4000;
+    end
+    return 64 + noise(f, line, column);
+  endfunction
+
+  function automatic int sensor_spd(int f, int line, int column);
+    int index;
+    if (frames[f].kind == NUMBERED) begin
+      return 0;
+    end
+    if (line == 0) begin
+      return 64;
+    end
+    if (frames[f].kind == FLASHING) begin
+      if (in_flashing_box(column >> 1, (line - 1) >> 1)) begin
+        return flashing_bright(f) ? 64 + 1500 : 64 + 625;
+      end
+      return 64 + (noise(f, line - 1, column) >> 4);
+    end
+    index = square_at(f, column >> 1, (line - 1) >> 1);
+    if (index >= 0) begin
+      return square_spd(index);
+    end
+    return 64 + (noise(f, line - 1, column) >> 4);
+  endfunction
+
+  function automatic int frame_pairs(int f);
+    return frames[f].width / 2 * frames[f].height;
+  endfunction
+
+  function automatic logic [47:0] generated_pair(int f, int line, int pair);
+    int left;
+    int right;
+    int column;
+    bit last_pair;
+    bit marked;
+    column = 2 * pair;
+    left = merge_pixel(frames[f].settings, sensor_lpd(f, line, column), sensor_spd(f, line + 1, column));
+    right = merge_pixel(frames[f].settings, sensor_lpd(f, line, column + 1), sensor_spd(f, line + 1, column + 1));
+    last_pair = (column + 2 == frames[f].width);
+    marked = frames[f].kind == FLASHING && frames[f].number >= 4 && in_flashing_box(pair, line >> 1);
+    return {2'b00, line == 0 && pair == 0, last_pair && line == frames[f].height - 1, pair == 0, last_pair,
+            marked, marked, 20'(right), 20'(left)};
+  endfunction
+
+  function automatic int blob_count(int f);
+    if (frames[f].kind == FLASHING) begin
+      return 1;
+    end
+    return square_count(f);
+  endfunction
+
+  // tracks flagged as lamps: the flashing track from its fourth frame on
+  function automatic int lamp_count(int f);
+    return (frames[f].kind == FLASHING && frames[f].number >= 3) ? 1 : 0;
+  endfunction
+
+  function automatic logic [63:0] blob_descriptor(int f, int index);
+    if (frames[f].kind == FLASHING) begin
+      return {1'b0, lamp_count(f) == 1, 7'd0, 10'd8, 10'd11, 10'd2, 10'd5,
+              10'(peak_code(flashing_bright(f) ? 4 * 24000 : 4 * 10000)), 5'(area_code(16))};
+    end
+    return square_descriptor(f, index);
+  endfunction
+
+  function automatic logic [63:0] square_descriptor(int f, int index);
+    int side;
+    int x;
+    int y;
+    side = square_side(f, index);
+    x = square_x(f, index);
+    y = square_y(f, index);
+    return {1'b0, 1'b0, 7'(index), 10'(x), 10'(x + side - 1), 10'(y), 10'(y + side - 1),
+            10'(peak_code(4 * 16 * (square_spd(index) - 64))), 5'(area_code(side * side))};
+  endfunction
+
+  // sensor port
+
+  task automatic sns_cycle(bit valid, bit configuration, bit frame_start, bit frame_end, bit line_start, bit line_end,
+                           logic [47:0] lpd, logic [47:0] spd);
+    @(negedge sns_clk);
+    sns_ticks++;
+    if (sns_ticks == window_tick) begin
+      window_request = 100;
+    end
+    sns_valid = valid;
+    sns_config = configuration;
+    sns_frame_start = frame_start;
+    sns_frame_end = frame_end;
+    sns_line_start = line_start;
+    sns_line_end = line_end;
+    sns_lpd = lpd;
+    sns_spd = spd;
+    if (valid && !configuration && line_start) begin
+      sensor_lines_started++;
+    end
+    if (valid && !configuration && frame_start && sns_rst_n) begin
+      active_settings = shadow_settings;
+    end
+  endtask
+
+  task automatic sns_idle(int cycles);
+    repeat (cycles) begin
+      sns_cycle(1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, '0, '0);
+    end
+  endtask
+
+  task automatic write_config(int address, int data);
+    sns_cycle(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 48'(address), 48'(data));
+    if (sns_rst_n && !sns_reset_busy) begin
+      shadow_settings = write_register(shadow_settings, address, data);
+    end
+  endtask
+
+  task automatic write_settings(settings_t settings);
+    write_config(REG_FRAME_WIDTH, settings.width);
+    write_config(REG_FRAME_HEIGHT, settings.height);
+    write_config(REG_BLACK_LEVEL, settings.black_lpd | (settings.black_spd << 12));
+    write_config(REG_EXPOSURE_RATIO, settings.exposure_ratio);
+    write_config(REG_KNEE, settings.knee_start | (settings.knee_shift << 12));
+    write_config(REG_SATURATION, settings.saturation);
+    write_config(REG_PULSE_SHIFT, settings.pulse_shift);
+    write_config(REG_BLOB_THRESHOLD, settings.blob_threshold);
+    write_config(REG_TRACKING, settings.match_margin | (settings.alternation_step << 8)
+                               | (settings.alternation_count << 18));
+  endtask
+
+  function automatic void remember_beat(int f, int line, int beat);
+    recent_time[recent_count % 8] = next_sns_edge();
+    recent_frame[recent_count % 8] = f;
+    recent_line[recent_count % 8] = line;
+    recent_beat[recent_count % 8] = beat;
+    recent_count++;
+  endfunction
+
+  // a new generated frame, with the settings that its first beat will make active
+  function automatic int new_frame(int kind, int number, int width, int height);
+    int f;
+    f = frames_sent;
+    frames[f].kind = kind;
+    frames[f].number = number;
+    frames[f].width = width;
+    frames[f].height = height;
+    frames[f].first_beat_number = beats_numbered;
+    frames[f].affected = 1'b0;
+    frames[f].broken = 1'b0;
+    frames[f].tracks_known = 1'b1;
+    frames[f].keep_pairs = 0;
+    if (kind == PATTERN && (width != layout_width || height != layout_height)) begin
+      build_layout(f);
+    end
+    return f;
+  endfunction
+
+  task automatic send_frame(int f, int line_idle, int reset_beat, bit reset_core, realtime reset_delay,
+                            realtime reset_width, bit stop_at_release);
+    int beats;
+    int beat_count;
+    logic [47:0] lpd;
+    logic [47:0] spd;
+    beats = frames[f].width / 4;
+    beat_count = 0;
+    abort_frame = 1'b0;
+    if (reset_beat >= 0) begin
+      reset_released = 1'b0;
+    end
+    for (int line = 0; line <= frames[f].height; line++) begin
+      for (int beat = 0; beat < beats; beat++) begin
+        for (int p = 0; p < 4; p++) begin
+          lpd[12*p +: 12] = 12'(sensor_lpd(f, line, 4 * beat + p));
+          spd[12*p +: 12] = 12'(sensor_spd(f, line, 4 * beat + p));
+        end
+        sns_cycle(1'b1, 1'b0, line == 0 && beat == 0, line == frames[f].height && beat == beats - 1,
+                  beat == 0, beat == beats - 1, lpd, spd);
+        if (line == 0 && beat == 0) begin
+          frames[f].settings = active_settings;
+          if (core_reset_busy || sns_reset_busy || !core_rst_n || !sns_rst_n
+              || next_sns_edge() < core_release_time + 8 * SNS_PERIOD) begin
+            frames[f].affected = 1'b1;
+          end
+          frames_sent = f + 1;
+        end
+        if (beat == 0) begin
+          line_time[line % 8] = next_sns_edge();
+        end
+        remember_beat(f, line, beat);
+
+        if (beat_count == reset_beat) begin
+          // Hold pix_ready low across an sns reset, so that the FIFO then holds entries that the reset must keep.
+          if (!reset_core) begin
+            pix_plan.push_back(STALL_BUDGET);
+          end
+          fork
+            pulse_reset(reset_core, reset_core ? reset_delay : reset_delay + 10 * SNS_PERIOD, reset_width);
+          join_none
+        end
+        beat_count++;
+        if (stop_at_release && reset_released) begin
+          abort_frame = 1'b1;
+          break;
+        end
+      end
+      for (int idle = 0; idle < line_idle && !abort_frame; idle++) begin
+        sns_idle(1);
+        abort_frame = stop_at_release && reset_released;
+      end
+      if (abort_frame) begin
+        break;
+      end
+    end
+    beats_numbered += beats * (frames[f].height + 1);
+  endtask
+
+  // waits until the next negedge of sns_clk drives the first beat that the sensor port takes after its reset
+  task automatic wait_sensor_port_open();
+    longint edges;
+    wait (reset_released);
+    edges = longint'($floor(($realtime - SNS_RISE) / SNS_PERIOD))
+          - longint'($floor((sns_release_time - SNS_RISE) / SNS_PERIOD));
+    if (edges >= 2) begin
+      report_error("bench: the sensor port opened before the beat was ready");
+    end
+    repeat (2 - edges) @(posedge sns_clk);
+  endtask
+
+  // resets
+
+  function automatic real distance_to_edge(realtime t, realtime offset, real half_period);
+    real phase;
+    phase = t - offset - half_period * $floor((t - offset) / half_period);
+    return (phase < half_period - phase) ? phase : half_period - phase;
+  endfunction
+
+  function automatic bit near_edge(realtime t);
+    return distance_to_edge(t, SNS_OFFSET, SNS_PERIOD / 2.0) < 0.05
+        || distance_to_edge(t, 0.0, core_period / 2.0) < 0.05;
+  endfunction
+
+  // pairs of the frame in flight that an sns reset must leave in the FIFO
+  function automatic void keep_written_entries(realtime asserted);
+    for (int k = 1; k <= 8 && k <= recent_count; k++) begin
+      int slot;
+      int f;
+      slot = (recent_count - k) % 8;
+      f = recent_frame[slot];
+      if (recent_time[slot] <= asserted - 2.0 * SNS_PERIOD) begin
+        if (recent_line[slot] >= 1) begin
+          frames[f].keep_pairs = (recent_line[slot] - 1) * (frames[f].width / 2) + 2 * (recent_beat[slot] + 1);
+        end
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void mark_frames_in_flight();
+    int first;
+    first = (expected_frame >= 0) ? expected_frame : 0;
+    for (int f = first; f < frames_sent; f++) begin
+      frames[f].affected = 1'b1;
+    end
+  endfunction
+
+  task automatic pulse_reset(bit core, realtime delay, realtime width);
+    realtime start;
+    start = $realtime + delay;
+    while (near_edge(start) || near_edge(start + width)) begin
+      start += 0.11;
+    end
+    #(start - $realtime);
+    $display("%s reset at %0.3f ns for %0.1f ns", core ? "core" : "sensor", $realtime, width);
+    if (core) begin
+      core_reset_busy = 1'b1;
+      core_rst_n = 1'b0;
+      mark_frames_in_flight();
+      epoch_first_frame = frames_sent;
+      epoch_summaries = 0;
+      epoch_blobs = 0;
+      out_frame = -1;
+      #(width);
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      reset_released = 1'b1;
+      @(posedge core_clk);
+      @(posedge core_clk);
+      toggle_left = 8;
+      core_reset_busy = 1'b0;
+    end else begin
+      sns_reset_busy = 1'b1;
+      sns_rst_n = 1'b0;
+      keep_written_entries($realtime);
+      mark_frames_in_flight();
+      if (frames_sent > 0) begin
+        frames[frames_sent - 1].broken = 1'b1;
+      end
+      shadow_settings = reset_settings();
+      active_settings = reset_settings();
+      #(width);
+      sns_rst_n = 1'b1;
+      sns_release_time = $realtime;
+      sns_reset_busy = 1'b0;
+      reset_released = 1'b1;
+    end
+  endtask
+
+  task automatic release_resets();
+    #(12 * SNS_PERIOD + 1.3);
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+    #(2.9);
+    sns_rst_n = 1'b1;
+    sns_release_time = $realtime;
+    sns_idle(6);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b1;
+    sns_rst_n = 1'b1;
+    #1;
+    core_rst_n = 1'b0;
+    sns_rst_n = 1'b0;
+    shadow_settings = reset_settings();
+    active_settings = reset_settings();
+    checking = 1'b1;
+    release_resets();
+  endtask
+
+  // both resets together, as at power-up, with the monitors restarted
+  task automatic reset_both();
+    @(negedge sns_clk);
+    #(1.7);
+    core_rst_n = 1'b0;
+    sns_rst_n = 1'b0;
+    shadow_settings = reset_settings();
+    active_settings = reset_settings();
+    reset_monitors();
+    play_frame = -1;
+    play_line = 0;
+    play_beat = 0;
+    release_resets();
+  endtask
+
+  // pixel and descriptor ready
+
+  function automatic longint line_key(int frame, int line);
+    return (longint'(frame) << 24) | longint'(line);
+  endfunction
+
+  always @(negedge core_clk) begin
+    int presented_frame;
+    int presented_line;
+
+    // scheduled stalls start when a line's first pair is shown
+    if (pix_valid === 1'b1 && pix_line_start === 1'b1 && trigger_kind != TRIGGER_NONE) begin
+      presented_frame = pix_frame_start ? out_frame + 1 : out_frame;
+      presented_line = pix_frame_start ? 0 : out_line + 1;
+      if (line_key(presented_frame, presented_line) != trigger_done_key) begin
+        if (trigger_kind == TRIGGER_MEASURE && measure_armed && presented_frame == 0
+            && presented_line == measure_line) begin
+          pix_plan.push_back(STALL_BUDGET);
+          measure_armed = 1'b0;
+          trigger_done_key = line_key(presented_frame, presented_line);
+        end
+        if (trigger_kind == TRIGGER_EVERY_LINE && pix_plan_left == 0) begin
+          pix_plan.push_back(STALL_BUDGET);
+          stalled_lines++;
+          trigger_done_key = line_key(presented_frame, presented_line);
+        end
+        if (trigger_kind == TRIGGER_OVERFLOW_LINE && presented_frame == 1 && presented_line == 8) begin
+          pix_plan.push_back(16);
+          pix_plan.push_back(-4);
+          pix_plan.push_back(16);
+          trigger_done_key = line_key(presented_frame, presented_line);
+        end
+      end
+    end
+    if (window_request > 0) begin
+      pix_plan.push_back(window_request);
+      window_request = 0;
+    end
+
+    // random stalls within the line budget
+    if (line_low_mark != sensor_lines_started) begin
+      line_low_mark = sensor_lines_started;
+      line_low_used = 0;
+    end
+    if (stall_mode != 0 && pix_plan_left == 0 && pix_plan.size() == 0 && $urandom_range(0, 15) == 0) begin
+      int length;
+      length = $urandom_range(1, 8);
+      if (line_low_used + length <= RANDOM_STALL_BUDGET) begin
+        pix_plan.push_back(length);
+        line_low_used += length;
+      end
+    end
+
+    if (pix_plan_left == 0 && pix_plan.size() > 0) begin
+      int step;
+      step = pix_plan.pop_front();
+      pix_plan_low = (step > 0);
+      pix_plan_left = (step > 0) ? step : -step;
+    end
+
+    if (toggle_left > 0) begin
+      pix_ready <= toggle_left[0];
+      desc_ready <= ~toggle_left[0];
+      toggle_left--;
+    end else begin
+      if (pix_plan_left > 0) begin
+        pix_ready <= ~pix_plan_low;
+        pix_plan_left--;
+      end else begin
+        pix_ready <= 1'b1;
+      end
+      if (desc_hold_low) begin
+        desc_ready <= 1'b0;
+      end else if (desc_stall_left > 0) begin
+        desc_ready <= 1'b0;
+        desc_stall_left--;
+      end else if (stall_mode != 0 && $urandom_range(0, 7) == 0) begin
+        desc_ready <= 1'b0;
+        desc_stall_left = $urandom_range(0, 7);
+      end else begin
+        desc_ready <= 1'b1;
+      end
+    end
+  end
+
+  // pixel checks
+
+  function automatic string pair_text(logic [47:0] word);
+    return $sformatf("fs %0d fe %0d ls %0d le %0d lamp %b data %h", word[45], word[44], word[43], word[42],
+                     word[41:40], word[39:0]);
+  endfunction
+
+  function automatic void close_generated_frame(int f, int seen);
+    if (seen < frame_pairs(f) && !frames[f].affected) begin
+      report_error($sformatf("frame %0d ended after %0d of %0d pairs", f, seen, frame_pairs(f)));
+    end
+    if (seen < frames[f].keep_pairs) begin
+      report_error($sformatf("frame %0d: %0d pairs delivered, but %0d were in the FIFO before the sns reset",
+                             f, seen, frames[f].keep_pairs));
+    end
+  endfunction
+
+  function automatic logic [47:0] generated_mask(int f);
+    return frames[f].affected ? PAIR_ALL & ~PAIR_FRAME_END : PAIR_ALL;
+  endfunction
+
+  function automatic void check_generated_pixel(logic [47:0] seen);
+    int found;
+    logic [47:0] expected;
+    if (seen[45]) begin
+      if (expected_frame >= 0) begin
+        close_generated_frame(expected_frame, expected_index);
+      end
+      found = -1;
+      for (int g = expected_frame + 1; g < frames_sent && found < 0; g++) begin
+        if (((seen ^ generated_pair(g, 0, 0)) & generated_mask(g)) == 0) begin
+          found = g;
+        end
+      end
+      if (found < 0) begin
+        found = expected_frame + 1;
+        report_error($sformatf("frame start matches no frame sent: seen %s, frame %0d begins %s", pair_text(seen),
+                               found, pair_text(generated_pair(found, 0, 0))));
+      end
+      for (int g = expected_frame + 1; g < found; g++) begin
+        if (!frames[g].affected) begin
+          report_error($sformatf("frame %0d was never delivered", g));
+        end
+      end
+      expected_frame = found;
+      expected_index = 1;
+      expected_line = 0;
+      expected_pair = 1;
+      if (2 * expected_pair == frames[expected_frame].width) begin
+        expected_line = 1;
+        expected_pair = 0;
+      end
+      return;
+    end
+    if (expected_frame < 0) begin
+      report_error($sformatf("pair before any frame start: %s", pair_text(seen)));
+      return;
+    end
+    if (expected_index >= frame_pairs(expected_frame)) begin
+      report_error($sformatf("frame %0d: extra pair %s", expected_frame, pair_text(seen)));
+    end else begin
+      expected = generated_pair(expected_frame, expected_line, expected_pair);
+      if (((seen ^ expected) & generated_mask(expected_frame)) != 0) begin
+        report_error($sformatf("frame %0d pair %0d (line %0d): expected %s, seen %s", expected_frame, expected_index,
+                               expected_line, pair_text(expected), pair_text(seen)));
+      end
+    end
+    expected_index++;
+    expected_pair++;
+    if (2 * expected_pair == frames[expected_frame].width) begin
+      expected_line++;
+      expected_pair = 0;
+    end
+  endfunction
+
+  function automatic void check_file_pixel(logic [47:0] seen);
+    logic [47:0] mask;
+    int file_frame;
+    if (out_frame == skip_out_frame) begin
+      return;
+    end
+    mask = PAIR_ALL;
+    if (replayed(out_frame)) begin
+      mask = PAIR_ALL & ~PAIR_LAMP;
+      if (seen[45]) begin
+        pix_index = pix_frame_first[file_frame_of(out_frame)];
+      end
+    end
+    if (pix_index >= pix_count) begin
+      report_error($sformatf("extra pair after the last expected one: %s", pair_text(seen)));
+      return;
+    end
+    if (((seen ^ pix_words[pix_index]) & mask) != 0) begin
+      report_error($sformatf("pair %0d (frame %0d line %0d pair %0d): expected %s, seen %s", pix_index, out_frame,
+                             out_line, out_pair, pair_text(pix_words[pix_index]), pair_text(seen)));
+    end
+    pix_index++;
+  endfunction
+
+  function automatic void check_latency();
+    realtime sampled;
+    longint key;
+    int cycles;
+    if (!latency_check || stall_mode != 0 || core_cycle - last_pix_low_cycle < 1200) begin
+      return;
+    end
+    if (pixel_check == CHECK_GENERATED) begin
+      sampled = line_time[(out_line + 1) % 8] + (out_pair / 2) * SNS_PERIOD;
+    end else begin
+      key = beat_key(out_frame, out_line + 1, out_pair / 2);
+      if (out_frame == skip_out_frame || !beat_time_of.exists(key)) begin
+        return;
+      end
+      sampled = beat_time_of[key];
+    end
+    cycles = int'(($realtime - sampled) / core_period);
+    if (cycles > latency_worst) begin
+      latency_worst = cycles;
+    end
+    if (cycles > LATENCY_BOUND) begin
+      report_error($sformatf("pair of frame %0d line %0d pair %0d handed over %0d core cycles after its sensor beat",
+                             out_frame, out_line, out_pair, cycles));
+    end
+  endfunction
+
+  function automatic void take_pixel();
+    logic [47:0] seen;
+    seen = {2'b00, pix_frame_start, pix_frame_end, pix_line_start, pix_line_end, pix_lamp, pix_data};
+    if ($isunknown(seen)) begin
+      report_error($sformatf("unknown bits in a pixel pair: %s", pair_text(seen)));
+    end
+    if (pix_frame_start) begin
+      out_frame++;
+      out_line = 0;
+      out_pair = 0;
+    end else if (pix_line_start) begin
+      out_line++;
+      out_pair = 0;
+    end else begin
+      out_pair++;
+    end
+    if (out_frame >= 0 && out_frame < FRAMES_MAX) begin
+      last_pix_cycle[out_frame] = core_cycle;
+    end
+    if (pixel_check == CHECK_FILE) begin
+      check_file_pixel(seen);
+    end else if (pixel_check == CHECK_GENERATED) begin
+      check_generated_pixel(seen);
+    end
+    check_latency();
+
+    // throughput of the line that starts behind the stall
+    if (pixel_check == CHECK_GENERATED && trigger_kind == TRIGGER_MEASURE && out_frame == 0
+        && out_line == measure_line && !measure_done) begin
+      if (out_pair == 0) begin
+        measure_first = core_cycle;
+      end
+      measure_pairs++;
+      if (pix_line_end) begin
+        measure_last = core_cycle;
+        measure_done = 1'b1;
+      end
+    end
+  endfunction
+
+  // descriptor checks
+
+  function automatic string descriptor_text(logic [63:0] word);
+    if (word[63]) begin
+      return $sformatf({"summary %h (frame %0d live %0d unlabeled %0d lamps %0d unmarked %0d dropped %0d ",
+                        "overflow %0d broken %0d)"},
+                       word, word[62:47], word[46:39], word[38:31], word[30:23], word[22:15], word[14:7], word[6],
+                       word[5]);
+    end
+    return $sformatf("blob %h (lamp %0d track %0d x %0d..%0d y %0d..%0d peak %h area %0d)", word, word[62],
+                     word[61:55], word[54:45], word[44:35], word[34:25], word[24:15], word[14:5], word[4:0]);
+  endfunction
+
+  // the frame of the case files that a frame of the run plays
+  function automatic int file_frame_of(int frame);
+    if (frame < 0 || frame >= FRAMES_MAX || stim_frame_of[frame] < 0) begin
+      return frame;
+    end
+    return stim_frame_of[frame];
+  endfunction
+
+  function automatic bit replayed(int frame);
+    return first_replay >= 0 && frame >= first_replay;
+  endfunction
+
+  function automatic bit blob_matches(int frame, int position, logic [63:0] word);
+    logic [63:0] mask;
+    int f;
+    f = file_frame_of(frame);
+    if (position >= desc_blobs[f]) begin
+      return 1'b0;
+    end
+    mask = replayed(frame) ? ~FIELD_LAMP_TRACK : ~64'd0;
+    return ((word ^ desc_words[desc_first[f] + position]) & mask) == 0;
+  endfunction
+
+  function automatic void check_file_descriptor(logic [63:0] word);
+    int frame;
+    int dropped;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    if (!word[63]) begin
+      if (!blob_matches(described_frame, described_position, word)) begin
+        if (drops_run && frames_closed - 1 > described_frame && blob_matches(frames_closed - 1, 0, word)) begin
+          described_frame = frames_closed - 1;
+          described_position = 0;
+        end else begin
+          if (described_position < desc_blobs[file_frame_of(described_frame)]) begin
+            expected = desc_words[desc_first[file_frame_of(described_frame)] + described_position];
+            report_error($sformatf("frame %0d descriptor %0d: expected %s, seen %s", described_frame, described_position,
+                                   descriptor_text(expected),
+                                   descriptor_text(word)));
+          end else begin
+            report_error($sformatf("frame %0d: descriptor beyond the %0d expected: %s", described_frame,
+                                   desc_blobs[file_frame_of(described_frame)], descriptor_text(word)));
+          end
+        end
+      end
+      if (described_frame < FRAMES_MAX) begin
+        delivered[described_frame]++;
+      end
+      described_position++;
+      return;
+    end
+
+    frame = summary_frame(word);
+    if (frame <= last_summary_frame || frame >= FRAMES_MAX || (!drops_run && frame != last_summary_frame + 1)) begin
+      report_error($sformatf("summary of frame %0d after the summary of frame %0d: %s", frame, last_summary_frame,
+                             descriptor_text(word)));
+      if (frame >= FRAMES_MAX || frame <= last_summary_frame) begin
+        return;
+      end
+    end
+    if (frame >= desc_file_frames && !drops_run) begin
+      report_error($sformatf("summary beyond the %0d expected frames: %s", desc_file_frames, descriptor_text(word)));
+      return;
+    end
+    dropped = 0;
+    for (int f = last_summary_frame + 1; f <= frame; f++) begin
+      dropped += desc_blobs[file_frame_of(f)] - delivered[f];
+    end
+    if (dropped > 255) begin
+      dropped = 255;
+    end
+    expected = desc_summary[file_frame_of(frame)];
+    expected[62:47] = 16'(frame);
+    expected[14:7] = 8'(dropped);
+    mask = ~64'd0;
+    if (frame == overflow_frame) begin
+      mask &= ~(FIELD_LIVE | FIELD_UNLABELED);
+    end
+    if (replayed(frame)) begin
+      mask &= ~(FIELD_LAMPS | FIELD_UNMARKED);
+    end
+    if (((word ^ expected) & mask) != 0) begin
+      report_error($sformatf("summary of frame %0d, after %0d of its %0d blob descriptors: expected %s, seen %s",
+                             frame, delivered[frame], desc_blobs[file_frame_of(frame)], descriptor_text(expected),
+                             descriptor_text(word)));
+    end
+    if (dropped != 0) begin
+      $display("summary of frame %0d after the summary of frame %0d, %0d descriptors dropped", frame,
+               last_summary_frame, dropped);
+    end
+    last_summary_frame = frame;
+    summary_frames.push_back(frame);
+    if (described_frame <= frame) begin
+      described_frame = frame + 1;
+      described_position = 0;
+    end
+  endfunction
+
+  function automatic void check_generated_descriptor(logic [63:0] word);
+    int f;
+    int live;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    f = epoch_first_frame + epoch_summaries;
+    if (f >= frames_sent) begin
+      report_error($sformatf("descriptor for a frame not yet sent: %s", descriptor_text(word)));
+      return;
+    end
+    if (!word[63]) begin
+      if (epoch_blobs >= blob_count(f)) begin
+        report_error($sformatf("frame %0d: unexpected descriptor %s", f, descriptor_text(word)));
+      end else begin
+        expected = blob_descriptor(f, epoch_blobs);
+        mask = frames[f].tracks_known ? ~64'd0 : ~FIELD_TRACK;
+        if (((word ^ expected) & mask) != 0) begin
+          report_error($sformatf("frame %0d descriptor %0d: expected %s, seen %s", f, epoch_blobs,
+                                 descriptor_text(expected), descriptor_text(word)));
+        end
+      end
+      epoch_blobs++;
+      return;
+    end
+    live = blob_count(f);
+    expected = {1'b1, 16'(epoch_summaries), 8'(live), 8'd0, 8'(lamp_count(f)), 8'd0, 8'd0, 1'b0, frames[f].broken,
+                5'd0};
+    if (word != expected) begin
+      report_error($sformatf("summary of frame %0d: expected %s, seen %s", f, descriptor_text(expected),
+                             descriptor_text(word)));
+    end
+    if (epoch_blobs != live) begin
+      report_error($sformatf("frame %0d: %0d blob descriptors before its summary, %0d expected", f, epoch_blobs, live));
+    end
+    epoch_summaries++;
+    epoch_blobs = 0;
+  endfunction
+
+  function automatic void check_summary_time(logic [63:0] word);
+    int frame;
+    longint elapsed;
+    frame = summary_frame(word);
+    if (frame > out_frame || frame >= FRAMES_MAX) begin
+      return;
+    end
+    if (last_desc_low_cycle >= last_pix_cycle[frame]) begin
+      return;
+    end
+    elapsed = core_cycle - last_pix_cycle[frame];
+    if (elapsed > tracking_worst) begin
+      tracking_worst = elapsed;
+    end
+    if (elapsed > SUMMARY_BOUND) begin
+      report_error($sformatf("summary of frame %0d came %0d core cycles after its last pixel", frame, elapsed));
+    end
+  endfunction
+
+  function automatic void take_descriptor();
+    logic [63:0] word;
+    word = desc_data;
+    if ($isunknown(word)) begin
+      report_error($sformatf("unknown bits in a descriptor: %h", word));
+    end
+    if (desc_check == CHECK_FILE) begin
+      check_file_descriptor(word);
+    end else if (desc_check == CHECK_GENERATED) begin
+      check_generated_descriptor(word);
+    end
+    if (word[63]) begin
+      check_summary_time(word);
+    end
+  endfunction
+
+  // port monitor
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n) begin
+      core_edges_since_release = 0;
+    end else if (core_edges_since_release < 1000) begin
+      core_edges_since_release++;
+    end
+    if (pix_ready !== 1'b1) begin
+      last_pix_low_cycle = core_cycle;
+    end
+    if (desc_ready !== 1'b1) begin
+      last_desc_low_cycle = core_cycle;
+    end
+    if (checking) begin
+      if (!core_rst_n || core_edges_since_release <= 2) begin
+        if (pix_valid !== 1'b0 || desc_valid !== 1'b0) begin
+          report_error($sformatf("pix_valid %b desc_valid %b while the core is in reset", pix_valid, desc_valid));
+        end
+      end else begin
+        if ($isunknown({pix_valid, desc_valid})) begin
+          report_error($sformatf("pix_valid %b desc_valid %b after reset", pix_valid, desc_valid));
+        end
+        if (pix_valid === 1'b1 && pix_ready === 1'b1) begin
+          take_pixel();
+        end
+        if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+          take_descriptor();
+        end
+      end
+    end
+  end
+
+  // completion
+
+  function automatic bit generated_done();
+    if (frames_sent == 0) begin
+      return 1'b1;
+    end
+    if (expected_frame != frames_sent - 1 || expected_index < frame_pairs(expected_frame)) begin
+      return 1'b0;
+    end
+    if (desc_check == CHECK_GENERATED && epoch_first_frame + epoch_summaries < frames_sent) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int pix_end_of(int file_frame);
+    return (file_frame + 1 < pix_file_frames) ? pix_frame_first[file_frame + 1] : pix_count;
+  endfunction
+
+  function automatic bit file_done(int last_frame);
+    if (drops_run) begin
+      return out_frame >= last_frame && pix_index >= pix_end_of(file_frame_of(last_frame))
+          && last_summary_frame >= last_frame;
+    end
+    return pix_index >= pix_count && last_summary_frame >= last_frame;
+  endfunction
+
+  task automatic wait_outputs(bit from_file, int last_frame, longint limit);
+    longint start;
+    start = core_cycle;
+    while (from_file ? !file_done(last_frame) : !generated_done()) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        if (from_file) begin
+          report_error($sformatf({"outputs missing after %0d core cycles: %0d of %0d pairs, ",
+                                  "last summary of frame %0d of %0d"},
+                                 limit, pix_index, pix_count, last_summary_frame, last_frame));
+        end else begin
+          report_error($sformatf("outputs missing after %0d core cycles: frame %0d pair %0d, %0d summaries since reset",
+                                 limit, expected_frame, expected_index, epoch_summaries));
+        end
+        finish_run();
+      end
+    end
+    repeat (2000) @(posedge core_clk);
+  endtask
+
+  function automatic void reset_monitors();
+    out_frame = -1;
+    out_line = 0;
+    out_pair = 0;
+    expected_frame = -1;
+    expected_index = 0;
+    pix_index = 0;
+    described_frame = 0;
+    described_position = 0;
+    last_summary_frame = -1;
+    summary_frames.delete();
+    epoch_first_frame = frames_sent;
+    epoch_summaries = 0;
+    epoch_blobs = 0;
+    frames_closed = 0;
+    for (int f = 0; f < FRAMES_MAX; f++) begin
+      delivered[f] = 0;
+      last_pix_cycle[f] = 0;
+    end
+  endfunction
+
+  // case files
+
+  task automatic load_case();
+    string folder;
+    int frame;
+    folder = {"tests/cases/", case_name, "/"};
+    $readmemh({folder, "stim.hex"}, stim);
+    $readmemh({folder, "pix.hex"}, pix_words);
+    $readmemh({folder, "desc.hex"}, desc_words);
+    stim_count = -1;
+    for (int i = 0; i < STIM_WORDS && stim_count < 0; i++) begin
+      if (stim[i] === {120{1'b1}}) begin
+        stim_count = i;
+      end else if ($isunknown(stim[i]) || stim[i][98:96] != 3'd0) begin
+        report_error($sformatf("%sstim.hex line %0d is not a beat: %h", folder, i + 1, stim[i]));
+        finish_run();
+      end
+    end
+    pix_count = -1;
+    for (int i = 0; i < PIX_WORDS && pix_count < 0; i++) begin
+      if (pix_words[i] === {48{1'b1}}) begin
+        pix_count = i;
+      end else if ($isunknown(pix_words[i]) || pix_words[i][47:46] != 2'd0) begin
+        report_error($sformatf("%spix.hex line %0d is not a pair: %h", folder, i + 1, pix_words[i]));
+        finish_run();
+      end
+    end
+    desc_count = -1;
+    for (int i = 0; i < DESC_WORDS && desc_count < 0; i++) begin
+      if (desc_words[i] === {64{1'b1}}) begin
+        desc_count = i;
+      end else if ($isunknown(desc_words[i])) begin
+        report_error($sformatf("%sdesc.hex line %0d is not a descriptor", folder, i + 1));
+        finish_run();
+      end
+    end
+    if (stim_count < 0 || pix_count < 0 || desc_count < 0) begin
+      report_error($sformatf("%s: a file of the case is missing or has no end line", folder));
+      finish_run();
+    end
+
+    // frames of the expected files
+    pix_file_frames = 0;
+    for (int i = 0; i < pix_count; i++) begin
+      if (pix_words[i][45] && pix_file_frames < FRAMES_MAX) begin
+        pix_frame_first[pix_file_frames] = i;
+        pix_file_frames++;
+      end
+    end
+    desc_file_frames = 0;
+    desc_first[0] = 0;
+    desc_blobs[0] = 0;
+    for (int i = 0; i < desc_count && desc_file_frames < FRAMES_MAX - 1; i++) begin
+      if (desc_words[i][63]) begin
+        desc_summary[desc_file_frames] = desc_words[i];
+        desc_file_frames++;
+        desc_first[desc_file_frames] = i + 1;
+        desc_blobs[desc_file_frames] = 0;
+      end else begin
+        desc_blobs[desc_file_frames]++;
+      end
+    end
+    frame = -1;
+    for (int i = 0; i < stim_count; i++) begin
+      if (!stim[i][103] && stim[i][102]) begin
+        frame++;
+      end
+    end
+    stim_frames = frame + 1;
+    stim_lines = stim_height();
+    $display("case %s: %0d sensor beats in %0d frames, %0d pairs, %0d descriptors in %0d frames", case_name,
+             stim_count, stim_frames, pix_count, desc_count, desc_file_frames);
+  endtask
+
+  // sns cycles from the start of playback to the end of beat i
+  function automatic longint stim_cycles(int last);
+    longint cycles;
+    cycles = 0;
+    for (int i = 0; i <= last && i < stim_count; i++) begin
+      cycles += stim[i][119:104] + 1;
+    end
+    return cycles;
+  endfunction
+
+  // plays the case's beats; stops before the first beat of frame stop_frame (counted over repeats)
+  task automatic play_stim(int stop_frame);
+    logic [119:0] word;
+    int stim_frame;
+    stim_frame = -1;
+    for (int i = 0; i < stim_count; i++) begin
+      word = stim[i];
+      if (!word[103] && word[102] && play_frame + 1 >= stop_frame) begin
+        return;
+      end
+      sns_idle(int'(word[119:104]));
+      if (!word[103]) begin
+        if (word[102]) begin
+          if (play_frame >= 0) begin
+            frames_closed = play_frame + 1;
+          end
+          play_frame++;
+          stim_frame++;
+          if (play_frame < FRAMES_MAX) begin
+            stim_frame_of[play_frame] = stim_frame;
+          end
+          play_line = 0;
+          play_beat = 0;
+        end else if (word[100]) begin
+          play_line++;
+          play_beat = 0;
+        end else begin
+          play_beat++;
+        end
+
+        // descriptor stalls of the drops run
+        if (drops_phase == 1 && play_frame == 1 && play_line == 3 * stim_lines / 4 && play_beat == 0) begin
+          desc_hold_low = 1'b1;
+        end
+        if (drops_phase == 1 && play_frame == 3 && play_line == stim_lines / 4 && play_beat == 0) begin
+          desc_hold_low = 1'b0;
+        end
+        if (drops_phase == 2 && play_frame == first_replay && play_line == 0 && play_beat == 0) begin
+          desc_hold_low = 1'b1;
+        end
+      end
+      sns_cycle(1'b1, word[103], word[102], word[101], word[100], word[99], word[95:48], word[47:0]);
+      if (word[103]) begin
+        if (sns_rst_n && !sns_reset_busy) begin
+          shadow_settings = write_register(shadow_settings, int'(word[55:48]), int'(word[23:0]));
+        end
+      end else begin
+        if (latency_check) begin
+          beat_time_of[beat_key(play_frame, play_line, play_beat)] = next_sns_edge();
+        end
+        if (word[101]) begin
+          frames_closed = play_frame + 1;
+        end
+      end
+    end
+  endtask
+
+  // sensor lines of a frame in the case, from its first frame
+  function automatic int stim_height();
+    int lines;
+    int frame;
+    lines = 0;
+    frame = -1;
+    for (int i = 0; i < stim_count; i++) begin
+      if (!stim[i][103] && stim[i][102]) begin
+        frame++;
+      end
+      if (frame == 0 && !stim[i][103] && stim[i][100]) begin
+        lines++;
+      end
+      if (frame > 0) begin
+        break;
+      end
+    end
+    return lines;
+  endfunction
+
+  // index of the last pixel beat of frame n in the case
+  function automatic int last_beat_of_frame(int n);
+    int frame;
+    int last;
+    frame = -1;
+    last = -1;
+    for (int i = 0; i < stim_count; i++) begin
+      if (!stim[i][103]) begin
+        if (stim[i][102]) begin
+          frame++;
+        end
+        if (frame == n) begin
+          last = i;
+        end
+      end
+    end
+    return last;
+  endfunction
+
+  function automatic realtime case_duration();
+    return stim_cycles(stim_count - 1) * SNS_PERIOD;
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    int f;
+    settings_t tail_settings;
+    pixel_check = CHECK_GENERATED;
+    desc_check = CHECK_GENERATED;
+    latency_check = 1'b1;
+    trigger_kind = TRIGGER_MEASURE;
+    measure_line = (workload_lines > 600) ? 300 : workload_lines / 2;
+    measure_armed = 1'b1;
+    watchdog_ns = (workload_frames * (workload_lines + 45.0) * 550.0 + workload_tail * 40000.0 + 60000.0) * SNS_PERIOD;
+    power_up();
+    if (workload_lines != 1080) begin
+      write_config(REG_FRAME_HEIGHT, workload_lines);
+    end
+    sns_idle(64);
+    for (int n = 0; n < workload_frames; n++) begin
+      if (n > 0) begin
+        sns_idle(44 * 550);
+      end
+      f = new_frame(PATTERN, n, 1920, workload_lines);
+      send_frame(f, 70, -1, 1'b0, 0.0, 0.0, 1'b0);
+      $display("frame %0d sent at %0.3f ms", n, $realtime / 1.0e6);
+    end
+
+    // a smaller frame of 128 blobs behind 128 tracks, when whole frames would not fit the time
+    if (workload_tail != 0) begin
+      tail_settings = reset_settings();
+      tail_settings.width = 256;
+      tail_settings.height = 128;
+      sns_idle(200);
+      write_config(REG_FRAME_WIDTH, tail_settings.width);
+      write_config(REG_FRAME_HEIGHT, tail_settings.height);
+      sns_idle(200);
+      f = new_frame(PATTERN, workload_frames, tail_settings.width, tail_settings.height);
+      frames[f].tracks_known = 1'b0;
+      send_frame(f, 70, -1, 1'b0, 0.0, 0.0, 1'b0);
+    end
+    wait_outputs(1'b0, 0, 200000);
+
+    if (!measure_done) begin
+      report_error("the line behind the stall was not measured");
+    end else begin
+      $display("FIGURE pixels_per_cycle %0.4f", 2.0 * measure_pairs / (measure_last - measure_first + 1));
+    end
+    $display("FIGURE tracking_cycles %0d", tracking_worst);
+    $display("worst pixel latency %0d core cycles", latency_worst);
+  endtask
+
+  task automatic run_case();
+    load_case();
+    pixel_check = CHECK_FILE;
+    desc_check = CHECK_FILE;
+    latency_check = (stall_mode == 0);
+    watchdog_ns = case_duration() + 3.0e6;
+    power_up();
+    sns_idle(20);
+    play_stim(1 << 30);
+    wait_outputs(1'b1, desc_file_frames - 1, 300000);
+    if (latency_check) begin
+      $display("worst pixel latency %0d core cycles", latency_worst);
+    end
+  endtask
+
+  task automatic run_overflow();
+    settings_t wide;
+    int f;
+    int last_beat;
+
+    // 24 cycles of pix_ready low in every line at the full line length
+    pixel_check = CHECK_GENERATED;
+    desc_check = CHECK_GENERATED;
+    trigger_kind = TRIGGER_EVERY_LINE;
+    watchdog_ns = 3.0e6;
+    power_up();
+    wide = reset_settings();
+    wide.width = 1920;
+    wide.height = 4;
+    write_config(REG_FRAME_WIDTH, wide.width);
+    write_config(REG_FRAME_HEIGHT, wide.height);
+    sns_idle(20);
+    for (int n = 0; n < 2; n++) begin
+      f = new_frame(PATTERN, n, wide.width, wide.height);
+      send_frame(f, 70, -1, 1'b0, 0.0, 0.0, 1'b0);
+      sns_idle(3500);
+    end
+    wait_outputs(1'b0, 0, 100000);
+    trigger_kind = TRIGGER_NONE;
+    $display("%0d lines of 1920 pixels began behind %0d cycles of pix_ready low", stalled_lines, STALL_BUDGET);
+
+    // the case from a fresh start, with frame 1 overflowed
+    load_case();
+    watchdog_ns = $realtime + case_duration() + 3.0e6;
+    pixel_check = CHECK_FILE;
+    desc_check = CHECK_FILE;
+    latency_check = 1'b1;
+    skip_out_frame = 1;
+    overflow_frame = 1;
+    reset_both();
+    sns_idle(20);
+    trigger_kind = TRIGGER_OVERFLOW_LINE;
+    last_beat = last_beat_of_frame(1);
+    window_tick = sns_ticks + stim_cycles(last_beat) - 50;
+    play_stim(1 << 30);
+    wait_outputs(1'b1, desc_file_frames - 1, 300000);
+  endtask
+
+  task automatic run_drops();
+    int survivors;
+    load_case();
+    drops_run = 1'b1;
+    pixel_check = CHECK_FILE;
+    desc_check = CHECK_FILE;
+    watchdog_ns = 1.5 * case_duration() + 5.0e6;
+    power_up();
+    sns_idle(20);
+
+    // descriptor port held for about 1.5 frames
+    drops_phase = 1;
+    play_stim(4);
+    wait_outputs(1'b1, 3, 300000);
+
+    // held through three replayed frames: one summary survives for the first two
+    drops_phase = 2;
+    first_replay = 4;
+    sns_idle(LOOP_BLANK);
+    play_stim(7);
+    sns_idle(2000);
+    desc_hold_low = 1'b0;
+    wait_outputs(1'b1, 6, 300000);
+    survivors = 0;
+    foreach (summary_frames[k]) begin
+      if (summary_frames[k] >= 4 && summary_frames[k] <= 5) begin
+        survivors++;
+      end
+    end
+    if (survivors != 1) begin
+      report_error($sformatf("%0d summaries of frames 4 and 5 were delivered, exactly 1 expected", survivors));
+    end
+  endtask
+
+  task automatic run_resets();
+    settings_t identity;
+    settings_t flashing;
+    int f;
+    bit core;
+    bit at_release;
+    realtime width;
+    realtime phase;
+    int beat_at;
+    realtime widths [0:2];
+    widths[0] = 2.0;
+    widths[1] = 14.0;
+    widths[2] = 30.0;
+    pixel_check = CHECK_GENERATED;
+    desc_check = CHECK_GENERATED;
+    latency_check = 1'b0;
+    watchdog_ns = (RESET_ROUNDS * 2.0 * (RESET_BLANK + 200) + RESET_ROUNDS * 1000.0 + 9.0 * (TRACKED_BLANK + 500))
+                  * SNS_PERIOD + 4.0e6;
+
+    // merged = the LPD sample, no foreground
+    identity = reset_settings();
+    identity.width = 32;
+    identity.height = 4;
+    identity.black_lpd = 0;
+    identity.black_spd = 0;
+    identity.exposure_ratio = 'h100;
+    identity.knee_start = 4095;
+    identity.saturation = 4095;
+    identity.blob_threshold = 'h3fffff;
+    power_up();
+    write_settings(identity);
+    sns_idle(20);
+    f = new_frame(NUMBERED, 0, 32, 4);
+    send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+    for (int i = 0; i < RESET_ROUNDS; i++) begin
+      core = (i % 2 == 0);
+      width = widths[(i / 2) % 3];
+      at_release = ((i / 6) % 2 == 0);
+      phase = i * 2.357 - SNS_PERIOD * $floor(i * 2.357 / SNS_PERIOD);
+      beat_at = (i * 7 + 3) % 24;
+      sns_idle(RESET_BLANK);
+      if (!same_settings(shadow_settings, identity)) begin
+        write_settings(identity);
+        sns_idle(20);
+      end
+
+      // the frame that the reset hits
+      f = new_frame(NUMBERED, 0, 32, 4);
+      send_frame(f, 8, beat_at, core, phase, width, !core && at_release);
+      if (!core && at_release) begin
+        // The next frame starts in the first cycle that the sensor port takes. The reset configuration is
+        // active then, so its lines are full width.
+        wait_sensor_port_open();
+        f = new_frame(NUMBERED, 0, 1920, 4);
+        frames[f].broken = 1'b1;
+        send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+        if (!same_settings(frames[f].settings, reset_settings())) begin
+          report_error("bench: the frame after the sns reset did not start with the reset configuration");
+        end
+        continue;
+      end
+      wait (!core_reset_busy && !sns_reset_busy);
+      sns_idle(RESET_BLANK);
+      if (!same_settings(shadow_settings, identity)) begin
+        write_settings(identity);
+        sns_idle(20);
+      end
+      f = new_frame(NUMBERED, 0, 32, 4);
+      send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+    end
+
+    // a lamp set does not outlive a core reset
+    flashing = reset_settings();
+    flashing.width = 64;
+    flashing.height = 16;
+    sns_idle(RESET_BLANK);
+    write_settings(flashing);
+    for (int n = 0; n < 9; n++) begin
+      sns_idle(TRACKED_BLANK);
+      f = new_frame(FLASHING, (n < 7) ? n : n - 7, 64, 16);
+      send_frame(f, 8, (n == 6) ? 37 : -1, 1'b1, 5.3, 14.0, 1'b0);
+    end
+    sns_idle(RESET_BLANK);
+    wait_outputs(1'b0, 0, 100000);
+    $display("summaries came at most %0d core cycles after the last pixel of their frame", tracking_worst);
+  endtask
+
+  // main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "basic";
+    end
+    if (!$value$plusargs("stall=%d", stall_mode)) begin
+      stall_mode = 0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("frames=%d", workload_frames)) begin
+      workload_frames = 2;
+    end
+    if (!$value$plusargs("lines=%d", workload_lines)) begin
+      workload_lines = 1080;
+    end
+    if (!$value$plusargs("tail=%d", workload_tail)) begin
+      workload_tail = 0;
+    end
+    void'($urandom(seed));
+
+    error_count = 0;
+    watchdog_ns = 5.0e6;
+    core_cycle = 0;
+    checking = 1'b0;
+    sns_ticks = 0;
+    window_tick = -1;
+    window_request = 0;
+    sensor_lines_started = 0;
+    core_reset_busy = 1'b0;
+    sns_reset_busy = 1'b0;
+    core_release_time = 0.0;
+    sns_release_time = 0.0;
+    frames_sent = 0;
+    beats_numbered = 0;
+    recent_count = 0;
+    pix_plan_left = 0;
+    pix_plan_low = 1'b0;
+    desc_hold_low = 1'b0;
+    desc_stall_left = 0;
+    toggle_left = 0;
+    line_low_used = 0;
+    line_low_mark = 0;
+    trigger_kind = TRIGGER_NONE;
+    stalled_lines = 0;
+    trigger_done_key = -1;
+    measure_armed = 1'b0;
+    measure_done = 1'b0;
+    measure_pairs = 0;
+    last_pix_low_cycle = -100000;
+    last_desc_low_cycle = -100000;
+    reset_released = 1'b0;
+    pixel_check = CHECK_NONE;
+    desc_check = CHECK_NONE;
+    layout_width = 0;
+    layout_height = 0;
+    latency_check = 1'b0;
+    latency_worst = 0;
+    tracking_worst = 0;
+    skip_out_frame = -1;
+    overflow_frame = -1;
+    drops_run = 1'b0;
+    drops_phase = 0;
+    first_replay = -1;
+    for (int f = 0; f < FRAMES_MAX; f++) begin
+      stim_frame_of[f] = -1;
+    end
+    play_frame = -1;
+    play_line = 0;
+    play_beat = 0;
+    reset_monitors();
+
+    sns_valid = 1'b0;
+    sns_config = 1'b0;
+    sns_frame_start = 1'b0;
+    sns_frame_end = 1'b0;
+    sns_line_start = 1'b0;
+    sns_line_end = 1'b0;
+    sns_lpd = '0;
+    sns_spd = '0;
+    pix_ready = 1'b1;
+    desc_ready = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    case (test_name)
+      "workload": run_workload();
+      "case": run_case();
+      "overflow": run_overflow();
+      "drops": run_drops();
+      "resets": run_resets();
+      default: report_error({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
