@@ -63,3 +63,10 @@ equivalence: build/$(TOP)/placed.odb
 	    echo "report_json: 'report.json'"; \
 	} > job.yaml && cd $$(pwd -P) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || (tail -5 eqcheck.out; exit 1)
 	tail -1 $(EQUIV_DIR)/eqcheck.out
+
+# every tool the build and the checks call
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck signoff verilator tclsh python3; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
