@@ -52,7 +52,7 @@ Findings
      - resets run, case config, four-state reset simulation
    * - R4
      - medium
-     - With ``desc_ready`` low for 1.3 million cycles and 100 blobs per frame, the live
+     - With ``desc_ready`` low for 1.3 million cycles and 90 blobs per frame, the live
        mask is rebuilt at the next frame's end, and the remaining descriptors of the
        older frame are read against the newer frame's roots.
      - Descriptors still unsent when the next frame closes are dropped and counted in
@@ -140,8 +140,8 @@ Findings
    * - R14
      - high
      - Absorbed labels stay allocated to the frame end, so each U-shaped blob costs two
-       labels. Sixty-five stacked U shapes exhaust 128 labels, a real capacity of 64
-       against the 96 accepted.
+       labels. Sixty-five stacked U shapes need 130 labels, more than any capacity in the
+       accepted range, and the real capacity is halved, to 48 blobs at a capacity of 96.
      - Labels are recycled. An absorbed label's record is folded into its root in the
        next even line and the label is freed at the end of the following binned row.
        Allocation comes from a free mask.
@@ -225,7 +225,8 @@ These parts of the plan were recomputed and found sound:
 * the port budgets, which leave at least 5.6 ns inside the block on each port, and
   fast-corner hold on the core ports,
 * the rule of one merge per decision in 8-connectivity,
-* the tracking count, about 18,000 of 49,500 cycles,
+* the tracking count, about 18,000 of 49,500 cycles at the planned capacity of 128 and
+  about 10,300 at the capacity of 96,
 * the pin counts per edge (104 west, 48 east, 86 south) and the routing tracks in the
   macro gaps,
 * the met5 corridor of the clock trunks between the power straps,

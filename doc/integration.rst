@@ -4,10 +4,11 @@ Integration notes for lamp_detector
 The block ``lamp_detector`` is a hard macro in sky130hd, 2,874 x 1,916 um, with about
 36,000 standard cells and nine SRAM macros. It takes the sensor stream of one camera
 input on ``sns_clk`` and delivers merged pixels and blob descriptors on ``core_clk``.
-The chip holds two instances of the same layout, one for each camera input. Each
-instance has its own sensor stream and ``sns_clk``, and both use the same views and
-the same budgets. A mirrored placement moves the keep-out and the pin edges
-with it.
+It describes up to 96 blobs alive at once in a frame, and the frame summary counts
+any further blobs, which are not described. The chip holds two instances of the same
+layout, one for each camera input. Each instance has its own sensor stream and
+``sns_clk``, and both use the same views and the same budgets. A mirrored placement
+moves the keep-out and the pin edges with it.
 
 The ports and their behaviour are specified in Interface of lamp_detector.
 

@@ -10,32 +10,32 @@ the specification.
 Ports
 -----
 
-========================================================  =====  ====  ========  ==================================================
-Port                                                      Width  Dir   Clock     Function
-========================================================  =====  ====  ========  ==================================================
-``core_clk``                                              1      in              core clock, 75 MHz
-``sns_clk``                                               1      in              sensor clock, 37.125 MHz, asynchronous to core_clk
-``core_rst_n``                                            1      in    async     core domain reset, active low
-``sns_rst_n``                                             1      in    async     sensor domain reset, active low
-``sns_valid``                                             1      in    sns_clk   beat valid; the sensor cannot be stalled
-``sns_frame_start``, ``sns_frame_end``                    1      in    sns_clk   first and last beat of a sensor frame
-``sns_line_start``, ``sns_line_end``                      1      in    sns_clk   first and last beat of a sensor line
-``sns_config``                                            1      in    sns_clk   the beat is a configuration write
-``sns_lpd``                                               48     in    sns_clk   4 large-photodiode samples, pixel k in bits 12k+11..12k
-``sns_spd``                                               48     in    sns_clk   4 small-photodiode samples, same packing
-``pix_valid``                                             1      out   core_clk  pixel pair valid
-``pix_ready``                                             1      in    core_clk  pixel pair accepted when valid and ready are high
-``pix_frame_start``, ``pix_frame_end``                    1      out   core_clk  first and last pair of an output frame
-``pix_line_start``, ``pix_line_end``                      1      out   core_clk  first and last pair of an output line
-``pix_data``                                              40     out   core_clk  two merged pixels, left (even column) in bits 19..0
-``pix_lamp``                                              2      out   core_clk  lamp bit of each pixel, bit 0 for the left pixel
-``desc_valid``                                            1      out   core_clk  descriptor valid
-``desc_ready``                                            1      in    core_clk  descriptor accepted when valid and ready are high
-``desc_data``                                             64     out   core_clk  blob descriptor or frame summary
-``test_mode``                                             1      in              test mode; 0 in functional operation
-``scan_en``                                               1      in              scan shift enable; 0 in functional operation
-``scan_in``, ``scan_out``                                 8      in/out          scan chains
-========================================================  =====  ====  ========  ==================================================
+========================================================  =====  ======  ========  ==================================================
+Port                                                      Width  Dir     Clock     Function
+========================================================  =====  ======  ========  ==================================================
+``core_clk``                                              1      in                core clock, 75 MHz
+``sns_clk``                                               1      in                sensor clock, 37.125 MHz, asynchronous to core_clk
+``core_rst_n``                                            1      in      async     core domain reset, active low
+``sns_rst_n``                                             1      in      async     sensor domain reset, active low
+``sns_valid``                                             1      in      sns_clk   beat valid; the sensor cannot be stalled
+``sns_frame_start``, ``sns_frame_end``                    1      in      sns_clk   first and last beat of a sensor frame
+``sns_line_start``, ``sns_line_end``                      1      in      sns_clk   first and last beat of a sensor line
+``sns_config``                                            1      in      sns_clk   the beat is a configuration write
+``sns_lpd``                                               48     in      sns_clk   4 large-photodiode samples, pixel k in bits 12k+11..12k
+``sns_spd``                                               48     in      sns_clk   4 small-photodiode samples, same packing
+``pix_valid``                                             1      out     core_clk  pixel pair valid
+``pix_ready``                                             1      in      core_clk  pixel pair accepted when valid and ready are high
+``pix_frame_start``, ``pix_frame_end``                    1      out     core_clk  first and last pair of an output frame
+``pix_line_start``, ``pix_line_end``                      1      out     core_clk  first and last pair of an output line
+``pix_data``                                              40     out     core_clk  two merged pixels, left (even column) in bits 19..0
+``pix_lamp``                                              2      out     core_clk  lamp bit of each pixel, bit 0 for the left pixel
+``desc_valid``                                            1      out     core_clk  descriptor valid
+``desc_ready``                                            1      in      core_clk  descriptor accepted when valid and ready are high
+``desc_data``                                             64     out     core_clk  blob descriptor or frame summary
+``test_mode``                                             1      in                test mode; 0 in functional operation
+``scan_en``                                               1      in                scan shift enable; 0 in functional operation
+``scan_in``, ``scan_out``                                 8      in/out            scan chains
+========================================================  =====  ======  ========  ==================================================
 
 All port transfers are sampled on the rising edge of their clock. Outputs never depend
 combinationally on inputs.
@@ -147,7 +147,7 @@ pixel ``(x, y)`` the neighbours are W ``(x - 1, y)``, NW ``(x - 1, y - 1)``, N
 background. Each labeled pixel's neighbour labels are translated to their current
 roots. A foreground pixel takes the smallest root among its labeled neighbours. If
 none is labeled, it takes the lowest free label, from 0 to ``CAPACITY - 1``
-(``CAPACITY`` is 128). If no label is free, the pixel stays unlabeled (it is treated
+(``CAPACITY`` is 96). If no label is free, the pixel stays unlabeled (it is treated
 as background by later pixels) and the frame's count of blobs without a label
 increments, saturating at 255. When the roots of W or NW and of NE differ, the two
 blobs merge: the larger root is absorbed into the smaller one, and every label whose
@@ -286,9 +286,8 @@ newer frame's summary becomes pending while an older one still waits, the newer 
 replaces it and adds the older one's dropped count to its own; the gap shows in the
 frame field. Descriptors already in the output queue (4 entries) are always sent.
 
-With ``desc_ready`` high, the summary of a frame of up to 128 live blobs and 128
-valid tracks leaves the block within 49,500 core cycles of the frame's last pixel
-handshake.
+With ``desc_ready`` high, the summary of a frame of up to 96 live blobs and 96 valid
+tracks leaves the block within 49,500 core cycles of the frame's last pixel handshake.
 
 Resets
 ------

@@ -210,7 +210,7 @@ NW and NE, and W shares one with NW when both are foreground, so the only merge 
 root of W or NW and the root of NE. The decision is written to A3 on port 0 and sent
 to the blob table.
 
-The equivalence table holds one root pointer per label in flip-flops (128 x 7 bits). A
+The equivalence table holds one root pointer per label in flip-flops (96 x 7 bits). A
 merge rewrites in the same cycle all entries that point to the absorbed root, so
 ``eq[eq[L]] = eq[L]`` holds on every clock and a translation needs one lookup. The
 binned stream has gaps whenever the FIFO runs empty, about ten times a line. Each
@@ -224,13 +224,14 @@ N, NE and NW on binned row 0, NE at the last column, and NW at column 0.
 Label recycling and capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The capacity is 128 labels. Labels are recycled within the frame, so that a blob
-whose parts merge late (a U shape) does not keep two labels to the end of the frame.
+The capacity is 96 labels (section Sizing). Labels are recycled within the frame, so
+that a blob whose parts merge late (a U shape) does not keep two labels to the end of
+the frame.
 A label absorbed in binned row y can still be read from A3 during row y + 1, where it
 translates to its root. Its record is folded into the root's record during the even
 line that follows row y, when the blob table is otherwise idle, and the label returns
-to the free mask at the end of binned row y + 1. At most 127 labels can be absorbed in
-a row, and a fold takes about 3 cycles, so the folds need at most about 381 of the
+to the free mask at the end of binned row y + 1. At most 95 labels can be absorbed in
+a row, and a fold takes about 3 cycles, so the folds need at most about 285 of the
 roughly 1,100 cycles of the even line.
 
 New labels come from the free mask through a find-next-set encoder, lowest first. The
@@ -264,7 +265,7 @@ Tracker
 
 Tracking runs in the blank after each frame that is not broken, by the rules of
 Interface of lamp_detector, section Tracking. A track is four 32-bit words of B2. A
-128-bit track-valid vector in flip-flops, cleared by a core reset, says which tracks
+96-bit track-valid vector in flip-flops, cleared by a core reset, says which tracks
 are real, so B2 needs no reset and is read only for valid tracks. A new track's four
 words are written before its valid bit is set.
 
@@ -280,13 +281,14 @@ frame start. A broken frame skips matching and the history update, leaves tracks
 lamp boxes as they are, and sends only its summary with the broken flag.
 
 Matching compares one blob with one track per cycle. The blob's record is read from
-the blob table while the track's box stays in a register, so 128 valid tracks against
-128 live blobs take 128 x 128 = 16,384 cycles. Folds of the last binned rows take about
-400 cycles, and the history update, with four words read and four written per track,
-about 1,000. Tracking therefore takes about 18,000 cycles, and 128 descriptors add
-about 130 with ``desc_ready`` high. The bound is 49,500 cycles from the last pixel
-handshake to the summary. The vertical blank at 1080p60 lasts about 48,900 cycles,
-which leaves a margin of about 2.7 times.
+the blob table while the track's box stays in a register, so 96 valid tracks against
+96 live blobs take 96 x 96 = 9,216 cycles. Folds of the last binned rows take about
+300 cycles, and the history update, with four words read and four written per track,
+about 770. Tracking therefore takes about 10,300 cycles, and 96 descriptors add about
+100 with ``desc_ready`` high. On the RTL the testbench measures 12,399 cycles from the
+last pixel handshake to the summary for a frame of 96 live blobs behind 96 valid
+tracks. The bound is 49,500 cycles. The vertical blank at 1080p60 lasts about 48,900
+cycles, about 3.9 times the measured figure.
 
 Descriptors
 ~~~~~~~~~~~
@@ -336,9 +338,10 @@ A3         sky130_sram_1kbyte_1rw1r_8x1024_8   label row, valid bit and 7-bit la
                                                Port 1 reads the row above, port 0 writes.
 B0, B1     sky130_sram_2kbyte_1rw1r_32x512_8   pair sums of the even line, one bank per binned-column
                                                parity. Port 0 only, port 1 deselected and tied.
-B2         sky130_sram_2kbyte_1rw1r_32x512_8   tracks, 128 x 4 words. Port 1 reads, port 0 writes.
+B2         sky130_sram_2kbyte_1rw1r_32x512_8   tracks, 96 x 4 words. Port 1 reads, port 0 writes.
 C0, C1     sky130_sram_1kbyte_1rw1r_32x256_8   blob records, 64 bits across the pair, two banks of
-                                               128. Port 1 reads, port 0 writes.
+                                               128 addresses, 96 of them used. Port 1 reads, port 0
+                                               writes.
 =========  ==================================  ======================================================
 
 A read is launched on a rising edge, and its data is valid about 0.4 ns after the
@@ -445,12 +448,17 @@ like the others.
 Sizing
 ------
 
-The blob capacity (labels and tracks) is the sizing parameter. It is planned at 128,
-and 96 to 128 is accepted. It sets the equivalence table, the free and live masks, the
-track-valid vector and the tracker's loops, which together differ by about 850 cells
-from one end of the range to the other. After the first synthesis the capacity is set
-within that range to bring the placed count nearest 36,000 cells. If the count is
-still off, the planned size is corrected, and nothing is padded or cut.
+The blob capacity (labels and tracks) is the sizing parameter, ``BLOB_CAPACITY`` in
+``lamp_pkg``. Any value from 96 to 128 is accepted, and label and track ids stay 7
+bits wide across the range. The capacity sets the equivalence table, the free and
+live masks, the track-valid vector and the tracker's loops. It was planned at 128 and
+is set after the first synthesis to bring the placed count nearest 36,000 cells. If
+the count is still off, the planned size is corrected, and nothing is padded or cut.
+
+At 128 the first synthesis placed about 43,800 cells. The capacity moves about 3,300
+cells from one end of the range to the other, not the 850 first estimated. The
+capacity is therefore set to 96, the end of the range nearest 36,000 cells, which
+leaves an estimated 40,500 placed cells.
 
 Floorplan
 ---------

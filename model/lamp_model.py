@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-CAPACITY = 128
+CAPACITY = 96
 LAMP_BOXES = 32
 HISTORY_LENGTH = 8
 MISS_LIMIT = 8

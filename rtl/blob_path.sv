@@ -1,7 +1,7 @@
 module blob_path
   import lamp_pkg::*;
 #(
-  parameter int CAPACITY = 128
+  parameter int CAPACITY = lamp_pkg::BLOB_CAPACITY
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

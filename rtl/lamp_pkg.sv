@@ -8,6 +8,9 @@ package lamp_pkg;
   localparam int AREA_BITS = 14;
   localparam int LAMP_BOXES = 32;
 
+  // labels and tracks, 96 to 128; set from the first synthesis
+  localparam int BLOB_CAPACITY = 96;
+
   // bounding box as carried between units
   typedef struct packed {
     logic [COORD_BITS-1:0] x_min;

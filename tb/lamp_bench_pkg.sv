@@ -11,6 +11,9 @@ package lamp_bench_pkg;
   localparam int REG_BLOB_THRESHOLD = 8'h07;
   localparam int REG_TRACKING = 8'h08;
 
+  // labels and tracks
+  localparam int BLOB_CAPACITY = 96;
+
   typedef struct {
     int width;
     int height;

@@ -22,6 +22,10 @@ module lamp_detector_tb;
   localparam int TRACKED_BLANK = 3100;
   localparam int LOOP_BLANK = 14000;
 
+  // workload squares, one per label
+  localparam int SQUARE_COLUMNS = 12;
+  localparam int SQUARE_ROWS = BLOB_CAPACITY / SQUARE_COLUMNS;
+
   localparam int CHECK_NONE = 0;
   localparam int CHECK_FILE = 1;
   localparam int CHECK_GENERATED = 2;
@@ -285,11 +289,11 @@ module lamp_detector_tb;
   // pixel values of generated frames
 
   function automatic int cell_width(int f);
-    return frames[f].width / 32;
+    return frames[f].width / (2 * SQUARE_COLUMNS);
   endfunction
 
   function automatic int cell_height(int f);
-    return frames[f].height / 16;
+    return frames[f].height / (2 * SQUARE_ROWS);
   endfunction
 
   function automatic int square_side(int f, int index);
@@ -308,15 +312,15 @@ module lamp_detector_tb;
     if (frames[f].kind != PATTERN || cell_width(f) < 6 || cell_height(f) < 6) begin
       return 0;
     end
-    return 128;
+    return BLOB_CAPACITY;
   endfunction
 
   function automatic int square_x(int f, int index);
-    return (index % 16) * cell_width(f) + cell_width(f) / 3;
+    return (index % SQUARE_COLUMNS) * cell_width(f) + cell_width(f) / 3;
   endfunction
 
   function automatic int square_y(int f, int index);
-    return (index / 16) * cell_height(f) + cell_height(f) / 3;
+    return (index / SQUARE_COLUMNS) * cell_height(f) + cell_height(f) / 3;
   endfunction
 
   // square layout of the frame size in use, by binned column and row
@@ -326,7 +330,7 @@ module lamp_detector_tb;
   int grid_row [0:1023];
   int offset_x [0:1023];
   int offset_y [0:1023];
-  int side_of [0:127];
+  int side_of [0:BLOB_CAPACITY-1];
 
   function automatic void build_layout(int f);
     layout_width = frames[f].width;
@@ -334,16 +338,16 @@ module lamp_detector_tb;
     for (int x = 0; x < 1024; x++) begin
       grid_column[x] = -1;
       grid_row[x] = -1;
-      if (square_count(f) != 0 && x / cell_width(f) < 16) begin
+      if (square_count(f) != 0 && x / cell_width(f) < SQUARE_COLUMNS) begin
         grid_column[x] = x / cell_width(f);
         offset_x[x] = x - square_x(f, grid_column[x]);
       end
-      if (square_count(f) != 0 && x / cell_height(f) < 8) begin
+      if (square_count(f) != 0 && x / cell_height(f) < SQUARE_ROWS) begin
         grid_row[x] = x / cell_height(f);
-        offset_y[x] = x - square_y(f, 16 * grid_row[x]);
+        offset_y[x] = x - square_y(f, SQUARE_COLUMNS * grid_row[x]);
       end
     end
-    for (int index = 0; index < 128; index++) begin
+    for (int index = 0; index < BLOB_CAPACITY; index++) begin
       side_of[index] = square_side(f, index);
     end
   endfunction
@@ -354,7 +358,7 @@ module lamp_detector_tb;
     if (grid_column[x] < 0 || grid_row[y] < 0) begin
       return -1;
     end
-    index = 16 * grid_row[y] + grid_column[x];
+    index = SQUARE_COLUMNS * grid_row[y] + grid_column[x];
     if (offset_x[x] >= 0 && offset_x[x] < side_of[index] && offset_y[y] >= 0 && offset_y[y] < side_of[index]) begin
       return index;
     end
@@ -1486,7 +1490,7 @@ module lamp_detector_tb;
       $display("frame %0d sent at %0.3f ms", n, $realtime / 1.0e6);
     end
 
-    // a smaller frame of 128 blobs behind 128 tracks, when whole frames would not fit the time
+    // a smaller frame of BLOB_CAPACITY blobs behind as many valid tracks, when whole frames would not fit the time
     if (workload_tail != 0) begin
       tail_settings = reset_settings();
       tail_settings.width = 256;

@@ -454,7 +454,7 @@ def case_capacity():
         scene.blob(126, 4 * band + 3, 1, 1, level)
     stream.frame(scene)
 
-    # 96 blobs with 33 U's
+    # a full table of 96 blobs with 33 U's
     scene = stream.scene()
     for column in range(31):
         u_shape(scene, 4 * column, 0, level)
@@ -492,8 +492,9 @@ def case_capacity():
     stream.frame(scene)
 
     # more blobs than labels
+    dots = model.CAPACITY + 12
     scene = stream.scene()
-    for index in range(140):
+    for index in range(dots):
         scene.blob(2 * (index % 64), 2 * (index // 64), 1, 1, level + 50 * index)
     stream.frame(scene)
     scene = stream.scene()
@@ -504,11 +505,16 @@ def case_capacity():
     def check(result):
         table = summaries(result)
         expect(table[0]["live"] == 65 + 3 and table[0]["unlabeled"] == 0, f"capacity: U frame {table[0]}")
-        expect(table[1]["live"] == 96 and table[1]["unlabeled"] == 0, f"capacity: 96 frame {table[1]}")
+        expect(2 * 65 > model.CAPACITY, "capacity: the U's fit without recycling")
+        expect(table[1]["live"] == model.CAPACITY and table[1]["unlabeled"] == 0,
+               f"capacity: full frame {table[1]}")
+        expect(result.frames[1].labels_in_use == model.CAPACITY, "capacity: full frame leaves labels free")
         expect(table[2]["live"] == 1 + 21 and table[2]["unlabeled"] == 0, f"capacity: comb {table[2]}")
         expect(table[3]["live"] == 2, f"capacity: classic comb {table[3]}")
-        expect(table[4]["live"] == 128 and table[4]["unlabeled"] == 12, f"capacity: 140 dots {table[4]}")
-        expect(table[5]["live"] == 128 and table[5]["unlabeled"] == 255, f"capacity: 512 dots {table[5]}")
+        expect(table[4]["live"] == model.CAPACITY and table[4]["unlabeled"] == 12,
+               f"capacity: {dots} dots {table[4]}")
+        expect(table[5]["live"] == model.CAPACITY and table[5]["unlabeled"] == 255,
+               f"capacity: 512 dots {table[5]}")
         expect(result.frames[2].merges == teeth - 1, "capacity: comb merges")
 
     return Case(stream, check=check)
@@ -819,11 +825,12 @@ def case_many():
     noise = Noise(9)
     stream = Stream(noise)
     stream.configure(width=256, height=128, blob_threshold=30000)
-    sizes = [(noise.integers(1, 5), noise.integers(1, 4)) for _ in range(100)]
-    levels = [noise.level(40000, 250000) for _ in range(100)]
+    blobs = 90
+    sizes = [(noise.integers(1, 5), noise.integers(1, 4)) for _ in range(blobs)]
+    levels = [noise.level(40000, 250000) for _ in range(blobs)]
     for frame in range(6):
         scene = stream.scene()
-        for index in range(100):
+        for index in range(blobs):
             x = 4 + 12 * (index % 10) + noise.integers(-1, 2)
             y = 2 + 6 * (index // 10) + noise.integers(-1, 2)
             width, height = sizes[index]
@@ -832,7 +839,7 @@ def case_many():
         stream.frame(scene)
 
     def check(result):
-        expect(all(frame.live == 100 for frame in result.frames), "many: not 100 blobs per frame")
+        expect(all(frame.live == blobs for frame in result.frames), f"many: not {blobs} blobs per frame")
 
     return Case(stream, check=check)
 

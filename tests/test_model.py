@@ -167,6 +167,13 @@ def test_label_capacity():
     assert result.unlabeled == 3
 
 
+def test_label_full_capacity():
+    result = label(["#." * (model.CAPACITY + 1)])
+    assert model.CAPACITY == 96
+    assert [b.label for b in result.blobs] == list(range(96))
+    assert result.unlabeled == 1 and result.peak_in_use == 96
+
+
 def test_label_capacity_with_recycling():
     # three U's need six labels without recycling and fit in four with it
     rows = [
