@@ -74,7 +74,7 @@ set descriptor_outputs [get_ports {desc_valid desc_data*}]
 
 # The first core_chains scan chains shift on core_clk, the rest on sns_clk,
 # as the stitch shares them by flop count.
-set core_chains 7
+set core_chains 6
 set core_scan_in {}
 set core_scan_out {}
 set sns_scan_in {}

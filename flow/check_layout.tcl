@@ -239,7 +239,7 @@ for {set chain 0} {$chain < [llength $ports]} {incr chain} {
     }]]
     if {$clocks ne [list [lindex $expected $chain]]} { miss "chain $chain runs on {$clocks}, not [lindex $expected $chain]" }
     if {[feeds_one_flop [lindex $members end]]} { miss "chain $chain ends on [[lindex $members end] getName], a first stage" }
-    lappend lengths [llength $members]
+    dict lappend lengths [lindex $expected $chain] [llength $members]
     puts "check: chain $chain on $clocks, [llength $members] flops"
 }
 set flops 0
@@ -249,9 +249,26 @@ foreach inst [$block getInsts] {
     if {![dict exists $on_chain [$inst getName]]} { miss "[$inst getName] is on no chain" }
 }
 if {!$flops} { miss "the design has no scan flop" }
-if {[llength $lengths]} {
-    set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths] - 1}]
-    if {$spread > 0.10} { miss [format "chain lengths differ by %.1f%%" [expr {100 * $spread}]] }
+# Chains share the flops of their clock evenly, and each clock gets the
+# nearest whole share of the eight chains. The spread across clocks follows
+# from the flop counts and is reported, not held.
+set domain_flops {}
+dict for {clock counts} $lengths {
+    set spread [expr {double([tcl::mathfunc::max {*}$counts]) / [tcl::mathfunc::min {*}$counts] - 1}]
+    if {$spread > 0.10} { miss [format "chains on %s differ by %.1f%%" $clock [expr {100 * $spread}]] }
+    dict set domain_flops $clock [tcl::mathfunc::round [::tcl::mathop::+ {*}$counts]]
+}
+set total_flops [::tcl::mathop::+ {*}[dict values $domain_flops]]
+dict for {clock count} $domain_flops {
+    set share [expr {max(1, round(8.0 * $count / $total_flops))}]
+    set given [llength [dict get $lengths $clock]]
+    if {$given != $share} { miss "$clock holds $count of $total_flops flops and gets $given chains, not $share" }
+}
+set all_lengths [concat {*}[dict values $lengths]]
+if {[llength $all_lengths]} {
+    set spread [expr {double([tcl::mathfunc::max {*}$all_lengths]) / [tcl::mathfunc::min {*}$all_lengths] - 1}]
+    puts [format "check: chain lengths %d to %d, spread %.1f%% across clocks" \
+        [tcl::mathfunc::min {*}$all_lengths] [tcl::mathfunc::max {*}$all_lengths] [expr {100 * $spread}]]
 }
 
 # routing layers: signals stop at met4 in the flow's settings

@@ -8,7 +8,7 @@ KIT_FILES = $(foreach master,sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyt
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
 # chains per clock, in the order of the scan ports; core_chains in the SDC
 # times their ports alike
-SCAN_CHAINS = core_clk 7 sns_clk 1
+SCAN_CHAINS = core_clk 6 sns_clk 2
 export KIT_DIR SYNTH_NETLIST FLOORPLAN_CORE SCAN_CHAINS
 
 .PHONY: kit synth floorplan place flow-ci
