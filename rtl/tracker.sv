@@ -77,6 +77,7 @@ module tracker
   logic [CAPACITY-1:0]                  track_valid;
   logic [CAPACITY-1:0]                  track_hit;
   logic [CAPACITY-1:0]                  track_new;
+  logic [(1 << LABEL_BITS)-1:0]         track_new_by_id;
   logic [CAPACITY-1:0]                  blob_claimed;
 
   // ascending walks over tracks and blobs
@@ -480,6 +481,9 @@ module tracker
     endcase
   end
 
+  // track ids reach past the capacity; those read as not new
+  assign track_new_by_id = (1 << LABEL_BITS)'(track_new);
+
   // marks, choices and counts
   always_ff @(posedge tracker_clk) begin
     case (state)
@@ -536,7 +540,7 @@ module tracker
         end
       end
       HISTORY_FLAGS: begin
-        element_new <= track_new[track_id] && !history_miss_pass;
+        element_new <= track_new_by_id[track_id] && !history_miss_pass;
       end
       HISTORY_DIFFERENCE: begin
         element_expires <= history_miss_pass && track_old.misses == 7'(MISS_LIMIT - 1);
@@ -591,7 +595,7 @@ module tracker
       words_issued <= 1'b0;
       if (state == HISTORY_FLAGS && !history_miss_pass) begin
         word_index <= 2'd2;
-        words_issued <= track_new[track_id];
+        words_issued <= track_new_by_id[track_id];
       end
     end else if (word_issue && (state == MATCH_BOX || state == HISTORY_READ)) begin
       word_index <= word_index - 1'b1;
