@@ -1,0 +1,45 @@
+TOP = lamp_detector
+CONFIG = signoff/$(TOP).toml
+PLACED_DEF = build/$(TOP)/placed.def
+
+include flow/flow.mk
+
+.DEFAULT_GOAL := place
+
+.PHONY: test tools-check model-test cases-check bench mutants early
+
+# reference model and its committed cases
+model-test:
+	python3 tests/test_model.py
+
+cases-check:
+	python3 tests/gen_cases.py --check
+
+# testbench on the RTL, then the mutants
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# constraints and taps of the placed design
+early: build/$(TOP)/placed.odb
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# what CI runs: every step, then one line of counts
+CI_STEPS = tools-check model-test cases-check mutants flow-ci early
+
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# picture of the placed design for the documents
+doc/images/placed.png: build/$(TOP)/placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/placed.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=4 \
+	    KIT_DIR=$(KIT_DIR) openroad -exit -no_init flow/picture.tcl > $(RESULTS)/picture.log 2>&1
