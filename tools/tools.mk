@@ -17,11 +17,18 @@ SYNTH = TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) 
         RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
         gatesyn tools/synth.tcl
 
-# place and route; $(ROUTER) -log LOG SCRIPT runs one stage
+# place and route; $(ROUTER) -log LOG SCRIPT runs one stage, with the
+# router's own commands in ROUTER_HOOKS
 ROUTER = laypnr -no_init -threads $(THREADS) -exit
+ROUTER_HOOKS = tools/router_hooks.tcl
+export ROUTER_HOOKS
 
 # simulation; SIMULATE -f list.f --top tb --seed N
 SIMULATE = poppy sim
+SIMULATE_THREADS = --threads 3 --build-threads 3
+# The kit's cell models run in their functional views. Flops and latches get
+# one step of clock-to-q, so that data never races a gated clock.
+SIMULATE_CELLS = -DFUNCTIONAL -DUNIT_DELAY=\#1
 
 # equivalence
 EQUIV_DIR ?= build/$(TOP)/equiv

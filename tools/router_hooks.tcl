@@ -1,0 +1,5 @@
+# OpenROAD sets routing layers only for all signal or all clock nets at
+# once. The router's own command gives one net its layers.
+proc route_net_on_layers {net_name layers} {
+    set_net_routing -layers $layers $net_name
+}
