@@ -106,10 +106,11 @@ module pixel_output #(
   end
 
   assign pix_valid = occupied[0];
-  assign pix_frame_start = slots[0].frame_start;
-  assign pix_frame_end = slots[0].frame_end;
-  assign pix_line_start = slots[0].line_start;
-  assign pix_line_end = slots[0].line_end;
+  // flags are defined while no pair is presented too
+  assign pix_frame_start = occupied[0] & slots[0].frame_start;
+  assign pix_frame_end = occupied[0] & slots[0].frame_end;
+  assign pix_line_start = occupied[0] & slots[0].line_start;
+  assign pix_line_end = occupied[0] & slots[0].line_end;
   assign pix_data = slots[0].data;
   assign pix_lamp = {2{slots[0].lamp}};
 
