@@ -3,6 +3,7 @@ CONFIG = signoff/$(TOP).toml
 PLACED_DEF = build/$(TOP)/placed.def
 
 include flow/flow.mk
+include flow/checks.mk
 
 .DEFAULT_GOAL := place
 

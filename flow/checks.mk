@@ -1,0 +1,64 @@
+CHECKS_DIR = build/checks
+SCAN_NETLIST ?= build/$(TOP)/placed.v
+CELL_MODELS = $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
+SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
+XCHECK_STIM ?= tests/cases/basic/stim.hex
+
+# The broken chain is chain 4, cut before its 700th flop.
+SCAN_CUT = 4 700
+
+.PHONY: scan-sim scan-sim-broken xcheck xcheck-broken
+
+# scan shift through every chain of the netlist
+scan-sim: $(SCAN_NETLIST)
+	rm -rf $(CHECKS_DIR)/scan
+	mkdir -p $(CHECKS_DIR)/scan
+	tclsh tests/scan/chains.tcl lengths $(SCAN_NETLIST) $(CHECKS_DIR)/scan/chains.txt
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) > $(CHECKS_DIR)/scan/files.f
+	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/scan/files.f --top scan_shift_tb --seed 1 \
+	    +chains=$(CHECKS_DIR)/scan/chains.txt > $(CHECKS_DIR)/scan/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan/sim.log; exit 1; }
+	grep '^scan' $(CHECKS_DIR)/scan/sim.log
+	grep -q '^scan shift PASSED' $(CHECKS_DIR)/scan/sim.log
+
+# The same run on a copy with one link cut must fail on that chain alone.
+# The lengths come from the intact netlist.
+scan-sim-broken: $(SCAN_NETLIST)
+	rm -rf $(CHECKS_DIR)/scan-broken
+	mkdir -p $(CHECKS_DIR)/scan-broken
+	tclsh tests/scan/chains.tcl lengths $(SCAN_NETLIST) $(CHECKS_DIR)/scan-broken/chains.txt > /dev/null
+	tclsh tests/scan/chains.tcl cut $(SCAN_NETLIST) $(SCAN_CUT) $(CHECKS_DIR)/scan-broken/cut.v
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKS_DIR)/scan-broken/cut.v $(CELL_MODELS) $(SRAM_MODELS) > $(CHECKS_DIR)/scan-broken/files.f
+	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/scan-broken/files.f --top scan_shift_tb --seed 1 \
+	    +chains=$(CHECKS_DIR)/scan-broken/chains.txt > $(CHECKS_DIR)/scan-broken/sim.log 2>&1; then \
+	    echo "scan-sim-broken: the cut chain passed"; exit 1; \
+	fi
+	grep -q 'scan shift FAILED: 1 of 8 chains' $(CHECKS_DIR)/scan-broken/sim.log \
+	    && grep -q '^scan: chain $(word 1,$(SCAN_CUT)), .* [1-9][0-9]* wrong$$' $(CHECKS_DIR)/scan-broken/sim.log \
+	    || { echo "scan-sim-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/scan-broken/sim.log; exit 1; }
+	grep '^scan: chain $(word 1,$(SCAN_CUT)),' $(CHECKS_DIR)/scan-broken/sim.log
+	@echo "scan-sim-broken: the cut chain fails as expected"
+
+# four-state run of the RTL from power-up through one frame
+xcheck:
+	rm -rf $(CHECKS_DIR)/xcheck
+	mkdir -p $(CHECKS_DIR)/xcheck
+	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/files.f
+	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/xcheck/files.f --top xcheck_tb --seed 1 \
+	    +stim=$(XCHECK_STIM) > $(CHECKS_DIR)/xcheck/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/xcheck/sim.log; exit 1; }
+	grep '^xcheck' $(CHECKS_DIR)/xcheck/sim.log
+	grep -q '^xcheck PASSED' $(CHECKS_DIR)/xcheck/sim.log
+
+# The same run with desc_valid's reset lost must fail on desc_valid.
+xcheck-broken:
+	rm -rf $(CHECKS_DIR)/xcheck-broken
+	mkdir -p $(CHECKS_DIR)/xcheck-broken
+	tclsh tests/xcheck/drop_valid_reset.tcl $(CHECKS_DIR)/xcheck-broken/descriptor_output.sv
+	printf '%s\n' $(patsubst rtl/descriptor_output.sv,$(CHECKS_DIR)/xcheck-broken/descriptor_output.sv,$(RTL_FILES)) \
+	    $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck-broken/files.f
+	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/xcheck-broken/files.f --top xcheck_tb --seed 1 \
+	    +stim=$(XCHECK_STIM) > $(CHECKS_DIR)/xcheck-broken/sim.log 2>&1; then \
+	    echo "xcheck-broken: the lost reset passed"; exit 1; \
+	fi
+	grep 'xcheck: unknown at .* desc_valid' $(CHECKS_DIR)/xcheck-broken/sim.log \
+	    || { echo "xcheck-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/xcheck-broken/sim.log; exit 1; }
+	@echo "xcheck-broken: the lost reset fails as expected"
