@@ -28,7 +28,7 @@ early: build/$(TOP)/placed.odb
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # what CI runs: every step, then one line of counts
-CI_STEPS = tools-check model-test cases-check mutants flow-ci early
+CI_STEPS = tools-check model-test cases-check mutants flow-ci scan-sim scan-sim-broken xcheck xcheck-broken early
 
 test:
 	@passed=0; failed=0; \
