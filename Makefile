@@ -16,12 +16,12 @@ model-test:
 cases-check:
 	python3 tests/gen_cases.py --check
 
-# testbench on the RTL, then the mutants
+# testbench on the RTL, then its coverage and the mutants
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # constraints and taps of the placed design
 early: build/$(TOP)/placed.odb
@@ -40,7 +40,11 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# picture of the placed design for the documents
+# pictures of the placed and the routed design for the documents
 doc/images/placed.png: build/$(TOP)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/placed.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=4 \
 	    KIT_DIR=$(KIT_DIR) openroad -exit -no_init flow/picture.tcl > $(RESULTS)/picture.log 2>&1
+
+doc/images/routed.png: $(RESULTS)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=4 \
+	    KIT_DIR=$(KIT_DIR) openroad -exit -no_init flow/picture.tcl > $(RESULTS)/picture_routed.log 2>&1
