@@ -270,12 +270,20 @@ class Blob:
 
 
 @dataclass
+class Fold:
+    row: int
+    root: Blob
+    absorbed: Blob
+
+
+@dataclass
 class Labeling:
     blobs: list
     unlabeled: int
     labels: np.ndarray
     merges: int = 0
     peak_in_use: int = 0
+    folds: list = field(default_factory=list)
 
 
 def label_frame(foreground, codes, capacity=CAPACITY):
@@ -288,6 +296,7 @@ def label_frame(foreground, codes, capacity=CAPACITY):
     unlabeled = 0
     merges = 0
     peak_in_use = 0
+    folds = []
     labels = np.full((rows, columns), -1, dtype=np.int64)
     above = [-1] * (columns + 1)
 
@@ -332,6 +341,7 @@ def label_frame(foreground, codes, capacity=CAPACITY):
                 for label in range(capacity):
                     if root[label] == gone:
                         root[label] = kept
+                folds.append(Fold(y, replace(records[kept]), replace(records[gone])))
                 records[kept].absorb(records.pop(gone))
                 absorbed_row[gone] = y
                 merges += 1
@@ -349,7 +359,7 @@ def label_frame(foreground, codes, capacity=CAPACITY):
             blobs.append(records[label])
     if sorted(records) != [blob.label for blob in blobs]:
         raise AssertionError("records left for labels that are not live")
-    return Labeling(blobs, unlabeled, labels, merges, peak_in_use)
+    return Labeling(blobs, unlabeled, labels, merges, peak_in_use, folds)
 
 
 # tracking
@@ -573,6 +583,7 @@ class FrameReport:
     valid_tracks: int
     merges: int
     labels_in_use: int
+    folds: list = field(default_factory=list)
 
 
 @dataclass
@@ -752,6 +763,7 @@ class LampDetector:
             valid_tracks=valid_tracks,
             merges=labeling.merges,
             labels_in_use=labeling.peak_in_use,
+            folds=labeling.folds,
         ))
         self.frame_count += 1
 

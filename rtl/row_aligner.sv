@@ -68,4 +68,7 @@ module row_aligner (
   // columns the line above never wrote read as zero
   assign lpd_above = above_ready ? read_data : 24'd0;
 
+  // checks
+  column_apart: assert property (@(posedge clk) disable iff (!rst_n) !(fetch & write_enable & (column == write_address)));
+
 endmodule

@@ -2,7 +2,7 @@ include = "signoff/lamp_detector.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/lamp_detector/synth.v"
+synth = "build/lamp_detector/synth/lamp_detector.v"
 def = "build/lamp_detector/final.def"
 gds = "build/lamp_detector/final.gds"
 

@@ -18,9 +18,9 @@ module lamp_detector_tb;
   localparam int RANDOM_STALL_BUDGET = 12;
   localparam int ERRORS_SHOWN = 12;
   localparam int RESET_ROUNDS = 24;
+  localparam int BACKLOG_STALL = 20;
   localparam int RESET_BLANK = 1500;
   localparam int TRACKED_BLANK = 3100;
-  localparam int LOOP_BLANK = 14000;
 
   // workload squares, one per label
   localparam int SQUARE_COLUMNS = 12;
@@ -183,6 +183,7 @@ module lamp_detector_tb;
     bit broken;
     bit tracks_known;
     int keep_pairs;
+    int backlog_line;
   } frame_t;
 
   frame_t frames [0:FRAMES_MAX-1];
@@ -211,6 +212,14 @@ module lamp_detector_tb;
   int stalled_lines;
   longint trigger_done_key;
   bit measure_armed;
+
+  // backlog drained after a reset
+  bit backlog_armed;
+  bit drain_pending;
+  bit drain_watch;
+  int backlog_frame;
+  int drain_pairs;
+  int backlogs_drained;
 
   // output side
   int out_frame;
@@ -552,6 +561,7 @@ module lamp_detector_tb;
     frames[f].broken = 1'b0;
     frames[f].tracks_known = 1'b1;
     frames[f].keep_pairs = 0;
+    frames[f].backlog_line = -1;
     if (kind == PATTERN && (width != layout_width || height != layout_height)) begin
       build_layout(f);
     end
@@ -588,6 +598,10 @@ module lamp_detector_tb;
         end
         if (beat == 0) begin
           line_time[line % 8] = next_sns_edge();
+          if (line == frames[f].backlog_line) begin
+            backlog_armed = 1'b1;
+            backlog_frame = f;
+          end
         end
         remember_beat(f, line, beat);
 
@@ -784,6 +798,13 @@ module lamp_detector_tb;
       window_request = 0;
     end
 
+    // backlog built at the start of a line
+    if (backlog_armed && pix_valid === 1'b1 && pix_line_start === 1'b1) begin
+      pix_plan.push_back(BACKLOG_STALL);
+      backlog_armed = 1'b0;
+      drain_pending = 1'b1;
+    end
+
     // random stalls within the line budget
     if (line_low_mark != sensor_lines_started) begin
       line_low_mark = sensor_lines_started;
@@ -815,6 +836,11 @@ module lamp_detector_tb;
         pix_plan_left--;
       end else begin
         pix_ready <= 1'b1;
+        if (drain_pending && pix_plan.size() == 0) begin
+          drain_pending = 1'b0;
+          drain_watch = 1'b1;
+          drain_pairs = 0;
+        end
       end
       if (desc_hold_low) begin
         desc_ready <= 1'b0;
@@ -999,10 +1025,9 @@ module lamp_detector_tb;
 
   function automatic string descriptor_text(logic [63:0] word);
     if (word[63]) begin
-      return $sformatf({"summary %h (frame %0d live %0d unlabeled %0d lamps %0d unmarked %0d dropped %0d ",
-                        "overflow %0d broken %0d)"},
-                       word, word[62:47], word[46:39], word[38:31], word[30:23], word[22:15], word[14:7], word[6],
-                       word[5]);
+      return $sformatf("summary %h (frame %0d live %0d unlabeled %0d lamps %0d unmarked %0d dropped %0d %s)", word,
+                       word[62:47], word[46:39], word[38:31], word[30:23], word[22:15], word[14:7],
+                       $sformatf("overflow %0d broken %0d", word[6], word[5]));
     end
     return $sformatf("blob %h (lamp %0d track %0d x %0d..%0d y %0d..%0d peak %h area %0d)", word, word[62],
                      word[61:55], word[54:45], word[44:35], word[34:25], word[24:15], word[14:5], word[4:0]);
@@ -1179,6 +1204,21 @@ module lamp_detector_tb;
     end
   endfunction
 
+  // With a backlog and pix_ready high, a pair is presented in every cycle until the line ends.
+  function automatic void check_drain();
+    if (pix_valid !== 1'b1) begin
+      report_error($sformatf("frame %0d: no pair presented while its backlog drains, after %0d pairs", backlog_frame,
+                             drain_pairs));
+      drain_watch = 1'b0;
+      return;
+    end
+    drain_pairs++;
+    if (pix_line_end === 1'b1) begin
+      drain_watch = 1'b0;
+      backlogs_drained++;
+    end
+  endfunction
+
   // port monitor
   always @(posedge core_clk) begin
     core_cycle++;
@@ -1201,6 +1241,9 @@ module lamp_detector_tb;
       end else begin
         if ($isunknown({pix_valid, desc_valid})) begin
           report_error($sformatf("pix_valid %b desc_valid %b after reset", pix_valid, desc_valid));
+        end
+        if (drain_watch && pix_ready === 1'b1) begin
+          check_drain();
         end
         if (pix_valid === 1'b1 && pix_ready === 1'b1) begin
           take_pixel();
@@ -1246,9 +1289,9 @@ module lamp_detector_tb;
       @(posedge core_clk);
       if (core_cycle - start > limit) begin
         if (from_file) begin
-          report_error($sformatf({"outputs missing after %0d core cycles: %0d of %0d pairs, ",
-                                  "last summary of frame %0d of %0d"},
-                                 limit, pix_index, pix_count, last_summary_frame, last_frame));
+          report_error($sformatf("outputs missing after %0d core cycles: %0d of %0d pairs, %s", limit, pix_index,
+                                 pix_count,
+                                 $sformatf("last summary of frame %0d of %0d", last_summary_frame, last_frame)));
         end else begin
           report_error($sformatf("outputs missing after %0d core cycles: frame %0d pair %0d, %0d summaries since reset",
                                  limit, expected_frame, expected_index, epoch_summaries));
@@ -1590,7 +1633,6 @@ module lamp_detector_tb;
     // held through three replayed frames: one summary survives for the first two
     drops_phase = 2;
     first_replay = 4;
-    sns_idle(LOOP_BLANK);
     play_stim(7);
     sns_idle(2000);
     desc_hold_low = 1'b0;
@@ -1606,15 +1648,49 @@ module lamp_detector_tb;
     end
   endtask
 
+  // one reset in a frame, then a clean frame that drains a backlog
+  task automatic reset_round(settings_t identity, settings_t clean, bit core, realtime width, bit at_release,
+                             realtime phase, int beat_at);
+    int f;
+    sns_idle(RESET_BLANK);
+    if (!same_settings(shadow_settings, identity)) begin
+      write_settings(identity);
+      sns_idle(20);
+    end
+
+    // the frame that the reset hits
+    f = new_frame(NUMBERED, 0, 32, 4);
+    send_frame(f, 8, beat_at, core, phase, width, !core && at_release);
+    if (!core && at_release) begin
+      // The next frame starts in the first cycle that the sensor port takes. The reset configuration is
+      // active then, so its lines are full width.
+      wait_sensor_port_open();
+      f = new_frame(NUMBERED, 0, 1920, 4);
+      frames[f].broken = 1'b1;
+      frames[f].backlog_line = 1;
+      send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+      if (!same_settings(frames[f].settings, reset_settings())) begin
+        report_error("bench: the frame after the sns reset did not start with the reset configuration");
+      end
+      return;
+    end
+    wait (!core_reset_busy && !sns_reset_busy);
+    sns_idle(RESET_BLANK);
+    if (!same_settings(shadow_settings, clean)) begin
+      write_settings(clean);
+      sns_idle(20);
+    end
+    f = new_frame(NUMBERED, 0, clean.width, clean.height);
+    frames[f].backlog_line = 1;
+    send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+  endtask
+
   task automatic run_resets();
     settings_t identity;
+    settings_t wide;
     settings_t flashing;
     int f;
-    bit core;
-    bit at_release;
-    realtime width;
-    realtime phase;
-    int beat_at;
+    int rounds;
     realtime widths [0:2];
     widths[0] = 2.0;
     widths[1] = 14.0;
@@ -1622,7 +1698,8 @@ module lamp_detector_tb;
     pixel_check = CHECK_GENERATED;
     desc_check = CHECK_GENERATED;
     latency_check = 1'b0;
-    watchdog_ns = (RESET_ROUNDS * 2.0 * (RESET_BLANK + 200) + RESET_ROUNDS * 1000.0 + 9.0 * (TRACKED_BLANK + 500))
+    rounds = RESET_ROUNDS + 2;
+    watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 9.0 * (TRACKED_BLANK + 500) + 3000.0)
                   * SNS_PERIOD + 4.0e6;
 
     // merged = the LPD sample, no foreground
@@ -1641,41 +1718,17 @@ module lamp_detector_tb;
     f = new_frame(NUMBERED, 0, 32, 4);
     send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
     for (int i = 0; i < RESET_ROUNDS; i++) begin
-      core = (i % 2 == 0);
-      width = widths[(i / 2) % 3];
-      at_release = ((i / 6) % 2 == 0);
-      phase = i * 2.357 - SNS_PERIOD * $floor(i * 2.357 / SNS_PERIOD);
-      beat_at = (i * 7 + 3) % 24;
-      sns_idle(RESET_BLANK);
-      if (!same_settings(shadow_settings, identity)) begin
-        write_settings(identity);
-        sns_idle(20);
-      end
-
-      // the frame that the reset hits
-      f = new_frame(NUMBERED, 0, 32, 4);
-      send_frame(f, 8, beat_at, core, phase, width, !core && at_release);
-      if (!core && at_release) begin
-        // The next frame starts in the first cycle that the sensor port takes. The reset configuration is
-        // active then, so its lines are full width.
-        wait_sensor_port_open();
-        f = new_frame(NUMBERED, 0, 1920, 4);
-        frames[f].broken = 1'b1;
-        send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
-        if (!same_settings(frames[f].settings, reset_settings())) begin
-          report_error("bench: the frame after the sns reset did not start with the reset configuration");
-        end
-        continue;
-      end
-      wait (!core_reset_busy && !sns_reset_busy);
-      sns_idle(RESET_BLANK);
-      if (!same_settings(shadow_settings, identity)) begin
-        write_settings(identity);
-        sns_idle(20);
-      end
-      f = new_frame(NUMBERED, 0, 32, 4);
-      send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+      reset_round(identity, identity, i % 2 == 0, widths[(i / 2) % 3], (i / 6) % 2 == 0,
+                  i * 2.357 - SNS_PERIOD * $floor(i * 2.357 / SNS_PERIOD), (i * 7 + 3) % 24);
     end
+
+    // Two more sensor resets follow the last one with no core reset between, so that credits lost at each
+    // would add up. Ten credits cover the nine-cycle credit loop with one to spare. Both resets fall on
+    // beats, which then enter the FIFO without pixels. The last clean frame has whole lines at full rate.
+    wide = identity;
+    wide.width = 1920;
+    reset_round(identity, identity, 1'b0, 14.0, 1'b0, 9.1, 7);
+    reset_round(identity, wide, 1'b0, 30.0, 1'b0, 17.9, 14);
 
     // a lamp set does not outlive a core reset
     flashing = reset_settings();
@@ -1690,6 +1743,10 @@ module lamp_detector_tb;
     end
     sns_idle(RESET_BLANK);
     wait_outputs(1'b0, 0, 100000);
+    if (backlogs_drained != rounds) begin
+      report_error($sformatf("%0d backlogs drained, %0d expected", backlogs_drained, rounds));
+    end
+    $display("%0d backlogs drained at a pair per cycle", backlogs_drained);
     $display("summaries came at most %0d core cycles after the last pixel of their frame", tracking_worst);
   endtask
 
@@ -1744,6 +1801,12 @@ module lamp_detector_tb;
     stalled_lines = 0;
     trigger_done_key = -1;
     measure_armed = 1'b0;
+    backlog_armed = 1'b0;
+    drain_pending = 1'b0;
+    drain_watch = 1'b0;
+    backlog_frame = -1;
+    drain_pairs = 0;
+    backlogs_drained = 0;
     measure_done = 1'b0;
     measure_pairs = 0;
     last_pix_low_cycle = -100000;

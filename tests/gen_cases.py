@@ -383,13 +383,18 @@ def case_basic():
 def case_tracking():
     noise = Noise(2)
     stream = Stream(noise)
-    stream.configure(width=256, height=64, blob_threshold=65536)
+    # the full exposure ratio lets a binned sum reach the top codes
+    stream.configure(width=256, height=64, blob_threshold=65536, exposure_ratio=0xFFF, alternation_step=61)
     slots = [(3 + 8 * (index % 16), 3 + 8 * (index // 16)) for index in range(64)]
     order = noise.shuffle(range(40))
     bright = [700 + order[index] for index in range(40)]
     frames = 14
+    step_change = 7
+    top_lamp = slots[56]
 
     for frame in range(frames):
+        if frame == step_change:
+            stream.configure(alternation_step=64)
         scene = stream.scene()
         for index in range(30):
             x, y = slots[index]
@@ -413,14 +418,34 @@ def case_tracking():
             scene.lamp(x, y, 2, 2, 742)
         x, y = slots[52]
         scene.lamp(x + (0, 1, 2, 1, 0, -1, -2, -1)[frame % 8], y, 2, 2, 730)
+
+        # binned sums of codes 1021 and 960, 61 steps apart
+        x, y = top_lamp
+        for dy in range(2):
+            for dx in range(2):
+                scene.exact(x + dx, y + dy, 4126736 if frame % 2 == 0 else 2097660)
         stream.frame(scene)
 
     def check(result):
         table = summaries(result)
         for summary in table[5:]:
-            expect(summary["lamps"] == 40 and summary["unmarked"] == 8,
+            top_flagged = summary["frame"] < step_change
+            expect(summary["lamps"] == 40 + top_flagged and summary["unmarked"] == 8 + top_flagged,
                    f"tracking: frame {summary['frame']} has {summary['lamps']} lamps, "
                    f"{summary['unmarked']} unmarked")
+
+        # the top lamp is flagged from its fourth frame while D is 61, and not once D is 64
+        x, y = top_lamp
+        top = [
+            [word for word in words if (field(word, 54, 45), field(word, 34, 25)) == (x, y)]
+            for words in blob_words(result)
+        ]
+        expect(all(len(words) == 1 for words in top), "tracking: top lamp missing")
+        codes = [field(words[0], 14, 5) for words in top]
+        expect(codes == [1021, 960] * (frames // 2), f"tracking: top lamp codes {codes}")
+        flags = [bool(field(words[0], 62, 62)) for words in top]
+        wanted = [False] * 3 + [True] * (step_change - 3) + [False] * (frames - step_change)
+        expect(flags == wanted, f"tracking: top lamp flags {flags}")
         last = result.frames[-1]
         lamp_pixels = sum(
             bin(word >> 40 & 3).count("1") for word in result.pairs[-last.pairs:]
@@ -571,9 +596,56 @@ def case_codes():
         band = max(band, height)
     if y + band > scene.rows:
         raise ValueError("area blobs do not fit")
+
+    # Recycled labels absorb older ones. A comb closes in row 31 and frees three
+    # labels. Two dots take the first two in row 33, and each absorbs the hook above
+    # it in row 34, although the hook's record holds the blob's left and right edges,
+    # top row, peak and most of its area. A bar takes the third label in row 35 and
+    # absorbs three older teeth, two columns apart, so that their folds are in flight
+    # together. The last tooth holds the top row, right edge and peak of them all.
+    hooks_top = 30
+    scene.pattern(0, hooks_top, ["#.#.#.#", "#######"], 20000)
+    for hook_x, level in ((9, 45000), (16, 52000)):
+        scene.blob(hook_x, hooks_top, 5, 1, level)
+        scene.blob(hook_x, hooks_top + 1, 1, 4, level)
+        scene.blob(hook_x + 2, hooks_top + 3, 2, 1, 20000)
+        scene.blob(hook_x + 1, hooks_top + 4, 1, 1, 20000)
+    teeth = (25, 27, 29)
+    for tooth_x, height, level in zip(teeth, (3, 3, 5), (50000, 55000, 60000)):
+        scene.blob(tooth_x, hooks_top + 5 - height, 1, height, level)
+    bar_x = 22
+    bar_length = teeth[-1] - bar_x
+    scene.blob(bar_x, hooks_top + 5, bar_length, 1, 20000)
     stream.frame(scene)
 
     def check(result):
+        # folds of older labels
+        folds = result.frames[3].folds
+        hooks = [fold for fold in folds if fold.row == hooks_top + 4]
+        swept = [fold for fold in folds if fold.row == hooks_top + 5]
+        expect(len(hooks) == 2 and len(swept) == 3, "codes: folds of hooks and teeth")
+        records = [
+            (field(w, 54, 45), field(w, 44, 35), field(w, 34, 25), field(w, 24, 15), field(w, 14, 5), field(w, 4, 0))
+            for w in blob_words(result)[3]
+        ]
+        root, absorbed = swept[-1].root, swept[-1].absorbed
+        expect(all(fold.absorbed.label > fold.root.label for fold in swept), "codes: a tooth label is not the larger")
+        expect(absorbed.y_min < root.y_min and absorbed.x_max > root.x_max + 1 and absorbed.peak > root.peak,
+               "codes: last tooth")
+        sweep = (bar_x, absorbed.x_max, absorbed.y_min, hooks_top + 5, absorbed.peak,
+                 model.area_code(bar_length + sum(fold.absorbed.area for fold in swept)))
+        expect(sweep in records, f"codes: swept record {sweep} not among {records}")
+        for fold in hooks:
+            root, absorbed = fold.root, fold.absorbed
+            expect(absorbed.label > root.label, "codes: the older label is not the larger")
+            expect(absorbed.x_min < root.x_min and absorbed.x_max > root.x_max, "codes: hook edges")
+            expect(absorbed.peak > root.peak and absorbed.area > root.area + 1, "codes: hook peak and area")
+            # The root takes the merging pixel, so no absorbed record can reach below it.
+            expect(absorbed.y_max == fold.row, "codes: hook bottom row")
+            combined = (absorbed.x_min, absorbed.x_max, absorbed.y_min, fold.row, absorbed.peak,
+                        model.area_code(root.area + absorbed.area + 1))
+            expect(combined in records, f"codes: merged record {combined} not among {records}")
+
         saturated = blob_words(result)[0]
         expect(len(saturated) == 1 and field(saturated[0], 4, 0) == 14, "codes: area saturation")
         expect(field(saturated[0], 44, 35) == 159 and field(saturated[0], 24, 15) == 127,
@@ -583,7 +655,7 @@ def case_codes():
         wanted = sorted([0] + [model.peak_code(v) for v in PEAK_SUMS])
         expect(peaks == wanted, f"codes: peak codes {peaks}")
         expect(max(peaks) == 1023, "codes: largest code")
-        area_codes = sorted(field(word, 4, 0) for word in blob_words(result)[3])
+        area_codes = sorted(field(word, 4, 0) for word in blob_words(result)[3] if field(word, 34, 25) < hooks_top)
         expect(area_codes == sorted(model.area_code(a) for a in areas), f"codes: area codes {area_codes}")
 
     return Case(stream, check=check)

@@ -158,6 +158,21 @@ def test_label_recycling():
     assert result.labels[3, 9] == 1
 
 
+def test_label_recycled_root_absorbs_older_label():
+    # the dot takes label 1 after the U frees it, so the older hook (label 2) is absorbed
+    result = label([
+        "#.#.####",
+        "###.#...",
+        "....#...",
+        "....#.#.",
+        "....##..",
+    ])
+    assert [(f.row, f.root.label, f.absorbed.label) for f in result.folds] == [(1, 0, 1), (4, 1, 2)]
+    fold = result.folds[1]
+    assert fold.absorbed.box == (4, 7, 0, 4) and fold.root.box == (6, 6, 3, 3)
+    assert [(b.label, b.box, b.area) for b in result.blobs] == [(0, (0, 2, 0, 1), 5), (1, (4, 7, 0, 4), 10)]
+
+
 def test_label_capacity():
     # with four labels, the fifth dot and both pixels of the bar go unlabeled
     result = label([
