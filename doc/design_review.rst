@@ -165,7 +165,8 @@ Findings
        order while the sensor side drops beats until a frame start. A core reset
        clears the FIFO by a synchronized request and acknowledge, so no pointer
        changes asynchronously while the other side runs.
-     - resets run
+     - resets run, which drains a backlog at one pair per cycle after every reset, so
+       a lost credit shows
    * - S2
      - high
      - The plan had no rule for a track whose lamp is dark in a frame, which is the
@@ -197,7 +198,9 @@ Findings
        read alike, and it is not flagged.
      - The code decodes to (64 + m) x 2^e, truncated, with code 0 for sums up to 64,
        so the largest binned sum fits.
-     - case codes
+     - case codes, and case tracking, in which a lamp alternating between binned sums
+       of about 4.1 and 2.1 million (codes 1021 and 960) is flagged at an alternation
+       step of 61 and not at 64
    * - S6
      - medium
      - A summary that is always sent needs unbounded storage when ``desc_ready`` stays

@@ -72,7 +72,9 @@ The shadow set is copied to the active set on every pixel beat with
 or dropped. The core side takes its copy of the active set when that frame's first
 entry leaves the input FIFO, and uses that copy until the next frame start, including
 tracking in the following blank. Writes to undefined addresses are ignored.
-Configuration beats are accepted at any time outside sensor-domain reset.
+Configuration beats are accepted at any time outside sensor-domain reset, also inside
+a line. Before the first frame start after a sensor reset, configuration writes take
+effect as usual and pixel beats are dropped.
 
 =======  ===================  ======  =========  ====================================================================
 Address  Register             Bits    Reset      Meaning
@@ -148,30 +150,30 @@ background. Each labeled pixel's neighbour labels are translated to their curren
 roots. A foreground pixel takes the smallest root among its labeled neighbours. If
 none is labeled, it takes the lowest free label, from 0 to ``CAPACITY - 1``
 (``CAPACITY`` is 96). If no label is free, the pixel stays unlabeled (it is treated
-as background by later pixels) and the frame's count of blobs without a label
-increments, saturating at 255. When the roots of W or NW and of NE differ, the two
-blobs merge: the larger root is absorbed into the smaller one, and every label whose
-root was the absorbed one now has the smaller one as root.
+as background by later pixels) and the frame's unlabeled count increments,
+saturating at 255. The count is of pixels that needed a new label when none was free,
+so one blob can add to it several times. When the roots of W or NW and of NE differ,
+the two blobs merge: the larger root is absorbed into the smaller one, and every label
+whose root was the absorbed one now has the smaller one as root.
 
-A label absorbed in binned row ``y`` becomes free for allocation from binned row
-``y + 2`` on. All labels are free at the start of each frame. The capacity therefore
-counts blobs alive at the same time, not labels used in the frame.
+A label absorbed in binned row ``y`` is freed at the end of binned row ``y + 1`` if
+its record has been folded into its root's by then, and can be allocated from row
+``y + 2`` on. Otherwise it is freed at a later row end, after its fold. Only contrived
+patterns delay a fold that long, and no such case has been seen. The capacity
+therefore counts blobs alive at the same time, not labels used in the frame. All
+labels are freed when the folds of the previous frame have finished, which is before
+the first binned pixel of any legal frame. Section Frames, overflow and broken frames
+gives the outcome otherwise.
 
 Each blob's record holds its bounding box (``x_min``, ``x_max``, ``y_min``, ``y_max``,
 binned coordinates), its peak code (the largest code of its pixels) and its area (the
 count of its pixels, saturating at 16,383). When blobs merge, their records are
 combined. The live blobs of a frame are the labels allocated and not absorbed when
-the frame closes.
+the frame closes. Their count is the number of allocations less the number of merges
+in the frame, for a broken frame too.
 
 Frames, overflow and broken frames
 ----------------------------------
-
-The input FIFO holds 16 beats. When it is full, the pixels of a beat are dropped and
-the frame's overflow flag is set. The flags of a dropped beat are not lost: a dropped
-``sns_line_start`` or ``sns_frame_start`` is attached to the next beat written, and a
-dropped ``sns_line_end`` or ``sns_frame_end`` is written on its own, as an entry
-without pixels, as soon as the FIFO has room, and before any later beat. An end flag
-is never attached to a beat of a later line or frame.
 
 The core opens a frame on an entry with a frame start, and closes it at the first of:
 
@@ -179,18 +181,65 @@ The core opens a frame on an entry with a frame start, and closes it at the firs
 * the end of sensor line ``HEIGHT`` (the ``HEIGHT + 1``-th line), or
 * an entry with a frame start while a frame is open; the new frame then opens with it.
 
-Entries outside an open frame are discarded. A frame is broken when any beat of it
-was dropped, it was closed by a new frame start, it closed with a line count other
-than ``HEIGHT + 1``, a line of it held other than ``WIDTH / 4`` pixel entries, or it
-closed while tracking of the previous frame was still running. Pixels beyond
-``WIDTH`` in a line are discarded and make the line's length wrong.
+Entries outside an open frame are discarded. A frame with too many lines closes at
+the end of sensor line ``HEIGHT`` and is not broken, because its line count is right
+at the close. Its further lines and their frame end are then discarded as entries
+outside a frame.
+
+Within an open frame the lines are delimited as follows:
+
+* a line start while a line is open ends that line, which is counted and has its
+  length checked,
+* after a line end, an entry without a line start begins a new line,
+* a frame end without a line end ends the open line,
+* a frame end in an entry without pixels, when no line is open, closes the frame as
+  broken.
+
+Pixels beyond ``WIDTH`` in a line are discarded and make the line's length wrong.
+
+A frame is broken when:
+
+* a beat of it was dropped,
+* it was closed by a new frame start,
+* it closed with a line count other than ``HEIGHT + 1``,
+* a line of it held other than ``WIDTH / 4`` pixel entries,
+* it closed while tracking of the previous frame was still running,
+* it closed while the folds of the previous frame were still running, which is
+  possible only for a frame without binned pixels, or
+* the first binned pixel of the next frame arrived before its own last folds had
+  finished. Legal frames never do this. The frame then reports ``lamps`` 0 and sends
+  no blob descriptors.
 
 Every pixel pair of an open frame's lines 1 to ``HEIGHT`` is delivered on the pixel
-port, broken or not. ``pix_line_start`` marks the first pair of each output line and
-``pix_line_end`` the pair whose entry carried ``sns_line_end``. ``pix_frame_start``
-marks the first pair of the frame and ``pix_frame_end`` the last pair of the entry
-that closed it. An end flag that arrives in an entry without pixels is not shown on
-the pixel port, and the summary reports the frame as broken.
+port, broken or not. ``pix_frame_start`` marks the first pair of the frame, and
+``pix_line_start`` the first delivered pair of each output line, whatever the sensor's
+flags say. ``pix_line_end`` marks the last pair of an entry that carried
+``sns_line_end``, and ``pix_frame_end`` the last pair of the entry that closed the
+frame. Neither is shown when that entry delivers no pixels, which is the case for:
+
+* an entry without pixels,
+* an entry beyond ``WIDTH``,
+* an entry of sensor line 0,
+* a close by a new frame start,
+* a close found only when the next line starts.
+
+A frame closed by a new frame start therefore has no pair with ``pix_frame_end``.
+
+A line can hold fewer pixels than the line above it. Where the line above held fewer
+pairs, its missing LPD samples count as 0 in the merge, and the even output line's
+missing pair sums and flags count as 0 in binning. Memory that the frame has not
+written is never read. A stream for which exact results are expected holds a short
+line only as the last sensor line of a frame.
+
+The input FIFO holds 16 beats. When it is full, the pixels of a beat are dropped. The
+drop is marked on the next entry written, and the frame open when the core takes that
+entry has its overflow flag set. A mark on an entry outside an open frame is ignored.
+The flags of a dropped beat are not lost. A dropped ``sns_line_start`` or
+``sns_frame_start`` is attached to the next pixel beat written, never to an entry
+without pixels. A dropped ``sns_line_end`` or ``sns_frame_end`` is written on its own,
+as an entry without pixels, as soon as the FIFO has room, and before any later beat.
+An end flag is never attached to a beat of a later line or frame. A frame whose start
+beat and end beat were both dropped never opens.
 
 Pixel port
 ----------
@@ -207,9 +256,12 @@ Lamp bit
 
 Pixel ``(c, r)`` of output line ``r`` has its lamp bit set when binned pixel
 ``(c >> 1, r >> 1)`` lies inside one of the active lamp boxes (bounds included).
+Both pixels of a pair share one binned column, so ``pix_lamp[1]`` always equals
+``pix_lamp[0]``.
 The active set is replaced only between frames: the set chosen by the last completed
-tracking becomes active when the next frame's first entry leaves the FIFO. After a
-core reset no box is active until the first tracking has completed.
+tracking becomes active when the next frame's first entry leaves the FIFO, unless the
+set is being replaced at that moment (section Where requests meet). After a core
+reset no box is active until the first tracking has completed.
 
 Tracking
 --------
@@ -222,7 +274,8 @@ each with a bounding box, a miss count, a lamp flag and a history of eight peak 
    this frame that overlap the track's box enlarged by ``M`` on every side are
    candidates; the track claims the candidate with the highest peak code, the lowest
    label among equal codes. Boxes overlap when both their x and their y ranges
-   overlap, bounds included.
+   overlap, bounds included. The enlarged box is computed without wrap-around at
+   either end of the coordinate range.
 2. New tracks. Each live blob left unclaimed, in ascending label, takes the lowest
    invalid track. If none is invalid, it takes the valid track not claimed and not
    new in this frame that has the most misses, the lowest id among equals. The new
@@ -230,10 +283,14 @@ each with a bounding box, a miss count, a lamp flag and a history of eight peak 
 3. History. Every valid track, in ascending id, shifts its history by one place. A
    track with a blob this frame enters the blob's peak code as ``h[0]``, takes the
    blob's box and clears its miss count. Any other track enters 0, keeps its box and
-   counts a miss; at eight consecutive misses it becomes invalid.
+   counts a miss. At eight consecutive misses it becomes invalid, and it is not a
+   lamp in that frame.
 4. Lamp flag. With ``d_i = h[i] - h[i + 1]`` for ``i`` from 0 to ``N - 1``, a valid
    track is a lamp when every ``|d_i|`` is at least ``D`` and consecutive ``d_i``
-   have opposite signs. A new track is never a lamp in its first frame.
+   have opposite signs, one above 0 and the other below. A zero difference breaks
+   the alternation. A new track is never a lamp in its first frame. The zeros that
+   start a new track's history take part in the test, so with ``N`` = 4 a lamp whose
+   first frame shows its brighter level is flagged in its fourth frame.
 5. Lamp boxes. The next lamp set holds the boxes of the flagged tracks with the
    largest max-hold peak (the largest of ``h[0]`` to ``h[7]``), at most 32, the lower
    id first among equals.
@@ -269,22 +326,33 @@ Frame summary:
 Bits    Field               Meaning
 ======  ==================  ===============================================================
 63      type                1
-62:47   frame               frames closed since core reset, counting from 0, modulo 65,536
+62:47   frame               frames closed since core reset, broken ones included, counting
+                            from 0, modulo 65,536
 46:39   live                live blobs
-38:31   unlabeled           blobs without a label, saturating at 255
+38:31   unlabeled           pixels left without a label, saturating at 255
 30:23   lamps               tracks flagged as lamps (0 for a broken frame)
-22:15   unmarked            flagged tracks left out of the lamp set
+22:15   unmarked            flagged tracks left out of the lamp set (0 for a broken frame)
 14:7    dropped             descriptors dropped, saturating at 255
 6       overflow            a beat of the frame was dropped
 5       broken              the frame is broken
 4:0     reserved            0
 ======  ==================  ===============================================================
 
+For a broken frame, ``live`` and ``unlabeled`` come from labeling the pixels that
+were delivered.
+
 Blob descriptors of a frame still unsent when the next frame closes are dropped, and
-the summary of their frame counts them. The block holds one pending summary. When a
-newer frame's summary becomes pending while an older one still waits, the newer one
-replaces it and adds the older one's dropped count to its own; the gap shows in the
-frame field. Descriptors already in the output queue (4 entries) are always sent.
+the summary of their frame counts them. If the next frame closes while the frame is
+still being tracked, all of its descriptors are dropped (``dropped`` equals ``live``),
+and its summary follows when tracking ends. Descriptors already in the output queue
+(4 entries) are always sent.
+
+Summaries leave in frame order. The summary of a broken frame that closes during
+tracking waits behind the tracked frame's summary. The block holds one pending
+summary. A newer summary replaces a pending one only while the output queue is full,
+or in the cycle in which the older one would become pending. It then adds the older
+one's dropped count to its own, saturating at 255, and the gap shows in the frame
+field.
 
 With ``desc_ready`` high, the summary of a frame of up to 96 live blobs and 96 valid
 tracks leaves the block within 49,500 core cycles of the frame's last pixel handshake.
@@ -293,25 +361,51 @@ Resets
 ------
 
 Each reset input is asserted asynchronously and released through a two-stage
-synchronizer. A domain leaves reset at the second rising edge of its clock after its
-reset input rises, and its ports can transfer from the next edge on.
+synchronizer. The core domain leaves reset at the second rising edge of ``core_clk``
+after ``core_rst_n`` rises, and its ports can transfer from the next edge on. The input
+FIFO is cleared after a core reset by a request and acknowledge between the two
+domains, so its two sides resume later, as given below.
 
 =========================  ==========================================================================
 Reset                      Effect
 =========================  ==========================================================================
 ``core_rst_n`` alone       The core side returns to its reset state: ``pix_valid`` and ``desc_valid``
                            low, pipeline and output queues empty, tracks invalid, no active lamp
-                           boxes, frame count 0. The input FIFO is cleared: the sensor side drops
-                           beats from when it sees the request until the clear is done, then
-                           resumes. The core discards entries until one with a frame start.
-                           Configuration registers are kept.
+                           boxes, frame count 0. The core's copy of the configuration returns to the
+                           reset values until the next frame start copies the active set. The input
+                           FIFO is cleared, together with the held flags and the overflow mark. The
+                           sensor side drops beats from when it sees the clear request until it
+                           sees the request fall. The core discards entries until one with a frame
+                           start. Configuration registers are kept.
 ``sns_rst_n`` alone        The sensor side returns to its reset state: configuration registers at
-                           reset values, overflow and held flags cleared. Entries already in the
-                           FIFO are kept and delivered in order. After release the sensor side
+                           reset values, overflow mark and held flags cleared. Entries already in
+                           the FIFO are kept and delivered in order. After release the sensor side
                            drops beats until one with ``sns_frame_start``. The frame open in the
-                           core is then closed by that frame start, as broken.
+                           core is then closed by that frame start, as broken. A frame whose
+                           frame-start entry still waits in the FIFO when the reset comes runs on
+                           the reset values, and is broken because its remaining beats are
+                           dropped.
 both                       Both effects.
 =========================  ==========================================================================
+
+Edges and periods below are counted from the rise of the reset input.
+
+=================================  ==================================================================
+Release                            First transfer
+=================================  ==================================================================
+``sns_rst_n``                      The beat sampled at the second ``sns_clk`` edge is dropped. The
+                                   beat sampled at the third edge is the first that can be
+                                   accepted, and only if it carries ``sns_frame_start``.
+                                   Configuration beats are also accepted from the third edge.
+``core_rst_n`` after a long reset  The FIFO read side is active from the fifth ``core_clk`` edge.
+                                   The sensor side accepts beats about five ``sns_clk`` periods
+                                   after the release.
+``core_rst_n`` pulse, 2 to 30 ns   The FIFO read side is active 7 to 12 ``core_clk`` periods after
+                                   the release, and the sensor side accepts beats 6 to 8
+                                   ``sns_clk`` periods after it.
+both, at power-up                  The first beat that reaches the core is the one sampled at about
+                                   the tenth ``sns_clk`` edge. Earlier beats are cleared.
+=================================  ==================================================================
 
 No beat is repeated, reordered or corrupted by a reset of either domain, however short
 the reset pulse and wherever it falls against either clock. Both resets must be
@@ -331,7 +425,8 @@ Where requests meet
 =========================================================  ===================================================================
 Case                                                       Outcome
 =========================================================  ===================================================================
-FIFO full and a beat arrives                               pixels dropped, flags kept as above, overflow flag set
+FIFO full and a beat arrives                               pixels dropped, flags kept as above, overflow marked
+Held end flags written and a beat arrives in one cycle     the beat is dropped as on a full FIFO, and its flags are held
 FIFO empty                                                 the pixel path and binning idle; labeling keeps applying merges
 FIFO entry written and read in one cycle                   order is free; an entry is read only after its pointer has passed
                                                            the synchronizer, at least two core cycles after it was written
@@ -348,4 +443,7 @@ Configuration write just before a frame start              the write is in the s
 Descriptors and bank reuse                                 a frame's descriptors are dropped when the next frame closes, before
                                                            its bank is written again
 Lamp set ready and frame start in one cycle                the new set applies from the following frame start
+Frame start while a lamp set not yet active is replaced    the frame keeps the set already active, and the replaced set
+                                                           never becomes active. The replacement takes about the last 66
+                                                           cycles of tracking.
 =========================================================  ===================================================================

@@ -107,20 +107,24 @@ Input FIFO
 
 The sensor cannot be stalled, so each beat is caught in an ungated capture register
 next to the west pins and written into the FIFO from there. An entry holds four LPD
-and four SPD samples (96 bits), the four frame and line flags, and a bit that marks an
-entry without pixels. Such an entry carries an end flag held over from a dropped beat.
-Configuration beats are decoded before the FIFO and never enter it.
+and four SPD samples (96 bits), the four frame and line flags, a bit that marks an
+entry without pixels and an overflow mark. An entry without pixels carries end flags
+held over from a dropped beat. Configuration beats are decoded before the FIFO and
+never enter it.
 
 The pointers are 5-bit Gray counters, and each crosses to the other domain through a
 two-flop synchronizer (``sync_2ff``). The core reads an entry only after the write
 pointer has passed its synchronizer, and reads the storage directly under that
 pointer. Each entry gives two pixel pairs to the pixel path.
 
-When the writer sees the FIFO full, the beat's pixels are dropped and the frame's
-sticky overflow flag is set. Start flags of a dropped beat are held for the next beat
-written. End flags are held and written as an entry without pixels as soon as there is
-room, ahead of any later beat, so that the frame closes on time and the next frame is
-not damaged (Interface of lamp_detector, section Frames, overflow and broken frames).
+When the writer sees the FIFO full, the beat's pixels are dropped and the overflow
+mark is set on the next entry written. The core sets the frame's sticky overflow flag
+when it takes a marked entry inside an open frame. Start flags of a dropped beat are
+held for the next pixel beat written. End flags are held and written as an entry
+without pixels as soon as there is room, ahead of any later beat, so that the frame
+closes on time and the next frame is not damaged (Interface of lamp_detector, section
+Frames, overflow and broken frames). A beat that arrives in the cycle in which that
+entry is written is dropped in turn, and its flags are held.
 
 Depth and stall budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -136,8 +140,10 @@ Those are the entries that wait for the write pointer to reach the core side, an
 entries already read whose read pointer has not yet reached the sensor side, each for
 two to three cycles of its clock. The remaining 12 entries fill in
 12 / 0.495 = 24 core cycles of ``pix_ready`` low, which is the stall budget per line
-in Interface of lamp_detector, section Pixel port. Two stalls of 15 cycles in one line
-exceed it.
+stated in Interface of lamp_detector, section Pixel port. On the RTL at the 1080p60
+raster, 25 cycles of ``pix_ready`` low in one line lose no beat and 26 overflow, so the
+stated budget keeps one cycle in reserve. Two stalls of 16 cycles in one line
+overflow.
 
 Merge, classification and binning
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,7 +153,9 @@ sensor line r + 1, so a sensor frame has one line more than its output frame. Th
 row aligner keeps the LPD pair of each pair column of the previous sensor line in
 A0 to A2, 24 bits at each of 960 addresses. At pair column c it reads the stored pair
 on port 1 one cycle before it writes the new pair on port 0, so read and write never
-meet on one address.
+meet on one address. Beyond the length of the previous line the aligner reads nothing
+and passes an LPD pair of 0, so an address that the frame has not written is never
+read.
 
 The two merge lanes each take one pixel of the pair and compute the merged value, and
 the classifier derives the saturated and pulsed flags, by the formulas of Interface
@@ -158,9 +166,10 @@ A pair covers one binned column. On an even output line the binner writes the
 pair's sum (21 bits) and flags to B0 or B1, chosen by the parity of the binned column,
 because 960 sums do not fit in one 512-word macro. On the odd line it reads the stored
 value back, adds the new pair and passes the 22-bit sum, the flags and the foreground
-decision to the labeler. A line either writes or reads each address once, so only
-port 0 of B0 and B1 is used. Odd lines give one binned pixel per cycle and even lines
-give none.
+decision to the labeler. Beyond the length of the even line the stored sum and flags
+are taken as 0 instead of being read. A line either writes or reads each address once,
+so only port 0 of B0 and B1 is used. Odd lines give one binned pixel per cycle and even
+lines give none.
 
 Lamp marking and output
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,14 +179,14 @@ fall in one binned column, so one set of 32 box compares serves the pair. The ac
 set is loaded from the tracker's next set when a frame's first entry leaves the FIFO.
 
 The pixel path has no back-pressure inside. A pair leaves the FIFO only when the
-output buffer holds a credit for it. The path from the FIFO read to the output buffer
-takes at most 9 cycles, and a credit returns to the FIFO read one cycle after its pair
-is sent, so the loop is 10 cycles long. Ten credits, and an output buffer of 10 pairs,
-are the fewest that sustain one pair per cycle. Since pairs in flight and buffered
-never exceed 10, a pair has at most nine ahead of it, and with ``pix_ready`` high it is
-presented at most 10 cycles after it left the FIFO, also right after a stall. An
-eleventh credit would hold each pair for 11 cycles after a stall until the next
-bubble.
+output buffer holds a credit for it. With ``pix_ready`` high and no pair waiting ahead
+of it, a pair is presented with ``pix_valid`` 8 cycles after it was taken from the
+FIFO, and its credit returns to the FIFO read in the cycle after it is sent, so the
+credit loop is 9 cycles long. Nine credits would sustain one pair per cycle. The block
+has ten credits and an output buffer of 10 pairs. Since pairs in flight and buffered
+never exceed 10, with ``pix_ready`` high a pair is presented at most 10 cycles after
+it left the FIFO, also right after a stall. An eleventh credit would hold each pair
+for 11 cycles after a stall until the next bubble.
 
 Frames
 ~~~~~~
@@ -186,8 +195,13 @@ The pixel path opens a frame on an entry with a frame start and closes it by the
 rules of Interface of lamp_detector, section Frames, overflow and broken frames. It
 counts lines and pixel entries against the frame's configuration, and tells the blob
 path when the frame closes and whether it lost beats, closed on a new frame start or
-had a wrong size. The blob path adds the last cause of a broken frame, a close while
-tracking of the previous frame still runs.
+had a wrong size. The blob path adds the causes that depend on the folds and the
+tracking of the previous frame (section Blob table).
+
+A frame-start entry waits at the head of the FIFO until the previous frame's close has
+left the pixel pipeline, whatever kind of close it was. The configuration copy and the
+lamp set are taken when the entry then leaves the FIFO, so they never change under a
+pair of the previous frame.
 
 Blob path
 ---------
@@ -199,9 +213,10 @@ The labeler decides one binned pixel per cycle. The label of binned pixel x depe
 on the label of x - 1, decided the cycle before, and this loop is the critical
 recurrence of the block. Its other inputs are prepared ahead. The label row A3 holds
 a valid bit and a 7-bit label for each of the 960 binned columns of the row above.
-Port 1 reads the NE neighbour two columns ahead, and the label is translated to its
-root through the equivalence table one cycle before use. The N and NW values are the
-NE values of the two cycles before.
+Port 1 reads the row above into a window of five entries, up to four columns ahead of
+the pixel, and each label is translated to its root through the equivalence table as
+it arrives. N and NE are the first two entries of the window, and NW is kept from the
+column before. Columns beyond the length of the row above read as background.
 
 In the decision cycle the neighbour roots are corrected for the merge of the cycle
 before. The pixel takes the smallest root among its valid neighbours, or a new label,
@@ -227,12 +242,15 @@ Label recycling and capacity
 The capacity is 96 labels (section Sizing). Labels are recycled within the frame, so
 that a blob whose parts merge late (a U shape) does not keep two labels to the end of
 the frame.
+
 A label absorbed in binned row y can still be read from A3 during row y + 1, where it
 translates to its root. Its record is folded into the root's record during the even
-line that follows row y, when the blob table is otherwise idle, and the label returns
-to the free mask at the end of binned row y + 1. At most 95 labels can be absorbed in
-a row, and a fold takes about 3 cycles, so the folds need at most about 285 of the
-roughly 1,100 cycles of the even line.
+line that follows row y, when the blob table is otherwise idle. The fold engine has
+three slots, so up to three folds are in flight at once. At most 95 labels can be
+absorbed in a row, and a fold takes about 3 cycles, so the folds need at most about
+285 of the roughly 1,100 cycles of the even line. The label returns to the free mask
+at the end of binned row y + 1 only if its fold is done. Otherwise it returns at a
+later row end, which only contrived patterns cause.
 
 New labels come from the free mask through a find-next-set encoder, lowest first. The
 capacity therefore counts blobs alive at the same time, not labels used in the frame.
@@ -243,19 +261,27 @@ Blob table
 
 Each foreground binned pixel updates the record of its label by a read-modify-write,
 reading on port 1 and writing on port 0 of C0 and C1, which hold 64 bits across the
-pair. The update pipeline forwards a record that is still being written, so two
-updates of one label in consecutive cycles see each other and no read meets a write of
-the same address. A newly allocated label starts from a fresh record instead of the
-read data, so the table is never cleared. Area adds saturate at 16,383.
+pair. A run of consecutive pixels with one label is gathered into one record update.
+The update pipeline forwards a record that is still being written, so two updates of
+one label in consecutive cycles see each other and no read meets a write of the same
+address. A newly allocated label starts from a fresh record instead of the read data,
+so the table is never cleared. Area adds saturate at 16,383.
 
-The address is the frame parity followed by the label. Labeling writes one bank while
-the descriptors of the previous frame are read from the other. On the blob table's
-ports, labeling comes first during binned rows, then folds, then tracking, then
-descriptor reads.
+The address is the bank parity followed by the label. Labeling writes one bank while
+tracking and the descriptor output read the previous tracked frame from the other.
+The parity flips when a frame opens only if the frame before it was tracked, so a new
+frame never labels into a bank that is still being read. On the blob table's ports,
+labeling comes first during binned rows, then folds, then tracking, then descriptor
+reads.
 
 At frame close the frame resolver folds the absorbed labels of the last binned rows,
 which have no even line after them, and builds the live-blob mask, the roots among the
-allocated labels. The tracker and the descriptor output walk that mask with the
+allocated labels. The labeler's state (equivalence table and label masks) is cleared
+when these folds finish, not when the next frame opens. If the next frame's first
+binned pixel arrives before then, the resolve is cut short and the closed frame is
+reported broken. A frame that closes while the resolver is still busy is broken too.
+Interface of lamp_detector, section Frames, overflow and broken frames, gives both
+outcomes. The tracker and the descriptor output walk the live mask with the
 find-next-set encoder. Should the walk take too many cycles, the mask can be compacted
 in one pass by the parallel bit gather described in Advanced Bit Manipulation
 Instructions, section 3.2.
@@ -273,22 +299,32 @@ A track whose blob is missing in a frame is kept, enters a zero peak and counts 
 miss, and is freed at the eighth consecutive miss. The history of a lamp thus survives
 the dark half of its flicker, which is the case the block exists to detect. When no
 track is free, a new blob takes the unclaimed track with the most misses, the lowest
-id first among equals.
+id first among equals. Miss counts are kept only in B2. Matching notes which miss
+counts the unclaimed tracks have, and a replacement reads B2 one track at a time,
+starting at the highest miss count that some unclaimed track has.
 
-The next lamp set is built during the history pass as a list of the 32 flagged tracks
-with the highest max-hold peak, kept sorted. It replaces the active set at the next
-frame start. A broken frame skips matching and the history update, leaves tracks and
-lamp boxes as they are, and sends only its summary with the broken flag.
+Once a blob's track and lamp flag are known, the track id, the lamp bit and the area
+code are written over the area field of the blob's record in the blob table, and the
+descriptor output reads them from there.
+
+The next lamp set is built during the history pass as a sorted list of the max-hold
+peak and track id of the 32 flagged tracks with the highest max-hold peak. After the
+history pass the 32 boxes are fetched from B2 into the set, which takes about 66
+cycles. A set that no frame start has taken yet is overwritten by the fetch, so
+``lamp_set_ready`` is low while it is replaced. The set replaces the active set at the
+next frame start. A broken frame skips matching and the history update, leaves tracks
+and lamp boxes as they are, and sends only its summary with the broken flag.
 
 Matching compares one blob with one track per cycle. The blob's record is read from
 the blob table while the track's box stays in a register, so 96 valid tracks against
 96 live blobs take 96 x 96 = 9,216 cycles. Folds of the last binned rows take about
 300 cycles, and the history update, with four words read and four written per track,
 about 770. Tracking therefore takes about 10,300 cycles, and 96 descriptors add about
-100 with ``desc_ready`` high. On the RTL the testbench measures 12,399 cycles from the
-last pixel handshake to the summary for a frame of 96 live blobs behind 96 valid
+100 with ``desc_ready`` high. On the RTL the workload run measures 12,399 cycles from
+the last pixel handshake to the summary for a frame of 96 live blobs behind 96 valid
 tracks. The bound is 49,500 cycles. The vertical blank at 1080p60 lasts about 48,900
-cycles, about 3.9 times the measured figure.
+cycles, about 3.9 times the measured figure. At a capacity of 128, with the tracks
+spread over all miss counts, tracking is bounded at about 28,600 cycles.
 
 Descriptors
 ~~~~~~~~~~~
@@ -299,9 +335,12 @@ then adds the summary. A 4-entry queue drives ``desc_data``. Descriptors may run
 the next frame, and those still unsent when the next frame closes are dropped and
 counted, before their bank is written again.
 
-The block holds one pending summary. A newer summary replaces a waiting one and adds
-the older dropped count to its own, saturating, so storage stays bounded however long ``desc_ready``
-stays low, and the frame field shows the gap.
+Summaries leave through one pending register, so storage stays bounded however long
+``desc_ready`` stays low. A newer summary replaces a pending one and adds the older
+dropped count to its own, by the rule of Interface of lamp_detector, section
+Descriptors. The summary of a broken frame that closes while the previous frame is
+tracked waits in one deferred slot, behind the tracked frame's summary, so that
+summaries leave in frame order.
 
 Record formats
 ~~~~~~~~~~~~~~
@@ -316,6 +355,8 @@ The full range therefore fits, and one code step is at most 1/64 of the value.
 Word                   Bits      Fields
 =====================  ========  ==============================================================
 blob record (C0, C1)   64        box (4 x 10), peak code (10), area (14, saturating)
+record after tracking  64        box (40), peak code (10), track id (7), lamp bit (1),
+                                 area code (6)
 track (B2)             4 x 32    box (40), flags with miss count and lamp flag (8),
                                  eight peak codes (80)
 descriptor             64        Interface of lamp_detector, section Descriptors
@@ -384,31 +425,37 @@ Resets
 Each domain has an active-low reset input (``core_rst_n``, ``sns_rst_n``), asserted
 asynchronously and released through ``reset_sync``, a two-flop synchronizer. The
 configuration registers are in the sensor domain under ``sns_rst_n``, so a core reset
-does not lose them.
+does not lose them. A core reset returns only the core's own copy of the
+configuration to the reset values.
 
-No FIFO pointer changes asynchronously while the other domain runs. The resets act on
-the FIFO as follows.
+No FIFO pointer changes asynchronously. The write pointer changes only on ``sns_clk``
+edges, and the sensor reset reaches the logic that steers it through a pulse catcher
+on ``sns_rst_n`` and a two-stage synchronizer, so a reset pulse of any width is seen.
+The read pointer changes only on ``core_clk`` edges. The resets act on the FIFO as
+follows.
 
 Core reset alone
-   The reset raises a clear request, a single bit that reaches the sensor side
-   through a synchronizer. The sensor side stops writing, drops beats from then on
-   and returns an acknowledge. Once its own reset is released and the acknowledge has
-   arrived, the core side reads the remaining entries out and discards them, so its
-   read pointer moves in single Gray steps as in normal operation. It then lowers the
-   request, and the sensor side resumes writing when it sees the request low. The
-   core then discards entries until one with a frame start. A clear that finds the
-   sensor side in reset completes after that reset ends.
+   The reset raises a clear request, a level that reaches the sensor side through
+   ``sync_2ff``. The sensor side clears its write pointer on ``sns_clk`` and returns an
+   acknowledge. Once out of reset and with the acknowledge seen, the core side clears
+   its read pointer and lowers the request, and then waits for the acknowledge to
+   fall before it can raise a new one. The sensor side drops beats, and discards its
+   held flags and overflow mark, from when it sees the request until it sees it fall.
+   The core then discards entries until one with a frame start.
 
 Sensor reset alone
    The write pointer and the entries already written are kept and are delivered in
-   order. The sensor side clears its overflow and held flags, returns the
+   order. The sensor side clears its overflow mark and held flags, returns the
    configuration to its reset values and, after release, drops beats until one with
    ``sns_frame_start``.
 
 Both resets
-   Neither side runs, so both pointers return to zero together, and the clear
-   handshake then finds nothing to discard. Both resets must be asserted together at
-   power-up so that the pointers start equal.
+   The state of the clear handshake is reset only while both resets are low, so that
+   a reset of one domain never cuts a handshake in flight. A clear therefore also
+   completes while the sensor side is in reset. The pointers have no reset of their
+   own, and the clear that follows the core reset sets both to zero. Both resets must
+   be asserted together at power-up so that the handshake starts from its reset
+   state.
 
 Timing corners and derates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,7 +490,8 @@ synchronizers pass their inputs through, so the tester controls both resets.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper.
 They enable the FIFO entries, the equivalence table, the lamp boxes, the configuration
 registers and the tracker state. Their test enable is ``scan_en``, so gated flops shift
-like the others.
+like the others. A gate whose flops have a reset is held open while that reset is low,
+so that the reset values are also loaded on a clock edge.
 
 Sizing
 ------
@@ -543,14 +591,14 @@ corner a ``clkbuf_16`` reaches about 0.58 ns at 381 fF, so no trunk driver may c
 more than 0.3 pF, which keeps each segment near 0.46 ns and under the 0.5 ns clock
 limit.
 
-============================  ================================  =========  ==========
-Segment                       Route                             Length     Load
-============================  ================================  =========  ==========
-core_clk root to first level  met4 rise from the south pin      973 um     160 fF
-                              through the A2 and A3 gap
-first level to second level   met5 branch east or west along    1,450 um   240 fF
-(one of two)                  the band's centreline
-============================  ================================  =========  ==========
+========================================  ================================  =========  ==========
+Segment                                   Route                             Length     Load
+========================================  ================================  =========  ==========
+core_clk root to first level              met4 rise from the south pin      973 um     160 fF
+                                          through the A2 and A3 gap
+first level to second level (one of two)  met5 branch east or west along    1,450 um   240 fF
+                                          the band's centreline
+========================================  ================================  =========  ==========
 
 The ``core_clk`` root (``clkbuf_16``) stands at the pin in the south channel, so the
 port net on the chip's driver stays short. It drives only the rise to the band's
