@@ -584,6 +584,8 @@ class FrameReport:
     merges: int
     labels_in_use: int
     folds: list = field(default_factory=list)
+    lamp_boxes: list = field(default_factory=list)
+    dropped: int = 0
 
 
 @dataclass
@@ -595,13 +597,15 @@ class Result:
 
 
 class LampDetector:
-    def __init__(self, overflow_frames=()):
+    def __init__(self, overflow_frames=(), tracking_frames=()):
         self.overflow_frames = set(overflow_frames)
+        self.tracking_frames = set(tracking_frames)
         self.tracker = Tracker()
         self.frame_count = 0
         self.pairs = []
         self.descriptors = []
         self.frames = []
+        self.last_descriptors = 0
 
     def run(self, beats):
         shadow = Config()
@@ -626,7 +630,12 @@ class LampDetector:
                 if capture is not None:
                     self.close(capture, closed_inside=False)
                 active.check_size()
-                capture = FrameCapture(replace(active), list(self.tracker.lamp_boxes), index)
+                # a frame that starts while the previous one is tracked keeps that frame's boxes
+                if self.frame_count in self.tracking_frames and self.frames:
+                    boxes = list(self.frames[-1].lamp_boxes)
+                else:
+                    boxes = list(self.tracker.lamp_boxes)
+                capture = FrameCapture(replace(active), boxes, index)
             if capture is None:
                 continue
             capture.add(beat, index)
@@ -654,6 +663,9 @@ class LampDetector:
             reasons.append("line count")
         if any(len(line.beats) != width // 4 for line in lines):
             reasons.append("line length")
+        if index in self.tracking_frames:
+            self.drop_previous(index)
+            reasons.append("tracking")
 
         # a short line leaves old data in the row memories
         for number, length in enumerate(lengths[:-1]):
@@ -744,6 +756,7 @@ class LampDetector:
         delivered = 0 if overflow else len(pairs)
         if not overflow:
             self.pairs.extend(int(word) for word in pairs)
+        self.last_descriptors = len(self.descriptors)
         self.descriptors.extend(descriptors)
         self.frames.append(FrameReport(
             index=index,
@@ -764,17 +777,31 @@ class LampDetector:
             merges=labeling.merges,
             labels_in_use=labeling.peak_in_use,
             folds=labeling.folds,
+            lamp_boxes=capture.lamp_boxes,
         ))
         self.frame_count += 1
 
+    def drop_previous(self, index):
+        # The previous frame is still tracking, so none of its blob descriptors has
+        # been sent. They are all dropped, and its summary counts them.
+        previous = self.frames[-1] if self.frames else None
+        if previous is None or previous.index != index - 1 or previous.broken:
+            raise ModelError(f"frame {index} closes during tracking, but frame {index - 1} is not tracked")
+        words = self.descriptors[self.last_descriptors:]
+        blobs = len(words) - 1
+        summary = words[-1] | min(blobs, COUNT_LIMIT) << 7
+        self.descriptors[self.last_descriptors:] = [summary]
+        previous.descriptors = 1
+        previous.dropped = blobs
 
-def run_model(beats, overflow_frames=()):
-    return LampDetector(overflow_frames).run(beats)
+
+def run_model(beats, overflow_frames=(), tracking_frames=()):
+    return LampDetector(overflow_frames, tracking_frames).run(beats)
 
 
 # case directory
 
-def info_text(name, result, overflow_frames=()):
+def info_text(name, result, overflow_frames=(), tracking_frames=()):
     frames = result.frames
     lines = [
         f"case {name}",
@@ -788,6 +815,8 @@ def info_text(name, result, overflow_frames=()):
     ]
     for frame in sorted(overflow_frames):
         lines.append(f"overflow_frame {frame}")
+    for frame in sorted(tracking_frames):
+        lines.append(f"tracking_frame {frame}")
     for frame in frames:
         lines.append(f"frame_size {frame.index} {frame.width} {frame.height}")
         lines.append(f"frame_pairs {frame.index} {frame.pairs}")
@@ -795,6 +824,8 @@ def info_text(name, result, overflow_frames=()):
         lines.append(f"frame_live {frame.index} {frame.live}")
         lines.append(f"frame_unlabeled {frame.index} {frame.unlabeled}")
         lines.append(f"frame_lamps {frame.index} {frame.lamps} {frame.unmarked}")
+        if frame.dropped:
+            lines.append(f"frame_dropped {frame.index} {frame.dropped}")
         if frame.broken:
             lines.append(f"frame_broken {frame.index} {' '.join(r.replace(' ', '_') for r in frame.reasons)}")
     return "\n".join(lines) + "\n"
@@ -808,14 +839,14 @@ def read_info(path):
     return info
 
 
-def case_files(name, beats, overflow_frames=(), result=None):
+def case_files(name, beats, overflow_frames=(), result=None, tracking_frames=()):
     if result is None:
-        result = run_model(beats, overflow_frames)
+        result = run_model(beats, overflow_frames, tracking_frames)
     files = {
         "stim.hex": format_hex([beat.encode() for beat in beats], STIM_BITS),
         "pix.hex": format_hex(result.pairs, PIX_BITS),
         "desc.hex": format_hex(result.descriptors, DESC_BITS),
-        "info.txt": info_text(name, result, overflow_frames),
+        "info.txt": info_text(name, result, overflow_frames, tracking_frames),
     }
     return files, result
 
@@ -839,17 +870,22 @@ def main(argv=None):
     parser.add_argument("case", help="case directory holding stim.hex")
     parser.add_argument("--overflow-frame", type=int, action="append", default=[],
                         help="frame that the testbench overflows (repeatable)")
+    parser.add_argument("--tracking-frame", type=int, action="append", default=[],
+                        help="frame that closes while the previous frame is tracked (repeatable)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the case directory instead of writing them")
     args = parser.parse_args(argv)
 
     directory = Path(args.case)
     overflow = list(args.overflow_frame)
-    if args.check and not overflow and (directory / "info.txt").is_file():
-        overflow = [int(value) for value in read_info(directory / "info.txt").get("overflow_frame", [])]
+    tracking = list(args.tracking_frame)
+    if args.check and (directory / "info.txt").is_file():
+        info = read_info(directory / "info.txt")
+        overflow = overflow or [int(value) for value in info.get("overflow_frame", [])]
+        tracking = tracking or [int(value) for value in info.get("tracking_frame", [])]
     try:
         beats = read_stimulus(directory / "stim.hex")
-        files, result = case_files(directory.name, beats, overflow)
+        files, result = case_files(directory.name, beats, overflow, tracking_frames=tracking)
     except (ModelError, OSError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1

@@ -13,6 +13,7 @@ module lamp_detector_tb;
   localparam int DESC_WORDS = 65536;
   localparam int FRAMES_MAX = 512;
   localparam int SUMMARY_BOUND = 49500;
+  localparam int TAIL_TRACKING_BOUND = 12450;
   localparam int LATENCY_BOUND = 24;
   localparam int STALL_BUDGET = 24;
   localparam int RANDOM_STALL_BUDGET = 12;
@@ -1097,9 +1098,10 @@ module lamp_detector_tb;
       report_error($sformatf("summary beyond the %0d expected frames: %s", desc_file_frames, descriptor_text(word)));
       return;
     end
+    // descriptors that the case itself drops, and those that this run held back
     dropped = 0;
     for (int f = last_summary_frame + 1; f <= frame; f++) begin
-      dropped += desc_blobs[file_frame_of(f)] - delivered[f];
+      dropped += summary_dropped(desc_summary[file_frame_of(f)]) + desc_blobs[file_frame_of(f)] - delivered[f];
     end
     if (dropped > 255) begin
       dropped = 255;
@@ -1555,6 +1557,13 @@ module lamp_detector_tb;
     end
     $display("FIGURE tracking_cycles %0d", tracking_worst);
     $display("worst pixel latency %0d core cycles", latency_worst);
+
+    // The tail frame is held to the tracking time recorded for it, 12,399 cycles, because the
+    // summary bound alone would pass a tracker four times slower.
+    if (workload_tail != 0 && (tracking_worst == 0 || tracking_worst > TAIL_TRACKING_BOUND)) begin
+      report_error($sformatf("the tail frame's summary came %0d core cycles after its last pixel, not within %0d",
+                             tracking_worst, TAIL_TRACKING_BOUND));
+    end
   endtask
 
   task automatic run_case();

@@ -203,6 +203,7 @@ class Span:
     first: int
     last: int
     follows: bool
+    during_tracking: bool = False
 
 
 class Stream:
@@ -238,7 +239,7 @@ class Stream:
         return Scene(self.config, self.noise, **options)
 
     def frame(self, scene, lines=None, frame_end=True, short_last=None, long_line=None,
-              gaps=None, follows=False, start_idle=1, writes=None):
+              gaps=None, follows=False, start_idle=1, writes=None, during_tracking=False):
         config = scene.config
         width, height = config.width, config.height
         count = height + 1 if lines is None else lines
@@ -279,7 +280,13 @@ class Stream:
                     lpd=tuple(int(v) for v in lpd[4 * beat:4 * beat + 4]),
                     spd=tuple(int(v) for v in spd[4 * beat:4 * beat + 4]),
                 ))
-        self.spans.append(Span(first, len(self.beats) - 1, follows))
+        self.spans.append(Span(first, len(self.beats) - 1, follows, during_tracking))
+
+    def tracking_frames(self):
+        return tuple(index for index, span in enumerate(self.spans) if span.during_tracking)
+
+    def cycles(self, first, last):
+        return sum(beat.idle + 1 for beat in self.beats[first:last + 1])
 
     def set_blanks(self, result):
         # blank after each frame
@@ -287,14 +294,25 @@ class Stream:
             raise ValueError(f"{len(self.spans)} frames sent, {len(result.frames)} closed")
         if self.spans and self.spans[-1].last != len(self.beats) - 1:
             raise ValueError("beats after the last frame")
+        required = 0
         for index, span in enumerate(self.spans):
             frame = result.frames[index]
-            required = 3000 + (frame.valid_tracks + 4) * (frame.live + 4) + BLANK_MARGIN
+            # a frame closed during tracking leaves the previous frame's tracking to finish too
+            own = 3000 + (frame.valid_tracks + 4) * (frame.live + 4) + BLANK_MARGIN
+            required = max(own, required) if span.during_tracking else own
             if index + 1 == len(self.spans):
                 if required > SENTINEL_IDLE:
                     raise ValueError("final blank longer than the sentinel's idle field")
                 continue
             following = self.spans[index + 1]
+            if following.during_tracking:
+                # Matching alone takes about T x B / 2 core cycles, four times this limit.
+                limit = frame.valid_tracks * frame.live // 16
+                close_to_close = self.cycles(span.last + 1, following.last)
+                if close_to_close > limit:
+                    raise ValueError(f"frame {index + 1} closes {close_to_close} sns_clk cycles after frame {index}, "
+                                     f"over {limit}, so its tracking may have ended")
+                continue
             if following.follows:
                 continue
             between = self.beats[span.last + 1:following.first + 1]
@@ -527,6 +545,21 @@ def case_capacity():
         scene.blob(2 * (index % 64), 2 * (index // 64), 1, 1, level)
     stream.frame(scene)
 
+    # Dots hold the low labels and 28 bars take labels 68 to 95. A bar in the row
+    # below absorbs each of them in turn and then runs on under it, so that the
+    # rest of the bar reaches it only through the rewritten equivalence table.
+    stream.configure(width=512, height=16)
+    scene = stream.scene()
+    dots = model.CAPACITY - 29
+    for index in range(dots):
+        scene.blob(2 * index, 0, 1, 1, level + 100 * index)
+    scene.blob(0, 2, 1, 2, level)
+    bars = model.CAPACITY - dots - 1
+    for bar in range(bars):
+        scene.blob(2 + 9 * bar, 2, 8, 1, level + 500 * bar)
+    scene.blob(0, 3, scene.columns, 1, level)
+    stream.frame(scene)
+
     def check(result):
         table = summaries(result)
         expect(table[0]["live"] == 65 + 3 and table[0]["unlabeled"] == 0, f"capacity: U frame {table[0]}")
@@ -541,6 +574,10 @@ def case_capacity():
         expect(table[5]["live"] == model.CAPACITY and table[5]["unlabeled"] == 255,
                f"capacity: 512 dots {table[5]}")
         expect(result.frames[2].merges == teeth - 1, "capacity: comb merges")
+        absorbed = sorted(fold.absorbed.label for fold in result.frames[6].folds)
+        expect(absorbed == list(range(dots + 1, model.CAPACITY)), f"capacity: absorbed bars {absorbed}")
+        expect(table[6]["live"] == dots + 1 and result.frames[6].labels_in_use == model.CAPACITY,
+               f"capacity: bar frame {table[6]}")
 
     return Case(stream, check=check)
 
@@ -824,16 +861,29 @@ def case_broken():
         "good", "good", "fewer", "good", "more", "good", "no_end", "partial", "follow",
         "short", "good", "long", "good", "good",
     ]
-    broken_kinds = {"fewer", "partial", "short", "long"}
+    # Two frames with 60 more dots give about 63 blobs behind 63 tracks, and a
+    # 16 x 4 frame closes while the second of them is tracked. The lamp moves
+    # one column in that second frame, so the small frame shows the older box.
+    kinds += ["dots", "dots", "during", "good"]
+    broken_kinds = {"fewer", "partial", "short", "long", "during"}
     good = 0
-    for kind in kinds:
+    for number, kind in enumerate(kinds):
+        width, height = {"dots": (128, 16), "during": (16, 4)}.get(kind, (64, 16))
+        stream.configure(width=width, height=height)
         scene = stream.scene()
-        scene.lamp(3, 1, 2, 2, 700 if good % 2 == 0 else 600)
-        scene.blob(20, 2, 3, 2, 40000)
-        if kind in broken_kinds:
-            scene.blob(12, 1, 2, 1, 40000)
+        lamp_x = 4 if number > kinds.index("dots") else 3
+        scene.lamp(lamp_x, 1, 2, 2, 700 if good % 2 == 0 else 600)
+        if kind == "during":
+            scene.blob(1, 0, 2, 1, 40000)
         else:
-            scene.blob(27, 5, 2, 2, 40000)
+            scene.blob(20, 2, 3, 2, 40000)
+            if kind in broken_kinds:
+                scene.blob(12, 1, 2, 1, 40000)
+            else:
+                scene.blob(27, 5, 2, 2, 40000)
+        if kind == "dots":
+            for index in range(60):
+                scene.blob(34 + 2 * (index % 15), 2 * (index // 15), 1, 1, 30000)
         options = {}
         if kind == "fewer":
             options = {"lines": 16 // 2 + 1}
@@ -849,6 +899,8 @@ def case_broken():
             options = {"short_last": 6}
         elif kind == "long":
             options = {"long_line": (5, 3)}
+        elif kind == "during":
+            options = {"during_tracking": True}
         stream.frame(scene, **options)
         if kind not in broken_kinds:
             good += 1
@@ -860,6 +912,16 @@ def case_broken():
             if kind in broken_kinds:
                 expect(frame.descriptors == 1, f"broken: frame {frame.index} sent blob descriptors")
         expect(summaries(result)[-1]["lamps"] == 1, "broken: lamp lost across broken frames")
+
+        during = kinds.index("during")
+        tracked, small, after = result.frames[during - 1:during + 2]
+        expect(small.reasons == ["tracking"], f"broken: frame {small.index} reasons {small.reasons}")
+        expect(tracked.valid_tracks >= 60 and tracked.live >= 60 and tracked.dropped == tracked.live,
+               f"broken: frame {tracked.index} has {tracked.live} blobs behind {tracked.valid_tracks} tracks")
+        expect(small.lamp_boxes == tracked.lamp_boxes != after.lamp_boxes,
+               "broken: the small frame does not tell the lamp sets apart")
+        expect(summaries(result)[during]["lamps"] == 0 and summaries(result)[during - 1]["lamps"] == 1,
+               "broken: lamps around the small frame")
 
     return Case(stream, check=check)
 
@@ -954,13 +1016,14 @@ CASES = {
 def build(name):
     case = CASES[name]()
     stream = case.stream
-    result = model.run_model(stream.beats, case.overflow_frames)
+    tracking_frames = stream.tracking_frames()
+    result = model.run_model(stream.beats, case.overflow_frames, tracking_frames)
     stream.set_blanks(result)
     if len(stream.beats) > BEAT_LIMIT:
         raise ValueError(f"{name}: {len(stream.beats)} beats, over {BEAT_LIMIT}")
     if case.check:
         case.check(result)
-    files, _ = model.case_files(name, stream.beats, case.overflow_frames, result)
+    files, _ = model.case_files(name, stream.beats, case.overflow_frames, result, tracking_frames)
     return files, result
 
 

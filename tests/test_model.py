@@ -343,6 +343,29 @@ def test_stream_broken_frames():
     assert [word >> 47 & 0xFFFF for word in summaries] == [0, 1, 2]
 
 
+def test_stream_frame_closed_during_tracking():
+    # every binned pixel is foreground, so each frame holds one blob
+    config = Config(width=16, height=4)
+    setup = [
+        model.config_beat(model.FRAME_WIDTH, 16),
+        model.config_beat(model.FRAME_HEIGHT, 4),
+        model.config_beat(model.BLOB_THRESHOLD, 100),
+    ]
+    frames = setup + frame_beats(config, 5) * 3
+    result = model.run_model(frames, tracking_frames=(1,))
+    assert [frame.reasons for frame in result.frames] == [[], ["tracking"], []]
+    assert [frame.dropped for frame in result.frames] == [1, 0, 0]
+    assert result.descriptors[:2] == [
+        model.frame_summary(0, 1, 0, 0, 0, 1, False, False),
+        model.frame_summary(1, 1, 0, 0, 0, 0, False, True),
+    ]
+    assert len(result.descriptors) == 4
+
+    # the frame before must have been tracked
+    broken_first = setup + frame_beats(config, 3) + frame_beats(config, 5)
+    expect_error(ModelError, model.run_model, broken_first, (), (1,))
+
+
 def test_stream_rejects_undefined_input():
     config = Config(width=16, height=4)
     setup = [model.config_beat(model.FRAME_WIDTH, 16), model.config_beat(model.FRAME_HEIGHT, 4)]
