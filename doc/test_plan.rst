@@ -1,0 +1,106 @@
+Test plan of lamp_detector
+==========================
+
+The block is verified at the top level by one self-checking testbench, written from
+the interface specification, which compares the ports with the expected streams of a
+reference model. The model works on whole images and frames. Its generator writes each
+case's stimulus and expected pixel and descriptor streams, and the testbench plays
+them with the idle gaps, stalls and resets that a run asks for. Short scripts of the
+project cover what the sign-off command does not: scan shift, unknowns after reset and
+the floorplan and scan targets.
+
+Runs
+----
+
+The testbench has twelve runs. Together they take about 32 s of simulation on an idle
+machine (36 to 38 s measured under load), under the 40 s budget.
+
+================================  ===========================================================  ==================
+Run                               What it checks                                               Findings
+================================  ===========================================================  ==================
+workload                          one whole 1080p60 frame of procedural pixels with 96         R10
+                                  squares, pixels out equal pixels in, overflow clear, the
+                                  throughput after a 24-cycle stall, then 96 blobs behind 96
+                                  tracks for the tracking figure, bounded at 12,450 cycles
+case basic                        three small frames, blobs on every edge                      R9
+case tracking, stalls             steady, dimming and dark-frame lamps, 40 alternating lamps   R5, S2, S5
+                                  of distinct peaks, a lamp of sums 4.1 and 2.1 million
+                                  flagged at step 61 and not at 64
+case capacity, stalls             65 stacked U shapes, a full table, a comb, more blobs than   R14
+                                  the capacity, high labels absorbed while the row above
+                                  holds them
+case codes                        saturated frame, 2 x 2 lamp, code limits, area saturation,   R6, S5
+                                  folds whose absorbed records hold the box's extremes
+case gaps, stalls                 random sparse images with gaps inside lines, the merge       R7, R8
+                                  just before a gap
+case config, random start         configuration changes, a wide frame then a narrow one,       R9
+                                  bottom-edge then top-edge blobs
+case broken                       frames with too few and too many lines, a frame start        R2, S4
+                                  without a frame end, short and long lines, a frame closed
+                                  while the previous frame is still tracking
+case random, stalls               random images and configurations                             R8
+resets                            each reset alone at swept phases and pointer values, 2, 14   R1, R3, S1
+                                  and 30 ns core pulses, a transfer in the first cycle after
+                                  each reset, a backlog drained at one pair per cycle after
+                                  every reset, two sensor resets in a row
+overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4
+                                  line, 100 cycles ending on the last beat
+drops                             desc_ready low for 1.5 frames, then for three frames, one    R4, S6
+                                  pending summary with the summed dropped count
+================================  ===========================================================  ==================
+
+The RTL also carries assertions that every run evaluates: the equivalence table's
+invariant on every clock, a pair's arrival seven cycles after its take from the FIFO
+with at most two pairs ahead of it (which bounds the pixel latency at 10 cycles), the
+credit count, the binning banks, the row aligner's read and write columns and the fold
+returns.
+
+Project scripts
+---------------
+
+===================  ======================================================  ==========================
+Script               Checks                                                  Seen to fail on
+===================  ======================================================  ==========================
+scan-sim             eight chains of the placed netlist shifted at 25 MHz,   a chain cut at one link
+                     each pattern seen at its scan output after the
+                     chain's length
+xcheck               RTL from unknown flops and SRAMs; no unknown control    a valid flop without reset
+                     output after both resets
+floorplan check      utilization, keep-out, pin sides, macro rows,           a doctored DEF
+                     orientation and gaps, chains and their clocks,
+                     routing layers
+constraint check     every query matches, no unconstrained endpoint, legal   a doctored database
+                     macros, every cell supplied, in both modes
+model tests          merge, codes, labeling, recycling, tracking rules       a changed expected file
+===================  ======================================================  ==========================
+
+Coverage and mutants
+--------------------
+
+The runs reach 99.45% of the RTL's lines and 97.66% of its branches. Of the sign-off
+command's mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught.
+Two survive, and neither can change an output:
+
+* The tracker's state bit stuck at 1 in the clear of the new-track marks also clears
+  them while the tracker idles. The only way out of idle is the start state, which
+  clears them unconditionally, and nothing in either state reads them.
+* The blob table's ``write_valid`` without reset can write the record in flight to its
+  own address at the first clock of a core reset. After a core reset every record that
+  is read belongs to a label allocated since, and each allocation writes a fresh record
+  before any read, so the extra write is never seen.
+
+Known gaps
+----------
+
+These are not tested by any run:
+
+* A single lost pixel-output credit is not visible at the ports, because ten credits
+  leave one spare over the nine-cycle credit loop. Two lost credits are.
+* A sensor reset while held end flags or the overflow mark are pending.
+* A dropped beat that carries ``sns_frame_start`` (the shadow-to-active copy on a
+  dropped frame start, and the flag attached to the next beat).
+* A lamp set becoming ready in the same cycle as a frame start.
+* The frame count wrapping at 65,536.
+* An absorbed ``x_min`` extreme in the third fold slot.
+* The label release delayed beyond row y + 2 by an unfinished fold, which no case
+  provokes.
