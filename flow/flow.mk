@@ -2,16 +2,17 @@ ifndef SYNTH
 include tools/tools.mk
 endif
 
-RESULTS = build/$(TOP)
+FLOW_RESULTS ?= build/$(TOP)
+RESULTS = $(FLOW_RESULTS)
 KIT_FILES = $(foreach master,sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
               $(KIT_DIR)/$(master).lef $(KIT_DIR)/$(master)_TT_1p8V_25C.lib)
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
 # chains per clock, in the order of the scan ports; core_chains in the SDC
 # times their ports alike
 SCAN_CHAINS = core_clk 6 sns_clk 2
-export KIT_DIR SYNTH_NETLIST FLOORPLAN_CORE SCAN_CHAINS
+export KIT_DIR SYNTH_NETLIST FLOORPLAN_CORE SCAN_CHAINS FLOW_RESULTS
 
-.PHONY: kit synth floorplan place flow-ci
+.PHONY: kit synth floorplan place cts route trunk-report gds flow-ci
 
 kit: $(KIT_FILES)
 $(KIT_FILES) &: flow/prepare_kit.tcl
@@ -29,6 +30,37 @@ $(RESULTS)/floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_LIB)
 place: $(RESULTS)/placed.odb
 $(RESULTS)/placed.odb: $(RESULTS)/floorplan.odb flow/place.tcl $(FLOW_LIB)
 	$(ROUTER) -log $(RESULTS)/place.log flow/place.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/place.log; exit 1)
+
+cts: $(RESULTS)/cts.odb
+$(RESULTS)/cts.odb: $(RESULTS)/placed.odb flow/cts.tcl $(FLOW_LIB)
+	$(ROUTER) -log $(RESULTS)/cts.log flow/cts.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/cts.log; exit 1)
+
+route: $(RESULTS)/route.odb
+$(RESULTS)/route.odb: $(RESULTS)/cts.odb flow/route.tcl $(FLOW_LIB)
+	$(ROUTER) -log $(RESULTS)/route.log flow/route.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/route.log; exit 1)
+
+# final views, and the GDS merged with the kit's cells and the srams
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+STREAM_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+              $(SRAM_MASTERS:%=$(KIT_DIR)/%.lef)
+STREAM_GDSS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+              $(SRAM_MASTERS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/%.gds)
+
+gds: $(RESULTS)/final.gds
+$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(RESULTS)/route.odb flow/finish.tcl $(FLOW_LIB)
+	$(ROUTER) -log $(RESULTS)/finish.log flow/finish.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/finish.log; exit 1)
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDSS)" \
+	    -rd def_file=$(RESULTS)/final.def -rd gds_out=$@ > $(RESULTS)/stream.log 2>&1 || (tail -20 $(RESULTS)/stream.log; exit 1)
+	grep '^stream:' $(RESULTS)/stream.log
+
+# layers, rule, load and slew of each clock trunk net; TRUNK_DB checks
+# another routed database
+trunk-report: $(RESULTS)/route.odb
+	$(ROUTER) -log $(RESULTS)/trunk_report.log flow/trunk_report.tcl > /dev/null 2>&1; \
+	    status=$$?; grep '^trunk:' $(RESULTS)/trunk_report.log || tail -20 $(RESULTS)/trunk_report.log; exit $$status
 
 # CI: the placed design in both sign-off modes, the floorplan and scan
 # targets, then equivalence with the RTL

@@ -1,10 +1,7 @@
-# core_clk trunk
-# The root (clkbuf_16) stands at the pin in the south channel and drives the
-# met4 rise through the A2 to A3 gap to the centerline of the band. There a
-# pair of first-level buffers each drives one met5 branch, west and east, to
-# the second-level buffers, from which the tree builder starts. Trunk nets
-# take double width and spacing. No trunk driver may carry over 0.3 pF, so
-# each segment stays under 0.5 ns of slew at the slow corner.
+# Each clock has a trunk from its root buffer through the first buffer
+# level, on met4 and met5 at double width and spacing. No trunk driver may
+# carry over 0.3 pF, so each trunk net stays under 0.5 ns of slew at the
+# slow corner. The tree builder works only below the first level.
 
 proc create_trunk_rule {} {
     create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
@@ -26,61 +23,276 @@ proc pin_names {sinks} {
     lmap sink $sinks { format "%s/%s" [[lindex $sink 0] getName] [lindex $sink 1] }
 }
 
-# Builds the trunk of one clock and returns the nets that the tree builder
-# is to take over: one for each second-level buffer.
-#   root_y: height of the root in the channel; center_y: the band's centerline
-#   groups: second-level buffers on each branch
-proc build_trunk {clock root_y center_y groups} {
-    set bterm [[ord::get_db_block] findBTerm $clock]
-    set net [$bterm getNet]
-    set pin_x [microns [lindex [$bterm getFirstPinLocation] 1]]
-    set sinks [clock_sinks $net]
+proc center_of {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 2 }]
+    set ys [lmap sink $sinks { lindex $sink 3 }]
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
 
-    # root and rise, on met4
-    set root [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] \
-        -location [list $pin_x $root_y] -buffer_name ${clock}_root -net_name ${clock}_rise]]
-    set rise [[$root findITerm X] getNet]
-    set_net_routing -layers met4 [$rise getName]
-    assign_ndr -ndr clock_trunk -net [$rise getName]
+# A clock buffer in front of the given sinks, at a fixed place. With layers
+# given, its output net is a trunk net.
+proc clock_buffer {sinks location name {layers ""} {cell sky130_fd_sc_hd__clkbuf_16}} {
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell \
+        -load_pins [pin_names $sinks] -location $location -buffer_name $name -net_name $name]]
+    set net [[$inst findITerm X] getNet]
+    $net setSigType CLOCK
+    if {$layers ne ""} {
+        route_net_on_layers [$net getName] $layers
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    return $inst
+}
+
+proc output_net {inst} {
+    [$inst findITerm X] getNet
+}
+
+# core_clk: the root stands at the pin in the south channel and drives the
+# met4 rise through the gap between A2 and A3 to the band's centerline.
+# There a pair of first-level buffers each drives one met5 branch, west and
+# east, to the second-level buffers, each in the middle of its share of the
+# sinks. Returns the second-level nets, for the tree builder.
+proc build_core_trunk {clock root_y center_y groups} {
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    set pin_x [microns [lindex [$bterm getFirstPinLocation] 1]]
+    set sinks [clock_sinks [$bterm getNet]]
+
+    clock_buffer $sinks [list $pin_x $root_y] ${clock}_root met4
 
     set leaves {}
-    foreach side {west east} {
+    foreach side {west east} offset {-6.0 6.0} {
         set members [lmap sink $sinks {
             if {([lindex $sink 2] < $pin_x) != ($side eq "west")} continue
             set sink
         }]
         if {![llength $members]} continue
+        set first [clock_buffer $members [list [expr {$pin_x + $offset}] $center_y] ${clock}_$side met5]
 
-        # first level and branch, on met5
-        set first [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-            -load_pins [pin_names $members] -location [list $pin_x $center_y] \
-            -buffer_name ${clock}_$side -net_name ${clock}_${side}_branch]]
-        set branch [[$first findITerm X] getNet]
-        set_net_routing -layers met5 [$branch getName]
-        assign_ndr -ndr clock_trunk -net [$branch getName]
-
-        # second level, each in the middle of its share of the sinks
         set members [lsort -real -index 2 $members]
         for {set group 0} {$group < $groups} {incr group} {
             set share [lrange $members [expr {$group * [llength $members] / $groups}] \
                 [expr {($group + 1) * [llength $members] / $groups - 1}]]
             if {![llength $share]} continue
-            set xs [lmap sink $share { lindex $sink 2 }]
-            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-            set second [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-                -load_pins [pin_names $share] -location [list $x $center_y] \
-                -buffer_name ${clock}_${side}_$group -net_name ${clock}_${side}_leaf]]
-            lappend leaves [[[$second findITerm X] getNet] getName]
+            set x [lindex [center_of $share] 0]
+            lappend leaves [output_net [clock_buffer $share [list $x $center_y] ${clock}_${side}_$group]]
         }
     }
     return $leaves
 }
 
-# The routing layers let clocks reach met5 for the trunks alone: every other
-# clock net, as the tree builder leaves it, stays on met1 to met4.
-proc keep_clock_leaves_low {trunk_nets} {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets} continue
-        set_net_routing -layers met1-met4 [$net getName]
+# Sinks cut in halves along the longer side of their box, until no group
+# holds more than count sinks or spans more than span microns (width plus
+# height).
+proc split_sinks {sinks count span} {
+    set xs [lmap sink $sinks { lindex $sink 2 }]
+    set ys [lmap sink $sinks { lindex $sink 3 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $count && $width + $height <= $span} { return [list $sinks] }
+    set sorted [lsort -real -index [expr {$width >= $height ? 2 : 3}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+           [split_sinks [lrange $sorted $half end] $count $span]
+}
+
+# sns_clk: the root and the first level stand at the west pin. The capture
+# register's flops are taken in groups, each behind a buffer of its own,
+# which the first-level buffers feed, a few each. No tree is built there,
+# so that the register's clock arrives early and the inputs' minimum delay
+# holds hold. One more first-level buffer drives a branch to a second-level
+# buffer amid the rest of the domain, whose net is returned for the tree
+# builder. These stages use buf_16, which at the slow corner switches about
+# 40 ps sooner than clkbuf_16, because three of them must fit in 1.0 ns.
+proc build_sensor_trunk {clock capture_pins} {
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    lassign [$bterm getFirstPinLocation] found x y
+    set pin_x [expr {max([microns $x], [microns [[[ord::get_db_block] getCoreArea] xMin]]) + 5.0}]
+    set pin_y [microns $y]
+    set sinks [clock_sinks [$bterm getNet]]
+    set capture {}
+    set rest {}
+    foreach sink $sinks {
+        if {[format "%s/%s" [[lindex $sink 0] getName] [lindex $sink 1]] in $capture_pins} {
+            lappend capture $sink
+        } else {
+            lappend rest $sink
+        }
     }
+    if {![llength $capture]} { error "clock: no capture register on $clock" }
+
+    set cell sky130_fd_sc_hd__buf_16
+    clock_buffer $sinks [list $pin_x $pin_y] ${clock}_root met4-met5 $cell
+    set feeds {}
+    foreach share [split_sinks $capture 26 250.0] {
+        set location [center_of $share]
+        set leaf [clock_buffer $share $location ${clock}_capture_leaf "" $cell]
+        lappend feeds [list $leaf A {*}$location]
+    }
+    set offset 10.0
+    foreach share [split_sinks $feeds 4 400.0] {
+        clock_buffer $share [list [expr {$pin_x + $offset}] $pin_y] ${clock}_capture met4-met5 $cell
+        set offset [expr {$offset + 10.0}]
+    }
+    set location [center_of $rest]
+    set second [clock_buffer $rest $location ${clock}_main_0]
+    clock_buffer [list [list $second A {*}$location]] [list [expr {$pin_x + $offset}] $pin_y] ${clock}_main met4-met5 $cell
+    output_net $second
+}
+
+# Clock pins of the flops whose data pins the input ports reach first.
+proc input_register_pins {inputs} {
+    set pins {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[get_property $pin lib_pin_name] ne "D"} continue
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {$clock_pin ne ""} { lappend pins $clock_pin }
+    }
+    return $pins
+}
+
+# Of those, the flops clocked straight from the port, the capture register,
+# by their database names.
+proc capture_clock_pins {clock inputs} {
+    set clock_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set names {}
+    foreach pin [input_register_pins $inputs] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] ne $clock_net} continue
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    lsort -unique $names
+}
+
+# Capture flops that the placer put far into the band move back to the
+# west edge, at their own height, so that their clock buffers stay near the
+# pins. Detailed placement then finds them sites.
+proc gather_capture_register {capture_pins reach} {
+    set block [ord::get_db_block]
+    set edge [[$block getCoreArea] xMin]
+    set moved 0
+    foreach name $capture_pins {
+        set inst [[$block findITerm $name] getInst]
+        lassign [$inst getLocation] x y
+        if {$x - $edge <= [dbu $reach]} continue
+        $inst setLocation [expr {$edge + [dbu 10.0]}] $y
+        incr moved
+    }
+    puts "clock: $moved capture flops moved to the west edge"
+}
+
+# The latest clock arrival at the registers behind the inputs, which is at
+# the slow corner.
+proc capture_insertion {inputs} {
+    set latest 0.0
+    foreach pin [input_register_pins $inputs] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    puts [format "clock: capture register insertion %.3f ns" $latest]
+    return $latest
+}
+
+# The nets behind the clock gates, for the tree builder. A gate that
+# stands far from the middle of its registers would drive the long wire to
+# the tree's first buffer itself and break the clock slew limit, so it gets
+# a buffer of its own beside it, whose net goes to the builder instead.
+proc gated_clock_nets {reach} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sinks [clock_sinks $net]
+        lassign [center_of $sinks] x y
+        lassign [$inst getLocation] gate_x gate_y
+        set distance [expr {abs($x - [microns $gate_x]) + abs($y - [microns $gate_y])}]
+        if {$distance > $reach} {
+            set buffer [clock_buffer $sinks [list [microns $gate_x] [microns $gate_y]] clock_gate_drive]
+            puts [format "clock: %s stands %.0f um from its registers, buffered" [$inst getName] $distance]
+            set net [output_net $buffer]
+        }
+        lappend nets [$net getName]
+    }
+    return $nets
+}
+
+# The buffers that a net drives, passing by antenna diodes and the like.
+proc buffer_loads {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[llength [repeater_output [[$inst getMaster] getName]]]} { lappend buffers $inst }
+    }
+    return $buffers
+}
+
+# Root and first-level buffers of the clocks.
+proc trunk_buffers {clocks} {
+    set buffers {}
+    foreach clock $clocks {
+        foreach {net role} [trunk_nets $clock] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { lappend buffers [$iterm getInst] }
+            }
+        }
+    }
+    return $buffers
+}
+
+# Trunk nets of a clock found from its port: the root's output (the rise)
+# and each first-level output (the branches), as {net role} pairs.
+proc trunk_nets {clock} {
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    if {$bterm eq "NULL"} { error "clock: no port $clock" }
+    set roots [buffer_loads [$bterm getNet]]
+    if {[llength $roots] != 1} { error "clock: $clock drives [llength $roots] buffers, not one root" }
+    set rise [output_net [lindex $roots 0]]
+    set found [list $rise rise]
+    foreach first [buffer_loads $rise] {
+        lappend found [output_net $first] branch
+    }
+    return $found
+}
+
+# Every net of a clock's tree, from the port through repeaters and clock
+# gates.
+proc clock_tree_nets {clock} {
+    set queue [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    set nets {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[llength [set repeater [repeater_output $master]]]} {
+                lappend queue [[$inst findITerm [lindex $repeater 0]] getNet]
+            }
+        }
+    }
+    dict values $nets
+}
+
+# Clock nets other than the trunks stay on met1 to met4, without the trunk
+# rule, which a net split by a new buffer takes over.
+proc keep_clock_nets_low {clocks} {
+    set trunks {}
+    foreach clock $clocks {
+        foreach {net role} [trunk_nets $clock] { lappend trunks [$net getName] }
+    }
+    set count 0
+    foreach clock $clocks {
+        foreach net [clock_tree_nets $clock] {
+            if {[$net getName] in $trunks} continue
+            route_net_on_layers [$net getName] met1-met4
+            $net setNonDefaultRule NULL
+            incr count
+        }
+    }
+    return $count
 }

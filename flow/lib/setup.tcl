@@ -1,8 +1,11 @@
 # Sourced by every stage after it has set design_input, the synthesized
-# netlist or the database of the stage before.
+# netlist or the database of the stage before. A bare file name is taken
+# from the results folder, which FLOW_RESULTS can move.
 
 set top lamp_detector
 set results build/$top
+if {[info exists ::env(FLOW_RESULTS)]} { set results $::env(FLOW_RESULTS) }
+if {[file dirname $design_input] eq "."} { set design_input $results/$design_input }
 set pdk $::env(PDK_ROOT)/sky130A
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set kit $::env(KIT_DIR)
@@ -51,4 +54,7 @@ set_dont_use {
     sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_*
 }
+
+# the router's own commands, such as the layers of a single net
+if {[info exists ::env(ROUTER_HOOKS)]} { source $::env(ROUTER_HOOKS) }
 

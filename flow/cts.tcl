@@ -1,0 +1,90 @@
+set design_input placed.odb
+source flow/lib/setup.tcl
+source flow/lib/query.tcl
+source flow/lib/scan.tcl
+source flow/lib/clock.tcl
+source flow/lib/report.tcl
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# band between the sram rows
+set south_top 0.0
+set north_bottom 1e9
+dict for {row entries} $sram_plan {
+    foreach {role master orientation} $entries {
+        set box [[find_sram $role $master] getBBox]
+        if {$row eq "south"} {
+            set south_top [expr {max($south_top, [microns [$box yMax]])}]
+        } else {
+            set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+        }
+    }
+}
+set band_center [expr {($south_top + $north_bottom) / 2}]
+
+# trunks
+# The sns_clk capture register is found before the buffers go in, since
+# the new root would hide it from the port.
+set sensor_inputs [lsearch -all -inline -not -regexp [port_names sns_*] {^sns_(clk|rst_n)$}]
+set capture_pins [capture_clock_pins sns_clk [get_ports $sensor_inputs]]
+puts "cts: sns_clk capture register of [llength $capture_pins] flops"
+gather_capture_register $capture_pins 100.0
+detailed_placement
+
+# One second-level buffer a side lets the tree builder balance all of that
+# side's registers, gated or not, in one tree.
+create_trunk_rule
+set core_leaves [build_core_trunk core_clk 20.0 $band_center 1]
+set sensor_main [build_sensor_trunk sns_clk $capture_pins]
+set gated_nets [gated_clock_nets 150.0]
+detailed_placement
+foreach buffer [trunk_buffers {core_clk sns_clk}] {
+    $buffer setPlacementStatus FIRM
+}
+
+# trees below the trunks, behind every clock gate too
+# The trees behind the gates are built first, so that the trees above see
+# their delay and balance against it. A slew of 0.2 ns at the slow corner
+# keeps the register clock pins under sign-off's 150 ps at the typical one,
+# and 0.25 ns of skew within a tree keeps the port registers within 300 ps
+# of the mean arrival.
+foreach tree_nets [list $gated_nets [concat $core_leaves $sensor_main]] {
+    clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none -max_skew 0.25 -max_slew 0.2 \
+        -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+}
+puts "cts: [keep_clock_nets_low {core_clk sns_clk}] clock nets held to met1-met4"
+
+# the trunks stay as built
+foreach clock {core_clk sns_clk} {
+    foreach {net role} [trunk_nets $clock] {
+        set_dont_touch [$net getName]
+    }
+}
+foreach buffer [trunk_buffers {core_clk sns_clk}] {
+    set_dont_touch [$buffer getName]
+}
+
+# timing against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+estimate_parasitics -placement
+report_stage_timing
+
+# repair
+# Hold is repaired at both corners with 0.1 ns in hand, and slew with 10%,
+# for the difference between these estimates and the routed wires. Without
+# the slew margin a FIFO entry's data pin reached 1.002 ns at global route.
+repair_timing -setup -hold -hold_margin 0.1
+repair_design -slew_margin 10
+detailed_placement
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+report_stage_timing
+if {[capture_insertion [get_ports $sensor_inputs]] > 1.0} {
+    error "cts: the capture register's clock arrives later than 1.0 ns"
+}
+
+write_db $results/cts.odb
+write_def $results/cts.def

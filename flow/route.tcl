@@ -1,0 +1,99 @@
+set design_input cts.odb
+source flow/lib/setup.tcl
+source flow/lib/query.tcl
+source flow/lib/scan.tcl
+source flow/lib/clock.tcl
+source flow/lib/report.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global route
+# The trial routes' congestion map showed met1 to met4 at 10% to 18% use,
+# with the only overflow at the mouth of the gap between A3 and B2, where
+# the south pins' wires rise into the band on the vertical layers. A cut of
+# 0.2 on every layer overflowed there by 10 tracks and 0.1 by up to one, so
+# met2 and met4 keep more of their tracks than met1, which pin access fills.
+set_global_routing_layer_adjustment met1 0.15
+set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.05
+
+# Under their rule of double width and spacing the global router took the
+# met5 branches to met3, met5 asked for or not. The trunks are therefore
+# routed globally under the default rule, and get theirs back only before
+# detailed routing, after antenna repair, which routes the nets it touches
+# again.
+set trunks {}
+foreach clock {core_clk sns_clk} {
+    foreach {net role} [trunk_nets $clock] {
+        lappend trunks $net
+        $net setNonDefaultRule NULL
+    }
+}
+set congestion_report $results/congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report
+
+# The router writes the congestion report only where edges overflow.
+set overflow 0
+set edges 0
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr overflow $tracks
+            incr edges
+        }
+    }
+    close $channel
+    if {!$edges} { error "route: $congestion_report holds no congestion figure" }
+}
+puts "route: global route overflow $overflow tracks on $edges gcell edges"
+if {$overflow} { error "route: global route overflows by $overflow tracks on $edges gcell edges" }
+
+# timing at global route
+# Detailed routing starts only with timing near met.
+estimate_parasitics -global_routing
+report_stage_timing
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$setup_slack < -0.1 || $hold_slack < -0.05} {
+    error [format "route: timing at global route is not near met (setup %.3f ns, hold %.3f ns)" $setup_slack $hold_slack]
+}
+
+# antennas
+# The sram pins carry gate area from the kit copies, so nets into them
+# are repaired like any other.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+
+# detailed route
+# The router's result depends on its thread count, which is therefore
+# pinned.
+foreach net $trunks { assign_ndr -ndr clock_trunk -net [$net getName] }
+set_thread_count 8
+detailed_route -output_drc $results/route_drc.rpt -verbose 1
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement
+
+set violations [route_violations $results/route_drc.rpt]
+set antennas [check_antennas]
+puts "route: $violations violations left by the router, $antennas antenna violations"
+if {$violations || $antennas} { error "route: $violations routing and $antennas antenna violations" }
+
+# Extraction drops the router's patches, so the layout is written first.
+write_db $results/route.odb
+write_def $results/route.def
+
+# timing after extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/route.spef
+}
+report_stage_timing
+set sensor_inputs [lsearch -all -inline -not -regexp [port_names sns_*] {^sns_(clk|rst_n)$}]
+capture_insertion [get_ports $sensor_inputs]
