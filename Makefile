@@ -48,8 +48,3 @@ doc/images/placed.png: build/$(TOP)/placed.odb flow/picture.tcl
 doc/images/routed.png: $(RESULTS)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=4 \
 	    KIT_DIR=$(KIT_DIR) openroad -exit -no_init flow/picture.tcl > $(RESULTS)/picture_routed.log 2>&1
-
-# picture of the routed design
-doc/images/routed.png: $(RESULTS)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=4 \
-	    KIT_DIR=$(KIT_DIR) openroad -exit -no_init flow/picture.tcl > $(RESULTS)/picture_routed.log 2>&1

@@ -4,8 +4,8 @@ First routed layout
 The placed database of commit 681c5ab was taken through the clock trees, global and
 detailed routing, antenna repair, fill and the GDS merge by the flow's cts, route and
 gds stages, with eight threads, in a results folder of its own. The stages take about
-35 s, 20 s and 16 s. Parts of the sign-off command then ran on the result; the whole
-run has not been made yet.
+35 s, 20 s and 16 s. Parts of the sign-off command then ran on the result, the DRC
+and LVS decks among them; the whole run in one go has not been made yet.
 
 Figures by stage
 ----------------
@@ -54,6 +54,7 @@ Sign-off on the routed layout
                        102 sns_* inputs reach the capture flops with no port buffer
 
 An earlier database gave the same, and PASS for placement, grid and macros.
+``--only drc,lvs`` on the final GDS passed both decks.
 
 Causes and next steps
 ---------------------
@@ -67,5 +68,6 @@ Causes and next steps
   sign-off command say.
 * The sensor inputs need a buffer at each port.
 
-Not run yet: the DRC and LVS decks, power and IR drop, gate-level simulation,
-equivalence of the final netlist, structure and crossings.
+Not run yet: power and IR drop, gate-level simulation, equivalence of the final
+netlist, structure (the antenna repair added 58 gates with an open output, which it
+may judge), crossings, and the constraint checks on the routed layout.
