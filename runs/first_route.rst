@@ -56,6 +56,13 @@ Sign-off on the routed layout
 An earlier database gave the same, and PASS for placement, grid and macros.
 ``--only drc,lvs`` on the final GDS passed both decks.
 
+With the SRAM address and mask pins listed under ``[[timing.macro_pin]]`` and the
+capture register under ``[[timing.offset]]``, each with its reason,
+``--only clocks,electrical`` on the same layout leaves one item::
+
+    electrical   OPEN  port_buffers: 102 ports meet logic with no buffer or pad between
+    clocks       PASS  (103 listed registers are not held to the mean arrival)
+
 Causes and next steps
 ---------------------
 
@@ -66,7 +73,9 @@ Causes and next steps
 * The SRAM pin limit is one that no cell meets; the pins go under
   ``[[timing.macro_pin]]`` with the SDC's 1.0 ns limit, as the closing notes of the
   sign-off command say.
-* The sensor inputs need a buffer at each port.
+* The sensor inputs need a buffer at each port. A trial with a buffer on every input
+  before global placement made hold at global route miss by 0.082 ns, which the route
+  stage refuses, so it is not in the flow yet.
 
 Not run yet: power and IR drop, gate-level simulation, equivalence of the final
 netlist, structure (the antenna repair added 58 gates with an open output, which it
