@@ -60,13 +60,18 @@ set_max_transition 1.0 [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]
 
 # port electrical
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# The block's timing views are written without the drivers, which would
+# otherwise be counted into every arc from a clock port.
+if {![info exists ::sdc_views] || !$::sdc_views} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports desc_*]
 
 # budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_mean [at_mean_arrival core_clk]
+set sns_mean [at_mean_arrival sns_clk]
 
 set sensor_inputs [get_ports {sns_valid sns_frame_* sns_line_* sns_config sns_lpd* sns_spd*}]
 set pixel_outputs [get_ports {pix_valid pix_frame_* pix_line_* pix_data* pix_lamp*}]
@@ -111,10 +116,10 @@ if {$sdc_mode ne "shift"} {
     set_input_delay {*}$core_mean -min [expr {0.025 * $core_period}] $core_scan_in
     set_output_delay {*}$core_mean -max [expr {0.40 * $core_period}] $core_scan_out
     set_output_delay {*}$core_mean -min 0.0 $core_scan_out
-    set_input_delay -clock sns_clk -max [expr {0.40 * $sns_period}] $sns_scan_in
-    set_input_delay -clock sns_clk -min [expr {0.025 * $sns_period}] $sns_scan_in
-    set_output_delay -clock sns_clk -max [expr {0.40 * $sns_period}] $sns_scan_out
-    set_output_delay -clock sns_clk -min 0.0 $sns_scan_out
+    set_input_delay {*}$sns_mean -max [expr {0.40 * $sns_period}] $sns_scan_in
+    set_input_delay {*}$sns_mean -min [expr {0.025 * $sns_period}] $sns_scan_in
+    set_output_delay {*}$sns_mean -max [expr {0.40 * $sns_period}] $sns_scan_out
+    set_output_delay {*}$sns_mean -min 0.0 $sns_scan_out
 }
 
 # scan_en is held in func, so its budget there is only written down. The
@@ -122,8 +127,8 @@ if {$sdc_mode ne "shift"} {
 if {$sdc_mode eq "func"} {
     set_input_delay {*}$core_mean -max [expr {0.40 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core_mean -min [expr {0.025 * $core_period}] [get_ports scan_en]
-    set_input_delay -clock sns_clk -max [expr {0.40 * $sns_period}] -add_delay [get_ports scan_en]
-    set_input_delay -clock sns_clk -min [expr {0.025 * $sns_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$sns_mean -max [expr {0.40 * $sns_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$sns_mean -min [expr {0.025 * $sns_period}] -add_delay [get_ports scan_en]
 }
 
 # shift: 2.5% to 40% of the period on inputs, 0 to 40% on outputs
@@ -134,10 +139,10 @@ if {$sdc_mode eq "shift"} {
     set_input_delay {*}$core_mean -min 1.0 [concat $core_inputs $core_scan_in]
     set_output_delay {*}$core_mean -max 16.0 [concat $pixel_outputs $descriptor_outputs $core_scan_out]
     set_output_delay {*}$core_mean -min 0.0 [concat $pixel_outputs $descriptor_outputs $core_scan_out]
-    set_input_delay -clock sns_clk -max 16.0 [concat $sns_inputs $sns_scan_in]
-    set_input_delay -clock sns_clk -min 1.0 [concat $sns_inputs $sns_scan_in]
-    set_output_delay -clock sns_clk -max 16.0 $sns_scan_out
-    set_output_delay -clock sns_clk -min 0.0 $sns_scan_out
+    set_input_delay {*}$sns_mean -max 16.0 [concat $sns_inputs $sns_scan_in]
+    set_input_delay {*}$sns_mean -min 1.0 [concat $sns_inputs $sns_scan_in]
+    set_output_delay {*}$sns_mean -max 16.0 $sns_scan_out
+    set_output_delay {*}$sns_mean -min 0.0 $sns_scan_out
 }
 
 # resets
