@@ -83,6 +83,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing
 if {[capture_insertion [get_ports $sensor_inputs]] > 1.0} {
+    write_db $results/cts_failed.odb
     error "cts: the capture register's clock arrives later than 1.0 ns"
 }
 

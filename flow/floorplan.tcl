@@ -5,21 +5,18 @@ source flow/lib/scan.tcl
 source flow/lib/floorplan.tcl
 
 # outline
-# Cells after the scan swap plus the SRAMs fill 45% of the core, which is a
-# 3:2 rectangle. FLOORPLAN_CORE (width height in um) freezes it instead.
-lassign [netlist_areas] cell_area macro_area
-if {[info exists ::env(FLOORPLAN_CORE)] && $::env(FLOORPLAN_CORE) ne ""} {
-    lassign $::env(FLOORPLAN_CORE) core_width core_height
-} else {
-    set core_height [expr {sqrt(($cell_area + $macro_area) / 0.45 / 1.5)}]
-    set core_width [expr {1.5 * $core_height}]
-}
-set core_width [snap_up $core_width 0.46]
-set core_height [snap_up $core_height 2.72]
+# The outline is frozen with the RTL. Its core is the 3:2 rectangle that
+# the frozen design's synthesis fills to 45%, with 441,637 um2 of cells
+# after the scan swap and 2,048,133 um2 of SRAMs, snapped to the site and
+# row grid.
+set die_width 2890.18
+set die_height 1933.92
 set margin_x 4.6
 set margin_y 5.44
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+lassign [netlist_areas] cell_area macro_area
+
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -68,8 +65,10 @@ set clock_x [expr {([microns [[$a2 getBBox] xMax]] + [microns [[$a3 getBBox] xMi
 place_pin -pin_name core_clk -layer met4 -location [list $clock_x 0] -force_to_die_boundary
 place_pin -pin_name sns_clk -layer met3 -location [list 0 $band_center] -force_to_die_boundary
 
+# The sensor pins keep within 200 um of sns_clk, so that the capture
+# register stays close enough to its clock root for 1.0 ns of insertion.
 set sensor [lsearch -all -inline -not -exact [port_names sns_*] sns_clk]
-set_io_pin_constraint -pin_names $sensor -region left:[expr {$band_bottom + 20}]-[expr {$band_top - 20}]
+set_io_pin_constraint -pin_names $sensor -region left:[expr {$band_center - 200}]-[expr {$band_center + 200}]
 set_io_pin_constraint -pin_names [port_names pix_*] \
     -region right:[expr {$band_bottom + 20}]-[expr {[lindex $keepout 1] - 20}]
 set_io_pin_constraint -pin_names [port_names desc_*] \

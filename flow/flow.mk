@@ -10,7 +10,7 @@ FLOW_LIB = $(wildcard flow/lib/*.tcl)
 # chains per clock, in the order of the scan ports; core_chains in the SDC
 # times their ports alike
 SCAN_CHAINS = core_clk 6 sns_clk 2
-export KIT_DIR SYNTH_NETLIST FLOORPLAN_CORE SCAN_CHAINS FLOW_RESULTS
+export KIT_DIR SYNTH_NETLIST SCAN_CHAINS FLOW_RESULTS
 
 .PHONY: kit synth floorplan place cts route trunk-report gds flow-ci
 
@@ -56,11 +56,27 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def flow/stream_gds.py
 	    -rd def_file=$(RESULTS)/final.def -rd gds_out=$@ > $(RESULTS)/stream.log 2>&1 || (tail -20 $(RESULTS)/stream.log; exit 1)
 	grep '^stream:' $(RESULTS)/stream.log
 
+# hand-off views beside the GDS, final.v and the parasitics of each corner
+.PHONY: views
+VIEWS = $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc
+views: $(VIEWS) $(RESULTS)/final.gds
+$(RESULTS)/$(TOP)_%.lib: $(RESULTS)/final.odb flow/views.tcl $(FLOW_LIB)
+	VIEW=$* $(ROUTER) -log $(RESULTS)/views_$*.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/views_$*.log; exit 1)
+$(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc &: $(RESULTS)/final.odb flow/views.tcl $(FLOW_LIB)
+	VIEW=abstract $(ROUTER) -log $(RESULTS)/views_abstract.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/views_abstract.log; exit 1)
+
 # layers, rule, load and slew of each clock trunk net; TRUNK_DB checks
 # another routed database
 trunk-report: $(RESULTS)/route.odb
 	$(ROUTER) -log $(RESULTS)/trunk_report.log flow/trunk_report.tcl > /dev/null 2>&1; \
 	    status=$$?; grep '^trunk:' $(RESULTS)/trunk_report.log || tail -20 $(RESULTS)/trunk_report.log; exit $$status
+
+# floorplan and scan targets on the final layout
+.PHONY: layout-check
+layout-check: $(RESULTS)/final.def
+	CHECK_DEF=$(RESULTS)/final.def $(ROUTER) -log $(RESULTS)/check_final.log flow/check_layout.tcl > /dev/null 2>&1 \
+	    || { grep '^check:' $(RESULTS)/check_final.log; exit 1; }
+	grep '^check:' $(RESULTS)/check_final.log
 
 # CI: the placed design in both sign-off modes, the floorplan and scan
 # targets, then equivalence with the RTL

@@ -1,7 +1,13 @@
-set design_input build/lamp_detector/floorplan.odb
+set design_input floorplan.odb
 source flow/lib/setup.tcl
 source flow/lib/query.tcl
 source flow/lib/scan.tcl
+
+# port buffers
+# Each input that switches gets a buffer at its pin, so that the sensor bus
+# does not load the capture register's data pins with the port's wire.
+# Clock ports and the test ports held by case analysis are left out.
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_2
 
 # global placement
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side.

@@ -36,25 +36,45 @@ file delete $congestion_report
 global_route -congestion_report_file $congestion_report
 
 # The router writes the congestion report only where edges overflow.
-set overflow 0
-set edges 0
-if {[file exists $congestion_report]} {
-    set channel [open $congestion_report]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {congestion:(\d+)} $line -> tracks]} {
-            incr overflow $tracks
-            incr edges
+proc congestion_overflow {report} {
+    set overflow 0
+    set edges 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {congestion:(\d+)} $line -> tracks]} {
+                incr overflow $tracks
+                incr edges
+            }
         }
+        close $channel
+        if {!$edges} { error "route: $report holds no congestion figure" }
     }
-    close $channel
-    if {!$edges} { error "route: $congestion_report holds no congestion figure" }
+    return $overflow
 }
-puts "route: global route overflow $overflow tracks on $edges gcell edges"
-if {$overflow} { error "route: global route overflows by $overflow tracks on $edges gcell edges" }
+set overflow [congestion_overflow $congestion_report]
+puts "route: global route overflow $overflow tracks"
+if {$overflow} { error "route: global route overflows by $overflow tracks" }
+
+# repair at global route
+# The tree stage repairs on placement estimates. The global routes' wires
+# can take some of its 0.1 ns hold margin away and push a weak driver's
+# slew past 1.0 ns after extraction, so both are repaired again on them,
+# with the cells legalized and their nets routed anew.
+estimate_parasitics -global_routing
+report_stage_timing
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+set overflow [congestion_overflow $congestion_report]
+puts "route: global route overflow $overflow tracks after repair"
+if {$overflow} { error "route: global route overflows by $overflow tracks after repair" }
+estimate_parasitics -global_routing
 
 # timing at global route
 # Detailed routing starts only with timing near met.
-estimate_parasitics -global_routing
 report_stage_timing
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
@@ -89,10 +109,14 @@ write_db $results/route.odb
 write_def $results/route.def
 
 # timing after extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route.spef
+# Each corner gets its own extraction, the slow one with the kit's maximum
+# and the fast one with its minimum RC rules, as sign-off times them.
+foreach corner {slow fast} rules {max min} {
+    extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $results/route_$corner.spef
+}
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/route.spef
+    read_spef -corner $corner $results/route_$corner.spef
 }
 report_stage_timing
 set sensor_inputs [lsearch -all -inline -not -regexp [port_names sns_*] {^sns_(clk|rst_n)$}]

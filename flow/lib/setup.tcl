@@ -18,12 +18,19 @@ set sram_masters {
 # timing views
 # The SRAMs have a typical view only. It serves both corners, and the SDC
 # derates it by the typical view's margin.
-define_corners slow fast
-read_liberty -corner slow $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner fast $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach master $sram_masters {
-    read_liberty -corner slow $kit/${master}_TT_1p8V_25C.lib
-    read_liberty -corner fast $kit/${master}_TT_1p8V_25C.lib
+# A timing view is written with its own corner alone, since with both
+# loaded the fast view would take the slow clock-to-output delays.
+set cell_libs [dict create \
+    slow $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    fast $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set corners {slow fast}
+if {[info exists view_corner]} { set corners [list $view_corner] }
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner [dict get $cell_libs $corner]
+    foreach master $sram_masters {
+        read_liberty -corner $corner $kit/${master}_TT_1p8V_25C.lib
+    }
 }
 
 # design
