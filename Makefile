@@ -4,10 +4,12 @@ PLACED_DEF = build/$(TOP)/placed.def
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/targets.mk
+include tests/targets/targets.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: test tools-check model-test cases-check bench mutants early
+.PHONY: test tools-check model-test cases-check bench mutants early signoff
 
 # reference model and its committed cases
 model-test:
@@ -28,7 +30,26 @@ early: build/$(TOP)/placed.odb
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # what CI runs: every step, then one line of counts
-CI_STEPS = tools-check model-test cases-check mutants flow-ci scan-sim scan-sim-broken xcheck xcheck-broken early
+CI_STEPS = tools-check model-test cases-check mutants flow-ci scan-sim scan-sim-broken xcheck xcheck-broken \
+           latency-check latency-check-broken label-check label-check-broken sdc-check sdc-check-broken early
+
+# sign-off of the layout: the project's own scripts on the routed design,
+# then the whole sign-off run, whose misses must stand on its pending list
+SIGNOFF_SCRIPTS = layout-check trunk-report clock-report clock-report-broken sdc-check sdc-check-broken \
+                  scan-sim scan-sim-broken xcheck xcheck-broken \
+                  latency-check latency-check-broken label-check label-check-broken
+
+signoff: $(RESULTS)/final.gds
+	@failed=0; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(RESULTS)/final.v \
+	        || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
+	done; \
+	echo "== signoff run"; \
+	signoff run $(CONFIG) -D results=$(RESULTS) || { failed=$$((failed + 1)); echo "FAILED: signoff run"; }; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
 
 test:
 	@passed=0; failed=0; \

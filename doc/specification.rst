@@ -185,8 +185,9 @@ FIFO, and its credit returns to the FIFO read in the cycle after it is sent, so 
 credit loop is 9 cycles long. Nine credits would sustain one pair per cycle. The block
 has ten credits and an output buffer of 10 pairs. Since pairs in flight and buffered
 never exceed 10, with ``pix_ready`` high a pair is presented at most 10 cycles after
-it left the FIFO, also right after a stall. An eleventh credit would hold each pair
-for 11 cycles after a stall until the next bubble.
+it left the FIFO, also right after a stall. The latency check of the test plan
+measures at most 9 cycles with ten credits, 10 with eleven and 11 with twelve, which
+then hold each pair past the bound after a stall until the next bubble.
 
 Frames
 ~~~~~~

@@ -6,8 +6,9 @@ the interface specification, which compares the ports with the expected streams 
 reference model. The model works on whole images and frames. Its generator writes each
 case's stimulus and expected pixel and descriptor streams, and the testbench plays
 them with the idle gaps, stalls and resets that a run asks for. Short scripts of the
-project cover what the sign-off command does not: scan shift, unknowns after reset and
-the floorplan and scan targets.
+project cover what the sign-off command does not: scan shift, unknowns after reset, the
+pixel latency and the one-cycle label decision, the constraint figures, the clock
+insertion and the floorplan and scan targets.
 
 Runs
 ----
@@ -72,6 +73,19 @@ floorplan check      utilization, keep-out, pin sides, macro rows,           a d
 constraint check     every query matches, no unconstrained endpoint, legal   a doctored database
                      macros, every cell supplied, in both modes
 model tests          merge, codes, labeling, recycling, tracking rules       a changed expected file
+sdc-check            periods, uncertainty, cell and net derates (aging on    a copy of the constraints
+                     the late cell derate, SRAMs apart) and transition       with a late cell derate
+                     limits as the timer holds them, in both modes           of 1.05
+clock-report         insertion and skew of each clock, each SRAM clock pin   a copy of the database
+                     on a leaf net shared with registers, capture register   with a delay cell on one
+                     insertion at the slow corner                            capture flop's clock
+latency-check        each pair sent within 10 cycles of its FIFO take while  twelve output credits
+                     pix_ready stays high, over 30,720 pairs with stalls of
+                     1 to 8 cycles
+label-check          the labeler alone at one binned pixel per cycle, each   the W neighbour taken one
+                     pixel decided in the next cycle, its labels and merges  pixel late
+                     giving the 8-connected components of shapes and
+                     random images
 ===================  ======================================================  ==========================
 
 Coverage and mutants

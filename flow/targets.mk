@@ -1,0 +1,68 @@
+CHECKS_DIR ?= build/checks
+SDC_NETLIST ?= $(SYNTH_NETLIST)
+CLOCK_DB ?= $(RESULTS)/route.odb
+
+.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken
+sdc-check sdc-check-broken clock-report clock-report-broken: THREADS = 4
+
+# derates, uncertainty, transition limits and periods as the timer holds
+# them, in both sign-off modes
+sdc-check: $(SDC_NETLIST)
+	rm -rf $(CHECKS_DIR)/sdc
+	mkdir -p $(CHECKS_DIR)/sdc
+	status=0; \
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode SDC_NETLIST=$(SDC_NETLIST) $(ROUTER) -log $(CHECKS_DIR)/sdc/$$mode.log \
+	        flow/check_sdc.tcl > /dev/null 2>&1 || status=1; \
+	    grep '^sdc:' $(CHECKS_DIR)/sdc/$$mode.log || tail -20 $(CHECKS_DIR)/sdc/$$mode.log; \
+	done; \
+	exit $$status
+
+# A copy of the constraints without the aging derate must fail on the late
+# cell derate alone.
+sdc-check-broken: $(SDC_NETLIST)
+	rm -rf $(CHECKS_DIR)/sdc-broken
+	mkdir -p $(CHECKS_DIR)/sdc-broken
+	sed 's/-late 1\.092 -cell_delay$$/-late 1.05 -cell_delay/' constraints/$(TOP).sdc > $(CHECKS_DIR)/sdc-broken/bad_aging.sdc
+	grep -q -- '-late 1.05 -cell_delay$$' $(CHECKS_DIR)/sdc-broken/bad_aging.sdc \
+	    || { echo "sdc-check-broken: no aging derate found to remove"; exit 1; }
+	if SIGNOFF_MODE=func SDC_NETLIST=$(SDC_NETLIST) SDC_FILE=$(CHECKS_DIR)/sdc-broken/bad_aging.sdc \
+	    $(ROUTER) -log $(CHECKS_DIR)/sdc-broken/func.log flow/check_sdc.tcl > /dev/null 2>&1; then \
+	    echo "sdc-check-broken: the constraints without aging passed"; exit 1; \
+	fi
+	grep -q '^sdc: func late cell derate 1\.0500, .* MISS$$' $(CHECKS_DIR)/sdc-broken/func.log \
+	    && test $$(grep -c 'MISS$$\|not read' $(CHECKS_DIR)/sdc-broken/func.log) -eq 1 \
+	    || { echo "sdc-check-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/sdc-broken/func.log; exit 1; }
+	grep 'MISS$$' $(CHECKS_DIR)/sdc-broken/func.log
+	@echo "sdc-check-broken: the constraints without aging fail as expected"
+
+# insertion and skew of each clock, the SRAM clock pins and the sensor
+# capture register, once with each corner's parasitics
+clock-report: $(CLOCK_DB)
+	rm -rf $(CHECKS_DIR)/clock
+	mkdir -p $(CHECKS_DIR)/clock
+	status=0; \
+	for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) $(ROUTER) -log $(CHECKS_DIR)/clock/$$corner.log \
+	        flow/clock_report.tcl > /dev/null 2>&1 || status=1; \
+	    grep '^clock:' $(CHECKS_DIR)/clock/$$corner.log || tail -20 $(CHECKS_DIR)/clock/$$corner.log; \
+	done; \
+	exit $$status
+
+# A copy of the database with a delay cell in front of one capture flop must
+# fail on the capture register's insertion. The copy keeps the parasitics of
+# the intact database, and the new net has none.
+clock-report-broken: $(CLOCK_DB)
+	rm -rf $(CHECKS_DIR)/clock-broken
+	mkdir -p $(CHECKS_DIR)/clock-broken
+	CLOCK_SOURCE=$(CLOCK_DB) CLOCK_COPY=$(CHECKS_DIR)/clock-broken/bad_clock.odb $(ROUTER) \
+	    -log $(CHECKS_DIR)/clock-broken/make_bad_clock.log tests/cases/make_bad_clock.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/clock-broken/make_bad_clock.log; exit 1; }
+	if CLOCK_CORNER=slow CLOCK_DB=$(CHECKS_DIR)/clock-broken/bad_clock.odb CLOCK_SPEF=$(basename $(CLOCK_DB))_slow.spef \
+	    $(ROUTER) -log $(CHECKS_DIR)/clock-broken/slow.log flow/clock_report.tcl > /dev/null 2>&1; then \
+	    echo "clock-report-broken: the delayed capture flop passed"; exit 1; \
+	fi
+	rm -f $(CHECKS_DIR)/clock-broken/bad_clock.odb
+	grep '^clock: FAIL capture register insertion .* exceeds 1\.0 ns at the slow corner$$' $(CHECKS_DIR)/clock-broken/slow.log \
+	    || { echo "clock-report-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken/slow.log; exit 1; }
+	@echo "clock-report-broken: the delayed capture flop fails as expected"

@@ -1,0 +1,59 @@
+LATENCY_SEED ?= 1
+LABEL_SEED ?= 1
+LABEL_RTL = $(filter rtl/lamp_pkg.sv rtl/labeler.sv rtl/lowest_set.sv rtl/clock_gate.sv rtl/sram_8x1024.sv,$(RTL_FILES))
+
+.PHONY: latency-check latency-check-broken label-check label-check-broken
+
+# pixel latency from the FIFO take to the pixel port, under short pix_ready stalls
+latency-check:
+	rm -rf $(CHECKS_DIR)/latency
+	mkdir -p $(CHECKS_DIR)/latency
+	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tests/targets/latency_tb.sv > $(CHECKS_DIR)/latency/files.f
+	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/latency/files.f --top latency_tb --seed $(LATENCY_SEED) \
+	    > $(CHECKS_DIR)/latency/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/latency/sim.log; exit 1; }
+	grep '^latency' $(CHECKS_DIR)/latency/sim.log
+	grep -q '^latency PASSED' $(CHECKS_DIR)/latency/sim.log
+
+# The same run with two more credits must fail on latency.
+latency-check-broken:
+	rm -rf $(CHECKS_DIR)/latency-broken
+	mkdir -p $(CHECKS_DIR)/latency-broken
+	tclsh tests/targets/extra_credits.tcl $(CHECKS_DIR)/latency-broken/pixel_output.sv
+	printf '%s\n' $(patsubst rtl/pixel_output.sv,$(CHECKS_DIR)/latency-broken/pixel_output.sv,$(RTL_FILES)) \
+	    $(CELL_MODELS) $(SRAM_MODELS) tests/targets/latency_tb.sv > $(CHECKS_DIR)/latency-broken/files.f
+	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/latency-broken/files.f --top latency_tb --seed $(LATENCY_SEED) \
+	    > $(CHECKS_DIR)/latency-broken/sim.log 2>&1; then \
+	    echo "latency-check-broken: the extra credits passed"; exit 1; \
+	fi
+	grep -q 'latency: pair [0-9]* took 1[1-9] cycles from the FIFO' $(CHECKS_DIR)/latency-broken/sim.log \
+	    && grep -q '^latency: worst 1[1-9] cycles over [1-9][0-9]* pairs' $(CHECKS_DIR)/latency-broken/sim.log \
+	    || { echo "latency-check-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/latency-broken/sim.log; exit 1; }
+	grep '^latency: worst' $(CHECKS_DIR)/latency-broken/sim.log
+	@echo "latency-check-broken: the extra credits fail as expected"
+
+# one label decision per binned pixel and cycle, against 8-connected components
+label-check:
+	rm -rf $(CHECKS_DIR)/label
+	mkdir -p $(CHECKS_DIR)/label
+	printf '%s\n' $(LABEL_RTL) $(CELL_MODELS) $(SRAM_MODELS) tests/targets/label_tb.sv > $(CHECKS_DIR)/label/files.f
+	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/label/files.f --top label_tb --seed $(LABEL_SEED) \
+	    > $(CHECKS_DIR)/label/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/label/sim.log; exit 1; }
+	grep '^label' $(CHECKS_DIR)/label/sim.log
+	grep -q '^label PASSED' $(CHECKS_DIR)/label/sim.log
+
+# The same run with the W neighbour one pixel stale must fail on the components.
+label-check-broken:
+	rm -rf $(CHECKS_DIR)/label-broken
+	mkdir -p $(CHECKS_DIR)/label-broken
+	tclsh tests/targets/stale_west.tcl $(CHECKS_DIR)/label-broken/labeler.sv
+	printf '%s\n' $(patsubst rtl/labeler.sv,$(CHECKS_DIR)/label-broken/labeler.sv,$(LABEL_RTL)) \
+	    $(CELL_MODELS) $(SRAM_MODELS) tests/targets/label_tb.sv > $(CHECKS_DIR)/label-broken/files.f
+	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/label-broken/files.f --top label_tb --seed $(LABEL_SEED) \
+	    > $(CHECKS_DIR)/label-broken/sim.log 2>&1; then \
+	    echo "label-check-broken: the stale W neighbour passed"; exit 1; \
+	fi
+	grep -q 'label: frame [0-9]*, pixel ([0-9]*, [0-9]*) \(joins\|splits\)' $(CHECKS_DIR)/label-broken/sim.log \
+	    && grep -q 'label FAILED: [1-9][0-9]* errors' $(CHECKS_DIR)/label-broken/sim.log \
+	    || { echo "label-check-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/label-broken/sim.log; exit 1; }
+	grep -m 3 'label: frame' $(CHECKS_DIR)/label-broken/sim.log | sed 's/^.*label: /label: /'
+	@echo "label-check-broken: the stale W neighbour fails as expected"
