@@ -1,10 +1,14 @@
 include = "signoff/lamp_detector.limits.toml"
 design = "design.json"
 
+# the flow's results folder; -D results=FOLDER judges another run of the flow
+[vars]
+results = "build/lamp_detector"
+
 [files]
 synth = "build/lamp_detector/synth/lamp_detector.v"
-def = "build/lamp_detector/final.def"
-gds = "build/lamp_detector/final.gds"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"
@@ -14,17 +18,29 @@ sdc = ["constraints/lamp_detector.sdc"]
 name = "shift"
 sdc = ["constraints/lamp_detector.sdc"]
 
+# The SRAMs' LEFs are the flow's run-time copies, which give every input pin
+# a gate area, so that the antenna check judges the nets into them.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# scan stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement; the RTL ties scan_out low"
 
 # The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
 # meets; the SDC's 1.0 ns data limit holds these pins instead.
@@ -37,3 +53,42 @@ reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met by n
 [[timing.offset]]
 name = ["u_pixel_path.u_sensor_fifo.capture_*"]
 reason = "the sensor capture register's clock insertion is kept at or below 1.0 ns for pin timing (finding R15), ahead of the FIFO entries behind clock gates"
+
+# clock-domain crossings and asynchronous inputs (finding R5 and the plan's
+# clock section: the sensor FIFO is the only data path between the clocks)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_path.u_sensor_fifo.write_gray", "u_pixel_path.u_sensor_fifo.read_gray",
+        "u_pixel_path.u_sensor_fifo.clear_request", "u_pixel_path.u_sensor_fifo.clear_ack"]
+reason = "the sensor FIFO's Gray pointers and its clear request and acknowledge each cross through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_path.u_sensor_fifo.g_entry[*].entry_q"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_path.u_config_regs.active"]
+to = ["u_pixel_path.u_stream_control.frame_config"]
+reason = "the active set is copied at a frame start on the sensor side and held for the frame; the core takes it when that frame start leaves the FIFO, behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset port, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["sns_rst_n"]
+to = ["u_sns_reset_sync.stage1", "u_sns_reset_sync.stage2", "u_pixel_path.u_sensor_fifo.reset_caught"]
+modes = ["func"]
+reason = "the sensor reset port, released through two flops; the FIFO's write side catches it in one flop ahead of a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_sns_reset_sync.stage2"]
+modes = ["func"]
+reason = "the FIFO's clear handshake is reset only while both port resets are low, through a two-flop reset synchronizer in each domain"
