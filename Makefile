@@ -39,7 +39,7 @@ SIGNOFF_SCRIPTS = layout-check trunk-report clock-report clock-report-broken sdc
                   scan-sim scan-sim-broken xcheck xcheck-broken \
                   latency-check latency-check-broken label-check label-check-broken
 
-signoff: $(RESULTS)/final.gds
+signoff: $(RESULTS)/final.gds views
 	@failed=0; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	    echo "== $$step"; \

@@ -1,8 +1,8 @@
 Integration notes for lamp_detector
 ===================================
 
-The block ``lamp_detector`` is a hard macro in sky130hd, 2,874 x 1,916 um, with about
-36,000 standard cells and nine SRAM macros. It takes the sensor stream of one camera
+The block ``lamp_detector`` is a hard macro in sky130hd, 2,890.18 x 1,933.92 um, with
+about 42,000 standard cells and nine SRAM macros. It takes the sensor stream of one camera
 input on ``sns_clk`` and delivers merged pixels and blob descriptors on ``core_clk``.
 It describes up to 96 blobs alive at once in a frame, and the frame summary counts
 any further blobs, which are not described. The chip holds two instances of the same
@@ -57,8 +57,9 @@ Every input is driven by ``sky130_fd_sc_hd__buf_2``. Every output drives 10 fF, 
 ``desc_valid`` and ``desc_data``, which drive 20 fF because the consumer sits across the
 die. For the same reason ``desc_ready`` crosses the die too and has the longer input
 budget. The scan ports take 2.5% to 40% of the period of their chain's clock on inputs
-and 0 to 40% on outputs, in both modes. In shift mode the other ports take the same
-share of the 40 ns period.
+and 0 to 40% on outputs, in both modes, counted from that clock's mean arrival. In
+shift mode the other ports take the same share of the 40 ns period, counted the same
+way.
 
 Pin edges
 ---------
@@ -67,7 +68,7 @@ Pin edges
 Edge     Ports                                                              Count
 =======  =================================================================  ======
 west     the ``sns_*`` ports, ``sns_clk`` and ``sns_rst_n`` included,       104
-         within the logic band between the macro rows
+         within 200 um of ``sns_clk`` at the middle of the logic band
 east     ``pix_*``, below the keep-out                                      48
 south    ``desc_*`` near the east end, ``core_clk`` between the third and   86
          fourth macro of the south row, ``core_rst_n``, ``test_mode``,
@@ -112,7 +113,9 @@ Chains   Shift clock     Ports
 6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``
 =======  ==============  ==========================================
 
-No chain mixes clock domains, and chain lengths are within about 10% of each other.
+No chain mixes clock domains. The ``core_clk`` chains hold 1,409 or 1,410 flops and
+the ``sns_clk`` chains 1,017 or 1,018, because the sensor domain's 2,035 flops fill
+only 1.55 chains' worth.
 All flops, including those behind clock gates, are on a chain, because ``scan_en``
 enables the gates. In test mode the reset synchronizers pass the reset inputs
 through, so the tester controls both resets directly. Only shift is timed, and
@@ -121,20 +124,28 @@ capture at speed is not part of the sign-off modes.
 Hand-off views
 --------------
 
-All views come from one build of the block and are built by make.
+All views come from one build of the block. ``make views`` builds them in the results
+folder (build/lamp_detector by default).
 
-===============  =================================================================
-View             Content
-===============  =================================================================
-GDS              complete layout, merged with the kit's cells and SRAM macros
-abstract LEF     outline, pins and obstructions, met1 to met3 open over the
-                 keep-out
-Liberty          timing model at the slow (ss, 1.60 V, 100 C) and fast (ff, 1.95 V,
-                 -40 C) corners
-netlist          gate-level Verilog after routing, with the scan chains stitched
-SPEF             parasitics of the routed block
-SDC              constraints for the func and shift modes
-===============  =================================================================
+=========================  =====================================================
+View                       Content
+=========================  =====================================================
+final.gds                  complete layout, merged with the kit's cells and SRAM
+                           macros
+lamp_detector.lef          outline, pins, and every layer blocked over the die,
+                           with nwell to met3 open over the keep-out
+lamp_detector_slow.lib,    timing model at the slow (ss, 1.60 V, 100 C) and fast
+lamp_detector_fast.lib     (ff, 1.95 V, -40 C) corners, each written alone
+final.v                    gate-level Verilog after routing, with the scan chains
+                           stitched, without taps and fill
+route_slow.spef,           parasitics of the routed block, extracted with the
+route_fast.spef            kit's maximum and minimum RC rules
+lamp_detector.sdc          func-mode constraints as timed on the layout, with the
+                           mean clock arrivals resolved to register pins
+=========================  =====================================================
+
+The timing models are written without the port drivers, which would otherwise be
+counted into every arc from a clock port.
 
 The SRAMs have a typical timing view only, derated for the slow and fast corners.
 Figures of the Liberty model that pass through an SRAM are therefore estimates.
@@ -142,7 +153,5 @@ Figures of the Liberty model that pass through an SRAM are therefore estimates.
 Status
 ------
 
-The block is not signed off. The RTL is being written, and layout, routing and the
-sign-off runs have not been done yet, so no view exists and the figures above are
-planned estimates. The outline will be fixed from the first synthesis's area and
-frozen with the RTL.
+The block is not signed off. The RTL and the outline are frozen, and the views above
+come from the routed layout. The README lists what is closed and what is open.

@@ -527,8 +527,15 @@ C0, C1      sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.50      2 x 0.191
 The macros take 2.048 mm2. With about 0.43 mm2 of cells the core is
 (0.43 + 2.048) / 0.45 = 5.51 mm2, and the 3:2 outline is 2,874 x 1,916 um. Counting
 standard cells alone would give about 3.1 mm2, in which the nine macros cannot be
-placed with a channel at each pin side. The outline is fixed from the first
-synthesis's area and frozen with the RTL.
+placed with a channel at each pin side.
+
+The RTL is frozen, and the outline with it. The frozen design's synthesis gives
+441,637 um2 of cells after the scan-flop swap and 2,048,133 um2 of macros, so the
+45% core is 2,880.98 x 1,923.04 um, snapped to the site width and row height. With
+margins of 4.6 um east and west and 5.44 um north and south, the die is
+2,890.18 x 1,933.92 um. The floorplan script states the die's width and height. After
+the freeze an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
 
 The macros stand in two rows along the north and south edges, each 40 um from the
 edge. The macros have pins on all four sides, so they keep gaps to its neighbours. Each

@@ -12,6 +12,7 @@ set design_input final.odb
 set sdc_mode func
 set ::clock_tree_built 1
 source flow/lib/setup.tcl
+source flow/lib/query.tcl
 
 # timing view
 if {$view ne "abstract"} {
@@ -22,6 +23,36 @@ if {$view ne "abstract"} {
 
 # abstract and constraints
 write_abstract_lef -bloat_occupied_layers $results/$top.lef
+
+# The abstract blocks every layer over the whole die. The layers up to met3
+# are opened again over the keep-out, where the chip places its monitor.
+set die [[ord::get_db_block] getDieArea]
+set width [microns [$die xMax]]
+set height [microns [$die yMax]]
+set whole [format "RECT  0 0 %g %g ;" $width $height]
+set open_layers {nwell pwell li1 met1 met2 met3}
+set channel [open $results/$top.lef]
+set lines [split [read $channel] \n]
+close $channel
+set layer ""
+set opened 0
+set edited {}
+foreach line $lines {
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {$layer in $open_layers && [string trim $line] eq $whole} {
+        lappend edited [format "     RECT  0 0 %g %g ;" $width [expr {$height - 300}]]
+        lappend edited [format "     RECT  0 %g %g %g ;" [expr {$height - 300}] [expr {$width - 300}] $height]
+        incr opened
+        continue
+    }
+    lappend edited $line
+}
+if {$opened != [llength $open_layers]} {
+    error "views: opened the keep-out on $opened of [llength $open_layers] layers of the abstract"
+}
+set channel [open $results/$top.lef w]
+puts -nonewline $channel [join $edited \n]
+close $channel
 foreach corner {slow fast} {
     read_spef -corner $corner $results/route_$corner.spef
 }
