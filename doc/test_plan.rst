@@ -62,14 +62,16 @@ Project scripts
 ===================  ======================================================  ==========================
 Script               Checks                                                  Seen to fail on
 ===================  ======================================================  ==========================
-scan-sim             eight chains of the placed netlist shifted at 25 MHz,   a chain cut at one link
-                     each pattern seen at its scan output after the
-                     chain's length
+scan-sim             eight chains shifted at 25 MHz, each pattern seen at    a chain cut at one link
+                     its scan output after the chain's length, on the
+                     placed netlist in CI and the routed one under
+                     make signoff
 xcheck               RTL from unknown flops and SRAMs; no unknown control    a valid flop without reset
                      output after both resets
 floorplan check      utilization, keep-out, pin sides, macro rows,           a doctored DEF
                      orientation and gaps, chains and their clocks,
-                     routing layers
+                     routing layers, on the placed DEF in CI and the final
+                     one under make signoff (layout-check)
 constraint check     every query matches, no unconstrained endpoint, legal   a doctored database
                      macros, every cell supplied, in both modes
 model tests          merge, codes, labeling, recycling, tracking rules       a changed expected file

@@ -16,8 +16,23 @@ capacity   95aecd9     placed    +1.305  0      +0.116       0.100     --    2,5
 trial      681c5ab     placed    +1.460  0      +0.060       0.100     --    2,576,783    Placement
 first      1731e24 *   routed    +0.755  0      +0.088       0         0     2,596,234    First routed
 route                                                                                     layout
+input      4db198b *   tree      --      --     --           --        --    --           First whole
+buffers                                                                                   sign-off run
+hold       4db198b *   global    +0.150  0      +0.059       1         --    --           First whole
+margin                 route                                                              sign-off run
+0.15
+pins       4db198b *   routed    +1.338  0      +0.092       0         0     --           First whole
+200 um                                                                                    sign-off run
+whole      0ff0827     routed,   +1.103  0      +0.091       0         0     2,594,812    First whole
+sign-off               signed                                                             sign-off run
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
 the stages of that commit on the placement of commit 681c5ab; overflow there is the
-global router's, and DRC the detailed router's count.
+global router's, and DRC the detailed router's count. Input buffers, hold margin 0.15
+and pins 200 um: trial runs of the flow before that commit, each with one change of
+it missing. The input-buffer run stopped at the tree stage on 1.000 ns of capture
+insertion, and the hold-margin run at global route. The routed rows from the pins run
+on give the sign-off command's setup at the slow corner and hold at the fast one;
+DRC is the deck's marker count.
