@@ -118,3 +118,33 @@ layout, outline, keep-out, pin sides, macro rows and gaps, eight chains of 1,409
 shift simulation of final.v, the four-state simulation, the latency check (worst 9
 cycles over 30,219 pairs) and the label check (86,688 pixels in 1,040 back-to-back
 runs). Each one's broken input failed as expected.
+
+Trunk and clock reports
+-----------------------
+
+``make trunk-report`` on the routed database (loads and slews at the slow corner)::
+
+    trunk: core_clk rise core_clk_root6376: met4 982.1 um, met3 0.5 um, met2 0.5 um;
+           rule clock_trunk (met4 0.60/0.60 um) (met5 3.20/3.20 um); load 0.128 pF; slew 0.218 ns
+    trunk: core_clk branch core_clk_west6377: met5 777.6 um, met3 0.2 um, met2 1.0 um; ...; load 0.153 pF; slew 0.251 ns
+    trunk: core_clk branch core_clk_east6379: met5 601.0 um, met4 1.4 um, ...; load 0.148 pF; slew 0.243 ns
+    trunk: sns_clk rise sns_clk_root6381: met5 9.7 um, met4 3.4 um, ...; load 0.031 pF; slew 0.078 ns
+    trunk: sns_clk branch sns_clk_capture6386: met5 26.2 um, met4 197.2 um, ...; load 0.089 pF; slew 0.158 ns
+    trunk: sns_clk branch sns_clk_main6388: met5 574.8 um, met4 170.7 um, ...; load 0.141 pF; slew 0.234 ns
+    trunk: every trunk net passes
+
+``make clock-report``, with the flow's own extraction of each corner (register clock
+pins, late arrivals)::
+
+    clock: slow core_clk insertion 3.296 / 3.508 / 3.624 ns (min / median / max of 8456 registers)
+    clock: slow core_clk skew 0.328 ns (max - min), 2.383 ns setup skew reported by the timer
+    clock: slow sns_clk insertion 0.928 / 2.538 / 2.713 ns (min / median / max of 2035 registers)
+    clock: slow sns_clk capture register insertion 0.928 / 0.941 ns (min / max of 102 flops)
+    clock: fast core_clk insertion 1.214 / 1.284 / 1.329 ns (min / median / max of 8456 registers)
+    clock: fast sns_clk insertion 0.376 / 0.937 / 1.006 ns (min / median / max of 2035 registers)
+
+The timer's skew figure holds the 0.4 ns setup uncertainty and the clock-gate pins,
+so it is not the spread of the register arrivals. The sns_clk spread is the capture
+register's early clock against the gated FIFO entries, as the plan asks (R15). Every
+SRAM clock pin hangs on a buffer that also drives register leaves, and arrives 0.21 ns
+before to 0.02 ns after the median of the 100 registers nearest to it (slow corner).
