@@ -120,3 +120,17 @@ These are not tested by any run:
 * An absorbed ``x_min`` extreme in the third fold slot.
 * The label release delayed beyond row y + 2 by an unfinished fold, which no case
   provokes.
+
+The project scripts have these limits:
+
+* The clock report's rule that each SRAM clock pin shares a buffer with register
+  leaves has not been seen to fail. Its broken database exercises the capture
+  register's insertion only.
+* The latency check times a pair's FIFO take by an internal signal, so it runs on the
+  RTL and not on a netlist. Eleven credits still pass it (worst 10 cycles), so its
+  broken input has twelve.
+* The label check drives the labeler alone, with folds that finish at once and no
+  gaps inside a row, and redraws random frames that would need more than 60 labels.
+  The top-level testbench covers those cases.
+* The constraint check reads each derate from one flop arc, one net and the nine SRAM
+  instances, so a derate set on other particular cells would go unseen.
