@@ -14,29 +14,48 @@ export KIT_DIR SYNTH_NETLIST SCAN_CHAINS FLOW_RESULTS
 
 .PHONY: kit synth floorplan place cts route trunk-report gds flow-ci
 
+# content stamps
+# Each stage depends on a stamp of its inputs' checksums, which is rewritten
+# only when their content changes, so that a fresh checkout or a touched
+# file redoes nothing. Every stage of the router reads the constraints and
+# the hooks as well as its script.
+.PHONY: FORCE
+FORCE:
+%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+STAGE_INPUTS = $(FLOW_LIB) constraints/$(TOP).sdc $(ROUTER_HOOKS)
+
 kit: $(KIT_FILES)
-$(KIT_FILES) &: flow/prepare_kit.tcl
+$(KIT_DIR)/inputs.sha: flow/prepare_kit.tcl
+$(KIT_FILES) &: $(KIT_DIR)/inputs.sha
 	tclsh flow/prepare_kit.tcl $(KIT_DIR)
 
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/$(TOP).sdc tools/synth.tcl $(KIT_FILES)
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) constraints/$(TOP).sdc tools/synth.tcl $(KIT_FILES)
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
 floorplan: $(RESULTS)/floorplan.odb
-$(RESULTS)/floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_LIB)
+$(RESULTS)/floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_INPUTS)
+$(RESULTS)/floorplan.odb: $(RESULTS)/floorplan.sha
 	$(ROUTER) -log $(RESULTS)/floorplan.log flow/floorplan.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/floorplan.log; exit 1)
 
 place: $(RESULTS)/placed.odb
-$(RESULTS)/placed.odb: $(RESULTS)/floorplan.odb flow/place.tcl $(FLOW_LIB)
+$(RESULTS)/place.sha: $(RESULTS)/floorplan.odb flow/place.tcl $(STAGE_INPUTS)
+$(RESULTS)/placed.odb: $(RESULTS)/place.sha
 	$(ROUTER) -log $(RESULTS)/place.log flow/place.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/place.log; exit 1)
 
 cts: $(RESULTS)/cts.odb
-$(RESULTS)/cts.odb: $(RESULTS)/placed.odb flow/cts.tcl $(FLOW_LIB)
+$(RESULTS)/cts.sha: $(RESULTS)/placed.odb flow/cts.tcl $(STAGE_INPUTS)
+$(RESULTS)/cts.odb: $(RESULTS)/cts.sha
 	$(ROUTER) -log $(RESULTS)/cts.log flow/cts.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/cts.log; exit 1)
 
 route: $(RESULTS)/route.odb
-$(RESULTS)/route.odb: $(RESULTS)/cts.odb flow/route.tcl $(FLOW_LIB)
+$(RESULTS)/route.sha: $(RESULTS)/cts.odb flow/route.tcl $(STAGE_INPUTS)
+$(RESULTS)/route.odb: $(RESULTS)/route.sha
 	$(ROUTER) -log $(RESULTS)/route.log flow/route.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/route.log; exit 1)
 
 # final views, and the GDS merged with the kit's cells and the srams
@@ -48,9 +67,11 @@ STREAM_GDSS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
               $(SRAM_MASTERS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/%.gds)
 
 gds: $(RESULTS)/final.gds
-$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(RESULTS)/route.odb flow/finish.tcl $(FLOW_LIB)
+$(RESULTS)/finish.sha: $(RESULTS)/route.odb flow/finish.tcl $(STAGE_INPUTS)
+$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(RESULTS)/finish.sha
 	$(ROUTER) -log $(RESULTS)/finish.log flow/finish.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/finish.log; exit 1)
-$(RESULTS)/final.gds: $(RESULTS)/final.def flow/stream_gds.py
+$(RESULTS)/stream.sha: $(RESULTS)/final.def flow/stream_gds.py
+$(RESULTS)/final.gds: $(RESULTS)/stream.sha
 	klayout -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDSS)" \
 	    -rd def_file=$(RESULTS)/final.def -rd gds_out=$@ > $(RESULTS)/stream.log 2>&1 || (tail -20 $(RESULTS)/stream.log; exit 1)
@@ -60,9 +81,10 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def flow/stream_gds.py
 .PHONY: views
 VIEWS = $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc
 views: $(VIEWS) $(RESULTS)/final.gds
-$(RESULTS)/$(TOP)_%.lib: $(RESULTS)/final.odb flow/views.tcl $(FLOW_LIB)
+$(RESULTS)/views.sha: $(RESULTS)/final.odb flow/views.tcl $(STAGE_INPUTS)
+$(RESULTS)/$(TOP)_%.lib: $(RESULTS)/views.sha
 	VIEW=$* $(ROUTER) -log $(RESULTS)/views_$*.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/views_$*.log; exit 1)
-$(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc &: $(RESULTS)/final.odb flow/views.tcl $(FLOW_LIB)
+$(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc &: $(RESULTS)/views.sha
 	VIEW=abstract $(ROUTER) -log $(RESULTS)/views_abstract.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/views_abstract.log; exit 1)
 
 # layers, rule, load and slew of each clock trunk net; TRUNK_DB checks
