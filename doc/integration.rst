@@ -153,5 +153,6 @@ Figures of the Liberty model that pass through an SRAM are therefore estimates.
 Status
 ------
 
-The block is not signed off. The RTL and the outline are frozen, and the views above
-come from the routed layout. The README lists what is closed and what is open.
+The routed layout has passed the whole sign-off run, and the RTL and the outline are
+frozen. The views above come from that layout. The placed size and the scan chain
+lengths miss the plan's figures, and the README lists them as open.
