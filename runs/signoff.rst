@@ -148,3 +148,12 @@ so it is not the spread of the register arrivals. The sns_clk spread is the capt
 register's early clock against the gated FIFO entries, as the plan asks (R15). Every
 SRAM clock pin hangs on a buffer that also drives register leaves, and arrives 0.21 ns
 before to 0.02 ns after the median of the 100 registers nearest to it (slow corner).
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` in a fresh clone of commit 07af348, with build/ a plain folder, built
+the layout and the views, ran every project script and its broken input, and ended
+the whole run with ``SIGNOFF PASS lamp_detector: 30 passed``, the record check among
+them (every figure within 2% of runs/signoff.csv). It took 47 minutes on 15 cores, and
+its final DEF equals the one above.
