@@ -1,6 +1,9 @@
 kind = "block"
 kit = "sky130hd"
-cells = 72000                  # twice the specification's estimate of about 36,000 placed cells
+# The size bar is 1.5 times cells. cells is set at twice the specification's
+# estimate of about 36,000 placed cells, so that synthesis settings alone do
+# not trip the bar; the planned size itself stands in the specification.
+cells = 72000
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail
@@ -96,3 +99,9 @@ min = 1.98
 [[goal]]
 figure = "bench_max_tracking_cycles"
 max = 49500
+
+# outline frozen with the RTL: 3:2 core at 45% of the frozen synthesis
+# (cells after the scan swap and SRAMs), snapped to the rows, plus row margins
+[[goal]]
+figure = "die_area_um2"
+max = 5589400
