@@ -249,14 +249,14 @@ foreach inst [$block getInsts] {
     if {![dict exists $on_chain [$inst getName]]} { miss "[$inst getName] is on no chain" }
 }
 if {!$flops} { miss "the design has no scan flop" }
-# Chains share the flops of their clock evenly, and each clock gets the
-# nearest whole share of the eight chains. The spread across clocks follows
-# from the flop counts and is reported, not held.
+# Chains are split by flop count: each clock gets the nearest whole share
+# of the eight chains, and its chains are within one flop of each other.
+# The longest chain sets the shift time.
 set domain_flops {}
 dict for {clock counts} $lengths {
-    set spread [expr {double([tcl::mathfunc::max {*}$counts]) / [tcl::mathfunc::min {*}$counts] - 1}]
-    if {$spread > 0.10} { miss [format "chains on %s differ by %.1f%%" $clock [expr {100 * $spread}]] }
-    dict set domain_flops $clock [tcl::mathfunc::round [::tcl::mathop::+ {*}$counts]]
+    set difference [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+    if {$difference > 1} { miss "chains on $clock differ by $difference flops" }
+    dict set domain_flops $clock [::tcl::mathop::+ {*}$counts]
 }
 set total_flops [::tcl::mathop::+ {*}[dict values $domain_flops]]
 dict for {clock count} $domain_flops {
@@ -266,9 +266,8 @@ dict for {clock count} $domain_flops {
 }
 set all_lengths [concat {*}[dict values $lengths]]
 if {[llength $all_lengths]} {
-    set spread [expr {double([tcl::mathfunc::max {*}$all_lengths]) / [tcl::mathfunc::min {*}$all_lengths] - 1}]
-    puts [format "check: chain lengths %d to %d, spread %.1f%% across clocks" \
-        [tcl::mathfunc::min {*}$all_lengths] [tcl::mathfunc::max {*}$all_lengths] [expr {100 * $spread}]]
+    puts [format "check: chain lengths %d to %d, shift of %d cycles" \
+        [tcl::mathfunc::min {*}$all_lengths] [tcl::mathfunc::max {*}$all_lengths] [tcl::mathfunc::max {*}$all_lengths]]
 }
 
 # routing layers: signals stop at met4 in the flow's settings

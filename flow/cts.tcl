@@ -74,7 +74,10 @@ report_stage_timing
 # Hold is repaired at both corners with 0.1 ns in hand, and slew with 10%,
 # for the difference between these estimates and the routed wires. Without
 # the slew margin a FIFO entry's data pin reached 1.002 ns at global route.
-repair_timing -setup -hold -hold_margin 0.1
+# Setup is met here, but with hold ends failing the repair resized every
+# cell and added 1,558 buffers on paths that met. It is kept to the paths
+# that fail.
+repair_timing -setup -hold -hold_margin 0.1 -few_cells
 repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose

@@ -12,7 +12,7 @@ FLOW_LIB = $(wildcard flow/lib/*.tcl)
 SCAN_CHAINS = core_clk 6 sns_clk 2
 export KIT_DIR SYNTH_NETLIST SCAN_CHAINS FLOW_RESULTS
 
-.PHONY: kit synth floorplan place cts route trunk-report gds flow-ci
+.PHONY: kit synth floorplan place cts route trunk-report gds flow-ci cell-census
 
 # content stamps
 # Each stage depends on a stamp of its inputs' checksums, which is rewritten
@@ -92,6 +92,15 @@ $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc &: $(RESULTS)/views.sha
 trunk-report: $(RESULTS)/route.odb
 	$(ROUTER) -log $(RESULTS)/trunk_report.log flow/trunk_report.tcl > /dev/null 2>&1; \
 	    status=$$?; grep '^trunk:' $(RESULTS)/trunk_report.log || tail -20 $(RESULTS)/trunk_report.log; exit $$status
+
+# cells of each stage's database by the step that added them
+.PHONY: cell-census
+cell-census: $(RESULTS)/final.odb
+	@for stage in floorplan placed cts final; do \
+	    CENSUS_DB=$(RESULTS)/$$stage.odb $(ROUTER) -log $(RESULTS)/census_$$stage.log flow/cell_census.tcl > /dev/null 2>&1 \
+	        || { grep '^census:' $(RESULTS)/census_$$stage.log; tail -5 $(RESULTS)/census_$$stage.log; exit 1; }; \
+	    sed -n "s/^census: /$$stage /p" $(RESULTS)/census_$$stage.log; \
+	done
 
 # floorplan and scan targets on the final layout
 .PHONY: layout-check

@@ -2,7 +2,7 @@ CHECKS_DIR ?= build/checks
 SDC_NETLIST ?= $(SYNTH_NETLIST)
 CLOCK_DB ?= $(RESULTS)/route.odb
 
-.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken
+.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken layout-check-broken
 sdc-check sdc-check-broken clock-report clock-report-broken: THREADS = 4
 
 # derates, uncertainty, transition limits and periods as the timer holds
@@ -66,3 +66,22 @@ clock-report-broken: $(CLOCK_DB)
 	grep '^clock: FAIL capture register insertion .* exceeds 1\.0 ns at the slow corner$$' $(CHECKS_DIR)/clock-broken/slow.log \
 	    || { echo "clock-report-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken/slow.log; exit 1; }
 	@echo "clock-report-broken: the delayed capture flop fails as expected"
+
+# A copy of the layout with one flop moved from the end of chain 0 to the
+# end of chain 1 must fail on the chain balance alone.
+layout-check-broken: $(RESULTS)/final.odb
+	rm -rf $(CHECKS_DIR)/layout-broken
+	mkdir -p $(CHECKS_DIR)/layout-broken
+	CHAIN_SOURCE=$(RESULTS)/final.odb CHAIN_COPY=$(CHECKS_DIR)/layout-broken/bad_chains.def $(ROUTER) \
+	    -log $(CHECKS_DIR)/layout-broken/make_bad_chains.log tests/cases/make_bad_chains.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/layout-broken/make_bad_chains.log; exit 1; }
+	if CHECK_DEF=$(CHECKS_DIR)/layout-broken/bad_chains.def $(ROUTER) -log $(CHECKS_DIR)/layout-broken/check.log \
+	    flow/check_layout.tcl > /dev/null 2>&1; then \
+	    echo "layout-check-broken: the unbalanced chains passed"; exit 1; \
+	fi
+	rm -f $(CHECKS_DIR)/layout-broken/bad_chains.def
+	grep -q '^check: chains on core_clk differ by 2 flops$$' $(CHECKS_DIR)/layout-broken/check.log \
+	    && grep -q 'check: 1 misses in ' $(CHECKS_DIR)/layout-broken/check.log \
+	    || { echo "layout-check-broken: not the expected failure"; grep '^check:' $(CHECKS_DIR)/layout-broken/check.log; exit 1; }
+	grep '^check: chains on' $(CHECKS_DIR)/layout-broken/check.log
+	@echo "layout-check-broken: the unbalanced chains fail as expected"

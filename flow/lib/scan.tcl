@@ -169,8 +169,7 @@ proc stitch_scan_chains {chains} {
     }
     foreach entry $lengths { puts "scan: chain [lindex $entry 0] on [lindex $entry 1], [lindex $entry 2] flops" }
     set sizes [lmap entry $lengths { lindex $entry 2 }]
-    set spread [expr {double([tcl::mathfunc::max {*}$sizes]) / [tcl::mathfunc::min {*}$sizes] - 1}]
-    puts [format "scan: chain lengths differ by %.1f%%" [expr {100 * $spread}]]
+    puts "scan: longest chain [tcl::mathfunc::max {*}$sizes] flops"
 }
 
 # scan_out comes tied low from synthesis. The tie goes, and a buffer beside
@@ -195,4 +194,42 @@ proc connect_scan_out {port net last} {
     lassign [$last getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+}
+
+# scan enable tree
+# The enable reaches every flop. Its loads are split by place into groups,
+# each behind one buffer at its center, and those buffers again, until the
+# port buffer drives a single group. levels is a list of {count span cell}
+# for the leaves first; the last entry serves every level above.
+proc build_enable_tree {levels} {
+    set block [ord::get_db_block]
+    set loads [[port_net scan_en] getITerms]
+    if {[llength $loads] != 1} { error "scan: scan_en has [llength $loads] loads, not its port buffer alone" }
+    set root [[lindex $loads 0] getInst]
+    set net [[$root findITerm [lindex [repeater_output [[$root getMaster] getName]] 0]] getNet]
+
+    set sinks [clock_sinks $net]
+    set level 0
+    set count 0
+    while {1} {
+        lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] size span cell
+        set groups [split_sinks $sinks $size $span]
+        if {[llength $groups] == 1 && $level > 0} break
+        if {[llength $groups] >= [llength $sinks]} { error "scan: enable tree level $level does not merge its loads" }
+        set next {}
+        set index 0
+        foreach group $groups {
+            set location [center_of $group]
+            set name scan_enable_${level}_$index
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [pin_names $group] \
+                -location $location -buffer_name $name -net_name $name]]
+            lappend next [list $buffer A {*}$location]
+            incr index
+        }
+        puts "scan: enable tree level $level, [llength $groups] buffers"
+        incr count [llength $groups]
+        set sinks $next
+        incr level
+    }
+    return $count
 }
