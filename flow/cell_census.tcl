@@ -4,7 +4,7 @@ read_db $::env(CENSUS_DB)
 
 # classes by instance name, as each step of the flow names its cells
 set classes {
-    port_buffers     {^(input|output)\d+$|^scan_out_buffer_\d+$}
+    port_buffers     {^(input|output)\d+$|^scan_(in|out)_buffer_\d+$}
     scan_enable      {^scan_enable_\d+_\d+$}
     slew_buffers     {^(load_slew|max_cap|max_length|split|wire)\d+$}
     timing_buffers   {^rebuffer\d+$}

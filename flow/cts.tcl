@@ -52,6 +52,9 @@ foreach tree_nets [list $gated_nets [concat $core_leaves $sensor_main]] {
     clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none -max_skew 0.25 -max_slew 0.2 \
         -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 }
+foreach clock {core_clk sns_clk} {
+    puts "cts: [join_register_branches $clock] SRAM leaf buffers of $clock moved onto register branches"
+}
 puts "cts: [keep_clock_nets_low {core_clk sns_clk}] clock nets held to met1-met4"
 
 # the trunks stay as built

@@ -2,8 +2,8 @@ CHECKS_DIR ?= build/checks
 SDC_NETLIST ?= $(SYNTH_NETLIST)
 CLOCK_DB ?= $(RESULTS)/route.odb
 
-.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken layout-check-broken
-sdc-check sdc-check-broken clock-report clock-report-broken: THREADS = 4
+.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram layout-check-broken
+sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram: THREADS = 4
 
 # derates, uncertainty, transition limits and periods as the timer holds
 # them, in both sign-off modes
@@ -66,6 +66,25 @@ clock-report-broken: $(CLOCK_DB)
 	grep '^clock: FAIL capture register insertion .* exceeds 1\.0 ns at the slow corner$$' $(CHECKS_DIR)/clock-broken/slow.log \
 	    || { echo "clock-report-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken/slow.log; exit 1; }
 	@echo "clock-report-broken: the delayed capture flop fails as expected"
+
+# A copy of the database in which one SRAM's clock pin hangs on two buffers
+# of its own must fail on the SRAM rule alone.
+clock-report-broken-sram: $(CLOCK_DB)
+	rm -rf $(CHECKS_DIR)/clock-broken-sram
+	mkdir -p $(CHECKS_DIR)/clock-broken-sram
+	CLOCK_SOURCE=$(CLOCK_DB) CLOCK_COPY=$(CHECKS_DIR)/clock-broken-sram/bad_sram_clock.odb $(ROUTER) \
+	    -log $(CHECKS_DIR)/clock-broken-sram/make_bad_sram_clock.log tests/cases/make_bad_sram_clock.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/clock-broken-sram/make_bad_sram_clock.log; exit 1; }
+	if CLOCK_CORNER=slow CLOCK_DB=$(CHECKS_DIR)/clock-broken-sram/bad_sram_clock.odb CLOCK_SPEF=$(basename $(CLOCK_DB))_slow.spef \
+	    $(ROUTER) -log $(CHECKS_DIR)/clock-broken-sram/slow.log flow/clock_report.tcl > /dev/null 2>&1; then \
+	    echo "clock-report-broken-sram: the SRAM on a tree of its own passed"; exit 1; \
+	fi
+	rm -f $(CHECKS_DIR)/clock-broken-sram/bad_sram_clock.odb
+	grep -q '^clock: FAIL .*/clk0 shares no buffer of the tree with registers$$' $(CHECKS_DIR)/clock-broken-sram/slow.log \
+	    && test $$(grep -c '^clock: FAIL' $(CHECKS_DIR)/clock-broken-sram/slow.log) -eq 1 \
+	    || { echo "clock-report-broken-sram: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken-sram/slow.log; exit 1; }
+	grep '^clock: FAIL' $(CHECKS_DIR)/clock-broken-sram/slow.log
+	@echo "clock-report-broken-sram: the SRAM on a tree of its own fails as expected"
 
 # A copy of the layout with one flop moved from the end of chain 0 to the
 # end of chain 1 must fail on the chain balance alone.

@@ -296,3 +296,100 @@ proc keep_clock_nets_low {clocks} {
     }
     return $count
 }
+
+# SRAM clock pins on register branches
+# The tree builder can give SRAM clock pins that stand together a leaf and
+# a branch of their own, which then follow no register. Such a leaf buffer
+# moves onto the branch net that feeds the nearest register leaf of its
+# ungated tree, and the buffers left without loads go.
+proc register_leaf_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match *dlclkp* [$master getName]]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} { incr count }
+    }
+    return $count
+}
+
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc shares_register_branch {net} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL" || ![llength [repeater_output [[$driver getMaster] getName]]]} { return 0 }
+    foreach buffer [buffer_loads [[$driver findITerm A] getNet]] {
+        if {[register_leaf_count [output_net $buffer]]} { return 1 }
+    }
+    return 0
+}
+
+# Leaf buffers of a clock's ungated tree that clock registers, with their
+# places.
+proc register_leaf_buffers {clock} {
+    set queue [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    set leaves {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach buffer [buffer_loads $net] {
+            set out [output_net $buffer]
+            if {$out eq "NULL"} continue
+            if {[register_leaf_count $out]} {
+                lassign [$buffer getLocation] x y
+                lappend leaves [list $buffer [microns $x] [microns $y]]
+            }
+            lappend queue $out
+        }
+    }
+    return $leaves
+}
+
+proc remove_empty_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [net_driver_inst $net]
+        if {$driver eq "NULL" || ![llength [repeater_output [[$driver getMaster] getName]]]} return
+        set parent [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $parent
+    }
+}
+
+proc join_register_branches {clock} {
+    set leaves [register_leaf_buffers $clock]
+    if {![llength $leaves]} { error "clock: $clock has no register leaf" }
+    set tree [lmap net [clock_tree_nets $clock] { $net getName }]
+    set srams [lmap inst [[ord::get_db_block] getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+    set moved 0
+    foreach inst $srams {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getName] ni $tree} continue
+            if {[register_leaf_count $net] || [shares_register_branch $net]} continue
+            set leaf [net_driver_inst $net]
+            if {$leaf eq "NULL" || ![llength [repeater_output [[$leaf getMaster] getName]]]} {
+                error "clock: [$inst getName]/[[$iterm getMTerm] getName] has no leaf buffer"
+            }
+            lassign [$leaf getLocation] x y
+            set x [microns $x]
+            set y [microns $y]
+            set nearest [lindex [lsort -real -index 0 [lmap entry $leaves {
+                list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 0]
+            }]] 0]
+            set branch [[[lindex $nearest 1] findITerm A] getNet]
+            set input [$leaf findITerm A]
+            set old [$input getNet]
+            $input disconnect
+            $input connect $branch
+            remove_empty_buffers $old
+            puts [format "clock: %s/%s, leaf %s joins branch %s, %.0f um from its register leaf" \
+                [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] [$branch getName] [lindex $nearest 0]]
+            incr moved
+        }
+    }
+    return $moved
+}

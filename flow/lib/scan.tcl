@@ -149,7 +149,7 @@ proc stitch_scan_chains {chains} {
                 lset members $end $moved
             }
 
-            set previous [port_net scan_in\[$port\]]
+            set previous [scan_in_buffer $port]
             foreach inst $members {
                 [$inst findITerm SCD] connect $previous
                 set q [$inst findITerm Q]
@@ -170,6 +170,25 @@ proc stitch_scan_chains {chains} {
     foreach entry $lengths { puts "scan: chain [lindex $entry 0] on [lindex $entry 1], [lindex $entry 2] flops" }
     set sizes [lmap entry $lengths { lindex $entry 2 }]
     puts "scan: longest chain [tcl::mathfunc::max {*}$sizes] flops"
+}
+
+# scan_in comes unconnected from synthesis, so the port buffers pass it by.
+# A buffer at the pin drives the chain's first flop.
+proc scan_in_buffer {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm scan_in\[$port\]]
+    if {$bterm eq "NULL"} { error "scan: no port scan_in\[$port\]" }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_in_buffer_$port]
+    [$buffer findITerm A] connect [$bterm getNet]
+    set net [odb::dbNet_create $block scan_in_buffer_$port]
+    [$buffer findITerm X] connect $net
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
 }
 
 # scan_out comes tied low from synthesis. The tie goes, and a buffer beside
