@@ -99,14 +99,9 @@ proc fail {net text} {
 }
 
 # nets to measure
-# The port net into each root is held to the trunks' rule as well, since
-# the trunk starts at the root.
 set block [ord::get_db_block]
 set measured {}
 foreach clock {core_clk sns_clk} {
-    set bterm [$block findBTerm $clock]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "trunk: no net at port $clock" }
-    lappend measured [list $clock port [$bterm getNet]]
     foreach {net role} [trunk_nets $clock] {
         lappend measured [list $clock $role $net]
     }

@@ -48,6 +48,14 @@ proc output_net {inst} {
     [$inst findITerm X] getNet
 }
 
+# The port net into the root takes the trunk's layers and rule, because the
+# clock reaches the root through it.
+proc port_net_as_trunk {clock layers} {
+    set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    route_net_on_layers [$net getName] $layers
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 # core_clk: the root stands at the pin in the south channel and drives the
 # met4 rise through the gap between A2 and A3 to the band's centerline.
 # There a pair of first-level buffers each drives one met5 branch, west and
@@ -59,6 +67,7 @@ proc build_core_trunk {clock root_y center_y groups} {
     set sinks [clock_sinks [$bterm getNet]]
 
     clock_buffer $sinks [list $pin_x $root_y] ${clock}_root met4
+    port_net_as_trunk $clock met4
 
     set leaves {}
     foreach side {west east} offset {-6.0 6.0} {
@@ -123,6 +132,7 @@ proc build_sensor_trunk {clock capture_pins} {
 
     set cell sky130_fd_sc_hd__buf_16
     clock_buffer $sinks [list $pin_x $pin_y] ${clock}_root met4-met5 $cell
+    port_net_as_trunk $clock met4-met5
     set feeds {}
     foreach share [split_sinks $capture 26 250.0] {
         set location [center_of $share]
@@ -240,15 +250,16 @@ proc trunk_buffers {clocks} {
     return $buffers
 }
 
-# Trunk nets of a clock found from its port: the root's output (the rise)
-# and each first-level output (the branches), as {net role} pairs.
+# Nets of a clock under the trunk rule, found from its port: the port net
+# into the root (the port), the root's output (the rise) and each
+# first-level output (the branches), as {net role} pairs.
 proc trunk_nets {clock} {
     set bterm [[ord::get_db_block] findBTerm $clock]
-    if {$bterm eq "NULL"} { error "clock: no port $clock" }
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "clock: no net at port $clock" }
     set roots [buffer_loads [$bterm getNet]]
     if {[llength $roots] != 1} { error "clock: $clock drives [llength $roots] buffers, not one root" }
     set rise [output_net [lindex $roots 0]]
-    set found [list $rise rise]
+    set found [list [$bterm getNet] port $rise rise]
     foreach first [buffer_loads $rise] {
         lappend found [output_net $first] branch
     }

@@ -8,7 +8,9 @@ source flow/lib/query.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
 
-set rise [lindex [trunk_nets core_clk] 0]
+foreach {net role} [trunk_nets core_clk] {
+    if {$role eq "rise"} { set rise $net }
+}
 $rise setNonDefaultRule NULL
 puts "bad trunks: [$rise getName] without its rule"
 write_db $::env(TRUNK_COPY)
