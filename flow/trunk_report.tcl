@@ -350,7 +350,6 @@ foreach entry $measured {
         set width_limit [expr {2 * [$layer getWidth]}]
         set clearance_limit [expr {2 * [$layer getSpacing]}]
 
-        set width_text "no wire under the rule"
         set narrowest {}
         foreach shape [lsearch -all -inline -index 1 $shapes ruled] {
             lassign $shape - - xl yl xh yh
@@ -360,26 +359,28 @@ foreach entry $measured {
             }
             incr ruled_count
         }
+        set width_text "no wire under the rule"
         if {[llength $narrowest]} {
-            lassign $narrowest width x y
-            set width_text [format "width %.2f um" [microns $width]]
-            if {$width < $width_limit} {
-                fail $net [format "%s width %.2f um at (%.2f, %.2f), under %.2f um" \
-                    $layer_name [microns $width] [microns $x] [microns $y] [microns $width_limit]]
-            }
+            set width_text [format "width %.2f um" [microns [lindex $narrowest 0]]]
         }
-
         set clearance_text [format "no other shape within %.1f um" [microns $reach]]
         if {[info exists closest($name,$layer_name)]} {
             lassign $closest($name,$layer_name) gap x y neighbour_name
             set clearance_text [format "clearance %.2f um at (%.2f, %.2f) to %s" \
                 [microns $gap] [microns $x] [microns $y] $neighbour_name]
-            if {$gap < $clearance_limit} {
-                fail $net [format "%s clearance %.3f um at (%.2f, %.2f) to %s, under %.2f um" \
-                    $layer_name [microns $gap] [microns $x] [microns $y] $neighbour_name [microns $clearance_limit]]
-            }
         }
         puts "trunk: $clock $role $name: $layer_name $width_text, $clearance_text"
+
+        if {[llength $narrowest] && [lindex $narrowest 0] < $width_limit} {
+            lassign $narrowest width x y
+            fail $net [format "%s width %.3f um at (%.2f, %.2f), under %.2f um" \
+                $layer_name [microns $width] [microns $x] [microns $y] [microns $width_limit]]
+        }
+        if {[info exists closest($name,$layer_name)] && [lindex $closest($name,$layer_name) 0] < $clearance_limit} {
+            lassign $closest($name,$layer_name) gap x y neighbour_name
+            fail $net [format "%s clearance %.3f um at (%.2f, %.2f) to %s, under %.2f um" \
+                $layer_name [microns $gap] [microns $x] [microns $y] $neighbour_name [microns $clearance_limit]]
+        }
     }
     if {!$ruled_count} { fail $net "no wire under the rule on met4 or met5 to measure" }
 }
