@@ -12,7 +12,7 @@ FLOW_LIB = $(wildcard flow/lib/*.tcl)
 SCAN_CHAINS = core_clk 6 sns_clk 2
 export KIT_DIR SYNTH_NETLIST SCAN_CHAINS FLOW_RESULTS
 
-.PHONY: kit synth floorplan place cts route trunk-report gds flow-ci
+.PHONY: kit synth floorplan place cts route trunk-report trunk-report-broken gds flow-ci
 
 # content stamps
 # Each stage depends on a stamp of its inputs' checksums, which is rewritten
@@ -92,6 +92,34 @@ $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc &: $(RESULTS)/views.sha
 trunk-report: $(RESULTS)/route.odb
 	$(ROUTER) -log $(RESULTS)/trunk_report.log flow/trunk_report.tcl > /dev/null 2>&1; \
 	    status=$$?; grep '^trunk:' $(RESULTS)/trunk_report.log || tail -20 $(RESULTS)/trunk_report.log; exit $$status
+
+# Copies of the routed database with one fault at the core_clk rise must
+# each fail on it: the rise without its rule, the rule's met4 width at the
+# layer's, and a signal wire 0.30 um beside the rise. The first and the last
+# must fail on nothing else.
+trunk-report-broken: $(RESULTS)/route.odb
+	rm -rf $(CHECKS_DIR)/trunk-broken
+	mkdir -p $(CHECKS_DIR)/trunk-broken
+	for fault in rule narrow crowded; do \
+	    copy=$(CHECKS_DIR)/trunk-broken/$$fault.odb; \
+	    log=$(CHECKS_DIR)/trunk-broken/$$fault.log; \
+	    TRUNK_FAULT=$$fault TRUNK_SOURCE=$(RESULTS)/route.odb TRUNK_COPY=$$copy $(ROUTER) \
+	        -log $(CHECKS_DIR)/trunk-broken/make_$$fault.log tests/cases/make_bad_trunks.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(CHECKS_DIR)/trunk-broken/make_$$fault.log; exit 1; }; \
+	    TRUNK_DB=$$copy $(ROUTER) -log $$log flow/trunk_report.tcl > /dev/null 2>&1; \
+	    status=$$?; \
+	    rm -f $$copy; \
+	    if [ $$status -eq 0 ]; then echo "trunk-report-broken: the $$fault trunk passed"; exit 1; fi; \
+	    case $$fault in \
+	        rule) expected='not at double width and spacing on met4 and met5' ;; \
+	        narrow) expected='met4 width 0\.300 um at .*, under 0\.60 um' ;; \
+	        crowded) expected='met4 clearance 0\.300 um at .* to [^ ]*, under 0\.60 um' ;; \
+	    esac; \
+	    grep "^trunk: FAIL core_clk_root[0-9]*: $$expected\$$" $$log \
+	        && { [ $$fault = narrow ] || [ $$(grep -c '^trunk: FAIL' $$log) -eq 1 ]; } \
+	        || { echo "trunk-report-broken: not the expected failure for $$fault"; grep '^trunk:' $$log || tail -20 $$log; exit 1; }; \
+	done
+	@echo "trunk-report-broken: each faulty trunk fails as expected"
 
 # floorplan and scan targets on the final layout
 .PHONY: layout-check
