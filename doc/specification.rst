@@ -611,8 +611,9 @@ first level to second level (one of two)  met5 branch east or west along    1,45
 ========================================  ================================  =========  ==========
 
 The ``core_clk`` root (``clkbuf_16``) stands at the pin in the south channel, so the
-port net on the chip's driver stays short. It drives only the rise to the band's
-centreline. There each buffer of a first-level pair drives one met5 branch, east or west, to the
+port net on the chip's driver stays short. The port net of each clock, from its pin to
+the root, is routed on met4 and met5 under the trunk rule too. The root drives only the
+rise to the band's centreline. There each buffer of a first-level pair drives one met5 branch, east or west, to the
 second-level buffers, from which the tree builder starts. The met5 branches run midway
 between two power straps. The SRAM clock pins hang on the register tree of their
 region, so that the read data's half cycle is not lost to a separate macro tree.
@@ -626,8 +627,13 @@ FIFO entries are written from the capture register through their clock gates, wi
 a full ``sns_clk`` cycle.
 
 A report read from the routed database gives each trunk segment's layers, width,
-spacing, load and slow-corner transition. Each segment must lie on met4 or met5 at
-double width and spacing, with its transition under 0.5 ns.
+spacing, load and slow-corner transition, for the port nets as well. Each segment must
+lie on met4 or met5 at double width and spacing, with its transition under 0.5 ns. The
+width and spacing are measured as drawn. Every wire under the rule must be at least
+twice the layer's minimum width (0.60 um on met4, 3.20 um on met5), and every shape
+that the net draws on met4 or met5 must clear every shape of another net, power, pin or
+obstruction on that layer by at least twice the layer's minimum spacing (0.60 um on
+met4, 3.20 um on met5).
 
 Throughput and tracking figures
 -------------------------------
