@@ -8,7 +8,7 @@ case's stimulus and expected pixel and descriptor streams, and the testbench pla
 them with the idle gaps, stalls and resets that a run asks for. Short scripts of the
 project cover what the sign-off command does not: scan shift, unknowns after reset, the
 pixel latency and the one-cycle label decision, the constraint figures, the clock
-insertion and the floorplan and scan targets.
+insertion, the clock trunks as drawn and the floorplan and scan targets.
 
 Runs
 ----
@@ -78,6 +78,12 @@ model tests          merge, codes, labeling, recycling, tracking rules       a c
 sdc-check            periods, uncertainty, cell and net derates (aging on    a copy of the constraints
                      the late cell derate, SRAMs apart) and transition       with a late cell derate
                      limits as the timer holds them, in both modes           of 1.05
+trunk-report         layers, rule, load and slow-corner slew of each clock   copies of the routed
+                     trunk net and of the port net into its root, and on     database: the core_clk
+                     met4 and met5 the drawn width of wire under the rule    rise without its rule,
+                     and the clearance to every shape of another net, each   the rule's met4 width at
+                     at least twice the layer's minimum                      0.30 um, a signal wire
+                                                                             0.30 um beside the rise
 clock-report         insertion and skew of each clock, each SRAM clock pin   a copy of the database
                      on a leaf net shared with registers, capture register   with a delay cell on one
                      insertion at the slow corner                            capture flop's clock
@@ -134,3 +140,8 @@ The project scripts have these limits:
   The top-level testbench covers those cases.
 * The constraint check reads each derate from one flop arc, one net and the nine SRAM
   instances, so a derate set on other particular cells would go unseen.
+* The trunk report measures clearance on met4 and met5 only, and only within 25 um of
+  a trunk. The wires below met4 that reach the buffer pins (at most 10 um each) keep
+  the default width and spacing. The clearance limit is twice the layer's minimum
+  spacing, without the wider spacing of the layer's table beside wide metal, and a
+  net's own shapes are not measured against each other.

@@ -26,6 +26,8 @@ pins       4db198b *   routed    +1.338  0      +0.092       0         0     -- 
 whole      0ff0827     routed,   +1.103  0      +0.091       0         0     2,594,812    First whole
 sign-off               signed                                                             sign-off run
                        off
+trunk      db68e2a *   routed    +0.885  0      +0.095       0         0     2,594,808    Trunk width and
+port nets                                                                                 clearance as drawn
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -35,4 +37,6 @@ and pins 200 um: trial runs of the flow before that commit, each with one change
 it missing. The input-buffer run stopped at the tree stage on 1.000 ns of capture
 insertion, and the hold-margin run at global route. The routed rows from the pins run
 on give the sign-off command's setup at the slow corner and hold at the fast one;
-DRC is the deck's marker count.
+DRC is the deck's marker count. Trunk port nets: the route stage's own figures, with
+the flow's extraction and the worst hold of both corners, and DRC the detailed
+router's count, since the sign-off command has not run on that layout.
