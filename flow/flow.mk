@@ -87,8 +87,8 @@ $(RESULTS)/$(TOP)_%.lib: $(RESULTS)/views.sha
 $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc &: $(RESULTS)/views.sha
 	VIEW=abstract $(ROUTER) -log $(RESULTS)/views_abstract.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/views_abstract.log; exit 1)
 
-# layers, rule, load and slew of each clock trunk net; TRUNK_DB checks
-# another routed database
+# layers, rule, load, slew and drawn width and clearance of each clock
+# trunk net and port net; TRUNK_DB checks another routed database
 trunk-report: $(RESULTS)/route.odb
 	$(ROUTER) -log $(RESULTS)/trunk_report.log flow/trunk_report.tcl > /dev/null 2>&1; \
 	    status=$$?; grep '^trunk:' $(RESULTS)/trunk_report.log || tail -20 $(RESULTS)/trunk_report.log; exit $$status
