@@ -113,9 +113,10 @@ Chains   Shift clock     Ports
 6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``
 =======  ==============  ==========================================
 
-No chain mixes clock domains. The ``core_clk`` chains hold 1,409 or 1,410 flops and
-the ``sns_clk`` chains 1,017 or 1,018, because the sensor domain's 2,035 flops fill
-only 1.55 chains' worth.
+No chain mixes clock domains. The chains are split by flop count, and the chains of
+one clock differ by at most one flop. The ``core_clk`` chains hold 1,409 or 1,410
+flops and the ``sns_clk`` chains 1,017 or 1,018, so a full shift takes 1,410 cycles
+of the shift clock (56.4 us at 25 MHz).
 All flops, including those behind clock gates, are on a chain, because ``scan_en``
 enables the gates. In test mode the reset synchronizers pass the reset inputs
 through, so the tester controls both resets directly. Only shift is timed, and

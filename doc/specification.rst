@@ -483,11 +483,12 @@ shift   both clocks 40 ns (25 MHz)           ``scan_en`` = 1, ``test_mode`` = 1,
 
 Every flop is a scan flop. The flops are swapped after the floorplan and stitched by
 location after a first global placement into eight chains. Each chain stays in one
-clock domain. Chains 0 to 5 shift on ``core_clk`` and chains 6 and 7 on ``sns_clk``,
-the split nearest the flop counts. The sensor domain's 2,035 of 10,491 flops are 1.55
-chains' worth, so the chains hold 1,409 or 1,410 and 1,017 or 1,018 flops, 38.6%
-apart, where the plan asks for about 10%. A split of seven and one would leave them
-further apart. No chain ends on the first stage of a synchronizer. In test mode the reset
+clock domain. The chains are split by flop count: each clock gets the nearest whole
+share of the eight chains, and the chains of one clock differ by at most one flop. The
+longest chain sets the shift time. With 8,456 flops on ``core_clk`` and 2,035 on
+``sns_clk``, chains 0 to 5 shift on ``core_clk`` with 1,409 or 1,410 flops and chains 6
+and 7 on ``sns_clk`` with 1,017 or 1,018, so a shift takes 1,410 cycles. No chain
+ends on the first stage of a synchronizer. In test mode the reset
 synchronizers pass their inputs through, so the tester controls both resets.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper.

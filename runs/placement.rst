@@ -55,9 +55,9 @@ Scan chain lengths
 ------------------
 
 The sensor domain holds 2,035 of the 10,491 flops, mostly the FIFO's 16 entries. That
-is 1.55 chains' worth of eight, so no whole split of chains keeps the lengths within
-10% across the two clocks: seven to one gives 1,208 and 2,035 flops, six to two gives
-1,410 and 1,018. The flow uses six to two, and the item is listed as open.
+is 1.55 chains' worth of eight, so the two clocks' chains cannot be of one length:
+seven to one gives 1,208 and 2,035 flops, six to two gives 1,410 and 1,018. The flow
+uses six to two, the split by flop count.
 
 Not run
 -------

@@ -180,7 +180,7 @@ proc scan_in_buffer {port} {
     if {$bterm eq "NULL"} { error "scan: no port scan_in\[$port\]" }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_in_buffer_$port]
     [$buffer findITerm A] connect [$bterm getNet]
-    set net [odb::dbNet_create $block scan_in_buffer_$port]
+    set net [odb::dbNet_create $block scan_in_buffered_$port]
     [$buffer findITerm X] connect $net
     lassign [$bterm getFirstPinLocation] found x y
     set core [$block getCoreArea]
