@@ -17,15 +17,15 @@ export KIT_DIR SYNTH_NETLIST SCAN_CHAINS FLOW_RESULTS
 # content stamps
 # Each stage depends on a stamp of its inputs' checksums, which is rewritten
 # only when their content changes, so that a fresh checkout or a touched
-# file redoes nothing. Every stage of the router reads the constraints and
-# the hooks as well as its script.
+# file redoes nothing. Every stage of the router reads the constraints, the
+# hooks and the kit copies as well as its script.
 .PHONY: FORCE
 FORCE:
 %.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-STAGE_INPUTS = $(FLOW_LIB) constraints/$(TOP).sdc $(ROUTER_HOOKS)
+STAGE_INPUTS = $(FLOW_LIB) constraints/$(TOP).sdc $(ROUTER_HOOKS) $(KIT_FILES)
 
 kit: $(KIT_FILES)
 $(KIT_DIR)/inputs.sha: flow/prepare_kit.tcl
