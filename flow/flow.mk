@@ -130,6 +130,14 @@ cell-census: $(RESULTS)/final.odb
 	    sed -n "s/^census: /$$stage /p" $(RESULTS)/census_$$stage.log; \
 	done
 
+# what the strongest cells give at an sram input at each corner
+.PHONY: sram-drive
+sram-drive:
+	mkdir -p build/sram_drive
+	$(ROUTER) -log build/sram_drive/sram_drive.log flow/sram_drive.tcl > /dev/null 2>&1 \
+	    || (tail -20 build/sram_drive/sram_drive.log; exit 1)
+	grep '^sram drive:' build/sram_drive/sram_drive.log
+
 # floorplan and scan targets on the final layout
 .PHONY: layout-check
 layout-check: $(RESULTS)/final.def
