@@ -130,13 +130,20 @@ cell-census: $(RESULTS)/final.odb
 	    sed -n "s/^census: /$$stage /p" $(RESULTS)/census_$$stage.log; \
 	done
 
-# what the strongest cells give at an sram input at each corner
-.PHONY: sram-drive
+# what the strongest cells give at an sram input at each corner, and the
+# slews and slack at the sram inputs of the routed design; SLEW_DB reports
+# on another routed database, with its parasitics beside it
+.PHONY: sram-drive sram-slew
 sram-drive:
 	mkdir -p build/sram_drive
 	$(ROUTER) -log build/sram_drive/sram_drive.log flow/sram_drive.tcl > /dev/null 2>&1 \
 	    || (tail -20 build/sram_drive/sram_drive.log; exit 1)
 	grep '^sram drive:' build/sram_drive/sram_drive.log
+
+sram-slew: $(RESULTS)/route.odb
+	$(ROUTER) -log $(RESULTS)/sram_slew.log flow/sram_slew_report.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(RESULTS)/sram_slew.log; exit 1)
+	grep '^sram slew:' $(RESULTS)/sram_slew.log
 
 # floorplan and scan targets on the final layout
 .PHONY: layout-check
