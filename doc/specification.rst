@@ -467,7 +467,15 @@ for OCV and aging, early cell delays by 0.95, and nets by 1.05 and 0.95. The SRA
 a typical view only, so they carry 1.10 x 1.04 = 1.144 late and 0.90 early. Setup
 uncertainty is 0.4 ns and hold uncertainty 50 ps in both modes. The maximum transition
 is 1.0 ns on data nets and 0.5 ns on clock nets. The aging derate and the limits are
-applied at build time by a script over the installed kit, which only tightens it.
+applied at build time by a script over the installed kit, which only tightens it except
+at the SRAM address and mask pins.
+
+The SRAM views limit address and mask slew to 0.04 ns, the edge of their tables, which
+at the slow corner no buffer meets and only a ``clkinv_16`` within about 25 um of the
+pin does. The flow's copy of the views holds every SRAM input but the clocks to 0.15 ns
+instead, which a ``buf_4`` within about 75 um of the pin meets at the slow corner, so
+that repair places a driver near each pin. Sign-off reads the kit's own views and holds
+the address and mask pins to the 1.0 ns data limit.
 
 Modes and test
 --------------

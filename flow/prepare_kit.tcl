@@ -25,16 +25,34 @@ proc write_file {path text} {
 }
 
 # sram liberty
-# The address and mask pins carry a 0.04 ns slew limit that no driver meets,
-# so it stops repair at the slow corner. It is removed here, and the SDC's
-# limit holds these pins instead.
+# The kit limits address and mask slew to 0.04 ns, the edge of its tables,
+# which at the slow corner only a clkinv_16 within about 25 um of the pin
+# meets. Every input but the clocks is held to 0.15 ns instead, which a
+# buf_4 within about 75 um meets there, so that repair drives each pin from
+# close by.
+set sram_input_slew 0.15
 foreach master $masters {
     set source $sram_dir/lib/${master}_TT_1p8V_25C.lib
-    set text [read_file $source]
-    set removed [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text]
+    set lines {}
+    set group ""
+    set removed 0
+    set limited {}
+    foreach line [split [read_file $source] \n] {
+        if {[regexp {^\s*(?:bus|pin)\((\w+)\)\s*\{} $line -> name]} { set group $name }
+        if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
+            incr removed
+            continue
+        }
+        lappend lines $line
+        if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && ![string match clk* $group]} {
+            lappend lines "${indent}max_transition : $sram_input_slew;"
+            lappend limited $group
+        }
+    }
     if {$removed == 0} { error "$source: no 0.04 ns pin limit found" }
-    write_file $out/[file tail $source] $text
-    puts "kit: $master liberty, $removed pin limits moved to the SDC"
+    if {[llength $limited] == 0} { error "$source: no input pin found" }
+    write_file $out/[file tail $source] [join $lines \n]
+    puts "kit: $master liberty, $removed pin limits of 0.04 ns replaced, $sram_input_slew ns on [join $limited {, }]"
 }
 
 # sram lef

@@ -42,11 +42,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement; the RTL ties scan_out low"
 
-# The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
-# meets; the SDC's 1.0 ns data limit holds these pins instead.
+# The kit's SRAM views limit address and mask slew to 0.04 ns, the edge of
+# their tables. make sram-drive measures the figures below, and the flow
+# holds these and the other SRAM inputs to 0.15 ns in its copy of the views.
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met by no cell; the 1.0 ns data limit of the constraints holds them"
+reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met at the slow corner by no buffer (0.056 ns from a buf_12 beside the pin) and only by a clkinv_16 within about 25 um of the pin (0.035 to 0.039 ns); at the typical and fast corners a buf_12 beside the pin meets it (0.034 and 0.025 ns), each driver fed by a clkinv_16. The flow holds these pins to 0.15 ns, and sign-off to the 1.0 ns data limit of the constraints"
 
 # The sensor capture register is clocked ahead of the rest of its domain on
 # purpose, so that the 1.0 ns minimum input delay meets hold at the pins.
