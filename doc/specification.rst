@@ -471,11 +471,11 @@ applied at build time by a script over the installed kit, which only tightens it
 at the SRAM address and mask pins.
 
 The SRAM views limit address and mask slew to 0.04 ns, the edge of their tables, which
-at the slow corner no buffer meets and only a ``clkinv_16`` within about 25 um of the
-pin does. The flow's copy of the views holds every SRAM input but the clocks to 0.15 ns
-instead, which a ``buf_4`` within about 75 um of the pin meets at the slow corner, so
-that repair places a driver near each pin. Sign-off reads the kit's own views and holds
-the address and mask pins to the 1.0 ns data limit.
+at the slow corner no buffer meets and only a 16-fold inverter close to the pin does
+(``clkinv_16`` within about 25 um). The flow's copy of the views holds every SRAM input
+but the clocks to 0.15 ns instead, which a ``buf_4`` within about 75 um of the pin
+meets at the slow corner, so that repair places a driver near each pin. Sign-off reads
+the kit's own views and holds the address and mask pins to the 1.0 ns data limit.
 
 Modes and test
 --------------

@@ -26,10 +26,10 @@ proc write_file {path text} {
 
 # sram liberty
 # The kit limits address and mask slew to 0.04 ns, the edge of its tables,
-# which at the slow corner only a clkinv_16 within about 25 um of the pin
-# meets. Every input but the clocks is held to 0.15 ns instead, which a
-# buf_4 within about 75 um meets there, so that repair drives each pin from
-# close by.
+# which at the slow corner only a 16-fold inverter close to the pin meets.
+# Every input but the clocks is held to 0.15 ns instead, which a buf_4
+# within about 75 um meets there, so that repair drives each pin from close
+# by.
 set sram_input_slew 0.15
 foreach master $masters {
     set source $sram_dir/lib/${master}_TT_1p8V_25C.lib
