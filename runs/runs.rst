@@ -28,6 +28,12 @@ sign-off               signed                                                   
                        off
 trunk      db68e2a *   routed    +0.885  0      +0.095       0         0     2,594,808    Trunk width and
 port nets                                                                                 clearance as drawn
+SRAM       c0db5e0     routed    +0.761  0      +0.099       0         --    2,601,498    SRAM input slew
+reference
+SRAM       1dfa651     routed    +0.911  0      +0.085       0         --    2,606,944    SRAM input slew
+0.15 ns
+SRAM       1dfa651 *   routed    +0.443  0      +0.095       0         --    2,610,369    SRAM input slew
+0.10 ns
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -40,3 +46,8 @@ on give the sign-off command's setup at the slow corner and hold at the fast one
 DRC is the deck's marker count. Trunk port nets: the route stage's own figures, with
 the flow's extraction and the worst hold of both corners, and DRC the detailed
 router's count, since the sign-off command has not run on that layout.
+
+The SRAM reference and 0.15 ns rows ran only the timing checks of the sign-off command,
+and the router left no violation in them. The 0.10 ns trial is the flow of its commit
+with that limit in the kit copy, and its figures are the flow's own (setup at the slow
+corner, hold at the fast one).
