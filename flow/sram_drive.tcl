@@ -1,17 +1,7 @@
-# Transition that the strongest cells give at an SRAM input pin, at each
-# corner, for a wire from beside the pin to 200 um away. Each driver is
-# timed twice: with a sharp edge at its input (10 ps, the smallest slew of
-# the cell tables), and fed by a clkinv_16, the strongest cell, with that
-# sharp edge at its own input.
-# The wire is a lumped load of 0.17 fF/um, the median of the short SRAM
-# input nets in a routed layout at maximum RC. A wire of 200 um on met1 or
-# met2 adds under 10 ps of RC delay, which is left out.
-
 set pdk $::env(PDK_ROOT)/sky130A
 set cell_dir $pdk/libs.ref/sky130_fd_sc_hd/lib
 set sram_dir $pdk/libs.ref/sky130_sram_macros/lib
 set out build/sram_drive
-if {[info exists ::env(SRAM_DRIVE_OUT)]} { set out $::env(SRAM_DRIVE_OUT) }
 file mkdir $out
 
 set corners {
@@ -29,6 +19,10 @@ set drivers {
     inv_8 inv_12 inv_16 clkinv_16 bufinv_16
 }
 set wire_lengths {0 10 25 50 100 200}
+
+# The wire is a lumped load at the median of the short SRAM input nets of a
+# routed layout at maximum RC. Its resistance would add under 10 ps at
+# 200 um of met1 or met2, and is left out.
 set wire_cap_per_um 0.00017
 
 # libraries
@@ -60,6 +54,8 @@ if {$pin_cap eq ""} { error "sram drive: no sram input pin read" }
 puts [format "sram drive: input pin capacitance %.2f fF on every sram input" [expr {$pin_cap * 1000}]]
 
 # one driver, one wire and one address pin per case
+# Each driver is timed with a sharp edge at its input, and again behind a
+# clkinv_16, the strongest cell, which gets that edge instead.
 set netlist $out/sram_drive.v
 set channel [open $netlist w]
 puts $channel "module sram_drive (input drive_in);"
@@ -87,6 +83,7 @@ close $channel
 read_verilog $netlist
 link_design sram_drive
 
+# 10 ps, the smallest slew of the cell tables
 set_input_transition 0.01 [get_ports drive_in]
 foreach {name length} $cases {
     set_load [expr {$length * $wire_cap_per_um}] [get_nets ${name}_net]
