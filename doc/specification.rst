@@ -5,7 +5,7 @@ The block ``lamp_detector`` takes the split-pixel stream of one 1080p60 camera i
 It merges the large-photodiode (LPD) and small-photodiode (SPD) sample of each pixel
 into one 20-bit HDR value, marks the pixels that belong to flickering lamps, and
 reports each bright blob of a frame as a 64-bit descriptor. It runs at 75 MHz in
-sky130hd with about 36,000 standard cells and nine SRAM macros. The chip has two
+sky130hd with about 38,000 placed standard cells and nine SRAM macros. The chip has two
 camera inputs and holds one instance of the same layout for each.
 
 The block is hardened flat as one level. A partition would cut the labeler's
@@ -517,8 +517,15 @@ the count is still off, the planned size is corrected, and nothing is padded or 
 
 At 128 the first synthesis placed about 43,800 cells. The capacity moves about 3,300
 cells from one end of the range to the other, not the 850 first estimated. The
-capacity is therefore set to 96, the end of the range nearest 36,000 cells, which
-leaves an estimated 40,500 placed cells.
+capacity is therefore set to 96, the end of the range nearest 36,000 cells.
+
+At 96, synthesis gives 34,917 cells after the scan-flop swap. Placement adds about
+3,000: buffers for the transition and capacitance limits at the slow corner, the
+0.15 ns limit at the SRAM inputs and the scan enable's tree. The planned size is
+therefore corrected to about 38,000 placed cells. The clock trees, hold buffers and
+antenna diodes bring the routed layout to about 40,000. Sign-off's size bar is set
+apart from this figure, at 1.5 times the locked 72,000, so that synthesis settings
+alone cannot trip it.
 
 Floorplan
 ---------

@@ -28,6 +28,9 @@ sign-off               signed                                                   
                        off
 trunk      db68e2a *   routed    +0.885  0      +0.095       0         0     2,594,808    Trunk width and
 port nets                                                                                 clearance as drawn
+placer     e99a7dd *   routed    +0.829  0      +0.106       0         0     --           Sizing
+repair                                                                                    
+off                                                                                       
 SRAM       c0db5e0     routed    +0.761  0      +0.099       0         --    2,601,498    SRAM input slew
 reference
 SRAM       1dfa651     routed    +0.911  0      +0.085       0         --    2,606,944    SRAM input slew
@@ -46,6 +49,12 @@ on give the sign-off command's setup at the slow corner and hold at the fast one
 DRC is the deck's marker count. Trunk port nets: the route stage's own figures, with
 the flow's extraction and the worst hold of both corners, and DRC the detailed
 router's count, since the sign-off command has not run on that layout.
+
+Placer repair off: the flow of that commit, whose three changes to placement and the
+tree stage the sizing record describes, with the route stage's own figures (setup at
+the slow corner, hold at the worst of both) and DRC the detailed router's count. The
+SRAM reference row is the same flow with the scan input buffers and the SRAM leaves
+on register branches.
 
 The SRAM reference and 0.15 ns rows ran only the timing checks of the sign-off command,
 and the router left no violation in them. The 0.10 ns trial is the flow of its commit
