@@ -104,10 +104,12 @@ The SRAM input limit of 0.15 ns adds about 340 more at the SRAM pins.
 
 Hold buffers. Most sit on one transfer: the tracker's lamp set is copied bit for bit
 into the lamp marker's boxes, 1,280 flops behind one clock gate to 1,312 behind
-another, with no logic between. The box gate hangs one buffer deeper in the tree
-than the set gate, so the boxes are clocked up to 0.18 ns later at the fast corner,
-and with the derates and the 0.1 ns hold margin most bits need a buffer (920 of 1,555
-in 1dbb4ce, 34 in c0db5e0). The count follows the tree builder's balance between
+another, with no logic between. Below their common buffer each side has about 0.64 ns
+of clock path at the fast corner, so the early and late derates alone take about
+0.09 ns of the copy's hold slack, and a flop's clock-to-output of about 0.23 ns leaves
+little over the 0.1 ns margin. In 1dbb4ce the box gate also hangs one buffer deeper
+in the tree than the set gate, and 920 of the 1,555 hold buffers sit on this copy,
+against 34 in c0db5e0. The count follows the tree builder's balance between the two
 gated branches, which the flow does not control: the builder ignores latencies set on
 pins, and a trial with ``-max_skew 0.1`` on the upper tree left the skew at 239 ps and
 added 282 hold buffers. This class is not fixed.
