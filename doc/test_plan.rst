@@ -68,9 +68,10 @@ scan-sim             eight chains shifted at 25 MHz, each pattern seen at    a c
                      make signoff
 xcheck               RTL from unknown flops and SRAMs; no unknown control    a valid flop without reset
                      output after both resets
-floorplan check      utilization, keep-out, pin sides, macro rows,           a doctored DEF
-                     orientation and gaps, chains and their clocks,
-                     routing layers, on the placed DEF in CI and the final
+floorplan check      utilization, keep-out, pin sides, macro rows,           a doctored DEF; a copy of
+                     orientation and gaps, chains and their clocks, the      the final layout with one
+                     chains of one clock within one flop of each other,      flop moved from chain 0 to
+                     routing layers, on the placed DEF in CI and the final   chain 1
                      one under make signoff (layout-check)
 constraint check     every query matches, no unconstrained endpoint, legal   a doctored database
                      macros, every cell supplied, in both modes
@@ -84,9 +85,13 @@ trunk-report         layers, rule, load and slow-corner slew of each clock   cop
                      and the clearance to every shape of another net, each   the rule's met4 width at
                      at least twice the layer's minimum                      0.30 um, a signal wire
                                                                              0.30 um beside the rise
-clock-report         insertion and skew of each clock, each SRAM clock pin   a copy of the database
-                     on a leaf net shared with registers, capture register   with a delay cell on one
-                     insertion at the slow corner                            capture flop's clock
+clock-report         insertion and skew of each clock, each SRAM clock pin   copies of the database: a
+                     on a leaf net shared with registers, capture register   delay cell on one capture
+                     insertion at the slow corner                            flop's clock, one SRAM
+                                                                             clock pin behind two
+                                                                             buffers of its own
+cell census          each stage's cells by the step that added them, every   a copy with one cell
+                     name in one class                                       renamed (run once)
 latency-check        each pair sent within 10 cycles of its FIFO take while  twelve output credits
                      pix_ready stays high, over 30,720 pairs with stalls of
                      1 to 8 cycles
@@ -129,9 +134,9 @@ These are not tested by any run:
 
 The project scripts have these limits:
 
-* The clock report's rule that each SRAM clock pin shares a buffer with register
-  leaves has not been seen to fail. Its broken database exercises the capture
-  register's insertion only.
+* The cell census classes cells by the names that each step of the flow gives them.
+  A step that named its cells like another would be counted with it. Its failure on
+  an unknown name was seen once by hand and has no make target.
 * The latency check times a pair's FIFO take by an internal signal, so it runs on the
   RTL and not on a netlist. Eleven credits still pass it (worst 10 cycles), so its
   broken input has twelve.
