@@ -639,7 +639,9 @@ def case_codes():
     # it in row 34, although the hook's record holds the blob's left and right edges,
     # top row, peak and most of its area. A bar takes the third label in row 35 and
     # absorbs three older teeth, two columns apart, so that their folds are in flight
-    # together. The last tooth holds the top row, right edge and peak of them all.
+    # together. The last tooth, folded from the third slot, holds the top row, both
+    # edges and the peak of them all. Its arm reaches left of the bar in the top row,
+    # one column clear of the second hook.
     hooks_top = 30
     scene.pattern(0, hooks_top, ["#.#.#.#", "#######"], 20000)
     for hook_x, level in ((9, 45000), (16, 52000)):
@@ -650,9 +652,11 @@ def case_codes():
     teeth = (25, 27, 29)
     for tooth_x, height, level in zip(teeth, (3, 3, 5), (50000, 55000, 60000)):
         scene.blob(tooth_x, hooks_top + 5 - height, 1, height, level)
-    bar_x = 22
+    bar_x = 23
     bar_length = teeth[-1] - bar_x
     scene.blob(bar_x, hooks_top + 5, bar_length, 1, 20000)
+    arm_x = bar_x - 1
+    scene.blob(arm_x, hooks_top, teeth[-1] - arm_x, 1, 20000)
     stream.frame(scene)
 
     def check(result):
@@ -667,9 +671,9 @@ def case_codes():
         ]
         root, absorbed = swept[-1].root, swept[-1].absorbed
         expect(all(fold.absorbed.label > fold.root.label for fold in swept), "codes: a tooth label is not the larger")
-        expect(absorbed.y_min < root.y_min and absorbed.x_max > root.x_max + 1 and absorbed.peak > root.peak,
-               "codes: last tooth")
-        sweep = (bar_x, absorbed.x_max, absorbed.y_min, hooks_top + 5, absorbed.peak,
+        expect(absorbed.y_min < root.y_min and absorbed.x_max > root.x_max + 1 and absorbed.peak > root.peak
+               and absorbed.x_min < root.x_min, "codes: last tooth")
+        sweep = (absorbed.x_min, absorbed.x_max, absorbed.y_min, hooks_top + 5, absorbed.peak,
                  model.area_code(bar_length + sum(fold.absorbed.area for fold in swept)))
         expect(sweep in records, f"codes: swept record {sweep} not among {records}")
         for fold in hooks:
