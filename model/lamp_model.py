@@ -549,6 +549,7 @@ class FrameCapture:
     lines: list = field(default_factory=lambda: [SensorLine()])
     last_beat: int = 0
     lines_ended: int = 0
+    overflow: bool = False
 
     def add(self, beat, index):
         line = self.lines[-1]
@@ -597,9 +598,10 @@ class Result:
 
 
 class LampDetector:
-    def __init__(self, overflow_frames=(), tracking_frames=()):
+    def __init__(self, overflow_frames=(), tracking_frames=(), dropped_beats=()):
         self.overflow_frames = set(overflow_frames)
         self.tracking_frames = set(tracking_frames)
+        self.dropped_beats = set(dropped_beats)
         self.tracker = Tracker()
         self.frame_count = 0
         self.pairs = []
@@ -612,6 +614,9 @@ class LampDetector:
         active = Config()
         synchronized = False
         capture = None
+        held_frame_start = False
+        held_line_start = False
+        overflow_mark = False
 
         for index, beat in enumerate(beats):
             if beat.config:
@@ -624,6 +629,20 @@ class LampDetector:
                 synchronized = True
             if not synchronized:
                 continue
+
+            # a dropped beat leaves its start flags and the overflow mark to the next beat written
+            if index in self.dropped_beats:
+                if beat.frame_end or beat.line_end:
+                    raise ModelError(f"beat {index}: the model does not follow dropped end flags")
+                held_frame_start |= beat.frame_start
+                held_line_start |= beat.line_start
+                overflow_mark = True
+                continue
+            entry_overflow = overflow_mark
+            if held_frame_start or held_line_start:
+                beat = replace(beat, frame_start=beat.frame_start or held_frame_start,
+                               line_start=beat.line_start or held_line_start)
+            held_frame_start = held_line_start = overflow_mark = False
 
             # core side
             if beat.frame_start:
@@ -638,6 +657,7 @@ class LampDetector:
                 capture = FrameCapture(replace(active), boxes, index)
             if capture is None:
                 continue
+            capture.overflow |= entry_overflow
             capture.add(beat, index)
             if beat.frame_end or capture.lines_ended == capture.config.height + 1:
                 self.close(capture, closed_inside=True)
@@ -655,7 +675,7 @@ class LampDetector:
 
         lines = [line for line in capture.lines if line.beats]
         lengths = [min(4 * len(line.beats), width) for line in lines]
-        if index in self.overflow_frames:
+        if index in self.overflow_frames or capture.overflow:
             reasons.append("overflow")
         if not closed_inside:
             reasons.append("restart")
@@ -667,9 +687,10 @@ class LampDetector:
             self.drop_previous(index)
             reasons.append("tracking")
 
-        # a short line leaves old data in the row memories
+        # A short line leaves old data in the row memories. Line 0 only gives LPD
+        # samples, and those that it lacks count as 0.
         for number, length in enumerate(lengths[:-1]):
-            if length < width:
+            if length < width and number > 0:
                 raise ModelError(
                     f"frame {index}: sensor line {number} is short but not the last line"
                 )
@@ -684,6 +705,7 @@ class LampDetector:
         for row in range(output_lines):
             length = lengths[row + 1]
             lpd = np.concatenate([beat.lpd for beat in lines[row].beats])[:length]
+            lpd = np.pad(lpd, (0, length - len(lpd)))
             spd = np.concatenate([beat.spd for beat in lines[row + 1].beats])[:length]
             values, sat, pul = merge_pixels(lpd, spd, config)
             merged[row, :length] = values
@@ -753,8 +775,10 @@ class LampDetector:
             frame_summary(index, len(blobs), labeling.unlabeled, lamps, unmarked, 0, overflow, broken)
         )
 
-        delivered = 0 if overflow else len(pairs)
-        if not overflow:
+        # the pixels of a frame that the testbench overflows at will are not known
+        listed = index not in self.overflow_frames
+        delivered = len(pairs) if listed else 0
+        if listed:
             self.pairs.extend(int(word) for word in pairs)
         self.last_descriptors = len(self.descriptors)
         self.descriptors.extend(descriptors)
@@ -795,13 +819,13 @@ class LampDetector:
         previous.dropped = blobs
 
 
-def run_model(beats, overflow_frames=(), tracking_frames=()):
-    return LampDetector(overflow_frames, tracking_frames).run(beats)
+def run_model(beats, overflow_frames=(), tracking_frames=(), dropped_beats=()):
+    return LampDetector(overflow_frames, tracking_frames, dropped_beats).run(beats)
 
 
 # case directory
 
-def info_text(name, result, overflow_frames=(), tracking_frames=()):
+def info_text(name, result, overflow_frames=(), tracking_frames=(), dropped_beats=()):
     frames = result.frames
     lines = [
         f"case {name}",
@@ -817,6 +841,8 @@ def info_text(name, result, overflow_frames=(), tracking_frames=()):
         lines.append(f"overflow_frame {frame}")
     for frame in sorted(tracking_frames):
         lines.append(f"tracking_frame {frame}")
+    for beat in sorted(dropped_beats):
+        lines.append(f"dropped_beat {beat}")
     for frame in frames:
         lines.append(f"frame_size {frame.index} {frame.width} {frame.height}")
         lines.append(f"frame_pairs {frame.index} {frame.pairs}")
@@ -839,14 +865,14 @@ def read_info(path):
     return info
 
 
-def case_files(name, beats, overflow_frames=(), result=None, tracking_frames=()):
+def case_files(name, beats, overflow_frames=(), result=None, tracking_frames=(), dropped_beats=()):
     if result is None:
-        result = run_model(beats, overflow_frames, tracking_frames)
+        result = run_model(beats, overflow_frames, tracking_frames, dropped_beats)
     files = {
         "stim.hex": format_hex([beat.encode() for beat in beats], STIM_BITS),
         "pix.hex": format_hex(result.pairs, PIX_BITS),
         "desc.hex": format_hex(result.descriptors, DESC_BITS),
-        "info.txt": info_text(name, result, overflow_frames, tracking_frames),
+        "info.txt": info_text(name, result, overflow_frames, tracking_frames, dropped_beats),
     }
     return files, result
 
@@ -872,6 +898,8 @@ def main(argv=None):
                         help="frame that the testbench overflows (repeatable)")
     parser.add_argument("--tracking-frame", type=int, action="append", default=[],
                         help="frame that closes while the previous frame is tracked (repeatable)")
+    parser.add_argument("--dropped-beat", type=int, action="append", default=[],
+                        help="beat that the testbench makes the input FIFO drop (repeatable)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the case directory instead of writing them")
     args = parser.parse_args(argv)
@@ -879,13 +907,15 @@ def main(argv=None):
     directory = Path(args.case)
     overflow = list(args.overflow_frame)
     tracking = list(args.tracking_frame)
+    dropped = list(args.dropped_beat)
     if args.check and (directory / "info.txt").is_file():
         info = read_info(directory / "info.txt")
         overflow = overflow or [int(value) for value in info.get("overflow_frame", [])]
         tracking = tracking or [int(value) for value in info.get("tracking_frame", [])]
+        dropped = dropped or [int(value) for value in info.get("dropped_beat", [])]
     try:
         beats = read_stimulus(directory / "stim.hex")
-        files, result = case_files(directory.name, beats, overflow, tracking_frames=tracking)
+        files, result = case_files(directory.name, beats, overflow, tracking_frames=tracking, dropped_beats=dropped)
     except (ModelError, OSError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1

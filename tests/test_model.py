@@ -366,6 +366,39 @@ def test_stream_frame_closed_during_tracking():
     expect_error(ModelError, model.run_model, broken_first, (), (1,))
 
 
+def test_stream_dropped_frame_start():
+    # The testbench drops the start beat of the second frame, after a write of the
+    # black levels. The write still applies, and the frame opens with the next beat.
+    config = Config(width=16, height=4)
+    setup = [model.config_beat(model.FRAME_WIDTH, 16), model.config_beat(model.FRAME_HEIGHT, 4)]
+    second = frame_beats(config, 5)
+    for number, beat in enumerate(second[:4]):
+        beat.lpd = (1000 + 100 * number,) * 4
+    beats = setup + frame_beats(config, 5) + [model.config_beat(model.BLACK_LEVEL, 200 | 64 << 12)] + second
+    dropped = len(setup) + 20 + 1
+    kept = model.run_model(beats)
+    result = model.run_model(beats, dropped_beats=(dropped,))
+    assert [frame.reasons for frame in result.frames] == [[], ["overflow", "line length"]]
+    summary = [word for word in result.descriptors if word >> 63][1]
+    assert summary >> 6 & 1 and summary >> 5 & 1
+    assert result.frames[1].pairs == 4 * 8 and len(result.pairs) == len(kept.pairs)
+
+    # line 0 lost its first beat: its LPD moves left by four pixels, the last four count
+    # as 0, and t = LPD - 200 shows the new black level
+    line0 = result.pairs[32:40]
+    assert line0[0] >> 45 & 1 and line0[0] >> 43 & 1
+    assert [word & 0xFFFFF for word in line0] == [900, 900, 1000, 1000, 1100, 1100, 0, 0]
+    assert [word & 0xFFFFF for word in kept.pairs[32:40]] == [800, 800, 900, 900, 1000, 1000, 1100, 1100]
+    assert result.pairs[40:] == kept.pairs[40:]
+
+    # the mark of a drop inside line 0 goes to the open frame
+    inside = model.run_model(beats, dropped_beats=(dropped + 2,))
+    assert [frame.reasons for frame in inside.frames] == [[], ["overflow", "line length"]]
+
+    # end flags of a dropped beat are not followed by the model
+    expect_error(ModelError, model.run_model, beats, (), (), (dropped + 3,))
+
+
 def test_stream_rejects_undefined_input():
     config = Config(width=16, height=4)
     setup = [model.config_beat(model.FRAME_WIDTH, 16), model.config_beat(model.FRAME_HEIGHT, 4)]
