@@ -160,7 +160,8 @@ module lamp_detector_tb;
 
   // sensor side as the bench sees it
   longint sns_ticks;
-  longint window_tick;
+  longint window_ticks [$];
+  int window_lengths [$];
   int window_request;
   int core_edges_since_release;
   int sensor_lines_started;
@@ -221,6 +222,15 @@ module lamp_detector_tb;
   int backlog_frame;
   int drain_pairs;
   int backlogs_drained;
+
+  // frame start behind a full FIFO
+  int drop_beat_index;
+  int drop_junk_index;
+  int drop_frame;
+  realtime drop_junk_time;
+  int drop_stuck_pairs;
+  bit drop_ready_low;
+  realtime last_pix_high_time;
 
   // output side
   int out_frame;
@@ -496,8 +506,9 @@ module lamp_detector_tb;
                            logic [47:0] lpd, logic [47:0] spd);
     @(negedge sns_clk);
     sns_ticks++;
-    if (sns_ticks == window_tick) begin
-      window_request = 100;
+    if (window_ticks.size() > 0 && sns_ticks == window_ticks[0]) begin
+      window_request = window_lengths.pop_front();
+      void'(window_ticks.pop_front());
     end
     sns_valid = valid;
     sns_config = configuration;
@@ -1001,6 +1012,9 @@ module lamp_detector_tb;
     if (out_frame >= 0 && out_frame < FRAMES_MAX) begin
       last_pix_cycle[out_frame] = core_cycle;
     end
+    if (drop_frame > 0 && out_frame == drop_frame - 1) begin
+      drop_stuck_pairs++;
+    end
     if (pixel_check == CHECK_FILE) begin
       check_file_pixel(seen);
     end else if (pixel_check == CHECK_GENERATED) begin
@@ -1224,6 +1238,9 @@ module lamp_detector_tb;
   // port monitor
   always @(posedge core_clk) begin
     core_cycle++;
+    if (pix_ready === 1'b1) begin
+      last_pix_high_time = $realtime;
+    end
     if (!core_rst_n) begin
       core_edges_since_release = 0;
     end else if (core_edges_since_release < 1000) begin
@@ -1451,6 +1468,13 @@ module lamp_detector_tb;
         end
       end
       sns_cycle(1'b1, word[103], word[102], word[101], word[100], word[99], word[95:48], word[47:0]);
+      if (i == drop_junk_index) begin
+        drop_junk_time = next_sns_edge();
+      end
+      if (i == drop_beat_index) begin
+        drop_frame = play_frame;
+        drop_ready_low = last_pix_high_time < drop_junk_time;
+      end
       if (word[103]) begin
         if (sns_rst_n && !sns_reset_busy) begin
           shadow_settings = write_register(shadow_settings, int'(word[55:48]), int'(word[23:0]));
@@ -1619,10 +1643,55 @@ module lamp_detector_tb;
     sns_idle(20);
     trigger_kind = TRIGGER_OVERFLOW_LINE;
     last_beat = last_beat_of_frame(1);
-    window_tick = sns_ticks + stim_cycles(last_beat) - 50;
+    window_ticks.push_back(sns_ticks + stim_cycles(last_beat) - 50);
+    window_lengths.push_back(100);
+
+    // from the last eight beats of the frame before the junk to three cycles after the next start beat
+    drop_junk_index = first_junk_beat();
+    drop_beat_index = next_start_beat(drop_junk_index);
+    if (drop_junk_index < 0 || drop_beat_index < 0) begin
+      report_error("bench: the case has no frame start behind junk beats");
+      finish_run();
+    end
+    window_ticks.push_back(sns_ticks + stim_cycles(drop_junk_index - 8));
+    window_lengths.push_back(int'((stim_cycles(drop_beat_index) - stim_cycles(drop_junk_index - 8) + 3)
+                                  * SNS_PERIOD / core_period) + 1);
     play_stim(1 << 30);
     wait_outputs(1'b1, desc_file_frames - 1, 300000);
+    judge_dropped_start();
   endtask
+
+  // a pixel beat without flags right after a frame end
+  function automatic int first_junk_beat();
+    for (int i = 1; i < stim_count; i++) begin
+      if (!stim[i][103] && stim[i][102:99] == 4'd0 && !stim[i - 1][103] && stim[i - 1][101]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int next_start_beat(int after);
+    for (int i = after + 1; after >= 0 && i < stim_count; i++) begin
+      if (!stim[i][103] && stim[i][102]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // More pairs of the frame before came after the start beat than the ten that the pixel output holds, so
+  // one of its entries still stood at the FIFO head and every beat written since had stayed behind it.
+  // With pix_ready low throughout, the junk beats filled the FIFO, and the start beat met it full.
+  function automatic void judge_dropped_start();
+    if (!drop_ready_low || drop_stuck_pairs <= 10) begin
+      report_error($sformatf("frame %0d's start beat met no full FIFO: %0d pairs of frame %0d after it, %s %0d",
+                             drop_frame, drop_stuck_pairs, drop_frame - 1, "pix_ready low", drop_ready_low));
+      return;
+    end
+    $display("frame %0d's start beat met a full FIFO: %0d pairs of frame %0d were still to come", drop_frame,
+             drop_stuck_pairs, drop_frame - 1);
+  endfunction
 
   task automatic run_drops();
     int survivors;
@@ -1789,8 +1858,13 @@ module lamp_detector_tb;
     core_cycle = 0;
     checking = 1'b0;
     sns_ticks = 0;
-    window_tick = -1;
     window_request = 0;
+    drop_beat_index = -1;
+    drop_junk_index = -1;
+    drop_frame = -1;
+    drop_junk_time = 0.0;
+    drop_stuck_pairs = 0;
+    drop_ready_low = 1'b0;
     sensor_lines_started = 0;
     core_reset_busy = 1'b0;
     sns_reset_busy = 1'b0;
@@ -1816,6 +1890,7 @@ module lamp_detector_tb;
     backlog_frame = -1;
     drain_pairs = 0;
     backlogs_drained = 0;
+    last_pix_high_time = 0.0;
     measure_done = 1'b0;
     measure_pairs = 0;
     last_pix_low_cycle = -100000;

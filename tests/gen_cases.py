@@ -282,6 +282,11 @@ class Stream:
                 ))
         self.spans.append(Span(first, len(self.beats) - 1, follows, during_tracking))
 
+    def junk(self, count):
+        # pixel beats without flags outside any frame, which the core discards
+        for values in self.noise.integers(0, 4096, (count, 8)).tolist():
+            self.beats.append(model.Beat(lpd=tuple(values[:4]), spd=tuple(values[4:])))
+
     def tracking_frames(self):
         return tuple(index for index, span in enumerate(self.spans) if span.during_tracking)
 
@@ -326,6 +331,7 @@ class Case:
     stream: Stream
     overflow_frames: tuple = ()
     check: object = None
+    dropped_beats: tuple = ()
 
 
 def summaries(result):
@@ -994,13 +1000,32 @@ def case_overflow():
         scene.blob(31, 14, 1, 2, 40000)
         stream.frame(scene)
 
+    # The testbench holds pix_ready low from the last beats of frame 3, so that its tail
+    # waits in the FIFO and the junk behind it fills the FIFO. Frame 4's start beat is
+    # then dropped, after a write that changes the black levels. Its start flags go with
+    # the next beat, which comes once the FIFO has drained, and so does the overflow mark.
+    stream.junk(24)
+    stream.configure(black_lpd=90, black_spd=70)
+    scene = stream.scene()
+    scene.blob(4, 3, 3, 2, 40000)
+    scene.blob(12, 0, 2, 2, 40000)
+    scene.blob(31, 14, 1, 2, 40000)
+    stream.frame(scene, follows=True, gaps=lambda line, beat: 3500 if (line, beat) == (0, 1) else 0)
+    dropped = stream.spans[-1].first
+
     def check(result):
         table = summaries(result)
         expect(table[1]["overflow"] and table[1]["broken"], "overflow: frame 1 not marked")
         expect(result.frames[1].pairs == 0, "overflow: frame 1 pairs listed")
         expect(not table[2]["broken"] and not table[3]["broken"], "overflow: later frames broken")
+        last = result.frames[4]
+        expect(table[4]["overflow"] and last.reasons == ["overflow", "line length"],
+               f"overflow: frame 4 reasons {last.reasons}")
+        # the four LPD samples that line 0 lacks count as 0, so the last binned pixel of row 0 is a pulse
+        expect(last.pairs == 32 * 32 and table[4]["live"] == 4, "overflow: frame 4 pairs or blobs")
+        expect(result.beats - 1 - result.frames[3].last_beat > 24, "overflow: junk after frame 3")
 
-    return Case(stream, overflow_frames=(1,), check=check)
+    return Case(stream, overflow_frames=(1,), check=check, dropped_beats=(dropped,))
 
 
 CASES = {
@@ -1021,13 +1046,14 @@ def build(name):
     case = CASES[name]()
     stream = case.stream
     tracking_frames = stream.tracking_frames()
-    result = model.run_model(stream.beats, case.overflow_frames, tracking_frames)
+    result = model.run_model(stream.beats, case.overflow_frames, tracking_frames, case.dropped_beats)
     stream.set_blanks(result)
     if len(stream.beats) > BEAT_LIMIT:
         raise ValueError(f"{name}: {len(stream.beats)} beats, over {BEAT_LIMIT}")
     if case.check:
         case.check(result)
-    files, _ = model.case_files(name, stream.beats, case.overflow_frames, result, tracking_frames)
+    files, _ = model.case_files(name, stream.beats, case.overflow_frames, result, tracking_frames,
+                                case.dropped_beats)
     return files, result
 
 
