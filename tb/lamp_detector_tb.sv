@@ -40,6 +40,9 @@ module lamp_detector_tb;
   localparam int TRIGGER_EVERY_LINE = 2;
   localparam int TRIGGER_OVERFLOW_LINE = 3;
 
+  // a sensor reset behind a dropped frame end
+  localparam int HELD_STALL = 140;
+
   logic        core_clk;
   logic        sns_clk;
   logic        core_rst_n;
@@ -186,6 +189,9 @@ module lamp_detector_tb;
     bit tracks_known;
     int keep_pairs;
     int backlog_line;
+    int seen_pairs;
+    realtime start_time;
+    realtime summary_time;
   } frame_t;
 
   frame_t frames [0:FRAMES_MAX-1];
@@ -231,6 +237,11 @@ module lamp_detector_tb;
   int drop_stuck_pairs;
   bit drop_ready_low;
   realtime last_pix_high_time;
+
+  // sensor reset with held flags
+  int held_frame;
+  realtime held_end_time;
+  bit held_ready_low;
 
   // output side
   int out_frame;
@@ -574,6 +585,9 @@ module lamp_detector_tb;
     frames[f].tracks_known = 1'b1;
     frames[f].keep_pairs = 0;
     frames[f].backlog_line = -1;
+    frames[f].seen_pairs = -1;
+    frames[f].start_time = 0.0;
+    frames[f].summary_time = 0.0;
     if (kind == PATTERN && (width != layout_width || height != layout_height)) begin
       build_layout(f);
     end
@@ -602,6 +616,7 @@ module lamp_detector_tb;
                   beat == 0, beat == beats - 1, lpd, spd);
         if (line == 0 && beat == 0) begin
           frames[f].settings = active_settings;
+          frames[f].start_time = next_sns_edge();
           if (core_reset_busy || sns_reset_busy || !core_rst_n || !sns_rst_n
               || next_sns_edge() < core_release_time + 8 * SNS_PERIOD) begin
             frames[f].affected = 1'b1;
@@ -876,6 +891,7 @@ module lamp_detector_tb;
   endfunction
 
   function automatic void close_generated_frame(int f, int seen);
+    frames[f].seen_pairs = seen;
     if (seen < frame_pairs(f) && !frames[f].affected) begin
       report_error($sformatf("frame %0d ended after %0d of %0d pairs", f, seen, frame_pairs(f)));
     end
@@ -1181,6 +1197,7 @@ module lamp_detector_tb;
     if (epoch_blobs != live) begin
       report_error($sformatf("frame %0d: %0d blob descriptors before its summary, %0d expected", f, epoch_blobs, live));
     end
+    frames[f].summary_time = $realtime;
     epoch_summaries++;
     epoch_blobs = 0;
   endfunction
@@ -1763,6 +1780,82 @@ module lamp_detector_tb;
     send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
   endtask
 
+  // A full FIFO drops the end of the last line, so that its line end, the frame end and the overflow mark
+  // are held, and a sensor reset comes before pix_ready lets the FIFO drain. None of them may reach the
+  // frame in flight, which must stay open until the next frame start, or the next frame.
+  task automatic held_flags_round(settings_t identity);
+    settings_t wide;
+    int f;
+    int beats;
+    logic [47:0] lpd;
+    logic [47:0] spd;
+    wide = identity;
+    wide.width = 64;
+    sns_idle(RESET_BLANK);
+    if (!same_settings(shadow_settings, wide)) begin
+      write_settings(wide);
+      sns_idle(20);
+    end
+    f = new_frame(NUMBERED, 0, wide.width, wide.height);
+    held_frame = f;
+    beats = wide.width / 4;
+    for (int line = 0; line <= wide.height; line++) begin
+      for (int beat = 0; beat < beats; beat++) begin
+        for (int p = 0; p < 4; p++) begin
+          lpd[12*p +: 12] = 12'(sensor_lpd(f, line, 4 * beat + p));
+          spd[12*p +: 12] = 12'(sensor_spd(f, line, 4 * beat + p));
+        end
+        if (line == wide.height - 1 && beat == 0) begin
+          pix_plan.push_back(HELD_STALL);
+        end
+        sns_cycle(1'b1, 1'b0, line == 0 && beat == 0, line == wide.height && beat == beats - 1, beat == 0,
+                  beat == beats - 1, lpd, spd);
+        if (line == 0 && beat == 0) begin
+          frames[f].settings = active_settings;
+          frames[f].start_time = next_sns_edge();
+          frames_sent = f + 1;
+        end
+        remember_beat(f, line, beat);
+        if (line == wide.height && beat == beats - 1) begin
+          held_end_time = next_sns_edge();
+          fork
+            pulse_reset(1'b0, 5.3 + 2.0 * SNS_PERIOD, 14.0);
+            watch_held_reset();
+          join_none
+        end
+      end
+      sns_idle(8);
+    end
+    beats_numbered += beats * (wide.height + 1);
+  endtask
+
+  task automatic watch_held_reset();
+    wait (sns_reset_busy);
+    // the drops leave fewer pairs in the FIFO than the beats before the reset
+    frames[held_frame].keep_pairs = 0;
+    #(3 * SNS_PERIOD);
+    held_ready_low = last_pix_high_time < held_end_time;
+  endtask
+
+  // The frame end was dropped if its pairs never came, and it was still held at the reset if pix_ready
+  // stayed low from its drop until the sensor side had seen the reset, so that the full FIFO never
+  // gave it room.
+  function automatic void judge_held_flags();
+    int delivered;
+    delivered = (held_frame >= 0) ? frames[held_frame].seen_pairs : -1;
+    if (delivered < 0 || !held_ready_low || delivered >= frame_pairs(held_frame)) begin
+      report_error($sformatf("the sensor reset met no held frame end: %0d of %0d pairs delivered, pix_ready low %0d",
+                             delivered, frame_pairs(held_frame), held_ready_low));
+      return;
+    end
+    if (frames[held_frame].summary_time <= frames[held_frame + 1].start_time) begin
+      report_error($sformatf("frame %0d closed at %0.1f ns, before the next frame start at %0.1f ns", held_frame,
+                             frames[held_frame].summary_time, frames[held_frame + 1].start_time));
+    end
+    $display("1 sensor reset met a held frame end and overflow mark, after %0d of the frame's %0d pairs",
+             delivered, frame_pairs(held_frame));
+  endfunction
+
   task automatic run_resets();
     settings_t identity;
     settings_t wide;
@@ -1807,6 +1900,7 @@ module lamp_detector_tb;
     wide.width = 1920;
     reset_round(identity, identity, 1'b0, 14.0, 1'b0, 9.1, 7);
     reset_round(identity, wide, 1'b0, 30.0, 1'b0, 17.9, 14);
+    held_flags_round(identity);
 
     // a lamp set does not outlive a core reset
     flashing = reset_settings();
@@ -1821,6 +1915,7 @@ module lamp_detector_tb;
     end
     sns_idle(RESET_BLANK);
     wait_outputs(1'b0, 0, 100000);
+    judge_held_flags();
     if (backlogs_drained != rounds) begin
       report_error($sformatf("%0d backlogs drained, %0d expected", backlogs_drained, rounds));
     end
@@ -1890,6 +1985,9 @@ module lamp_detector_tb;
     backlog_frame = -1;
     drain_pairs = 0;
     backlogs_drained = 0;
+    held_frame = -1;
+    held_end_time = 0.0;
+    held_ready_low = 1'b0;
     last_pix_high_time = 0.0;
     measure_done = 1'b0;
     measure_pairs = 0;
