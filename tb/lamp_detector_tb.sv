@@ -40,8 +40,20 @@ module lamp_detector_tb;
   localparam int TRIGGER_EVERY_LINE = 2;
   localparam int TRIGGER_OVERFLOW_LINE = 3;
 
+  localparam int SET_UNKNOWN = 0;
+  localparam int SET_OLD = 1;
+  localparam int SET_NEW = 2;
+
   // a sensor reset behind a dropped frame end
   localparam int HELD_STALL = 140;
+
+  // lamp set sweep around the end of tracking
+  // Trial k releases the tracked frame's tail SWEEP_FIRST + k cycles before the next start beat. On the
+  // RTL as it stands the fourth trial opens the next frame in the cycle in which tracking finishes. The
+  // verdict needs only that the window holds the switch from the old set to the new one.
+  localparam int SWEEP_TRIALS = 6;
+  localparam int SWEEP_FIRST = 111;
+  localparam int SWEEP_GAP = 400;
 
   logic        core_clk;
   logic        sns_clk;
@@ -190,6 +202,13 @@ module lamp_detector_tb;
     int keep_pairs;
     int backlog_line;
     int seen_pairs;
+    int box_x;
+    int marked_x;
+    int other_x;
+    bit sweep;
+    int lamp_set;
+    longint last_pair_cycle;
+    longint summary_cycle;
     realtime start_time;
     realtime summary_time;
   } frame_t;
@@ -242,6 +261,13 @@ module lamp_detector_tb;
   int held_frame;
   realtime held_end_time;
   bit held_ready_low;
+
+  // lamp set sweep
+  bit sweep_hold;
+  longint sweep_release;
+  int sweep_first_frame;
+  longint core_edge_ps;
+  longint core_step_ps;
 
   // output side
   int out_frame;
@@ -416,8 +442,8 @@ module lamp_detector_tb;
   endfunction
 
   // one blob that alternates between two peaks two code steps apart, so that its track turns into a lamp
-  function automatic bit in_flashing_box(int x, int y);
-    return x >= 8 && x <= 11 && y >= 2 && y <= 5;
+  function automatic bit in_lamp_box(int box_x, int x, int y);
+    return box_x >= 0 && x >= box_x && x <= box_x + 3 && y >= 2 && y <= 5;
   endfunction
 
   function automatic bit flashing_bright(int f);
@@ -429,7 +455,7 @@ module lamp_detector_tb;
       return numbered_lpd(f, line, column);
     end
     if (frames[f].kind == FLASHING) begin
-      if (in_flashing_box(column >> 1, line >> 1)) begin
+      if (in_lamp_box(frames[f].box_x, column >> 1, line >> 1)) begin
         return flashing_bright(f) ? 4000 : 4032;
       end
       return 64 + noise(f, line, column);
@@ -449,7 +475,7 @@ module lamp_detector_tb;
       return 64;
     end
     if (frames[f].kind == FLASHING) begin
-      if (in_flashing_box(column >> 1, (line - 1) >> 1)) begin
+      if (in_lamp_box(frames[f].box_x, column >> 1, (line - 1) >> 1)) begin
         return flashing_bright(f) ? 64 + 1500 : 64 + 625;
       end
       return 64 + (noise(f, line - 1, column) >> 4);
@@ -466,6 +492,11 @@ module lamp_detector_tb;
   endfunction
 
   function automatic logic [47:0] generated_pair(int f, int line, int pair);
+    return marked_pair(f, line, pair, frames[f].marked_x);
+  endfunction
+
+  // a pair with the lamp bits of the box at column marked_x, or of none for -1
+  function automatic logic [47:0] marked_pair(int f, int line, int pair, int marked_x);
     int left;
     int right;
     int column;
@@ -475,7 +506,7 @@ module lamp_detector_tb;
     left = merge_pixel(frames[f].settings, sensor_lpd(f, line, column), sensor_spd(f, line + 1, column));
     right = merge_pixel(frames[f].settings, sensor_lpd(f, line, column + 1), sensor_spd(f, line + 1, column + 1));
     last_pair = (column + 2 == frames[f].width);
-    marked = frames[f].kind == FLASHING && frames[f].number >= 4 && in_flashing_box(pair, line >> 1);
+    marked = frames[f].kind == FLASHING && in_lamp_box(marked_x, pair, line >> 1);
     return {2'b00, line == 0 && pair == 0, last_pair && line == frames[f].height - 1, pair == 0, last_pair,
             marked, marked, 20'(right), 20'(left)};
   endfunction
@@ -494,7 +525,7 @@ module lamp_detector_tb;
 
   function automatic logic [63:0] blob_descriptor(int f, int index);
     if (frames[f].kind == FLASHING) begin
-      return {1'b0, lamp_count(f) == 1, 7'd0, 10'd8, 10'd11, 10'd2, 10'd5,
+      return {1'b0, lamp_count(f) == 1, 7'd0, 10'(frames[f].box_x), 10'(frames[f].box_x + 3), 10'd2, 10'd5,
               10'(peak_code(flashing_bright(f) ? 4 * 24000 : 4 * 10000)), 5'(area_code(16))};
     end
     return square_descriptor(f, index);
@@ -586,6 +617,14 @@ module lamp_detector_tb;
     frames[f].keep_pairs = 0;
     frames[f].backlog_line = -1;
     frames[f].seen_pairs = -1;
+    frames[f].box_x = 8;
+    // the lamp set of the fourth frame's tracking applies from the fifth frame
+    frames[f].marked_x = (kind == FLASHING && number >= 4) ? 8 : -1;
+    frames[f].other_x = -1;
+    frames[f].sweep = 1'b0;
+    frames[f].lamp_set = SET_UNKNOWN;
+    frames[f].last_pair_cycle = -1;
+    frames[f].summary_cycle = -1;
     frames[f].start_time = 0.0;
     frames[f].summary_time = 0.0;
     if (kind == PATTERN && (width != layout_width || height != layout_height)) begin
@@ -881,6 +920,15 @@ module lamp_detector_tb;
         desc_ready <= 1'b1;
       end
     end
+
+    // pix_ready is first sampled high at the core edge that makes core_cycle equal sweep_release
+    if (sweep_hold) begin
+      if (core_cycle + 1 < sweep_release) begin
+        pix_ready <= 1'b0;
+      end else begin
+        sweep_hold = 1'b0;
+      end
+    end
   end
 
   // pixel checks
@@ -932,6 +980,10 @@ module lamp_detector_tb;
       expected_index = 1;
       expected_line = 0;
       expected_pair = 1;
+      frames[found].last_pair_cycle = core_cycle;
+      if (frames[found].sweep) begin
+        offer_lamp_sets(found);
+      end
       if (2 * expected_pair == frames[expected_frame].width) begin
         expected_line = 1;
         expected_pair = 0;
@@ -945,17 +997,53 @@ module lamp_detector_tb;
     if (expected_index >= frame_pairs(expected_frame)) begin
       report_error($sformatf("frame %0d: extra pair %s", expected_frame, pair_text(seen)));
     end else begin
+      if (frames[expected_frame].sweep) begin
+        choose_lamp_set(expected_frame, expected_line, expected_pair, seen);
+      end
       expected = generated_pair(expected_frame, expected_line, expected_pair);
       if (((seen ^ expected) & generated_mask(expected_frame)) != 0) begin
         report_error($sformatf("frame %0d pair %0d (line %0d): expected %s, seen %s", expected_frame, expected_index,
                                expected_line, pair_text(expected), pair_text(seen)));
       end
     end
+    frames[expected_frame].last_pair_cycle = core_cycle;
     expected_index++;
     expected_pair++;
     if (2 * expected_pair == frames[expected_frame].width) begin
       expected_line++;
       expected_pair = 0;
+    end
+  endfunction
+
+  // A sweep frame shows the set of the previous frame's tracking (new) or keeps the one that the previous
+  // frame showed (old). The boxes move every frame, so the two always differ.
+  function automatic void offer_lamp_sets(int f);
+    frames[f].marked_x = (lamp_count(f - 1) == 1) ? frames[f - 1].box_x : -1;
+    frames[f].other_x = frames[f - 1].marked_x;
+    if (frames[f].marked_x == frames[f].other_x) begin
+      report_error($sformatf("bench: frame %0d cannot tell the old lamp set from the new one", f));
+    end
+  endfunction
+
+  function automatic void choose_lamp_set(int f, int line, int pair, logic [47:0] seen);
+    logic [47:0] fresh;
+    logic [47:0] kept;
+    int swap;
+    if (frames[f].lamp_set != SET_UNKNOWN) begin
+      return;
+    end
+    fresh = marked_pair(f, line, pair, frames[f].marked_x);
+    kept = marked_pair(f, line, pair, frames[f].other_x);
+    if (fresh == kept) begin
+      return;
+    end
+    if (seen == kept) begin
+      frames[f].lamp_set = SET_OLD;
+      swap = frames[f].marked_x;
+      frames[f].marked_x = frames[f].other_x;
+      frames[f].other_x = swap;
+    end else begin
+      frames[f].lamp_set = SET_NEW;
     end
   endfunction
 
@@ -1197,6 +1285,7 @@ module lamp_detector_tb;
     if (epoch_blobs != live) begin
       report_error($sformatf("frame %0d: %0d blob descriptors before its summary, %0d expected", f, epoch_blobs, live));
     end
+    frames[f].summary_cycle = core_cycle;
     frames[f].summary_time = $realtime;
     epoch_summaries++;
     epoch_blobs = 0;
@@ -1254,7 +1343,15 @@ module lamp_detector_tb;
 
   // port monitor
   always @(posedge core_clk) begin
+    realtime now;
+    longint now_ps;
     core_cycle++;
+    // a real converts to an integer by rounding; $realtime is taken into a variable first, because the
+    // simulator drops its fraction inside an expression
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    core_step_ps = now_ps - core_edge_ps;
+    core_edge_ps = now_ps;
     if (pix_ready === 1'b1) begin
       last_pix_high_time = $realtime;
     end
@@ -1856,6 +1953,108 @@ module lamp_detector_tb;
              delivered, frame_pairs(held_frame));
   endfunction
 
+  // Each frame's tail is held in the FIFO and released so that its tracking ends one core cycle earlier
+  // against the next frame start than in the trial before.
+  task automatic run_lamp_sweep();
+    int f;
+    for (int number = 2; number < 4 + SWEEP_TRIALS; number++) begin
+      if (number <= 3) begin
+        sns_idle(SWEEP_GAP);
+      end
+      f = new_frame(FLASHING, number, 64, 16);
+      frames[f].box_x = 6 + number;
+      frames[f].sweep = number >= 4;
+      if (number == 4) begin
+        sweep_first_frame = f;
+      end
+      if (number >= 3 && number < 3 + SWEEP_TRIALS) begin
+        fork
+          hold_last_line(f);
+        join_none
+        send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+        release_before_next_start(f, SWEEP_FIRST + number - 3);
+      end else begin
+        send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+      end
+    end
+  endtask
+
+  task automatic hold_last_line(int f);
+    int lines;
+    lines = sensor_lines_started;
+    wait (sensor_lines_started == lines + frames[f].height + 1);
+    sweep_release = core_cycle + 1000000;
+    sweep_hold = 1'b1;
+  endtask
+
+  // The next start beat is sampled half a period after the gap, at a phase well inside a core cycle. The
+  // frame's last pairs leave the FIFO one per cycle from the release, behind the ten pairs that the pixel
+  // output holds while pix_ready is low.
+  task automatic release_before_next_start(int f, int offset);
+    realtime now;
+    longint now_ps;
+    longint half_ps;
+    longint start_ps;
+    longint phase;
+    longint first_edge;
+    int gap;
+    int remaining;
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    half_ps = longint'(SNS_PERIOD * 500.0);
+    gap = SWEEP_GAP;
+    start_ps = now_ps + (2 * gap + 3) * half_ps;
+    phase = (start_ps - core_edge_ps) % core_step_ps;
+    while (phase < 3 * core_step_ps / 10 || phase > 6 * core_step_ps / 10) begin
+      gap++;
+      start_ps = now_ps + (2 * gap + 3) * half_ps;
+      phase = (start_ps - core_edge_ps) % core_step_ps;
+    end
+    first_edge = core_cycle + (start_ps - core_edge_ps) / core_step_ps + 1;
+    remaining = frame_pairs(f) - ((expected_frame == f) ? expected_index : 0) - 10;
+    sweep_release = first_edge - offset - remaining;
+    if (remaining <= 0 || sweep_release <= core_cycle + 2) begin
+      report_error($sformatf("bench: frame %0d cannot be released %0d cycles before the next start", f, offset));
+    end
+    sns_idle(gap);
+  endtask
+
+  // The first trials keep the old set and the last take the new one, with exactly one switch. Equal
+  // tracking times at the ports show that the steps were one core cycle each.
+  function automatic void judge_lamp_sweep();
+    int f;
+    int switches;
+    longint delay;
+    longint first_delay;
+    string outcomes;
+    switches = 0;
+    first_delay = -1;
+    outcomes = "";
+    for (int k = 0; k < SWEEP_TRIALS; k++) begin
+      f = sweep_first_frame + k;
+      delay = frames[f - 1].summary_cycle - frames[f - 1].last_pair_cycle;
+      if (frames[f].lamp_set == SET_UNKNOWN) begin
+        report_error($sformatf("sweep frame %0d never told the two lamp sets apart", f));
+      end
+      outcomes = {outcomes, (frames[f].lamp_set == SET_OLD) ? " old" : " new"};
+      if (k > 0 && frames[f].lamp_set != frames[f - 1].lamp_set) begin
+        switches++;
+      end
+      if (first_delay < 0) begin
+        first_delay = delay;
+      end else if (delay != first_delay) begin
+        report_error($sformatf("frame %0d was tracked in %0d cycles after its last pair, %0d before", f - 1, delay,
+                               first_delay));
+      end
+    end
+    $display("lamp set sweep from %0d cycles, tracking %0d cycles after the last pair:%s", SWEEP_FIRST, first_delay,
+             outcomes);
+    if (switches != 1 || frames[sweep_first_frame].lamp_set != SET_OLD
+        || frames[sweep_first_frame + SWEEP_TRIALS - 1].lamp_set != SET_NEW) begin
+      report_error("the sweep did not step once from the old lamp set to the new one");
+    end
+  endfunction
+
   task automatic run_resets();
     settings_t identity;
     settings_t wide;
@@ -1870,8 +2069,8 @@ module lamp_detector_tb;
     desc_check = CHECK_GENERATED;
     latency_check = 1'b0;
     rounds = RESET_ROUNDS + 2;
-    watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 9.0 * (TRACKED_BLANK + 500) + 3000.0)
-                  * SNS_PERIOD + 4.0e6;
+    watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 11.0 * (TRACKED_BLANK + 500)
+                   + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + 3000.0) * SNS_PERIOD + 4.0e6;
 
     // merged = the LPD sample, no foreground
     identity = reset_settings();
@@ -1913,9 +2112,11 @@ module lamp_detector_tb;
       f = new_frame(FLASHING, (n < 7) ? n : n - 7, 64, 16);
       send_frame(f, 8, (n == 6) ? 37 : -1, 1'b1, 5.3, 14.0, 1'b0);
     end
+    run_lamp_sweep();
     sns_idle(RESET_BLANK);
     wait_outputs(1'b0, 0, 100000);
     judge_held_flags();
+    judge_lamp_sweep();
     if (backlogs_drained != rounds) begin
       report_error($sformatf("%0d backlogs drained, %0d expected", backlogs_drained, rounds));
     end
@@ -1988,6 +2189,11 @@ module lamp_detector_tb;
     held_frame = -1;
     held_end_time = 0.0;
     held_ready_low = 1'b0;
+    sweep_hold = 1'b0;
+    sweep_release = 0;
+    sweep_first_frame = -1;
+    core_edge_ps = 0;
+    core_step_ps = 0;
     last_pix_high_time = 0.0;
     measure_done = 1'b0;
     measure_pairs = 0;
