@@ -13,8 +13,9 @@ insertion and the floorplan and scan targets.
 Runs
 ----
 
-The testbench has twelve runs. Together they take about 32 s of simulation on an idle
-machine (36 to 38 s measured under load), under the 40 s budget.
+The testbench has twelve runs. Together they simulate 40.1 ms, which took 30 to 35 s
+in the sign-off command's bench check on a shared machine and 36 to 38 s under heavier
+load, under the 40 s budget. The directed steps below add 0.33 ms of it.
 
 ================================  ===========================================================  ==================
 Run                               What it checks                                               Findings
@@ -31,7 +32,8 @@ case capacity, stalls             65 stacked U shapes, a full table, a comb, mor
                                   the capacity, high labels absorbed while the row above
                                   holds them
 case codes                        saturated frame, 2 x 2 lamp, code limits, area saturation,   R6, S5
-                                  folds whose absorbed records hold the box's extremes
+                                  folds whose absorbed records hold the box's extremes, the
+                                  left edge among them from the third fold slot
 case gaps, stalls                 random sparse images with gaps inside lines, the merge       R7, R8
                                   just before a gap
 case config, random start         configuration changes, a wide frame then a narrow one,       R9
@@ -43,12 +45,51 @@ case random, stalls               random images and configurations              
 resets                            each reset alone at swept phases and pointer values, 2, 14   R1, R3, S1
                                   and 30 ns core pulses, a transfer in the first cycle after
                                   each reset, a backlog drained at one pair per cycle after
-                                  every reset, two sensor resets in a row
+                                  every reset, two sensor resets in a row, a sensor reset
+                                  while the FIFO holds a dropped frame end, a lamp set
+                                  finishing around the next frame start in one-cycle steps
 overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4
-                                  line, 100 cycles ending on the last beat
+                                  line, 100 cycles ending on the last beat, a frame start
+                                  dropped behind a full FIFO just after a configuration write
 drops                             desc_ready low for 1.5 frames, then for three frames, one    R4, S6
                                   pending summary with the summed dropped count
 ================================  ===========================================================  ==================
+
+Directed steps
+~~~~~~~~~~~~~~
+
+Four steps provoke conditions that Interface of lamp_detector specifies (sections Frames,
+overflow and broken frames, Resets and Where requests meet) and that the runs above do
+not meet by chance. The testbench cannot look inside the block, so each step also shows
+from the ports that its condition was reached, and fails where it was not.
+
+=====================  ============  ========================================  ========================================
+Condition              Run           Outcome checked                           Reached, as the ports show
+=====================  ============  ========================================  ========================================
+sensor reset while     resets        the frame in flight delivers the pairs    fewer pairs than the frame holds arrive,
+the FIFO holds the                   written before the drops and stays open   and pix_ready is low from the dropped
+dropped end flags of                 until the next frame start, broken with   frame end until three sns_clk periods
+the last line and the                overflow 0, and the next frame is clean   after the reset
+overflow mark
+dropped beat with      overflow,     the write before the start beat applies   more than the ten pairs that the pixel
+``sns_frame_start``    frame 4       to frame 4, which opens with its second   output holds arrive from frame 3 after
+                                     beat, so that line 0 starts with that     the start beat, with pix_ready low since
+                                     beat's LPD samples and ends with four     the first junk beat, so the FIFO held
+                                     that count as 0, and is broken with       frame 3's tail and the junk behind it
+                                     overflow set
+absorbed ``x_min``     case codes,   the swept blob's descriptor takes its     the generator checks that three teeth
+extreme in the third   frame 3       left edge from the last tooth's record    fold in one row, two columns apart, so
+fold slot                                                                      the third fold starts while the first
+                                                                               two are in flight
+lamp set ready and     resets        every sweep frame shows either the set    the release moves by one core cycle a
+frame start in one                   of the previous frame's tracking or the   trial and the tracking time seen at the
+cycle                                set that the previous frame showed, the   ports is the same in every trial, so the
+                                     first trials the old one and the last     six trials cover the cycles from three
+                                     the new one, with one switch              before the end of tracking to two after
+=====================  ============  ========================================  ========================================
+
+The expected pixels and descriptors of the overflow and codes steps come from the
+reference model, and those of the resets run from the testbench's generated frames.
 
 The RTL also carries assertions that every run evaluates: the equivalence table's
 invariant on every clock, a pair's arrival seven cycles after its take from the FIFO
@@ -95,7 +136,8 @@ Coverage and mutants
 
 The runs reach 99.45% of the RTL's lines and 97.66% of its branches. Of the sign-off
 command's mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught.
-Two survive, and neither can change an output:
+The directed steps changed none of these figures. Two mutants survive, and neither can
+change an output:
 
 * The tracker's state bit stuck at 1 in the clear of the new-track marks also clears
   them while the tracker idles. The only way out of idle is the start state, which
@@ -112,14 +154,27 @@ These are not tested by any run:
 
 * A single lost pixel-output credit is not visible at the ports, because ten credits
   leave one spare over the nine-cycle credit loop. Two lost credits are.
-* A sensor reset while held end flags or the overflow mark are pending.
-* A dropped beat that carries ``sns_frame_start`` (the shadow-to-active copy on a
-  dropped frame start, and the flag attached to the next beat).
-* A lamp set becoming ready in the same cycle as a frame start.
-* The frame count wrapping at 65,536.
-* An absorbed ``x_min`` extreme in the third fold slot.
-* The label release delayed beyond row y + 2 by an unfinished fold, which no case
-  provokes.
+* The outcome of a lamp set that becomes ready in the cycle of a frame start. The sweep
+  reaches that cycle, but no port shows which of its trials it was, so the rule that the
+  frame keeps the old set is not checked. A copy of the RTL that raises the ready a
+  cycle early still passes, with the switch one trial earlier.
+* A held start flag at a sensor reset. After the reset only a beat with
+  ``sns_frame_start`` is accepted, so a start flag that outlived the reset would join a
+  beat that carries it anyway, and no port would show it.
+* The frame count wrapping at 65,536. That takes 65,536 closed frames. The shortest
+  frame, one beat with all four flags, can follow the one before every 7 ``sns_clk``
+  cycles (at 6 the FIFO backs up and frames merge), so the wrap needs 12.4 ms of
+  simulated time. A trial harness with the block alone and no checks took 5.1 s for
+  it, against about 30 s for all twelve runs, and the mutant and netlist runs repeat
+  every run.
+* The label release delayed beyond row y + 2 by an unfinished fold. No legal frame
+  delays it. Row y holds at most one merge in every second column, and at most 95, and
+  its folds run beside labeling and through the whole even line of row y + 1, whose
+  binned columns take one cycle each with no labeling write. In a trial run of a copy of
+  the RTL with a display added, 94 merges in one row of 190 binned columns left 17 folds
+  at that row's end and none at the next. Only a broken frame with a short line inside
+  it can shorten that even line, and the interface expects no exact results of such a
+  frame.
 
 The project scripts have these limits:
 
