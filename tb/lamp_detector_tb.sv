@@ -40,6 +40,21 @@ module lamp_detector_tb;
   localparam int TRIGGER_EVERY_LINE = 2;
   localparam int TRIGGER_OVERFLOW_LINE = 3;
 
+  localparam int SET_UNKNOWN = 0;
+  localparam int SET_OLD = 1;
+  localparam int SET_NEW = 2;
+
+  // a sensor reset behind a dropped frame end
+  localparam int HELD_STALL = 140;
+
+  // lamp set sweep around the end of tracking
+  // Trial k releases the tracked frame's tail SWEEP_FIRST + k cycles before the next start beat. On the
+  // RTL as it stands the fourth trial opens the next frame in the cycle in which tracking finishes. The
+  // verdict needs only that the window holds the switch from the old set to the new one.
+  localparam int SWEEP_TRIALS = 6;
+  localparam int SWEEP_FIRST = 111;
+  localparam int SWEEP_GAP = 400;
+
   logic        core_clk;
   logic        sns_clk;
   logic        core_rst_n;
@@ -160,7 +175,8 @@ module lamp_detector_tb;
 
   // sensor side as the bench sees it
   longint sns_ticks;
-  longint window_tick;
+  longint window_ticks [$];
+  int window_lengths [$];
   int window_request;
   int core_edges_since_release;
   int sensor_lines_started;
@@ -185,6 +201,16 @@ module lamp_detector_tb;
     bit tracks_known;
     int keep_pairs;
     int backlog_line;
+    int seen_pairs;
+    int box_x;
+    int marked_x;
+    int other_x;
+    bit sweep;
+    int lamp_set;
+    longint last_pair_cycle;
+    longint summary_cycle;
+    realtime start_time;
+    realtime summary_time;
   } frame_t;
 
   frame_t frames [0:FRAMES_MAX-1];
@@ -221,6 +247,27 @@ module lamp_detector_tb;
   int backlog_frame;
   int drain_pairs;
   int backlogs_drained;
+
+  // frame start behind a full FIFO
+  int drop_beat_index;
+  int drop_junk_index;
+  int drop_frame;
+  realtime drop_junk_time;
+  int drop_stuck_pairs;
+  bit drop_ready_low;
+  realtime last_pix_high_time;
+
+  // sensor reset with held flags
+  int held_frame;
+  realtime held_end_time;
+  bit held_ready_low;
+
+  // lamp set sweep
+  bit sweep_hold;
+  longint sweep_release;
+  int sweep_first_frame;
+  longint core_edge_ps;
+  longint core_step_ps;
 
   // output side
   int out_frame;
@@ -395,8 +442,8 @@ module lamp_detector_tb;
   endfunction
 
   // one blob that alternates between two peaks two code steps apart, so that its track turns into a lamp
-  function automatic bit in_flashing_box(int x, int y);
-    return x >= 8 && x <= 11 && y >= 2 && y <= 5;
+  function automatic bit in_lamp_box(int box_x, int x, int y);
+    return box_x >= 0 && x >= box_x && x <= box_x + 3 && y >= 2 && y <= 5;
   endfunction
 
   function automatic bit flashing_bright(int f);
@@ -408,7 +455,7 @@ module lamp_detector_tb;
       return numbered_lpd(f, line, column);
     end
     if (frames[f].kind == FLASHING) begin
-      if (in_flashing_box(column >> 1, line >> 1)) begin
+      if (in_lamp_box(frames[f].box_x, column >> 1, line >> 1)) begin
         return flashing_bright(f) ? 4000 : 4032;
       end
       return 64 + noise(f, line, column);
@@ -428,7 +475,7 @@ module lamp_detector_tb;
       return 64;
     end
     if (frames[f].kind == FLASHING) begin
-      if (in_flashing_box(column >> 1, (line - 1) >> 1)) begin
+      if (in_lamp_box(frames[f].box_x, column >> 1, (line - 1) >> 1)) begin
         return flashing_bright(f) ? 64 + 1500 : 64 + 625;
       end
       return 64 + (noise(f, line - 1, column) >> 4);
@@ -445,6 +492,11 @@ module lamp_detector_tb;
   endfunction
 
   function automatic logic [47:0] generated_pair(int f, int line, int pair);
+    return marked_pair(f, line, pair, frames[f].marked_x);
+  endfunction
+
+  // a pair with the lamp bits of the box at column marked_x, or of none for -1
+  function automatic logic [47:0] marked_pair(int f, int line, int pair, int marked_x);
     int left;
     int right;
     int column;
@@ -454,7 +506,7 @@ module lamp_detector_tb;
     left = merge_pixel(frames[f].settings, sensor_lpd(f, line, column), sensor_spd(f, line + 1, column));
     right = merge_pixel(frames[f].settings, sensor_lpd(f, line, column + 1), sensor_spd(f, line + 1, column + 1));
     last_pair = (column + 2 == frames[f].width);
-    marked = frames[f].kind == FLASHING && frames[f].number >= 4 && in_flashing_box(pair, line >> 1);
+    marked = frames[f].kind == FLASHING && in_lamp_box(marked_x, pair, line >> 1);
     return {2'b00, line == 0 && pair == 0, last_pair && line == frames[f].height - 1, pair == 0, last_pair,
             marked, marked, 20'(right), 20'(left)};
   endfunction
@@ -473,7 +525,7 @@ module lamp_detector_tb;
 
   function automatic logic [63:0] blob_descriptor(int f, int index);
     if (frames[f].kind == FLASHING) begin
-      return {1'b0, lamp_count(f) == 1, 7'd0, 10'd8, 10'd11, 10'd2, 10'd5,
+      return {1'b0, lamp_count(f) == 1, 7'd0, 10'(frames[f].box_x), 10'(frames[f].box_x + 3), 10'd2, 10'd5,
               10'(peak_code(flashing_bright(f) ? 4 * 24000 : 4 * 10000)), 5'(area_code(16))};
     end
     return square_descriptor(f, index);
@@ -496,8 +548,9 @@ module lamp_detector_tb;
                            logic [47:0] lpd, logic [47:0] spd);
     @(negedge sns_clk);
     sns_ticks++;
-    if (sns_ticks == window_tick) begin
-      window_request = 100;
+    if (window_ticks.size() > 0 && sns_ticks == window_ticks[0]) begin
+      window_request = window_lengths.pop_front();
+      void'(window_ticks.pop_front());
     end
     sns_valid = valid;
     sns_config = configuration;
@@ -563,6 +616,17 @@ module lamp_detector_tb;
     frames[f].tracks_known = 1'b1;
     frames[f].keep_pairs = 0;
     frames[f].backlog_line = -1;
+    frames[f].seen_pairs = -1;
+    frames[f].box_x = 8;
+    // the lamp set of the fourth frame's tracking applies from the fifth frame
+    frames[f].marked_x = (kind == FLASHING && number >= 4) ? 8 : -1;
+    frames[f].other_x = -1;
+    frames[f].sweep = 1'b0;
+    frames[f].lamp_set = SET_UNKNOWN;
+    frames[f].last_pair_cycle = -1;
+    frames[f].summary_cycle = -1;
+    frames[f].start_time = 0.0;
+    frames[f].summary_time = 0.0;
     if (kind == PATTERN && (width != layout_width || height != layout_height)) begin
       build_layout(f);
     end
@@ -591,6 +655,7 @@ module lamp_detector_tb;
                   beat == 0, beat == beats - 1, lpd, spd);
         if (line == 0 && beat == 0) begin
           frames[f].settings = active_settings;
+          frames[f].start_time = next_sns_edge();
           if (core_reset_busy || sns_reset_busy || !core_rst_n || !sns_rst_n
               || next_sns_edge() < core_release_time + 8 * SNS_PERIOD) begin
             frames[f].affected = 1'b1;
@@ -855,6 +920,15 @@ module lamp_detector_tb;
         desc_ready <= 1'b1;
       end
     end
+
+    // pix_ready is first sampled high at the core edge that makes core_cycle equal sweep_release
+    if (sweep_hold) begin
+      if (core_cycle + 1 < sweep_release) begin
+        pix_ready <= 1'b0;
+      end else begin
+        sweep_hold = 1'b0;
+      end
+    end
   end
 
   // pixel checks
@@ -865,6 +939,7 @@ module lamp_detector_tb;
   endfunction
 
   function automatic void close_generated_frame(int f, int seen);
+    frames[f].seen_pairs = seen;
     if (seen < frame_pairs(f) && !frames[f].affected) begin
       report_error($sformatf("frame %0d ended after %0d of %0d pairs", f, seen, frame_pairs(f)));
     end
@@ -905,6 +980,10 @@ module lamp_detector_tb;
       expected_index = 1;
       expected_line = 0;
       expected_pair = 1;
+      frames[found].last_pair_cycle = core_cycle;
+      if (frames[found].sweep) begin
+        offer_lamp_sets(found);
+      end
       if (2 * expected_pair == frames[expected_frame].width) begin
         expected_line = 1;
         expected_pair = 0;
@@ -918,17 +997,53 @@ module lamp_detector_tb;
     if (expected_index >= frame_pairs(expected_frame)) begin
       report_error($sformatf("frame %0d: extra pair %s", expected_frame, pair_text(seen)));
     end else begin
+      if (frames[expected_frame].sweep) begin
+        choose_lamp_set(expected_frame, expected_line, expected_pair, seen);
+      end
       expected = generated_pair(expected_frame, expected_line, expected_pair);
       if (((seen ^ expected) & generated_mask(expected_frame)) != 0) begin
         report_error($sformatf("frame %0d pair %0d (line %0d): expected %s, seen %s", expected_frame, expected_index,
                                expected_line, pair_text(expected), pair_text(seen)));
       end
     end
+    frames[expected_frame].last_pair_cycle = core_cycle;
     expected_index++;
     expected_pair++;
     if (2 * expected_pair == frames[expected_frame].width) begin
       expected_line++;
       expected_pair = 0;
+    end
+  endfunction
+
+  // A sweep frame shows the set of the previous frame's tracking (new) or keeps the one that the previous
+  // frame showed (old). The boxes move every frame, so the two always differ.
+  function automatic void offer_lamp_sets(int f);
+    frames[f].marked_x = (lamp_count(f - 1) == 1) ? frames[f - 1].box_x : -1;
+    frames[f].other_x = frames[f - 1].marked_x;
+    if (frames[f].marked_x == frames[f].other_x) begin
+      report_error($sformatf("bench: frame %0d cannot tell the old lamp set from the new one", f));
+    end
+  endfunction
+
+  function automatic void choose_lamp_set(int f, int line, int pair, logic [47:0] seen);
+    logic [47:0] fresh;
+    logic [47:0] kept;
+    int swap;
+    if (frames[f].lamp_set != SET_UNKNOWN) begin
+      return;
+    end
+    fresh = marked_pair(f, line, pair, frames[f].marked_x);
+    kept = marked_pair(f, line, pair, frames[f].other_x);
+    if (fresh == kept) begin
+      return;
+    end
+    if (seen == kept) begin
+      frames[f].lamp_set = SET_OLD;
+      swap = frames[f].marked_x;
+      frames[f].marked_x = frames[f].other_x;
+      frames[f].other_x = swap;
+    end else begin
+      frames[f].lamp_set = SET_NEW;
     end
   endfunction
 
@@ -1000,6 +1115,9 @@ module lamp_detector_tb;
     end
     if (out_frame >= 0 && out_frame < FRAMES_MAX) begin
       last_pix_cycle[out_frame] = core_cycle;
+    end
+    if (drop_frame > 0 && out_frame == drop_frame - 1) begin
+      drop_stuck_pairs++;
     end
     if (pixel_check == CHECK_FILE) begin
       check_file_pixel(seen);
@@ -1167,6 +1285,8 @@ module lamp_detector_tb;
     if (epoch_blobs != live) begin
       report_error($sformatf("frame %0d: %0d blob descriptors before its summary, %0d expected", f, epoch_blobs, live));
     end
+    frames[f].summary_cycle = core_cycle;
+    frames[f].summary_time = $realtime;
     epoch_summaries++;
     epoch_blobs = 0;
   endfunction
@@ -1223,7 +1343,18 @@ module lamp_detector_tb;
 
   // port monitor
   always @(posedge core_clk) begin
+    realtime now;
+    longint now_ps;
     core_cycle++;
+    // a real converts to an integer by rounding; $realtime is taken into a variable first, because the
+    // simulator drops its fraction inside an expression
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    core_step_ps = now_ps - core_edge_ps;
+    core_edge_ps = now_ps;
+    if (pix_ready === 1'b1) begin
+      last_pix_high_time = $realtime;
+    end
     if (!core_rst_n) begin
       core_edges_since_release = 0;
     end else if (core_edges_since_release < 1000) begin
@@ -1451,6 +1582,13 @@ module lamp_detector_tb;
         end
       end
       sns_cycle(1'b1, word[103], word[102], word[101], word[100], word[99], word[95:48], word[47:0]);
+      if (i == drop_junk_index) begin
+        drop_junk_time = next_sns_edge();
+      end
+      if (i == drop_beat_index) begin
+        drop_frame = play_frame;
+        drop_ready_low = last_pix_high_time < drop_junk_time;
+      end
       if (word[103]) begin
         if (sns_rst_n && !sns_reset_busy) begin
           shadow_settings = write_register(shadow_settings, int'(word[55:48]), int'(word[23:0]));
@@ -1619,10 +1757,55 @@ module lamp_detector_tb;
     sns_idle(20);
     trigger_kind = TRIGGER_OVERFLOW_LINE;
     last_beat = last_beat_of_frame(1);
-    window_tick = sns_ticks + stim_cycles(last_beat) - 50;
+    window_ticks.push_back(sns_ticks + stim_cycles(last_beat) - 50);
+    window_lengths.push_back(100);
+
+    // from the last eight beats of the frame before the junk to three cycles after the next start beat
+    drop_junk_index = first_junk_beat();
+    drop_beat_index = next_start_beat(drop_junk_index);
+    if (drop_junk_index < 0 || drop_beat_index < 0) begin
+      report_error("bench: the case has no frame start behind junk beats");
+      finish_run();
+    end
+    window_ticks.push_back(sns_ticks + stim_cycles(drop_junk_index - 8));
+    window_lengths.push_back(int'((stim_cycles(drop_beat_index) - stim_cycles(drop_junk_index - 8) + 3)
+                                  * SNS_PERIOD / core_period) + 1);
     play_stim(1 << 30);
     wait_outputs(1'b1, desc_file_frames - 1, 300000);
+    judge_dropped_start();
   endtask
+
+  // a pixel beat without flags right after a frame end
+  function automatic int first_junk_beat();
+    for (int i = 1; i < stim_count; i++) begin
+      if (!stim[i][103] && stim[i][102:99] == 4'd0 && !stim[i - 1][103] && stim[i - 1][101]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int next_start_beat(int after);
+    for (int i = after + 1; after >= 0 && i < stim_count; i++) begin
+      if (!stim[i][103] && stim[i][102]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // More pairs of the frame before came after the start beat than the ten that the pixel output holds, so
+  // one of its entries still stood at the FIFO head and every beat written since had stayed behind it.
+  // With pix_ready low throughout, the junk beats filled the FIFO, and the start beat met it full.
+  function automatic void judge_dropped_start();
+    if (!drop_ready_low || drop_stuck_pairs <= 10) begin
+      report_error($sformatf("frame %0d's start beat met no full FIFO: %0d pairs of frame %0d after it, %s %0d",
+                             drop_frame, drop_stuck_pairs, drop_frame - 1, "pix_ready low", drop_ready_low));
+      return;
+    end
+    $display("frame %0d's start beat met a full FIFO: %0d pairs of frame %0d were still to come", drop_frame,
+             drop_stuck_pairs, drop_frame - 1);
+  endfunction
 
   task automatic run_drops();
     int survivors;
@@ -1694,6 +1877,184 @@ module lamp_detector_tb;
     send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
   endtask
 
+  // A full FIFO drops the end of the last line, so that its line end, the frame end and the overflow mark
+  // are held, and a sensor reset comes before pix_ready lets the FIFO drain. None of them may reach the
+  // frame in flight, which must stay open until the next frame start, or the next frame.
+  task automatic held_flags_round(settings_t identity);
+    settings_t wide;
+    int f;
+    int beats;
+    logic [47:0] lpd;
+    logic [47:0] spd;
+    wide = identity;
+    wide.width = 64;
+    sns_idle(RESET_BLANK);
+    if (!same_settings(shadow_settings, wide)) begin
+      write_settings(wide);
+      sns_idle(20);
+    end
+    f = new_frame(NUMBERED, 0, wide.width, wide.height);
+    held_frame = f;
+    beats = wide.width / 4;
+    for (int line = 0; line <= wide.height; line++) begin
+      for (int beat = 0; beat < beats; beat++) begin
+        for (int p = 0; p < 4; p++) begin
+          lpd[12*p +: 12] = 12'(sensor_lpd(f, line, 4 * beat + p));
+          spd[12*p +: 12] = 12'(sensor_spd(f, line, 4 * beat + p));
+        end
+        if (line == wide.height - 1 && beat == 0) begin
+          pix_plan.push_back(HELD_STALL);
+        end
+        sns_cycle(1'b1, 1'b0, line == 0 && beat == 0, line == wide.height && beat == beats - 1, beat == 0,
+                  beat == beats - 1, lpd, spd);
+        if (line == 0 && beat == 0) begin
+          frames[f].settings = active_settings;
+          frames[f].start_time = next_sns_edge();
+          frames_sent = f + 1;
+        end
+        remember_beat(f, line, beat);
+        if (line == wide.height && beat == beats - 1) begin
+          held_end_time = next_sns_edge();
+          fork
+            pulse_reset(1'b0, 5.3 + 2.0 * SNS_PERIOD, 14.0);
+            watch_held_reset();
+          join_none
+        end
+      end
+      sns_idle(8);
+    end
+    beats_numbered += beats * (wide.height + 1);
+  endtask
+
+  task automatic watch_held_reset();
+    wait (sns_reset_busy);
+    // the drops leave fewer pairs in the FIFO than the beats before the reset
+    frames[held_frame].keep_pairs = 0;
+    #(3 * SNS_PERIOD);
+    held_ready_low = last_pix_high_time < held_end_time;
+  endtask
+
+  // The frame end was dropped if its pairs never came, and it was still held at the reset if pix_ready
+  // stayed low from its drop until the sensor side had seen the reset, so that the full FIFO never
+  // gave it room.
+  function automatic void judge_held_flags();
+    int delivered;
+    delivered = (held_frame >= 0) ? frames[held_frame].seen_pairs : -1;
+    if (delivered < 0 || !held_ready_low || delivered >= frame_pairs(held_frame)) begin
+      report_error($sformatf("the sensor reset met no held frame end: %0d of %0d pairs delivered, pix_ready low %0d",
+                             delivered, frame_pairs(held_frame), held_ready_low));
+      return;
+    end
+    if (frames[held_frame].summary_time <= frames[held_frame + 1].start_time) begin
+      report_error($sformatf("frame %0d closed at %0.1f ns, before the next frame start at %0.1f ns", held_frame,
+                             frames[held_frame].summary_time, frames[held_frame + 1].start_time));
+    end
+    $display("1 sensor reset met a held frame end and overflow mark, after %0d of the frame's %0d pairs",
+             delivered, frame_pairs(held_frame));
+  endfunction
+
+  // Each frame's tail is held in the FIFO and released so that its tracking ends one core cycle earlier
+  // against the next frame start than in the trial before.
+  task automatic run_lamp_sweep();
+    int f;
+    for (int number = 2; number < 4 + SWEEP_TRIALS; number++) begin
+      if (number <= 3) begin
+        sns_idle(SWEEP_GAP);
+      end
+      f = new_frame(FLASHING, number, 64, 16);
+      frames[f].box_x = 6 + number;
+      frames[f].sweep = number >= 4;
+      if (number == 4) begin
+        sweep_first_frame = f;
+      end
+      if (number >= 3 && number < 3 + SWEEP_TRIALS) begin
+        fork
+          hold_last_line(f);
+        join_none
+        send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+        release_before_next_start(f, SWEEP_FIRST + number - 3);
+      end else begin
+        send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+      end
+    end
+  endtask
+
+  task automatic hold_last_line(int f);
+    int lines;
+    lines = sensor_lines_started;
+    wait (sensor_lines_started == lines + frames[f].height + 1);
+    sweep_release = core_cycle + 1000000;
+    sweep_hold = 1'b1;
+  endtask
+
+  // The next start beat is sampled half a period after the gap, at a phase well inside a core cycle. The
+  // frame's last pairs leave the FIFO one per cycle from the release, behind the ten pairs that the pixel
+  // output holds while pix_ready is low.
+  task automatic release_before_next_start(int f, int offset);
+    realtime now;
+    longint now_ps;
+    longint half_ps;
+    longint start_ps;
+    longint phase;
+    longint first_edge;
+    int gap;
+    int remaining;
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    half_ps = longint'(SNS_PERIOD * 500.0);
+    gap = SWEEP_GAP;
+    start_ps = now_ps + (2 * gap + 3) * half_ps;
+    phase = (start_ps - core_edge_ps) % core_step_ps;
+    while (phase < 3 * core_step_ps / 10 || phase > 6 * core_step_ps / 10) begin
+      gap++;
+      start_ps = now_ps + (2 * gap + 3) * half_ps;
+      phase = (start_ps - core_edge_ps) % core_step_ps;
+    end
+    first_edge = core_cycle + (start_ps - core_edge_ps) / core_step_ps + 1;
+    remaining = frame_pairs(f) - ((expected_frame == f) ? expected_index : 0) - 10;
+    sweep_release = first_edge - offset - remaining;
+    if (remaining <= 0 || sweep_release <= core_cycle + 2) begin
+      report_error($sformatf("bench: frame %0d cannot be released %0d cycles before the next start", f, offset));
+    end
+    sns_idle(gap);
+  endtask
+
+  // The first trials keep the old set and the last take the new one, with exactly one switch. Equal
+  // tracking times at the ports show that the steps were one core cycle each.
+  function automatic void judge_lamp_sweep();
+    int f;
+    int switches;
+    longint delay;
+    longint first_delay;
+    string outcomes;
+    switches = 0;
+    first_delay = -1;
+    outcomes = "";
+    for (int k = 0; k < SWEEP_TRIALS; k++) begin
+      f = sweep_first_frame + k;
+      delay = frames[f - 1].summary_cycle - frames[f - 1].last_pair_cycle;
+      if (frames[f].lamp_set == SET_UNKNOWN) begin
+        report_error($sformatf("sweep frame %0d never told the two lamp sets apart", f));
+      end
+      outcomes = {outcomes, (frames[f].lamp_set == SET_OLD) ? " old" : " new"};
+      if (k > 0 && frames[f].lamp_set != frames[f - 1].lamp_set) begin
+        switches++;
+      end
+      if (first_delay < 0) begin
+        first_delay = delay;
+      end else if (delay != first_delay) begin
+        report_error($sformatf("frame %0d was tracked in %0d cycles after its last pair, %0d before", f - 1, delay,
+                               first_delay));
+      end
+    end
+    $display("lamp set sweep from %0d cycles, tracking %0d cycles after the last pair:%s", SWEEP_FIRST, first_delay,
+             outcomes);
+    if (switches != 1 || frames[sweep_first_frame].lamp_set != SET_OLD
+        || frames[sweep_first_frame + SWEEP_TRIALS - 1].lamp_set != SET_NEW) begin
+      report_error("the sweep did not step once from the old lamp set to the new one");
+    end
+  endfunction
+
   task automatic run_resets();
     settings_t identity;
     settings_t wide;
@@ -1708,8 +2069,8 @@ module lamp_detector_tb;
     desc_check = CHECK_GENERATED;
     latency_check = 1'b0;
     rounds = RESET_ROUNDS + 2;
-    watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 9.0 * (TRACKED_BLANK + 500) + 3000.0)
-                  * SNS_PERIOD + 4.0e6;
+    watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 11.0 * (TRACKED_BLANK + 500)
+                   + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + 3000.0) * SNS_PERIOD + 4.0e6;
 
     // merged = the LPD sample, no foreground
     identity = reset_settings();
@@ -1738,6 +2099,7 @@ module lamp_detector_tb;
     wide.width = 1920;
     reset_round(identity, identity, 1'b0, 14.0, 1'b0, 9.1, 7);
     reset_round(identity, wide, 1'b0, 30.0, 1'b0, 17.9, 14);
+    held_flags_round(identity);
 
     // a lamp set does not outlive a core reset
     flashing = reset_settings();
@@ -1750,8 +2112,11 @@ module lamp_detector_tb;
       f = new_frame(FLASHING, (n < 7) ? n : n - 7, 64, 16);
       send_frame(f, 8, (n == 6) ? 37 : -1, 1'b1, 5.3, 14.0, 1'b0);
     end
+    run_lamp_sweep();
     sns_idle(RESET_BLANK);
     wait_outputs(1'b0, 0, 100000);
+    judge_held_flags();
+    judge_lamp_sweep();
     if (backlogs_drained != rounds) begin
       report_error($sformatf("%0d backlogs drained, %0d expected", backlogs_drained, rounds));
     end
@@ -1789,8 +2154,13 @@ module lamp_detector_tb;
     core_cycle = 0;
     checking = 1'b0;
     sns_ticks = 0;
-    window_tick = -1;
     window_request = 0;
+    drop_beat_index = -1;
+    drop_junk_index = -1;
+    drop_frame = -1;
+    drop_junk_time = 0.0;
+    drop_stuck_pairs = 0;
+    drop_ready_low = 1'b0;
     sensor_lines_started = 0;
     core_reset_busy = 1'b0;
     sns_reset_busy = 1'b0;
@@ -1816,6 +2186,15 @@ module lamp_detector_tb;
     backlog_frame = -1;
     drain_pairs = 0;
     backlogs_drained = 0;
+    held_frame = -1;
+    held_end_time = 0.0;
+    held_ready_low = 1'b0;
+    sweep_hold = 1'b0;
+    sweep_release = 0;
+    sweep_first_frame = -1;
+    core_edge_ps = 0;
+    core_step_ps = 0;
+    last_pix_high_time = 0.0;
     measure_done = 1'b0;
     measure_pairs = 0;
     last_pix_low_cycle = -100000;

@@ -282,6 +282,11 @@ class Stream:
                 ))
         self.spans.append(Span(first, len(self.beats) - 1, follows, during_tracking))
 
+    def junk(self, count):
+        # pixel beats without flags outside any frame, which the core discards
+        for values in self.noise.integers(0, 4096, (count, 8)).tolist():
+            self.beats.append(model.Beat(lpd=tuple(values[:4]), spd=tuple(values[4:])))
+
     def tracking_frames(self):
         return tuple(index for index, span in enumerate(self.spans) if span.during_tracking)
 
@@ -326,6 +331,7 @@ class Case:
     stream: Stream
     overflow_frames: tuple = ()
     check: object = None
+    dropped_beats: tuple = ()
 
 
 def summaries(result):
@@ -639,7 +645,9 @@ def case_codes():
     # it in row 34, although the hook's record holds the blob's left and right edges,
     # top row, peak and most of its area. A bar takes the third label in row 35 and
     # absorbs three older teeth, two columns apart, so that their folds are in flight
-    # together. The last tooth holds the top row, right edge and peak of them all.
+    # together. The last tooth, folded from the third slot, holds the top row, both
+    # edges and the peak of them all. Its arm reaches left of the bar in the top row,
+    # one column clear of the second hook.
     hooks_top = 30
     scene.pattern(0, hooks_top, ["#.#.#.#", "#######"], 20000)
     for hook_x, level in ((9, 45000), (16, 52000)):
@@ -650,9 +658,11 @@ def case_codes():
     teeth = (25, 27, 29)
     for tooth_x, height, level in zip(teeth, (3, 3, 5), (50000, 55000, 60000)):
         scene.blob(tooth_x, hooks_top + 5 - height, 1, height, level)
-    bar_x = 22
+    bar_x = 23
     bar_length = teeth[-1] - bar_x
     scene.blob(bar_x, hooks_top + 5, bar_length, 1, 20000)
+    arm_x = bar_x - 1
+    scene.blob(arm_x, hooks_top, teeth[-1] - arm_x, 1, 20000)
     stream.frame(scene)
 
     def check(result):
@@ -667,9 +677,9 @@ def case_codes():
         ]
         root, absorbed = swept[-1].root, swept[-1].absorbed
         expect(all(fold.absorbed.label > fold.root.label for fold in swept), "codes: a tooth label is not the larger")
-        expect(absorbed.y_min < root.y_min and absorbed.x_max > root.x_max + 1 and absorbed.peak > root.peak,
-               "codes: last tooth")
-        sweep = (bar_x, absorbed.x_max, absorbed.y_min, hooks_top + 5, absorbed.peak,
+        expect(absorbed.y_min < root.y_min and absorbed.x_max > root.x_max + 1 and absorbed.peak > root.peak
+               and absorbed.x_min < root.x_min, "codes: last tooth")
+        sweep = (absorbed.x_min, absorbed.x_max, absorbed.y_min, hooks_top + 5, absorbed.peak,
                  model.area_code(bar_length + sum(fold.absorbed.area for fold in swept)))
         expect(sweep in records, f"codes: swept record {sweep} not among {records}")
         for fold in hooks:
@@ -990,13 +1000,32 @@ def case_overflow():
         scene.blob(31, 14, 1, 2, 40000)
         stream.frame(scene)
 
+    # The testbench holds pix_ready low from the last beats of frame 3, so that its tail
+    # waits in the FIFO and the junk behind it fills the FIFO. Frame 4's start beat is
+    # then dropped, after a write that changes the black levels. Its start flags go with
+    # the next beat, which comes once the FIFO has drained, and so does the overflow mark.
+    stream.junk(24)
+    stream.configure(black_lpd=90, black_spd=70)
+    scene = stream.scene()
+    scene.blob(4, 3, 3, 2, 40000)
+    scene.blob(12, 0, 2, 2, 40000)
+    scene.blob(31, 14, 1, 2, 40000)
+    stream.frame(scene, follows=True, gaps=lambda line, beat: 3500 if (line, beat) == (0, 1) else 0)
+    dropped = stream.spans[-1].first
+
     def check(result):
         table = summaries(result)
         expect(table[1]["overflow"] and table[1]["broken"], "overflow: frame 1 not marked")
         expect(result.frames[1].pairs == 0, "overflow: frame 1 pairs listed")
         expect(not table[2]["broken"] and not table[3]["broken"], "overflow: later frames broken")
+        last = result.frames[4]
+        expect(table[4]["overflow"] and last.reasons == ["overflow", "line length"],
+               f"overflow: frame 4 reasons {last.reasons}")
+        # the four LPD samples that line 0 lacks count as 0, so the last binned pixel of row 0 is a pulse
+        expect(last.pairs == 32 * 32 and table[4]["live"] == 4, "overflow: frame 4 pairs or blobs")
+        expect(result.beats - 1 - result.frames[3].last_beat > 24, "overflow: junk after frame 3")
 
-    return Case(stream, overflow_frames=(1,), check=check)
+    return Case(stream, overflow_frames=(1,), check=check, dropped_beats=(dropped,))
 
 
 CASES = {
@@ -1017,13 +1046,14 @@ def build(name):
     case = CASES[name]()
     stream = case.stream
     tracking_frames = stream.tracking_frames()
-    result = model.run_model(stream.beats, case.overflow_frames, tracking_frames)
+    result = model.run_model(stream.beats, case.overflow_frames, tracking_frames, case.dropped_beats)
     stream.set_blanks(result)
     if len(stream.beats) > BEAT_LIMIT:
         raise ValueError(f"{name}: {len(stream.beats)} beats, over {BEAT_LIMIT}")
     if case.check:
         case.check(result)
-    files, _ = model.case_files(name, stream.beats, case.overflow_frames, result, tracking_frames)
+    files, _ = model.case_files(name, stream.beats, case.overflow_frames, result, tracking_frames,
+                                case.dropped_beats)
     return files, result
 
 
