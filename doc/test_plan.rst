@@ -133,6 +133,9 @@ clock-report         insertion and skew of each clock, each SRAM clock pin   cop
                                                                              buffers of its own
 cell census          each stage's cells by the step that added them, every   a copy with one cell
                      name in one class                                       renamed (run once)
+sram-slew            every SRAM input within the 0.15 ns of the flow's       copies of the flow's SRAM
+                     SRAM views at the slow, typical and fast corners,       views with the limit at
+                     with worst slews and setup and hold slack at the pins   0.05 ns
 latency-check        each pair sent within 10 cycles of its FIFO take while  twelve output credits
                      pix_ready stays high, over 30,720 pairs with stalls of
                      1 to 8 cycles

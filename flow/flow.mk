@@ -133,7 +133,7 @@ cell-census: $(RESULTS)/final.odb
 # what the strongest cells give at an sram input at each corner, and the
 # slews and slack at the sram inputs of the routed design; SLEW_DB reports
 # on another routed database, with its parasitics beside it
-.PHONY: sram-drive sram-slew
+.PHONY: sram-drive sram-slew sram-slew-broken
 sram-drive:
 	mkdir -p build/sram_drive
 	$(ROUTER) -log build/sram_drive/sram_drive.log flow/sram_drive.tcl > /dev/null 2>&1 \
@@ -144,6 +144,26 @@ sram-slew: $(RESULTS)/route.odb
 	$(ROUTER) -log $(RESULTS)/sram_slew.log flow/sram_slew_report.tcl > /dev/null 2>&1 \
 	    || (tail -20 $(RESULTS)/sram_slew.log; exit 1)
 	grep '^sram slew:' $(RESULTS)/sram_slew.log
+
+# Copies of the flow's SRAM views with the input limit at 0.05 ns, which the
+# layout's 0.10 ns and slower pins break, must fail the report on those pins.
+sram-slew-broken: $(RESULTS)/route.odb
+	rm -rf build/checks/sram-slew-broken
+	mkdir -p build/checks/sram-slew-broken
+	for lib in $(KIT_DIR)/*.lib; do \
+	    sed 's/max_transition : 0\.15;/max_transition : 0.05;/' $$lib > build/checks/sram-slew-broken/$$(basename $$lib); \
+	    grep -q 'max_transition : 0\.05;' build/checks/sram-slew-broken/$$(basename $$lib) \
+	        || { echo "sram-slew-broken: no 0.15 ns limit in $$lib"; exit 1; }; \
+	done
+	if KIT_DIR=build/checks/sram-slew-broken $(ROUTER) -log build/checks/sram-slew-broken/sram_slew.log \
+	    flow/sram_slew_report.tcl > /dev/null 2>&1; then \
+	    echo "sram-slew-broken: the 0.05 ns limit passed"; exit 1; \
+	fi
+	grep -q '^sram slew: slow    [1-9][0-9]* pins over their own limit$$' build/checks/sram-slew-broken/sram_slew.log \
+	    && grep -q 'sram slew: [1-9][0-9]* SRAM input pins over their own limit' build/checks/sram-slew-broken/sram_slew.log \
+	    || { echo "sram-slew-broken: not the expected failure"; grep '^sram slew:' build/checks/sram-slew-broken/sram_slew.log; exit 1; }
+	grep 'pins over their own limit' build/checks/sram-slew-broken/sram_slew.log
+	@echo "sram-slew-broken: the 0.05 ns limit fails as expected"
 
 # floorplan and scan targets on the final layout
 .PHONY: layout-check

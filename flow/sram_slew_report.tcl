@@ -89,6 +89,7 @@ proc pin_driver {iterm} {
 # worst slew per corner
 # Pins are counted over a few fixed slews, and over their own limit in the
 # views that the flow read.
+set over_own 0
 foreach corner {slow typical fast} {
     set worst_slew 0
     set worst_pin ""
@@ -117,6 +118,7 @@ foreach corner {slow typical fast} {
     with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner -digits 3]
     set violators [regexp -all -line {u_macro/\S+\s.*VIOLATED} $text]
     puts [format "sram slew: %-7s %d pins over their own limit" $corner $violators]
+    incr over_own $violators
 }
 
 # slack at the sram inputs
@@ -139,3 +141,8 @@ foreach {corner delay} {slow max typical max slow min typical min fast min} {
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     puts [format "sram slew: %-7s %-5s worst slack %.3f ns at %s" $corner $check $slack $endpoint]
 }
+
+# Sign-off holds the SRAM inputs to the constraints' 1.0 ns, so the flow's
+# 0.15 ns, from its copy of the views, is held here.
+if {$over_own} { error "sram slew: $over_own SRAM input pins over their own limit" }
+puts "sram slew: every SRAM input meets its limit"
