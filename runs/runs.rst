@@ -37,6 +37,9 @@ SRAM       1dfa651     routed    +0.911  0      +0.085       0         --    2,6
 0.15 ns
 SRAM       1dfa651 *   routed    +0.443  0      +0.095       0         --    2,610,369    SRAM input slew
 0.10 ns
+second     2510c0d     routed,   +0.911  0      +0.085       0         0     2,606,944    Second whole
+sign-off               signed                                                             sign-off run
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -55,6 +58,9 @@ tree stage the sizing record describes, with the route stage's own figures (setu
 the slow corner, hold at the worst of both) and DRC the detailed router's count. The
 SRAM reference row is the same flow with the scan input buffers and the SRAM leaves
 on register branches.
+
+Second sign-off: the whole run of the sign-off command on the flow of that commit,
+recorded in runs/closure.rst, with the same layout as the SRAM 0.15 ns row.
 
 The SRAM reference and 0.15 ns rows ran only the timing checks of the sign-off command,
 and the router left no violation in them. The 0.10 ns trial is the flow of its commit
