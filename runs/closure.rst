@@ -100,4 +100,29 @@ was not searched for crossings.
 make signoff from a clean checkout
 ----------------------------------
 
-CLEAN
+``make signoff`` in a fresh clone of commit 91c78f0, with build/ a plain folder, built
+the layout and the views, ran every project script and its broken input, and ended
+the whole run with ``SIGNOFF PASS lamp_detector: 30 passed``, the record check among
+them (17 of 17 figures within their bounds of runs/signoff.csv), and ``0 failed``. It
+took 55 minutes on 15 cores, and its final DEF equals the one above (MD5
+9a5f2870). Lines of the project's scripts from that run::
+
+    check: chain lengths 1017 to 1410, shift of 1410 cycles
+    check: build/lamp_detector/final.def meets the floorplan and scan targets
+    check: chains on core_clk differ by 2 flops
+    layout-check-broken: the unbalanced chains fail as expected
+    trunk: sns_clk branch sns_clk_capture36491: met4 width 0.60 um, clearance 0.60 um at (22.22, 810.90) to scan_enable_0_2332010
+    trunk: core_clk branch core_clk_east36484: met4 width 0.60 um, clearance 0.79 um at (2213.59, 989.00) to net34793
+    trunk: every trunk and port net passes
+    trunk-report-broken: each faulty trunk fails as expected
+    clock: slow sns_clk capture register insertion 0.950 / 0.964 ns (min / max of 102 flops)
+    clock-report-broken-sram: the SRAM on a tree of its own fails as expected
+    sram slew: slow    worst 0.118 ns at u_pixel_path.u_binner.u_b1.u_macro/din0[13], driver sky130_fd_sc_hd__buf_2 at 10.3 um
+    sram slew: every SRAM input meets its limit
+    sram-slew-broken: the 0.05 ns limit fails as expected
+
+The smallest trunk clearance is 0.60 um on met4, exactly twice the layer's minimum
+spacing, between the ``sns_clk`` capture branch and a leaf net of the scan enable
+tree. The flow does not reserve room beside the trunks, so the clearance is measured
+rather than guaranteed, and a later layout could fall below it. The capture
+register's insertion is 0.964 ns, 36 ps under its limit.
