@@ -79,13 +79,18 @@ $(RESULTS)/final.gds: $(RESULTS)/stream.sha
 
 # hand-off views beside the GDS, final.v and the parasitics of each corner
 .PHONY: views
-VIEWS = $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc
+VIEWS = $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP).lef \
+        $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/$(TOP)_shift.sdc
 views: $(VIEWS) $(RESULTS)/final.gds
 $(RESULTS)/views.sha: $(RESULTS)/final.odb flow/views.tcl $(STAGE_INPUTS)
+run_view = VIEW=$(1) $(ROUTER) -log $(RESULTS)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
+               || (tail -20 $(RESULTS)/views_$(1).log; exit 1)
 $(RESULTS)/$(TOP)_%.lib: $(RESULTS)/views.sha
-	VIEW=$* $(ROUTER) -log $(RESULTS)/views_$*.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/views_$*.log; exit 1)
-$(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP).sdc &: $(RESULTS)/views.sha
-	VIEW=abstract $(ROUTER) -log $(RESULTS)/views_abstract.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/views_abstract.log; exit 1)
+	$(call run_view,$*)
+$(RESULTS)/$(TOP)_%.sdc: $(RESULTS)/views.sha
+	$(call run_view,$*)
+$(RESULTS)/$(TOP).lef: $(RESULTS)/views.sha
+	$(call run_view,abstract)
 
 # layers, rule, load, slew and drawn width and clearance of each clock
 # trunk net and port net; TRUNK_DB checks another routed database

@@ -1,27 +1,41 @@
-# VIEW is slow or fast for that corner's timing view, or abstract for the
-# LEF and the functional constraints as timed on this layout.
+# VIEW is slow or fast for that corner's timing view, func or shift for
+# that mode's constraints as timed on this layout, or abstract for the LEF.
 
 set view $::env(VIEW)
+set sdc_mode func
 if {$view in {slow fast}} {
     set view_corner $view
     set sdc_views 1
+} elseif {$view in {func shift}} {
+    set sdc_mode $view
 } elseif {$view ne "abstract"} {
     error "views: unknown view $view"
 }
 set design_input final.odb
-set sdc_mode func
 set ::clock_tree_built 1
 source flow/lib/setup.tcl
 source flow/lib/query.tcl
 
 # timing view
-if {$view ne "abstract"} {
+if {[info exists view_corner]} {
     read_spef -corner $view_corner $results/route_$view_corner.spef
     write_timing_model -corner $view_corner -library_name ${top}_$view_corner $results/${top}_$view_corner.lib
     exit
 }
 
-# abstract and constraints
+# Constraints of one mode as timed on this layout. The budgets' reference
+# pins are chosen when the constraints are read, from the clock arrivals at
+# hand, so the constraints are read again once the routed parasitics are in.
+if {$view in {func shift}} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/route_$corner.spef
+    }
+    read_sdc constraints/$top.sdc
+    write_sdc -no_timestamp $results/${top}_$view.sdc
+    exit
+}
+
+# abstract
 write_abstract_lef -bloat_occupied_layers $results/$top.lef
 
 # The abstract blocks every layer over the whole die. The layers up to met3
@@ -53,7 +67,3 @@ if {$opened != [llength $open_layers]} {
 set channel [open $results/$top.lef w]
 puts -nonewline $channel [join $edited \n]
 close $channel
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/route_$corner.spef
-}
-write_sdc -no_timestamp $results/$top.sdc
