@@ -77,10 +77,11 @@ $(RESULTS)/final.gds: $(RESULTS)/stream.sha
 	    -rd def_file=$(RESULTS)/final.def -rd gds_out=$@ > $(RESULTS)/stream.log 2>&1 || (tail -20 $(RESULTS)/stream.log; exit 1)
 	grep '^stream:' $(RESULTS)/stream.log
 
-# hand-off views beside the GDS, final.v and the parasitics of each corner
+# hand-off views beside the GDS, final.v and the slow and fast parasitics
+# of the route stage
 .PHONY: views
 VIEWS = $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP).lef \
-        $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/$(TOP)_shift.sdc
+        $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/$(TOP)_shift.sdc $(RESULTS)/route_typical.spef
 views: $(VIEWS) $(RESULTS)/final.gds
 $(RESULTS)/views.sha: $(RESULTS)/final.odb flow/views.tcl $(STAGE_INPUTS)
 run_view = VIEW=$(1) $(ROUTER) -log $(RESULTS)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
@@ -91,6 +92,8 @@ $(RESULTS)/$(TOP)_%.sdc: $(RESULTS)/views.sha
 	$(call run_view,$*)
 $(RESULTS)/$(TOP).lef: $(RESULTS)/views.sha
 	$(call run_view,abstract)
+$(RESULTS)/route_typical.spef: $(RESULTS)/views.sha
+	$(call run_view,typical)
 
 # layers, rule, load, slew and drawn width and clearance of each clock
 # trunk net and port net; TRUNK_DB checks another routed database
@@ -145,14 +148,14 @@ sram-drive:
 	    || (tail -20 build/sram_drive/sram_drive.log; exit 1)
 	grep '^sram drive:' build/sram_drive/sram_drive.log
 
-sram-slew: $(RESULTS)/route.odb
+sram-slew: $(RESULTS)/route.odb $(RESULTS)/route_typical.spef
 	$(ROUTER) -log $(RESULTS)/sram_slew.log flow/sram_slew_report.tcl > /dev/null 2>&1 \
 	    || (tail -20 $(RESULTS)/sram_slew.log; exit 1)
 	grep '^sram slew:' $(RESULTS)/sram_slew.log
 
 # Copies of the flow's SRAM views with the input limit at 0.05 ns, which the
 # layout's 0.10 ns and slower pins break, must fail the report on those pins.
-sram-slew-broken: $(RESULTS)/route.odb
+sram-slew-broken: $(RESULTS)/route.odb $(RESULTS)/route_typical.spef
 	rm -rf build/checks/sram-slew-broken
 	mkdir -p build/checks/sram-slew-broken
 	for lib in $(KIT_DIR)/*.lib; do \

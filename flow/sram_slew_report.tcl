@@ -1,5 +1,5 @@
-# SLEW_DB names another routed database; its route_slow.spef and
-# route_fast.spef are read from beside it.
+# SLEW_DB names another routed database; its route_slow.spef,
+# route_typical.spef and route_fast.spef are read from beside it.
 
 set design_input route.odb
 if {[info exists ::env(SLEW_DB)]} { set design_input $::env(SLEW_DB) }
@@ -16,8 +16,8 @@ set sram_masters {
 }
 
 # corners
-# The flow times slow and fast only. The typical corner is extracted here
-# with the kit's nominal rules.
+# The flow times slow and fast only. The typical parasitics are a view of
+# their own, extracted with the kit's nominal rules.
 set cell_dir $pdk/libs.ref/sky130_fd_sc_hd/lib
 set cell_libs [dict create \
     slow $cell_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -37,8 +37,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 
 set spef_dir [file dirname $design_input]
-extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-write_spef $spef_dir/route_typical.spef
 foreach corner {slow typical fast} {
     set spef $spef_dir/route_$corner.spef
     if {![file exists $spef]} { error "sram slew: no parasitics $spef" }

@@ -1,5 +1,6 @@
 # VIEW is slow or fast for that corner's timing view, func or shift for
-# that mode's constraints as timed on this layout, or abstract for the LEF.
+# that mode's constraints as timed on this layout, abstract for the LEF, or
+# typical for the parasitics of the typical corner.
 
 set view $::env(VIEW)
 set sdc_mode func
@@ -8,7 +9,7 @@ if {$view in {slow fast}} {
     set sdc_views 1
 } elseif {$view in {func shift}} {
     set sdc_mode $view
-} elseif {$view ne "abstract"} {
+} elseif {$view ni {abstract typical}} {
     error "views: unknown view $view"
 }
 set design_input final.odb
@@ -32,6 +33,15 @@ if {$view in {func shift}} {
     }
     read_sdc constraints/$top.sdc
     write_sdc -no_timestamp $results/${top}_$view.sdc
+    exit
+}
+
+# typical parasitics
+# The flow times slow and fast only. The typical corner is extracted here
+# with the kit's nominal rules, for the SRAM slew report.
+if {$view eq "typical"} {
+    extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+    write_spef $results/route_typical.spef
     exit
 }
 
