@@ -82,7 +82,7 @@ $(RESULTS)/final.gds: $(RESULTS)/stream.sha
 .PHONY: views
 VIEWS = $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(RESULTS)/$(TOP).lef \
         $(RESULTS)/$(TOP)_func.sdc $(RESULTS)/$(TOP)_shift.sdc $(RESULTS)/route_typical.spef
-views: $(VIEWS) $(RESULTS)/final.gds
+views: $(VIEWS) $(RESULTS)/views_arrivals.txt $(RESULTS)/final.gds
 $(RESULTS)/views.sha: $(RESULTS)/final.odb flow/views.tcl $(STAGE_INPUTS)
 run_view = VIEW=$(1) $(ROUTER) -log $(RESULTS)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
                || (tail -20 $(RESULTS)/views_$(1).log; exit 1)
@@ -94,6 +94,14 @@ $(RESULTS)/$(TOP).lef: $(RESULTS)/views.sha
 	$(call run_view,abstract)
 $(RESULTS)/route_typical.spef: $(RESULTS)/views.sha
 	$(call run_view,typical)
+
+# the clock arrivals that the timing views were written with
+$(RESULTS)/views_arrivals.txt: $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib
+	grep -h '^views: ' $(RESULTS)/views_slow.log $(RESULTS)/views_fast.log > $@.new
+	test $$(grep -c ' mean arrival ' $@.new) -eq 4 && test $$(grep -c ' capture register ' $@.new) -eq 2 \
+	    || { echo "views: the arrivals are missing from the timing view logs"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
 
 # layers, rule, load, slew and drawn width and clearance of each clock
 # trunk net and port net; TRUNK_DB checks another routed database

@@ -16,10 +16,59 @@ set design_input final.odb
 set ::clock_tree_built 1
 source flow/lib/setup.tcl
 source flow/lib/query.tcl
+source flow/lib/clock.tcl
 
 # timing view
+# The late arrival of a clock's rising edge at a pin, and the midpoint of
+# its early and late arrivals, in ns.
+proc clock_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -scene $::view_corner -digits 6 $pin]
+    if {![regexp -line "^\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+) " $text -> early late]} {
+        error "views: no arrival of $clock at [get_full_name $pin]"
+    }
+    list $late [expr {($early + $late) / 2}]
+}
+
 if {[info exists view_corner]} {
     read_spef -corner $view_corner $results/route_$view_corner.spef
+
+    # Clock arrivals at the rising-edge registers, counted as the port
+    # budgets count them. SRAMs and clock gates are no sinks of the tree.
+    foreach clock {core_clk sns_clk} {
+        set arrivals {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro]} continue
+            set outputs [get_pins -of_objects $cell -filter "direction == output"]
+            if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+            lappend arrivals [lindex [clock_arrival $pin $clock] 1]
+        }
+        if {![llength $arrivals]} { error "views: no register on $clock" }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set budget_mean [mean_clock_arrival $clock]
+        if {abs($mean - $budget_mean) > 1e-4} {
+            error [format "views: %s mean arrival %.4f ns, but the budgets count from %.4f ns" $clock $mean $budget_mean]
+        }
+        puts [format "views: %s %s mean arrival %.3f ns over %d registers, from %.3f to %.3f ns" \
+            $view_corner $clock $mean [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+
+    # The capture register is the flops that the sensor inputs reach first.
+    # capture_live, which takes the synchronized reset, hangs on the
+    # domain's tree and is no part of it.
+    set sensor_inputs [lsearch -all -inline -not -regexp [port_names sns_*] {^sns_(clk|rst_n)$}]
+    set capture {}
+    foreach pin [input_register_pins [get_ports $sensor_inputs]] {
+        if {![string match u_pixel_path.u_sensor_fifo.capture_* [get_full_name $pin]]} {
+            error "views: [get_full_name $pin] takes a sensor input outside the capture register"
+        }
+        lappend capture [lindex [clock_arrival $pin sns_clk] 0]
+    }
+    if {![llength $capture]} { error "views: no capture register behind the sns_* inputs" }
+    puts [format "views: %s sns_clk capture register late insertion %.3f to %.3f ns over %d flops" \
+        $view_corner [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] [llength $capture]]
+
     write_timing_model -corner $view_corner -library_name ${top}_$view_corner $results/${top}_$view_corner.lib
     exit
 }
