@@ -40,7 +40,7 @@ SIGNOFF_SCRIPTS = layout-check layout-check-broken trunk-report trunk-report-bro
                   scan-sim scan-sim-broken xcheck xcheck-broken \
                   latency-check latency-check-broken label-check label-check-broken
 
-signoff: $(RESULTS)/final.gds views
+signoff: $(RESULTS)/final.gds views views-manifest
 	@failed=0; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	    echo "== $$step"; \

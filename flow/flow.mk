@@ -103,6 +103,33 @@ $(RESULTS)/views_arrivals.txt: $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast
 	mv $@.new $@
 	cat $@
 
+# sizes and checksums of the views, with the commit and the run that made
+# them
+.PHONY: views-manifest views-manifest-broken
+views-manifest: views $(RESULTS)/final.v $(RESULTS)/route.odb
+	python3 flow/views_manifest.py --results $(RESULTS) --target $@ --output $(RESULTS)/views_manifest.rst
+
+# A copy of the results folder made of links, without the shift-mode
+# constraints, must stop the manifest.
+views-manifest-broken: views $(RESULTS)/final.v $(RESULTS)/route.odb
+	rm -rf $(CHECKS_DIR)/views-manifest-broken
+	mkdir -p $(CHECKS_DIR)/views-manifest-broken
+	for path in $(abspath $(RESULTS))/*; do \
+	    case $$(basename $$path) in \
+	        $(TOP)_shift.sdc | views_manifest.rst) ;; \
+	        *) ln -s $$path $(CHECKS_DIR)/views-manifest-broken/ ;; \
+	    esac; \
+	done
+	if python3 flow/views_manifest.py --results $(CHECKS_DIR)/views-manifest-broken --target $@ \
+	    --output $(CHECKS_DIR)/views-manifest-broken/views_manifest.rst > $(CHECKS_DIR)/views-manifest-broken.log 2>&1; then \
+	    echo "views-manifest-broken: the folder without $(TOP)_shift.sdc passed"; exit 1; \
+	fi
+	grep '^views manifest: missing or empty in .*: $(TOP)_shift.sdc$$' $(CHECKS_DIR)/views-manifest-broken.log \
+	    || { echo "views-manifest-broken: not the expected failure"; cat $(CHECKS_DIR)/views-manifest-broken.log; exit 1; }
+	test ! -e $(CHECKS_DIR)/views-manifest-broken/views_manifest.rst \
+	    || { echo "views-manifest-broken: a manifest was written"; exit 1; }
+	@echo "views-manifest-broken: the folder without the shift constraints fails as expected"
+
 # layers, rule, load, slew and drawn width and clearance of each clock
 # trunk net and port net; TRUNK_DB checks another routed database
 trunk-report: $(RESULTS)/route.odb
