@@ -38,7 +38,8 @@ CI_STEPS = tools-check model-test cases-check mutants flow-ci scan-sim scan-sim-
 SIGNOFF_SCRIPTS = layout-check layout-check-broken trunk-report trunk-report-broken clock-report clock-report-broken \
                   clock-report-broken-sram sram-slew sram-slew-broken sdc-check sdc-check-broken \
                   scan-sim scan-sim-broken xcheck xcheck-broken \
-                  latency-check latency-check-broken label-check label-check-broken
+                  latency-check latency-check-broken label-check label-check-broken \
+                  views-check views-check-broken views-manifest-broken
 
 signoff: $(RESULTS)/final.gds views views-manifest
 	@failed=0; \

@@ -104,3 +104,60 @@ layout-check-broken: $(RESULTS)/final.odb
 	    || { echo "layout-check-broken: not the expected failure"; grep '^check:' $(CHECKS_DIR)/layout-broken/check.log; exit 1; }
 	grep '^check: chains on' $(CHECKS_DIR)/layout-broken/check.log
 	@echo "layout-check-broken: the unbalanced chains fail as expected"
+
+# Each hand-off view read back in a fresh session: the abstract against the
+# netlist and the layout, each timing view alone and around a wrapper (the
+# slow one against the flat routed design, the fast one against the slow
+# one), and each mode's constraints on the netlist.
+.PHONY: views-check views-check-broken
+VIEWS_SESSIONS = lef flat_slow liberty_slow liberty_fast sdc_func sdc_shift
+views-check: $(VIEWS) $(RESULTS)/final.v $(RESULTS)/final.def
+	rm -rf $(CHECKS_DIR)/views
+	mkdir -p $(CHECKS_DIR)/views
+	status=0; \
+	for session in $(VIEWS_SESSIONS); do \
+	    case $$session in \
+	        liberty_slow) compare=$(CHECKS_DIR)/views/flat_slow.txt ;; \
+	        liberty_fast) compare=$(CHECKS_DIR)/views/liberty_slow.txt ;; \
+	        *) compare= ;; \
+	    esac; \
+	    log=$(CHECKS_DIR)/views/$$session.log; \
+	    env VIEWS_CHECK=$${session%_*} VIEWS_CORNER=$${session#*_} VIEWS_MODE=$${session#*_} \
+	        VIEWS_FIGURES=$(CHECKS_DIR)/views/$$session.txt VIEWS_WORK=$(CHECKS_DIR)/views \
+	        $${compare:+VIEWS_COMPARE=$$compare} $(ROUTER) -log $$log flow/views_check.tcl > /dev/null 2>&1 || status=1; \
+	    grep '^views:' $$log; \
+	    grep -q '^views: the .* check passes$$\|misses in the .* check$$' $$log || { status=1; tail -5 $$log; }; \
+	done; \
+	echo "views: not read back here: final.gds (sign-off streams and checks it), route_typical.spef and route_fast.spef"; \
+	exit $$status
+
+# Faulty copies of the views must each fail on their fault alone: a LEF
+# without a signal pin, one with a met2 obstruction in the keep-out, one
+# without its VDD pins, a Liberty without a pin, and constraints that name
+# a port the netlist lacks.
+views-check-broken: $(VIEWS) $(RESULTS)/final.v $(RESULTS)/final.def
+	rm -rf $(CHECKS_DIR)/views-broken
+	mkdir -p $(CHECKS_DIR)/views-broken
+	python3 tests/cases/make_bad_views.py $(RESULTS) $(CHECKS_DIR)/views-broken
+	for fault in lef_pin lef_keepout lef_supply liberty_pin sdc_port; do \
+	    copies=$(CHECKS_DIR)/views-broken; \
+	    case $$fault in \
+	        lef_pin) setting="VIEWS_CHECK=lef VIEWS_LEF=$$copies/no_pin.lef"; \
+	            expected='LEF signal pins differ from the netlist.s ports: the LEF lacks pix_valid' ;; \
+	        lef_keepout) setting="VIEWS_CHECK=lef VIEWS_LEF=$$copies/keepout_met2.lef"; \
+	            expected='LEF met2 obstructions cover 100\.0 um2 of the keep-out' ;; \
+	        lef_supply) setting="VIEWS_CHECK=lef VIEWS_LEF=$$copies/no_vdd.lef"; \
+	            expected='LEF has no VDD pin' ;; \
+	        liberty_pin) setting="VIEWS_CHECK=liberty VIEWS_CORNER=slow VIEWS_LIBERTY=$$copies/no_pin_slow.lib"; \
+	            expected='slow Liberty pins differ from the netlist.s ports: the Liberty lacks pix_valid' ;; \
+	        sdc_port) setting="VIEWS_CHECK=sdc VIEWS_MODE=func VIEWS_SDC=$$copies/extra_port_func.sdc"; \
+	            expected="func SDC: \[WARNING STA-0366\] port 'pix_spare' not found\..*" ;; \
+	    esac; \
+	    log=$$copies/$$fault.log; \
+	    if env $$setting VIEWS_WORK=$$copies $(ROUTER) -log $$log flow/views_check.tcl > /dev/null 2>&1; then \
+	        echo "views-check-broken: the $$fault copy passed"; exit 1; \
+	    fi; \
+	    grep "^views: FAIL $$expected$$" $$log && test $$(grep -c '^views: FAIL' $$log) -eq 1 \
+	        || { echo "views-check-broken: not the expected failure for $$fault"; grep '^views:' $$log || tail -20 $$log; exit 1; }; \
+	done
+	@echo "views-check-broken: each faulty view fails as expected"
