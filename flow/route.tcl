@@ -104,20 +104,4 @@ set antennas [check_antennas]
 puts "route: $violations violations left by the router, $antennas antenna violations"
 if {$violations || $antennas} { error "route: $violations routing and $antennas antenna violations" }
 
-# Extraction drops the router's patches, so the layout is written first.
-write_db $results/route.odb
-write_def $results/route.def
-
-# timing after extraction
-# Each corner gets its own extraction, the slow one with the kit's maximum
-# and the fast one with its minimum RC rules, as sign-off times them.
-foreach corner {slow fast} rules {max min} {
-    extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $results/route_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/route_$corner.spef
-}
-report_stage_timing
-set sensor_inputs [lsearch -all -inline -not -regexp [port_names sns_*] {^sns_(clk|rst_n)$}]
-capture_insertion [get_ports $sensor_inputs]
+write_db $results/detailed.odb

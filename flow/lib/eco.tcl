@@ -1,11 +1,14 @@
-# An ECO round on the routed database: the parasitics come from sign-off's
-# extraction, edits stay incremental, and only touched nets are routed again.
-# Between eco_begin and eco_finish a script makes its edits (repair_timing,
-# insert_buffer and the like) and lists the nets whose pins changed or moved.
+# An ECO round on the routed database: the parasitics, where a round times
+# its edits, come from sign-off's extraction, edits stay incremental, and
+# only touched nets are routed again. Between eco_begin and eco_finish a
+# script makes its edits (repair_timing, insert_buffer and the like) and
+# lists the nets whose pins changed or moved.
 
-proc eco_begin {spef_folder} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef_folder/$corner.spef
+proc eco_begin {{spef_folder ""}} {
+    if {$spef_folder ne ""} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef_folder/$corner.spef
+        }
     }
     remove_fillers
     set ::eco_start_insts [dict create]
@@ -13,7 +16,7 @@ proc eco_begin {spef_folder} {
     global_route -start_incremental
 }
 
-proc eco_finish {touched_nets} {
+proc eco_finish {touched_nets drc_report} {
     set block [ord::get_db_block]
 
     # cells of the start stay where they are, and only new ones move
@@ -33,7 +36,8 @@ proc eco_finish {touched_nets} {
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    detailed_route
+    set_thread_count 8
+    detailed_route -output_drc $drc_report -verbose 1
     filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
     global_connect
 }
