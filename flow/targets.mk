@@ -110,7 +110,7 @@ layout-check-broken: $(RESULTS)/final.odb
 # slow one against the flat routed design, the fast one against the slow
 # one), and each mode's constraints on the netlist.
 .PHONY: views-check views-check-broken
-VIEWS_SESSIONS = lef flat_slow liberty_slow liberty_fast sdc_func sdc_shift
+VIEWS_SESSIONS = lef flat_slow liberty_slow liberty_fast sdc_func sdc_shift netlist_final
 views-check: $(VIEWS) $(RESULTS)/final.v $(RESULTS)/final.def
 	rm -rf $(CHECKS_DIR)/views
 	mkdir -p $(CHECKS_DIR)/views
@@ -133,13 +133,14 @@ views-check: $(VIEWS) $(RESULTS)/final.v $(RESULTS)/final.def
 
 # Faulty copies of the views must each fail on their fault alone: a LEF
 # without a signal pin, one with a met2 obstruction in the keep-out, one
-# without its VDD pins, a Liberty without a pin, and constraints that name
-# a port the netlist lacks.
+# without its VDD pins, a Liberty without a pin, constraints that name a
+# port the netlist lacks, and a netlist whose pix_lamp[1] buffer hangs on
+# the pix_lamp[0] port net again.
 views-check-broken: $(VIEWS) $(RESULTS)/final.v $(RESULTS)/final.def
 	rm -rf $(CHECKS_DIR)/views-broken
 	mkdir -p $(CHECKS_DIR)/views-broken
 	python3 tests/cases/make_bad_views.py $(RESULTS) $(CHECKS_DIR)/views-broken
-	for fault in lef_pin lef_keepout lef_supply liberty_pin sdc_port; do \
+	for fault in lef_pin lef_keepout lef_supply liberty_pin sdc_port netlist_shared; do \
 	    copies=$(CHECKS_DIR)/views-broken; \
 	    case $$fault in \
 	        lef_pin) setting="VIEWS_CHECK=lef VIEWS_LEF=$$copies/no_pin.lef"; \
@@ -152,6 +153,8 @@ views-check-broken: $(VIEWS) $(RESULTS)/final.v $(RESULTS)/final.def
 	            expected='slow Liberty pins differ from the netlist.s ports: the Liberty lacks pix_valid' ;; \
 	        sdc_port) setting="VIEWS_CHECK=sdc VIEWS_MODE=func VIEWS_SDC=$$copies/extra_port_func.sdc"; \
 	            expected="func SDC: \[WARNING STA-0366\] port 'pix_spare' not found\..*" ;; \
+	        netlist_shared) setting="VIEWS_CHECK=netlist VIEWS_NETLIST=$$copies/shared_port.v"; \
+	            expected='netlist output pix_lamp\[0\] shares its net with .*/A' ;; \
 	    esac; \
 	    log=$$copies/$$fault.log; \
 	    if env $$setting VIEWS_WORK=$$copies $(ROUTER) -log $$log flow/views_check.tcl > /dev/null 2>&1; then \

@@ -111,6 +111,11 @@ set layer ""
 set opened 0
 set edited {}
 foreach line $lines {
+    # mirrored instances are allowed
+    if {[string trim $line] eq "CLASS BLOCK ;"} {
+        lappend edited $line "  SYMMETRY X Y ;"
+        continue
+    }
     regexp {^\s*LAYER (\S+) ;} $line -> layer
     if {$layer in $open_layers && [string trim $line] eq $whole} {
         lappend edited [format "     RECT  0 0 %g %g ;" $width [expr {$height - 300}]]
@@ -119,6 +124,9 @@ foreach line $lines {
         continue
     }
     lappend edited $line
+}
+if {[lsearch -exact $edited "  SYMMETRY X Y ;"] < 0} {
+    error "views: no CLASS BLOCK line in the abstract"
 }
 if {$opened != [llength $open_layers]} {
     error "views: opened the keep-out on $opened of [llength $open_layers] layers of the abstract"

@@ -1,6 +1,7 @@
 # VIEWS_CHECK names the view read back: lef, liberty (at VIEWS_CORNER),
-# flat (the routed design at VIEWS_CORNER, for comparison) or sdc (of
-# VIEWS_MODE). VIEWS_LEF, VIEWS_LIBERTY and VIEWS_SDC read other copies.
+# flat (the routed design at VIEWS_CORNER, for comparison), sdc (of
+# VIEWS_MODE) or netlist. VIEWS_LEF, VIEWS_LIBERTY, VIEWS_SDC and
+# VIEWS_NETLIST read other copies.
 # VIEWS_FIGURES is written with this session's timing figures, and
 # VIEWS_COMPARE, where given, holds those of the session to compare with.
 
@@ -11,6 +12,7 @@ set pdk $::env(PDK_ROOT)/sky130A
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set check $::env(VIEWS_CHECK)
 set netlist $results/final.v
+if {[info exists ::env(VIEWS_NETLIST)]} { set netlist $::env(VIEWS_NETLIST) }
 
 set failures 0
 proc fail {text} {
@@ -603,6 +605,36 @@ if {$check eq "sdc"} {
         set command ""
     }
     if {!$named} { puts "views: $mode SDC names no other file" }
+    finish
+}
+
+# routed netlist
+# Each output port must be the only load of its net. A port whose net also
+# feeds cells inside the block would load them with the chip's wire, which
+# the timing views cannot show.
+if {$check eq "netlist"} {
+    read_liberty $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    foreach path [glob $::env(KIT_DIR)/sky130_sram_*_TT_1p8V_25C.lib] { read_liberty $path }
+    read_verilog $netlist
+    link_design $top
+    puts "views: read $netlist"
+    set outputs [get_ports -quiet -filter "direction == output" *]
+    if {![llength $outputs]} { fail "netlist has no output port" }
+    set shared 0
+    foreach port $outputs {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} {
+            fail "netlist output [get_full_name $port] has no net"
+            continue
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set others [lsearch -all -inline -not -exact [lmap other [get_ports -quiet -of_objects $net] { get_full_name $other }] [get_full_name $port]]
+        if {[llength $loads] || [llength $others]} {
+            fail "netlist output [get_full_name $port] shares its net with [join [concat [lmap pin $loads { get_full_name $pin }] $others] {, }]"
+            incr shared
+        }
+    }
+    if {!$shared} { puts "views: netlist [llength $outputs] output ports, each the only load of its net" }
     finish
 }
 

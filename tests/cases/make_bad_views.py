@@ -64,6 +64,14 @@ def main():
     sdc += "set_input_delay 1.0000 -clock [get_clocks {core_clk}] -max [get_ports {pix_spare}]\n"
     (out / "extra_port_func.sdc").write_text(sdc)
 
+    # the buffer of pix_lamp[1] fed from the pix_lamp[0] port net again
+    netlist = (results / "final.v").read_text()
+    driver = re.compile(r"(\n\s*sky130_fd_sc_hd__buf_\w+ \S+ \(\.A\()([^)]*)(\),\s*\.X\(pix_lamp\[1\]\)\);)")
+    edited, count = driver.subn(r"\g<1>pix_lamp[0]\g<3>", netlist)
+    if count != 1:
+        fail(f"found {count} buffers driving pix_lamp[1]")
+    (out / "shared_port.v").write_text(edited)
+
 
 if __name__ == "__main__":
     main()
