@@ -1,19 +1,138 @@
 Integration notes for lamp_detector
 ===================================
 
-The block ``lamp_detector`` is a hard macro in sky130hd, 2,890.18 x 1,933.92 um, with
-about 42,000 standard cells and nine SRAM macros. It takes the sensor stream of one camera
+``lamp_detector`` is a hard block in sky130hd, 2,890.18 x 1,933.92 um, with about
+40,200 standard cells and nine SRAM macros. It takes the sensor stream of one camera
 input on ``sns_clk`` and delivers merged pixels and blob descriptors on ``core_clk``.
-It describes up to 96 blobs alive at once in a frame, and the frame summary counts
-any further blobs, which are not described. The chip holds two instances of the same
-layout, one for each camera input. Each instance has its own sensor stream and
-``sns_clk``, and both use the same views and the same budgets. A mirrored placement
-moves the keep-out and the pin edges with it.
+It describes up to 96 blobs alive at once in a frame, and the frame summary counts any
+further blobs. The chip holds two instances of the same layout, one for each camera
+input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both use
+the same views and budgets. The ports and their behaviour are specified in Interface
+of lamp_detector.
 
-The ports and their behaviour are specified in Interface of lamp_detector.
+The views and the figures below come from the layout built by the flow of commit
+b77058e. Its timing, clock and electrical figures come from sign-off's checks of that
+layout (runs/port_buffers.rst). Power, drop and the other figures come from the whole
+sign-off run of the layout before its ECO stage added seven output buffers
+(runs/closure.rst), which the ECO left unchanged elsewhere.
 
-Clocks and resets
------------------
+Views
+-----
+
+``make views`` builds every view from one final database, in the results folder
+(build/lamp_detector by default). ``make views-manifest`` lists them with their sizes,
+checksums and the commit that built them, and ``make views-check`` reads each view
+back in a fresh session of the router. The release record holds the manifest of the
+released views.
+
+==========================  ==================================================================
+View                        Content
+==========================  ==================================================================
+final.gds                   the layout, merged with the kit's cells and SRAM macros, with
+                            the pin shapes on the drawing datatypes too
+lamp_detector.lef           abstract: outline, signal pins on met2 to met4, supply pins on
+                            met5, every layer from nwell to met5 blocked over the die, with
+                            nwell to met3 open over the keep-out
+lamp_detector_slow.lib      timing model at ss, 1.60 V, 100 C
+lamp_detector_fast.lib      timing model at ff, 1.95 V, -40 C
+final.v                     routed gate-level netlist with the scan chains, without taps,
+                            fill and supply pins
+route_slow.spef,            parasitics of the routed block, extracted with the kit's
+route_typical.spef,         maximum, nominal and minimum RC rules
+route_fast.spef
+lamp_detector_func.sdc      func-mode constraints as timed on this layout
+lamp_detector_shift.sdc     shift-mode constraints as timed on this layout
+==========================  ==================================================================
+
+Every output port is driven by a cell whose net has no other load, so the chip's load
+on a port cannot slow a path inside the block. The ECO stage of the flow buffers the
+ports that synthesis and repair had left on shared nets (``pix_lamp[0]``, which fed
+the ``pix_lamp[1]`` buffer, and six ``desc_data`` bits).
+
+Each timing model is written in a session that loads its own corner alone, because
+with both corners loaded the fast model takes the slow clock-to-output delays. The
+models are written without the port drivers of the constraints, which would otherwise
+be counted into every arc from a clock port, and without the constraints' derates, so
+the chip must apply its own OCV and aging derates to the instance (late cell delays
+1.092, and 1.144 inside the SRAMs, in the block's sign-off). The models leave out the
+path exceptions that use ``-through`` or ``-to``, so the reset and crossing bounds are
+not in them, and their checks on those paths are tighter than the block's constraints.
+``scan_en`` and ``test_mode`` have no arcs, because func mode holds them, the reset
+inputs have setup arcs only, and there is no model of shift mode. In the slow model
+the worst clock-to-output, counted from the ``core_clk`` pin, is 5.845 ns at the pixel
+outputs and 4.957 ns at the descriptor outputs, within 5 ps of the flat routed design
+timed the same way without derates (``make views-check``).
+
+The two SDC files are written from the layout, so the clocks are propagated and the
+budgets' reference points are resolved to register clock pins of this netlist. Neither
+reads another file. The driving cells name the kit's slow library, which must be
+loaded when the files are read. With final.v and the SPEF of a corner they time the
+block flat, as sign-off does.
+
+Instances and orientation
+-------------------------
+
+The block's origin is its southwest corner. The die is a whole number of met2 pitches
+(6,283 x 0.46 um) wide and of met3 pitches (2,844 x 0.68 um) high, so a placement at a
+multiple of the site (0.46 x 2.72 um), mirrored or not, keeps the met2 and met3 pins on
+the chip's tracks. The met4 tracks (0.92 um pitch) are not symmetric across the
+width, so in MY and R180 the ``core_clk`` pin lies 0.46 um off the chip's met4
+tracks.
+
+Pin edges
+~~~~~~~~~
+
+=======  ================  =====================  ======================  =====
+Edge     Ports             Layer                  Span along the edge     Count
+=======  ================  =====================  ======================  =====
+west     ``sns_*``         met3                   y 783.70 to 982.94      104
+east     ``pix_*``         met3                   y 987.70 to 1,074.74    48
+south    ``desc_*``,       met2, ``core_clk`` on  x 1,596.66 to 2,227.09  86
+         ``core_clk``,     met4
+         ``core_rst_n``,
+         ``test_mode``,
+         ``scan_*``
+=======  ================  =====================  ======================  =====
+
+The west pins include ``sns_clk`` (y 982.94) and ``sns_rst_n``. ``core_clk`` stands at
+x 1,596.66, between the third and the fourth macro of the south row, and the block's
+root buffer stands next to it, so the chip's clock driver sees a short port net (about
+10 fF). The ``sns_clk`` port net loads its driver with about 16 fF.
+
+Orientation
+~~~~~~~~~~~
+
+An orientation moves the keep-out, the pin edges and the supply pins with it:
+
+===========  ==============  ============  ============  ==========  ======================
+Orientation  Keep-out        ``sns_*``     ``pix_*``     South pins  Supply pins (y of VDD)
+===========  ==============  ============  ============  ==========  ======================
+R0 (N)       northeast       west          east          south       106.18 + 100 k
+MY (FN)      northwest       east          west          south       106.18 + 100 k
+MX (FS)      southeast       west          east          north       24.54 + 100 k
+R180 (S)     southwest       east          west          north       24.54 + 100 k
+===========  ==============  ============  ============  ==========  ======================
+
+A mirror about the y axis keeps the supply pins at the same heights, so both
+instances can share one set of chip straps. A mirror about the x axis moves them by
+18.36 um against a 100 um pitch. The abstract declares ``SYMMETRY X Y``. The
+orientations above rest on this arithmetic on the views, and no mirrored instance was
+placed or routed.
+
+Keep-out
+~~~~~~~~
+
+A square of 300 x 300 um at the northeast corner of the block (x 2,590.18 to
+2,890.18, y 1,633.92 to 1,933.92 in R0) is kept free for the chip's process and
+temperature monitor. The block places no cells there and routes nothing on met1 to
+met3. Its met4 and met5 power straps pass over the square, so the monitor must use
+met1 to met3 only, and its wiring must reach it across the north or east edge of the
+block, because the block's own met1 to met3 routing and cells surround it on the other
+two sides. The abstract opens nwell, pwell, li1 and met1 to met3 over the square and
+blocks met4 and met5 there.
+
+Clocks, resets and power-up
+---------------------------
 
 =============  ===========  ==========  ============================================
 Clock          Frequency    Period      Source
@@ -24,138 +143,182 @@ Clock          Frequency    Period      Source
 =============  ===========  ==========  ============================================
 
 The two clocks are asynchronous to each other, and the block synchronizes its
-crossings itself.
+crossings itself. In shift mode both run at 25 MHz.
+
+The ``core_clk`` budgets below are counted from the mean arrival of ``core_clk`` at
+the block's registers, so the chip must clock the logic on the far side of the pixel
+and descriptor ports that much later than the edge at the block's pin. The sensor
+budget is counted from the ``sns_clk`` edge at the pin, so the sensor link needs no
+balance beyond its own data to clock window.
+
+The mean arrivals below are counted from an ideal edge at the input of a
+``sky130_fd_sc_hd__buf_2`` that drives the clock pin, as the constraints assume and
+sign-off measures them, and, for the timing models, from an ideal edge at the pin
+itself. The chip's own clock driver takes the place of the ``buf_2``.
+
+=======================================================  ===========  ===========  ===========
+Clock arrival (ns)                                       ss_100C      tt_025C      ff_n40C
+                                                         1v60         1v80         1v95
+=======================================================  ===========  ===========  ===========
+``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.364        1.876        1.254
+``core_clk`` mean, timing model, edge at the pin         3.299        --           1.200
+``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.458        1.364        0.913
+``sns_clk`` mean, timing model, edge at the pin          2.320        --           0.851
+sensor capture register, clock report, ``buf_2``         0.950 to     --           --
+                                                         0.964
+sensor capture register, timing model, edge at the pin   0.771 to     --           0.319 to
+                                                         0.784                     0.325
+=======================================================  ===========  ===========  ===========
+
+The port registers lie within 0.225 ns (``core_clk``) and 0.093 ns (``sns_clk``) of
+the mean at the slow corner. The sensor capture register is clocked ahead of the rest
+of its domain on purpose, so that the 1.0 ns minimum input delay meets hold at it.
 
 ``core_rst_n`` and ``sns_rst_n`` are active low, asserted asynchronously and released
-inside the block through two-flop synchronizers. Both must be asserted together at
-power-up. After that either can be asserted alone at any time. A core reset clears the
-block's input FIFO and its tracks but keeps the configuration, and a sensor reset
-returns the configuration to reset values and drops sensor beats until the next frame
-start (Interface of lamp_detector, section Resets).
+inside the block through two-flop synchronizers. They carry no timing budget: each is
+bounded only to one ``core_clk`` period inside the block. At power-up:
 
-Port timing budgets
--------------------
+#. Hold ``test_mode`` and ``scan_en`` low, and assert both resets together.
+#. Start both clocks, and keep both resets low while the clocks run. The testbench
+   holds them for 12 ``sns_clk`` periods.
+#. Release the resets. The testbench releases ``core_rst_n`` first and ``sns_rst_n``
+   2.9 ns later. The other order at power-up was not simulated.
 
-The budgets below are those the block is closed against in func mode. The sensor
-inputs are counted from the ``sns_clk`` edge at the block's pin, because the clock
-travels with the data. The ``core_clk`` ports are counted from the mean arrival of
-``core_clk`` at the block's registers, so the chip must balance its clock to that
-point and not to the pin. The last column is the time left inside the block after the
-0.4 ns setup uncertainty.
+The first beat that reaches the core is then the one sampled at about the tenth
+``sns_clk`` edge, and the ports transfer as Interface of lamp_detector, section
+Resets, gives. After power-up either reset may be asserted alone at any time, for any
+width.
 
-=====================================  ==========  ========  ========  ==============
-Ports                                  Clock       Min (ns)  Max (ns)  In block (ns)
-=====================================  ==========  ========  ========  ==============
-``sns_*`` inputs                       sns_clk     1.0       10.8      15.7
-``pix_ready``                          core_clk    1.0       6.0       6.9
-``pix_*`` outputs                      core_clk    0.0       6.0       6.9
-``desc_ready``                         core_clk    1.0       7.3       5.6
-``desc_valid``, ``desc_data``          core_clk    0.0       7.3       5.6
-=====================================  ==========  ========  ========  ==============
+Port budgets
+------------
 
-Every input is driven by ``sky130_fd_sc_hd__buf_2``. Every output drives 10 fF, except
-``desc_valid`` and ``desc_data``, which drive 20 fF because the consumer sits across the
-die. For the same reason ``desc_ready`` crosses the die too and has the longer input
-budget. The scan ports take 2.5% to 40% of the period of their chain's clock on inputs
-and 0 to 40% on outputs, in both modes, counted from that clock's mean arrival. In
-shift mode the other ports take the same share of the 40 ns period, counted the same
-way.
+Every input is assumed driven by ``sky130_fd_sc_hd__buf_2``. Every output drives
+10 fF, except ``desc_valid`` and ``desc_data``, which drive 20 fF because the
+consumer sits across the die. The SDC views carry these drivers and loads. The timing
+models carry neither: their arcs are tables of input transition and output load, and
+the chip's own drivers and loads apply.
 
-Pin edges
----------
+In func mode:
 
-=======  =================================================================  ======
-Edge     Ports                                                              Count
-=======  =================================================================  ======
-west     the ``sns_*`` ports, ``sns_clk`` and ``sns_rst_n`` included,       104
-         within 200 um of ``sns_clk`` at the middle of the logic band
-east     ``pix_*``, below the keep-out                                      48
-south    ``desc_*`` near the east end, ``core_clk`` between the third and   86
-         fourth macro of the south row, ``core_rst_n``, ``test_mode``,
-         ``scan_en``, ``scan_in``, ``scan_out``
-=======  =================================================================  ======
+=====================================  ==========  ========  ========  ==============  ===========================
+Ports                                  Clock       Min (ns)  Max (ns)  In block (ns)   Counted from
+=====================================  ==========  ========  ========  ==============  ===========================
+``sns_*`` inputs                       sns_clk     1.0       10.8      15.7            ``sns_clk`` edge at the pin
+``pix_ready``                          core_clk    1.0       6.0       6.9             mean arrival
+``pix_*`` outputs                      core_clk    0.0       6.0       6.9             mean arrival
+``desc_ready``                         core_clk    1.0       7.3       5.6             mean arrival
+``desc_valid``, ``desc_data``          core_clk    0.0       7.3       5.6             mean arrival
+``scan_in[5:0]``, ``scan_en``          core_clk    0.333     5.333     7.6             mean arrival
+``scan_out[5:0]``                      core_clk    0.0       5.333     7.6             mean arrival
+``scan_in[7:6]``, ``scan_en``          sns_clk     0.673     10.774    15.8            mean arrival
+``scan_out[7:6]``                      sns_clk     0.0       10.774    15.8            mean arrival
+=====================================  ==========  ========  ========  ==============  ===========================
 
-Signal pins are on met1 to met4. The chip's ``core_clk`` driver sees a short port net,
-because the block's clock root stands next to the pin.
+The last but one column is the time left inside the block after the 0.4 ns setup
+uncertainty. ``desc_ready`` crosses the die too, so it has the longer budget.
+``scan_en`` and ``test_mode`` are held low by case analysis in func mode, so the
+``scan_en`` budgets are written down but not timed.
 
-Keep-out
---------
+In shift mode both clocks have a 40 ns period, and every port takes 2.5% to 40% of it
+on inputs and 0% to 40% on outputs, counted from the mean arrival of its clock:
 
-A region of 300 x 300 um at the northeast corner of the block is kept free for the
-chip's process and temperature monitor. The block places no cells there and routes
-nothing on met1 to met3. Its met4 and met5 power straps pass over the region, so the
-monitor and its wiring must use met1 to met3 only, and reach it across the north or
-east edge. The abstract LEF must leave met1 to met3 open over the region.
+=================================================================  ==========  ========  ========
+Ports                                                              Clock       Min (ns)  Max (ns)
+=================================================================  ==========  ========  ========
+``scan_in[5:0]``, ``pix_ready``, ``desc_ready``, ``scan_en``,      core_clk    1.0       16.0
+``test_mode``, ``core_rst_n``
+``scan_out[5:0]``, ``pix_*`` and ``desc_*`` outputs                core_clk    0.0       16.0
+``scan_in[7:6]``, ``sns_*`` inputs, ``sns_rst_n``                  sns_clk     1.0       16.0
+``scan_out[7:6]``                                                  sns_clk     0.0       16.0
+=================================================================  ==========  ========  ========
+
+Shift mode holds ``scan_en``, ``test_mode`` and both resets high by case analysis.
 
 Power
 -----
 
-The block has one supply and one ground, VDD and VSS. Its supply pins are the ends of
-the met5 power straps on the west and east edges, about every 100 um for each net. The
-chip must connect all strap ends on both edges, because the block's drop analysis
-feeds the grid at all of them.
+The block has one supply, VDD, and one ground, VSS. Its supply pins are the ends of the
+met5 straps on the west and east edges: 3.2 um wide and 10 um long, 19 for each net
+on each edge, 38 in all for each net. In R0 the VDD straps lie at y = 106.18 + 100 k um
+and the VSS straps at y = 56.18 + 100 k um (k = 0 to 18), each 3.2 um high. The chip
+must connect every strap end on both edges, because the block's drop analysis feeds
+the grid at all of them. The block uses met5 across its whole area, so the chip's
+met5 cannot pass over it.
 
-The static IR drop inside the block is limited to 3% per rail, measured from those
-pins, with 4 mW assumed for each SRAM. That is the block's share of the chip's drop
-budget, and the drop of the chip's grid up to the pins adds to it. The plan estimates
-about 37 mA per instance and about 6 mV of drop on met5.
+The block's share of the chip's drop budget is 3% of the supply on each rail, measured
+from those pins, with 4 mW assumed for each SRAM. Its static drop was 9.3 mV, 0.516% on
+VDD and 0.475% on VSS, and its power 87.96 mW at tt_025C_1v80 on one workload frame,
+65.6 mW of it the SRAMs' assumed share. Both figures are estimates, because the SRAMs'
+power is only the assumed figure. The chip's drop up to the pins adds to the block's.
 
-Test mode and scan
-------------------
+Scan and test
+-------------
 
-``test_mode`` and ``scan_en`` must be held low in functional operation. For scan shift
-the tester sets both high, holds both resets high and runs both clocks at 25 MHz.
+``test_mode`` and ``scan_en`` must be held low in functional operation. For scan
+shift the tester sets both high, holds both resets high and runs both clocks at
+25 MHz.
 
-=======  ==============  ==========================================
-Chains   Shift clock     Ports
-=======  ==============  ==========================================
-0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``
-6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``
-=======  ==============  ==========================================
+=======  ==============  ==========================================  ==============
+Chains   Shift clock     Ports                                       Flops a chain
+=======  ==============  ==========================================  ==============
+0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,409 or 1,410
+6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``         1,017 or 1,018
+=======  ==============  ==========================================  ==============
 
-No chain mixes clock domains. The chains are split by flop count, and the chains of
-one clock differ by at most one flop. The ``core_clk`` chains hold 1,409 or 1,410
-flops and the ``sns_clk`` chains 1,017 or 1,018, so a full shift takes 1,410 cycles
-of the shift clock (56.4 us at 25 MHz).
-All flops, including those behind clock gates, are on a chain, because ``scan_en``
-enables the gates. In test mode the reset synchronizers pass the reset inputs
-through, so the tester controls both resets directly. Only shift is timed, and
-capture at speed is not part of the sign-off modes.
+No chain mixes clock domains, and a full shift takes 1,410 cycles of the shift clock
+(56.4 us at 25 MHz). Every flop is on a chain, including those behind clock gates,
+because ``scan_en`` opens the gates. In test mode the reset synchronizers pass the
+reset inputs through, so the tester controls both resets. Only shift is timed.
+Capture at speed is not part of the sign-off modes, and no test patterns are
+delivered.
 
-Hand-off views
---------------
+SRAM timing
+-----------
 
-All views come from one build of the block. ``make views`` builds them in the results
-folder (build/lamp_detector by default).
+The kit's SRAMs have a typical timing view only. Sign-off and the block's models use
+it at every corner, derated by 1.144 late and 0.90 early, so every figure of a path
+through an SRAM, in the block's sign-off and in its timing models, is an estimate.
 
-=========================  =====================================================
-View                       Content
-=========================  =====================================================
-final.gds                  complete layout, merged with the kit's cells and SRAM
-                           macros
-lamp_detector.lef          outline, pins, and every layer blocked over the die,
-                           with nwell to met3 open over the keep-out
-lamp_detector_slow.lib,    timing model at the slow (ss, 1.60 V, 100 C) and fast
-lamp_detector_fast.lib     (ff, 1.95 V, -40 C) corners, each written alone
-final.v                    gate-level Verilog after routing, with the scan chains
-                           stitched, without taps and fill
-route_slow.spef,           parasitics of the routed block, extracted with the
-route_fast.spef            kit's maximum and minimum RC rules
-lamp_detector.sdc          func-mode constraints as timed on the layout, with the
-                           mean clock arrivals resolved to register pins
-=========================  =====================================================
+The kit's views limit the address and mask slew to 0.04 ns, the edge of their
+tables, which no cell of the kit meets at the slow corner. The flow holds every SRAM
+input to 0.15 ns, and sign-off to the 1.0 ns data limit. The slews the SRAMs see lie
+past the tables' edge, so the SRAM delays and checks at those slews are extrapolated
+and are estimates too.
 
-The timing models are written without the port drivers, which would otherwise be
-counted into every arc from a clock port.
+==========  ========================  ======================  ===========================
+Corner      Worst SRAM input slew     Pins over 0.10 ns       Worst setup and hold slack
+                                                              at an SRAM input
+==========  ========================  ======================  ===========================
+ss          0.118 ns                  42 of 409               1.980 ns setup, 0.880 ns hold
+tt          0.071 ns                  0                       7.438 ns setup, 0.465 ns hold
+ff          0.052 ns                  0                       0.305 ns hold
+==========  ========================  ======================  ===========================
 
-The SRAMs have a typical timing view only, derated for the slow and fast corners.
-Figures of the Liberty model that pass through an SRAM are therefore estimates.
+These figures come from ``make sram-slew`` on the same layout (runs/sram_slew.rst).
+The worst pin is ``din0[13]`` of the B1 macro in the binner.
 
-Status
-------
+What sign-off did not cover
+---------------------------
 
-The routed layout has passed the whole sign-off run, and the RTL and the outline are
-frozen. The views above come from that layout, which holds about 38,000 placed cells
-and 40,200 after the clock trees, hold repair and antenna diodes. Every SRAM input
-switches within 0.15 ns at the slow corner, and the clock port nets are drawn under
-the trunk rule from the pin to the root buffer.
+The sign-off run states what it left out, and the chip team should take these as open:
+
+* The SRAMs are black boxes in DRC and LVS. Their insides are the kit's.
+* Density was not checked by DRC.
+* The router's checker skips some LEF58 enclosure rules, and held the trunk nets to the
+  LEF's spacing, not to their own rule. The project's trunk report measures the drawn
+  width and clearance instead. The smallest trunk clearance is 0.60 um, exactly the
+  rule, between the ``sns_clk`` capture branch and a scan enable net.
+* Paths through the SRAMs, their power and the IR drop rest on typical views and the
+  assumed 4 mW a macro.
+* Power comes from a simulation without cell delays, so glitch power is left out.
+* 57 of 32,009 compare points of the RTL against the final netlist rest on 20,000
+  random cycles rather than a proof. Equivalence was checked with ``scan_en`` low,
+  and the scan outputs were not compared.
+* Shift mode was not searched for clock-domain crossings. The crossing check is
+  structural, and Gray coding and data stability are left to the testbench.
+* The resets are timed by a maximum delay alone, with no port budget.
+* The 103 registers listed as the sensor capture register are not held to the mean
+  arrival, and 190 SRAM address and mask pins are held to the constraints' slew limit
+  in place of their own.
+
+The GDS is read back only by sign-off's DRC and LVS, not by ``make views-check``.

@@ -143,6 +143,16 @@ label-check          the labeler alone at one binned pixel per cycle, each   the
                      pixel decided in the next cycle, its labels and merges  pixel late
                      giving the 8-connected components of shapes and
                      random images
+views-check          each hand-off view read back in a fresh session: the    copies of the views: a LEF
+                     abstract's size, pins, supply pins and obstructions     without a pin, with a met2
+                     (keep-out open on met1 to met3), each timing model's    obstruction in the
+                     pins, corner and clock-to-output (slow against the      keep-out, without VDD; a
+                     flat routed design, fast under slow), both modes'       Liberty without a pin; an
+                     constraints on the netlist with nothing unmatched and   SDC naming a missing port;
+                     no file named, every output port alone on its net       a netlist with a shared
+                                                                             output net
+views-manifest       every view present and not empty, with size and         a folder without the
+                     SHA-256 under the commit and run stamps                 shift-mode constraints
 ===================  ======================================================  ==========================
 
 Coverage and mutants

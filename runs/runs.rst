@@ -40,6 +40,8 @@ SRAM       1dfa651 *   routed    +0.443  0      +0.095       0         --    2,6
 second     2510c0d     routed,   +0.911  0      +0.085       0         0     2,606,944    Second whole
 sign-off               signed                                                             sign-off run
                        off
+port       b77058e     routed    +0.911  0      +0.085       0         --    --           Output ports on
+buffers                                                                                   shared nets
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -61,6 +63,9 @@ on register branches.
 
 Second sign-off: the whole run of the sign-off command on the flow of that commit,
 recorded in runs/closure.rst, with the same layout as the SRAM 0.15 ns row.
+
+Port buffers: the flow of that commit, with its ECO stage, judged by the timing,
+electrical, clock, constraint and size checks of the sign-off command alone.
 
 The SRAM reference and 0.15 ns rows ran only the timing checks of the sign-off command,
 and the router left no violation in them. The 0.10 ns trial is the flow of its commit
