@@ -10,11 +10,10 @@ input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both
 the same views and budgets. The ports and their behaviour are specified in Interface
 of lamp_detector.
 
-The views and the figures below come from the layout built by the flow of commit
-b77058e. Its timing, clock and electrical figures come from sign-off's checks of that
-layout (runs/port_buffers.rst). Power, drop and the other figures come from the whole
-sign-off run of the layout before its ECO stage added seven output buffers
-(runs/closure.rst), which the ECO left unchanged elsewhere.
+The views and the figures below come from release 1.0, commit 508c855
+(runs/release.rst). The sign-off figures are those of its release run, and the others
+come from the project's scripts in ``make signoff`` on the same build, unless a figure
+names another run.
 
 Views
 -----
@@ -23,7 +22,7 @@ Views
 (build/lamp_detector by default). ``make views-manifest`` lists them with their sizes,
 checksums and the commit that built them, and ``make views-check`` reads each view
 back in a fresh session of the router. The release record holds the manifest of the
-released views.
+released views, with their checksums.
 
 ==========================  ==================================================================
 View                        Content
@@ -164,8 +163,8 @@ Clock arrival (ns)                                       ss_100C      tt_025C   
 ``core_clk`` mean, timing model, edge at the pin         3.299        --           1.200
 ``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.458        1.364        0.913
 ``sns_clk`` mean, timing model, edge at the pin          2.320        --           0.851
-sensor capture register, clock report, ``buf_2``         0.950 to     --           --
-                                                         0.964
+sensor capture register, clock report, ``buf_2``         0.950 to     --           0.383 to
+                                                         0.964                     0.390
 sensor capture register, timing model, edge at the pin   0.771 to     --           0.319 to
                                                          0.784                     0.325
 =======================================================  ===========  ===========  ===========
@@ -294,8 +293,8 @@ tt          0.071 ns                  0                       7.438 ns setup, 0.
 ff          0.052 ns                  0                       0.305 ns hold
 ==========  ========================  ======================  ===========================
 
-These figures come from ``make sram-slew`` on the same layout (runs/sram_slew.rst).
-The worst pin is ``din0[13]`` of the B1 macro in the binner.
+These figures come from ``make sram-slew`` in the release build. The worst pin is
+``din0[13]`` of the B1 macro in the binner.
 
 What sign-off did not cover
 ---------------------------

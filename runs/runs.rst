@@ -42,6 +42,9 @@ sign-off               signed                                                   
                        off
 port       b77058e     routed    +0.911  0      +0.085       0         --    --           Output ports on
 buffers                                                                                   shared nets
+release    508c855     routed,   +0.911  0      +0.085       0         0     2,606,997    Release 1.0
+1.0                    signed
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -65,7 +68,10 @@ Second sign-off: the whole run of the sign-off command on the flow of that commi
 recorded in runs/closure.rst, with the same layout as the SRAM 0.15 ns row.
 
 Port buffers: the flow of that commit, with its ECO stage, judged by the timing,
-electrical, clock, constraint and size checks of the sign-off command alone.
+electrical, clock, constraint and size checks of the sign-off command alone. Release
+1.0: ``make signoff`` and the release run of the sign-off command on a clean checkout
+of that commit, recorded in runs/release.rst, on the same layout as the port buffers
+row.
 
 The SRAM reference and 0.15 ns rows ran only the timing checks of the sign-off command,
 and the router left no violation in them. The 0.10 ns trial is the flow of its commit
