@@ -105,3 +105,13 @@ max = 49500
 [[goal]]
 figure = "die_area_um2"
 max = 5589400
+
+# release 1.1: power and area recovery, against release 1.0's 87.96 mW and
+# 503,440 um2 of standard cells on the same workload frame
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 495000
