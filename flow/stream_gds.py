@@ -36,5 +36,10 @@ for number in range(67, 73):
     copied += region.count()
 print(f"stream: {copied} pin shapes copied to the drawing layers")
 
-layout.write(gds_out)
+# Structures carry no time stamps, so that two builds of one layout give
+# the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print(f"stream: wrote {gds_out}, {layout.cells()} cells")
