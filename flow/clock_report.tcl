@@ -164,6 +164,94 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
     }
 }
 
+# lamp set copy
+# The lamp boxes load the lamp set flop to flop, each behind its own gate.
+# The clock path that launch and capture do not share must stay short at
+# the fast corner, or hold on the copy rests on how the two gated trees
+# happen to balance.
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return NULL }
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { return $candidate }
+    }
+    return NULL
+}
+
+# driver output pins from the clock pin up to the port, nearest first
+proc clock_path_up {iterm} {
+    set path {}
+    while {[set driver [clock_driver $iterm]] ne "NULL"} {
+        set inst [$driver getInst]
+        lappend path $driver
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[llength [repeater_output $master]]} {
+            set iterm [$inst findITerm A]
+        } else {
+            error "clock: [$inst getName] ($master) in the clock path of a lamp box"
+        }
+    }
+    return $path
+}
+
+proc gate_of {path} {
+    foreach driver $path {
+        set inst [$driver getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} { return [$inst getName] }
+    }
+    return ""
+}
+
+set unshared_limit 0.50
+set pairs 0
+set worst_unshared 0.0
+set worst_pair ""
+set worst_skew 0.0
+set arrivals [dict create]
+proc cached_arrival {iterm} {
+    set name [$iterm getName]
+    if {![dict exists $::arrivals $name]} {
+        dict set ::arrivals $name [late_arrival [sta::db_to_sta_pin $iterm] core_clk]
+    }
+    dict get $::arrivals $name
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set capture_path [clock_path_up $clock_pin]
+    if {![string match *.u_box_gate.u_cell* [gate_of $capture_path]]} continue
+    set source [source_flop [$inst findITerm D]]
+    if {$source eq "NULL"} continue
+    set launch_pin [$source findITerm CLK]
+    set launch_path [clock_path_up $launch_pin]
+    if {![string match *.u_set_gate.u_cell* [gate_of $launch_path]]} continue
+    set common ""
+    foreach driver $capture_path {
+        if {$driver in $launch_path} {
+            set common $driver
+            break
+        }
+    }
+    if {$common eq ""} { error "clock: [$inst getName] and [$source getName] share no clock net" }
+    set base [cached_arrival $common]
+    set launch [expr {[cached_arrival $launch_pin] - $base}]
+    set capture [expr {[cached_arrival $clock_pin] - $base}]
+    incr pairs
+    if {max($launch, $capture) > $worst_unshared} {
+        set worst_unshared [expr {max($launch, $capture)}]
+        set worst_pair "[$source getName] to [$inst getName], apart from [[$common getInst] getName]"
+    }
+    set worst_skew [expr {max($worst_skew, abs($capture - $launch))}]
+}
+if {!$pairs} { error "clock: no lamp set to lamp box copy found" }
+puts [format "clock: %s lamp set copy, %d flop pairs, unshared clock path at most %.3f ns (%s), launch and capture apart by at most %.3f ns" \
+    $corner $pairs $worst_unshared $worst_pair $worst_skew]
+if {$corner eq "fast" && $worst_unshared > $unshared_limit} {
+    fail [format "lamp set copy unshared clock path %.3f ns exceeds %.2f ns at the fast corner" $worst_unshared $unshared_limit]
+}
+
 # sensor capture register
 set sensor_inputs [lsearch -all -inline -not -regexp [port_names sns_*] {^sns_(clk|rst_n)$}]
 set capture_pins [input_register_pins [get_ports $sensor_inputs]]

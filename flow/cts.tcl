@@ -31,6 +31,16 @@ puts "cts: sns_clk capture register of [llength $capture_pins] flops"
 gather_capture_register $capture_pins 100.0
 detailed_placement
 
+# clock gates
+# The lamp set's gate and the lamp boxes' gate are copied in pairs over
+# both registers, since the boxes load from the set flop to flop. Every
+# other gate moves to its registers, or is copied for each group of them.
+set set_gate [find_one_inst *.u_set_gate.u_cell]
+set box_gate [find_one_inst *.u_box_gate.u_cell]
+set gate_pairs [place_paired_gates $set_gate $box_gate 256 300.0]
+puts "cts: [place_clock_gates 2000 1200.0 [concat {*}$gate_pairs]] clock gate copies"
+detailed_placement
+
 # One second-level buffer a side lets the tree builder balance all of that
 # side's registers, gated or not, in one tree.
 create_trunk_rule
@@ -48,10 +58,16 @@ foreach buffer [trunk_buffers {core_clk sns_clk}] {
 # keeps the register clock pins under sign-off's 150 ps at the typical one,
 # and 0.25 ns of skew within a tree keeps the port registers within 300 ps
 # of the mean arrival.
+# The list holds buf_16 beside the clock buffers, as at the sensor trunk,
+# because the builder sizes the cells that drive the registers from it, and
+# it switches about 40 ps sooner than clkbuf_16 at the slow corner. With the
+# other buffers and inverters barred from the builder, the core tree came
+# 0.3 to 0.5 ns later and setup slack 0.3 to 0.7 ns smaller.
 foreach tree_nets [list $gated_nets [concat $core_leaves $sensor_main]] {
     clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none -max_skew 0.25 -max_slew 0.2 \
-        -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+        -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16}
 }
+puts "cts: [join_paired_gates $gate_pairs] paired clock gates joined on one leaf"
 foreach clock {core_clk sns_clk} {
     puts "cts: [join_register_branches $clock] SRAM leaf buffers of $clock moved onto register branches"
 }

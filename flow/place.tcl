@@ -15,8 +15,12 @@ buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_2
 # The placer's own repair added about 4,700 buffers at an overflow of 0.34,
 # before the cells had spread, and those buffers stayed. The netlist is left
 # alone there, so that repair after placement sees the final wires.
+# PLACE_SEED draws another placement, for a check of how a result varies
+# with it; the layout is built with seed 1.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.55 -random_seed 1
+set seed 1
+if {[info exists ::env(PLACE_SEED)]} { set seed $::env(PLACE_SEED) }
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.55 -random_seed $seed
 
 # scan chains
 # SCAN_CHAINS shares the eight chains among the clocks, in the order of the

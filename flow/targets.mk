@@ -2,8 +2,8 @@ CHECKS_DIR ?= build/checks
 SDC_NETLIST ?= $(SYNTH_NETLIST)
 CLOCK_DB ?= $(RESULTS)/route.odb
 
-.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram layout-check-broken
-sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram: THREADS = 4
+.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram clock-report-broken-copy layout-check-broken
+sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram clock-report-broken-copy: THREADS = 4
 
 # derates, uncertainty, transition limits and periods as the timer holds
 # them, in both sign-off modes
@@ -85,6 +85,26 @@ clock-report-broken-sram: $(CLOCK_DB)
 	    || { echo "clock-report-broken-sram: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken-sram/slow.log; exit 1; }
 	grep '^clock: FAIL' $(CHECKS_DIR)/clock-broken-sram/slow.log
 	@echo "clock-report-broken-sram: the SRAM on a tree of its own fails as expected"
+
+# A copy of the database with two delay cells in front of one lamp box
+# gate must fail on the lamp set copy's unshared clock path at the fast
+# corner alone.
+clock-report-broken-copy: $(CLOCK_DB)
+	rm -rf $(CHECKS_DIR)/clock-broken-copy
+	mkdir -p $(CHECKS_DIR)/clock-broken-copy
+	CLOCK_SOURCE=$(CLOCK_DB) CLOCK_COPY=$(CHECKS_DIR)/clock-broken-copy/bad_copy_clock.odb $(ROUTER) \
+	    -log $(CHECKS_DIR)/clock-broken-copy/make_bad_copy_clock.log tests/cases/make_bad_copy_clock.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/clock-broken-copy/make_bad_copy_clock.log; exit 1; }
+	if CLOCK_CORNER=fast CLOCK_DB=$(CHECKS_DIR)/clock-broken-copy/bad_copy_clock.odb CLOCK_SPEF=$(basename $(CLOCK_DB))_fast.spef \
+	    $(ROUTER) -log $(CHECKS_DIR)/clock-broken-copy/fast.log flow/clock_report.tcl > /dev/null 2>&1; then \
+	    echo "clock-report-broken-copy: the delayed lamp box gate passed"; exit 1; \
+	fi
+	rm -f $(CHECKS_DIR)/clock-broken-copy/bad_copy_clock.odb
+	grep -q '^clock: FAIL lamp set copy unshared clock path .* exceeds 0\.50 ns at the fast corner$$' $(CHECKS_DIR)/clock-broken-copy/fast.log \
+	    && test $$(grep -c '^clock: FAIL' $(CHECKS_DIR)/clock-broken-copy/fast.log) -eq 1 \
+	    || { echo "clock-report-broken-copy: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken-copy/fast.log; exit 1; }
+	grep '^clock: FAIL' $(CHECKS_DIR)/clock-broken-copy/fast.log
+	@echo "clock-report-broken-copy: the delayed lamp box gate fails as expected"
 
 # A copy of the layout with one flop moved from the end of chain 0 to the
 # end of chain 1 must fail on the chain balance alone.

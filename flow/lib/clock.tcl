@@ -404,3 +404,179 @@ proc join_register_branches {clock} {
     }
     return $moved
 }
+
+# clock gates beside their registers
+proc clock_gates {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+        set inst
+    }
+}
+
+proc find_one_inst {pattern} {
+    set found [lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set inst
+    }]
+    if {[llength $found] != 1} { error "clock: [llength $found] instances match $pattern" }
+    return [lindex $found 0]
+}
+
+proc gated_net {gate} {
+    [$gate findITerm GCLK] getNet
+}
+
+proc clone_clock_gate {gate name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    return $copy
+}
+
+proc move_sinks {sinks net} {
+    foreach sink $sinks {
+        set iterm [[lindex $sink 0] findITerm [lindex $sink 1]]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc place_at {inst location} {
+    lassign $location x y
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+# Each gate moves to the middle of its registers. Where they number more
+# than count or spread wider than span microns (width plus height), the gate
+# is copied for each group of them, so that no gated clock starts far from
+# its registers. Gates named in skip are left to place_paired_gates.
+proc place_clock_gates {count span {skip {}}} {
+    set copies 0
+    foreach gate [clock_gates] {
+        if {[$gate getName] in $skip} continue
+        set groups [split_sinks [clock_sinks [gated_net $gate]] $count $span]
+        place_at $gate [center_of [lindex $groups 0]]
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set copy [clone_clock_gate $gate [$gate getName]_copy$index]
+            move_sinks $group [gated_net $copy]
+            place_at $copy [center_of $group]
+            incr copies
+        }
+        puts "clock: [$gate getName] in [llength $groups] group(s)"
+    }
+    return $copies
+}
+
+# The flop whose output reaches a data pin through repeaters alone, or NULL.
+proc source_flop {iterm} {
+    while {[$iterm getNet] ne "NULL"} {
+        set driver NULL
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        if {[llength [repeater_output [[$inst getMaster] getName]]]} {
+            set iterm [$inst findITerm A]
+            continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" && [[$driver getMTerm] getName] eq "Q"} { return $inst }
+        return NULL
+    }
+    return NULL
+}
+
+# Two gates whose registers copy from one to the other are copied for each
+# group of both sets of registers taken together. A destination flop and
+# the flop that loads it are grouped as one, at their midpoint. The source
+# and destination copies of a group stand side by side, and
+# join_paired_gates later hangs them on one leaf, so that the copy's launch
+# and capture clocks part only at the gates. Returns the pairs of instance
+# names.
+proc place_paired_gates {source dest count span} {
+    set source_sinks [dict create]
+    foreach sink [clock_sinks [gated_net $source]] {
+        dict set source_sinks [[lindex $sink 0] getName] $sink
+    }
+    set entries {}
+    set copied 0
+    foreach sink [clock_sinks [gated_net $dest]] {
+        set members [list [list $sink dest]]
+        lassign $sink inst pin x y
+        set from [source_flop [$inst findITerm D]]
+        if {$from ne "NULL" && [dict exists $source_sinks [$from getName]]} {
+            set other [dict get $source_sinks [$from getName]]
+            dict unset source_sinks [$from getName]
+            lappend members [list $other source]
+            set x [expr {($x + [lindex $other 2]) / 2}]
+            set y [expr {($y + [lindex $other 3]) / 2}]
+            incr copied
+        }
+        lappend entries [list $members "" $x $y]
+    }
+    dict for {name sink} $source_sinks {
+        lappend entries [list [list [list $sink source]] "" {*}[lrange $sink 2 3]]
+    }
+
+    set original [dict create source $source dest $dest]
+    set pairs {}
+    set index 0
+    foreach group [split_sinks $entries $count $span] {
+        lassign [center_of $group] x y
+        set pair {}
+        foreach role {source dest} offset {-4.0 4.0} {
+            set members {}
+            foreach entry $group {
+                foreach member [lindex $entry 0] {
+                    if {[lindex $member 1] eq $role} { lappend members [lindex $member 0] }
+                }
+            }
+            if {![llength $members]} {
+                lappend pair ""
+                continue
+            }
+            set gate [dict get $original $role]
+            if {$gate ne "used"} {
+                dict set original $role used
+            } else {
+                set parent [expr {$role eq "source" ? $source : $dest}]
+                set gate [clone_clock_gate $parent [$parent getName]_copy$index]
+            }
+            move_sinks $members [gated_net $gate]
+            place_at $gate [list [expr {$x + $offset}] $y]
+            lappend pair [$gate getName]
+        }
+        lappend pairs $pair
+        incr index
+    }
+    puts "clock: [$source getName] and [$dest getName] in [llength $pairs] pairs of groups, $copied flops copied flop to flop"
+    return $pairs
+}
+
+# After the tree: the destination copy of each pair moves onto the leaf of
+# its source copy, and leaf buffers left without loads go.
+proc join_paired_gates {pairs} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach pair $pairs {
+        lassign $pair source dest
+        if {$source eq "" || $dest eq ""} continue
+        set leaf [[[$block findInst $source] findITerm CLK] getNet]
+        set clock_pin [[$block findInst $dest] findITerm CLK]
+        set old [$clock_pin getNet]
+        if {$old eq $leaf} continue
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        remove_empty_buffers $old
+        incr joined
+    }
+    return $joined
+}
