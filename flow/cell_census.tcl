@@ -4,7 +4,7 @@ read_db $::env(CENSUS_DB)
 
 # classes by instance name, as each step of the flow names its cells
 set classes {
-    port_buffers     {^(input|output)\d+$|^scan_(in|out)_buffer_\d+$}
+    port_buffers     {^(input|output|port_buffer)\d+$|^scan_(in|out)_buffer_\d+$}
     scan_enable      {^scan_enable_\d+_\d+$}
     slew_buffers     {^(load_slew|max_cap|max_length|split|wire)\d+$}
     timing_buffers   {^rebuffer\d+$}
@@ -48,6 +48,49 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict incr unknown [regsub {\d+$} $name N]
     }
 }
+
+# hold buffers by the unit of the flops they lead to, through other
+# repeaters; the lamp boxes are the lamp set copy
+proc hold_endpoints {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set repeater [repeater_pin [[$inst getMaster] getName]]
+        if {$repeater ne "" && $depth < 64} {
+            set output [$inst findITerm $repeater]
+            if {[$output getNet] ne "NULL"} { lappend found {*}[hold_endpoints [$output getNet] [expr {$depth + 1}]] }
+        } else {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+proc repeater_pin {master_name} {
+    if {[regexp {__(buf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} $master_name]} { return X }
+    if {[regexp {__(inv|clkinv)_\d+$} $master_name]} { return Y }
+    return ""
+}
+
+set hold_units [dict create]
+set hold_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold\d+$} [$inst getName]]} continue
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    set endpoint [lindex [hold_endpoints [[$inst findITerm X] getNet] 0] 0]
+    if {[regexp {u_lamp_marker\.(boxes|box_valid)} $endpoint]} {
+        set unit lamp_set_copy
+    } elseif {![regexp {^u_(?:pixel_path|blob_path)\.(u_\w+)} $endpoint -> unit]} {
+        set unit other
+    }
+    dict incr hold_units $unit
+}
+foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $hold_units] {
+    puts "census: hold_buffers into $unit $count"
+}
+puts [format "census: hold_buffers area %.0f um2" $hold_area]
 
 set total 0
 dict for {class count} $counts {
