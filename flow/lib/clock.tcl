@@ -432,7 +432,7 @@ proc clone_clock_gate {gate name} {
     foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     return $copy
