@@ -12,7 +12,7 @@ FLOW_LIB = $(wildcard flow/lib/*.tcl)
 SCAN_CHAINS = core_clk 6 sns_clk 2
 export KIT_DIR SYNTH_NETLIST SCAN_CHAINS FLOW_RESULTS
 
-.PHONY: kit synth floorplan place cts route trunk-report trunk-report-broken gds flow-ci cell-census
+.PHONY: kit synth floorplan place cts route trunk-report trunk-report-broken gds flow-ci cell-census slew-trace
 
 # content stamps
 # Each stage depends on a stamp of its inputs' checksums, which is rewritten
@@ -178,6 +178,17 @@ cell-census: $(RESULTS)/final.odb
 	        || { grep '^census:' $(RESULTS)/census_$$stage.log; tail -5 $(RESULTS)/census_$$stage.log; exit 1; }; \
 	    sed -n "s/^census: /$$stage /p" $(RESULTS)/census_$$stage.log; \
 	done
+
+# slew and capacitance buffers by the driver of their tree, the largest trees
+# and a summary by class and stage; the log holds every tree, and TRACE_DB
+# traces another database
+.PHONY: slew-trace
+TRACE_DB ?= $(RESULTS)/final.odb
+slew-trace: $(TRACE_DB)
+	TRACE_DB=$(TRACE_DB) $(ROUTER) -log $(RESULTS)/slew_trace.log flow/slew_trace.tcl > /dev/null 2>&1 \
+	    || { grep '^trace' $(RESULTS)/slew_trace.log; tail -5 $(RESULTS)/slew_trace.log; exit 1; }
+	grep -m 41 '^trace: ' $(RESULTS)/slew_trace.log
+	grep '^trace [a-z]*: ' $(RESULTS)/slew_trace.log
 
 # what the strongest cells give at an sram input at each corner, and the
 # slews and slack at the sram inputs of the routed design; SLEW_DB reports
