@@ -45,6 +45,9 @@ buffers                                                                         
 release    508c855     routed,   +0.911  0      +0.085       0         0     2,606,997    Release 1.0
 1.0                    signed
                        off
+slew       bdc077b     tree      +0.328  0      -0.110       --        --    2,584,017    Slew and
+buffers                                                                                   capacitance
+                                                                                          buffers
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -72,6 +75,10 @@ electrical, clock, constraint and size checks of the sign-off command alone. Rel
 1.0: ``make signoff`` and the release run of the sign-off command on a clean checkout
 of that commit, recorded in runs/release.rst, on the same layout as the port buffers
 row.
+
+Slew buffers: the placement and tree stages of that commit on the netlist and floorplan
+of release 1.0, with the tree stage's own figures (hold the worst of both corners). Its
+tree misses the clock slew limit on one branch, and it was not routed.
 
 The SRAM reference and 0.15 ns rows ran only the timing checks of the sign-off command,
 and the router left no violation in them. The 0.10 ns trial is the flow of its commit
