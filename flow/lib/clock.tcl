@@ -370,7 +370,7 @@ proc remove_empty_buffers {net} {
     }
 }
 
-proc join_register_branches {clock} {
+proc join_register_branches {clock {reach 300.0}} {
     set leaves [register_leaf_buffers $clock]
     if {![llength $leaves]} { error "clock: $clock has no register leaf" }
     set tree [lmap net [clock_tree_nets $clock] { $net getName }]
@@ -397,6 +397,14 @@ proc join_register_branches {clock} {
             $input disconnect
             $input connect $branch
             remove_empty_buffers $old
+
+            # A leaf far from every register leaf would load the branch with
+            # all of the long wire and slow the branch's edges, so it moves
+            # halfway towards the register leaf and drives half the wire.
+            if {[lindex $nearest 0] > $reach} {
+                lassign [[lindex $nearest 1] getLocation] branch_x branch_y
+                $leaf setLocation [expr {($branch_x + [dbu $x]) / 2}] [expr {($branch_y + [dbu $y]) / 2}]
+            }
             puts [format "clock: %s/%s, leaf %s joins branch %s, %.0f um from its register leaf" \
                 [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] [$branch getName] [lindex $nearest 0]]
             incr moved
