@@ -4,8 +4,8 @@ proc route_net_on_layers {net_name layers} {
     set_net_routing -layers $layers $net_name
 }
 
-# Before detailed routing the router's setup repair resizes every cell for
+# Before detailed routing the router's timing repair resizes every cell for
 # slack, on paths that meet as well. -few_cells keeps it to failing paths.
-proc repair_failing_setup {} {
-    repair_timing -setup -few_cells
+proc repair_failing_paths {args} {
+    repair_timing {*}$args -few_cells
 }
