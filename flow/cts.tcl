@@ -96,7 +96,7 @@ report_stage_timing
 # Setup is met here, but with hold ends failing the repair resized every
 # cell and added 1,558 buffers on paths that met. It is kept to the paths
 # that fail.
-repair_timing -setup -hold -hold_margin 0.1 -few_cells
+repair_failing_paths -setup -hold -hold_margin 0.1
 repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose

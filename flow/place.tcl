@@ -93,7 +93,7 @@ puts "place: $sized drivers sized ahead of buffering"
 # new buffers, to 1.3 ns of slack for 15,900 um2. The setup repair is kept
 # to the paths that fail, as at the tree stage.
 repair_design
-repair_failing_setup
+repair_failing_paths -setup
 detailed_placement
 global_connect
 check_placement -verbose

@@ -68,7 +68,7 @@ Causes and fixes
 Placer's repair. Timing-driven placement buffered and sized the netlist at an overflow
 of 0.34, before the cells had spread, and kept the result: 27,295 um2, about 4,700
 buffers. Kept, these buffers served wires that the final placement no longer has. The
-placer now leaves the netlist alone (``-keep_resize_below_overflow 0``), and the repair
+placer now leaves the netlist alone, and the repair
 after placement buffers 1,468 nets on the final wires with 2,724 buffers. Placement
 ended at 37,890 cells, with core_clk setup at +1.111 ns for +1.306 ns before.
 
@@ -79,8 +79,7 @@ above, 344 cells on three levels.
 
 Tree stage. Setup is met after the tree, but with 1,743 hold ends failing the timing
 repair sized every cell together and added 1,558 buffers and 1,336 resizes on paths
-that met (the router's message RSZ-9969). The call is now kept to failing paths
-(``-few_cells``). Hold repair then needed 243 buffers, and the routed layout ended at
+that met. The call is now kept to failing paths. Hold repair then needed 243 buffers, and the routed layout ended at
 38,865 cells with setup at +0.829 ns and hold at +0.106 ns.
 
 Scan inputs. With the placer's buffers gone, ``scan_in[0]`` met its first flop with

@@ -67,7 +67,7 @@ Fixes
 -----
 
 Setup repair at placement. It is kept to paths that fail, as at the tree stage, through
-``repair_failing_setup`` in tools/router_hooks.tcl. The buffers keep the sizes that
+``repair_failing_paths`` in tools/router_hooks.tcl. The buffers keep the sizes that
 the slew repair chose.
 
 Drivers sized ahead of buffering. Before the slew repair, each driver of a net over its
