@@ -115,7 +115,6 @@ module blob_path
     if (!rst_n) begin
       parity <= 1'b0;
       flip_at_open <= 1'b0;
-      frame_count <= '0;
     end else begin
       if (frame_open) begin
         parity <= parity ^ flip_at_open;
@@ -123,11 +122,29 @@ module blob_path
       end else if (frame_close) begin
         flip_at_open <= close_tracked;
       end
-      if (frame_close) begin
-        frame_count <= frame_count + 1'b1;
-      end
     end
   end
+
+  // frame number
+  // the gate stays open during reset so that the reset value loads on a clock
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (frame_close | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 1'b1;
+    end
+  end
+
+  count_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(frame_close) && !frame_close);
 
   // end of tracking or of a resolve that a new frame cut short
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,14 +158,24 @@ module blob_path
   end
 
   // tracking configuration of the closed frame
-  always_ff @(posedge clk) begin
-    if (frame_close && close_tracked) begin
-      tracked_bank <= parity;
-      match_margin <= frame_config.match_margin;
-      alt_step <= frame_config.alt_step;
-      alt_count <= frame_config.alt_count;
-    end
+  logic tracked_clk;
+
+  clock_gate u_tracked_gate (
+    .clk         (clk),
+    .enable      (frame_close && close_tracked),
+    .test_enable (scan_en),
+    .gated_clk   (tracked_clk)
+  );
+
+  always_ff @(posedge tracked_clk) begin
+    tracked_bank <= parity;
+    match_margin <= frame_config.match_margin;
+    alt_step <= frame_config.alt_step;
+    alt_count <= frame_config.alt_count;
   end
+
+  tracked_gate_closes: cover property (@(posedge clk) disable iff (!rst_n)
+    $past(frame_close && close_tracked) && !(frame_close && close_tracked));
 
   labeler #(
     .CAPACITY (CAPACITY)
@@ -185,6 +212,7 @@ module blob_path
   ) u_frame_resolver (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .parity              (parity),
     .close_request       (frame_close && !state_stale),
     .close_tracked       (close_tracked),
@@ -215,6 +243,7 @@ module blob_path
   blob_table u_blob_table (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .label_valid             (update_valid),
     .label_fresh             (update_fresh),
     .label_address           ({parity, update_label}),
@@ -275,6 +304,7 @@ module blob_path
   ) u_descriptor_output (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .frame_closed      (frame_close),
     .closed_tracked    (close_tracked),
     .closed_frame      (frame_count),

@@ -3,6 +3,7 @@ module blob_table
 (
   input  logic    clk,
   input  logic    rst_n,
+  input  logic    scan_en,
 
   // labeling, served in the cycle it asks
   input  logic    label_valid,
@@ -151,10 +152,38 @@ module blob_table
     end
   end
 
+  // operation stages
+  // The issue stage stays on the ungated clock, because the selection settles
+  // too late in the cycle to drive a gate. An empty stage holds zeros, as the
+  // selection gives none, so the later stages only have to move while an
+  // operation is on its way. Their gate also stays open during reset so that
+  // they start empty.
+  logic stage_load;
+  logic stage_clk;
+
+  assign stage_load = issue_valid | stage1_valid | stage2_valid;
+
   always_ff @(posedge clk) begin
     issue <= selected;
+  end
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     stage1 <= issue;
     stage2 <= stage1;
+  end
+
+  stage_gate_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !stage_load |-> stage1 == issue && stage2 == stage1);
+
+  // write stages
+  always_ff @(posedge clk) begin
     write_stage.address <= stage2.address;
     write_stage.record <= written;
     written1 <= write_stage;
@@ -168,6 +197,7 @@ module blob_table
 
   sram_32x256 u_c0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_valid),
     .write_address (write_stage.address),
     .write_data    (write_stage.record[63:32]),
@@ -178,6 +208,7 @@ module blob_table
 
   sram_32x256 u_c1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_valid),
     .write_address (write_stage.address),
     .write_data    (write_stage.record[31:0]),

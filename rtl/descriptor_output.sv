@@ -5,6 +5,7 @@ module descriptor_output
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // frame events
   input  logic                  frame_closed,
@@ -188,24 +189,64 @@ module descriptor_output
     end
   end
 
-  always_ff @(posedge clk) begin
+  // active frame summary
+  logic active_load;
+  logic active_clk;
+
+  assign active_load = (frame_closed && closed_tracked) || (active_state == ACTIVE_TRACKING && tracking_done);
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (active_load),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (frame_closed && closed_tracked) begin
       active <= closed;
-      active_drop_all <= 1'b0;
     end else begin
-      if (active_state == ACTIVE_TRACKING && frame_closed) begin
-        active_drop_all <= 1'b1;
-      end
-      if (active_state == ACTIVE_TRACKING && tracking_done) begin
-        active <= finished;
-        walk_started <= 1'b0;
-        remaining <= active.live;
-      end
-      if (read_request && read_grant) begin
-        remaining <= remaining - 1'b1;
-        walk_position <= walk_first;
-        walk_started <= 1'b1;
-      end
+      active <= finished;
+    end
+  end
+
+  active_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(active_load) && !active_load);
+
+  // walk over the live labels
+  // The gate opens for the whole emit phase, because the read grant settles
+  // too late in the cycle to drive it.
+  logic walk_load;
+  logic walk_clk;
+
+  assign walk_load = (active_state == ACTIVE_TRACKING && tracking_done) || active_state == ACTIVE_EMIT;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (active_state == ACTIVE_TRACKING && tracking_done) begin
+      remaining <= active.live;
+      walk_started <= 1'b0;
+    end else if (read_request && read_grant) begin
+      remaining <= remaining - 1'b1;
+      walk_position <= walk_first;
+      walk_started <= 1'b1;
+    end
+  end
+
+  walk_gate_enable: assert property (@(posedge clk) disable iff (!rst_n)
+    !(frame_closed && closed_tracked)
+    && ((active_state == ACTIVE_TRACKING && tracking_done) || (read_request && read_grant)) |-> walk_load);
+
+  always_ff @(posedge clk) begin
+    if (frame_closed && closed_tracked) begin
+      active_drop_all <= 1'b0;
+    end else if (active_state == ACTIVE_TRACKING && frame_closed) begin
+      active_drop_all <= 1'b1;
     end
     walk_ended <= active_state == ACTIVE_EMIT && !walk_found && !finish;
   end
@@ -255,17 +296,40 @@ module descriptor_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (defer) begin
-      deferred <= closed;
-      if (deferred_valid && !take_deferred) begin
-        deferred.dropped <= saturated_sum(closed.dropped, deferred.dropped);
-      end
-    end
-    if (finish || take_deferred) begin
-      pending <= incoming;
+  logic deferred_clk;
+  logic pending_load;
+  logic pending_clk;
+
+  clock_gate u_deferred_gate (
+    .clk         (clk),
+    .enable      (defer),
+    .test_enable (scan_en),
+    .gated_clk   (deferred_clk)
+  );
+
+  always_ff @(posedge deferred_clk) begin
+    deferred <= closed;
+    if (deferred_valid && !take_deferred) begin
+      deferred.dropped <= saturated_sum(closed.dropped, deferred.dropped);
     end
   end
+
+  deferred_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(defer) && !defer);
+
+  assign pending_load = finish || take_deferred;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending <= incoming;
+  end
+
+  pending_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(pending_load) && !pending_load);
 
   // output queue, head in entry 0
   assign result = result_t'(record.area);
@@ -299,14 +363,31 @@ module descriptor_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE; entry++) begin
+  // an entry loads when a word is placed in it or the queue moves
+  for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
+    logic        load;
+    logic        entry_clk;
+    logic [63:0] word;
+
+    assign load = placed[entry] | (queue_pop & (entry + 1 < QUEUE));
+    assign queue[entry] = word;
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (placed[entry]) begin
-        queue[entry] <= queue_word;
-      end else if (queue_pop && entry + 1 < QUEUE) begin
-        queue[entry] <= queue[(entry + 1) % QUEUE];
+        word <= queue_word;
+      end else begin
+        word <= queue[(entry + 1) % QUEUE];
       end
     end
+
+    queue_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(load) && !load);
   end
 
   assign desc_valid = held[0];

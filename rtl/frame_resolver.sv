@@ -5,6 +5,7 @@ module frame_resolver
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // frame events
   input  logic                  parity,
@@ -64,6 +65,8 @@ module frame_resolver
   logic                    bank;
   fold_state_t [SLOTS-1:0] slot_state;
   fold_t [SLOTS-1:0]       slot;
+  logic [SLOTS-1:0][LABEL_BITS-1:0] slot_source;
+  logic [SLOTS-1:0][LABEL_BITS-1:0] slot_target;
   logic [SLOTS-1:0][LABEL_BITS-1:0] target_now;
   logic                    candidate_valid;
   logic [LABEL_BITS-1:0]   candidate;
@@ -207,11 +210,20 @@ module frame_resolver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_tracked) begin
-      live_mask <= root_mask;
-    end
+  logic live_clk;
+
+  clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (done_tracked),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    live_mask <= root_mask;
   end
+
+  live_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(done_tracked) && !done_tracked);
 
   // pending folds
   always_comb begin
@@ -219,7 +231,21 @@ module frame_resolver
     folded_bit = fold_update_grant ? (CAPACITY'(1) << slot[update_slot].source) : '0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the mask changes only on a clear, a merge or an update
+  // the gate stays open during reset so that the reset value loads on a clock
+  logic pending_load;
+  logic pending_clk;
+
+  assign pending_load = state_clear | merge_valid | fold_update_grant;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       fold_pending <= '0;
     end else if (state_clear) begin
@@ -228,6 +254,9 @@ module frame_resolver
       fold_pending <= (fold_pending & ~folded_bit) | absorbed_bit;
     end
   end
+
+  pending_gate_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !pending_load |-> (state_clear ? '0 : (fold_pending & ~folded_bit) | absorbed_bit) == fold_pending);
 
   // fold engine
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,19 +300,61 @@ module frame_resolver
     if (!candidate_valid || free_slot_found) begin
       candidate <= next_label;
     end
-    if (candidate_valid && free_slot_found) begin
-      slot[free_slot].source <= candidate;
+  end
+
+  // slot labels, which change only on a claim or a merge
+  logic claim;
+  logic label_load;
+  logic label_clk;
+
+  assign claim = candidate_valid && free_slot_found;
+  assign label_load = claim || merge_valid;
+
+  clock_gate u_label_gate (
+    .clk         (clk),
+    .enable      (label_load),
+    .test_enable (scan_en),
+    .gated_clk   (label_clk)
+  );
+
+  always_ff @(posedge label_clk) begin
+    if (claim) begin
+      slot_source[free_slot] <= candidate;
     end
     for (int index = 0; index < SLOTS; index++) begin
-      if (candidate_valid && free_slot_found && free_slot == 2'(index)) begin
-        slot[index].target <= lookup_root;
+      if (claim && free_slot == 2'(index)) begin
+        slot_target[index] <= lookup_root;
       end else begin
-        slot[index].target <= target_now[index];
+        slot_target[index] <= target_now[index];
       end
     end
-    if (returning_kept[2]) begin
-      slot[returning_slot[2]].record <= read_record;
+  end
+
+  label_gate_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !label_load |-> !(candidate_valid && free_slot_found) && target_now === slot_target);
+
+  // slot records, each loaded as its read returns
+  for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+    logic    record_load;
+    logic    record_clk;
+    record_t record;
+
+    assign record_load = returning_kept[2] && returning_slot[2] == 2'(index);
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_load),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record <= read_record;
     end
+
+    record_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(record_load) && !record_load);
+
+    assign slot[index] = '{source: slot_source[index], target: slot_target[index], record: record};
   end
 
   // reads still on their way at a clear return without a slot

@@ -125,6 +125,9 @@ module labeler
   logic                        equivalence_enable;
   logic                        equivalence_clk;
   logic                        table_merge;
+  logic                        mask_load;
+  logic                        mask_clk;
+  logic                        older_clk;
   logic [LABEL_BITS-1:0]       table_absorbed;
   logic [LABEL_BITS-1:0]       table_survivor;
 
@@ -371,25 +374,62 @@ module labeler
     freed = bin_row_end ? (absorbed_older & ~fold_pending) : '0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // masks and counts
+  // They change only on these events. A foreground pixel stands for an
+  // allocation, which is decided too late to drive the gate. The gates stay
+  // open during reset so that the reset values load on a clock.
+  assign mask_load = state_clear | frame_open | table_merge | bin_row_end | (bin_valid & bin_fg);
+
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
     if (!rst_n) begin
       root_mask <= '0;
       absorbed_recent <= '0;
-      absorbed_older <= '0;
     end else if (state_clear) begin
       root_mask <= allocated_bit;
       absorbed_recent <= '0;
-      absorbed_older <= '0;
     end else begin
       root_mask <= (root_mask & ~absorbed_bit) | allocated_bit;
       if (bin_row_end) begin
         absorbed_recent <= '0;
-        absorbed_older <= (absorbed_older & fold_pending) | absorbed_recent | absorbed_bit;
       end else begin
         absorbed_recent <= absorbed_recent | absorbed_bit;
       end
     end
   end
+
+  mask_gate_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !mask_load |-> ((root_mask & ~absorbed_bit) | allocated_bit) == root_mask
+                   && (absorbed_recent | absorbed_bit) == absorbed_recent
+                   && live_count + 8'(bin_valid & allocate) - 8'(merge_valid) == live_count
+                   && !(bin_valid && needs_label && !free_found && unlabeled_count != 8'hff));
+
+  // labels absorbed in earlier rows
+  clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (state_clear | bin_row_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
+  always_ff @(posedge older_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absorbed_older <= '0;
+    end else if (state_clear) begin
+      absorbed_older <= '0;
+    end else begin
+      absorbed_older <= (absorbed_older & fold_pending) | absorbed_recent | absorbed_bit;
+    end
+  end
+
+  older_gate_closes: cover property (@(posedge clk) disable iff (!rst_n)
+    $past(state_clear || bin_row_end) && !(state_clear || bin_row_end));
 
   // equivalence table
   assign equivalence_enable = state_clear | table_merge | (|freed);
@@ -413,7 +453,7 @@ module labeler
 
 
   // frame counts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge mask_clk or negedge rst_n) begin
     if (!rst_n) begin
       live_count <= '0;
       unlabeled_count <= '0;

@@ -1,5 +1,6 @@
 module sram_32x256 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -31,10 +32,19 @@ module sram_32x256 (
     read_pending <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_dout1;
-    end
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_dout1;
   end
+
+  capture_gate_closes: cover property (@(posedge clk) $past(read_pending) && !read_pending);
 
 endmodule

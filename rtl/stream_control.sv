@@ -141,12 +141,10 @@ module stream_control (
     if (!rst_n) begin
       frame_active <= 1'b0;
       close_pending <= 1'b0;
-      sensor_line <= '0;
       entry_count <= '0;
       line_active <= 1'b0;
       line_first <= 1'b1;
       frame_first <= 1'b0;
-      above_pairs <= '0;
       frame_broken <= 1'b0;
       frame_overflow <= 1'b0;
       frame_open <= 1'b0;
@@ -162,12 +160,6 @@ module stream_control (
         close_pending <= 1'b1;
       end else if (frame_close) begin
         close_pending <= 1'b0;
-      end
-
-      if (close_event) begin
-        sensor_line <= '0;
-      end else if (line_end_event) begin
-        sensor_line <= sensor_line + 11'd1;
       end
 
       if (close_event | line_end_event) begin
@@ -194,10 +186,6 @@ module stream_control (
         frame_first <= 1'b0;
       end
 
-      if (line_end_event) begin
-        above_pairs <= {stored_entries, 1'b0};
-      end
-
       frame_broken <= (frame_broken & ~open_frame)
                     | (taken & head_overflow)
                     | (line_end_event & length_bad)
@@ -208,6 +196,41 @@ module stream_control (
       lamp_set_take <= open_frame & lamp_set_ready;
     end
   end
+
+  // line number and length of the line above
+  // Line and frame ends settle late in the cycle, so the gate opens for every
+  // head entry that carries a frame or line flag, a few cycles a line. It
+  // stays open during reset so that the reset values load on a clock.
+  logic line_load;
+  logic line_clk;
+
+  assign line_load = head_valid & (head_frame_start | head_frame_end | head_line_start | head_line_end);
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sensor_line <= '0;
+      above_pairs <= '0;
+    end else begin
+      if (close_event) begin
+        sensor_line <= '0;
+      end else if (line_end_event) begin
+        sensor_line <= sensor_line + 11'd1;
+      end
+      if (line_end_event) begin
+        above_pairs <= {stored_entries, 1'b0};
+      end
+    end
+  end
+
+  line_gate_enable: assert property (@(posedge clk) disable iff (!rst_n)
+    close_event || line_end_event |-> line_load);
 
   // frame configuration, copied as the frame opens
   // the gate stays open during reset so that the reset values load on a clock
