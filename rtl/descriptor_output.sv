@@ -363,13 +363,24 @@ module descriptor_output
     end
   end
 
-  // an entry loads when a word is placed in it or the queue moves
+  // entry loads
+  // An entry loads when a word is placed in it or the queue moves. The ready
+  // input selects last, so that it reaches the gates through one level of
+  // logic and they are enabled in time.
+  logic [QUEUE-1:0] load_staying;
+  logic [QUEUE-1:0] load_leaving;
+
+  always_comb begin
+    load_staying = queue_push ? ({held[QUEUE-2:0], 1'b1} & ~held) : '0;
+    load_leaving = held[0] ? {queue_push & held[QUEUE-1], {(QUEUE-1){1'b1}}} : load_staying;
+  end
+
   for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
     logic        load;
     logic        entry_clk;
     logic [63:0] word;
 
-    assign load = placed[entry] | (queue_pop & (entry + 1 < QUEUE));
+    assign load = desc_ready ? load_leaving[entry] : load_staying[entry];
     assign queue[entry] = word;
 
     clock_gate u_queue_gate (
@@ -379,15 +390,22 @@ module descriptor_output
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      if (placed[entry]) begin
+    if (entry + 1 < QUEUE) begin : g_lower
+      always_ff @(posedge entry_clk) begin
+        if (placed[entry]) begin
+          word <= queue_word;
+        end else begin
+          word <= queue[entry + 1];
+        end
+      end
+    end else begin : g_top
+      always_ff @(posedge entry_clk) begin
         word <= queue_word;
-      end else begin
-        word <= queue[(entry + 1) % QUEUE];
       end
     end
 
-    queue_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(load) && !load);
+    queue_gate_enable: assert property (@(posedge clk) disable iff (!rst_n)
+      load == (placed[entry] || (queue_pop && entry + 1 < QUEUE)));
   end
 
   assign desc_valid = held[0];
