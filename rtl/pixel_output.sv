@@ -3,6 +3,7 @@ module pixel_output #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // credits toward the input FIFO
   input  logic        credit_take,
@@ -88,13 +89,9 @@ module pixel_output #(
       end
     end
 
-    if (slot == CREDITS - 1) begin : g_top
-      always_ff @(posedge clk) begin
-        if (load) begin
-          slots[slot] <= incoming;
-        end
-      end
-    end else begin : g_lower
+    // Slot 0 takes a pair in nearly every cycle of a line and stays on the
+    // ungated clock. The slots above it fill only while the port stalls.
+    if (slot == 0) begin : g_head
       always_ff @(posedge clk) begin
         if (fire & occupied_next[slot]) begin
           slots[slot] <= slots[slot+1];
@@ -102,6 +99,43 @@ module pixel_output #(
           slots[slot] <= incoming;
         end
       end
+    end else if (slot == CREDITS - 1) begin : g_top
+      logic slot_clk;
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slots[slot] <= incoming;
+      end
+
+      slot_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(load) && !load);
+    end else begin : g_lower
+      logic move;
+      logic slot_clk;
+
+      assign move = fire & occupied_next[slot];
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (move | load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (move) begin
+          slots[slot] <= slots[slot+1];
+        end else begin
+          slots[slot] <= incoming;
+        end
+      end
+
+      slot_gate_closes: cover property (@(posedge clk) disable iff (!rst_n) $past(move | load) && !(move | load));
     end
   end
 

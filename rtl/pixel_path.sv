@@ -277,6 +277,7 @@ module pixel_path (
   pixel_output u_pixel_output (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .credit_take      (credit_take),
     .credit_available (credit_available),
     .pair_valid       (last_deliver),
