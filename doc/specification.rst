@@ -499,11 +499,10 @@ and 7 on ``sns_clk`` with 1,017 or 1,018, so a shift takes 1,410 cycles. No chai
 ends on the first stage of a synchronizer. In test mode the reset
 synchronizers pass their inputs through, so the tester controls both resets.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper.
-They enable the FIFO entries, the equivalence table, the lamp boxes, the configuration
-registers and the tracker state. Their test enable is ``scan_en``, so gated flops shift
-like the others. A gate whose flops have a reset is held open while that reset is low,
-so that the reset values are also loaded on a clock edge.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper
+(section Clock gates lists them). Their test enable is ``scan_en``, so gated flops
+shift like the others. A gate whose flops have a reset is held open while that reset
+is low, so that the reset values are also loaded on a clock edge.
 
 Sizing
 ------
@@ -650,6 +649,77 @@ twice the layer's minimum width (0.60 um on met4, 3.20 um on met5), and every sh
 that the net draws on met4 or met5 must clear every shape of another net, power, pin or
 obstruction on that layer by at least twice the layer's minimum spacing (0.60 um on
 met4, 3.20 um on met5).
+
+Clock gates
+~~~~~~~~~~~
+
+A register group that holds for most of the workload frame stands behind a clock gate
+and loads on every edge of its gated clock, so it needs no hold multiplexer. The gate
+opens on the group's load condition. Where that condition settles too late in the
+cycle to drive a gate, or where the group's registers load under several conditions,
+the gate opens on a wider condition under which each register's next value is its
+present one whenever its own condition is false. An assertion beside each such gate
+states that (``*_hold`` and ``*_enable`` in the RTL), and the testbench's runs check
+it. Where the enable is the load condition itself, a cover of the gate closing stands
+beside it instead.
+
+=================================  ======  ====================================================
+Gate (unit)                        Flops   Opens on
+=================================  ======  ====================================================
+entry, 16 (sensor FIFO)            102     a write to that entry
+shadow, 9, and active (config)     262     a write to that word, the copy at a frame start,
+                                           sensor reset
+line (stream control)              21      a head entry with a frame or line flag, core reset
+config (stream control)            131     a frame opening, core reset
+mask, older (labeler)              304     a clear, frame open, merge, row end or foreground
+                                           pixel (mask); a clear or row end (older); core reset
+equivalence (labeler)              672     a table write
+live, pending, label, record x3    426     a tracked frame's end (live); a clear, merge or
+(frame resolver)                           fold update (pending); a slot claim or merge
+                                           (label); that slot's read returning (record)
+stage, capture x2 (blob table)     220     an operation in the stages, core reset (stage); a
+                                           read pending at that macro (capture)
+count, tracked (blob path)         38      a frame close, core reset (count); a tracked
+                                           frame's close (tracked)
+active, walk, deferred, pending,   464     a summary loaded or tracking done (active), the
+queue x4 (descriptor output)               walk of the live labels (walk), a summary deferred
+                                           (deferred), a summary finished or taken from the
+                                           deferred slot (pending), a word placed or the
+                                           queue moving (queue)
+tracker, set (tracker)             2,716   tracking busy or starting (tracker), a lamp set
+                                           word shifting in (set)
+box (lamp marker)                  1,312   a lamp set taken, core reset
+=================================  ======  ====================================================
+
+These are 8,198 of the 10,491 flops. The 2,293 left on the free clock load in nearly
+every cycle of an active line, or are too few to pay for a gate: the pixel output (464),
+the merge lanes (400), the binner (211), the labeler's pixel pipeline, the sensor
+FIFO's capture register and pointers, the row aligner and stream control's pipeline.
+The pixel stream is valid in 84% of the cycles of the workload frame, and these
+registers move with it.
+
+Gates stand beside their registers. After placement each gate moves to the middle of
+the box around its registers, so the gated clock starts there and no gate needs a
+drive buffer. A gate whose registers span more than 1,200 um (width plus height) is
+copied for each group of them. The tracker gate is copied once.
+
+The lamp boxes load from the lamp set flop to flop when a set is taken (1,312 flops
+each side, behind the box gate and the set gate). The launch and capture clocks of
+that copy must part close to the registers, because the 5% early and late derates
+act on every part of the clock path that the two do not share. The two gates are
+therefore copied in pairs. Each box flop is paired with the set flop that loads it,
+the pairs are split by place into groups of at most 256 flops within 300 um, and each
+group gets one copy of each gate, side by side, on one leaf of the free tree. The
+copy's unshared clock path is then a gate and its subtree, which must stay at or below
+0.50 ns at the fast corner, with launch and capture at most 0.05 ns apart. The clock
+report checks both bounds.
+
+The trees below the trunks are built from ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``
+and ``buf_16``. The tree builder sizes the cells at the registers from every buffer of
+the library, and it takes ``buf_16`` there because it switches about 40 ps sooner than
+``clkbuf_16`` at the slow corner, as at the sensor trunk. Held to the clock buffers
+alone, the core tree came 0.3 to 0.5 ns later and setup slack 0.3 to 0.7 ns smaller,
+so the list names ``buf_16`` as well.
 
 Throughput and tracking figures
 -------------------------------

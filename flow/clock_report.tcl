@@ -205,6 +205,7 @@ proc gate_of {path} {
 }
 
 set unshared_limit 0.50
+set copy_skew_limit 0.05
 set pairs 0
 set worst_unshared 0.0
 set worst_pair ""
@@ -250,6 +251,9 @@ puts [format "clock: %s lamp set copy, %d flop pairs, unshared clock path at mos
     $corner $pairs $worst_unshared $worst_pair $worst_skew]
 if {$corner eq "fast" && $worst_unshared > $unshared_limit} {
     fail [format "lamp set copy unshared clock path %.3f ns exceeds %.2f ns at the fast corner" $worst_unshared $unshared_limit]
+}
+if {$corner eq "fast" && $worst_skew > $copy_skew_limit} {
+    fail [format "lamp set copy launch and capture %.3f ns apart, over %.2f ns at the fast corner" $worst_skew $copy_skew_limit]
 }
 
 # sensor capture register

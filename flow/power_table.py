@@ -88,6 +88,19 @@ def class_of(name, cell):
     raise SystemExit(f"power table: {name} ({cell}) fits no class")
 
 
+def read_activity(path):
+    rates = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    with open(path) as activity:
+        for line in activity:
+            found = pattern.match(line.strip())
+            if found:
+                rates[found.group(1).replace("\\", "")] = float(found.group(2))
+    if not rates:
+        raise SystemExit(f"power table: no activity read from {path}")
+    return rates
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -103,11 +116,14 @@ def main():
     parser.add_argument("--instances", required=True, help="power/instances.tsv of a sign-off run")
     parser.add_argument("--netlist", required=True, help="the final netlist of that run")
     parser.add_argument("--macro-mw", type=float, default=4.0, help="power assumed for each SRAM macro")
+    parser.add_argument("--activity", help="activity.tcl of the same run, for the data activity of the flops")
     arguments = parser.parse_args()
 
     cells, pins, drivers = read_netlist(arguments.netlist)
     by_class = collections.defaultdict(lambda: [0, 0.0])
     flops = collections.defaultdict(lambda: [0, 0.0, 0, 0.0, 0])
+    rates = read_activity(arguments.activity) if arguments.activity else None
+    changes = collections.defaultdict(list)
     units = collections.defaultdict(float)
     total = 0.0
     macros = 0
@@ -143,6 +159,12 @@ def main():
                 else:
                     entry[0] += 1
                     entry[1] += power
+                    if rates is not None:
+                        clock = rates.get(f"{name}.CLK")
+                        output = rates.get(f"{name}.Q")
+                        if clock is None or output is None:
+                            raise SystemExit(f"power table: no activity for {name}")
+                        changes[unit or "top"].append(2 * output / clock if clock else 0.0)
                 if "DFFE" in name:
                     entry[4] += 1
     if not seen:
@@ -158,6 +180,14 @@ def main():
     for unit, (free, free_mw, gated, gated_mw, enabled) in sorted(flops.items(), key=lambda item: -item[1][1]):
         rows.append([unit, free, f"{free_mw:.3f}", gated, f"{gated_mw:.3f}", enabled, f"{units.get(unit, 0.0):.3f}"])
     print(table(["Unit", "Ungated flops", "mW", "Gated flops", "mW", "Hold muxes", "Unit mW"], rows))
+    if rates is not None:
+        print()
+        rows = []
+        for unit, shares in sorted(changes.items(), key=lambda item: -len(item[1])):
+            shares.sort()
+            rows.append([unit, len(shares), f"{sum(shares) / len(shares):.3f}", f"{shares[len(shares) // 2]:.3f}",
+                         sum(1 for share in shares if share < 0.01)])
+        print(table(["Unit", "Ungated flops", "Mean changes a cycle", "Median", "Under 0.01"], rows))
 
 
 if __name__ == "__main__":

@@ -87,8 +87,8 @@ clock-report-broken-sram: $(CLOCK_DB)
 	@echo "clock-report-broken-sram: the SRAM on a tree of its own fails as expected"
 
 # A copy of the database with two delay cells in front of one lamp box
-# gate must fail on the lamp set copy's unshared clock path at the fast
-# corner alone.
+# gate must fail on the lamp set copy's unshared clock path and on its
+# launch and capture clocks at the fast corner, and on nothing else.
 clock-report-broken-copy: $(CLOCK_DB)
 	rm -rf $(CHECKS_DIR)/clock-broken-copy
 	mkdir -p $(CHECKS_DIR)/clock-broken-copy
@@ -101,7 +101,8 @@ clock-report-broken-copy: $(CLOCK_DB)
 	fi
 	rm -f $(CHECKS_DIR)/clock-broken-copy/bad_copy_clock.odb
 	grep -q '^clock: FAIL lamp set copy unshared clock path .* exceeds 0\.50 ns at the fast corner$$' $(CHECKS_DIR)/clock-broken-copy/fast.log \
-	    && test $$(grep -c '^clock: FAIL' $(CHECKS_DIR)/clock-broken-copy/fast.log) -eq 1 \
+	    && grep -q '^clock: FAIL lamp set copy launch and capture .* apart, over 0\.05 ns at the fast corner$$' $(CHECKS_DIR)/clock-broken-copy/fast.log \
+	    && test $$(grep -c '^clock: FAIL' $(CHECKS_DIR)/clock-broken-copy/fast.log) -eq 2 \
 	    || { echo "clock-report-broken-copy: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken-copy/fast.log; exit 1; }
 	grep '^clock: FAIL' $(CHECKS_DIR)/clock-broken-copy/fast.log
 	@echo "clock-report-broken-copy: the delayed lamp box gate fails as expected"
