@@ -128,11 +128,16 @@ trunk-report         layers, rule, load and slow-corner slew of each clock   cop
                                                                              0.30 um beside the rise
 clock-report         insertion and skew of each clock, each SRAM clock pin   copies of the database: a
                      on a leaf net shared with registers, capture register   delay cell on one capture
-                     insertion at the slow corner                            flop's clock, one SRAM
-                                                                             clock pin behind two
-                                                                             buffers of its own
+                     insertion at the slow corner, the lamp set copy's       flop's clock, one SRAM
+                     unshared clock path (at most 0.50 ns) and launch to     clock pin behind two
+                     capture (at most 0.05 ns) at the fast corner            buffers of its own, two
+                                                                             delay cells in front of
+                                                                             one lamp box gate
 cell census          each stage's cells by the step that added them, every   a copy with one cell
-                     name in one class                                       renamed (run once)
+                     name in one class, hold buffers by the unit they lead   renamed (run once)
+                     to
+slew-trace           each slew and capacitance buffer tree by its driver,    the floorplan database,
+                     with loads, span and area                               which has none (run once)
 sram-slew            every SRAM input within the 0.15 ns of the flow's       copies of the flow's SRAM
                      SRAM views at the slow, typical and fast corners,       views with the limit at
                      with worst slews and setup and hold slack at the pins   0.05 ns
