@@ -234,3 +234,128 @@ These parts of the plan were recomputed and found sound:
   macro gaps,
 * the met5 corridor of the clock trunks between the power straps,
 * the static drop estimate, about 6 mV of 54.
+
+Clock gates of release 1.1
+--------------------------
+
+Release 1.1 put more register groups behind clock gates, placed every gate at its
+registers and copied the lamp set and lamp box gates in pairs (Specification of
+lamp_detector, section Clock gates). That section was reviewed before the layout was
+signed off, by one reviewer who had no part in it and got only the requirements and
+the section. The review worked by reading and arithmetic alone, with a flop's
+clock-to-output at the fast corner taken as 0.20 to 0.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The copy's bounds hold within one group only. The lamp set shifts from word to
+       word, and a shift from a set flop in a group whose copy arrives at 0.30 ns to one
+       in a group at 0.50 ns needs 0.31 ns of data delay at the fast corner with the
+       derates, against a clock-to-output of 0.19 to 0.24 ns, so it fails hold by up to
+       0.12 ns. The tracker's load of set word 0 and scan hops between copies race the
+       same way.
+     - No change to the structure. The section now says that the bounds do not replace
+       the hold check: every path between copies of one gate and between gated and free
+       registers is timed for hold at both corners by sign-off and repaired by the
+       flow. The hold buffers into the tracker, the lamp set among its registers, are
+       counted.
+     - sign-off slack (hold, both modes, both corners), make cell-census
+   * - G2
+     - medium
+     - Within one group, a capture copy at 0.50 ns and a launch copy at 0.45 ns leave
+       0.02 to 0.07 ns of hold slack at a clock-to-output of 0.20 to 0.25 ns, less the
+       flop's hold time, so the two bounds alone do not guarantee hold. A pair whose
+       two flops lie more than 300 um apart cannot be in a group within 300 um.
+     - The section says the bounds keep the copy's hold cost small and stable, and hold
+       itself is checked by sign-off on all 1,312 paths. Groups are formed from the
+       pairs' midpoints, so both flops of a pair are always in one group.
+     - sign-off slack, make clock-report, hold buffers into the lamp boxes in the cell
+       census
+   * - G3
+     - high
+     - Several groups have no reset term in their enable. If the descriptor queue's
+       valid flags were behind the queue gate, a core reset with a word queued and
+       ``desc_ready`` low would leave ``desc_valid`` high through the reset, and the
+       flags would stay unknown at power-up.
+     - No fault in the design: valid and occupancy flags and unit state stay on the
+       free clock with an asynchronous reset, and the gated groups without a reset
+       term hold data only. The section now states the reset style and this rule.
+     - resets run (each reset alone in mid-traffic, an access in the first cycle after
+       it), four-state reset simulation
+   * - G4
+     - medium
+     - The deferred summary gate opens only on a deferral and the pending gate only on
+       a finish or take. If the slots' occupancy lived in those groups, a taken summary
+       would stay marked and be sent twice.
+     - No fault in the design: the occupancy of both slots is on the free clock. The
+       section says so.
+     - drops run, the cases with stalls, the descriptor queue's enable assertion
+   * - G5
+     - medium
+     - The equivalence gate opens on a table write, which is decided at the end of the
+       label recurrence, and the mask gate's enable includes a merge, so both gates'
+       enables add endpoints earlier than the flops' data on the block's critical loop.
+     - The equivalence gate is unchanged since release 1.0. Gate enables are timed as
+       clock-gating checks by sign-off, and the mask gate's enable meets them.
+     - sign-off slack (gating checks)
+   * - G6
+     - medium
+     - Nothing bounds the skew between a gated subtree and the free tree, and a gate at
+       the middle of a group 1,200 um wide drives 600 um to its farthest register. The
+       middle of a box can fall on a macro or in the keep-out.
+     - The tree builder balances each gated subtree against the free tree, and the
+       clock report gives the spread of all register arrivals. Detailed placement puts
+       a gate on the nearest free site. Hold and setup between gated and free registers
+       are sign-off's.
+     - make clock-report, sign-off slack and clocks
+   * - G7
+     - medium
+     - A sensor reset alone while a frame-start entry waits in the FIFO returns the
+       active set to its reset values, and the core copies them for a frame sent under
+       the programmed ones.
+     - Not part of this change. Interface of lamp_detector, section Resets, specifies
+       this outcome: that frame runs on the reset values and is broken.
+     - resets run
+   * - G8
+     - low
+     - The table gave 102 flops for the sixteen FIFO entries, and its rows summed to
+       6,668, not 8,198.
+     - Each row gives its total (1,632 for the entries).
+     - --
+   * - G9
+     - low
+     - The 84% share of active cycles was the sensor side's. A frame holds 1,036,800
+       pairs in 1,250,000 core cycles, 83%.
+     - The section gives the core's share.
+     - --
+   * - G10
+     - low
+     - The paragraph on ``buf_16`` mixed measured figures into the specification, and
+       ``buf_16``'s unequal rise and fall bear on the SRAM reads' half cycle and on the
+       gates' latch phase.
+     - The figures moved to the run record. The section says that pulse widths and both
+       edges are timed by sign-off.
+     - sign-off slack (pulse width, both edges)
+   * - G11
+     - low
+     - The table did not say which enables are exact; "no hold multiplexer" did not hold
+       for groups with several conditions; a placement result stood as a rule; the span
+       was measured two ways.
+     - A column gives each enable's kind, the text says the load condition's
+       multiplexer goes, the result was dropped, and spans are width plus height
+       throughout.
+     - --
+
+The review found sound the scan shift through gated flops (every gated flop shifts on
+every shift clock with ``scan_en`` at the gates' test enable, and no stale enable
+survives into the first functional edge), the release of a reset through a gate held
+open, the copy's unshared path ending at the shared leaf, and the flop counts once G8
+was fixed.

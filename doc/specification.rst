@@ -654,72 +654,93 @@ Clock gates
 ~~~~~~~~~~~
 
 A register group that holds for most of the workload frame stands behind a clock gate
-and loads on every edge of its gated clock, so it needs no hold multiplexer. The gate
-opens on the group's load condition. Where that condition settles too late in the
-cycle to drive a gate, or where the group's registers load under several conditions,
-the gate opens on a wider condition under which each register's next value is its
-present one whenever its own condition is false. An assertion beside each such gate
-states that (``*_hold`` and ``*_enable`` in the RTL), and the testbench's runs check
-it. Where the enable is the load condition itself, a cover of the gate closing stands
-beside it instead.
+and loads on every edge of its gated clock, so the multiplexer of its load condition
+goes. The gate opens on the group's load condition (``load`` below). Where that
+condition settles too late in the cycle to drive a gate, or where the group's
+registers load under several conditions, the gate opens on a wider condition
+(``wider``), under which each register's next value equals its present one whenever
+its own condition is false. An assertion beside each such gate states that, or that
+the enable covers every register's own condition, and the testbench's runs check it
+(``*_hold`` and ``*_enable`` in the RTL). Where the enable is the load condition
+itself, a cover of the gate closing stands beside it.
 
-=================================  ======  ====================================================
-Gate (unit)                        Flops   Opens on
-=================================  ======  ====================================================
-entry, 16 (sensor FIFO)            102     a write to that entry
-shadow, 9, and active (config)     262     a write to that word, the copy at a frame start,
-                                           sensor reset
-line (stream control)              21      a head entry with a frame or line flag, core reset
-config (stream control)            131     a frame opening, core reset
-mask, older (labeler)              304     a clear, frame open, merge, row end or foreground
-                                           pixel (mask); a clear or row end (older); core reset
-equivalence (labeler)              672     a table write
-live, pending, label, record x3    426     a tracked frame's end (live); a clear, merge or
-(frame resolver)                           fold update (pending); a slot claim or merge
-                                           (label); that slot's read returning (record)
-stage, capture x2 (blob table)     220     an operation in the stages, core reset (stage); a
-                                           read pending at that macro (capture)
-count, tracked (blob path)         38      a frame close, core reset (count); a tracked
-                                           frame's close (tracked)
-active, walk, deferred, pending,   464     a summary loaded or tracking done (active), the
-queue x4 (descriptor output)               walk of the live labels (walk), a summary deferred
-                                           (deferred), a summary finished or taken from the
-                                           deferred slot (pending), a word placed or the
-                                           queue moving (queue)
-tracker, set (tracker)             2,716   tracking busy or starting (tracker), a lamp set
-                                           word shifting in (set)
-box (lamp marker)                  1,312   a lamp set taken, core reset
-=================================  ======  ====================================================
+Every reset is asserted asynchronously and released through a synchronizer. Flags that
+say whether a gated register holds valid data, such as the occupancy of a queue entry
+or of the deferred and pending summary slots, and the state of each unit, stay on the
+free clock with their reset, so a reset never waits for a gate. Gated groups without
+a reset term in the table hold data only, which those flags qualify. A gated group with
+reset flops opens while its reset is low, as section Modes and test says; the
+tracker's 101 state flops, behind their gate since release 1.0, reset asynchronously
+and are written only while tracking runs.
 
-These are 8,198 of the 10,491 flops. The 2,293 left on the free clock load in nearly
-every cycle of an active line, or are too few to pay for a gate: the pixel output (464),
-the merge lanes (400), the binner (211), the labeler's pixel pipeline, the sensor
-FIFO's capture register and pointers, the row aligner and stream control's pipeline.
-The pixel stream is valid in 84% of the cycles of the workload frame, and these
-registers move with it.
+================================  =====  ======================================================  ======
+Gate (unit)                       Flops  Opens on                                                Kind
+================================  =====  ======================================================  ======
+entry x16 (sensor FIFO)           1,632  a write to that entry                                   1.0
+shadow x9, active (configuration) 262    a write to that word, the copy at a frame start,        1.0
+                                         sensor reset
+line (stream control)             21     a head entry with a frame or line flag, core reset      wider
+config (stream control)           131    a frame opening, core reset                             1.0
+slot x9 (pixel output)            405    a pair stored in that slot, or the slots moving up      load
+mask (labeler)                    208    a clear, frame open, merge, row end or foreground       wider
+                                         pixel, core reset
+older (labeler)                   96     a clear or row end, core reset                          load
+equivalence (labeler)             672    a table write                                           1.0
+live (frame resolver)             96     a tracked frame's end                                   load
+pending (frame resolver)          96     a clear, merge or fold update, core reset               wider
+label (frame resolver)            42     a slot claim or a merge                                 wider
+record x3 (frame resolver)        192    that slot's read returning                              load
+stage (blob table)                156    an operation in the stages, core reset                  wider
+capture x2 (blob table)           64     a read pending at that macro                            load
+count, tracked (blob path)        38     a frame close, core reset (count); a tracked frame's    load
+                                         close (tracked)
+active (descriptor output)        64     a summary loaded or tracking done                       load
+walk (descriptor output)          16     the walk of the live labels                             wider
+deferred (descriptor output)      64     a summary deferred                                      load
+pending (descriptor output)       64     a summary finished or taken from the deferred slot      load
+queue x4 (descriptor output)      256    a word placed in that entry or the queue moving         wider
+tracker, set (tracker)            2,716  tracking busy or starting (tracker), a lamp set word    1.0
+                                         shifting in (set)
+box (lamp marker)                 1,312  a lamp set taken, core reset                            1.0
+================================  =====  ======================================================  ======
 
-Gates stand beside their registers. After placement each gate moves to the middle of
-the box around its registers, so the gated clock starts there and no gate needs a
-drive buffer. A gate whose registers span more than 1,200 um (width plus height) is
-copied for each group of them. The tracker gate is copied once.
+Gates marked 1.0 stood in release 1.0. These are 8,603 of the 10,491 flops. The 1,888
+left on the free clock load in nearly every cycle of an active line, or are too few to
+pay for a gate: the pixel output's head slot and pipeline, the merge lanes (400), the
+binner (211), the labeler's pixel pipeline, the sensor FIFO's capture register and
+pointers, the row aligner, stream control's pipeline and the units' state and valid
+flags. A frame holds 1,036,800 pixel pairs in 1,250,000 core cycles, so the pixel
+stream moves in 83% of them, and these registers move with it.
+
+Gates stand at their registers. After placement each gate moves to the middle of the
+box around its registers, and detailed placement puts it on the nearest free site, so
+no gate needs a drive buffer. A gate whose registers span more than 1,200 um (width
+plus height) is copied for each group of them, split by place.
 
 The lamp boxes load from the lamp set flop to flop when a set is taken (1,312 flops
-each side, behind the box gate and the set gate). The launch and capture clocks of
-that copy must part close to the registers, because the 5% early and late derates
-act on every part of the clock path that the two do not share. The two gates are
-therefore copied in pairs. Each box flop is paired with the set flop that loads it,
-the pairs are split by place into groups of at most 256 flops within 300 um, and each
+each side, behind the box gate and the set gate). The 5% early and late derates act on
+every part of the clock path that launch and capture do not share, so that path must
+end close to the registers. The two gates are therefore copied in pairs. Each box flop
+is paired with the set flop that loads it, the pairs are split by their midpoints into
+groups of at most 256 flops spanning at most 300 um (width plus height), and each
 group gets one copy of each gate, side by side, on one leaf of the free tree. The
-copy's unshared clock path is then a gate and its subtree, which must stay at or below
-0.50 ns at the fast corner, with launch and capture at most 0.05 ns apart. The clock
-report checks both bounds.
+copy's unshared clock path is then a gate and its subtree. It must stay at or below
+0.50 ns at the fast corner, with launch and capture at most 0.05 ns apart, and the
+clock report checks both bounds. The bounds keep the copy's hold cost small and the
+same from one layout to the next. They do not replace the hold check: paths between
+copies of one gate, such as the lamp set's own shift from one group to the next, and
+every path between a gated subtree and the free tree are timed for hold at both
+corners by sign-off, and repaired by the flow where they need it.
 
-The trees below the trunks are built from ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``
-and ``buf_16``. The tree builder sizes the cells at the registers from every buffer of
-the library, and it takes ``buf_16`` there because it switches about 40 ps sooner than
-``clkbuf_16`` at the slow corner, as at the sensor trunk. Held to the clock buffers
-alone, the core tree came 0.3 to 0.5 ns later and setup slack 0.3 to 0.7 ns smaller,
-so the list names ``buf_16`` as well.
+The tree builder balances each gated subtree against the free tree. The clock report
+gives the spread of all register arrivals, gated or not, at each corner.
+
+The trees below the trunks use ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16`` and
+``buf_16``. The builder sizes the cells that drive the registers, and ``buf_16`` is
+named beside the clock buffers because it switches sooner than ``clkbuf_16`` at the
+slow corner, as at the sensor trunk. Its rise and fall differ, so the clock pulse
+widths and both edges are timed by sign-off, the half cycle of the SRAM reads among
+them.
 
 Throughput and tracking figures
 -------------------------------

@@ -170,6 +170,14 @@ trunk-report-broken: $(RESULTS)/route.odb
 	done
 	@echo "trunk-report-broken: each faulty trunk fails as expected"
 
+# power of a sign-off run by cell class and by unit, with the flops' data
+# activity; POWER_RUN names the run's folder
+POWER_RUN ?= build/signoff/$(TOP)
+.PHONY: power-table
+power-table:
+	python3 flow/power_table.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(POWER_RUN)/layout/final.v \
+	    --activity $(POWER_RUN)/activity/activity.tcl
+
 # cells of each stage's database by the step that added them
 .PHONY: cell-census
 cell-census: $(RESULTS)/final.odb
