@@ -50,7 +50,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # hold buffers by the unit of the flops they lead to, through other
-# repeaters; the lamp boxes are the lamp set copy
+# repeaters; the lamp boxes are the lamp set copy, and the lamp set's own
+# registers its shift
 proc hold_endpoints {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -82,6 +83,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set endpoint [lindex [hold_endpoints [[$inst findITerm X] getNet] 0] 0]
     if {[regexp {u_lamp_marker\.(boxes|box_valid)} $endpoint]} {
         set unit lamp_set_copy
+    } elseif {[regexp {u_tracker\.lamp_set_(boxes|valid)} $endpoint]} {
+        set unit lamp_set_shift
     } elseif {![regexp {^u_(?:pixel_path|blob_path)\.(u_\w+)} $endpoint -> unit]} {
         set unit other
     }
