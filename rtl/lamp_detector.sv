@@ -58,6 +58,9 @@ module lamp_detector (
   logic [LAMP_BOXES-1:0]       lamp_set_valid;
   logic [LAMP_BOXES*40-1:0]    lamp_set_boxes;
 
+  logic        pixel_valid;
+  logic        descriptor_valid;
+
   // reset synchronizers
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -89,7 +92,7 @@ module lamp_detector (
     .sns_config      (sns_config),
     .sns_lpd         (sns_lpd),
     .sns_spd         (sns_spd),
-    .pix_valid       (pix_valid),
+    .pix_valid       (pixel_valid),
     .pix_ready       (pix_ready),
     .pix_frame_start (pix_frame_start),
     .pix_frame_end   (pix_frame_end),
@@ -135,10 +138,16 @@ module lamp_detector (
     .lamp_set_valid  (lamp_set_valid),
     .lamp_set_boxes  (lamp_set_boxes),
     .lamp_set_take   (lamp_set_take),
-    .desc_valid      (desc_valid),
+    .desc_valid      (descriptor_valid),
     .desc_ready      (desc_ready),
     .desc_data       (desc_data)
   );
+
+  // valid outputs
+  // The reset pin itself holds both valids low, so they are low from the
+  // moment the reset is asserted, before the synchronizer or any flop acts.
+  assign pix_valid = pixel_valid & core_rst_n;
+  assign desc_valid = descriptor_valid & core_rst_n;
 
   // chains are stitched after placement
   assign scan_out = 8'd0;
