@@ -31,7 +31,8 @@ early: build/$(TOP)/placed.odb
 
 # what CI runs: every step, then one line of counts
 CI_STEPS = tools-check model-test cases-check mutants flow-ci scan-sim scan-sim-broken xcheck xcheck-broken \
-           latency-check latency-check-broken label-check label-check-broken sdc-check sdc-check-broken early
+           latency-check latency-check-broken label-check label-check-broken gate-assertions gate-assertions-broken \
+           sdc-check sdc-check-broken early
 
 # sign-off of the layout: the project's own scripts on the routed design,
 # then the whole sign-off run, whose misses must stand on its pending list
@@ -39,7 +40,7 @@ SIGNOFF_SCRIPTS = layout-check layout-check-broken trunk-report trunk-report-bro
                   clock-report-broken-sram clock-report-broken-copy sram-slew sram-slew-broken sdc-check sdc-check-broken \
                   scan-sim scan-sim-broken xcheck xcheck-broken \
                   latency-check latency-check-broken label-check label-check-broken \
-                  views-check views-check-broken views-manifest-broken
+                  gate-assertions gate-assertions-broken views-check views-check-broken views-manifest-broken
 
 signoff: $(RESULTS)/final.gds views views-manifest
 	@failed=0; \

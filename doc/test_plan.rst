@@ -136,6 +136,9 @@ clock-report         insertion and skew of each clock, each SRAM clock pin   cop
 cell census          each stage's cells by the step that added them, every   a copy with one cell
                      name in one class, hold buffers by the unit they lead   renamed (run once)
                      to
+gate-assertions      every run of the testbench on the RTL in the simulator,   the labeler with its mask
+                     with the assertions beside the clock gates on, which    gate closed to foreground
+                     sign-off's bench build leaves out                       pixels (basic case)
 slew-trace           each slew and capacitance buffer tree by its driver,    the floorplan database,
                      with loads, span and area                               which has none (run once)
 sram-slew            every SRAM input within the 0.15 ns of the flow's       copies of the flow's SRAM

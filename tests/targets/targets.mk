@@ -57,3 +57,42 @@ label-check-broken:
 	    || { echo "label-check-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/label-broken/sim.log; exit 1; }
 	grep -m 3 'label: frame' $(CHECKS_DIR)/label-broken/sim.log | sed 's/^.*label: /label: /'
 	@echo "label-check-broken: the stale W neighbour fails as expected"
+
+# every run of the testbench on the RTL with its assertions on, those beside
+# the clock gates among them
+BENCH_FILES = $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tb/lamp_bench_pkg.sv tb/lamp_detector_tb.sv
+BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+.PHONY: gate-assertions gate-assertions-broken
+gate-assertions:
+	rm -rf $(CHECKS_DIR)/assertions
+	mkdir -p $(CHECKS_DIR)/assertions
+	printf '%s\n' $(BENCH_FILES) > $(CHECKS_DIR)/assertions/files.f
+	test -n "$(BENCH_RUNS)" || { echo "gate-assertions: no bench runs in design.json"; exit 1; }
+	failed=0; index=0; \
+	for run in $(BENCH_RUNS); do \
+	    index=$$((index + 1)); log=$(CHECKS_DIR)/assertions/run$$index.log; \
+	    if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/assertions/files.f --top lamp_detector_tb \
+	        --seed 1 $$(echo $$run | tr , ' ') > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	        echo "gate-assertions: $$run passes"; \
+	    else \
+	        echo "gate-assertions: FAIL $$run"; tail -5 $$log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+# The basic case on a labeler whose mask gate misses foreground pixels must
+# fail on the gate's assertion.
+gate-assertions-broken:
+	rm -rf $(CHECKS_DIR)/assertions-broken
+	mkdir -p $(CHECKS_DIR)/assertions-broken
+	tclsh tests/targets/narrow_mask_gate.tcl $(CHECKS_DIR)/assertions-broken/labeler.sv
+	printf '%s\n' $(patsubst rtl/labeler.sv,$(CHECKS_DIR)/assertions-broken/labeler.sv,$(BENCH_FILES)) \
+	    > $(CHECKS_DIR)/assertions-broken/files.f
+	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/assertions-broken/files.f --top lamp_detector_tb \
+	    --seed 1 +test=case +case=basic > $(CHECKS_DIR)/assertions-broken/sim.log 2>&1; then \
+	    echo "gate-assertions-broken: the narrow mask gate passed"; exit 1; \
+	fi
+	grep -q 'mask_gate_hold' $(CHECKS_DIR)/assertions-broken/sim.log \
+	    || { echo "gate-assertions-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/assertions-broken/sim.log; exit 1; }
+	grep -m 2 'mask_gate_hold' $(CHECKS_DIR)/assertions-broken/sim.log
+	@echo "gate-assertions-broken: the narrow mask gate fails as expected"
