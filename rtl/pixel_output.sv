@@ -56,7 +56,7 @@ module pixel_output #(
 
   // buffer, slot 0 drives the port
   slot_t              incoming;
-  slot_t              slots [CREDITS];
+  slot_t [CREDITS-1:0] slots;
   logic [CREDITS-1:0] occupied;
   logic [CREDITS-1:0] occupied_next;
   logic [CREDITS-1:0] occupied_below;
