@@ -8,11 +8,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 set block [ord::get_db_block]
 
-# output ports on shared nets
+# output ports on shared nets or logic
 # Synthesis and repair leave some output ports on a net that also feeds
 # cells inside the block, such as another output's buffer or a scan input.
 # The chip's load on such a port would slow those cells too, which no timing
-# model of the block can show. Each gets a buffer of its own beside its pin.
+# model of the block can show. A port driven by logic other than a flop,
+# such as pix_valid behind the reset gating, has no buffer to take the
+# chip's load. Each gets a buffer of its own beside its pin.
 proc shares_net {bterm} {
     set net [$bterm getNet]
     if {[llength [$net getBTerms]] > 1} { return 1 }
@@ -22,11 +24,22 @@ proc shares_net {bterm} {
     return 0
 }
 
+proc driven_by_logic {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL"} { return 0 }
+            return [expr {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]}]
+        }
+    }
+    return 0
+}
+
 set shared {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && [shares_net $bterm]} { lappend shared $bterm }
+    if {[$bterm getIoType] eq "OUTPUT" && ([shares_net $bterm] || [driven_by_logic $bterm])} { lappend shared $bterm }
 }
-puts "eco: [llength $shared] output ports share their net: [lmap bterm $shared { $bterm getName }]"
+puts "eco: [llength $shared] output ports share their net or hang on logic: [lmap bterm $shared { $bterm getName }]"
 
 # The buffer stands 10 um inside the die from the middle of the pin.
 proc inside_pin {bterm} {
@@ -54,9 +67,9 @@ check_placement
 
 set left {}
 foreach bterm $shared {
-    if {[shares_net $bterm]} { lappend left [$bterm getName] }
+    if {[shares_net $bterm] || [driven_by_logic $bterm]} { lappend left [$bterm getName] }
 }
-if {[llength $left]} { error "eco: output ports still on shared nets: $left" }
+if {[llength $left]} { error "eco: output ports still on shared nets or logic: $left" }
 set violations [route_violations $results/eco_drc.rpt]
 set antennas [check_antennas]
 puts "eco: $violations violations left by the router, $antennas antenna violations"
