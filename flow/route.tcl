@@ -14,10 +14,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the south pins' wires rise into the band on the vertical layers. A cut of
 # 0.2 on every layer overflowed there by 10 tracks and 0.1 by up to one, so
 # met2 and met4 keep more of their tracks than met1, which pin access fills.
+# With the descriptor queue's gated clocks crossing the gap as well, a cut
+# of 0.05 on met2 and met4 left the gap's mouth one track over, so the
+# vertical layers keep all their tracks.
 set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met2 0
 set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met4 0
 
 # Under their rule of double width and spacing the global router took the
 # met5 branches to met3, met5 asked for or not. The trunks are therefore
