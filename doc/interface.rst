@@ -362,7 +362,10 @@ Resets
 
 Each reset input is asserted asynchronously and released through a two-stage
 synchronizer. The core domain leaves reset at the second rising edge of ``core_clk``
-after ``core_rst_n`` rises, and its ports can transfer from the next edge on. The input
+after ``core_rst_n`` rises, and its ports can transfer from the next edge on.
+``pix_valid`` and ``desc_valid`` are also held low by ``core_rst_n`` itself, through a
+gate at each output, so they fall as soon as the reset is asserted, before any clock
+edge. The input
 FIFO is cleared after a core reset by a request and acknowledge between the two
 domains, so its two sides resume later, as given below.
 
