@@ -93,7 +93,7 @@ clock-report-broken-copy: $(CLOCK_DB)
 	rm -rf $(CHECKS_DIR)/clock-broken-copy
 	mkdir -p $(CHECKS_DIR)/clock-broken-copy
 	CLOCK_SOURCE=$(CLOCK_DB) CLOCK_COPY=$(CHECKS_DIR)/clock-broken-copy/bad_copy_clock.odb $(ROUTER) \
-	    -log $(CHECKS_DIR)/clock-broken-copy/make_bad_copy_clock.log tests/cases/make_bad_copy_clock.tcl > /dev/null 2>&1 \
+	    -log $(CHECKS_DIR)/clock-broken-copy/make_bad_copy_clock.log tests/targets/make_bad_copy_clock.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/clock-broken-copy/make_bad_copy_clock.log; exit 1; }
 	if CLOCK_CORNER=fast CLOCK_DB=$(CHECKS_DIR)/clock-broken-copy/bad_copy_clock.odb CLOCK_SPEF=$(basename $(CLOCK_DB))_fast.spef \
 	    $(ROUTER) -log $(CHECKS_DIR)/clock-broken-copy/fast.log flow/clock_report.tcl > /dev/null 2>&1; then \
