@@ -69,3 +69,30 @@ The hold buffers fell by 954, and the copy's count no longer rests on the balanc
 two trees. The tree grew by 177 cells and 0.6 mW, because each gate copy has a subtree
 of its own and the ungated tree reaches twenty more gates. Power fell only once more
 register groups moved behind gates (Power by class and unit).
+
+Release 1.1
+-----------
+
+With the release 1.1 RTL (62 gates, 8,603 of 10,491 flops gated) the same structure
+gives the figures below, from ``make cell-census`` and ``make clock-report`` on the
+release build, and on one more layout whose placement was drawn with another seed
+(``PLACE_SEED=2``, routed at 4 threads). The second layout checks that the counts no
+longer swing with the tree builder's balance, and it was not used for anything else.
+
+========================================  ==================  ==================
+Figure                                    Seed 1 (release)    Seed 2
+========================================  ==================  ==================
+copy's unshared clock path, ff            0.426 ns            0.421 ns
+copy's launch to capture, ff              0.020 ns            0.013 ns
+hold buffers into the lamp boxes          19                  28
+hold buffers into the lamp set's shift    69                  110
+hold buffers in all                       815 (5,082 um2)     826 (5,042 um2)
+========================================  ==================  ==================
+
+The copy's hold buffers stay under 30 where they ran from 34 to 1,031 before. The lamp
+set's own shift between groups of gate copies, which the design review raised (G1),
+takes 69 and 110. Most of the other hold buffers, 420 in the release build, sit on the
+sensor FIFO's entries, which load from the capture register: that register is
+clocked ahead of its domain on purpose (Specification of lamp_detector, section Clock
+structure), and the entries behind their gates come about 0.6 ns later at the fast
+corner.
