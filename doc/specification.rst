@@ -526,6 +526,13 @@ antenna diodes bring the routed layout to about 40,000. Sign-off's size bar is s
 apart from this figure, at 1.5 times the locked 72,000, so that synthesis settings
 alone cannot trip it.
 
+Release 1.1 puts 1,878 more flops behind clock gates (section Clock gates), and the
+multiplexers of their load conditions go with them. Placement no longer sizes cells for
+slack that the paths already have, and the lamp set copy no longer takes hundreds of
+hold buffers. Synthesis then gives 32,940 cells after the scan-flop swap, placement
+35,571 and the routed layout 37,984, so the placed count lies near the 36,000 of the
+requirements again, and the planned size stands at about 36,000 placed cells.
+
 Floorplan
 ---------
 
