@@ -17,6 +17,8 @@ set counts [dict create]
 foreach {class pattern} $classes { dict set counts $class 0 }
 dict set counts tie_cells 0
 dict set counts synthesized 0
+dict set counts flops 0
+set areas [dict create]
 dict set counts srams 0
 set unknown [dict create]
 
@@ -40,10 +42,13 @@ foreach inst [[ord::get_db_block] getInsts] {
             break
         }
     }
+    if {$found eq "" && ([regexp {^_\d+_$} $name] || [string match u_* $name])} {
+        set found [expr {[$inst findITerm CLK] ne "NULL" && ![string match *dlclkp* $master_name] ? "flops" : "synthesized"}]
+    }
     if {$found ne ""} {
         dict incr counts $found
-    } elseif {[regexp {^_\d+_$} $name] || [string match u_* $name]} {
-        dict incr counts synthesized
+        if {![dict exists $areas $found]} { dict set areas $found 0.0 }
+        dict set areas $found [expr {[dict get $areas $found] + [$master getWidth] * [$master getHeight] / 1e6}]
     } else {
         dict incr unknown [regsub {\d+$} $name N]
     }
@@ -96,11 +101,17 @@ foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $hold_units]
 puts [format "census: hold_buffers area %.0f um2" $hold_area]
 
 set total 0
+set total_area 0.0
 dict for {class count} $counts {
     if {$class ne "srams"} { incr total $count }
     puts "census: $class $count"
 }
 puts "census: cells $total"
+dict for {class area} $areas {
+    set total_area [expr {$total_area + $area}]
+    puts [format "census: area %s %.0f um2" $class $area]
+}
+puts [format "census: area of the cells above %.0f um2" $total_area]
 if {[dict size $unknown]} {
     dict for {prefix count} $unknown { puts "census: unknown $prefix $count" }
     error "census: [dict size $unknown] name patterns fit no class"
