@@ -11,8 +11,8 @@ tables below are its output, unedited, for release 1.0 and release 1.1.
 Release 1.0
 -----------
 
-The release 1.0 layout, rebuilt from its tag, judged by sign-off's power check alone
-(87.958 mW, equal to the release record).
+The release 1.0 layout (commit 508c855), rebuilt and judged by sign-off's power check
+alone (87.958 mW, equal to the release record).
 
 ::
 
