@@ -2,7 +2,7 @@ Integration notes for lamp_detector
 ===================================
 
 ``lamp_detector`` is a hard block in sky130hd, 2,890.18 x 1,933.92 um, with about
-40,200 standard cells and nine SRAM macros. It takes the sensor stream of one camera
+38,000 standard cells and nine SRAM macros. It takes the sensor stream of one camera
 input on ``sns_clk`` and delivers merged pixels and blob descriptors on ``core_clk``.
 It describes up to 96 blobs alive at once in a frame, and the frame summary counts any
 further blobs. The chip holds two instances of the same layout, one for each camera
@@ -10,8 +10,8 @@ input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both
 the same views and budgets. The ports and their behaviour are specified in Interface
 of lamp_detector.
 
-The views and the figures below come from release 1.0, commit 508c855
-(runs/release.rst). The sign-off figures are those of its release run, and the others
+The views and the figures below come from release 1.1, commit d395b21
+(runs/release_1_1.rst). The sign-off figures are those of its release run, and the others
 come from the project's scripts in ``make signoff`` on the same build, unless a figure
 names another run.
 
@@ -43,10 +43,11 @@ lamp_detector_func.sdc      func-mode constraints as timed on this layout
 lamp_detector_shift.sdc     shift-mode constraints as timed on this layout
 ==========================  ==================================================================
 
-Every output port is driven by a cell whose net has no other load, so the chip's load
-on a port cannot slow a path inside the block. The ECO stage of the flow buffers the
-ports that synthesis and repair had left on shared nets (``pix_lamp[0]``, which fed
-the ``pix_lamp[1]`` buffer, and six ``desc_data`` bits).
+Every output port is driven by a flop or a buffer whose net has no other load, so the
+chip's load on a port cannot slow a path inside the block. The ECO stage of the flow
+buffers the ports that synthesis and repair had left on shared nets or behind logic,
+35 in the release: ``pix_valid`` behind its reset gate, ``pix_lamp[0]``,
+``pix_frame_end``, ``pix_line_end`` and 31 ``desc_data`` bits.
 
 Each timing model is written in a session that loads its own corner alone, because
 with both corners loaded the fast model takes the slow clock-to-output delays. The
@@ -56,11 +57,12 @@ the chip must apply its own OCV and aging derates to the instance (late cell del
 1.092, and 1.144 inside the SRAMs, in the block's sign-off). The models leave out the
 path exceptions that use ``-through`` or ``-to``, so the reset and crossing bounds are
 not in them, and their checks on those paths are tighter than the block's constraints.
-``scan_en`` and ``test_mode`` have no arcs, because func mode holds them, the reset
-inputs have setup arcs only, and there is no model of shift mode. In the slow model
-the worst clock-to-output, counted from the ``core_clk`` pin, is 5.845 ns at the pixel
-outputs and 4.957 ns at the descriptor outputs, within 5 ps of the flat routed design
-timed the same way without derates (``make views-check``).
+``scan_en`` and ``test_mode`` have no arcs, because func mode holds them, and there is
+no model of shift mode. The reset inputs have setup arcs, and ``core_rst_n`` also has a
+combinational arc to ``pix_valid`` and ``desc_valid``, which it holds low while it is
+low. In the slow model the worst clock-to-output, counted from the ``core_clk`` pin,
+is 6.286 ns at the pixel outputs and 5.414 ns at the descriptor outputs, within 10 ps
+of the flat routed design timed the same way without derates (``make views-check``).
 
 The two SDC files are written from the layout, so the clocks are propagated and the
 budgets' reference points are resolved to register clock pins of this netlist. Neither
@@ -159,18 +161,17 @@ itself. The chip's own clock driver takes the place of the ``buf_2``.
 Clock arrival (ns)                                       ss_100C      tt_025C      ff_n40C
                                                          1v60         1v80         1v95
 =======================================================  ===========  ===========  ===========
-``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.364        1.876        1.254
-``core_clk`` mean, timing model, edge at the pin         3.299        --           1.200
-``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.458        1.364        0.913
-``sns_clk`` mean, timing model, edge at the pin          2.320        --           0.851
-sensor capture register, clock report, ``buf_2``         0.950 to     --           0.383 to
-                                                         0.964                     0.390
-sensor capture register, timing model, edge at the pin   0.771 to     --           0.319 to
-                                                         0.784                     0.325
+``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.457        1.929        1.286
+``core_clk`` mean, timing model, edge at the pin         3.383        --           1.227
+``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.648        1.482        0.988
+``sns_clk`` mean, timing model, edge at the pin          2.435        --           0.891
+sensor capture register, clock report, ``buf_2``         0.948 to     --           0.382 to
+                                                         0.972                     0.395
+sensor capture register, timing model, edge at the pin   0.765 to     --           0.317 to
+                                                         0.790                     0.329
 =======================================================  ===========  ===========  ===========
 
-The port registers lie within 0.225 ns (``core_clk``) and 0.093 ns (``sns_clk``) of
-the mean at the slow corner. The sensor capture register is clocked ahead of the rest
+The port registers lie within 0.238 ns of their clock's mean at the slow corner. The sensor capture register is clocked ahead of the rest
 of its domain on purpose, so that the 1.0 ns minimum input delay meets hold at it.
 
 ``core_rst_n`` and ``sns_rst_n`` are active low, asserted asynchronously and released
@@ -245,9 +246,9 @@ the grid at all of them. The block uses met5 across its whole area, so the chip'
 met5 cannot pass over it.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail, measured
-from those pins, with 4 mW assumed for each SRAM. Its static drop was 9.3 mV, 0.516% on
-VDD and 0.475% on VSS, and its power 87.96 mW at tt_025C_1v80 on one workload frame,
-65.6 mW of it the SRAMs' assumed share. Both figures are estimates, because the SRAMs'
+from those pins, with 4 mW assumed for each SRAM. Its static drop was 9.18 mV, 0.51% of
+the supply, and its power 81.36 mW at tt_025C_1v80 on one workload frame, 65.6 mW of
+it the SRAMs' share. Both figures are estimates, because the SRAMs'
 power is only the assumed figure. The chip's drop up to the pins adds to the block's.
 
 Scan and test
@@ -288,13 +289,13 @@ and are estimates too.
 Corner      Worst SRAM input slew     Pins over 0.10 ns       Worst setup and hold slack
                                                               at an SRAM input
 ==========  ========================  ======================  ===========================
-ss          0.118 ns                  42 of 409               1.980 ns setup, 0.880 ns hold
-tt          0.071 ns                  0                       7.438 ns setup, 0.465 ns hold
-ff          0.052 ns                  0                       0.305 ns hold
+ss          0.138 ns                  309 of 409              2.502 ns setup, 0.548 ns hold
+tt          0.080 ns                  0                       7.711 ns setup, 0.281 ns hold
+ff          0.060 ns                  0                       0.177 ns hold
 ==========  ========================  ======================  ===========================
 
-These figures come from ``make sram-slew`` in the release build. The worst pin is
-``din0[13]`` of the B1 macro in the binner.
+These figures come from ``make sram-slew`` in the release build. The worst pin at
+the slow corner is ``addr0[7]`` of the A3 macro in the labeler.
 
 What sign-off did not cover
 ---------------------------
@@ -310,7 +311,7 @@ The sign-off run states what it left out, and the chip team should take these as
 * Paths through the SRAMs, their power and the IR drop rest on typical views and the
   assumed 4 mW a macro.
 * Power comes from a simulation without cell delays, so glitch power is left out.
-* 57 of 32,009 compare points of the RTL against the final netlist rest on 20,000
+* 63 of 32,009 compare points of the RTL against the final netlist rest on 20,000
   random cycles rather than a proof. Equivalence was checked with ``scan_en`` low,
   and the scan outputs were not compared.
 * Shift mode was not searched for clock-domain crossings. The crossing check is
