@@ -48,6 +48,13 @@ release    508c855     routed,   +0.911  0      +0.085       0         0     2,6
 slew       bdc077b     tree      +0.328  0      -0.110       --        --    2,584,017    Slew and
 buffers                                                                                   capacitance
                                                                                           buffers
+clock      b544145 *   routed    +0.696  0      +0.102       0         0     --           Clock gates at
+gates                                                                                     their registers
+gated      e76303b *   routed,   +1.090  0      +0.085       0         --    --           Power by class
+RTL                    timing                                                             and unit
+release    d395b21     routed,   +1.092  0      +0.088       0         0     2,536,937    Release 1.1
+1.1                    signed
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -84,3 +91,11 @@ The SRAM reference and 0.15 ns rows ran only the timing checks of the sign-off c
 and the router left no violation in them. The 0.10 ns trial is the flow of its commit
 with that limit in the kit copy, and its figures are the flow's own (setup at the slow
 corner, hold at the fast one).
+
+Clock gates: the flow of that commit on release 1.0's netlist, with the route stage's
+own figures (setup at the slow corner, hold at the worst of both) and DRC the detailed
+router's count. Gated RTL: the gated RTL of that commit with the flow of the clock
+gates and slew buffers, judged by the timing, electrical, clock and constraint checks
+of the sign-off command alone. Release 1.1: the whole sign-off run on the release
+build and the release run of commit d395b21, recorded in runs/release_1_1.rst; its
+area is the standard cells' 488,804 um2 and the macros' 2,048,133 um2.
