@@ -265,8 +265,8 @@ clock-to-output at the fast corner taken as 0.20 to 0.25 ns.
      - No change to the structure. The section now says that the bounds do not replace
        the hold check: every path between copies of one gate and between gated and free
        registers is timed for hold at both corners by sign-off and repaired by the
-       flow. The hold buffers into the tracker, the lamp set among its registers, are
-       counted.
+       flow. The hold buffers into the lamp set's shift are counted apart: 69 in the
+       release layout and 110 on a second placement seed.
      - sign-off slack (hold, both modes, both corners), make cell-census
    * - G2
      - medium
