@@ -146,3 +146,25 @@ Broadcasts and ports. The reset trees carry about 19 and 24 loads per buffer, wh
 planned tree would not better by much. The ``test_mode`` and ``core_rst_n`` chains follow from
 the pin plan. The weak logic that remains has no cell of its family that clears its
 net within a ``buf_4``, so a buffer is the smaller repair.
+
+On the release 1.1 layout
+-------------------------
+
+The tree stage now moves an SRAM leaf buffer that joins a register branch from over
+300 um halfway towards that branch's register leaf, and sign-off's clock checks pass.
+Both fixes stand in release 1.1, and ``make slew-trace`` on its final database
+gives:
+
+==============================  ==================  ==================
+Figure                          Release 1.0         Release 1.1
+==============================  ==================  ==================
+slew and capacitance buffers    2,458               2,519
+their area                      23,668 um2          17,466 um2
+added at placement              2,450               2,039
+added at the tree or route      8                   480
+setup at sign-off, ss           +0.911 ns           +1.092 ns
+==============================  ==================  ==================
+
+The buffers that placement places keep their sizes, so the route stage's repair at
+global route, with its 10% slew margin, adds about 480 more where placement added 8.
+Their area is still 6,200 um2 below release 1.0's.
