@@ -335,8 +335,21 @@ Bits    Field               Meaning
 14:7    dropped             descriptors dropped, saturating at 255
 6       overflow            a beat of the frame was dropped
 5       broken              the frame is broken
-4:0     reserved            0
+4:0     replaced            valid tracks taken over by new blobs in tracking step 2,
+                            saturating at 31 (0 for a broken frame)
 ======  ==================  ===============================================================
+
+``replaced`` counts the live blobs that found no invalid track in step 2 and took a
+valid one, so a count above 0 tells system software that the track capacity limited
+tracking in that frame. A frame that is not tracked counts 0: a broken frame, and also
+one that closes while the previous frame is still tracked. The tracked frame's own
+summary, which follows when its tracking ends with all of its descriptors dropped,
+carries its own count. When a newer summary replaces a pending one, its ``replaced``
+field is its own frame's count, and the older frame's count is lost with its summary,
+as its ``lamps`` are. A core reset makes every track invalid and abandons a tracking
+in progress, whose frame sends no summary. The first frame tracked after it counts 0,
+because a frame has at most ``CAPACITY`` live blobs and finds every track invalid.
+Release 1.1 sends 0 in these bits.
 
 For a broken frame, ``live`` and ``unlabeled`` come from labeling the pixels that
 were delivered.

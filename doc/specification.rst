@@ -774,3 +774,109 @@ empty within a line, and a count over a whole line without a backlog would fall 
 either side of 1.98 by chance. The workload also runs whole frames at the 1080p60
 raster (2,200 x 1,125) with ``pix_ready`` high and checks that pixels out equal pixels
 in, with the overflow flag clear.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the frame summary's ``replaced`` field (Interface of lamp_detector,
+section Descriptors) as a functional ECO on the routed release 1.1 layout. The RTL and
+scripts of release 1.1 stay as they are, so that make rebuilds its database, and the
+rebuilt views equal release 1.1's manifest.
+
+The change
+~~~~~~~~~~
+
+The tracker counts its takeovers in a 5-bit register ``replaced``, cleared when
+tracking starts and raised in the cycle in which a probe finds the track to take over,
+unless it already holds 31. The register sits on the tracker's own clock gate, whose
+enable covers every tracking cycle. When tracking ends, the descriptor output copies
+the count into the active summary, as it copies ``lamps``, and a frame whose resolve
+was cut short takes 0. The summary registers of release 1.1 already hold bits 4:0,
+because synthesis keeps every register, and their inputs are tied to 0. The active
+and pending summaries therefore only change the logic in front of those bits, and
+the deferred summary, which only a frame that is not tracked enters, keeps 0. The
+output queue takes the pending summary's bits as before.
+
+=================================  ======================================  ===============
+Register                           Clock                                   Change
+=================================  ======================================  ===============
+``tracker.replaced[4:0]``          the tracker's gate                      new
+``descriptor_output.active[4:0]``  the active summary's gate               new input logic
+``descriptor_output.pending[4:0]`` the pending summary's gate              new input logic
+=================================  ======================================  ===============
+
+The RTL, reference model, cases and testbench changes are the patch in eco/, which
+make applies to a copy of rtl/, tb/, model/ and tests/ in the ECO's build folder
+(``make eco-source``). The copy's design file leads sign-off to the patched RTL and
+testbench, and every testbench run reads its cases from the copy.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+1. Synthesis runs on the patched RTL with the release 1.1 settings.
+2. Every net of the routed 1.1 netlist and of the new netlist gets a signature, its
+   value over 8,192 random patterns from the cells' Liberty functions, with register
+   and macro outputs and input ports as free inputs (flow/eco_cones.py). Register and
+   clock gate inputs whose signature differs from the layout's are changed. The cone
+   in front of each is walked back until it meets a net whose signature the layout
+   already has, and only the gates on the way are copied. A constant signature is
+   never matched. Sign-off's equivalence checks judge the patched layout against the
+   new netlist and the RTL.
+3. The stage reads the routed 1.1 database, takes out the fill, adds the new
+   registers as scan flops and the new gates, reconnects the changed register
+   inputs, and removes the gates whose outputs then reach nothing.
+4. Each new cell starts at the mean place of the cells it connects to. A new register
+   takes the leaf of its gate's clock tree nearest to it, joins the shortest scan
+   chain of its clock ahead of that chain's flop nearest to it, and takes that flop's
+   scan enable, so that the chains of one clock still differ by one flop at most.
+5. Every start cell is locked, the new cells are legalized, and only the touched nets
+   are routed again, with the global route kept elsewhere.
+6. Extraction at both corners times the touched nets. A register input on them that
+   comes within 0.10 ns of a hold miss at the fast corner gets a delay cell, a new
+   driver over its slew or load limit is sized up, and a start driver over a limit
+   keeps its size and gets a buffer for the new loads. The round repeats at most
+   three times.
+7. Antennas are repaired and the fill goes back into the gaps, so that only fill
+   where new cells landed changes.
+
+Estimate and targets
+~~~~~~~~~~~~~~~~~~~~
+
+The patch of the first ECO run holds 5 registers and 42 gates, and 10 gates that fed
+the tied summary bits fall away. Fill cells are counted with the cells and are left
+out of the frozen placement by name (sign-off's [frozen] table), since the ECO takes
+them out and puts them back. The ECO's sign-off configuration holds these goals:
+
+=================  ========  ===========================================================
+Figure             Bound     Estimate
+=================  ========  ===========================================================
+cells_added        120       47 patch cells, up to 15 repair cells, the fill pieces
+                             around the new cells (about 50)
+cells_removed      60        10 dead gates and the fill pieces under the new cells
+                             (about 40)
+cells_resized      0         start cells keep their sizes
+cells_moved        0         start cells keep their places
+nets_rerouted      120       about 60 touched nets, and fill and antenna repairs
+=================  ========  ===========================================================
+
+The frozen items are the placement of every start cell, the pins, their order, the
+outline, and met5 with its vias, which hold only the power straps and the clock
+trunks.
+
+What the ECO does not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Paths of the start layout are not repaired. A start net that gains a load is
+  buffered only if the new load breaks a limit, so start paths keep their slack
+  within the delay of the added pin loads, which sign-off times.
+* The clock tree is not rebalanced. The new registers hang on existing leaves of
+  their gate, and their skew is that leaf's.
+* Two of the new registers join chains whose nearest flop stands about 300 to 380 um
+  away. The shift path is timed and repaired with the rest, but the chains are not
+  reordered.
+* The stage stops on a removed register, a new clock gate, a new or changed output
+  port, or a register on a clock that no gate of the start drives. This change needs
+  none of them.
+* The signatures are random patterns. A changed input whose difference no pattern
+  reaches would be missed, which sign-off's equivalence check with the new netlist
+  would show.

@@ -59,10 +59,12 @@ $(RESULTS)/detailed.odb: $(RESULTS)/route.sha
 	$(ROUTER) -log $(RESULTS)/route.log flow/route.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/route.log; exit 1)
 
 # ECO on the routed database, then the parasitics of each corner
+ifndef ECO
 $(RESULTS)/eco.sha: $(RESULTS)/detailed.odb flow/eco.tcl $(STAGE_INPUTS)
 $(RESULTS)/route.odb $(RESULTS)/route.def $(RESULTS)/route_slow.spef $(RESULTS)/route_fast.spef &: $(RESULTS)/eco.sha
 	$(ROUTER) -log $(RESULTS)/eco.log flow/eco.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/eco.log; exit 1)
 	grep '^eco:' $(RESULTS)/eco.log
+endif
 
 # final views, and the GDS merged with the kit's cells and the srams
 SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8

@@ -17,10 +17,41 @@ proc eco_begin {{spef_folder ""}} {
 }
 
 proc eco_finish {touched_nets drc_report} {
-    eco_place_new
-    eco_route $touched_nets $drc_report
-    eco_fill
+    set block [ord::get_db_block]
+
+    # cells of the start stay where they are, and only new ones move
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_start_insts [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    foreach name $touched_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    set_thread_count 8
+    detailed_route -output_drc $drc_report -verbose 1
+    filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+    global_connect
 }
+
+# Hold misses that repair leaves: a delay cell in front of each load pin.
+proc mend_hold {load_pins delay_cell} {
+    foreach pin $load_pins {
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
+    }
+}
+
+# functional ECO
+# The functional stage places, routes and fills in separate steps, so that
+# it can repair between them.
 
 # cells of the start stay where they are, and only new ones move
 proc eco_place_new {} {
@@ -52,14 +83,6 @@ proc eco_fill {} {
     global_connect
 }
 
-# Hold misses that repair leaves: a delay cell in front of each load pin.
-proc mend_hold {load_pins delay_cell} {
-    foreach pin $load_pins {
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
-    }
-}
-
-# functional ECO
 # The patch of flow/eco_cones.py lists new registers, new gates and the
 # register inputs that change. Names that synthesis numbered get the eco
 # prefix, because the start layout has numbered names of its own.

@@ -60,14 +60,16 @@ label-check-broken:
 
 # every run of the testbench on the RTL with its assertions on, those beside
 # the clock gates among them
-BENCH_FILES = $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tb/lamp_bench_pkg.sv tb/lamp_detector_tb.sv
-BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+TB_DIR ?= tb
+DESIGN_JSON ?= design.json
+BENCH_FILES = $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) $(TB_DIR)/lamp_bench_pkg.sv $(TB_DIR)/lamp_detector_tb.sv
+BENCH_RUNS := $(shell python3 -c 'import json, sys; print("\n".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
 .PHONY: gate-assertions gate-assertions-broken
 gate-assertions:
 	rm -rf $(CHECKS_DIR)/assertions
 	mkdir -p $(CHECKS_DIR)/assertions
 	printf '%s\n' $(BENCH_FILES) > $(CHECKS_DIR)/assertions/files.f
-	test -n "$(BENCH_RUNS)" || { echo "gate-assertions: no bench runs in design.json"; exit 1; }
+	test -n "$(BENCH_RUNS)" || { echo "gate-assertions: no bench runs in $(DESIGN_JSON)"; exit 1; }
 	failed=0; index=0; \
 	for run in $(BENCH_RUNS); do \
 	    index=$$((index + 1)); log=$(CHECKS_DIR)/assertions/run$$index.log; \
