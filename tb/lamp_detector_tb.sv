@@ -116,6 +116,7 @@ module lamp_detector_tb;
   // run settings
   string test_name;
   string case_name;
+  string cases_folder;
   int stall_mode;
   int seed;
   int workload_frames;
@@ -1461,7 +1462,7 @@ module lamp_detector_tb;
   task automatic load_case();
     string folder;
     int frame;
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {cases_folder, "/", case_name, "/"};
     $readmemh({folder, "stim.hex"}, stim);
     $readmemh({folder, "pix.hex"}, pix_words);
     $readmemh({folder, "desc.hex"}, desc_words);
@@ -2131,6 +2132,9 @@ module lamp_detector_tb;
     end
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "basic";
+    end
+    if (!$value$plusargs("cases=%s", cases_folder)) begin
+      cases_folder = "tests/cases";
     end
     if (!$value$plusargs("stall=%d", stall_mode)) begin
       stall_mode = 0;
