@@ -23,6 +23,13 @@ module lamp_detector_tb;
   localparam int RESET_BLANK = 1500;
   localparam int TRACKED_BLANK = 3100;
 
+  // The basic case's last frame closes while four folds are in flight, the fourth waiting for a slot. Its
+  // summary leaves exactly this many cycles after the frame's last pixel handshake on the release 1.1 RTL.
+  // A fold that starts or takes its slot a cycle off moves the figure, and nothing else at the ports shows it.
+  localparam string RESOLVE_CASE = "basic";
+  localparam int RESOLVE_FRAME = 3;
+  localparam int RESOLVE_CYCLES = 353;
+
   // workload squares, one per label
   localparam int SQUARE_COLUMNS = 12;
   localparam int SQUARE_ROWS = BLOB_CAPACITY / SQUARE_COLUMNS;
@@ -282,6 +289,7 @@ module lamp_detector_tb;
   bit latency_check;
   int latency_worst;
   longint tracking_worst;
+  longint resolve_cycles;
 
   // throughput line
   int measure_line;
@@ -1306,6 +1314,9 @@ module lamp_detector_tb;
     if (elapsed > tracking_worst) begin
       tracking_worst = elapsed;
     end
+    if (test_name == "case" && case_name == RESOLVE_CASE && frame == RESOLVE_FRAME) begin
+      resolve_cycles = elapsed;
+    end
     if (elapsed > SUMMARY_BOUND) begin
       report_error($sformatf("summary of frame %0d came %0d core cycles after its last pixel", frame, elapsed));
     end
@@ -1718,7 +1729,21 @@ module lamp_detector_tb;
     if (latency_check) begin
       $display("worst pixel latency %0d core cycles", latency_worst);
     end
+    if (case_name == RESOLVE_CASE) begin
+      judge_resolve();
+    end
   endtask
+
+  function automatic void judge_resolve();
+    if (resolve_cycles < 0) begin
+      report_error($sformatf("frame %0d's summary was not timed against its last pixel", RESOLVE_FRAME));
+    end else if (resolve_cycles != RESOLVE_CYCLES) begin
+      report_error($sformatf("frame %0d's summary came %0d core cycles after its last pixel, %0d on release 1.1",
+                             RESOLVE_FRAME, resolve_cycles, RESOLVE_CYCLES));
+    end else begin
+      $display("frame %0d's summary came %0d core cycles after its last pixel", RESOLVE_FRAME, resolve_cycles);
+    end
+  endfunction
 
   task automatic run_overflow();
     settings_t wide;
@@ -2211,6 +2236,7 @@ module lamp_detector_tb;
     latency_check = 1'b0;
     latency_worst = 0;
     tracking_worst = 0;
+    resolve_cycles = -1;
     skip_out_frame = -1;
     overflow_frame = -1;
     drops_run = 1'b0;

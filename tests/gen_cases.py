@@ -392,9 +392,23 @@ def case_basic():
             scene.blob(14, 4, 2, 1, 2200)
         stream.frame(scene)
 
+    # Five dots take labels 0 to 4 and the teeth of a comb labels 5 to 9. The
+    # last binned row closes the comb at the right edge, so that the frame
+    # closes while its four folds are in flight.
+    scene = stream.scene()
+    for dot in range(5):
+        scene.blob(2 * dot, 1, 1, 1, 30000)
+    for tooth in range(5):
+        scene.blob(23 + 2 * tooth, 5, 1, 2, 30000)
+    scene.blob(23, 7, 9, 1, 30000)
+    stream.frame(scene)
+
     def check(result):
-        for summary in summaries(result):
+        for summary in summaries(result)[:3]:
             expect(summary["live"] >= 6, "basic: a blob is missing")
+        comb = blob_words(result)[3][-1]
+        expect(field(comb, 54, 45) == 23 and field(comb, 44, 35) == 31 and field(comb, 34, 25) == 5
+               and field(comb, 24, 15) == 7, "basic: the comb is not one blob")
         first = blob_words(result)[0]
         expect(any(field(w, 54, 45) == 0 for w in first), "basic: no blob on the left edge")
         expect(any(field(w, 44, 35) == 31 for w in first), "basic: no blob on the right edge")
