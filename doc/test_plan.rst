@@ -13,9 +13,10 @@ insertion, the clock trunks as drawn and the floorplan and scan targets.
 Runs
 ----
 
-The testbench has twelve runs. Together they simulate 40.1 ms, which took 30 to 35 s
-in the sign-off command's bench check on a shared machine and 36 to 38 s under heavier
-load, under the 40 s budget. The directed steps below add 0.33 ms of it.
+The testbench has twelve runs. Together they simulate 40.2 ms, which took 33 s in the
+sign-off command's bench check on a shared machine and 39 to 48 s while other builds
+loaded it, against a budget of 40 s. The directed steps below add 0.33 ms of it, and
+the timed comb frame of the basic case 0.1 ms.
 
 ================================  ===========================================================  ==================
 Run                               What it checks                                               Findings
@@ -24,7 +25,8 @@ workload                          one whole 1080p60 frame of procedural pixels w
                                   squares, pixels out equal pixels in, overflow clear, the
                                   throughput after a 24-cycle stall, then 96 blobs behind 96
                                   tracks for the tracking figure, bounded at 12,450 cycles
-case basic                        three small frames, blobs on every edge                      R9
+case basic                        three small frames, blobs on every edge, then a comb closed  R9
+                                  in the last binned row, with its summary timed to the cycle
 case tracking, stalls             steady, dimming and dark-frame lamps, 40 alternating lamps   R5, S2, S5
                                   of distinct peaks, a lamp of sums 4.1 and 2.1 million
                                   flagged at step 61 and not at 64
@@ -97,6 +99,29 @@ with at most two pairs ahead of it (which bounds the pixel latency at 10 cycles)
 credit count, the binning banks, the row aligner's read and write columns and the fold
 returns.
 
+Recorded timing
+~~~~~~~~~~~~~~~
+
+Two figures are held to what the release 1.1 RTL gives, because the interface bounds
+them only loosely. A change to the timing of the blob path moves them, and they are
+then measured again.
+
+=======================  ============  ==================  ===================================================
+Figure                   Run           Held to             Reason
+=======================  ============  ==================  ===================================================
+tail frame's summary,    workload      at most 12,450      a tracker four times slower still meets the
+cycles after its last                  cycles (12,399      49,500-cycle bound
+pixel handshake                        measured)
+comb frame's summary,    case basic,   exactly 353 cycles  the frame closes with four folds in flight, the
+cycles after its last    frame 3                           fourth waiting for a slot, so a fold that starts
+pixel handshake                                            or takes its slot a cycle early or late moves the
+                                                           summary and nothing else at the ports
+=======================  ============  ==================  ===================================================
+
+The comb frame's figure was seen to fail on two mutants of the fold engine: label 9
+held back while the third fold slot is busy (359 cycles) and the pending mask clocked
+on the falling edge (352 cycles).
+
 Project scripts
 ---------------
 
@@ -166,18 +191,27 @@ views-manifest       every view present and not empty, with size and         a f
 Coverage and mutants
 --------------------
 
-The runs reach 99.45% of the RTL's lines and 97.66% of its branches. Of the sign-off
+The runs reach 99.46% of the RTL's lines and 97.66% of its branches. Of the sign-off
 command's mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught.
-The directed steps changed none of these figures. Two mutants survive, and neither can
-change an output:
+Before the comb frame was timed, the release 1.1 RTL left only 27 of 30 caught,
+because two mutants of the fold engine change only the cycle in which a frame's
+resolve ends (section Recorded timing). Two mutants survive, and neither can change an
+output:
 
 * The tracker's state bit stuck at 1 in the clear of the new-track marks also clears
   them while the tracker idles. The only way out of idle is the start state, which
-  clears them unconditionally, and nothing in either state reads them.
+  clears them unconditionally, and nothing in either state reads them. The tracker's
+  clock runs in idle only in the cycle that starts tracking, so every tracked frame
+  takes the mutant's path. In a trial of the sign-off command's mutated netlist on all
+  twelve runs, every output matched that of the unmutated design in every cycle.
 * The blob table's ``write_valid`` without reset can write the record in flight to its
   own address at the first clock of a core reset. After a core reset every record that
   is read belongs to a label allocated since, and each allocation writes a fresh record
-  before any read, so the extra write is never seen.
+  before any read, so the extra write is never seen. None of the twelve runs resets the
+  core while a write is in flight. In a trial, a copy of the RTL without that reset
+  took 13 core resets, each asserted while a write was in flight, in the basic, codes,
+  capacity, tracking and random cases. It made the extra write at every one, and every
+  output matched that of the RTL in every cycle.
 
 Known gaps
 ----------
