@@ -340,8 +340,9 @@ Bits    Field               Meaning
 ======  ==================  ===============================================================
 
 ``replaced`` counts the live blobs that found no invalid track in step 2 and took a
-valid one, so a count above 0 tells system software that the track capacity limited
-tracking in that frame. A frame that is not tracked counts 0: a broken frame, and also
+valid one, so a count above 0 tells system software that every track was in use when
+a new blob came in that frame. A takeover counts even where the track taken over would
+have expired at its eighth miss in the same frame. A frame that is not tracked counts 0: a broken frame, and also
 one that closes while the previous frame is still tracked. The tracked frame's own
 summary, which follows when its tracking ends with all of its descriptors dropped,
 carries its own count. When a newer summary replaces a pending one, its ``replaced``

@@ -9,7 +9,9 @@ whose signature differs from the start's is changed. Its cone in the new
 netlist is walked back until it meets a net whose signature the start
 layout already has, and only the gates on the way are new. Constant
 signatures are never matched, so that a rare condition that no pattern
-reaches cannot pass as a constant; the equivalence checks of sign-off judge
+reaches cannot pass as a constant. The same holds for a signature with fewer
+than 64 ones or zeros, since a function that differs only where a rare
+condition holds would share it. The equivalence checks of sign-off judge
 the result.
 
 The patch is a Tcl file of lists that the ECO stage reads:
@@ -189,6 +191,17 @@ class Netlist:
 
 
 LEAVES = {}
+SPARSE = 64
+
+
+def balanced(value):
+    """A signature with enough ones and zeros to tell functions apart.
+
+    A condition that only a few patterns reach, such as a state decode
+    compared with a count, leaves a nearly constant signature, which a
+    function that differs only in that rare corner would share."""
+    ones = bin(value).count("1")
+    return SPARSE <= ones <= PATTERNS - SPARSE
 
 
 def leaf(name):
@@ -225,11 +238,11 @@ def main():
         if base not in new_state and not is_gate(start.cells[name][0]):
             sys.exit(f"eco cones: {base} of the start is gone from the new netlist; removing state is not handled")
 
-    # the start's nets by signature, constants left out
+    # the start's nets by signature, those that are nearly constant left out
     start_net = {}
     for net in sorted(start.driver) + sorted(p for p, d in start.ports.items() if d == "input"):
         value = start.value(net)
-        if value in (0, MASK):
+        if not balanced(value):
             continue
         start_net.setdefault(value, net)
 
@@ -260,7 +273,7 @@ def main():
 
     def reference(net):
         value = new.value(net)
-        if value in start_net:
+        if balanced(value) and value in start_net:
             found = start_net[value]
             return ["port", found] if start.ports.get(found) == "input" else ["net", found]
         if net not in new.driver:

@@ -60,9 +60,8 @@ foreach entry $registers {
     set leaf [nearest [gate_leaf_nets $gate] $x $y]
     [$inst findITerm CLK] connect $leaf
     lappend touched [$leaf getName]
-    lassign [eco_join_chain $inst] scan_in scan_out enable
-    lappend touched $scan_in $scan_out [$enable getName]
-    puts "eco: [$inst getName] on [$leaf getName], in the chain from $scan_in"
+    lappend touched {*}[eco_join_chain $inst]
+    puts "eco: [$inst getName] on [$leaf getName]"
 }
 set touched [lsort -unique $touched]
 
@@ -71,7 +70,9 @@ check_placement
 eco_route $touched $results/functional_eco_drc.rpt
 
 # repair on the touched nets alone
-# Extraction times the new paths with the routed wires. A register input on
+# The rounds time the new paths on the global routes, because extraction
+# drops the router's patches from the database, which is written before the
+# final extraction. A register input on
 # a touched net that misses hold at the fast corner, or comes within the
 # margin, gets a delay cell; a driver of a touched net over its slew or load
 # limit is sized up within its family.
@@ -124,13 +125,20 @@ proc larger_master {master} {
 
 set hold_margin 0.10
 for {set round 1} {$round <= 3} {incr round} {
-    extract_corners
+    estimate_parasitics -global_routing
     set short {}
     foreach pin [touched_loads $touched] {
         set slack [get_property [get_pins $pin] slack_min]
         if {$slack < $hold_margin} { lappend short $pin }
         puts "eco: hold round $round, $pin [format %.3f $slack] ns"
     }
+    # any endpoint of the block that the rerouted nets pushed into a hold miss
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 10000 -endpoint_path_count 1] {
+        set pin [get_full_name [$path_end pin]]
+        puts "eco: hold round $round, $pin [format %.3f [expr {[$path_end slack] * 1e9}]] ns, outside the touched nets"
+        if {$pin ni $short} { lappend short $pin }
+    }
+    puts "eco: round $round, worst setup [format %.3f [sta::worst_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns"
     set sized {}
     set buffered {}
     sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
@@ -201,5 +209,7 @@ write_db $results/route.odb
 write_def $results/route.def
 extract_corners
 report_stage_timing
+sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+if {[regexp {\d+ violat|VIOLATED} $limits]} { puts $limits; error "eco: slew or load limits broken after extraction" }
 set sensor_inputs [lsearch -all -inline -not -regexp [port_names sns_*] {^sns_(clk|rst_n)$}]
 capture_insertion [get_ports $sensor_inputs]

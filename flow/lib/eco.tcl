@@ -305,7 +305,9 @@ proc scan_chains {} {
 }
 
 # A new register joins the shortest chain of its clock, ahead of that
-# chain's flop nearest to it, and takes that flop's scan enable.
+# chain's flop nearest to it, and takes that flop's scan enable. Returns the
+# nets it touched.
+set eco_scan_reach 100.0
 proc eco_join_chain {inst} {
     set clock [lindex [clock_source [$inst findITerm CLK]] 0]
     set shortest {}
@@ -328,9 +330,23 @@ proc eco_join_chain {inst} {
           [format %.0f [microns [expr {abs($next_x - $x) + abs($next_y - $y)}]]] um away"
     set scan_in [[$next findITerm SCD] getNet]
     set q [[$inst findITerm Q] getNet]
+    set enable [[$next findITerm SCE] getNet]
     [$next findITerm SCD] disconnect
     [$next findITerm SCD] connect $q
     [$inst findITerm SCD] connect $scan_in
-    [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
-    return [list [$scan_in getName] [$q getName] [[$next findITerm SCE] getNet]]
+    [$inst findITerm SCE] connect $enable
+    set touched [list [$scan_in getName] [$q getName] [$enable getName]]
+
+    # A long link is driven by a buffer at its near end on both sides, so
+    # that neither the chain's flop nor the new one carries the wire.
+    if {[microns [expr {abs($next_x - $x) + abs($next_y - $y)}]] > $::eco_scan_reach} {
+        foreach {pin location} [list [$next getName]/SCD [list [microns $x] [microns $y]] \
+                                     [$inst getName]/SCD [list [microns $next_x] [microns $next_y]]] {
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [list $pin] \
+                -location $location -buffer_name eco_scan -net_name eco_scan]]
+            lappend touched [[$buffer findITerm X] getNet]
+        }
+        set touched [lmap net $touched { expr {[string match *_dbNet $net] ? [$net getName] : $net} }]
+    }
+    return $touched
 }
