@@ -359,3 +359,85 @@ every shift clock with ``scan_en`` at the gates' test enable, and no stale enabl
 survives into the first functional edge), the release of a reset through a gate held
 open, the copy's unshared path ending at the shared leaf, and the flop counts once G8
 was fixed.
+
+Release 1.2 change and ECO
+--------------------------
+
+The frame summary's ``replaced`` field and the plan of the ECO that puts it into the
+release 1.1 layout (Specification of lamp_detector, section Release 1.2 ECO) were
+reviewed before the ECO was run to sign-off, by one reviewer who had no part in them
+and got only the requirements, the interface's sections Tracking and Descriptors, the
+plan and the RTL change. The review worked by reading alone. It found the RTL change
+right in the six cases it traced: a scene change into full tracks, a broken frame
+closed during tracking, a summary replaced while the queue is full, a core reset during
+tracking, the new flops' gate and chain, and hold on the new paths. Its faults were in
+the plan and one sentence of the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The probe hit (the tracker in NEW_PROBE_CHECK with the miss count at the level)
+       is true in about 2 of the 8,192 patterns, and the new increment (the hit while
+       ``replaced`` is below 31) differs from it only where the count is 31, which no
+       pattern is likely to reach. Both would then share a signature, the patch would
+       reuse the layout's hit net, and the copied counter would wrap at 32 instead of
+       holding 31.
+     - A signature with fewer than 64 ones or zeros is never matched, so the walk copies
+       such logic from the new netlist. The patch grew from 42 to 43 gates, the hit now
+       copied with its saturation. Sign-off's equivalence check proves the layout
+       against the new netlist.
+     - sign-off equiv and rtl on the ECO layout; the patched testbench's saturated
+       scene change (31) in gate simulation
+   * - E2
+     - medium
+     - Two new flops join chains whose nearest flop stands 300 to 380 um away. The flop
+       ahead of the join then drives its functional logic and the long scan link from
+       one pin. The first ECO layout broke the 1.0 ns slew limit there (1.25 ns on a
+       labeler flop's output), which the stage had not seen.
+     - A link over 100 um gets a buffer at each end, beside the flop that drives it,
+       and the stage fails on any slew or load miss after its final extraction.
+     - sign-off electrical; the stage's limit check
+   * - E3
+     - medium
+     - Rerouted nets, a clock leaf among them, move the timing of start endpoints that
+       the stage never looks at, since it checked only register inputs on touched nets.
+     - Each round also takes every endpoint of the block with a hold miss. Start cells
+       keep their places and sizes, so a miss there gets a delay cell, a new cell.
+       Setup and hold of every endpoint are sign-off's.
+     - sign-off slack, both modes and corners; the stage's worst slack per round
+   * - E4
+     - low
+     - The plan did not say at which corners and in which mode the stage checks hold.
+     - The stage times the flow's constraints, which leave ``scan_en`` free, at both
+       corners, and takes the worse, so shift links are checked too. The plan says so.
+     - sign-off slack (shift mode); scan shift simulation on the ECO netlist
+   * - E5
+     - medium
+     - The estimate counted fill under the new cells as removed and added cells.
+     - Sign-off's frozen placement does not count fill, and the first ECO layout showed
+       it: its only changes were the ten removed gates. The estimate now counts logic
+       and repair cells alone.
+     - sign-off frozen and goals on the ECO layout
+   * - E6
+     - low
+     - A count above 0 does not always mean that the capacity limited tracking: a new
+       blob that takes over a track at its seventh miss gives the same tracks as a free
+       track would have, since that track expires in the same frame.
+     - The interface says that a count above 0 means every track was in use when a new
+       blob came, and that such a takeover counts.
+     - --
+   * - E7
+     - low
+     - The chain lengths that the scan shift simulation reads were not said to follow
+       the ECO.
+     - No fault: the scan checks trace every chain from the netlist they are given, so
+       the ECO netlist's lengths are read from it.
+     - scan shift simulation and layout check on the ECO layout

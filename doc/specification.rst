@@ -816,64 +816,76 @@ The ECO stage
 1. Synthesis runs on the patched RTL with the release 1.1 settings.
 2. Every net of the routed 1.1 netlist and of the new netlist gets a signature, its
    value over 8,192 random patterns from the cells' Liberty functions, with register
-   and macro outputs and input ports as free inputs (flow/eco_cones.py). Register and
-   clock gate inputs whose signature differs from the layout's are changed. The cone
-   in front of each is walked back until it meets a net whose signature the layout
-   already has, and only the gates on the way are copied. A constant signature is
-   never matched. Sign-off's equivalence checks judge the patched layout against the
-   new netlist and the RTL.
+   and macro outputs and input ports as free inputs (flow/eco_cones.py). Half the
+   patterns are drawn at even odds, a quarter mostly low and a quarter mostly high.
+   Register and clock gate inputs whose signature differs from the layout's are
+   changed. The cone in front of each is walked back until it meets a net whose
+   signature the layout already has, and only the gates on the way are copied. A
+   signature with fewer than 64 ones or zeros is never matched, because a function
+   that differs from it only where a rare condition holds, such as a state decode
+   compared with a count, would share it. Sign-off's equivalence checks judge the
+   patched layout against the new netlist and the RTL.
 3. The stage reads the routed 1.1 database, takes out the fill, adds the new
    registers as scan flops and the new gates, reconnects the changed register
    inputs, and removes the gates whose outputs then reach nothing.
 4. Each new cell starts at the mean place of the cells it connects to. A new register
    takes the leaf of its gate's clock tree nearest to it, joins the shortest scan
    chain of its clock ahead of that chain's flop nearest to it, and takes that flop's
-   scan enable, so that the chains of one clock still differ by one flop at most.
+   scan enable, so that the chains of one clock still differ by one flop at most. A
+   scan link longer than 100 um gets a buffer at each end, beside the flop that
+   drives it, so that neither that flop nor the new one carries the wire.
 5. Every start cell is locked, the new cells are legalized, and only the touched nets
    are routed again, with the global route kept elsewhere.
-6. Extraction at both corners times the touched nets. A register input on them that
-   comes within 0.10 ns of a hold miss at the fast corner gets a delay cell, a new
-   driver over its slew or load limit is sized up, and a start driver over a limit
-   keeps its size and gets a buffer for the new loads. The round repeats at most
-   three times.
-7. Antennas are repaired and the fill goes back into the gaps, so that only fill
-   where new cells landed changes.
+6. The touched nets are timed on their global routes, with the flow's constraints,
+   which leave ``scan_en`` free, at both corners, the worse taken. A register input on
+   them within 0.10 ns of a hold miss gets a delay cell, as does any endpoint of the
+   block that misses hold. A new driver over its slew or load limit is sized up, and
+   a start driver over a limit keeps its size and gets a buffer for the new loads. The
+   round repeats at most three times. Extraction waits until the layout is written,
+   because it drops the router's patches from the database.
+7. Antennas are repaired and the fill goes back into the gaps. After the final
+   extraction the stage fails on any slew or load miss.
 
 Estimate and targets
 ~~~~~~~~~~~~~~~~~~~~
 
-The patch of the first ECO run holds 5 registers and 42 gates, and 10 gates that fed
-the tied summary bits fall away. Fill cells are counted with the cells and are left
-out of the frozen placement by name (sign-off's [frozen] table), since the ECO takes
-them out and puts them back. The ECO's sign-off configuration holds these goals:
+The patch holds 5 registers and 43 gates, and 10 gates that fed the tied summary bits
+fall away. Two of the five registers join chains more than 100 um away and take two
+buffers each. Sign-off's frozen placement leaves fill cells out of its counts. The
+ECO's sign-off configuration holds these goals:
 
 =================  ========  ===========================================================
 Figure             Bound     Estimate
 =================  ========  ===========================================================
-cells_added        120       47 patch cells, up to 15 repair cells, the fill pieces
-                             around the new cells (about 50)
-cells_removed      60        10 dead gates and the fill pieces under the new cells
-                             (about 40)
+cells_added        70        48 patch cells, 4 scan link buffers, up to 15 repair cells
+cells_removed      10        the 10 dead gates
 cells_resized      0         start cells keep their sizes
 cells_moved        0         start cells keep their places
-nets_rerouted      120       about 60 touched nets, and fill and antenna repairs
+nets_rerouted      200       about 55 new nets, about 60 start nets that gain or lose a
+                             pin, three clock leaves, the scan enables and links, and
+                             the neighbours that the detailed router rewires to clear
+                             its spacing
 =================  ========  ===========================================================
+
+The first estimate of nets_rerouted, 120, left out the new nets, which the check
+counts, and the router's neighbours. The first ECO layout (before the review's fixes)
+rerouted 146: its 47 new nets and 91 start nets. The bound was set again from that
+count of causes.
 
 The frozen items are the placement of every start cell, the pins, their order, the
 outline, and met5 with its vias, which hold only the power straps and the clock
-trunks.
+trunks. The ten removed gates are named under except.
 
 What the ECO does not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Paths of the start layout are not repaired. A start net that gains a load is
-  buffered only if the new load breaks a limit, so start paths keep their slack
-  within the delay of the added pin loads, which sign-off times.
+* Setup of the start paths is not repaired. A start net that gains a load or a wire
+  is buffered only if it breaks a limit, so those paths rest on sign-off's timing.
 * The clock tree is not rebalanced. The new registers hang on existing leaves of
-  their gate, and their skew is that leaf's.
-* Two of the new registers join chains whose nearest flop stands about 300 to 380 um
-  away. The shift path is timed and repaired with the rest, but the chains are not
-  reordered.
+  their gate, and the leaves that gain a sink are routed again, so the arrivals of
+  their other sinks move slightly. Sign-off's hold check covers them.
+* The chains are not reordered. Two of the new registers sit in chains that pass
+  300 to 380 um away.
 * The stage stops on a removed register, a new clock gate, a new or changed output
   port, or a register on a clock that no gate of the start drives. This change needs
   none of them.

@@ -109,11 +109,11 @@ reason = "the FIFO's clear handshake is reset only while both port resets are lo
 # the ECO plan's estimate (specification, section Release 1.2 ECO)
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 70
 
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 10
 
 [[goal]]
 figure = "cells_resized"
@@ -125,4 +125,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 200
