@@ -16,7 +16,11 @@ Runs
 The testbench has twelve runs. Together they simulate 40.2 ms, which took 33 s in the
 sign-off command's bench check on a shared machine and 39 to 48 s while other builds
 loaded it, against a budget of 40 s. The directed steps below add 0.33 ms of it, and
-the timed comb frame of the basic case 0.1 ms.
+the timed comb frame of the basic case 0.1 ms. The release 1.2 testbench, which the
+ECO patch gives, adds the checks of the summary's replaced field (0.9 ms). Its runs
+took 34.5 to 37.5 s of processor time one after another, against 31 to 37 s for the
+release 1.1 testbench in the same hour, and 48 and 49 s in the bench check while an
+eight-thread placement shared the machine.
 
 ================================  ===========================================================  ==================
 Run                               What it checks                                               Findings
@@ -24,7 +28,8 @@ Run                               What it checks                                
 workload                          one whole 1080p60 frame of procedural pixels with 96         R10
                                   squares, pixels out equal pixels in, overflow clear, the
                                   throughput after a 24-cycle stall, then 96 blobs behind 96
-                                  tracks for the tracking figure, bounded at 12,450 cycles
+                                  tracks for the tracking figure, bounded at 12,450 cycles,
+                                  whose 94 takeovers are sent as 31 (release 1.2)
 case basic                        three small frames, blobs on every edge, then a comb closed  R9
                                   in the last binned row, with its summary timed to the cycle
 case tracking, stalls             steady, dimming and dark-frame lamps, 40 alternating lamps   R5, S2, S5
@@ -32,7 +37,8 @@ case tracking, stalls             steady, dimming and dark-frame lamps, 40 alter
                                   flagged at step 61 and not at 64
 case capacity, stalls             65 stacked U shapes, a full table, a comb, more blobs than   R14
                                   the capacity, high labels absorbed while the row above
-                                  holds them
+                                  holds them, takeover counts of 17, 5 and 6 and one of 45
+                                  sent as 31 (release 1.2)
 case codes                        saturated frame, 2 x 2 lamp, code limits, area saturation,   R6, S5
                                   folds whose absorbed records hold the box's extremes, the
                                   left edge among them from the third fold slot
@@ -41,20 +47,25 @@ case gaps, stalls                 random sparse images with gaps inside lines, t
 case config, random start         configuration changes, a wide frame then a narrow one,       R9
                                   bottom-edge then top-edge blobs
 case broken                       frames with too few and too many lines, a frame start        R2, S4
-                                  without a frame end, short and long lines, a frame closed
-                                  while the previous frame is still tracking
+                                  without a frame end, short and long lines, frames closed
+                                  while the previous frame is still tracking, and in
+                                  release 1.2 one with 27 takeovers and a broken frame
+                                  after it
 case random, stalls               random images and configurations                             R8
 resets                            each reset alone at swept phases and pointer values, 2, 14   R1, R3, S1
                                   and 30 ns core pulses, a transfer in the first cycle after
                                   each reset, a backlog drained at one pair per cycle after
                                   every reset, two sensor resets in a row, a sensor reset
                                   while the FIFO holds a dropped frame end, a lamp set
-                                  finishing around the next frame start in one-cycle steps
+                                  finishing around the next frame start in one-cycle steps,
+                                  and in release 1.2 a core reset while 96 dots are tracked
+                                  behind 96 tracks
 overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4
                                   line, 100 cycles ending on the last beat, a frame start
                                   dropped behind a full FIFO just after a configuration write
 drops                             desc_ready low for 1.5 frames, then for three frames, one    R4, S6
-                                  pending summary with the summed dropped count
+                                  pending summary with the summed dropped count, and in
+                                  release 1.2 the newer frame's own takeover count
 ================================  ===========================================================  ==================
 
 Directed steps
@@ -92,6 +103,74 @@ cycle                                set that the previous frame showed, the   p
 
 The expected pixels and descriptors of the overflow and codes steps come from the
 reference model, and those of the resets run from the testbench's generated frames.
+
+The summary's replaced field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section describes the release 1.2 testbench, which the ECO patch in eco/ gives
+and which runs on the patched RTL. From release 1.2 the frame summary's bits 4:0 carry the number of valid tracks that new
+blobs took over in the frame, saturating at 31. The testbench compares every summary
+word whole, so the field is checked in every run. Where the case files cannot give the
+count, the testbench keeps a shadow of the tracks, which applies matching, new tracks
+and misses (steps 1 to 3 of section Tracking) to the blob descriptors of each tracked
+frame and is cleared by every core reset. The shadow gives the counts of the generated
+frames and of the frames that the drops run plays a second time, whose tracks differ
+from those of the case. On every frame that the drops run plays once, the shadow must
+give the count in the case files, or the run fails.
+
+Six conditions are directed. Each named run fails if its summaries never show its
+condition, compared whole and found equal.
+
+=====================  ============  ========================================  ========================================
+Condition              Run           Outcome checked                           Reached, as the ports show
+=====================  ============  ========================================  ========================================
+a count of 1 to 30     case          the counts of the case files: 17, 5 and   a summary with a count from 1 to 30
+                       capacity,     6 in capacity, 27 in broken, and 16
+                       case broken,  after the core reset of the resets run
+                       resets
+a saturated count      case          frame 4 counts 45 takeovers and sends 31  a summary with 31
+                       capacity
+a scene change of 96   workload      the tail frame's squares lie away from    the shadow held 96 valid tracks before
+blobs into 96 valid                  the 1080p frame's, so 94 of its 96 blobs  the tail frame, which has 96 blobs, and
+tracks                               take over valid tracks and it sends 31    its summary has 31
+a broken frame after   case broken   the 9-line frame after the moved dots     its first pair comes after the summary
+a finished count                     sends 0, although the last tracking       of the last tracked frame, which
+                                     counted 27                                counted 27
+a newer summary over   drops         frame 5's summary replaces frame 4's      frame 4's summary never comes, and the
+a pending one                        pending one and sends frame 5's own       shadow gives the two frames different
+                                     count, 2, not frame 4's 4 or their sum    counts, neither of them 0
+a core reset during    resets        the frame after the reset takes over no   all pairs of the cut frame arrive and
+tracking                             track and the next one only the 16 of     none of its descriptors, the reset
+                                     its moved row, as the shadow gives from   comes 10,506 cycles after its last
+                                     the reset state                           pair, and the shadow with the tracks
+                                                                               from before the reset gives the next
+                                                                               frame 31
+=====================  ============  ========================================  ========================================
+
+The resets run sends four frames of 96 dots, one binned pixel each, with the match
+margin at 0, before its other steps. The dots of each frame sit at one of three column
+phases, so that no dot overlaps a track of another phase. The first frame fills every
+track, and the second, at another phase, is tracked behind all 96 of them. A core reset
+comes 5,200 ``sns_clk`` cycles after that frame's end, which on the RTL as it stands is
+in the new-track step with 17 takeovers counted. The third frame, at the third phase,
+must then take over no track, and the fourth moves its last row to another phase and
+takes over 16. Because the tracker's count has no reset, the third frame also shows a
+count that is not cleared when tracking starts.
+
+Copies of the RTL with each of these faults fail the runs named:
+
+===========================================================  ==================================
+Fault                                                        Failing runs
+===========================================================  ==================================
+the count wraps instead of saturating                        workload, case capacity
+the count is not cleared when tracking starts                resets, case capacity, case gaps,
+                                                             case config, drops
+a broken frame's summary takes the tracker's count           case broken
+a newer summary adds the pending one's count to its own      drops
+a newer summary keeps the pending one's count                drops
+tracks stay valid through a core reset                       resets, case config
+new tracks in invalid slots are counted too                  all twelve
+===========================================================  ==================================
 
 The RTL also carries assertions that every run evaluates: the equivalence table's
 invariant on every clock, a pair's arrival seven cycles after its take from the FIFO
@@ -213,11 +292,21 @@ output:
   capacity, tracking and random cases. It made the extra write at every one, and every
   output matched that of the RTL in every cycle.
 
+With the release 1.2 change the runs reach 99.46% of the lines (1,296 of 1,303) and
+97.50% of the branches (586 of 601). The count's increment and its saturation are both
+reached. The one new branch left out is the broken arm of the replaced field at the end
+of tracking, which the lamps and unmarked fields leave out as well (see Known gaps).
+The mutants have not been drawn again for release 1.2.
+
 Known gaps
 ----------
 
 These are not tested by any run:
 
+* A frame whose resolve is cut short, because the next frame's first binned pixel
+  arrives before its last folds have finished. No legal frame does this and the model
+  does not follow it, so the lamps, unmarked and replaced fields of 0 that such a
+  frame sends at the end of tracking are not checked.
 * A single lost pixel-output credit is not visible at the ports, because ten credits
   leave one spare over the nine-cycle credit loop. Two lost credits are.
 * The outcome of a lamp set that becomes ready in the cycle of a frame start. The sweep

@@ -24,7 +24,7 @@ foreach entry $eco_registers {
 }
 foreach entry $eco_cells {
     lassign $entry name master connections
-    eco_create [eco_name $name] $master $connections
+    eco_create $name $master $connections
 }
 
 # changed register inputs
@@ -156,12 +156,19 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: round $round, [llength $short] register inputs short of the hold margin, [llength $sized] new drivers\
           and [llength $buffered] start drivers over a limit"
     if {![llength $short] && ![llength $sized] && ![llength $buffered]} break
+    set round_start [dict create]
+    foreach inst [$block getInsts] {
+        if {$inst ni $sized} { dict set round_start [$inst getName] 1 }
+    }
     global_route -start_incremental
 
     foreach inst $sized {
         set bigger [larger_master [[$inst getMaster] getName]]
         if {$bigger eq ""} { error "eco: [$inst getName] breaks its slew or load limit, and no larger cell is left" }
         replace_cell $inst $bigger
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend touched [[$iterm getNet] getName] }
+        }
     }
 
     # A start driver keeps its place and size: a buffer takes the new loads.
@@ -184,7 +191,7 @@ for {set round 1} {$round <= 3} {incr round} {
         lappend touched [[$iterm getNet] getName]
     }
     set touched [lsort -unique [lmap net $touched { expr {[string match *_dbNet $net] ? [$net getName] : $net} }]]
-    eco_place_new
+    eco_place_new $round_start
     eco_route $touched $results/functional_eco_drc.rpt
 }
 

@@ -14,13 +14,15 @@ gds = "$results/final.gds"
 # The start is the routed release 1.1 layout that make rebuilds from the
 # frozen RTL and scripts. The ten gates named under except fed the summary's
 # bits 4:0, which release 1.1 ties to 0; the ECO's new logic drives those
-# registers, and the gates, which then reach nothing, are removed.
+# registers, and the gates, which then reach nothing, are removed. The new
+# counter flops are the only new sinks of the clock tree.
 [frozen]
 start = "build/lamp_detector/final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["_31868_", "_31869_", "_31870_", "_31871_", "_31872_", "_32138_", "_32139_", "_32140_", "_32141_", "_32142_"]
-reason = "the ten gates that fed the active and pending summaries' bits 4:0 in release 1.1 reach nothing once the new logic drives those bits, and the ECO removes them"
+except = ["_31868_", "_31869_", "_31870_", "_31871_", "_31872_", "_32138_", "_32139_", "_32140_", "_32141_", "_32142_",
+          "u_blob_path.u_tracker.replaced*"]
+reason = "the ten gates that fed the active and pending summaries' bits 4:0 in release 1.1 reach nothing once the new logic drives those bits, and the ECO removes them; the tracker's five new replaced flops are new sinks of its gate's clock tree"
 
 [[mode]]
 name = "func"

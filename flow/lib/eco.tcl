@@ -53,11 +53,14 @@ proc mend_hold {load_pins delay_cell} {
 # The functional stage places, routes and fills in separate steps, so that
 # it can repair between them.
 
-# cells of the start stay where they are, and only new ones move
-proc eco_place_new {} {
+# Cells of the start stay where they are, and only new ones move. A repair
+# round passes the cells that stood before it, which stay too, since their
+# wires are not routed again.
+proc eco_place_new {{fixed ""}} {
+    if {$fixed eq ""} { set fixed $::eco_start_insts }
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_start_insts [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $fixed [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -85,10 +88,11 @@ proc eco_fill {} {
 
 # The patch of flow/eco_cones.py lists new registers, new gates and the
 # register inputs that change. Names that synthesis numbered get the eco
-# prefix, because the start layout has numbered names of its own.
+# prefix, because the start layout has numbered names of its own, and bus
+# brackets are escaped, as the database holds every name read from Verilog.
 proc eco_name {name} {
     if {[regexp {^_\d+_$} $name]} { return eco$name }
-    return $name
+    return [string map {[ \\[ ] \\]} $name]
 }
 
 proc eco_net {reference} {
@@ -119,6 +123,7 @@ proc eco_net {reference} {
 
 proc eco_create {name master connections} {
     set block [ord::get_db_block]
+    set name [eco_name $name]
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} { error "eco: no cell $master" }
     if {[$block findInst $name] ne "NULL"} { error "eco: new cell $name is already in the start layout" }
