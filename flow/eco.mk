@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_RESULTS=$(ECO_RESULTS) SYNTH_
            CHECKS_DIR=build/checks_eco TB_DIR=$(ECO_SOURCE)/tb DESIGN_JSON=$(ECO_SOURCE)/design.json \
            RTL_FILES="$(call eco_design_field,files)"
 
-.PHONY: eco-source eco-synth eco-views eco-bench eco-signoff
+.PHONY: eco-source eco-synth eco-views eco-model-test eco-bench
 
 # the patched copy, with a design file whose paths lead into it
 eco-source: $(ECO_SOURCE)/design.json
@@ -44,6 +44,11 @@ endif
 
 eco-views: $(RESULTS)/route.odb $(ECO_RESULTS)/eco_patch.tcl
 	$(ECO_MAKE) views views-manifest ECO_START=$(RESULTS)/route.odb
+
+# the patched model's own tests, and the patched cases against it
+eco-model-test: $(ECO_SOURCE)/design.json
+	python3 $(ECO_SOURCE)/tests/test_model.py
+	python3 $(ECO_SOURCE)/tests/gen_cases.py --check
 
 # the patched testbench on the patched RTL
 eco-bench: $(ECO_SOURCE)/design.json
