@@ -62,3 +62,13 @@ $(RESULTS)/route.odb $(RESULTS)/route.def $(RESULTS)/route_slow.spef $(RESULTS)/
 	    flow/functional_eco.tcl > /dev/null 2>&1 || (tail -20 $(RESULTS)/functional_eco.log; exit 1)
 	grep '^eco:' $(RESULTS)/functional_eco.log | grep -v '^eco: hold round'
 endif
+
+# the region of the ECO's new cells, selected, for the release record; the
+# selection needs the GUI, which draws off screen
+ECO_NEW_CELLS = ^(eco|hold_eco|u_blob_path[.]u_tracker[.]replaced)
+doc/images/eco_region.png: $(ECO_RESULTS)/final.def flow/eco_picture.tcl
+	{ cat flow/eco_picture.tcl; echo exit; } > $(ECO_RESULTS)/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.5 \
+	    PICTURE_NEW='$(ECO_NEW_CELLS)' KIT_DIR=$(KIT_DIR) openroad -no_init -gui $(ECO_RESULTS)/eco_picture.tcl \
+	    > $(ECO_RESULTS)/eco_picture.log 2>&1 || { tail -5 $(ECO_RESULTS)/eco_picture.log; exit 1; }
+	grep '^picture:' $(ECO_RESULTS)/eco_picture.log
