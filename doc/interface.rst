@@ -161,9 +161,9 @@ its record has been folded into its root's by then, and can be allocated from ro
 ``y + 2`` on. Otherwise it is freed at a later row end, after its fold. Only contrived
 patterns delay a fold that long, and no such case has been seen. The capacity
 therefore counts blobs alive at the same time, not labels used in the frame. All
-labels are freed when the folds of the previous frame have finished, which is before
-the first binned pixel of any legal frame. Section Frames, overflow and broken frames
-gives the outcome otherwise.
+labels are freed when the folds of the previous frame have finished, or when the first
+binned pixel of the next frame cuts them short (section Frames, overflow and broken
+frames).
 
 Each blob's record holds its bounding box (``x_min``, ``x_max``, ``y_min``, ``y_max``,
 binned coordinates), its peak code (the largest code of its pixels) and its area (the
@@ -207,7 +207,9 @@ A frame is broken when:
 * it closed while the folds of the previous frame were still running, which is
   possible only for a frame without binned pixels, or
 * the first binned pixel of the next frame arrived before its own last folds had
-  finished. Legal frames never do this. The frame then reports ``lamps`` 0 and sends
+  finished. Each fold takes two cycles of the blob table, so this needs a last binned
+  row that absorbs many labels and a next frame that starts with almost no vertical
+  blank. The frame then reports ``lamps``, ``unmarked`` and ``replaced`` 0 and sends
   no blob descriptors.
 
 Every pixel pair of an open frame's lines 1 to ``HEIGHT`` is delivered on the pixel

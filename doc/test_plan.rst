@@ -20,7 +20,11 @@ the timed comb frame of the basic case 0.1 ms. The release 1.2 testbench, which 
 ECO patch gives, adds the checks of the summary's replaced field (0.9 ms). Its runs
 took 34.5 to 37.5 s of processor time one after another, against 31 to 37 s for the
 release 1.1 testbench in the same hour, and 48 and 49 s in the bench check while an
-eight-thread placement shared the machine.
+eight-thread placement shared the machine. The frame cut short in the broken case adds
+0.05 ms, for 41.15 ms in all. Played three times each, the broken run took 2.39 to
+2.57 s of processor time with it and 2.26 to 2.39 s with the case files before it. In
+the bench check, held to six processors on a loaded machine, the runs took 57 s with
+it and 55 s without it.
 
 ================================  ===========================================================  ==================
 Run                               What it checks                                               Findings
@@ -50,7 +54,8 @@ case broken                       frames with too few and too many lines, a fram
                                   without a frame end, short and long lines, frames closed
                                   while the previous frame is still tracking, and in
                                   release 1.2 one with 27 takeovers and a broken frame
-                                  after it
+                                  after it, and a frame cut short by the next frame's
+                                  first binned pixel
 case random, stalls               random images and configurations                             R8
 resets                            each reset alone at swept phases and pointer values, 2, 14   R1, R3, S1
                                   and 30 ns core pulses, a transfer in the first cycle after
@@ -118,7 +123,7 @@ frames and of the frames that the drops run plays a second time, whose tracks di
 from those of the case. On every frame that the drops run plays once, the shadow must
 give the count in the case files, or the run fails.
 
-Six conditions are directed. Each named run fails if its summaries never show its
+Seven conditions are directed. Each named run fails if its summaries never show its
 condition, compared whole and found equal.
 
 =====================  ============  ========================================  ========================================
@@ -145,6 +150,12 @@ tracking                             track and the next one only the 16 of     n
                                      the reset state                           pair, and the shadow with the tracks
                                                                                from before the reset gives the next
                                                                                frame 31
+a frame cut short      case broken   frame 21 sends only its summary, broken   frame 21 is whole at the pixel port
+by the next frame's                  with lamps, unmarked and replaced 0,      (every line of its size, each with
+first binned pixel                   although the last tracking counted 1      pix_line_end, and pix_frame_end), with
+                                     lamp and 27 takeovers                     overflow clear, and the last tracked
+                                                                               summary came before its first pair, so
+                                                                               that nothing but the cut can break it
 =====================  ============  ========================================  ========================================
 
 The resets run sends four frames of 96 dots, one binned pixel each, with the match
@@ -157,6 +168,12 @@ must then take over no track, and the fourth moves its last row to another phase
 takes over 16. Because the tracker's count has no reset, the third frame also shows a
 count that is not cleared when tracking starts.
 
+Frame 21 of the broken case is a 376 x 4 frame whose last binned row holds 93 merges,
+and frame 22 follows it at once (Test cases, section Stimulus rules). In a trial with a
+display added to a copy of the testbench, the frame closed with 47 folds pending, and
+19 were still pending 67 cycles later when frame 22's first binned pixel ended the
+resolve.
+
 Copies of the RTL with each of these faults fail the runs named:
 
 ===========================================================  ==================================
@@ -166,6 +183,7 @@ the count wraps instead of saturating                        workload, case capa
 the count is not cleared when tracking starts                resets, case capacity, case gaps,
                                                              case config, drops
 a broken frame's summary takes the tracker's count           case broken
+a cut frame's summary takes the tracker's count              case broken
 a newer summary adds the pending one's count to its own      drops
 a newer summary keeps the pending one's count                drops
 tracks stay valid through a core reset                       resets, case config
@@ -240,9 +258,9 @@ clock-report         insertion and skew of each clock, each SRAM clock pin   cop
 cell census          each stage's cells by the step that added them, every   a copy with one cell
                      name in one class, hold buffers by the unit they lead   renamed (run once)
                      to
-gate-assertions      every run of the testbench on the RTL in the simulator,   the labeler with its mask
-                     with the assertions beside the clock gates on, which    gate closed to foreground
-                     sign-off's bench build leaves out                       pixels (basic case)
+gate-assertions      every run of the testbench on the RTL in the            the labeler with its mask
+                     simulator, with the assertions beside the clock gates   gate closed to foreground
+                     on, which sign-off's bench build leaves out             pixels (basic case)
 slew-trace           each slew and capacitance buffer tree by its driver,    the floorplan database,
                      with loads, span and area                               which has none (run once)
 sram-slew            every SRAM input within the 0.15 ns of the flow's       copies of the flow's SRAM
@@ -292,21 +310,22 @@ output:
   capacity, tracking and random cases. It made the extra write at every one, and every
   output matched that of the RTL in every cycle.
 
-With the release 1.2 change the runs reach 99.46% of the lines (1,296 of 1,303) and
-97.50% of the branches (586 of 601). The count's increment and its saturation are both
-reached. The one new branch left out is the broken arm of the replaced field at the end
-of tracking, which the lamps and unmarked fields leave out as well (see Known gaps).
-The mutants have not been drawn again for release 1.2.
+With the release 1.2 change the runs reach 99.69% of the lines (1,299 of 1,303) and
+98.17% of the branches (590 of 601). The count's increment and its saturation are both
+reached, and so are the resolver's abort and the arms of the replaced, lamps and
+unmarked fields for a resolve cut short. Before the broken case held frame 21, those
+four branches were left out, with 1,296 lines and 586 branches reached. The mutants
+have not been drawn again for release 1.2.
 
 Known gaps
 ----------
 
 These are not tested by any run:
 
-* A frame whose resolve is cut short, because the next frame's first binned pixel
-  arrives before its last folds have finished. No legal frame does this and the model
-  does not follow it, so the lamps, unmarked and replaced fields of 0 that such a
-  frame sends at the end of tracking are not checked.
+* A resolve cut short while ``pix_ready`` is low. Frame 21 of the broken case is cut
+  short for certain only while ``pix_ready`` is low for at most 16 cycles between the
+  start of its last sensor line and frame 22's first binned pixel. The run that plays
+  the case holds it high, so no run cuts a resolve short behind a stall.
 * A single lost pixel-output credit is not visible at the ports, because ten credits
   leave one spare over the nine-cycle credit loop. Two lost credits are.
 * The outcome of a lamp set that becomes ready in the cycle of a frame start. The sweep
