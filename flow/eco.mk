@@ -72,3 +72,10 @@ doc/images/eco_region.png: $(ECO_RESULTS)/final.def flow/eco_picture.tcl
 	    PICTURE_NEW='$(ECO_NEW_CELLS)' KIT_DIR=$(KIT_DIR) openroad -no_init -gui $(ECO_RESULTS)/eco_picture.tcl \
 	    > $(ECO_RESULTS)/eco_picture.log 2>&1 || { tail -5 $(ECO_RESULTS)/eco_picture.log; exit 1; }
 	grep '^picture:' $(ECO_RESULTS)/eco_picture.log
+
+# worst slack of the paths that the ECO touched
+.PHONY: eco-paths
+eco-paths: $(ECO_RESULTS)/route.odb
+	FLOW_RESULTS=$(ECO_RESULTS) $(ROUTER) -log $(ECO_RESULTS)/eco_paths.log flow/eco_paths.tcl > /dev/null 2>&1 \
+	    || { grep '^eco paths:' $(ECO_RESULTS)/eco_paths.log; tail -5 $(ECO_RESULTS)/eco_paths.log; exit 1; }
+	grep '^eco paths:' $(ECO_RESULTS)/eco_paths.log
