@@ -8,6 +8,9 @@ ECO_SOURCE = $(ECO_RESULTS)/source
 ECO_SYNTH_DIR = $(ECO_RESULTS)/synth
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG = signoff/$(TOP)_eco.toml
+# the routed release 1.1 database, which the second call's own results folder
+# does not hold
+ECO_START ?= build/$(TOP)/route.odb
 ECO_FILES = $(shell find rtl tb model tests -type f | LC_ALL=C sort) design.json
 eco_design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(ECO_SOURCE)/design.json $(1))
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_RESULTS=$(ECO_RESULTS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
@@ -43,7 +46,7 @@ $(ECO_RESULTS)/eco_patch.tcl: $(RESULTS)/final.v eco-synth flow/eco_cones.py
 endif
 
 eco-views: $(RESULTS)/route.odb $(ECO_RESULTS)/eco_patch.tcl
-	$(ECO_MAKE) views views-manifest ECO_START=$(RESULTS)/route.odb
+	$(ECO_MAKE) views views-manifest
 
 # the patched model's own tests, and the patched cases against it
 eco-model-test: $(ECO_SOURCE)/design.json
