@@ -107,8 +107,9 @@ clock-report-broken-copy: $(CLOCK_DB)
 	grep '^clock: FAIL' $(CHECKS_DIR)/clock-broken-copy/fast.log
 	@echo "clock-report-broken-copy: the delayed lamp box gate fails as expected"
 
-# A copy of the layout with one flop moved from the end of chain 0 to the
-# end of chain 1 must fail on the chain balance alone.
+# A copy of the layout with one flop moved from the end of a shortest
+# core_clk chain to the end of a longest one must fail on the chain balance
+# alone. Chains within one flop then differ by three.
 layout-check-broken: $(RESULTS)/final.odb
 	rm -rf $(CHECKS_DIR)/layout-broken
 	mkdir -p $(CHECKS_DIR)/layout-broken
@@ -120,7 +121,7 @@ layout-check-broken: $(RESULTS)/final.odb
 	    echo "layout-check-broken: the unbalanced chains passed"; exit 1; \
 	fi
 	rm -f $(CHECKS_DIR)/layout-broken/bad_chains.def
-	grep -q '^check: chains on core_clk differ by 2 flops$$' $(CHECKS_DIR)/layout-broken/check.log \
+	grep -q '^check: chains on core_clk differ by 3 flops$$' $(CHECKS_DIR)/layout-broken/check.log \
 	    && grep -q 'check: 1 misses in ' $(CHECKS_DIR)/layout-broken/check.log \
 	    || { echo "layout-check-broken: not the expected failure"; grep '^check:' $(CHECKS_DIR)/layout-broken/check.log; exit 1; }
 	grep '^check: chains on' $(CHECKS_DIR)/layout-broken/check.log

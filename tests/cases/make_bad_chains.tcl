@@ -1,11 +1,12 @@
-# A copy of a layout in which the last flop of scan chain 0 has moved to the
-# end of chain 1, so that the two core_clk chains differ by two flops and
-# the layout check must fail on that alone. CHAIN_SOURCE names the
-# database and CHAIN_COPY the DEF to write.
+# A copy of a layout in which the last flop of a shortest core_clk chain has
+# moved to the end of a longest one, so that the core_clk chains differ by
+# two flops more than before and the layout check must fail on that alone.
+# CHAIN_SOURCE names the database and CHAIN_COPY the DEF to write.
 
 read_db $::env(CHAIN_SOURCE)
 source flow/lib/query.tcl
 source flow/lib/scan.tcl
+source flow/lib/eco.tcl
 
 set block [ord::get_db_block]
 
@@ -31,8 +32,21 @@ proc chain_end {chain} {
     list $input [$input getNet] $source
 }
 
-lassign [chain_end 0] input_0 net_0 last_0
-lassign [chain_end 1] input_1 net_1 last_1
+# the shortest and the longest core_clk chains, by their scan port's index
+set lengths {}
+foreach chain [scan_chains] {
+    lassign $chain port clock members
+    if {$clock ne "core_clk"} continue
+    regexp {\[(\d+)\]} $port all index
+    lappend lengths [list $index [llength $members]]
+}
+set by_length [lsort -integer -index 1 $lengths]
+set from [lindex $by_length 0 0]
+set to [lindex $by_length end 0]
+if {$from == $to} { error "bad chains: no two core_clk chains" }
+
+lassign [chain_end $from] input_0 net_0 last_0
+lassign [chain_end $to] input_1 net_1 last_1
 set scan_input [$last_0 findITerm SCD]
 set link [$scan_input getNet]
 
@@ -42,5 +56,5 @@ $scan_input disconnect
 $scan_input connect $net_1
 $input_1 disconnect
 $input_1 connect $net_0
-puts "bad chains: [$last_0 getName] moved from the end of chain 0 to the end of chain 1"
+puts "bad chains: [$last_0 getName] moved from the end of chain $from ([lindex $by_length 0 1] flops) to the end of chain $to ([lindex $by_length end 1] flops)"
 write_def $::env(CHAIN_COPY)

@@ -1,6 +1,6 @@
 LATENCY_SEED ?= 1
 LABEL_SEED ?= 1
-LABEL_RTL = $(filter rtl/lamp_pkg.sv rtl/labeler.sv rtl/lowest_set.sv rtl/clock_gate.sv rtl/sram_8x1024.sv,$(RTL_FILES))
+LABEL_RTL = $(filter %/lamp_pkg.sv %/labeler.sv %/lowest_set.sv %/clock_gate.sv %/sram_8x1024.sv,$(RTL_FILES))
 
 .PHONY: latency-check latency-check-broken label-check label-check-broken
 
