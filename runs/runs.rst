@@ -55,6 +55,10 @@ RTL                    timing                                                   
 release    d395b21     routed,   +1.092  0      +0.088       0         0     2,536,937    Release 1.1
 1.1                    signed
                        off
+first ECO  9284bd2 *   routed    +1.092  0      +0.088       0         0     2,537,213    Release 1.2
+release    ea2ebea     routed,   +1.092  0      +0.088       0         0     2,537,235    Release 1.2
+1.2                    signed
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -99,3 +103,12 @@ gates and slew buffers, judged by the timing, electrical, clock and constraint c
 of the sign-off command alone. Release 1.1: the whole sign-off run on the release
 build and the release run of commit d395b21, recorded in runs/release_1_1.rst; its
 area is the standard cells' 488,804 um2 and the macros' 2,048,133 um2.
+
+First ECO: the functional ECO stage of that commit, before the design review's fixes,
+judged by the sign-off command without its function checks. Parasitics failed on the
+21 nets of the new flops, whose names had lost their escaped brackets, slew failed on a
+long scan link (1.25 ns), and frozen listed fill that it does not count; it rerouted
+146 nets against the plan's first estimate of 120 (runs/release_1_2.rst). Release 1.2:
+``make signoff`` and the ECO configuration's release run on a clean checkout of that
+commit, recorded in runs/release_1_2.rst; its area is the standard cells' 489,102 um2
+and the macros' 2,048,133 um2.
