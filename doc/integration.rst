@@ -10,16 +10,25 @@ input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both
 the same views and budgets. The ports and their behaviour are specified in Interface
 of lamp_detector.
 
-The views and the figures below come from release 1.1, commit d395b21
-(runs/release_1_1.rst). The sign-off figures are those of its release run, and the others
-come from the project's scripts in ``make signoff`` on the same build, unless a figure
-names another run.
+The views and the figures below come from release 1.2, commit ea2ebea
+(runs/release_1_2.rst), the release 1.1 layout with the frame summary's ``replaced``
+field added by a functional ECO. The sign-off figures are those of the ECO
+configuration's release run, and the others come from the project's scripts on the
+ECO layout in ``make signoff`` on the same build, unless a figure names another run.
+
+Release 1.2 changes one descriptor field. Bits 4:0 of the frame summary, 0 in release
+1.1, carry ``replaced``: the valid tracks that new blobs took over in the frame,
+saturating at 31, and 0 for a frame that was not tracked (Interface of lamp_detector,
+section Descriptors). A count above 0 means that every track was in use when a new
+blob came. Software that ignored the reserved bits reads release 1.2 unchanged. The
+ports, pins, outline, timing budgets and power grid are those of release 1.1.
 
 Views
 -----
 
-``make views`` builds every view from one final database, in the results folder
-(build/lamp_detector by default). ``make views-manifest`` lists them with their sizes,
+``make eco-views`` builds every view of release 1.2 from the ECO's final database, in
+build/lamp_detector_eco, and ``make views`` those of the release 1.1 base in
+build/lamp_detector. ``make views-manifest`` lists them with their sizes,
 checksums and the commit that built them, and ``make views-check`` reads each view
 back in a fresh session of the router. The release record holds the manifest of the
 released views, with their checksums.
@@ -261,12 +270,13 @@ shift the tester sets both high, holds both resets high and runs both clocks at
 =======  ==============  ==========================================  ==============
 Chains   Shift clock     Ports                                       Flops a chain
 =======  ==============  ==========================================  ==============
-0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,409 or 1,410
+0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,410 or 1,411
 6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``         1,017 or 1,018
 =======  ==============  ==========================================  ==============
 
-No chain mixes clock domains, and a full shift takes 1,410 cycles of the shift clock
-(56.4 us at 25 MHz). Every flop is on a chain, including those behind clock gates,
+No chain mixes clock domains, and a full shift takes 1,411 cycles of the shift clock
+(56.4 us at 25 MHz). The five flops that release 1.2 added joined five of the
+``core_clk`` chains. Every flop is on a chain, including those behind clock gates,
 because ``scan_en`` opens the gates. In test mode the reset synchronizers pass the
 reset inputs through, so the tester controls both resets. Only shift is timed.
 Capture at speed is not part of the sign-off modes, and no test patterns are
@@ -289,12 +299,15 @@ and are estimates too.
 Corner      Worst SRAM input slew     Pins over 0.10 ns       Worst setup and hold slack
                                                               at an SRAM input
 ==========  ========================  ======================  ===========================
-ss          0.138 ns                  309 of 409              2.502 ns setup, 0.548 ns hold
-tt          0.080 ns                  0                       7.711 ns setup, 0.281 ns hold
+ss          0.138 ns                  309 of 409              2.468 ns setup, 0.548 ns hold
+tt          0.080 ns                  0                       7.685 ns setup, 0.281 ns hold
 ff          0.060 ns                  0                       0.177 ns hold
 ==========  ========================  ======================  ===========================
 
-These figures come from ``make sram-slew`` in the release build. The worst pin at
+These figures come from ``make sram-slew`` on the ECO layout in the release build.
+The setup figures are 0.034 ns (ss) and 0.026 ns (tt) below release 1.1's, at the
+tracker's B2 read address: the path keeps its cells, and a few of its nets gained load
+from the ECO's new gates or their rerouting. The worst pin at
 the slow corner is ``addr0[7]`` of the A3 macro in the labeler.
 
 What sign-off did not cover
@@ -311,8 +324,9 @@ The sign-off run states what it left out, and the chip team should take these as
 * Paths through the SRAMs, their power and the IR drop rest on typical views and the
   assumed 4 mW a macro.
 * Power comes from a simulation without cell delays, so glitch power is left out.
-* 63 of 32,009 compare points of the RTL against the final netlist rest on 20,000
-  random cycles rather than a proof. Equivalence was checked with ``scan_en`` low,
+* 59 of 32,024 compare points of the RTL against the final netlist rest on 20,000
+  random cycles rather than a proof. The ECO layout is proved equal to the synthesized
+  netlist of the patched RTL. Equivalence was checked with ``scan_en`` low,
   and the scan outputs were not compared.
 * Shift mode was not searched for clock-domain crossings. The crossing check is
   structural, and Gray coding and data stability are left to the testbench.

@@ -682,36 +682,36 @@ reset flops opens while its reset is low, as section Modes and test says; the
 tracker's 101 state flops, behind their gate since release 1.0, reset asynchronously
 and are written only while tracking runs.
 
-================================  =====  ======================================================  ======
-Gate (unit)                       Flops  Opens on                                                Kind
-================================  =====  ======================================================  ======
-entry x16 (sensor FIFO)           1,632  a write to that entry                                   1.0
-shadow x9, active (configuration) 262    a write to that word, the copy at a frame start,        1.0
-                                         sensor reset
-line (stream control)             21     a head entry with a frame or line flag, core reset      wider
-config (stream control)           131    a frame opening, core reset                             1.0
-slot x9 (pixel output)            405    a pair stored in that slot, or the slots moving up      load
-mask (labeler)                    208    a clear, frame open, merge, row end or foreground       wider
-                                         pixel, core reset
-older (labeler)                   96     a clear or row end, core reset                          load
-equivalence (labeler)             672    a table write                                           1.0
-live (frame resolver)             96     a tracked frame's end                                   load
-pending (frame resolver)          96     a clear, merge or fold update, core reset               wider
-label (frame resolver)            42     a slot claim or a merge                                 wider
-record x3 (frame resolver)        192    that slot's read returning                              load
-stage (blob table)                156    an operation in the stages, core reset                  wider
-capture x2 (blob table)           64     a read pending at that macro                            load
-count, tracked (blob path)        38     a frame close, core reset (count); a tracked frame's    load
-                                         close (tracked)
-active (descriptor output)        64     a summary loaded or tracking done                       load
-walk (descriptor output)          16     the walk of the live labels                             wider
-deferred (descriptor output)      64     a summary deferred                                      load
-pending (descriptor output)       64     a summary finished or taken from the deferred slot      load
-queue x4 (descriptor output)      256    a word placed in that entry or the queue moving         wider
-tracker, set (tracker)            2,716  tracking busy or starting (tracker), a lamp set word    1.0
-                                         shifting in (set)
-box (lamp marker)                 1,312  a lamp set taken, core reset                            1.0
-================================  =====  ======================================================  ======
+==================================  =====  ======================================================  ======
+Gate (unit)                         Flops  Opens on                                                Kind
+==================================  =====  ======================================================  ======
+entry x16 (sensor FIFO)             1,632  a write to that entry                                   1.0
+shadow x9, active (configuration)   262    a write to that word, the copy at a frame start,        1.0
+                                           sensor reset
+line (stream control)               21     a head entry with a frame or line flag, core reset      wider
+config (stream control)             131    a frame opening, core reset                             1.0
+slot x9 (pixel output)              405    a pair stored in that slot, or the slots moving up      load
+mask (labeler)                      208    a clear, frame open, merge, row end or foreground       wider
+                                           pixel, core reset
+older (labeler)                     96     a clear or row end, core reset                          load
+equivalence (labeler)               672    a table write                                           1.0
+live (frame resolver)               96     a tracked frame's end                                   load
+pending (frame resolver)            96     a clear, merge or fold update, core reset               wider
+label (frame resolver)              42     a slot claim or a merge                                 wider
+record x3 (frame resolver)          192    that slot's read returning                              load
+stage (blob table)                  156    an operation in the stages, core reset                  wider
+capture x2 (blob table)             64     a read pending at that macro                            load
+count, tracked (blob path)          38     a frame close, core reset (count); a tracked frame's    load
+                                           close (tracked)
+active (descriptor output)          64     a summary loaded or tracking done                       load
+walk (descriptor output)            16     the walk of the live labels                             wider
+deferred (descriptor output)        64     a summary deferred                                      load
+pending (descriptor output)         64     a summary finished or taken from the deferred slot      load
+queue x4 (descriptor output)        256    a word placed in that entry or the queue moving         wider
+tracker, set (tracker)              2,716  tracking busy or starting (tracker), a lamp set word    1.0
+                                           shifting in (set)
+box (lamp marker)                   1,312  a lamp set taken, core reset                            1.0
+==================================  =====  ======================================================  ======
 
 Gates marked 1.0 stood in release 1.0. These are 8,603 of the 10,491 flops. The 1,888
 left on the free clock load in nearly every cycle of an active line, or are too few to
@@ -792,18 +792,18 @@ unless it already holds 31. The register sits on the tracker's own clock gate, w
 enable covers every tracking cycle. When tracking ends, the descriptor output copies
 the count into the active summary, as it copies ``lamps``, and a frame whose resolve
 was cut short takes 0. The summary registers of release 1.1 already hold bits 4:0,
-because synthesis keeps every register, and their inputs are tied to 0. The active
-and pending summaries therefore only change the logic in front of those bits, and
-the deferred summary, which only a frame that is not tracked enters, keeps 0. The
-output queue takes the pending summary's bits as before.
+because synthesis keeps every register, and their input logic always gives 0. The
+active and pending summaries therefore only change the logic in front of those bits,
+and the deferred summary, which only a frame that is not tracked enters, keeps 0.
+The output queue takes the pending summary's bits as before.
 
-=================================  ======================================  ===============
-Register                           Clock                                   Change
-=================================  ======================================  ===============
-``tracker.replaced[4:0]``          the tracker's gate                      new
-``descriptor_output.active[4:0]``  the active summary's gate               new input logic
-``descriptor_output.pending[4:0]`` the pending summary's gate              new input logic
-=================================  ======================================  ===============
+====================================  ==============================  ===============
+Register                              Clock                           Change
+====================================  ==============================  ===============
+``tracker.replaced[4:0]``             the tracker's gate              new
+``descriptor_output.active[4:0]``     the active summary's gate       new input logic
+``descriptor_output.pending[4:0]``    the pending summary's gate      new input logic
+====================================  ==============================  ===============
 
 The RTL, reference model, cases and testbench changes are the patch in eco/, which
 make applies to a copy of rtl/, tb/, model/ and tests/ in the ECO's build folder

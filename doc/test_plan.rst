@@ -314,8 +314,9 @@ With the release 1.2 change the runs reach 99.69% of the lines (1,299 of 1,303) 
 98.17% of the branches (590 of 601). The count's increment and its saturation are both
 reached, and so are the resolver's abort and the arms of the replaced, lamps and
 unmarked fields for a resolve cut short. Before the broken case held frame 21, those
-four branches were left out, with 1,296 lines and 586 branches reached. The mutants
-have not been drawn again for release 1.2.
+four branches were left out, with 1,296 lines and 586 branches reached. On release
+1.2 the sign-off command draws the same mutants, and the ECO configuration's run
+catches 29 of 30 and 19 of 20, with the same two survivors.
 
 Known gaps
 ----------
