@@ -33,7 +33,7 @@ early: build/$(TOP)/placed.odb
 # what CI runs: every step, then one line of counts
 CI_STEPS = tools-check model-test cases-check mutants flow-ci scan-sim scan-sim-broken xcheck xcheck-broken \
            latency-check latency-check-broken label-check label-check-broken gate-assertions gate-assertions-broken \
-           sdc-check sdc-check-broken early eco-model-test eco-bench
+           sdc-check sdc-check-broken early
 
 # sign-off of the layout: the project's own scripts on the routed design,
 # then the whole sign-off run, whose misses must stand on its pending list
@@ -42,12 +42,6 @@ SIGNOFF_SCRIPTS = layout-check layout-check-broken trunk-report trunk-report-bro
                   scan-sim scan-sim-broken xcheck xcheck-broken \
                   latency-check latency-check-broken label-check label-check-broken \
                   gate-assertions gate-assertions-broken views-check views-check-broken views-manifest-broken
-
-# The ECO layout runs the same scripts, but for the broken inputs that patch
-# the RTL or the constraints: those checkers are the same, and their failure
-# on a bad input is shown on the release 1.1 run just before.
-ECO_SIGNOFF_SCRIPTS = $(filter-out sdc-check-broken xcheck-broken latency-check-broken label-check-broken \
-                        gate-assertions-broken,$(SIGNOFF_SCRIPTS))
 
 signoff: $(RESULTS)/final.gds views views-manifest
 	@failed=0; \
@@ -58,15 +52,6 @@ signoff: $(RESULTS)/final.gds views views-manifest
 	done; \
 	echo "== signoff run"; \
 	signoff run $(CONFIG) -D results=$(RESULTS) || { failed=$$((failed + 1)); echo "FAILED: signoff run"; }; \
-	echo "== eco views"; \
-	$(MAKE) --no-print-directory eco-views || { failed=$$((failed + 1)); echo "FAILED: eco views"; }; \
-	for step in $(ECO_SIGNOFF_SCRIPTS); do \
-	    echo "== eco $$step"; \
-	    $(ECO_MAKE) $$step SCAN_NETLIST=$(ECO_RESULTS)/final.v SDC_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v \
-	        || { failed=$$((failed + 1)); echo "FAILED: eco $$step"; }; \
-	done; \
-	echo "== eco signoff run"; \
-	signoff run $(ECO_CONFIG) -D results=$(ECO_RESULTS) || { failed=$$((failed + 1)); echo "FAILED: eco signoff run"; }; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 

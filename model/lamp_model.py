@@ -12,6 +12,7 @@ HISTORY_LENGTH = 8
 MISS_LIMIT = 8
 AREA_LIMIT = 16383
 COUNT_LIMIT = 255
+REPLACED_LIMIT = 31
 FRAME_MODULUS = 65536
 PIXEL_MAX = 4095
 MERGED_BITS = 20
@@ -385,6 +386,7 @@ class TrackingResult:
     unmarked: int
     valid_before: int
     valid_during: int
+    replaced: int
 
 
 def overlaps(box, blob, margin):
@@ -410,7 +412,11 @@ def is_lamp(history, step, count):
 
 class Tracker:
     def __init__(self, capacity=CAPACITY):
-        self.tracks = [Track() for _ in range(capacity)]
+        self.capacity = capacity
+        self.reset()
+
+    def reset(self):
+        self.tracks = [Track() for _ in range(self.capacity)]
         self.lamp_boxes = []
 
     def valid_count(self):
@@ -437,8 +443,9 @@ class Tracker:
                 claimed.add(best.label)
                 blob_of[track_id] = best
 
-        # new tracks
+        # new tracks, counting the valid ones taken over
         new = set()
+        replaced = 0
         for blob in blobs:
             if blob.label in claimed:
                 continue
@@ -451,6 +458,7 @@ class Tracker:
                     if i not in blob_of and i not in new
                 ]
                 track_id = min(spare, key=lambda i: (-tracks[i].misses, i))
+                replaced += 1
             tracks[track_id] = Track(valid=True, box=blob.box)
             new.add(track_id)
             blob_of[track_id] = blob
@@ -494,6 +502,7 @@ class Tracker:
             unmarked=len(flagged) - len(chosen),
             valid_before=valid_before,
             valid_during=valid_during,
+            replaced=replaced,
         )
 
 
@@ -512,7 +521,7 @@ def blob_descriptor(blob, track_id, lamp):
     )
 
 
-def frame_summary(frame, live, unlabeled, lamps, unmarked, dropped, overflow, broken):
+def frame_summary(frame, live, unlabeled, lamps, unmarked, dropped, overflow, broken, replaced=0):
     return (
         1 << 63
         | (frame % FRAME_MODULUS) << 47
@@ -523,6 +532,7 @@ def frame_summary(frame, live, unlabeled, lamps, unmarked, dropped, overflow, br
         | min(dropped, COUNT_LIMIT) << 7
         | int(overflow) << 6
         | int(broken) << 5
+        | min(replaced, REPLACED_LIMIT)
     )
 
 
@@ -578,6 +588,7 @@ class FrameReport:
     unlabeled: int
     lamps: int
     unmarked: int
+    replaced: int
     broken: bool
     overflow: bool
     reasons: list
@@ -587,6 +598,7 @@ class FrameReport:
     folds: list = field(default_factory=list)
     lamp_boxes: list = field(default_factory=list)
     dropped: int = 0
+    last_row_runs: int = 0
 
 
 @dataclass
@@ -598,10 +610,11 @@ class Result:
 
 
 class LampDetector:
-    def __init__(self, overflow_frames=(), tracking_frames=(), dropped_beats=()):
+    def __init__(self, overflow_frames=(), tracking_frames=(), dropped_beats=(), cut_frames=()):
         self.overflow_frames = set(overflow_frames)
         self.tracking_frames = set(tracking_frames)
         self.dropped_beats = set(dropped_beats)
+        self.cut_frames = set(cut_frames)
         self.tracker = Tracker()
         self.frame_count = 0
         self.pairs = []
@@ -665,6 +678,8 @@ class LampDetector:
 
         if capture is not None:
             raise ModelError("the stimulus ends inside an open frame")
+        if self.cut_frames - set(range(self.frame_count - 1)):
+            raise ModelError("a frame cut short is not followed by another frame")
         return Result(self.pairs, self.descriptors, self.frames, len(beats))
 
     def close(self, capture, closed_inside):
@@ -686,6 +701,11 @@ class LampDetector:
         if index in self.tracking_frames:
             self.drop_previous(index)
             reasons.append("tracking")
+        # a frame whose folds the next frame cuts short is not tracked
+        if index in self.cut_frames:
+            if reasons:
+                raise ModelError(f"frame {index} is cut short but is not tracked anyway")
+            reasons.append("cut")
 
         # A short line leaves old data in the row memories. Line 0 only gives LPD
         # samples, and those that it lacks count as 0.
@@ -753,26 +773,38 @@ class LampDetector:
             foreground[y, :count] = (sums >= config.blob_threshold) | flagged
             codes[y, :count] = peak_codes(sums)
 
+        if index - 1 in self.cut_frames and not foreground.size:
+            raise ModelError(f"frame {index} has no binned pixel to cut frame {index - 1} short")
+
         labeling = label_frame(foreground, codes)
         blobs = labeling.blobs
+
+        # pixels of one label in a row reach the blob table as one update
+        last_row_runs = 0
+        if binned_rows:
+            last_row = labeling.labels[-1].tolist()
+            last_row_runs = sum(
+                1 for x, value in enumerate(last_row) if value >= 0 and (x == 0 or last_row[x - 1] != value)
+            )
+
         broken = bool(reasons)
         overflow = "overflow" in reasons
 
         # tracking and descriptors
         descriptors = []
         if broken:
-            lamps = unmarked = 0
+            lamps = unmarked = replaced = 0
             valid_tracks = self.tracker.valid_count()
         else:
             tracking = self.tracker.update(blobs, config)
-            lamps, unmarked = tracking.lamps, tracking.unmarked
+            lamps, unmarked, replaced = tracking.lamps, tracking.unmarked, tracking.replaced
             valid_tracks = max(tracking.valid_before, tracking.valid_during)
             for blob in blobs:
                 descriptors.append(
                     blob_descriptor(blob, tracking.track_of[blob.label], tracking.lamp_of[blob.label])
                 )
         descriptors.append(
-            frame_summary(index, len(blobs), labeling.unlabeled, lamps, unmarked, 0, overflow, broken)
+            frame_summary(index, len(blobs), labeling.unlabeled, lamps, unmarked, 0, overflow, broken, replaced)
         )
 
         # the pixels of a frame that the testbench overflows at will are not known
@@ -794,6 +826,7 @@ class LampDetector:
             unlabeled=labeling.unlabeled,
             lamps=lamps,
             unmarked=unmarked,
+            replaced=replaced,
             broken=broken,
             overflow=overflow,
             reasons=reasons,
@@ -802,6 +835,7 @@ class LampDetector:
             labels_in_use=labeling.peak_in_use,
             folds=labeling.folds,
             lamp_boxes=capture.lamp_boxes,
+            last_row_runs=last_row_runs,
         ))
         self.frame_count += 1
 
@@ -819,13 +853,13 @@ class LampDetector:
         previous.dropped = blobs
 
 
-def run_model(beats, overflow_frames=(), tracking_frames=(), dropped_beats=()):
-    return LampDetector(overflow_frames, tracking_frames, dropped_beats).run(beats)
+def run_model(beats, overflow_frames=(), tracking_frames=(), dropped_beats=(), cut_frames=()):
+    return LampDetector(overflow_frames, tracking_frames, dropped_beats, cut_frames).run(beats)
 
 
 # case directory
 
-def info_text(name, result, overflow_frames=(), tracking_frames=(), dropped_beats=()):
+def info_text(name, result, overflow_frames=(), tracking_frames=(), dropped_beats=(), cut_frames=()):
     frames = result.frames
     lines = [
         f"case {name}",
@@ -843,6 +877,8 @@ def info_text(name, result, overflow_frames=(), tracking_frames=(), dropped_beat
         lines.append(f"tracking_frame {frame}")
     for beat in sorted(dropped_beats):
         lines.append(f"dropped_beat {beat}")
+    for frame in sorted(cut_frames):
+        lines.append(f"cut_frame {frame}")
     for frame in frames:
         lines.append(f"frame_size {frame.index} {frame.width} {frame.height}")
         lines.append(f"frame_pairs {frame.index} {frame.pairs}")
@@ -850,6 +886,8 @@ def info_text(name, result, overflow_frames=(), tracking_frames=(), dropped_beat
         lines.append(f"frame_live {frame.index} {frame.live}")
         lines.append(f"frame_unlabeled {frame.index} {frame.unlabeled}")
         lines.append(f"frame_lamps {frame.index} {frame.lamps} {frame.unmarked}")
+        if frame.replaced:
+            lines.append(f"frame_replaced {frame.index} {frame.replaced}")
         if frame.dropped:
             lines.append(f"frame_dropped {frame.index} {frame.dropped}")
         if frame.broken:
@@ -865,14 +903,14 @@ def read_info(path):
     return info
 
 
-def case_files(name, beats, overflow_frames=(), result=None, tracking_frames=(), dropped_beats=()):
+def case_files(name, beats, overflow_frames=(), result=None, tracking_frames=(), dropped_beats=(), cut_frames=()):
     if result is None:
-        result = run_model(beats, overflow_frames, tracking_frames, dropped_beats)
+        result = run_model(beats, overflow_frames, tracking_frames, dropped_beats, cut_frames)
     files = {
         "stim.hex": format_hex([beat.encode() for beat in beats], STIM_BITS),
         "pix.hex": format_hex(result.pairs, PIX_BITS),
         "desc.hex": format_hex(result.descriptors, DESC_BITS),
-        "info.txt": info_text(name, result, overflow_frames, tracking_frames, dropped_beats),
+        "info.txt": info_text(name, result, overflow_frames, tracking_frames, dropped_beats, cut_frames),
     }
     return files, result
 
@@ -900,6 +938,8 @@ def main(argv=None):
                         help="frame that closes while the previous frame is tracked (repeatable)")
     parser.add_argument("--dropped-beat", type=int, action="append", default=[],
                         help="beat that the testbench makes the input FIFO drop (repeatable)")
+    parser.add_argument("--cut-frame", type=int, action="append", default=[],
+                        help="frame whose folds the next frame's first binned pixel cuts short (repeatable)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the case directory instead of writing them")
     args = parser.parse_args(argv)
@@ -908,14 +948,17 @@ def main(argv=None):
     overflow = list(args.overflow_frame)
     tracking = list(args.tracking_frame)
     dropped = list(args.dropped_beat)
+    cut = list(args.cut_frame)
     if args.check and (directory / "info.txt").is_file():
         info = read_info(directory / "info.txt")
         overflow = overflow or [int(value) for value in info.get("overflow_frame", [])]
         tracking = tracking or [int(value) for value in info.get("tracking_frame", [])]
         dropped = dropped or [int(value) for value in info.get("dropped_beat", [])]
+        cut = cut or [int(value) for value in info.get("cut_frame", [])]
     try:
         beats = read_stimulus(directory / "stim.hex")
-        files, result = case_files(directory.name, beats, overflow, tracking_frames=tracking, dropped_beats=dropped)
+        files, result = case_files(directory.name, beats, overflow, tracking_frames=tracking, dropped_beats=dropped,
+                                   cut_frames=cut)
     except (ModelError, OSError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1

@@ -103,6 +103,7 @@ module blob_path
   logic                        tracking_running;
   logic [7:0]                  tracking_lamps;
   logic [7:0]                  tracking_unmarked;
+  logic [4:0]                  tracking_replaced;
 
   // a frame that closes while the previous one is still tracked, or still
   // folding, is broken and sends its summary only
@@ -285,6 +286,7 @@ module blob_path
     .done           (tracking_done),
     .lamps          (tracking_lamps),
     .unmarked       (tracking_unmarked),
+    .replaced       (tracking_replaced),
     .record_request (track_request),
     .record_result  (track_result),
     .record_first   (track_first),
@@ -317,6 +319,7 @@ module blob_path
     .tracking_failed   (tracking_failed),
     .tracking_lamps    (tracking_lamps),
     .tracking_unmarked (tracking_unmarked),
+    .tracking_replaced (tracking_replaced),
     .bank              (tracked_bank),
     .live_mask         (live_mask),
     .read_request      (descriptor_read_request),

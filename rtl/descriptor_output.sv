@@ -20,6 +20,7 @@ module descriptor_output
   input  logic                  tracking_failed,
   input  logic [7:0]            tracking_lamps,
   input  logic [7:0]            tracking_unmarked,
+  input  logic [4:0]            tracking_replaced,
   input  logic                  bank,
   input  logic [CAPACITY-1:0]   live_mask,
 
@@ -48,7 +49,7 @@ module descriptor_output
     logic [7:0]  dropped;
     logic        overflow;
     logic        broken;
-    logic [4:0]  reserved;
+    logic [4:0]  replaced;
   } summary_t;
 
   typedef struct packed {
@@ -156,6 +157,7 @@ module descriptor_output
     end else if (active_state == ACTIVE_TRACKING && tracking_done) begin
       finished.lamps = tracking_failed ? 8'd0 : tracking_lamps;
       finished.unmarked = tracking_failed ? 8'd0 : tracking_unmarked;
+      finished.replaced = tracking_failed ? 5'd0 : tracking_replaced;
       finished.broken = tracking_failed;
       finished.dropped = (active_drop_all || frame_closed) && !tracking_failed ? active.live : 8'd0;
       finish = tracking_failed || active_drop_all || frame_closed;

@@ -17,6 +17,7 @@ module tracker
   output logic                         done,
   output logic [7:0]                   lamps,
   output logic [7:0]                   unmarked,
+  output logic [4:0]                   replaced,
 
   // blob records: reads, and results written over the area
   output logic                         record_request,
@@ -494,6 +495,7 @@ module tracker
         replace_level <= 3'(MISS_LIMIT - 1);
         level_present <= '0;
         lamps <= '0;
+        replaced <= '0;
         for (int entry = 0; entry < LAMP_BOXES; entry++) begin
           lamp_list[entry].valid <= 1'b0;
         end
@@ -526,6 +528,9 @@ module tracker
       NEW_PROBE_CHECK: begin
         if (track_old.misses == 7'(replace_level)) begin
           track_new[track_id] <= 1'b1;
+          if (replaced != '1) begin
+            replaced <= replaced + 1'b1;
+          end
         end
       end
       HISTORY_SELECT: begin

@@ -13,6 +13,8 @@ package lamp_bench_pkg;
 
   // labels and tracks
   localparam int BLOB_CAPACITY = 96;
+  localparam int MISS_LIMIT = 8;
+  localparam int REPLACED_LIMIT = 31;
 
   typedef struct {
     int width;
@@ -137,6 +139,14 @@ package lamp_bench_pkg;
 
   function automatic int summary_dropped(logic [63:0] word);
     return int'(word[14:7]);
+  endfunction
+
+  function automatic int summary_replaced(logic [63:0] word);
+    return int'(word[4:0]);
+  endfunction
+
+  function automatic int saturated_replaced(int count);
+    return (count > REPLACED_LIMIT) ? REPLACED_LIMIT : count;
   endfunction
 
   localparam logic [63:0] FIELD_LIVE = 64'h0000_7f80_0000_0000;

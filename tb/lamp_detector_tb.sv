@@ -41,6 +41,16 @@ module lamp_detector_tb;
   localparam int PATTERN = 0;
   localparam int NUMBERED = 1;
   localparam int FLASHING = 2;
+  localparam int DOTS = 3;
+
+  // dots of one binned pixel, three columns and two rows apart, one per label
+  localparam int DOT_COLUMNS = 16;
+  localparam int DOT_ROWS = BLOB_CAPACITY / DOT_COLUMNS;
+  localparam int DOTS_BLANK = 7000;
+
+  // sns_clk cycles from the end of a dot frame to the core reset that cuts its tracking. On the RTL as it
+  // stands the reset falls in the new-track step, after 17 of the 96 takeovers.
+  localparam int CUT_DELAY = 5200;
 
   localparam int TRIGGER_NONE = 0;
   localparam int TRIGGER_MEASURE = 1;
@@ -50,6 +60,15 @@ module lamp_detector_tb;
   localparam int SET_UNKNOWN = 0;
   localparam int SET_OLD = 1;
   localparam int SET_NEW = 2;
+
+  // takeover counts that a run must show in the summary's replaced field
+  localparam int MEET_EXACT = 1;
+  localparam int MEET_SATURATED = 2;
+  localparam int MEET_SCENE_CHANGE = 4;
+  localparam int MEET_BROKEN = 8;
+  localparam int MEET_REPLACING = 16;
+  localparam int MEET_RESET = 32;
+  localparam int MEET_CUT = 64;
 
   // a sensor reset behind a dropped frame end
   localparam int HELD_STALL = 140;
@@ -215,6 +234,10 @@ module lamp_detector_tb;
     int other_x;
     bit sweep;
     int lamp_set;
+    int phase;
+    int last_phase;
+    int descriptors_seen;
+    int replaced;
     longint last_pair_cycle;
     longint summary_cycle;
     realtime start_time;
@@ -277,11 +300,39 @@ module lamp_detector_tb;
   longint core_edge_ps;
   longint core_step_ps;
 
+  // tracks as the tracking rules leave them, for counts that the case files do not give
+  typedef struct {
+    bit valid;
+    int misses;
+    logic [39:0] box;
+  } shadow_track_t;
+
+  shadow_track_t shadow [0:BLOB_CAPACITY-1];
+  shadow_track_t shadow_kept [0:BLOB_CAPACITY-1];
+  logic [63:0] shadow_blobs [$];
+  int replaced_of [0:FRAMES_MAX-1];
+  int frame_margin [0:FRAMES_MAX-1];
+
+  // takeover counts met
+  int replaced_met;
+  int last_tracked_count;
+  int last_tracked_lamps;
+  longint last_tracked_cycle;
+  longint first_pix_cycle [0:FRAMES_MAX-1];
+  int cut_frame;
+  int cut_valid;
+  longint cut_cycle;
+
   // output side
   int out_frame;
   int out_line;
   int out_pair;
   longint last_pix_cycle [0:FRAMES_MAX-1];
+  int pairs_seen [0:FRAMES_MAX-1];
+  int line_ends_seen [0:FRAMES_MAX-1];
+  bit frame_end_seen [0:FRAMES_MAX-1];
+  int whole_pairs [0:FRAMES_MAX-1];
+  int whole_lines [0:FRAMES_MAX-1];
   longint last_pix_low_cycle;
   longint last_desc_low_cycle;
   int pixel_check;
@@ -431,6 +482,29 @@ module lamp_detector_tb;
     return -1;
   endfunction
 
+  // The last row of dots can sit at another of the three column phases, so that a frame moves it alone.
+  function automatic int dot_phase(int f, int row);
+    return (row == DOT_ROWS - 1) ? frames[f].last_phase : frames[f].phase;
+  endfunction
+
+  function automatic int dot_at(int f, int x, int y);
+    int row;
+    int shift;
+    row = y / 2;
+    if (y % 2 != 0 || row >= DOT_ROWS) begin
+      return -1;
+    end
+    shift = x - dot_phase(f, row);
+    if (shift < 0 || shift % 3 != 0 || shift / 3 >= DOT_COLUMNS) begin
+      return -1;
+    end
+    return DOT_COLUMNS * row + shift / 3;
+  endfunction
+
+  function automatic int blob_at(int f, int x, int y);
+    return (frames[f].kind == DOTS) ? dot_at(f, x, y) : square_at(f, x, y);
+  endfunction
+
   function automatic int square_spd(int index);
     return 64 + 1100 + 37 * (index % 32);
   endfunction
@@ -469,7 +543,7 @@ module lamp_detector_tb;
       end
       return 64 + noise(f, line, column);
     end
-    if (square_at(f, column >> 1, line >> 1) >= 0) begin
+    if (blob_at(f, column >> 1, line >> 1) >= 0) begin
       return 4000;
     end
     return 64 + noise(f, line, column);
@@ -489,7 +563,7 @@ module lamp_detector_tb;
       end
       return 64 + (noise(f, line - 1, column) >> 4);
     end
-    index = square_at(f, column >> 1, (line - 1) >> 1);
+    index = blob_at(f, column >> 1, (line - 1) >> 1);
     if (index >= 0) begin
       return square_spd(index);
     end
@@ -524,6 +598,9 @@ module lamp_detector_tb;
     if (frames[f].kind == FLASHING) begin
       return 1;
     end
+    if (frames[f].kind == DOTS) begin
+      return BLOB_CAPACITY;
+    end
     return square_count(f);
   endfunction
 
@@ -537,7 +614,21 @@ module lamp_detector_tb;
       return {1'b0, lamp_count(f) == 1, 7'd0, 10'(frames[f].box_x), 10'(frames[f].box_x + 3), 10'd2, 10'd5,
               10'(peak_code(flashing_bright(f) ? 4 * 24000 : 4 * 10000)), 5'(area_code(16))};
     end
+    if (frames[f].kind == DOTS) begin
+      return dot_descriptor(f, index);
+    end
     return square_descriptor(f, index);
+  endfunction
+
+  // Every dot keeps the track of its own index: a frame after a reset takes the tracks in label order, and a
+  // moved row takes over the tracks that the row left.
+  function automatic logic [63:0] dot_descriptor(int f, int index);
+    int x;
+    int y;
+    x = 3 * (index % DOT_COLUMNS) + dot_phase(f, index / DOT_COLUMNS);
+    y = 2 * (index / DOT_COLUMNS);
+    return {1'b0, 1'b0, 7'(index), 10'(x), 10'(x), 10'(y), 10'(y), 10'(peak_code(4 * 16 * (square_spd(index) - 64))),
+            5'(area_code(1))};
   endfunction
 
   function automatic logic [63:0] square_descriptor(int f, int index);
@@ -632,6 +723,10 @@ module lamp_detector_tb;
     frames[f].other_x = -1;
     frames[f].sweep = 1'b0;
     frames[f].lamp_set = SET_UNKNOWN;
+    frames[f].phase = 0;
+    frames[f].last_phase = 0;
+    frames[f].descriptors_seen = 0;
+    frames[f].replaced = -1;
     frames[f].last_pair_cycle = -1;
     frames[f].summary_cycle = -1;
     frames[f].start_time = 0.0;
@@ -766,6 +861,7 @@ module lamp_detector_tb;
     if (core) begin
       core_reset_busy = 1'b1;
       core_rst_n = 1'b0;
+      shadow_reset();
       mark_frames_in_flight();
       epoch_first_frame = frames_sent;
       epoch_summaries = 0;
@@ -815,6 +911,7 @@ module lamp_detector_tb;
     sns_rst_n = 1'b0;
     shadow_settings = reset_settings();
     active_settings = reset_settings();
+    shadow_reset();
     checking = 1'b1;
     release_resets();
   endtask
@@ -827,6 +924,7 @@ module lamp_detector_tb;
     sns_rst_n = 1'b0;
     shadow_settings = reset_settings();
     active_settings = reset_settings();
+    shadow_reset();
     reset_monitors();
     play_frame = -1;
     play_line = 0;
@@ -1123,7 +1221,13 @@ module lamp_detector_tb;
       out_pair++;
     end
     if (out_frame >= 0 && out_frame < FRAMES_MAX) begin
+      if (pix_frame_start) begin
+        first_pix_cycle[out_frame] = core_cycle;
+      end
       last_pix_cycle[out_frame] = core_cycle;
+      pairs_seen[out_frame]++;
+      line_ends_seen[out_frame] += int'(pix_line_end);
+      frame_end_seen[out_frame] |= pix_frame_end;
     end
     if (drop_frame > 0 && out_frame == drop_frame - 1) begin
       drop_stuck_pairs++;
@@ -1149,13 +1253,122 @@ module lamp_detector_tb;
     end
   endfunction
 
+  // tracking shadow, fed with the blob descriptors of each tracked frame in label order
+
+  function automatic void shadow_reset();
+    for (int t = 0; t < BLOB_CAPACITY; t++) begin
+      shadow[t].valid = 1'b0;
+      shadow[t].misses = 0;
+      shadow[t].box = '0;
+    end
+  endfunction
+
+  function automatic int shadow_valid_count();
+    int count;
+    count = 0;
+    for (int t = 0; t < BLOB_CAPACITY; t++) begin
+      count += shadow[t].valid;
+    end
+    return count;
+  endfunction
+
+  // a box is x_min, x_max, y_min and y_max, as in bits 54:15 of a blob descriptor
+  function automatic bit shadow_overlap(logic [39:0] box, logic [63:0] blob, int margin);
+    return int'(blob[54:45]) <= int'(box[29:20]) + margin && int'(blob[44:35]) >= int'(box[39:30]) - margin
+        && int'(blob[34:25]) <= int'(box[9:0]) + margin && int'(blob[24:15]) >= int'(box[19:10]) - margin;
+  endfunction
+
+  // matching, new tracks and misses of one tracked frame; returns the valid tracks taken over
+  function automatic int shadow_frame(int margin);
+    bit claimed [$];
+    bit hit [0:BLOB_CAPACITY-1];
+    bit fresh [0:BLOB_CAPACITY-1];
+    int best;
+    int chosen;
+    int taken;
+    taken = 0;
+    foreach (shadow_blobs[b]) begin
+      claimed.push_back(1'b0);
+    end
+
+    for (int t = 0; t < BLOB_CAPACITY; t++) begin
+      hit[t] = 1'b0;
+      fresh[t] = 1'b0;
+      best = -1;
+      if (shadow[t].valid) begin
+        foreach (shadow_blobs[b]) begin
+          if (!claimed[b] && shadow_overlap(shadow[t].box, shadow_blobs[b], margin)
+              && (best < 0 || shadow_blobs[b][14:5] > shadow_blobs[best][14:5])) begin
+            best = b;
+          end
+        end
+      end
+      if (best >= 0) begin
+        claimed[best] = 1'b1;
+        hit[t] = 1'b1;
+        shadow[t].box = shadow_blobs[best][54:15];
+      end
+    end
+
+    foreach (shadow_blobs[b]) begin
+      if (!claimed[b]) begin
+        chosen = -1;
+        for (int t = 0; t < BLOB_CAPACITY && chosen < 0; t++) begin
+          if (!shadow[t].valid) begin
+            chosen = t;
+          end
+        end
+        if (chosen < 0) begin
+          for (int t = 0; t < BLOB_CAPACITY; t++) begin
+            if (!hit[t] && !fresh[t] && (chosen < 0 || shadow[t].misses > shadow[chosen].misses)) begin
+              chosen = t;
+            end
+          end
+          taken++;
+        end
+        fresh[chosen] = 1'b1;
+        shadow[chosen].valid = 1'b1;
+        shadow[chosen].box = shadow_blobs[b][54:15];
+      end
+    end
+
+    for (int t = 0; t < BLOB_CAPACITY; t++) begin
+      if (hit[t] || fresh[t]) begin
+        shadow[t].misses = 0;
+      end else if (shadow[t].valid) begin
+        shadow[t].misses++;
+        shadow[t].valid = shadow[t].misses < MISS_LIMIT;
+      end
+    end
+    return taken;
+  endfunction
+
+  // the case frame that a frame of the run plays
+  function automatic int shadow_file_frame(int frame);
+    int f;
+    f = file_frame_of(frame);
+    shadow_blobs.delete();
+    for (int k = 0; k < desc_blobs[f]; k++) begin
+      shadow_blobs.push_back(desc_words[desc_first[f] + k]);
+    end
+    return shadow_frame(frame_margin[frame]);
+  endfunction
+
+  function automatic int shadow_generated_frame(int f);
+    shadow_blobs.delete();
+    for (int k = 0; k < blob_count(f); k++) begin
+      shadow_blobs.push_back(blob_descriptor(f, k));
+    end
+    return shadow_frame(frames[f].settings.match_margin);
+  endfunction
+
   // descriptor checks
 
   function automatic string descriptor_text(logic [63:0] word);
     if (word[63]) begin
       return $sformatf("summary %h (frame %0d live %0d unlabeled %0d lamps %0d unmarked %0d dropped %0d %s)", word,
                        word[62:47], word[46:39], word[38:31], word[30:23], word[22:15], word[14:7],
-                       $sformatf("overflow %0d broken %0d", word[6], word[5]));
+                       $sformatf("overflow %0d broken %0d replaced %0d", word[6], word[5], word[4:0]));
     end
     return $sformatf("blob %h (lamp %0d track %0d x %0d..%0d y %0d..%0d peak %h area %0d)", word, word[62],
                      word[61:55], word[54:45], word[44:35], word[34:25], word[24:15], word[14:5], word[4:0]);
@@ -1236,6 +1449,19 @@ module lamp_detector_tb;
     expected = desc_summary[file_frame_of(frame)];
     expected[62:47] = 16'(frame);
     expected[14:7] = 8'(dropped);
+
+    // A frame played again meets other tracks than in the case, so its takeovers come from the shadow,
+    // which must agree with the case on every frame played once.
+    if (drops_run) begin
+      for (int f = last_summary_frame + 1; f <= frame; f++) begin
+        replaced_of[f] = saturated_replaced(shadow_file_frame(f));
+        if (!replayed(f) && replaced_of[f] != summary_replaced(desc_summary[f])) begin
+          report_error($sformatf("bench: the tracking shadow takes over %0d tracks in frame %0d, the case %0d",
+                                 replaced_of[f], f, summary_replaced(desc_summary[f])));
+        end
+      end
+      expected[4:0] = 5'(replaced_of[frame]);
+    end
     mask = ~64'd0;
     if (frame == overflow_frame) begin
       mask &= ~(FIELD_LIVE | FIELD_UNLABELED);
@@ -1247,6 +1473,8 @@ module lamp_detector_tb;
       report_error($sformatf("summary of frame %0d, after %0d of its %0d blob descriptors: expected %s, seen %s",
                              frame, delivered[frame], desc_blobs[file_frame_of(frame)], descriptor_text(expected),
                              descriptor_text(word)));
+    end else begin
+      note_replaced(frame, expected);
     end
     if (dropped != 0) begin
       $display("summary of frame %0d after the summary of frame %0d, %0d descriptors dropped", frame,
@@ -1260,9 +1488,51 @@ module lamp_detector_tb;
     end
   endfunction
 
+  // A broken frame's 0 is telling only when the last tracking counted takeovers and had finished before the
+  // frame's first pair. A newer summary's own count is telling only when the pending one it replaced
+  // counted another number, not 0. A cut frame's zeros also need lamps in the last tracking.
+  function automatic void note_replaced(int frame, logic [63:0] word);
+    int count;
+    count = summary_replaced(word);
+    if (count > 0 && count < REPLACED_LIMIT) begin
+      replaced_met |= MEET_EXACT;
+    end
+    if (count == REPLACED_LIMIT) begin
+      replaced_met |= MEET_SATURATED;
+    end
+    if (word[5] && count == 0 && last_tracked_count > 0 && last_tracked_cycle < first_pix_cycle[frame]) begin
+      replaced_met |= MEET_BROKEN;
+    end
+    if (drops_run && frame > last_summary_frame + 1 && count > 0 && count < REPLACED_LIMIT
+        && replaced_of[frame - 1] != 0 && replaced_of[frame - 1] != count) begin
+      replaced_met |= MEET_REPLACING;
+      $display("summary of frame %0d replaced the pending one of frame %0d with its own count, %0d takeovers to %0d",
+               frame, frame - 1, count, replaced_of[frame - 1]);
+    end
+    // a whole frame that closed with no tracking running is broken only by a cut resolve
+    if (word[5] && !word[6] && count == 0 && word[30:15] == 0 && delivered[frame] == 0 && whole_frame(frame)
+        && last_tracked_cycle < first_pix_cycle[frame] && last_tracked_count > 0 && last_tracked_lamps > 0) begin
+      replaced_met |= MEET_CUT;
+      $display("frame %0d was cut short, with %0d lamps and %0d takeovers in the last tracking", frame,
+               last_tracked_lamps, last_tracked_count);
+    end
+    if (!word[5]) begin
+      last_tracked_count = count;
+      last_tracked_lamps = int'(word[30:23]);
+      last_tracked_cycle = core_cycle;
+    end
+  endfunction
+
+  // every line of the configured size delivered, and the frame closed by its own end
+  function automatic bit whole_frame(int frame);
+    return whole_lines[frame] > 0 && pairs_seen[frame] == whole_pairs[frame]
+        && line_ends_seen[frame] == whole_lines[frame] && frame_end_seen[frame];
+  endfunction
+
   function automatic void check_generated_descriptor(logic [63:0] word);
     int f;
     int live;
+    int valid_before;
     logic [63:0] expected;
     logic [63:0] mask;
     f = epoch_first_frame + epoch_summaries;
@@ -1270,6 +1540,7 @@ module lamp_detector_tb;
       report_error($sformatf("descriptor for a frame not yet sent: %s", descriptor_text(word)));
       return;
     end
+    frames[f].descriptors_seen++;
     if (!word[63]) begin
       if (epoch_blobs >= blob_count(f)) begin
         report_error($sformatf("frame %0d: unexpected descriptor %s", f, descriptor_text(word)));
@@ -1285,11 +1556,17 @@ module lamp_detector_tb;
       return;
     end
     live = blob_count(f);
+    valid_before = shadow_valid_count();
+    frames[f].replaced = frames[f].broken ? 0 : saturated_replaced(shadow_generated_frame(f));
     expected = {1'b1, 16'(epoch_summaries), 8'(live), 8'd0, 8'(lamp_count(f)), 8'd0, 8'd0, 1'b0, frames[f].broken,
-                5'd0};
+                5'(frames[f].replaced)};
     if (word != expected) begin
       report_error($sformatf("summary of frame %0d: expected %s, seen %s", f, descriptor_text(expected),
                              descriptor_text(word)));
+    end else if (frames[f].replaced > 0 && frames[f].replaced < REPLACED_LIMIT) begin
+      replaced_met |= MEET_EXACT;
+    end else if (frames[f].replaced == REPLACED_LIMIT && live == BLOB_CAPACITY && valid_before == BLOB_CAPACITY) begin
+      replaced_met |= MEET_SCENE_CHANGE;
     end
     if (epoch_blobs != live) begin
       report_error($sformatf("frame %0d: %0d blob descriptors before its summary, %0d expected", f, epoch_blobs, live));
@@ -1462,9 +1739,16 @@ module lamp_detector_tb;
     epoch_summaries = 0;
     epoch_blobs = 0;
     frames_closed = 0;
+    last_tracked_count = 0;
+    last_tracked_lamps = 0;
+    last_tracked_cycle = 0;
     for (int f = 0; f < FRAMES_MAX; f++) begin
       delivered[f] = 0;
       last_pix_cycle[f] = 0;
+      first_pix_cycle[f] = 0;
+      pairs_seen[f] = 0;
+      line_ends_seen[f] = 0;
+      frame_end_seen[f] = 1'b0;
     end
   endfunction
 
@@ -1594,6 +1878,11 @@ module lamp_detector_tb;
         end
       end
       sns_cycle(1'b1, word[103], word[102], word[101], word[100], word[99], word[95:48], word[47:0]);
+      if (!word[103] && word[102] && play_frame < FRAMES_MAX) begin
+        frame_margin[play_frame] = active_settings.match_margin;
+        whole_pairs[play_frame] = active_settings.width / 2 * active_settings.height;
+        whole_lines[play_frame] = active_settings.height;
+      end
       if (i == drop_junk_index) begin
         drop_junk_time = next_sns_edge();
       end
@@ -2081,6 +2370,73 @@ module lamp_detector_tb;
     end
   endfunction
 
+  // Dots fill every track, a frame of dots elsewhere is tracked behind them, and a core reset comes while it
+  // is. The next frame must then take no valid track, and the one after it takes over only its moved row.
+  task automatic tracking_reset_round();
+    settings_t dots;
+    int f;
+    dots = reset_settings();
+    dots.width = 6 * DOT_COLUMNS;
+    dots.height = 4 * DOT_ROWS;
+    dots.match_margin = 0;
+    write_settings(dots);
+    sns_idle(20);
+    for (int n = 0; n < 4; n++) begin
+      f = new_frame(DOTS, n, dots.width, dots.height);
+      frames[f].phase = (n < 2) ? n : 2;
+      frames[f].last_phase = (n == 3) ? 1 : frames[f].phase;
+      send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+      if (n == 1) begin
+        sns_idle(CUT_DELAY);
+        cut_frame = f;
+        cut_cycle = core_cycle;
+        cut_valid = shadow_valid_count();
+        shadow_kept = shadow;
+        pulse_reset(1'b1, 0.0, 14.0);
+      end
+
+      // only the last frame is tracked to its end behind a full table
+      sns_idle((n == 3) ? DOTS_BLANK : RESET_BLANK);
+    end
+  endtask
+
+  // The cut frame's pairs all came and none of its descriptors did, so the reset fell in its resolve or
+  // tracking, and a resolve without merges is short. The tracks kept from before the reset would have
+  // given the next frame takeovers.
+  function automatic void judge_tracking_reset();
+    shadow_track_t after [0:BLOB_CAPACITY-1];
+    int kept_count;
+    int f;
+    f = cut_frame;
+    if (f < 0) begin
+      report_error("bench: no frame was cut by a core reset");
+      return;
+    end
+    if (frames[f].seen_pairs != frame_pairs(f) || frames[f].descriptors_seen != 0
+        || cut_cycle - frames[f].last_pair_cycle < 200 || cut_valid != BLOB_CAPACITY) begin
+      report_error($sformatf("the core reset met no tracking: frame %0d, %0d of %0d pairs, %0d descriptors, %s",
+                             f, frames[f].seen_pairs, frame_pairs(f), frames[f].descriptors_seen,
+                             $sformatf("%0d cycles after the last pair, %0d valid tracks",
+                                       cut_cycle - frames[f].last_pair_cycle, cut_valid)));
+      return;
+    end
+    after = shadow;
+    shadow = shadow_kept;
+    kept_count = saturated_replaced(shadow_generated_frame(f + 1));
+    shadow = after;
+    if (frames[f + 1].summary_cycle < 0 || frames[f + 2].summary_cycle < 0 || frames[f + 1].replaced == kept_count
+        || frames[f + 2].replaced <= 0 || frames[f + 2].replaced >= REPLACED_LIMIT) begin
+      report_error($sformatf("the frames after the core reset took over %0d and %0d tracks, %0d with the old tracks",
+                             frames[f + 1].replaced, frames[f + 2].replaced, kept_count));
+      return;
+    end
+    replaced_met |= MEET_RESET;
+    $display("core reset %0d cycles after the last pair of frame %0d, while %0d blobs met %0d valid tracks",
+             cut_cycle - frames[f].last_pair_cycle, f, blob_count(f), cut_valid);
+    $display("the next frames took over %0d and %0d tracks, %0d with the old tracks", frames[f + 1].replaced,
+             frames[f + 2].replaced, kept_count);
+  endfunction
+
   task automatic run_resets();
     settings_t identity;
     settings_t wide;
@@ -2096,7 +2452,8 @@ module lamp_detector_tb;
     latency_check = 1'b0;
     rounds = RESET_ROUNDS + 2;
     watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 11.0 * (TRACKED_BLANK + 500)
-                   + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + 3000.0) * SNS_PERIOD + 4.0e6;
+                   + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + 3.0 * RESET_BLANK + DOTS_BLANK + CUT_DELAY + 6000.0)
+                  * SNS_PERIOD + 4.0e6;
 
     // merged = the LPD sample, no foreground
     identity = reset_settings();
@@ -2109,6 +2466,7 @@ module lamp_detector_tb;
     identity.saturation = 4095;
     identity.blob_threshold = 'h3fffff;
     power_up();
+    tracking_reset_round();
     write_settings(identity);
     sns_idle(20);
     f = new_frame(NUMBERED, 0, 32, 4);
@@ -2143,12 +2501,47 @@ module lamp_detector_tb;
     wait_outputs(1'b0, 0, 100000);
     judge_held_flags();
     judge_lamp_sweep();
+    judge_tracking_reset();
     if (backlogs_drained != rounds) begin
       report_error($sformatf("%0d backlogs drained, %0d expected", backlogs_drained, rounds));
     end
     $display("%0d backlogs drained at a pair per cycle", backlogs_drained);
     $display("summaries came at most %0d core cycles after the last pixel of their frame", tracking_worst);
   endtask
+
+  // takeover counts that each run must meet, so that the checks of the replaced field are reached
+  function automatic int replaced_needed();
+    if (test_name == "workload") begin
+      return (workload_tail != 0) ? MEET_SCENE_CHANGE : 0;
+    end
+    if (test_name == "case" && case_name == "capacity") begin
+      return MEET_EXACT | MEET_SATURATED;
+    end
+    if (test_name == "case" && case_name == "broken") begin
+      return MEET_EXACT | MEET_BROKEN | MEET_CUT;
+    end
+    if (test_name == "drops") begin
+      return MEET_REPLACING;
+    end
+    if (test_name == "resets") begin
+      return MEET_EXACT | MEET_RESET;
+    end
+    return 0;
+  endfunction
+
+  function automatic void judge_replaced_field();
+    string names [7];
+    int missing;
+    names = '{"a count of 1 to 30", "a saturated count", "a scene change of a full table into as many valid tracks",
+              "a broken frame after a finished count", "a newer summary over a pending one with another count",
+              "a core reset during tracking", "a frame cut short by the next frame's first binned pixel"};
+    missing = replaced_needed() & ~replaced_met;
+    for (int k = 0; k < 7; k++) begin
+      if (missing[k]) begin
+        report_error({"the summaries' replaced fields never showed ", names[k]});
+      end
+    end
+  endfunction
 
   // main sequence
   initial begin
@@ -2242,8 +2635,17 @@ module lamp_detector_tb;
     drops_run = 1'b0;
     drops_phase = 0;
     first_replay = -1;
+    replaced_met = 0;
+    cut_frame = -1;
+    cut_valid = 0;
+    cut_cycle = 0;
+    shadow_reset();
     for (int f = 0; f < FRAMES_MAX; f++) begin
       stim_frame_of[f] = -1;
+      replaced_of[f] = 0;
+      frame_margin[f] = 0;
+      whole_pairs[f] = 0;
+      whole_lines[f] = 0;
     end
     play_frame = -1;
     play_line = 0;
@@ -2272,6 +2674,7 @@ module lamp_detector_tb;
       "resets": run_resets();
       default: report_error({"unknown test ", test_name});
     endcase
+    judge_replaced_field();
     finish_run();
   end
 

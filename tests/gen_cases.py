@@ -29,6 +29,8 @@ REGISTER_BITS = {
     model.TRACKING: 0x1FFFFF,
 }
 BLANK_MARGIN = 64
+CORE_CYCLES_PER_SNS = 26.936 / 13.333
+SYNC_SLACK = 4
 MASK64 = (1 << 64) - 1
 
 
@@ -204,6 +206,7 @@ class Span:
     last: int
     follows: bool
     during_tracking: bool = False
+    cuts_resolve: bool = False
 
 
 class Stream:
@@ -239,7 +242,7 @@ class Stream:
         return Scene(self.config, self.noise, **options)
 
     def frame(self, scene, lines=None, frame_end=True, short_last=None, long_line=None,
-              gaps=None, follows=False, start_idle=1, writes=None, during_tracking=False):
+              gaps=None, follows=False, start_idle=1, writes=None, during_tracking=False, cuts_resolve=False):
         config = scene.config
         width, height = config.width, config.height
         count = height + 1 if lines is None else lines
@@ -280,7 +283,7 @@ class Stream:
                     lpd=tuple(int(v) for v in lpd[4 * beat:4 * beat + 4]),
                     spd=tuple(int(v) for v in spd[4 * beat:4 * beat + 4]),
                 ))
-        self.spans.append(Span(first, len(self.beats) - 1, follows, during_tracking))
+        self.spans.append(Span(first, len(self.beats) - 1, follows, during_tracking, cuts_resolve))
 
     def junk(self, count):
         # pixel beats without flags outside any frame, which the core discards
@@ -289,6 +292,9 @@ class Stream:
 
     def tracking_frames(self):
         return tuple(index for index, span in enumerate(self.spans) if span.during_tracking)
+
+    def cut_frames(self):
+        return tuple(index - 1 for index, span in enumerate(self.spans) if span.cuts_resolve)
 
     def cycles(self, first, last):
         return sum(beat.idle + 1 for beat in self.beats[first:last + 1])
@@ -318,12 +324,33 @@ class Stream:
                     raise ValueError(f"frame {index + 1} closes {close_to_close} sns_clk cycles after frame {index}, "
                                      f"over {limit}, so its tracking may have ended")
                 continue
+            if following.cuts_resolve:
+                self.check_cut(index, frame)
+                continue
             if following.follows:
                 continue
             between = self.beats[span.last + 1:following.first + 1]
             blank = sum(beat.idle for beat in between) + len(between) - 1
             if blank < required:
                 self.beats[span.last + 1].idle += required - blank
+
+    def check_cut(self, index, frame):
+        # With pix_ready high, binned pixels follow their beats at a fixed delay, give or take
+        # the FIFO synchronizer. From the first binned pixel of the frame's last row to the
+        # next frame's first, labeling and folds share the blob table's port, one access a
+        # cycle. Each run of one label takes an access and each fold two, so some merges of
+        # the last row are still unfolded when the next frame's first binned pixel comes.
+        span, following = self.spans[index], self.spans[index + 1]
+        last_line = max(i for i in range(span.first, span.last + 1) if self.beats[i].line_start)
+        starts = [i for i in range(following.first, following.last + 1) if self.beats[i].line_start]
+        if len(starts) < 3:
+            raise ValueError(f"frame {index + 1} has no binned pixel to cut frame {index} short")
+        window = int(np.ceil(self.cycles(last_line + 1, starts[2]) * CORE_CYCLES_PER_SNS)) + SYNC_SLACK
+        merges = sum(fold.row == frame.height // 2 - 1 for fold in frame.folds)
+        folds = (window - frame.last_row_runs) // 2
+        if folds >= merges:
+            raise ValueError(f"frame {index} has {merges} merges in its last row, and up to {folds} folds "
+                             f"fit before frame {index + 1}'s first binned pixel")
 
 
 @dataclass
@@ -345,6 +372,7 @@ def summaries(result):
             "unmarked": word >> 15 & 0xFF,
             "overflow": word >> 6 & 1,
             "broken": word >> 5 & 1,
+            "replaced": word & 0x1F,
         }
         for word in words
     ]
@@ -889,10 +917,14 @@ def case_broken():
     # 16 x 4 frame closes while the second of them is tracked. The lamp moves
     # one column in that second frame, so the small frame shows the older box.
     kinds += ["dots", "dots", "during", "good"]
+    # The 60 dots then reappear beyond the match margin. They take the 33 invalid
+    # tracks and 27 of the valid dot tracks. Another small frame closes during
+    # that tracking, and a frame with too few lines follows once it has finished.
+    kinds += ["moved", "during", "fewer"]
     broken_kinds = {"fewer", "partial", "short", "long", "during"}
     good = 0
     for number, kind in enumerate(kinds):
-        width, height = {"dots": (128, 16), "during": (16, 4)}.get(kind, (64, 16))
+        width, height = {"dots": (128, 16), "moved": (256, 16), "during": (16, 4)}.get(kind, (64, 16))
         stream.configure(width=width, height=height)
         scene = stream.scene()
         lamp_x = 4 if number > kinds.index("dots") else 3
@@ -905,9 +937,10 @@ def case_broken():
                 scene.blob(12, 1, 2, 1, 40000)
             else:
                 scene.blob(27, 5, 2, 2, 40000)
-        if kind == "dots":
+        if kind in ("dots", "moved"):
+            left = 34 if kind == "dots" else 70
             for index in range(60):
-                scene.blob(34 + 2 * (index % 15), 2 * (index // 15), 1, 1, 30000)
+                scene.blob(left + 2 * (index % 15), 2 * (index // 15), 1, 1, 30000)
         options = {}
         if kind == "fewer":
             options = {"lines": 16 // 2 + 1}
@@ -929,13 +962,28 @@ def case_broken():
         if kind not in broken_kinds:
             good += 1
 
+    # 94 dots in a 376 x 4 frame join in its last binned row with 93 merges, one in every
+    # second column. A 16 x 4 frame follows at once, with a blob at its first binned pixel,
+    # which comes before the folds end. The frame before is broken and is not tracked, so
+    # the dots need no blank either.
+    stream.configure(width=376, height=4)
+    scene = stream.scene()
+    for x in range(188):
+        scene.blob(x, 1 - x % 2, 1, 1, 40000)
+    stream.frame(scene, follows=True)
+    stream.configure(width=16, height=4)
+    scene = stream.scene()
+    scene.blob(0, 0, 2, 1, 40000)
+    stream.frame(scene, follows=True, cuts_resolve=True)
+
     def check(result):
-        flags = [frame.broken for frame in result.frames]
+        flags = [frame.broken for frame in result.frames[:len(kinds)]]
         expect(flags == [kind in broken_kinds for kind in kinds], f"broken: flags {flags}")
         for frame, kind in zip(result.frames, kinds):
             if kind in broken_kinds:
                 expect(frame.descriptors == 1, f"broken: frame {frame.index} sent blob descriptors")
-        expect(summaries(result)[-1]["lamps"] == 1, "broken: lamp lost across broken frames")
+        kept = [summary for summary, kind in zip(summaries(result), kinds) if kind not in broken_kinds]
+        expect(kept[-1]["lamps"] == 1, "broken: lamp lost across broken frames")
 
         during = kinds.index("during")
         tracked, small, after = result.frames[during - 1:during + 2]
@@ -946,6 +994,25 @@ def case_broken():
                "broken: the small frame does not tell the lamp sets apart")
         expect(summaries(result)[during]["lamps"] == 0 and summaries(result)[during - 1]["lamps"] == 1,
                "broken: lamps around the small frame")
+
+        # the moved dots' own count, then two broken frames that send 0
+        moved = kinds.index("moved")
+        counts = [summary["replaced"] for summary in summaries(result)[moved:]]
+        expect(counts == [27, 0, 0, 0, 0], f"broken: replaced fields {counts} from the moved dots on")
+        expect(result.frames[moved].dropped == result.frames[moved].live == 63,
+               f"broken: frame {moved} was not tracked with all its descriptors dropped")
+        expect(result.frames[moved + 2].reasons == ["line count"], "broken: the frame after the moved dots")
+        expect(all(summary["replaced"] == 0 for summary in summaries(result)[:moved]),
+               "broken: takeovers before the moved dots")
+
+        # the cut frame sends only its summary, and its zeros differ from the last tracking's counts
+        cut, after = result.frames[-2:]
+        expect(cut.reasons == ["cut"] and cut.descriptors == 1 and cut.live == 1 and cut.merges == 93,
+               f"broken: frame {cut.index} reasons {cut.reasons}, {cut.merges} merges")
+        expect(summaries(result)[moved]["lamps"] > 0 and summaries(result)[-2]["lamps"] == 0,
+               "broken: lamps around the cut frame")
+        expect(not after.broken and after.live == 1 and after.lamp_boxes == cut.lamp_boxes,
+               f"broken: frame {after.index} after the cut frame")
 
     return Case(stream, check=check)
 
@@ -1060,14 +1127,15 @@ def build(name):
     case = CASES[name]()
     stream = case.stream
     tracking_frames = stream.tracking_frames()
-    result = model.run_model(stream.beats, case.overflow_frames, tracking_frames, case.dropped_beats)
+    cut_frames = stream.cut_frames()
+    result = model.run_model(stream.beats, case.overflow_frames, tracking_frames, case.dropped_beats, cut_frames)
     stream.set_blanks(result)
     if len(stream.beats) > BEAT_LIMIT:
         raise ValueError(f"{name}: {len(stream.beats)} beats, over {BEAT_LIMIT}")
     if case.check:
         case.check(result)
     files, _ = model.case_files(name, stream.beats, case.overflow_frames, result, tracking_frames,
-                                case.dropped_beats)
+                                case.dropped_beats, cut_frames)
     return files, result
 
 

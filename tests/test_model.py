@@ -269,7 +269,7 @@ def test_new_track_never_lamp():
     newcomer = blob(0, (900, 901, 50, 51), 1000)
     result = tracker.update(full[1:] + [newcomer], config)
     track = tracker.tracks[0]
-    assert result.track_of[newcomer.label] == 0
+    assert result.track_of[newcomer.label] == 0 and result.replaced == 1
     assert track.history == [1000] + [0] * 7 and track.misses == 0
     assert not track.lamp and not result.lamp_of[newcomer.label]
 
@@ -301,20 +301,69 @@ def test_lamp_set_limit():
     assert sorted(tracker.lamp_boxes) == sorted(boxes[8:])
 
 
+def dots(count, phase):
+    return [blob(i, (3 * i + phase, 3 * i + phase, 0, 0), 500) for i in range(count)]
+
+
+def test_replaced_count():
+    # 20 blobs leave their tracks: six take the invalid tracks and 14 take over valid ones
+    tracker = model.Tracker()
+    config = Config(match_margin=0)
+    first = dots(90, 0)
+    assert tracker.update(first, config).replaced == 0
+    moved = first[:70] + dots(90, 1)[70:]
+    result = tracker.update(moved, config)
+    assert result.replaced == 14 and result.valid_during == model.CAPACITY
+    assert sorted(result.track_of[label] for label in range(70, 76)) == list(range(90, 96))
+
+    # the taken tracks are the unclaimed ones with the most misses, lowest id first
+    assert sorted(result.track_of[label] for label in range(76, 90)) == list(range(70, 84))
+    assert tracker.update(moved, config).replaced == 0
+
+
+def test_replaced_saturates():
+    # a scene change of 128 blobs into 128 valid tracks counts 128 and sends 31
+    tracker = model.Tracker(capacity=128)
+    config = Config(match_margin=0)
+    tracker.update(dots(128, 0), config)
+    result = tracker.update(dots(128, 1), config)
+    assert result.replaced == 128
+    assert model.frame_summary(0, 128, 0, 0, 0, 0, False, False, result.replaced) & 0x1F == 31
+    assert model.frame_summary(0, 30, 0, 0, 0, 0, False, False, 30) & 0x1F == 30
+
+
+def test_replaced_after_core_reset():
+    tracker = model.Tracker()
+    config = Config(match_margin=0)
+    tracker.update(dots(96, 0), config)
+    assert tracker.update(dots(96, 1), config).replaced == 96
+
+    # with every track invalid, the first frame takes over none of them
+    tracker.reset()
+    assert tracker.valid_count() == 0 and tracker.lamp_boxes == []
+    assert tracker.update(dots(96, 2), config).replaced == 0
+    assert tracker.update(dots(96, 0), config).replaced == 96
+
+
 # stream
 
 def frame_beats(config, rows, lpd=1000, spd=100, frame_end=True, short_last=None):
+    # lpd is one value for every pixel, or one per sensor line and column
     beats = []
     for line in range(rows):
         count = config.width // 4 if short_last is None or line < rows - 1 else short_last
         for index in range(count):
+            if np.ndim(lpd):
+                samples = tuple(int(v) for v in lpd[line, 4 * index:4 * index + 4])
+            else:
+                samples = (lpd,) * 4
             beats.append(model.Beat(
                 idle=8 if index == 0 else 0,
                 frame_start=line == 0 and index == 0,
                 frame_end=frame_end and line == rows - 1 and index == count - 1,
                 line_start=index == 0,
                 line_end=index == count - 1,
-                lpd=(lpd,) * 4,
+                lpd=samples,
                 spd=(spd,) * 4,
             ))
     return beats
@@ -364,6 +413,82 @@ def test_stream_frame_closed_during_tracking():
     # the frame before must have been tracked
     broken_first = setup + frame_beats(config, 3) + frame_beats(config, 5)
     expect_error(ModelError, model.run_model, broken_first, (), (1,))
+
+
+def dot_beats(config, positions):
+    # merged 936 on the four pixels of each binned dot and 0 elsewhere
+    lpd = np.full((config.height + 1, config.width), 64)
+    for x, y in positions:
+        lpd[2 * y:2 * y + 2, 2 * x:2 * x + 2] = 1000
+    return frame_beats(config, config.height + 1, lpd=lpd, spd=64)
+
+
+def test_stream_replaced_field():
+    # 64 dots, then 64 elsewhere, then 16 of them moved again, with M = 0
+    config = Config(width=128, height=8)
+    setup = [
+        model.config_beat(model.FRAME_WIDTH, 128),
+        model.config_beat(model.FRAME_HEIGHT, 8),
+        model.config_beat(model.BLOB_THRESHOLD, 100),
+        model.config_beat(model.TRACKING, Config(match_margin=0).registers()[model.TRACKING]),
+    ]
+    first = [(2 * i, y) for y in (0, 2) for i in range(32)]
+    second = [(2 * i + 1, y) for y in (1, 3) for i in range(32)]
+    third = second[:32] + [(2 * i, 3) for i in range(16)] + second[48:]
+    small = Config(width=16, height=4)
+    beats = (setup + dot_beats(config, first) + dot_beats(config, second) + dot_beats(config, third)
+             + [model.config_beat(model.FRAME_WIDTH, 16), model.config_beat(model.FRAME_HEIGHT, 4)]
+             + frame_beats(small, 5) + frame_beats(small, 3))
+    result = model.run_model(beats, tracking_frames=(3,))
+    assert [frame.replaced for frame in result.frames] == [0, 32, 16, 0, 0]
+    assert [frame.reasons for frame in result.frames] == [[], [], [], ["tracking"], ["line count"]]
+
+    # The third frame is still tracked when the fourth closes, so it sends its own count
+    # with all 64 descriptors dropped. Broken frames send 0.
+    summaries = [word for word in result.descriptors if word >> 63]
+    assert [word & 0x1F for word in summaries] == [0, 31, 16, 0, 0]
+    assert summaries[2] >> 7 & 0xFF == 64 and summaries[2] >> 39 & 0xFF == 64
+    assert [word >> 5 & 1 for word in summaries] == [0, 0, 0, 1, 1]
+
+
+def test_stream_frame_cut_short():
+    # The first binned pixel of the fourth frame cuts the folds of the third short. The
+    # third sends only its summary, with 0 takeovers where its tracking would have counted
+    # 16, and the fourth, alike, meets the tracks that the second frame left.
+    config = Config(width=128, height=8)
+    setup = [
+        model.config_beat(model.FRAME_WIDTH, 128),
+        model.config_beat(model.FRAME_HEIGHT, 8),
+        model.config_beat(model.BLOB_THRESHOLD, 100),
+        model.config_beat(model.TRACKING, Config(match_margin=0).registers()[model.TRACKING]),
+    ]
+    first = [(2 * i, y) for y in (0, 2) for i in range(32)]
+    second = [(2 * i + 1, y) for y in (1, 3) for i in range(32)]
+    third = second[:32] + [(2 * i, 3) for i in range(16)] + second[48:]
+    before = setup + dot_beats(config, first) + dot_beats(config, second)
+    beats = before + dot_beats(config, third) * 2
+    tracked = model.run_model(beats)
+    result = model.run_model(beats, cut_frames=(2,))
+    assert [frame.reasons for frame in result.frames] == [[], [], ["cut"], []]
+    assert [frame.replaced for frame in tracked.frames] == [0, 32, 16, 0]
+    assert [frame.replaced for frame in result.frames] == [0, 32, 0, 16]
+    assert result.frames[2].descriptors == 1 and tracked.frames[2].descriptors == 65
+    assert result.pairs == tracked.pairs
+
+    summaries = [word for word in result.descriptors if word >> 63]
+    assert summaries[2] == model.frame_summary(2, 64, 0, 0, 0, 0, False, True)
+    skipped = model.run_model(before + dot_beats(config, third))
+    assert result.descriptors[-65:-1] == skipped.descriptors[-65:-1]
+    assert result.frames[3].replaced == skipped.frames[2].replaced
+    assert result.frames[3].lamp_boxes == result.frames[2].lamp_boxes
+
+    # only a tracked frame followed by binned pixels can be cut short
+    small = Config(width=16, height=4)
+    resize = [model.config_beat(model.FRAME_WIDTH, 16), model.config_beat(model.FRAME_HEIGHT, 4)]
+    expect_error(ModelError, model.run_model, beats, cut_frames=(3,))
+    expect_error(ModelError, model.run_model, before + resize + frame_beats(small, 3) + frame_beats(small, 5),
+                 cut_frames=(2,))
+    expect_error(ModelError, model.run_model, before + resize + frame_beats(small, 2), cut_frames=(1,))
 
 
 def test_stream_dropped_frame_start():
