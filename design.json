@@ -6,6 +6,7 @@
     "rtl/blob_path.sv",
     "rtl/blob_table.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_invert.sv",
     "rtl/config_regs.sv",
     "rtl/descriptor_output.sv",
     "rtl/frame_resolver.sv",

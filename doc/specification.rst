@@ -646,9 +646,17 @@ region, so that the read data's half cycle is not lost to a separate macro tree.
 ungated capture register near the pins, whose clock insertion stays at or below 1.0 ns
 at the slow corner. With the 1.0 ns minimum input delay, hold at the capture register
 then needs only the short path from the pins, not delay cells on each input. A gated
-insertion of about 1.95 ns would fail hold by about 0.4 ns on all sensor inputs. The
-FIFO entries are written from the capture register through their clock gates, within
-a full ``sns_clk`` cycle.
+insertion of about 1.95 ns would fail hold by about 0.4 ns on all sensor inputs.
+
+The FIFO entries are written from the capture register on the falling edge of
+``sns_clk``. One ``clkinv_4`` behind the ``clock_invert`` wrapper feeds the sixteen
+entry gates, and the tree builder buffers its net to them. The capture register
+launches on the rising edge, so the entries' hold check lies half a cycle (13.47 ns)
+away from the launch and setup has half a cycle too, against a path of a mux level and
+the wire across the FIFO. In release 1.2 the entries were written on the rising edge, behind
+gated branches that the early capture clock leads, and 420 of the layout's
+815 hold buffers sat on their data pins. The write pointer still moves on the rising
+edge after the write, so the core never sees a pointer ahead of its entry.
 
 A report read from the routed database gives each trunk segment's layers, width,
 spacing, load and slow-corner transition, for the port nets as well. Each segment must

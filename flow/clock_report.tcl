@@ -29,13 +29,18 @@ proc fail {text} {
     incr ::failures
 }
 
-# The late arrival of a clock's rising edge at a pin, in ns.
+# The late arrival of a clock edge that rises at a pin, in ns from that edge.
+# The sensor FIFO's entries take the falling edge, which the clocks'
+# waveforms put at half the period.
 proc late_arrival {pin clock} {
     with_output_to_variable text [list report_arrival -scene $::corner -digits 4 $pin]
-    if {![regexp -line "^\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+) " $text -> late]} {
-        error "clock: no arrival of $clock at [get_full_name $pin]"
+    if {[regexp -line "^\\($clock \\^\\) r \[-0-9.\]+:(\[0-9.\]+) " $text -> late]} {
+        return $late
     }
-    return $late
+    if {[regexp -line "^\\($clock v\\) r \[-0-9.\]+:(\[0-9.\]+) " $text -> late]} {
+        return [expr {$late - [get_property [get_clocks $clock] period] / 2.0}]
+    }
+    error "clock: no arrival of $clock at [get_full_name $pin]"
 }
 
 proc pin_location {pin} {

@@ -47,6 +47,8 @@ create_trunk_rule
 set core_leaves [build_core_trunk core_clk 20.0 $band_center 1]
 set sensor_main [build_sensor_trunk sns_clk $capture_pins]
 set gated_nets [gated_clock_nets 150.0]
+set inverted_nets [inverted_clock_nets]
+puts "cts: [llength $inverted_nets] inverted clock nets to clock gates"
 detailed_placement
 foreach buffer [trunk_buffers {core_clk sns_clk}] {
     $buffer setPlacementStatus FIRM
@@ -63,7 +65,7 @@ foreach buffer [trunk_buffers {core_clk sns_clk}] {
 # it switches about 40 ps sooner than clkbuf_16 at the slow corner. With the
 # other buffers and inverters barred from the builder, the core tree came
 # 0.3 to 0.5 ns later and setup slack 0.3 to 0.7 ns smaller.
-foreach tree_nets [list $gated_nets [concat $core_leaves $sensor_main]] {
+foreach tree_nets [list $gated_nets $inverted_nets [concat $core_leaves $sensor_main]] {
     clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none -max_skew 0.25 -max_slew 0.2 \
         -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16}
 }

@@ -249,14 +249,25 @@ module sensor_fifo (
   end
 
   // entries
+  // An entry is written on the falling edge of sns_clk, half a cycle after
+  // the capture register launches its data. The capture register is clocked
+  // early for the pins' hold, so on the rising edge the entries would need
+  // hold buffers on every data bit. The write pointer moves on the next
+  // rising edge, after the entry is written.
   entry_t stored [DEPTH];
+  logic   entry_write_clk;
+
+  clock_invert u_entry_clock (
+    .clk   (sns_clk),
+    .clk_n (entry_write_clk)
+  );
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic   entry_clk;
     entry_t entry_q;
 
     clock_gate u_entry_gate (
-      .clk         (sns_clk),
+      .clk         (entry_write_clk),
       .enable      (write_entry && write_pointer[3:0] == 4'(index)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

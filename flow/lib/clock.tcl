@@ -45,7 +45,9 @@ proc clock_buffer {sinks location name {layers ""} {cell sky130_fd_sc_hd__clkbuf
 }
 
 proc output_net {inst} {
-    [$inst findITerm X] getNet
+    set pin [lindex [repeater_output [[$inst getMaster] getName]] 0]
+    if {$pin eq ""} { set pin X }
+    [$inst findITerm $pin] getNet
 }
 
 # The port net into the root takes the trunk's layers and rule, because the
@@ -222,6 +224,24 @@ proc gated_clock_nets {reach} {
             set net [output_net $buffer]
         }
         lappend nets [$net getName]
+    }
+    return $nets
+}
+
+# Nets of clock inverters that drive clock gates, for the tree builder,
+# which would otherwise leave the inverter to drive every gate itself.
+proc inverted_clock_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *__clkinv_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend nets [$net getName]
+                break
+            }
+        }
     }
     return $nets
 }

@@ -115,16 +115,20 @@ proc snake_order {insts band} {
 
 # Stitches the chains by location. chains is a list of {clock count}, in
 # the order of scan_in and scan_out; each clock's flops are shared among its
-# chains as evenly as they go.
+# chains as evenly as they go. Each chain takes its share of the clock's
+# falling-edge flops first and then its share of the rising-edge flops, so
+# that no bit passes two flops in one cycle and every chain ends on a
+# rising edge, as the scan ports are timed.
 proc stitch_scan_chains {chains} {
     set block [ord::get_db_block]
 
     set domains {}
+    set edges {}
     foreach inst [$block getInsts] {
         if {![is_scan_flop $inst]} continue
         lassign [clock_source [$inst findITerm CLK]] clock edge
-        if {$edge ne "rise"} { error "scan: [$inst getName] is clocked on the falling edge" }
         dict lappend domains $clock $inst
+        dict lappend edges $clock,$edge $inst
     }
 
     set band [dbu 40.0]
@@ -132,12 +136,21 @@ proc stitch_scan_chains {chains} {
     set lengths {}
     foreach {clock count} [concat {*}$chains] {
         if {![dict exists $domains $clock]} { error "scan: no flop on $clock" }
-        set order [snake_order [dict get $domains $clock] $band]
-        set total [llength $order]
+        set falls {}
+        set rises {}
+        foreach edge {fall rise} {
+            if {![dict exists $edges $clock,$edge]} continue
+            set ${edge}s [snake_order [dict get $edges $clock,$edge] $band]
+            puts "scan: [llength [set ${edge}s]] flops of $clock on its $edge edge"
+        }
+        set total [expr {[llength $falls] + [llength $rises]}]
         for {set chain 0} {$chain < $count} {incr chain} {
-            set first [expr {$chain * $total / $count}]
-            set last [expr {($chain + 1) * $total / $count - 1}]
-            set members [lrange $order $first $last]
+            set first_fall [expr {$chain * [llength $falls] / $count}]
+            set end_fall [expr {($chain + 1) * [llength $falls] / $count}]
+            set first_rise [expr {$chain * $total / $count - $first_fall}]
+            set end_rise [expr {($chain + 1) * $total / $count - $end_fall}]
+            set members [concat [lrange $falls $first_fall [expr {$end_fall - 1}]] \
+                                [lrange $rises $first_rise [expr {$end_rise - 1}]]]
 
             # the chain's last flop feeds scan_out, so it must not be a first stage
             set end [expr {[llength $members] - 1}]
