@@ -60,22 +60,18 @@ build_power_grid $band_center
 # the band. sns_clk enters in the middle of its data on the west edge.
 set a2 [lindex $south 2]
 set a3 [lindex $south 3]
-set b2 [lindex $south 4]
 set clock_x [expr {([microns [[$a2 getBBox] xMax]] + [microns [[$a3 getBBox] xMin]]) / 2}]
 place_pin -pin_name core_clk -layer met4 -location [list $clock_x 0] -force_to_die_boundary
 place_pin -pin_name sns_clk -layer met3 -location [list 0 $band_center] -force_to_die_boundary
 
-# The sensor pins keep within 200 um of sns_clk, so that the capture
-# register stays close enough to its clock root for 1.0 ns of insertion.
-set sensor [lsearch -all -inline -not -exact [port_names sns_*] sns_clk]
-set_io_pin_constraint -pin_names $sensor -region left:[expr {$band_center - 200}]-[expr {$band_center + 200}]
-set_io_pin_constraint -pin_names [port_names pix_*] \
-    -region right:[expr {$band_bottom + 20}]-[expr {[lindex $keepout 1] - 20}]
-set_io_pin_constraint -pin_names [port_names desc_*] \
-    -region bottom:[microns [[$b2 getBBox] xMin]]-[microns [[$b2 getBBox] xMax]]
-set_io_pin_constraint -pin_names [concat core_rst_n test_mode [port_names scan_*]] \
-    -region bottom:[microns [[$a3 getBBox] xMax]]-[microns [[$b2 getBBox] xMin]]
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+# The other pins stand exactly where release 1.2 has them, so that the block stays
+# pin-compatible with it. Release 1.0 placed them by these rules: the sensor
+# pins on the west edge within 200 um of sns_clk, so that the capture
+# register stays close enough to its clock root for 1.0 ns of insertion,
+# the pixel pins on the east edge between the band's floor and the keep-out,
+# the descriptor pins on the south edge below B2, and the reset, test and
+# scan pins on the south edge between A3 and B2.
+source flow/pin_plan.tcl
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

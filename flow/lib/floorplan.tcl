@@ -167,3 +167,17 @@ proc add_supply_pins {layer_name length} {
         puts "floorplan: $count supply pins on $name"
     }
 }
+
+# A signal pin as one placed shape, in microns, for pins that stand where an
+# earlier layout had them.
+proc pin_shape {name layer_name x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: no port $name" }
+    set layer [[$block getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "floorplan: no layer $layer_name" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $bpin setPlacementStatus PLACED
+}
