@@ -648,15 +648,18 @@ at the slow corner. With the 1.0 ns minimum input delay, hold at the capture reg
 then needs only the short path from the pins, not delay cells on each input. A gated
 insertion of about 1.95 ns would fail hold by about 0.4 ns on all sensor inputs.
 
-The FIFO entries are written from the capture register on the falling edge of
-``sns_clk``. One ``clkinv_4`` behind the ``clock_invert`` wrapper feeds the sixteen
-entry gates, and the tree builder buffers its net to them. The capture register
-launches on the rising edge, so the entries' hold check lies half a cycle (13.47 ns)
-away from the launch and setup has half a cycle too, against a path of a mux level and
-the wire across the FIFO. In release 1.2 the entries were written on the rising edge, behind
-gated branches that the early capture clock leads, and 420 of the layout's
-815 hold buffers sat on their data pins. The write pointer still moves on the rising
-edge after the write, so the core never sees a pointer ahead of its entry.
+The FIFO entries and the configuration registers' shadow and active sets load from the
+capture register on the falling edge of ``sns_clk``. In each unit one ``clkinv_4``
+behind the ``clock_invert`` wrapper feeds the unit's clock gates, and the tree builder
+buffers its net to them. The capture register launches on the rising edge, so these
+registers' hold checks lie half a cycle (13.47 ns) from the launch, and setup has half a
+cycle too, against a mux level and the wire across the FIFO. On the rising edge, behind
+gated branches that the early capture clock leads, release 1.1 needed 319 hold buffers
+on the entries' data and scan pins and 54 on the configuration registers (815 in all),
+and a layout of the rising-edge design with this release's tree needed 188 on the
+configuration registers alone. The write pointer still moves on the rising edge after
+the write, so the core never sees a pointer ahead of its entry, and the active set is
+copied at the same falling edge as the frame-start entry that the core copies it at.
 
 A report read from the routed database gives each trunk segment's layers, width,
 spacing, load and slow-corner transition, for the port nets as well. Each segment must

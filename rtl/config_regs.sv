@@ -25,6 +25,16 @@ module config_regs (
     end
   end
 
+  // Both sets are written on the falling edge of sns_clk, half a cycle after
+  // the capture register launches the beat, for the same reason as the FIFO
+  // entries: the capture clock is early, and the gated clocks are not.
+  logic register_clk;
+
+  clock_invert u_register_clock (
+    .clk   (sns_clk),
+    .clk_n (register_clk)
+  );
+
   // address decode
   // The gates stay open during reset, so that a simulator that sees no reset
   // edge still applies the reset values on the first clock.
@@ -41,7 +51,7 @@ module config_regs (
     assign write_hit[address] = write_beat & (beat_address == 8'(address));
 
     clock_gate u_shadow_gate (
-      .clk         (sns_clk),
+      .clk         (register_clk),
       .enable      (write_hit[address] | ~sns_reset_n),
       .test_enable (scan_en),
       .gated_clk   (shadow_clk[address])
@@ -49,7 +59,7 @@ module config_regs (
   end
 
   clock_gate u_active_gate (
-    .clk         (sns_clk),
+    .clk         (register_clk),
     .enable      (copy_beat | ~sns_reset_n),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
