@@ -2,6 +2,8 @@ CHECKS_DIR = build/checks
 SCAN_NETLIST ?= build/$(TOP)/placed.v
 CELL_MODELS = $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
+# the SRAM models count their writes in the testbench's package
+SRAM_PACKAGE = tb/lamp_bench_pkg.sv
 XCHECK_STIM ?= tests/cases/basic/stim.hex
 
 # The broken chain is chain 4, cut before its 700th flop.
@@ -14,7 +16,7 @@ scan-sim: $(SCAN_NETLIST)
 	rm -rf $(CHECKS_DIR)/scan
 	mkdir -p $(CHECKS_DIR)/scan
 	tclsh tests/scan/chains.tcl lengths $(SCAN_NETLIST) $(CHECKS_DIR)/scan/chains.txt
-	printf '%s\n' tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) > $(CHECKS_DIR)/scan/files.f
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_PACKAGE) $(SRAM_MODELS) > $(CHECKS_DIR)/scan/files.f
 	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/scan/files.f --top scan_shift_tb --seed 1 \
 	    +chains=$(CHECKS_DIR)/scan/chains.txt > $(CHECKS_DIR)/scan/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan/sim.log; exit 1; }
 	grep '^scan' $(CHECKS_DIR)/scan/sim.log
@@ -27,7 +29,7 @@ scan-sim-broken: $(SCAN_NETLIST)
 	mkdir -p $(CHECKS_DIR)/scan-broken
 	tclsh tests/scan/chains.tcl lengths $(SCAN_NETLIST) $(CHECKS_DIR)/scan-broken/chains.txt > /dev/null
 	tclsh tests/scan/chains.tcl cut $(SCAN_NETLIST) $(SCAN_CUT) $(CHECKS_DIR)/scan-broken/cut.v
-	printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKS_DIR)/scan-broken/cut.v $(CELL_MODELS) $(SRAM_MODELS) > $(CHECKS_DIR)/scan-broken/files.f
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKS_DIR)/scan-broken/cut.v $(CELL_MODELS) $(SRAM_PACKAGE) $(SRAM_MODELS) > $(CHECKS_DIR)/scan-broken/files.f
 	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/scan-broken/files.f --top scan_shift_tb --seed 1 \
 	    +chains=$(CHECKS_DIR)/scan-broken/chains.txt > $(CHECKS_DIR)/scan-broken/sim.log 2>&1; then \
 	    echo "scan-sim-broken: the cut chain passed"; exit 1; \
@@ -42,7 +44,7 @@ scan-sim-broken: $(SCAN_NETLIST)
 xcheck:
 	rm -rf $(CHECKS_DIR)/xcheck
 	mkdir -p $(CHECKS_DIR)/xcheck
-	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/files.f
+	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_PACKAGE) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/files.f
 	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/xcheck/files.f --top xcheck_tb --seed 1 \
 	    +stim=$(XCHECK_STIM) > $(CHECKS_DIR)/xcheck/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/xcheck/sim.log; exit 1; }
 	grep '^xcheck' $(CHECKS_DIR)/xcheck/sim.log
@@ -54,7 +56,7 @@ xcheck-broken:
 	mkdir -p $(CHECKS_DIR)/xcheck-broken
 	tclsh tests/xcheck/drop_valid_reset.tcl $(CHECKS_DIR)/xcheck-broken/descriptor_output.sv
 	printf '%s\n' $(patsubst rtl/descriptor_output.sv,$(CHECKS_DIR)/xcheck-broken/descriptor_output.sv,$(RTL_FILES)) \
-	    $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck-broken/files.f
+	    $(CELL_MODELS) $(SRAM_PACKAGE) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck-broken/files.f
 	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/xcheck-broken/files.f --top xcheck_tb --seed 1 \
 	    +stim=$(XCHECK_STIM) > $(CHECKS_DIR)/xcheck-broken/sim.log 2>&1; then \
 	    echo "xcheck-broken: the lost reset passed"; exit 1; \

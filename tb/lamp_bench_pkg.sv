@@ -16,6 +16,13 @@ package lamp_bench_pkg;
   localparam int MISS_LIMIT = 8;
   localparam int REPLACED_LIMIT = 31;
 
+  // port 0 of the SRAM models by macro size: writes taken at a rising edge, write requests standing now
+  localparam int MACRO_8X1024 = 0;
+  localparam int MACRO_32X512 = 1;
+  localparam int MACRO_32X256 = 2;
+  int sram_writes [3] = '{0, 0, 0};
+  int sram_requests [3] = '{0, 0, 0};
+
   typedef struct {
     int width;
     int height;

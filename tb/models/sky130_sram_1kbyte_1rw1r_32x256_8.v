@@ -21,6 +21,26 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   reg        csb1_reg;
   reg [7:0]  addr1_reg;
 
+  // port 0 activity for the testbench's reset check
+  bit requesting = 1'b0;
+
+  always @(posedge clk0) begin
+    if (!csb0 && !web0) begin
+      lamp_bench_pkg::sram_writes[lamp_bench_pkg::MACRO_32X256]++;
+    end
+  end
+
+  always @(csb0 or web0) begin
+    if ((csb0 === 1'b0 && web0 === 1'b0) != requesting) begin
+      requesting = !requesting;
+      if (requesting) begin
+        lamp_bench_pkg::sram_requests[lamp_bench_pkg::MACRO_32X256]++;
+      end else begin
+        lamp_bench_pkg::sram_requests[lamp_bench_pkg::MACRO_32X256]--;
+      end
+    end
+  end
+
   // inputs are registered on the rising edge
   always @(posedge clk0) begin
     csb0_reg <= csb0;

@@ -8,7 +8,7 @@ LABEL_RTL = $(filter %/lamp_pkg.sv %/labeler.sv %/lowest_set.sv %/clock_gate.sv 
 latency-check:
 	rm -rf $(CHECKS_DIR)/latency
 	mkdir -p $(CHECKS_DIR)/latency
-	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tests/targets/latency_tb.sv > $(CHECKS_DIR)/latency/files.f
+	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_PACKAGE) $(SRAM_MODELS) tests/targets/latency_tb.sv > $(CHECKS_DIR)/latency/files.f
 	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/latency/files.f --top latency_tb --seed $(LATENCY_SEED) \
 	    > $(CHECKS_DIR)/latency/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/latency/sim.log; exit 1; }
 	grep '^latency' $(CHECKS_DIR)/latency/sim.log
@@ -20,7 +20,7 @@ latency-check-broken:
 	mkdir -p $(CHECKS_DIR)/latency-broken
 	tclsh tests/targets/extra_credits.tcl $(CHECKS_DIR)/latency-broken/pixel_output.sv
 	printf '%s\n' $(patsubst rtl/pixel_output.sv,$(CHECKS_DIR)/latency-broken/pixel_output.sv,$(RTL_FILES)) \
-	    $(CELL_MODELS) $(SRAM_MODELS) tests/targets/latency_tb.sv > $(CHECKS_DIR)/latency-broken/files.f
+	    $(CELL_MODELS) $(SRAM_PACKAGE) $(SRAM_MODELS) tests/targets/latency_tb.sv > $(CHECKS_DIR)/latency-broken/files.f
 	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/latency-broken/files.f --top latency_tb --seed $(LATENCY_SEED) \
 	    > $(CHECKS_DIR)/latency-broken/sim.log 2>&1; then \
 	    echo "latency-check-broken: the extra credits passed"; exit 1; \
@@ -35,7 +35,7 @@ latency-check-broken:
 label-check:
 	rm -rf $(CHECKS_DIR)/label
 	mkdir -p $(CHECKS_DIR)/label
-	printf '%s\n' $(LABEL_RTL) $(CELL_MODELS) $(SRAM_MODELS) tests/targets/label_tb.sv > $(CHECKS_DIR)/label/files.f
+	printf '%s\n' $(LABEL_RTL) $(CELL_MODELS) $(SRAM_PACKAGE) $(SRAM_MODELS) tests/targets/label_tb.sv > $(CHECKS_DIR)/label/files.f
 	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/label/files.f --top label_tb --seed $(LABEL_SEED) \
 	    > $(CHECKS_DIR)/label/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/label/sim.log; exit 1; }
 	grep '^label' $(CHECKS_DIR)/label/sim.log
@@ -47,7 +47,7 @@ label-check-broken:
 	mkdir -p $(CHECKS_DIR)/label-broken
 	tclsh tests/targets/stale_west.tcl $(CHECKS_DIR)/label-broken/labeler.sv
 	printf '%s\n' $(patsubst rtl/labeler.sv,$(CHECKS_DIR)/label-broken/labeler.sv,$(LABEL_RTL)) \
-	    $(CELL_MODELS) $(SRAM_MODELS) tests/targets/label_tb.sv > $(CHECKS_DIR)/label-broken/files.f
+	    $(CELL_MODELS) $(SRAM_PACKAGE) $(SRAM_MODELS) tests/targets/label_tb.sv > $(CHECKS_DIR)/label-broken/files.f
 	if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/label-broken/files.f --top label_tb --seed $(LABEL_SEED) \
 	    > $(CHECKS_DIR)/label-broken/sim.log 2>&1; then \
 	    echo "label-check-broken: the stale W neighbour passed"; exit 1; \
