@@ -323,6 +323,13 @@ module lamp_detector_tb;
   int cut_valid;
   longint cut_cycle;
 
+  // SRAM writes around core resets
+  bit edge_in_reset;
+  int writes_seen [3];
+  int core_resets;
+  int resets_on_writes;
+  int resets_on_table_writes;
+
   // output side
   int out_frame;
   int out_line;
@@ -859,6 +866,13 @@ module lamp_detector_tb;
     #(start - $realtime);
     $display("%s reset at %0.3f ns for %0.1f ns", core ? "core" : "sensor", $realtime, width);
     if (core) begin
+      core_resets++;
+      if (sram_requests[MACRO_8X1024] + sram_requests[MACRO_32X512] + sram_requests[MACRO_32X256] > 0) begin
+        resets_on_writes++;
+      end
+      if (sram_requests[MACRO_32X256] > 0) begin
+        resets_on_table_writes++;
+      end
       core_reset_busy = 1'b1;
       core_rst_n = 1'b0;
       shadow_reset();
@@ -1649,6 +1663,7 @@ module lamp_detector_tb;
     end else if (core_edges_since_release < 1000) begin
       core_edges_since_release++;
     end
+    edge_in_reset = !core_rst_n || core_edges_since_release <= 2;
     if (pix_ready !== 1'b1) begin
       last_pix_low_cycle = core_cycle;
     end
@@ -1674,6 +1689,21 @@ module lamp_detector_tb;
           take_descriptor();
         end
       end
+    end
+  end
+
+  function automatic string macro_size(int k);
+    return (k == MACRO_8X1024) ? "8x1024" : (k == MACRO_32X512) ? "32x512" : "32x256";
+  endfunction
+
+  // The SRAM models count at the rising edge, so their counts are read at the falling edge.
+  always @(negedge core_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (checking && edge_in_reset && sram_writes[k] != writes_seen[k]) begin
+        report_error($sformatf("%0d writes into %s SRAMs at a core_clk edge while the core is in reset",
+                               sram_writes[k] - writes_seen[k], macro_size(k)));
+      end
+      writes_seen[k] = sram_writes[k];
     end
   end
 
@@ -2388,6 +2418,12 @@ module lamp_detector_tb;
       send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
       if (n == 1) begin
         sns_idle(CUT_DELAY);
+
+        // the reset falls in a cycle in which a write waits at the blob table's macros
+        do begin
+          @(posedge core_clk);
+          #(core_period / 4.0);
+        end while (sram_requests[MACRO_32X256] == 0);
         cut_frame = f;
         cut_cycle = core_cycle;
         cut_valid = shadow_valid_count();
@@ -2435,6 +2471,15 @@ module lamp_detector_tb;
              cut_cycle - frames[f].last_pair_cycle, f, blob_count(f), cut_valid);
     $display("the next frames took over %0d and %0d tracks, %0d with the old tracks", frames[f + 1].replaced,
              frames[f + 2].replaced, kept_count);
+  endfunction
+
+  // Some core reset must have met a write in flight to the blob table, whose write enable has a reset of its own.
+  function automatic void judge_reset_writes();
+    $display("%0d of %0d core resets fell while an SRAM write was requested, %0d of them at the 32x256 macros",
+             resets_on_writes, core_resets, resets_on_table_writes);
+    if (resets_on_table_writes == 0) begin
+      report_error("no core reset fell while a write was requested at the 32x256 macros");
+    end
   endfunction
 
   task automatic run_resets();
@@ -2502,6 +2547,7 @@ module lamp_detector_tb;
     judge_held_flags();
     judge_lamp_sweep();
     judge_tracking_reset();
+    judge_reset_writes();
     if (backlogs_drained != rounds) begin
       report_error($sformatf("%0d backlogs drained, %0d expected", backlogs_drained, rounds));
     end
@@ -2639,6 +2685,13 @@ module lamp_detector_tb;
     cut_frame = -1;
     cut_valid = 0;
     cut_cycle = 0;
+    edge_in_reset = 1'b0;
+    core_resets = 0;
+    resets_on_writes = 0;
+    resets_on_table_writes = 0;
+    for (int k = 0; k < 3; k++) begin
+      writes_seen[k] = sram_writes[k];
+    end
     shadow_reset();
     for (int f = 0; f < FRAMES_MAX; f++) begin
       stim_frame_of[f] = -1;
