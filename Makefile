@@ -33,7 +33,7 @@ early: build/$(TOP)/placed.odb
 # what CI runs: every step, then one line of counts
 CI_STEPS = tools-check model-test cases-check mutants flow-ci scan-sim scan-sim-broken xcheck xcheck-broken \
            latency-check latency-check-broken label-check label-check-broken gate-assertions gate-assertions-broken \
-           sdc-check sdc-check-broken early
+           reset-writes-broken sdc-check sdc-check-broken early
 
 # sign-off of the layout: the project's own scripts on the routed design,
 # then the whole sign-off run, whose misses must stand on its pending list

@@ -98,3 +98,23 @@ gate-assertions-broken:
 	    || { echo "gate-assertions-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/assertions-broken/sim.log; exit 1; }
 	grep -m 2 'mask_gate_hold' $(CHECKS_DIR)/assertions-broken/sim.log
 	@echo "gate-assertions-broken: the narrow mask gate fails as expected"
+
+# The resets run on a blob table whose write_valid has no reset must fail on
+# the write that the SRAM models take while the core is in reset.
+.PHONY: reset-writes-broken
+reset-writes-broken:
+	rm -rf $(CHECKS_DIR)/reset-writes-broken
+	mkdir -p $(CHECKS_DIR)/reset-writes-broken
+	tclsh tests/targets/unreset_write_valid.tcl $(CHECKS_DIR)/reset-writes-broken/blob_table.sv
+	printf '%s\n' $(patsubst rtl/blob_table.sv,$(CHECKS_DIR)/reset-writes-broken/blob_table.sv,$(BENCH_FILES)) \
+	    > $(CHECKS_DIR)/reset-writes-broken/files.f
+	$(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/reset-writes-broken/files.f --top lamp_detector_tb \
+	    --seed 1 +test=resets > $(CHECKS_DIR)/reset-writes-broken/sim.log 2>&1 || true
+	if grep -q '^BENCH PASS' $(CHECKS_DIR)/reset-writes-broken/sim.log; then \
+	    echo "reset-writes-broken: the unreset write_valid passed"; exit 1; \
+	fi
+	grep -q 'writes into 32x256 SRAMs at a core_clk edge while the core is in reset' $(CHECKS_DIR)/reset-writes-broken/sim.log \
+	    && grep -q '^BENCH FAIL' $(CHECKS_DIR)/reset-writes-broken/sim.log \
+	    || { echo "reset-writes-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/reset-writes-broken/sim.log; exit 1; }
+	grep -m 2 'while the core is in reset' $(CHECKS_DIR)/reset-writes-broken/sim.log
+	@echo "reset-writes-broken: the unreset write_valid fails as expected"
