@@ -327,8 +327,7 @@ module lamp_detector_tb;
   bit edge_in_reset;
   int writes_seen [3];
   int core_resets;
-  int resets_on_writes;
-  int resets_on_table_writes;
+  int resets_on_writes [3];
 
   // output side
   int out_frame;
@@ -867,11 +866,8 @@ module lamp_detector_tb;
     $display("%s reset at %0.3f ns for %0.1f ns", core ? "core" : "sensor", $realtime, width);
     if (core) begin
       core_resets++;
-      if (sram_requests[MACRO_8X1024] + sram_requests[MACRO_32X512] + sram_requests[MACRO_32X256] > 0) begin
-        resets_on_writes++;
-      end
-      if (sram_requests[MACRO_32X256] > 0) begin
-        resets_on_table_writes++;
+      for (int k = 0; k < 3; k++) begin
+        resets_on_writes[k] += int'(sram_requests[k] > 0);
       end
       core_reset_busy = 1'b1;
       core_rst_n = 1'b0;
@@ -1696,14 +1692,21 @@ module lamp_detector_tb;
     return (k == MACRO_8X1024) ? "8x1024" : (k == MACRO_32X512) ? "32x512" : "32x256";
   endfunction
 
-  // The SRAM models count at the rising edge, so their counts are read at the falling edge.
+  // The SRAM models count at the rising edge, so their counts are read when the reset falls, which is never at
+  // an edge, and then at each falling edge until the core has left reset.
+  always @(negedge core_rst_n) begin
+    writes_seen = sram_writes;
+  end
+
   always @(negedge core_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (checking && edge_in_reset && sram_writes[k] != writes_seen[k]) begin
-        report_error($sformatf("%0d writes into %s SRAMs at a core_clk edge while the core is in reset",
-                               sram_writes[k] - writes_seen[k], macro_size(k)));
+    if (edge_in_reset) begin
+      for (int k = 0; k < 3; k++) begin
+        if (checking && sram_writes[k] != writes_seen[k]) begin
+          report_error($sformatf("%0d writes into %s SRAMs at a core_clk edge while the core is in reset",
+                                 sram_writes[k] - writes_seen[k], macro_size(k)));
+        end
       end
-      writes_seen[k] = sram_writes[k];
+      writes_seen = sram_writes;
     end
   end
 
@@ -2475,9 +2478,10 @@ module lamp_detector_tb;
 
   // Some core reset must have met a write in flight to the blob table, whose write enable has a reset of its own.
   function automatic void judge_reset_writes();
-    $display("%0d of %0d core resets fell while an SRAM write was requested, %0d of them at the 32x256 macros",
-             resets_on_writes, core_resets, resets_on_table_writes);
-    if (resets_on_table_writes == 0) begin
+    $display("core resets on a write request, of %0d: %0d at the 8x1024 SRAMs, %0d at the 32x512, %0d at the 32x256",
+             core_resets, resets_on_writes[MACRO_8X1024], resets_on_writes[MACRO_32X512],
+             resets_on_writes[MACRO_32X256]);
+    if (resets_on_writes[MACRO_32X256] == 0) begin
       report_error("no core reset fell while a write was requested at the 32x256 macros");
     end
   endfunction
@@ -2687,10 +2691,9 @@ module lamp_detector_tb;
     cut_cycle = 0;
     edge_in_reset = 1'b0;
     core_resets = 0;
-    resets_on_writes = 0;
-    resets_on_table_writes = 0;
     for (int k = 0; k < 3; k++) begin
       writes_seen[k] = sram_writes[k];
+      resets_on_writes[k] = 0;
     end
     shadow_reset();
     for (int f = 0; f < FRAMES_MAX; f++) begin

@@ -21,14 +21,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg        csb1_reg;
   reg [8:0]  addr1_reg;
 
-  // port 0 activity for the testbench's reset check
+  // write requests at port 0, counted for the testbench's reset check
   bit requesting = 1'b0;
-
-  always @(posedge clk0) begin
-    if (!csb0 && !web0) begin
-      lamp_bench_pkg::sram_writes[lamp_bench_pkg::MACRO_32X512]++;
-    end
-  end
 
   always @(csb0 or web0) begin
     if ((csb0 === 1'b0 && web0 === 1'b0) != requesting) begin
@@ -41,13 +35,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
-  // inputs are registered on the rising edge
+  // inputs are registered on the rising edge, and writes counted there
   always @(posedge clk0) begin
     csb0_reg <= csb0;
     web0_reg <= web0;
     wmask0_reg <= wmask0;
     addr0_reg <= addr0;
     din0_reg <= din0;
+    if (!csb0 && !web0) begin
+      lamp_bench_pkg::sram_writes[lamp_bench_pkg::MACRO_32X512]++;
+    end
   end
 
   always @(posedge clk1) begin
