@@ -429,6 +429,14 @@ configuration registers are in the sensor domain under ``sns_rst_n``, so a core 
 does not lose them. A core reset returns only the core's own copy of the
 configuration to the reset values.
 
+No SRAM is written while the core is in reset. The write enable at port 0 of every
+macro comes from a register or a state that the core reset clears asynchronously, so
+a write that waits at a macro when ``core_rst_n`` is asserted is withdrawn before the
+next ``core_clk`` edge. From the assertion to the second rising edge after the
+release, when the core leaves reset, no macro takes a write. The macros keep their
+contents, and after a reset every unit writes a word before it reads it, as the
+sections on the units describe.
+
 No FIFO pointer changes asynchronously. The write pointer changes only on ``sns_clk``
 edges, and the sensor reset reaches the logic that steers it through a pulse catcher
 on ``sns_rst_n`` and a two-stage synchronizer, so a reset pulse of any width is seen.
