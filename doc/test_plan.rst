@@ -26,6 +26,13 @@ eight-thread placement shared the machine. The frame cut short in the broken cas
 the bench check, held to six processors on a loaded machine, the runs took 57 s with
 it and 55 s without it.
 
+The check of SRAM writes in reset (section SRAM writes in reset) moves the resets run's
+tracking cut by five core cycles and adds no other simulated time. In three rounds
+played one after another on a shared machine, the twelve runs took 30.4 to 37.0 s of
+processor time without it and 31.9 to 41.6 s with it, 31.8 and 31.9 s in the quietest
+round. The bench check counted 49 s in ``make bench`` and 56 s in ``make mutants`` on
+commit c28fe71, against 50 s in ``make mutants`` on commit 906fb61 in the same hour.
+
 ================================  ===========================================================  ==================
 Run                               What it checks                                               Findings
 ================================  ===========================================================  ==================
@@ -64,7 +71,8 @@ resets                            each reset alone at swept phases and pointer v
                                   while the FIFO holds a dropped frame end, a lamp set
                                   finishing around the next frame start in one-cycle steps,
                                   and in release 1.2 a core reset while 96 dots are tracked
-                                  behind 96 tracks
+                                  behind 96 tracks, in a cycle in which a result write waits
+                                  at the blob table
 overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4
                                   line, 100 cycles ending on the last beat, a frame start
                                   dropped behind a full FIFO just after a configuration write
@@ -109,6 +117,35 @@ cycle                                set that the previous frame showed, the   p
 The expected pixels and descriptors of the overflow and codes steps come from the
 reference model, and those of the resets run from the testbench's generated frames.
 
+SRAM writes in reset
+~~~~~~~~~~~~~~~~~~~~
+
+No macro may take a write while the core is in reset (Specification of lamp_detector,
+section Resets). Such a write changes no output, because after a reset every unit
+writes a word before it reads it. The testbench therefore counts writes at the macros.
+Its SRAM models count, by macro size and in variables of the testbench's package, the
+writes that port 0 takes at each rising edge and the write requests that stand at its
+pins. The testbench takes the write counts when ``core_rst_n`` falls and compares them
+at every falling edge of ``core_clk`` until the second rising edge after the release.
+Any write in that time fails the run. The check covers the power-up reset and every
+core reset of the twelve runs.
+
+One step meets a write in flight on purpose. The core reset that cuts the tracking of
+the resets run's second dot frame waits for a rising edge after which a write request
+stands at the 32x256 macros (C0 and C1, the blob table), and falls a quarter cycle
+later. The run fails if no core reset fell while such a request stood. On commit
+c28fe71 (build/signoff/mutants) a write was requested at the 8x1024 macros (the row
+aligner and the label row) when 9 of the run's 14 core resets fell, at the 32x512
+macros when 1 fell, and at the 32x256 macros when the tracking cut fell.
+
+``make reset-writes-broken`` runs the resets run in the simulator on a copy of the blob
+table whose ``write_valid`` has no reset, and passes only when the run fails on the
+writes that C0 and C1 take at the first edge of the tracking cut. The flop starts
+unknown in that simulator, so it writes nothing at power-up. In a trial with a copy of
+the testbench whose tracking cut came at the earlier fixed time, 10,506 cycles after
+the frame's last pair, no core reset fell on a request at the 32x256 macros, and the
+run failed on that alone, on the RTL and on the copy.
+
 The summary's replaced field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -146,7 +183,7 @@ a pending one                        pending one and sends frame 5's own       s
                                      count, 2, not frame 4's 4 or their sum    counts, neither of them 0
 a core reset during    resets        the frame after the reset takes over no   all pairs of the cut frame arrive and
 tracking                             track and the next one only the 16 of     none of its descriptors, the reset
-                                     its moved row, as the shadow gives from   comes 10,506 cycles after its last
+                                     its moved row, as the shadow gives from   comes 10,511 cycles after its last
                                      the reset state                           pair, and the shadow with the tracks
                                                                                from before the reset gives the next
                                                                                frame 31
@@ -162,11 +199,13 @@ The resets run sends four frames of 96 dots, one binned pixel each, with the mat
 margin at 0, before its other steps. The dots of each frame sit at one of three column
 phases, so that no dot overlaps a track of another phase. The first frame fills every
 track, and the second, at another phase, is tracked behind all 96 of them. A core reset
-comes 5,200 ``sns_clk`` cycles after that frame's end, which on the RTL as it stands is
-in the new-track step with 17 takeovers counted. The third frame, at the third phase,
-must then take over no track, and the fourth moves its last row to another phase and
-takes over 16. Because the tracker's count has no reset, the third frame also shows a
-count that is not cleared when tracking starts.
+comes at least 5,200 ``sns_clk`` cycles after that frame's end, in the first cycle after
+them in which a write waits at the blob table (section SRAM writes in reset). On the RTL
+as it stands that is in the new-track step, with 18 takeovers counted and the result
+write of the 18th in flight. The third frame, at the third phase, must then take over
+no track, and the fourth moves its last row to another phase and takes over 16.
+Because the tracker's count has no reset, the third frame also shows a count that is
+not cleared when tracking starts.
 
 Frame 21 of the broken case is a 376 x 4 frame whose last binned row holds 93 merges,
 and frame 22 follows it at once (Test cases, section Stimulus rules). In a trial with a
@@ -288,41 +327,51 @@ views-manifest       every view present and not empty, with size and         a f
 Coverage and mutants
 --------------------
 
-The runs reach 99.46% of the RTL's lines and 97.66% of its branches. Of the sign-off
-command's mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught.
+In ``make mutants`` on commit c28fe71 (build/signoff/mutants), the runs reach 99.69%
+of the RTL's lines (1,299 of 1,303) and 98.17% of its branches (590 of 601). Of the
+sign-off command's mutants, 29 of 30 over all modules and 20 of 20 in control logic
+are caught.
+The count's increment and its saturation are both reached, and so are the resolver's
+abort and the arms of the replaced, lamps and unmarked fields for a resolve cut short.
+Before the broken case held frame 21, those four branches were left out, with 1,296
+lines and 586 branches reached.
+
 Before the comb frame was timed, the release 1.1 RTL left only 27 of 30 caught,
 because two mutants of the fold engine change only the cycle in which a frame's
-resolve ends (section Recorded timing). Two mutants survive, and neither can change an
-output:
+resolve ends (section Recorded timing). Before the SRAM models counted writes, 19 of 20
+control mutants were caught (release 1.2, and ``make mutants`` on commit 906fb61). The
+blob table's ``write_valid`` without its reset survived, because the write that it
+takes at the first clock of a core reset goes to the record in flight, which no unit
+reads again before it is written afresh. In a trial, a copy of the testbench of commit
+e4d707a folded every output port into one hash at both edges of ``core_clk``, in every
+cycle, valid or not. A copy of the RTL without that reset gave the RTL's hash in all
+twelve runs, and failed only in the resets run, on the check of SRAM writes in reset.
+The mutant is now caught in the basic case, because the mutant
+runs start every flop at 1 and the flop then writes at the first edge of the power-up
+reset, and from any start by the tracking cut of the resets run (section SRAM writes
+in reset).
 
-* The tracker's state bit stuck at 1 in the clear of the new-track marks also clears
-  them while the tracker idles. The only way out of idle is the start state, which
-  clears them unconditionally, and nothing in either state reads them. The tracker's
-  clock runs in idle only in the cycle that starts tracking, so every tracked frame
-  takes the mutant's path. In a trial of the sign-off command's mutated netlist on all
-  twelve runs, every output matched that of the unmutated design in every cycle.
-* The blob table's ``write_valid`` without reset can write the record in flight to its
-  own address at the first clock of a core reset. After a core reset every record that
-  is read belongs to a label allocated since, and each allocation writes a fresh record
-  before any read, so the extra write is never seen. None of the twelve runs resets the
-  core while a write is in flight. In a trial, a copy of the RTL without that reset
-  took 13 core resets, each asserted while a write was in flight, in the basic, codes,
-  capacity, tracking and random cases. It made the extra write at every one, and every
-  output matched that of the RTL in every cycle.
-
-With the release 1.2 change the runs reach 99.69% of the lines (1,299 of 1,303) and
-98.17% of the branches (590 of 601). The count's increment and its saturation are both
-reached, and so are the resolver's abort and the arms of the replaced, lamps and
-unmarked fields for a resolve cut short. Before the broken case held frame 21, those
-four branches were left out, with 1,296 lines and 586 branches reached. On release
-1.2 the sign-off command draws the same mutants, and the ECO configuration's run
-catches 29 of 30 and 19 of 20, with the same two survivors.
+One mutant survives, and it cannot change an output. The tracker's state bit stuck at
+1 in the clear of the new-track marks also clears them while the tracker idles. The
+only way out of idle is the start state, which clears them unconditionally, and
+nothing in either state reads them. The tracker's clock runs in idle only in the cycle
+that starts tracking, so every tracked frame takes the mutant's path, and no input can
+make the two designs differ at any port. In the same trial, a copy of the RTL whose
+marks are also cleared in the idle state, which is the mutant written as RTL, gave the
+RTL's hash in all twelve runs (2,502,442 samples in the workload run). The case random
+run with stall seed 2 instead of 1 gave another hash, so the hash does see a change of
+output timing. The trial's copies are not kept.
 
 Known gaps
 ----------
 
 These are not tested by any run:
 
+* A core reset with a write in flight to a macro other than C0 and C1, met on
+  purpose. The resets run meets such writes at the 8x1024 and 32x512 macros only
+  through the phases that its resets sweep, and a change of timing can move them off.
+  The write counts are kept by macro size, so a write taken in reset shows the size
+  and not the instance.
 * A resolve cut short while ``pix_ready`` is low. Frame 21 of the broken case is cut
   short for certain only while ``pix_ready`` is low for at most 16 cycles between the
   start of its last sensor line and frame 22's first binned pixel. The run that plays
