@@ -12,6 +12,7 @@ set classes {
     hold_buffers     {^hold\d+$}
     clock_tree       {^(clkbuf_|clkload|clock_gate_drive)|^(core|sns)_clk_}
     antenna          {^(ANTENNA_|antload|antbuf)}
+    spares           {^spare_g\d+_}
 }
 set counts [dict create]
 foreach {class pattern} $classes { dict set counts $class 0 }
@@ -30,7 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict incr counts srams
         continue
     }
-    if {[string match *__conb_1 $master_name]} {
+    if {[string match *__conb_1 $master_name] && ![string match spare_* [$inst getName]]} {
         dict incr counts tie_cells
         continue
     }

@@ -4,8 +4,15 @@ source flow/lib/query.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/spares.tcl
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The trunks and the tree builder connect the clock pins anew, which a cell
+# kept from optimization refuses (ODB-0370), so the spare flops are freed
+# for them and kept again once the tree stands.
+set spare_flop_names [spare_flops]
+foreach name $spare_flop_names { unset_dont_touch $name }
 
 # band between the sram rows
 set south_top 0.0
@@ -72,6 +79,7 @@ foreach clock {core_clk sns_clk} {
     puts "cts: [join_register_branches $clock] SRAM leaf buffers of $clock moved onto register branches"
 }
 puts "cts: [keep_clock_nets_low {core_clk sns_clk}] clock nets held to met1-met4"
+foreach name $spare_flop_names { set_dont_touch $name }
 
 # the trunks stay as built
 foreach clock {core_clk sns_clk} {

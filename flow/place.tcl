@@ -3,6 +3,7 @@ source flow/lib/setup.tcl
 source flow/lib/query.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
+source flow/lib/spares.tcl
 
 # port buffers
 # Each input that switches gets a buffer at its pin, so that the sensor bus
@@ -22,6 +23,15 @@ set seed 1
 if {[info exists ::env(PLACE_SEED)]} { set seed $::env(PLACE_SEED) }
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.55 -random_seed $seed
 
+# spare cells
+# Groups of spare gates and scan flops for metal-only changes, planned on
+# the global placement and fixed on free sites (Specification of
+# lamp_detector, section Spare cells). The stitch puts their flops into the
+# core_clk chains. The plan beside the database is what the spare report
+# holds every later database to.
+set spare_groups [place_spares $results/spare_plan.txt]
+puts "spares: [llength $spare_groups] groups of [llength [spare_group_cells g]] cells each"
+
 # scan chains
 # SCAN_CHAINS shares the eight chains among the clocks, in the order of the
 # scan ports, as the SDC times those ports.
@@ -38,6 +48,7 @@ set enable_levels {
     {12 1e6 sky130_fd_sc_hd__buf_16}
 }
 puts "scan: [build_enable_tree $enable_levels] enable buffers"
+foreach name [spare_flops] { set_dont_touch $name }
 
 # drivers sized ahead of buffering
 # Synthesis chose most drivers before placement made their nets long, and
@@ -62,6 +73,7 @@ foreach {line pin_name} [limit_violations] {
 set buffer_area [get_property [lindex [get_lib_cells sky130_fd_sc_hd__buf_4] 0] area]
 set sized 0
 dict for {inst_name net_name} $drivers {
+    if {[string match spare_* $inst_name]} continue
     if {![llength [limit_violations -net $net_name]]} continue
     set cell [get_property [get_cells $inst_name] liberty_cell]
     if {![regexp {^(.+)_(\d+)$} [get_name $cell] -> family drive]} continue
