@@ -31,9 +31,9 @@ early: build/$(TOP)/placed.odb
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # what CI runs: every step, then one line of counts
-CI_STEPS = tools-check model-test cases-check mutants flow-ci scan-sim scan-sim-broken xcheck xcheck-broken \
-           latency-check latency-check-broken label-check label-check-broken gate-assertions gate-assertions-broken \
-           sdc-check sdc-check-broken early
+CI_STEPS = tools-check model-test cases-check mutants flow-ci spare-report spare-report-broken scan-sim scan-sim-broken \
+           xcheck xcheck-broken latency-check latency-check-broken label-check label-check-broken gate-assertions \
+           gate-assertions-broken sdc-check sdc-check-broken early
 
 # sign-off of the layout: the project's own scripts on the routed design,
 # then the whole sign-off run, whose misses must stand on its pending list
@@ -41,13 +41,14 @@ SIGNOFF_SCRIPTS = layout-check layout-check-broken trunk-report trunk-report-bro
                   clock-report-broken-sram clock-report-broken-copy sram-slew sram-slew-broken sdc-check sdc-check-broken \
                   scan-sim scan-sim-broken xcheck xcheck-broken \
                   latency-check latency-check-broken label-check label-check-broken \
-                  gate-assertions gate-assertions-broken views-check views-check-broken views-manifest-broken
+                  gate-assertions gate-assertions-broken views-check views-check-broken views-manifest-broken \
+                  spare-report spare-report-broken
 
 signoff: $(RESULTS)/final.gds views views-manifest
 	@failed=0; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	    echo "== $$step"; \
-	    $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(RESULTS)/final.v \
+	    $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(RESULTS)/final.v SPARE_DB=$(RESULTS)/final.odb \
 	        || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
 	done; \
 	echo "== signoff run"; \

@@ -62,3 +62,44 @@ xcheck-broken:
 	grep 'xcheck: unknown at .* desc_valid' $(CHECKS_DIR)/xcheck-broken/sim.log \
 	    || { echo "xcheck-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/xcheck-broken/sim.log; exit 1; }
 	@echo "xcheck-broken: the lost reset fails as expected"
+
+# Spare cells of a database against the plan of its place stage: each
+# group's kinds and place, ties, fixed places and kept cells, and for each
+# unit the distance from its registers to the nearest spare of each kind
+# and the spares within reach. SPARE_DB checks another database; CI checks
+# the placed one, make signoff the final one.
+SPARE_DB ?= $(RESULTS)/placed.odb
+SPARE_PLAN = $(RESULTS)/spare_plan.txt
+.PHONY: spare-report spare-report-broken
+spare-report: $(SPARE_DB)
+	mkdir -p $(CHECKS_DIR)/spares
+	SPARE_DB=$(SPARE_DB) SPARE_PLAN=$(SPARE_PLAN) $(ROUTER) -log $(CHECKS_DIR)/spares/$(notdir $(basename $(SPARE_DB))).log \
+	    flow/spare_report.tcl > /dev/null 2>&1; \
+	    status=$$?; grep '^spares:' $(CHECKS_DIR)/spares/$(notdir $(basename $(SPARE_DB))).log \
+	        || tail -20 $(CHECKS_DIR)/spares/$(notdir $(basename $(SPARE_DB))).log; exit $$status
+
+# Copies of the database with one spare of the first group moved by a site,
+# resized, untied or removed must each fail on that spare alone.
+spare-report-broken: $(SPARE_DB)
+	rm -rf $(CHECKS_DIR)/spares-broken
+	mkdir -p $(CHECKS_DIR)/spares-broken
+	for fault in moved resized untied missing; do \
+	    copy=$(CHECKS_DIR)/spares-broken/$$fault.odb; \
+	    log=$(CHECKS_DIR)/spares-broken/$$fault.log; \
+	    SPARE_FAULT=$$fault SPARE_SOURCE=$(SPARE_DB) SPARE_COPY=$$copy $(ROUTER) \
+	        -log $(CHECKS_DIR)/spares-broken/make_$$fault.log tests/cases/make_bad_spares.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(CHECKS_DIR)/spares-broken/make_$$fault.log; exit 1; }; \
+	    SPARE_DB=$$copy SPARE_PLAN=$(SPARE_PLAN) $(ROUTER) -log $$log flow/spare_report.tcl > /dev/null 2>&1; \
+	    status=$$?; \
+	    rm -f $$copy; \
+	    if [ $$status -eq 0 ]; then echo "spare-report-broken: the $$fault spare passed"; exit 1; fi; \
+	    case $$fault in \
+	        moved) expected='spare_g00_inv0 stands at (.*) [RM][0X], planned (.*) [RM][0X]' ;; \
+	        resized) expected='spare_g00_nand20 is sky130_fd_sc_hd__nand2_2, planned sky130_fd_sc_hd__nand2_1' ;; \
+	        untied) expected='spare_g00_nor20/B is not tied (open)' ;; \
+	        missing) expected='spare_g00_inv1 is missing' ;; \
+	    esac; \
+	    grep "^spares: FAIL $$expected\$$" $$log && [ $$(grep -c '^spares: FAIL' $$log) -eq 1 ] \
+	        || { echo "spare-report-broken: not the expected failure for $$fault"; grep '^spares: FAIL' $$log || tail -20 $$log; exit 1; }; \
+	done
+	@echo "spare-report-broken: each faulty spare fails as expected"
