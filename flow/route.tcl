@@ -73,6 +73,22 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 set overflow [congestion_overflow $congestion_report]
 puts "route: global route overflow $overflow tracks after repair"
+
+# The incremental route takes up only the repaired nets and those around
+# its congestion. On layouts with spare cells it left one gcell edge at the
+# mouth of the A3 to B2 gap one track over, where a route of all nets
+# found room, so an overflow here gets a route of all nets. The router
+# writes the markers of an earlier route into the report of a route that
+# stores none (GRT-1279), so they go first.
+if {$overflow} {
+    foreach category [[ord::get_db_block] getMarkerCategories] {
+        if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
+    }
+    file delete $congestion_report
+    global_route -congestion_report_file $congestion_report
+    set overflow [congestion_overflow $congestion_report]
+    puts "route: global route overflow $overflow tracks after a route of all nets"
+}
 if {$overflow} { error "route: global route overflows by $overflow tracks after repair" }
 estimate_parasitics -global_routing
 
