@@ -493,10 +493,11 @@ Every flop is a scan flop. The flops are swapped after the floorplan and stitche
 location after a first global placement into eight chains. Each chain stays in one
 clock domain. The chains are split by flop count: each clock gets the nearest whole
 share of the eight chains, and the chains of one clock differ by at most one flop. The
-longest chain sets the shift time. With 8,456 flops on ``core_clk`` and 2,035 on
-``sns_clk``, chains 0 to 5 shift on ``core_clk`` with 1,409 or 1,410 flops and chains 6
-and 7 on ``sns_clk`` with 1,017 or 1,018, so a shift takes 1,410 cycles. No chain
-ends on the first stage of a synchronizer. In test mode the reset
+longest chain sets the shift time. With 8,461 flops and the 44 spare flops on
+``core_clk`` (section Spare cells) and 2,035 flops on ``sns_clk``, chains 0 to 5 shift
+on ``core_clk`` with 1,417 or 1,418 flops and chains 6 and 7 on ``sns_clk`` with 1,017
+or 1,018, so a shift takes 1,418 cycles. No chain ends on the first stage of a
+synchronizer. In test mode the reset
 synchronizers pass their inputs through, so the tester controls both resets.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper
@@ -892,3 +893,171 @@ What the ECO does not reach
 * The signatures are random patterns. A changed input whose difference no pattern
   reaches would be missed, which sign-off's equivalence check with the new netlist
   would show.
+
+Spare cells
+-----------
+
+Release 1.3 is a base-layer respin. It carries spare gates and flops, so that a later
+change can be made in the metal layers alone, as release 1.2's change was made on a
+routed layout (section Release 1.2 ECO).
+
+Kinds and groups
+~~~~~~~~~~~~~~~~
+
+Spares stand in groups of 25 cells. Each group holds a third of what a change of
+release 1.2's size needs (below), rounded up, so that three groups hold such a change.
+
+=====  =============================  =========  =========  ==========
+Kind   Cell                           Per group  22 groups  Area (um2)
+=====  =============================  =========  =========  ==========
+flop   ``sky130_fd_sc_hd__sdfxtp_1``  2          44         1,156.1
+nand2  ``sky130_fd_sc_hd__nand2_1``   5          110        412.9
+nor2   ``sky130_fd_sc_hd__nor2_1``    5          110        412.9
+o21ai  ``sky130_fd_sc_hd__o21ai_1``   4          88         440.4
+a22oi  ``sky130_fd_sc_hd__a22oi_1``   2          44         330.3
+inv    ``sky130_fd_sc_hd__inv_1``     4          88         330.3
+buf    ``sky130_fd_sc_hd__buf_2``     2          44         220.2
+tie    ``sky130_fd_sc_hd__conb_1``    1          22         82.6
+all                                   25         550        3,385.7
+=====  =============================  =========  =========  ==========
+
+Release 1.2's change added 5 flops, 43 gates and 4 scan link buffers (runs/
+release_1_2.rst). A metal-only change can use only the kinds that stand in the layout,
+so its gates are counted as these kinds would build them:
+
+=========================  =====  ==========================================
+Release 1.2 cells          Count  As spares
+=========================  =====  ==========================================
+nand2_1                    10     10 nand2
+nor2_1                     9      9 nor2
+o21ai_0, o21ai_1           8      8 o21ai
+a22oi_1                    5      5 a22oi
+inv_1                      4      4 inv
+a22o_1                     1      a22oi, inv
+o32ai_1                    1      nor2 (A1, A2), inv (A3), nand2, o21ai
+o22ai_1                    1      nor2 and inv (B1 or B2), o21ai
+o2111ai_1                  1      nand2 (B1, C1), inv (D1), nor2, o21ai
+nor2b_1                    1      inv, nor2
+and2_1                     1      nand2, inv
+a211o_1                    1      nand2 (A1, A2), nor2 (B1, C1), nand2
+=========================  =====  ==========================================
+
+A change of that size thus needs 5 flops, 15 nand2, 14 nor2, 11 o21ai, 6 a22oi,
+10 inv and 4 buf: 65 cells, about 400 um2. Two flops a group leave one flop over in
+three groups, and the other kinds one to two cells.
+
+Reach
+~~~~~
+
+A spare is joined to the logic by legs: the wire from a cell's output to a spare's
+input, and from a spare's output to the input that it serves. The reach is the longest
+leg that a small cell drives within the flow's slew budget at the slow corner, where
+slew binds: 0.9 ns, the 1.0 ns data limit less the 10% that the flow's repair keeps in
+hand, from an input edge of 0.9 ns. The table gives the load at which each kind
+reaches 0.9 ns in its Liberty tables (ss_100C_1v60), its own capacitance limit, and
+the wire that the load leaves after one input pin (2.4 fF), at the flow's estimate of
+0.172 fF/um (met1, the platform's figures correlated to extraction).
+
+=========  ===============  =========  ==========  ===================
+Cell       Load at 0.9 ns   Limit      Wire (um)   Delay at that load
+=========  ===============  =========  ==========  ===================
+inv_1      69.2 fF          115.4 fF   387         1.02 ns
+nand2_1    54.0 fF          93.4 fF    299         1.05 ns
+nor2_1     29.1 fF          50.4 fF    155         1.02 ns
+o21ai_1    26.7 fF          47.6 fF    141         1.07 ns
+a22oi_1    23.1 fF          55.9 fF    120         1.07 ns
+buf_2      118.0 fF         198.7 fF   671         1.08 ns
+sdfxtp_1   61.0 fF          102.5 fF   340         1.55 ns (clock to Q)
+=========  ===============  =========  ==========  ===================
+
+The reach is 140 um, the leg of an ``o21ai_1`` and within that of every kind but
+``a22oi_1``. An ``a22oi_1`` drives a leg of 120 um at most, or its output goes through
+the group's inverter or buffer, as release 1.2's ``a22o_1`` becomes an a22oi and an
+inverter. A logic cell that drives a leg is a small cell too, so a spare farther from
+the logic it joins than the reach needs a spare buffer on the way.
+
+Timing does not bind. A leg at the reach costs about 1.07 ns x 1.092 = 1.17 ns at the
+slow corner, and a change with a leg to its group and one back about 2.3 ns more than
+the same gates beside their loads. The paths that release 1.2's change touched kept
+6.06 ns of setup slack. A change on a path with less slack than its legs take uses
+nearer spares or a spare buffer. Within a group the cells abut, and their legs stay
+under 40 um.
+
+Plan and places
+~~~~~~~~~~~~~~~
+
+The place stage plans the groups after global placement, before the scan stitch:
+
+1. 11 groups share the logic in proportion to its cell area. The placed cells are cut
+   into 11 parts of equal area, across the longer side of their box each time, as the
+   trees split their sinks, and each group stands at the cell nearest its part's
+   weighted centre.
+2. 2 groups each stand among the registers of the tracker
+   (``u_blob_path.u_tracker``), the descriptor output and the labeler, the units that
+   change most, split the same way over each unit's registers.
+3. Then one group at a time joins for the units that still find fewer spares of some
+   kind within reach of their registers than a change of release 1.2's size needs,
+   counted on the laid-out cells with 10 um of the reach kept for the registers that
+   legalization and the tree stage still move. Each such group stands at the register
+   of a short unit that the most short units reach, away from the other groups by half
+   the reach where it can, nearest the middle of the unit that finds fewest. The plan
+   stops at 22 groups, the area's bound (section Area and power).
+
+The units are the modules under the pixel and blob paths, each merge lane and
+classifier with its lane, and stream control. The paths' own registers (the frame
+counters of the blob path) and the two reset synchronizers are reported but not held
+to a change of release 1.2's size. On the layout of release 1.3 the first two steps
+gave 17 groups and the third 5, for the merge lanes and classifiers, the binner, the
+configuration, the pixel output, the row aligner and the sensor FIFO.
+
+A group stands in two rows next to its anchor, the flops and the first half of the
+gates in the row nearest it and the rest in the next row with room, each row's cells
+abutting and centred on the anchor, passing taps. The tie stands within the second
+row with a free site on each side (npc.2) and a spare cell beyond each, so that no
+other cell can abut it. The cells are fixed (FIRM) on their sites before detailed
+placement, which places the logic around them. The plan, each spare's name, kind,
+cell, group and place, is written beside the placed database
+(``spare_plan.txt``), and the spare report holds every later database to it.
+
+Ties, clocks and chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every input of a group's gates, and each flop's D, is on the group's tie low
+  (``conb_1`` LO): 48 pins, about 0.12 pF on a net of some 35 um. The tie has no
+  timing arc, so no slew, its LO allows 1.79 pF at the slow corner, and the
+  constraints set no fanout limit. The outputs are open. A metal-only change frees an
+  input by cutting its tie wire.
+* The flops are scan flops on ``core_clk`` without a gate: the stage connects their
+  clock to the port and the trunks and the tree builder give them leaves of the free
+  tree. SCE is on ``scan_en``, whose tree the stage builds after them, and the stitch
+  by location puts the flops into the six ``core_clk`` chains (section Modes and
+  test), which then differ by one flop at most.
+* The gates, the ties and the tie nets are kept from optimization (dont_touch) when
+  they are made, the flops once the stitch and the enable tree have connected them,
+  since a kept cell's pins cannot be connected again (ODB-0370). The tree stage frees
+  the flops for the trunks and the tree builder and keeps them again once the tree
+  stands.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The spare set is 550 cells and 3,385.7 um2, 1,156.1 um2 of it the flops. The release
+plan allows about 3,500 um2 for the spares, so that with the sensor FIFO's hold
+buffers and the link buffers recovered the block stays within its locked goals of
+495,000 um2 and 85.0 mW (release 1.2: 489,102 um2 and 81.36 mW). The gates and ties
+draw leakage only. The flops also load the free ``core_clk`` tree with 44 clock pins.
+
+The report
+~~~~~~~~~~
+
+``make spare-report`` checks a database against the plan (``SPARE_DB``, the placed
+one by default; ``make signoff`` gives the final one): each group with its kinds and
+place, and a miss for a spare that is missing, resized, moved, not fixed, not kept from
+optimization, not tied, not open at its output, or, for a flop, not clocked by
+``core_clk``, not on ``scan_en`` or on no chain. For each unit it gives the distance
+from its registers to the nearest spare of each kind, at the worst and the typical
+(median) register, the spares of each kind within reach, and a miss where that falls
+short of a change of release 1.2's size. ``make spare-report-broken`` makes four
+copies with one fault each at the first group (an inverter moved by a site, a nand2
+resized, a nor2 input untied, an inverter removed), each of which must fail on that
+spare alone. CI runs both on the placed database.
