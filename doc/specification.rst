@@ -944,7 +944,7 @@ a211o_1                    1      nand2 (A1, A2), nor2 (B1, C1), nand2
 
 A change of that size thus needs 5 flops, 15 nand2, 14 nor2, 11 o21ai, 6 a22oi,
 10 inv and 4 buf: 65 cells, about 400 um2. Two flops a group leave one flop over in
-three groups, and the other kinds one to two cells.
+three groups, and the other kinds none to two cells.
 
 Reach
 ~~~~~
@@ -971,7 +971,11 @@ sdfxtp_1   61.0 fF          102.5 fF   340         1.55 ns (clock to Q)
 =========  ===============  =========  ==========  ===================
 
 The reach is 140 um, the leg of an ``o21ai_1`` and within that of every kind but
-``a22oi_1``. An ``a22oi_1`` drives a leg of 120 um at most, or its output goes through
+``a22oi_1``. On the routed layout of release 1.3, two-pin signal nets of 80 to 400 um
+carry 0.161 fF/um at the slow corner's extraction on average (median 0.169, the most
+coupled tenth 0.211 fF/um and more), so a typical leg of 140 um holds the budget, and a
+leg as coupled as the worst tenth reaches about 1.05 ns; the change's extraction then
+shows it, and it takes a nearer spare or a spare buffer. An ``a22oi_1`` drives a leg of 120 um at most, or its output goes through
 the group's inverter or buffer, as release 1.2's ``a22o_1`` becomes an a22oi and an
 inverter. A logic cell that drives a leg is a small cell too, so a spare farther from
 the logic it joins than the reach needs a spare buffer on the way.
@@ -1003,6 +1007,13 @@ The place stage plans the groups after global placement, before the scan stitch:
    the reach where it can, nearest the middle of the unit that finds fewest. The plan
    stops at 22 groups, the area's bound (section Area and power).
 
+A unit is held to a change of that size within reach of some of its registers, not
+of its typical one: on the layout of release 1.3 the typical registers of most units
+stand 45 to 135 um from the nearest spare, those of stream control, the blob table and
+the binner 155 to 170, 245 to 260 and 295 to 305 um (runs/spares.rst). Holding every unit's
+nearer half of registers to a whole change took 26 to 29 groups in trials on the same
+placement, 4,000 to 4,460 um2, over the area that the release plan gives the spares.
+
 The units are the modules under the pixel and blob paths, each merge lane and
 classifier with its lane, and stream control. The paths' own registers (the frame
 counters of the blob path) and the two reset synchronizers are reported but not held
@@ -1023,7 +1034,7 @@ Ties, clocks and chains
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Every input of a group's gates, and each flop's D, is on the group's tie low
-  (``conb_1`` LO): 48 pins, about 0.12 pF on a net of some 35 um. The tie has no
+  (``conb_1`` LO): 48 pins, about 0.12 pF on a net that spans some 35 um. The tie has no
   timing arc, so no slew, its LO allows 1.79 pF at the slow corner, and the
   constraints set no fanout limit. The outputs are open. A metal-only change frees an
   input by cutting its tie wire.
@@ -1041,11 +1052,19 @@ Ties, clocks and chains
 Area and power
 ~~~~~~~~~~~~~~
 
-The spare set is 550 cells and 3,385.7 um2, 1,156.1 um2 of it the flops. The release
-plan allows about 3,500 um2 for the spares, so that with the sensor FIFO's hold
-buffers and the link buffers recovered the block stays within its locked goals of
-495,000 um2 and 85.0 mW (release 1.2: 489,102 um2 and 81.36 mW). The gates and ties
-draw leakage only. The flops also load the free ``core_clk`` tree with 44 clock pins.
+The spare set is 550 cells and 3,385.7 um2, 1,156.1 um2 of it the flops. Around it the
+layout of release 1.3 holds 19 hold buffers on the scan links into and out of the
+spare flops (86 um2) and 2 more enable buffers (22.5 um2), so the spares cost about
+3,490 um2 of the about 3,500 um2 that the release plan allows them, the clock tree's
+few extra leaves aside. With the sensor FIFO's hold buffers
+and the link buffers recovered, that keeps the block within its locked goals of
+495,000 um2 and 85.0 mW (release 1.2: 489,102 um2 and 81.36 mW); the layout with the
+spares and without that recovery holds 493,516 um2 of cells.
+
+The gates and ties draw leakage only, a few nW. The flops load the free ``core_clk``
+tree with 44 clock pins. At the typical corner, with the timer's default activity on
+their data pins, the 44 flops draw 0.15 mW, nearly all of it in their clocks; their
+leaves of the tree add a few tens of uW.
 
 The report
 ~~~~~~~~~~

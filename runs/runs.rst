@@ -59,6 +59,10 @@ first ECO  9284bd2 *   routed    +1.092  0      +0.088       0         0     2,5
 release    ea2ebea     routed,   +1.092  0      +0.088       0         0     2,537,235    Release 1.2
 1.2                    signed
                        off
+main with  906fb61     global    --      --     --           1         --    --           Spare cells
+1.2 RTL                route
+spares     4c908a0     routed,   +1.090  0      +0.053       0         0     2,541,649    Spare cells
+                       timing
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -112,3 +116,10 @@ long scan link (1.25 ns), and frozen listed fill that it does not count; it rero
 ``make signoff`` and the ECO configuration's release run on a clean checkout of that
 commit, recorded in runs/release_1_2.rst; its area is the standard cells' 489,102 um2
 and the macros' 2,048,133 um2.
+
+Main with 1.2 RTL: the flow of that commit at four threads, which stopped at the first
+global route one track over. Spares: the flow of that commit at four threads, judged
+by the clock, slack, electrical, parasitics, routing and antenna checks of the sign-off
+command (setup at the slow corner, hold at the fast one), and DRC the detailed router's
+count; its area is the standard cells' 493,516 um2, the spares' 3,386 um2 among them,
+and the macros' 2,048,133 um2 (runs/spares.rst).
