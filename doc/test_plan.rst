@@ -283,6 +283,14 @@ views-check          each hand-off view read back in a fresh session: the    cop
                                                                              output net
 views-manifest       every view present and not empty, with size and         a folder without the
                      SHA-256 under the commit and run stamps                 shift-mode constraints
+spare-report         every spare of the place stage's plan present, of its   copies of the database:
+                     cell, at its site and fixed, kept from optimization,    an inverter moved by a
+                     its inputs tied and outputs open, its flops on          site, a nand2 resized, a
+                     core_clk, scan_en and a chain; each unit finds a        nor2 input untied, an
+                     change of release 1.2's size within 140 um; the         inverter removed
+                     nearest spare of each kind at each unit's worst and
+                     typical register, on the placed database in CI and
+                     the final one under make signoff
 ===================  ======================================================  ==========================
 
 Coverage and mutants
