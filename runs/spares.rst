@@ -57,13 +57,15 @@ Check                                           Result
 ``make layout-check``, ``layout-check-broken``  pass; the unbalanced copy differs by 3 flops
 ``make early``                                  SIGNOFF PARTIAL, 5 passed
 ``make clock-report``, ``trunk-report``         every check passes
-``signoff run --only clocks,slack,electrical,   SIGNOFF PARTIAL, 6 passed: setup +1.090 ns (ss),
-parasitics,routing,antenna``                    hold +0.053 ns (ff), clock pin slew 127.7 ps (tt),
+sign-off command, six checks (below)            SIGNOFF PARTIAL, 6 passed: setup +1.090 ns (ss),
+                                                hold +0.053 ns (ff), clock pin slew 127.7 ps (tt),
                                                 port skew 0.132 ns, 0 router violations
 ==============================================  ==================================================
 
-The spare report took 2 s on the placed database and 7 s on the final one, its broken
-copies 5 s and 12 s.
+The six checks of the sign-off command ran as ``signoff run signoff/lamp_detector.toml
+--only clocks,slack,electrical,parasitics,routing,antenna``, in 8 min. The spare report
+took 2 s on the placed database and 7 s on the final one, its broken copies 5 s and
+12 s.
 
 Spares by unit
 --------------
