@@ -975,9 +975,9 @@ The reach is 140 um, the leg of an ``o21ai_1`` and within that of every kind but
 carry 0.161 fF/um at the slow corner's extraction on average (median 0.169, the most
 coupled tenth 0.211 fF/um and more), so a typical leg of 140 um holds the budget, and a
 leg as coupled as the worst tenth reaches about 1.05 ns; the change's extraction then
-shows it, and it takes a nearer spare or a spare buffer. An ``a22oi_1`` drives a leg of 120 um at most, or its output goes through
-the group's inverter or buffer, as release 1.2's ``a22o_1`` becomes an a22oi and an
-inverter. A logic cell that drives a leg is a small cell too, so a spare farther from
+shows it, and it takes a nearer spare or a spare buffer. An ``a22oi_1`` drives a leg of
+120 um at most, or its output goes through the group's inverter or buffer, as release
+1.2's ``a22o_1`` becomes an a22oi and an inverter. A logic cell that drives a leg is a small cell too, so a spare farther from
 the logic it joins than the reach needs a spare buffer on the way.
 
 Timing does not bind. A leg at the reach costs about 1.07 ns x 1.092 = 1.17 ns at the
@@ -1010,9 +1010,10 @@ The place stage plans the groups after global placement, before the scan stitch:
 A unit is held to a change of that size within reach of some of its registers, not
 of its typical one: on the layout of release 1.3 the typical registers of most units
 stand 45 to 135 um from the nearest spare, those of stream control, the blob table and
-the binner 155 to 170, 245 to 260 and 295 to 305 um (runs/spares.rst). Holding every unit's
-nearer half of registers to a whole change took 26 to 29 groups in trials on the same
-placement, 4,000 to 4,460 um2, over the area that the release plan gives the spares.
+the binner 155 to 170, 245 to 260 and 295 to 305 um (runs/spares.rst). Holding every
+unit's nearer half of registers to a whole change took 26 to 29 groups in trials on the
+same placement, 4,000 to 4,460 um2, over the area that the release plan gives the
+spares.
 
 The units are the modules under the pixel and blob paths, each merge lane and
 classifier with its lane, and stream control. The paths' own registers (the frame
