@@ -42,7 +42,7 @@ SIGNOFF_SCRIPTS = layout-check layout-check-broken trunk-report trunk-report-bro
                   scan-sim scan-sim-broken xcheck xcheck-broken \
                   latency-check latency-check-broken label-check label-check-broken \
                   gate-assertions gate-assertions-broken views-check views-check-broken views-manifest-broken \
-                  spare-report spare-report-broken
+                  spare-report spare-report-broken reset-writes-broken
 
 signoff: $(RESULTS)/final.gds views views-manifest
 	@failed=0; \
