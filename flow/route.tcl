@@ -16,8 +16,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # met2 and met4 keep more of their tracks than met1, which pin access fills.
 # With the descriptor queue's gated clocks crossing the gap as well, a cut
 # of 0.05 on met2 and met4 left the gap's mouth one track over, so the
-# vertical layers keep all their tracks.
-set_global_routing_layer_adjustment met1 0.15
+# vertical layers keep all their tracks. With the summary's replaced count
+# in the RTL, 0.15 on met1 left one edge in the band one track over, before
+# repair and after it, which 0.1 clears.
+set_global_routing_layer_adjustment met1 0.1
 set_global_routing_layer_adjustment met2 0
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0
