@@ -2,8 +2,10 @@ set design_input detailed.odb
 source flow/lib/setup.tcl
 source flow/lib/query.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
+source flow/lib/trunks.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 set block [ord::get_db_block]
@@ -62,7 +64,10 @@ foreach bterm $shared {
         -location [inside_pin $bterm] -buffer_name port_buffer -net_name port_net
     lappend touched [[$bterm getNet] getName]
 }
+lappend touched {*}[reserve_trunk_clearance]
 eco_finish $touched $results/eco_drc.rpt
+release_trunk_clearance
+check_trunk_clearance eco
 check_placement
 
 set left {}

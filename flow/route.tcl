@@ -4,6 +4,7 @@ source flow/lib/query.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/trunks.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -98,6 +99,18 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 foreach net $trunks { assign_ndr -ndr clock_trunk -net [$net getName] }
 set_thread_count 8
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
+
+# clearance beside the trunks
+global_route -start_incremental
+set crowding [reserve_trunk_clearance]
+puts "route: [llength $::trunk_blockages] blockages beside the trunks, [llength $crowding] nets routed again: $crowding"
+foreach name $crowding {
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+}
+global_route -end_incremental
+detailed_route -output_drc $results/route_drc.rpt -verbose 1
+release_trunk_clearance
+check_trunk_clearance route
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
