@@ -659,6 +659,20 @@ that the net draws on met4 or met5 must clear every shape of another net, power,
 obstruction on that layer by at least twice the layer's minimum spacing (0.60 um on
 met4, 3.20 um on met5).
 
+The router holds trunk nets to the layer's minimum spacing against other nets, not to
+their rule's, so the flow reserves the clearance itself. After the first detailed
+route, routing blockages on met4 and met5 fill the band from the layer's minimum
+spacing to twice that spacing beside every shape of a trunk or port net. Every other
+net with metal in the band, or within the layer's spacing of it, is then routed again
+with the blockages in place. The router keeps its spacing to a blockage too, so no
+wire of another net fits between a trunk and its band. The band leaves out the room
+within the layer's spacing of the trunks themselves and of supplies, pins and
+obstructions, which no other wire may take anyway. The ECO stage sets the same
+blockages while it routes. Both stages remove the blockages before the database is
+written, because the sign-off's checks and the trunk report would read them as metal,
+and each stage then measures every clearance and stops on one under the rule. Two trunk
+nets that meet at a first-level buffer are held to the rule by that check alone.
+
 Clock gates
 ~~~~~~~~~~~
 

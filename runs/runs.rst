@@ -59,6 +59,9 @@ first ECO  9284bd2 *   routed    +1.092  0      +0.088       0         0     2,5
 release    ea2ebea     routed,   +1.092  0      +0.088       0         0     2,537,235    Release 1.2
 1.2                    signed
                        off
+trunk      00f7ec7     routed    +1.186  0      +0.073       0         0     2,591,268    Trunk clearance
+clearance                                                                                 reserved by the
+                                                                                          flow
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -112,3 +115,8 @@ long scan link (1.25 ns), and frozen listed fill that it does not count; it rero
 ``make signoff`` and the ECO configuration's release run on a clean checkout of that
 commit, recorded in runs/release_1_2.rst; its area is the standard cells' 489,102 um2
 and the macros' 2,048,133 um2.
+
+Trunk clearance: the flow of that commit with the release 1.2 RTL, judged by the
+routing, antenna, DRC, LVS, slack and electrical checks of the sign-off command alone
+(setup at the slow corner, hold at the fast one, DRC the deck's marker count). Its
+area is the ECO stage's own design area figure, as in the record of that name.
