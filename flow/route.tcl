@@ -4,6 +4,7 @@ source flow/lib/query.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/trunks.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -16,8 +17,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # met2 and met4 keep more of their tracks than met1, which pin access fills.
 # With the descriptor queue's gated clocks crossing the gap as well, a cut
 # of 0.05 on met2 and met4 left the gap's mouth one track over, so the
-# vertical layers keep all their tracks.
-set_global_routing_layer_adjustment met1 0.15
+# vertical layers keep all their tracks. With the summary's replaced count
+# in the RTL, 0.15 on met1 left one edge in the band one track over, before
+# repair and after it, which 0.1 clears.
+set_global_routing_layer_adjustment met1 0.1
 set_global_routing_layer_adjustment met2 0
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0
@@ -112,6 +115,18 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 foreach net $trunks { assign_ndr -ndr clock_trunk -net [$net getName] }
 set_thread_count 8
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
+
+# clearance beside the trunks
+global_route -start_incremental
+set crowding [reserve_trunk_clearance]
+puts "route: [llength $::trunk_blockages] blockages beside the trunks, [llength $crowding] nets routed again: $crowding"
+foreach name $crowding {
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+}
+global_route -end_incremental
+detailed_route -output_drc $results/route_drc.rpt -verbose 1
+release_trunk_clearance
+check_trunk_clearance route
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

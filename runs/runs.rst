@@ -63,6 +63,9 @@ main with  906fb61     global    --      --     --           1         --    -- 
 1.2 RTL                route
 spares     4c908a0     routed,   +1.090  0      +0.053       0         0     2,541,649    Spare cells
                        timing
+trunk      00f7ec7     routed    +1.186  0      +0.073       0         0     2,591,268    Trunk clearance
+clearance                                                                                 reserved by the
+                                                                                          flow
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -123,3 +126,8 @@ by the clock, slack, electrical, parasitics, routing and antenna checks of the s
 command (setup at the slow corner, hold at the fast one), and DRC the detailed router's
 count; its area is the standard cells' 493,516 um2, the spares' 3,386 um2 among them,
 and the macros' 2,048,133 um2 (runs/spares.rst).
+
+Trunk clearance: the flow of that commit with the release 1.2 RTL, judged by the
+routing, antenna, DRC, LVS, slack and electrical checks of the sign-off command alone
+(setup at the slow corner, hold at the fast one, DRC the deck's marker count). Its
+area is the ECO stage's own design area figure, as in the record of that name.
