@@ -504,9 +504,13 @@ share of the eight chains, and the chains of one clock differ by at most one flo
 longest chain sets the shift time. With 8,461 flops and the 44 spare flops on
 ``core_clk`` (section Spare cells) and 2,035 flops on ``sns_clk``, chains 0 to 5 shift
 on ``core_clk`` with 1,417 or 1,418 flops and chains 6 and 7 on ``sns_clk`` with 1,017
-or 1,018, so a shift takes 1,418 cycles. No chain ends on the first stage of a
-synchronizer. In test mode the reset
-synchronizers pass their inputs through, so the tester controls both resets.
+or 1,018, so a shift takes 1,418 cycles. Of the ``sns_clk`` flops, the 1,894 of the FIFO
+entries and the configuration registers take the falling edge (section Clock
+structure). Each ``sns_clk`` chain holds its share of those first and its share of the
+rising-edge flops after them, so that no bit passes two flops in one shift cycle and
+every chain ends on a rising edge, as the scan ports are timed. No chain ends on the
+first stage of a synchronizer. In test mode the reset synchronizers pass their inputs
+through, so the tester controls both resets.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper
 (section Clock gates lists them). Their test enable is ``scan_en``, so gated flops
@@ -601,7 +605,11 @@ between the aligner and B0 and B1, the labeler between A3 and C0 and C1, and the
 tracker between B2 and C0 and C1. The pixel output runs along the band to the east
 edge. The sensor pins are placed on the west edge within the band, the pixel pins on
 the east edge below the keep-out, and the descriptor, clock, reset and test pins on
-the south edge (Integration notes for lamp_detector, section Pin edges).
+the south edge (Integration notes for lamp_detector, section Pin edges). From release
+1.3 on, every signal pin stands exactly where release 1.2 has it, so that the block
+stays pin-compatible with it. The floorplan draws the two clock pins by the rule above
+and the other 236 from a plan that flow/freeze_pins.py generated from release 1.2's
+final DEF, because the pin placer moves pins whenever the netlist changes.
 
 Signals route on met1 to met4. Met5 carries power and the clock trunks only.
 
@@ -814,8 +822,12 @@ Release 1.2 ECO
 
 Release 1.2 adds the frame summary's ``replaced`` field (Interface of lamp_detector,
 section Descriptors) as a functional ECO on the routed release 1.1 layout. The RTL and
-scripts of release 1.1 stay as they are, so that make rebuilds its database, and the
-rebuilt views equal release 1.1's manifest.
+scripts of release 1.1 stayed as they were, so that make rebuilt its database, and the
+rebuilt views equalled release 1.1's manifest. This section describes that release as
+built from its commit. From release 1.3 on, the change is part of the RTL, and the
+ECO stage's scripts (flow/functional_eco.tcl, flow/eco_cones.py and the flow
+library's ECO file) stay for the next functional change, with spare cells for a
+change in the metal layers alone (section Spare cells).
 
 The change
 ~~~~~~~~~~
