@@ -1091,7 +1091,7 @@ Ties, clocks and chains
   test), which then differ by one flop at most.
 * The gates, the ties and the tie nets are kept from optimization (dont_touch) when
   they are made, the flops once the stitch and the enable tree have connected them,
-  since a kept cell's pins cannot be connected again (ODB-0370). The tree stage frees
+  since a kept cell's pins cannot be connected again. The tree stage frees
   the flops for the trunks and the tree builder and keeps them again once the tree
   stands.
 

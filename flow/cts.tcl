@@ -9,7 +9,7 @@ source flow/lib/spares.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The trunks and the tree builder connect the clock pins anew, which a cell
-# kept from optimization refuses (ODB-0370), so the spare flops are freed
+# kept from optimization refuses, so the spare flops are freed
 # for them and kept again once the tree stands.
 set spare_flop_names [spare_flops]
 foreach name $spare_flop_names { unset_dont_touch $name }

@@ -82,7 +82,7 @@ puts "route: global route overflow $overflow tracks after repair"
 # mouth of the A3 to B2 gap one track over, where a route of all nets
 # found room, so an overflow here gets a route of all nets. The router
 # writes the markers of an earlier route into the report of a route that
-# stores none (GRT-1279), so they go first.
+# stores none, so they go first.
 if {$overflow} {
     foreach category [[ord::get_db_block] getMarkerCategories] {
         if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }

@@ -492,7 +492,7 @@ proc spare_enable_net {} {
 # each flop on core_clk and the scan enable. The gates, the ties and their
 # nets are kept from optimization here; the flops only once the stitch and
 # the enable tree have connected them, since a kept cell's pins cannot be
-# connected again (ODB-0370). Writes the plan, one cell a line, and returns
+# connected again. Writes the plan, one cell a line, and returns
 # the groups.
 proc place_spares {plan_file} {
     set block [ord::get_db_block]
