@@ -1,8 +1,9 @@
 # Spare cells of a database against the plan that the place stage wrote:
 # each group with its kinds and place, and a miss for each spare that is
 # missing, resized, moved, loose, not tied, not open at its output or not
-# kept from optimization, and for each unit that finds fewer spares within
-# the reach than release 1.2's change needs. For each unit it reports the
+# kept from optimization, and for each unit at none of whose registers a
+# change of release 1.2's size finds its spares within the reach. For each
+# unit it reports the
 # distance from its registers to the nearest spare of each kind, at its
 # worst and its typical (median) register. SPARE_DB names the database
 # (the placed one by default) and SPARE_PLAN the plan.
@@ -79,19 +80,22 @@ foreach entry $plan {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
             if {$kind eq "tie"} {
-                if {$pin eq "LO" && ($net eq "NULL" || ![$net isDoNotTouch])} { miss "$name/LO drives no net kept from optimization" }
+                if {$net eq "NULL" || ![$net isDoNotTouch]} { miss "$name/$pin drives no net kept from optimization" }
                 continue
             }
-            if {$kind eq "flop"} continue
+            if {$kind in {flop rflop}} continue
             if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                 miss "$name/$pin is not open: it drives [$net getName]"
             }
             continue
         }
-        if {$kind eq "flop"} {
+        if {$kind in {flop rflop}} {
             switch $pin {
                 D {
                     if {[tie_output $net] ne "LO"} { miss "$name/D is not tied low" }
+                }
+                RESET_B {
+                    if {[tie_output $net] ne "HI"} { miss "$name/RESET_B is not tied high" }
                 }
                 CLK {
                     if {[catch {clock_source $iterm} source] || $source ne {core_clk rise}} {
@@ -163,7 +167,7 @@ foreach kind $kinds {
 puts [format "spares: %d cells in %d groups, %.1f um2" [llength $found] [dict size $groups] $total_area]
 
 # reach: for each unit, the nearest spare of each kind from every register,
-# and the spares of each kind within the reach of some register
+# and the register places at which a whole change lies within the reach
 set registers [spare_unit_registers]
 set laid [dict create]
 dict for {group spares} $groups {
@@ -200,14 +204,15 @@ dict for {unit places} [lsort -stride 2 -index 0 $registers] {
     puts [format "spares: %s, %d registers, nearest spare at the worst/typical register (um): %s" \
         $unit [llength $places] [join $distances ", "]]
 
-    lassign [spare_within $places [dict values $laid] $spare_reach] counts whole
+    set thin [dict get [spare_thin_registers [dict create $unit $places]] $unit]
+    lassign [spare_coverage $unit $thin [dict values $laid] $spare_reach] covered uncovered
+    set held [spare_unit_held $unit [llength $covered] [llength $thin]]
     set exempt [expr {$unit in $spare_exempt ? ", not held to release 1.2's change" : ""}]
-    puts [format "spares: %s, within %.0f um: %s (%d whole groups)%s" $unit $spare_reach \
-        [join [lmap kind $gate_kinds { format "%s %d" $kind [dict get $counts $kind] }] ", "] $whole $exempt]
-    set short [spare_shortfall $counts]
-    if {[llength $short] && $exempt eq ""} {
-        miss [format "%s finds %s within %.0f um, under release 1.2's change" $unit \
-            [join [lmap entry $short { format "%s %d of %d" {*}$entry }] ", "] $spare_reach]
+    puts [format "spares: %s, a whole change within %.0f um at %d of %d register places (10 um squares)%s" \
+        $unit $spare_reach [llength $covered] [llength $thin] $exempt]
+    if {!$held && $unit ni $spare_exempt} {
+        miss [format "%s finds a whole change of release 1.2's size within %.0f um of none of its %d register places" \
+            $unit $spare_reach [llength $thin]]
     }
 }
 

@@ -5,9 +5,12 @@
 # report checks every later database against that plan.
 
 # The kinds of a group, each with its cell and its count. The flops are
-# scan flops, so that the stitch puts them into the core_clk chains.
+# scan flops, so that the stitch puts them into the core_clk chains; one of
+# each group has an asynchronous reset, held off by the group's tie high, for
+# registers that the core reset clears.
 set spare_kinds {
-    flop  sky130_fd_sc_hd__sdfxtp_1 2
+    flop  sky130_fd_sc_hd__sdfxtp_1 1
+    rflop sky130_fd_sc_hd__sdfrtp_1 1
     nand2 sky130_fd_sc_hd__nand2_1  5
     nor2  sky130_fd_sc_hd__nor2_1   5
     o21ai sky130_fd_sc_hd__o21ai_1  4
@@ -19,9 +22,11 @@ set spare_tie_master sky130_fd_sc_hd__conb_1
 
 # Release 1.2's ECO mapped onto the kinds: its 5 flops, its 43 gates
 # (56 cells of these kinds) and its 4 scan link buffers. A change of that
-# size in any one unit must find these within the reach of the unit's
-# registers.
+# size in any one unit must find these within the reach of one register of
+# the unit. Flops of either kind count as flops. The sensor
+# domain's units need no flops, since the spare flops run on core_clk.
 set spare_need {flop 5 nand2 15 nor2 14 o21ai 11 a22oi 6 inv 10 buf 4}
+set spare_sensor_units {sensor_fifo config_regs}
 
 # The longest leg, in um, that a small cell drives to or from a spare within
 # the slew budget (Specification, section Spare cells). The plan counts its
@@ -31,11 +36,12 @@ set spare_reach 140.0
 set spare_margin 10.0
 
 # The units that change most get groups of their own, spread over their
-# registers, beside the groups spread over all the logic. At most 22
-# groups, 3,386 um2, keep within the release plan's 3,500 um2 for spares.
+# registers, beside the groups spread over all the logic. At most 34
+# groups, about 5,250 um2, keep the cell area under its goal with the hold
+# buffers that the falling-edge FIFO writes saved.
 set spare_focus {tracker 2 descriptor_output 2 labeler 2}
 set spare_base_groups 11
-set spare_most_groups 22
+set spare_most_groups 34
 
 # The paths' own glue registers and the reset synchronizers are reported but
 # not held to a change of release 1.2's size.
@@ -59,6 +65,10 @@ proc spare_is_register {inst} {
     string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]
 }
 
+# The frame summary's registers, which release 1.2 changed, are held as a
+# unit of their own, since the next change of a summary field lands there.
+set spare_summary {^u_blob_path\.u_(descriptor_output\.(active|pending)|tracker\.replaced)\\?\[}
+
 # Registers of each unit with their places in um, as a dict unit -> list of
 # {x y}, the spares' own flops left out.
 proc spare_unit_registers {} {
@@ -68,8 +78,10 @@ proc spare_unit_registers {} {
         set unit [spare_unit [$inst getName]]
         if {$unit eq ""} continue
         set box [$inst getBBox]
-        dict lappend units $unit [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                                       [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set place [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        dict lappend units $unit $place
+        if {[regexp $::spare_summary [$inst getName]]} { dict lappend units frame_summary $place }
     }
     return $units
 }
@@ -142,45 +154,55 @@ proc spare_group_box {spares} {
     list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
-# For one unit's registers, the spares of each kind within the reach of some
-# register, and the groups that lie there whole. groups is a list of lists
-# of {kind x y} in um; ties are not counted.
-proc spare_within {places groups reach} {
-    set counts [dict create]
-    foreach {kind master count} $::spare_kinds { dict set counts $kind 0 }
-    set whole 0
-    foreach spares $groups {
-        set box [spare_group_box $spares]
-        set near 0
-        foreach place $places {
-            if {[spare_box_distance $box $place] <= $reach} { set near 1; break }
-        }
-        if {!$near} continue
-        set all 1
-        foreach spare $spares {
-            lassign $spare kind x y
-            if {![dict exists $counts $kind]} continue
-            set reached 0
-            foreach place $places {
-                if {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) <= $reach} { set reached 1; break }
-            }
-            if {$reached} { dict incr counts $kind } else { set all 0 }
-        }
-        incr whole $all
-    }
-    list $counts $whole
-}
-
 # The kinds of which a unit finds fewer within reach than release 1.2's
 # change needs, as {kind have need} lists.
-proc spare_shortfall {counts} {
+proc spare_shortfall {counts {unit ""}} {
     set short {}
-    foreach {kind master count} $::spare_kinds {
+    dict for {kind need} $::spare_need {
+        if {$kind eq "flop" && $unit in $::spare_sensor_units} continue
         set have [dict get $counts $kind]
-        set need [dict get $::spare_need $kind]
+        if {$kind eq "flop" && [dict exists $counts rflop]} { incr have [dict get $counts rflop] }
         if {$have < $need} { lappend short [list $kind $have $need] }
     }
     return $short
+}
+
+# The spares of each kind within the reach of one place. groups is a list
+# of lists of {kind x y} in um, boxes their boxes.
+proc spare_place_counts {place groups boxes reach} {
+    set counts [dict create]
+    foreach {kind master count} $::spare_kinds { dict set counts $kind 0 }
+    lassign $place px py
+    foreach spares $groups box $boxes {
+        if {[spare_box_distance $box $place] > $reach} continue
+        foreach spare $spares {
+            lassign $spare kind x y
+            if {![dict exists $counts $kind]} continue
+            if {abs($x - $px) + abs($y - $py) <= $reach} { dict incr counts $kind }
+        }
+    }
+    return $counts
+}
+
+# The places of a unit at which a whole change of release 1.2's size lies
+# within reach, and those at which it does not, as {covered uncovered}.
+proc spare_coverage {unit places groups reach} {
+    set boxes [lmap spares $groups { spare_group_box $spares }]
+    set covered {}
+    set uncovered {}
+    foreach place $places {
+        if {[llength [spare_shortfall [spare_place_counts $place $groups $boxes $reach] $unit]]} {
+            lappend uncovered $place
+        } else {
+            lappend covered $place
+        }
+    }
+    list $covered $uncovered
+}
+
+# Whether a unit is held: a whole change within reach of one of its places.
+proc spare_unit_held {unit covered total} {
+    expr {$covered >= 1}
 }
 
 # Registers of each unit, one on each 10 um square, so that the plan's
@@ -199,21 +221,13 @@ proc spare_thin_registers {registers} {
     return $thin
 }
 
-proc spare_reaches {place places reach} {
-    foreach other $places {
-        if {[spare_distance $place $other] <= $reach} { return 1 }
-    }
-    return 0
-}
-
 # The plan: groups spread over all the logic by cell area, groups spread
 # over the registers of each unit that changes most, and then one group at a
-# time for the units that still find fewer spares of some kind within reach
-# than release 1.2's change needs, counted on the laid-out cells. Such a
+# time for the units at none of whose registers a change of release 1.2's
+# size finds its spares within reach, counted on the laid-out cells. Such a
 # group stands at the register of a short unit that most short units reach,
-# clear of the other groups by half the reach where one is, nearest the
-# middle of the unit that finds fewest. Returns each group's anchor, in um,
-# with its cells as spare_layout gives them.
+# where most spares already lie. Returns each group's anchor, in um, with
+# its cells as spare_layout gives them.
 proc spare_plan {} {
     set block [ord::get_db_block]
     set logic {}
@@ -253,43 +267,52 @@ proc spare_plan {} {
     set reach [expr {$::spare_reach - $::spare_margin}]
     while {1} {
         set short [dict create]
-        dict for {unit places} $registers {
+        set uncovered_of [dict create]
+        dict for {unit places} $thin {
             if {$unit in $::spare_exempt} continue
-            lassign [spare_within $places $laid $reach] counts whole
-            set missing [spare_shortfall $counts]
-            if {[llength $missing]} { dict set short $unit [tcl::mathop::+ {*}[lmap entry $missing { lindex $entry 1 }]] }
+            lassign [spare_coverage $unit $places $laid $reach] covered uncovered
+            if {![spare_unit_held $unit [llength $covered] [llength $places]]} {
+                dict set short $unit [list [llength $covered] [llength $places]]
+                dict set uncovered_of $unit $uncovered
+            }
         }
         if {![dict size $short]} break
         if {[llength $plan] >= $::spare_most_groups} {
             puts "spares: the plan stops at [llength $plan] groups with units short of release 1.2's change: [dict keys $short]"
             break
         }
-        set fewest [lindex [lsort -integer -stride 2 -index 1 $short] 0]
-        set places [dict get $thin $fewest]
-        set xs [lsort -real [lmap place $places { lindex $place 0 }]]
-        set ys [lsort -real [lmap place $places { lindex $place 1 }]]
-        set middle [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
-        set best {}
-        set best_score {}
-        dict for {unit count} $short {
-            foreach place [dict get $thin $unit] {
-                set reached 0
-                dict for {other other_count} $short {
-                    if {$other eq $unit || [spare_reaches $place [dict get $thin $other] $reach]} { incr reached }
-                }
-                set clear 1
-                foreach entry $plan {
-                    if {[spare_distance $place [lindex $entry 0]] < $reach / 2} { set clear 0; break }
-                }
-                set score [list $reached $clear [expr {-[spare_distance $place $middle]}]]
-                if {$best_score eq "" || [spare_better $score $best_score]} {
-                    set best_score $score
-                    set best $place
-                }
+
+        # The next group stands at the uncovered place that the most short
+        # units reach, and of those where most spares already lie within
+        # reach, so that a place fills up to a whole change before the next
+        # one starts. Candidates are taken on a 30 um grid.
+        set candidates [dict create]
+        dict for {unit places} $uncovered_of {
+            foreach place $places {
+                dict set candidates [expr {int([lindex $place 0] / 30)}],[expr {int([lindex $place 1] / 30)}] $place
             }
         }
+        set boxes [lmap spares $laid { spare_group_box $spares }]
+        set best {}
+        set best_score {}
+        foreach place [dict values $candidates] {
+            set reached 0
+            dict for {unit places} $uncovered_of {
+                foreach other $places {
+                    if {[spare_distance $place $other] <= $reach} { incr reached; break }
+                }
+            }
+            set present [tcl::mathop::+ 0 {*}[dict values [spare_place_counts $place $laid $boxes $reach]]]
+            set score [list $reached $present]
+            if {$best_score eq "" || [lindex $score 0] > [lindex $best_score 0]
+                || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
+                set best_score $score
+                set best $place
+            }
+        }
+        set best_count [lindex $best_score 0]
         puts [format "spares: %d units short of release 1.2's change within %.0f um (%s), a group at (%.1f, %.1f) for %d of them" \
-            [dict size $short] $reach [join [dict keys $short] ", "] {*}$best [lindex $best_score 0]]
+            [dict size $short] $reach [join [dict keys $short] ", "] {*}$best $best_count]
         set cells [spare_layout $best $masters]
         lappend plan [list $best $cells]
         lappend laid [spare_laid $kinds $cells]
@@ -305,15 +328,6 @@ proc spare_laid {kinds cells} {
         set size [$db findMaster $master]
         list $kind [microns [expr {$x + [$size getWidth] / 2}]] [microns [expr {$y + [$size getHeight] / 2}]]
     }
-}
-
-# whether one score list beats another, element by element
-proc spare_better {score other} {
-    foreach a $score b $other {
-        if {$a > $b} { return 1 }
-        if {$a < $b} { return 0 }
-    }
-    return 0
 }
 
 # Layout of the groups
@@ -510,6 +524,7 @@ proc place_spares {plan_file} {
         lappend groups $group
         set cells [spare_group_cells $group]
         set low [odb::dbNet_create $block spare_${group}_low]
+        set high [odb::dbNet_create $block spare_${group}_high]
         foreach cell $cells place $places {
             lassign $cell name kind master
             lassign $place master x y orient
@@ -519,19 +534,22 @@ proc place_spares {plan_file} {
             $inst setPlacementStatus FIRM
             if {$kind eq "tie"} {
                 [$inst findITerm LO] connect $low
-            } elseif {$kind eq "flop"} {
+                [$inst findITerm HI] connect $high
+            } elseif {$kind in {flop rflop}} {
                 [$inst findITerm D] connect $low
                 [$inst findITerm CLK] connect $clock
                 [$inst findITerm SCE] connect $enable
+                if {$kind eq "rflop"} { [$inst findITerm RESET_B] connect $high }
             } else {
                 foreach iterm [$inst getITerms] {
                     if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} { $iterm connect $low }
                 }
             }
-            if {$kind ne "flop"} { set_dont_touch $name }
+            if {$kind ni {flop rflop}} { set_dont_touch $name }
             puts $channel [list $name $kind $master $group $x $y $orient]
         }
         set_dont_touch [$low getName]
+        set_dont_touch [$high getName]
         incr index
     }
     close $channel
