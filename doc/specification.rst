@@ -414,9 +414,9 @@ The two clocks are asynchronous. These signals cross between them:
 Each crossing is bounded to one ``core_clk`` period (``set_max_delay
 -ignore_clock_latency``) and is not checked for hold. No clock groups are used, so the
 bound is still timed. The configuration copy needs no synchronizer. The active set
-changes when the frame-start beat is processed, before its entry is written, and the
+changes at the falling edge at which the frame-start beat's entry is written, and the
 core copies it when that entry leaves the FIFO, at least two core cycles after the
-entry was written. The next frame start is at least 20 beats later
+write pointer has moved past the entry, half a sensor cycle after the write. The next frame start is at least 20 beats later
 and the FIFO holds 16, so for a frame that lost no beats the set is stable from before
 the write until well after the copy.
 
@@ -501,10 +501,10 @@ Every flop is a scan flop. The flops are swapped after the floorplan and stitche
 location after a first global placement into eight chains. Each chain stays in one
 clock domain. The chains are split by flop count: each clock gets the nearest whole
 share of the eight chains, and the chains of one clock differ by at most one flop. The
-longest chain sets the shift time. With 8,461 flops and the 44 spare flops on
+longest chain sets the shift time. With 8,461 flops and the 58 spare flops on
 ``core_clk`` (section Spare cells) and 2,035 flops on ``sns_clk``, chains 0 to 5 shift
-on ``core_clk`` with 1,417 or 1,418 flops and chains 6 and 7 on ``sns_clk`` with 1,017
-or 1,018, so a shift takes 1,418 cycles. Of the ``sns_clk`` flops, the 1,894 of the FIFO
+on ``core_clk`` with 1,419 or 1,420 flops and chains 6 and 7 on ``sns_clk`` with 1,017
+or 1,018, so a shift takes 1,420 cycles. Of the ``sns_clk`` flops, the 1,894 of the FIFO
 entries and the configuration registers take the falling edge (section Clock
 structure). Each ``sns_clk`` chain holds its share of those first and its share of the
 rising-edge flops after them, so that no bit passes two flops in one shift cycle and
@@ -951,19 +951,22 @@ Kinds and groups
 
 Spares stand in groups of 25 cells. Each group holds a third of what a change of
 release 1.2's size needs (below), rounded up, so that three groups hold such a change.
+One of a group's two flops has an asynchronous reset, for a register that the core
+reset clears.
 
 =====  =============================  =========  =========  ==========
-Kind   Cell                           Per group  22 groups  Area (um2)
+Kind   Cell                           Per group  29 groups  Area (um2)
 =====  =============================  =========  =========  ==========
-flop   ``sky130_fd_sc_hd__sdfxtp_1``  2          44         1,156.1
-nand2  ``sky130_fd_sc_hd__nand2_1``   5          110        412.9
-nor2   ``sky130_fd_sc_hd__nor2_1``    5          110        412.9
-o21ai  ``sky130_fd_sc_hd__o21ai_1``   4          88         440.4
-a22oi  ``sky130_fd_sc_hd__a22oi_1``   2          44         330.3
-inv    ``sky130_fd_sc_hd__inv_1``     4          88         330.3
-buf    ``sky130_fd_sc_hd__buf_2``     2          44         220.2
-tie    ``sky130_fd_sc_hd__conb_1``    1          22         82.6
-all                                   25         550        3,385.7
+flop   ``sky130_fd_sc_hd__sdfxtp_1``  1          29         762.0
+rflop  ``sky130_fd_sc_hd__sdfrtp_1``  1          29         907.1
+nand2  ``sky130_fd_sc_hd__nand2_1``   5          145        544.3
+nor2   ``sky130_fd_sc_hd__nor2_1``    5          145        544.3
+o21ai  ``sky130_fd_sc_hd__o21ai_1``   4          116        580.6
+a22oi  ``sky130_fd_sc_hd__a22oi_1``   2          58         435.4
+inv    ``sky130_fd_sc_hd__inv_1``     4          116        435.4
+buf    ``sky130_fd_sc_hd__buf_2``     2          58         290.3
+tie    ``sky130_fd_sc_hd__conb_1``    1          29         108.9
+all                                   25         725        4,608.2
 =====  =============================  =========  =========  ==========
 
 Release 1.2's change added 5 flops, 43 gates and 4 scan link buffers (runs/
@@ -989,7 +992,12 @@ a211o_1                    1      nand2 (A1, A2), nor2 (B1, C1), nand2
 
 A change of that size thus needs 5 flops, 15 nand2, 14 nor2, 11 o21ai, 6 a22oi,
 10 inv and 4 buf: 65 cells, about 400 um2. Two flops a group leave one flop over in
-three groups, and the other kinds none to two cells.
+three groups, and the other kinds none to two cells. Release 1.2's flops had no reset
+and ran on the tracker's gate. A spare flop runs on the free ``core_clk`` tree, so a
+gated register that it replaces either moves its clock pin onto a leaf of the gate's
+tree, a metal change that the sign-off command's frozen clock tree then lists as an
+exception, or takes the gate's enable into its D through a multiplexer of three nand2
+and an inverter.
 
 Reach
 ~~~~~
@@ -1044,28 +1052,33 @@ The place stage plans the groups after global placement, before the scan stitch:
 2. 2 groups each stand among the registers of the tracker
    (``u_blob_path.u_tracker``), the descriptor output and the labeler, the units that
    change most, split the same way over each unit's registers.
-3. Then one group at a time joins for the units that still find fewer spares of some
-   kind within reach of their registers than a change of release 1.2's size needs,
-   counted on the laid-out cells with 10 um of the reach kept for the registers that
-   legalization and the tree stage still move. Each such group stands at the register
-   of a short unit that the most short units reach, away from the other groups by half
-   the reach where it can, nearest the middle of the unit that finds fewest. The plan
-   stops at 22 groups, the area's bound (section Area and power).
+3. Then one group at a time joins for the units at none of whose registers a change
+   of release 1.2's size finds all its spares within reach, counted on the laid-out
+   cells with 10 um of the reach kept for the registers that legalization and the tree
+   stage still move. Each such group stands at the register of a short unit that the
+   most short units reach, and among those where most spares already lie, so that one
+   place fills up to a whole change before the next one starts. The plan stops at 34
+   groups, the area's bound (section Area and power).
 
-A unit is held to a change of that size within reach of some of its registers, not
-of its typical one: on the layout of release 1.3 the typical registers of most units
-stand 45 to 135 um from the nearest spare, those of stream control, the blob table and
-the binner 155 to 170, 245 to 260 and 295 to 305 um (runs/spares.rst). Holding every
-unit's nearer half of registers to a whole change took 26 to 29 groups in trials on the
-same placement, 4,000 to 4,460 um2, over the area that the release plan gives the
-spares.
+A unit is held to a whole change of that size within reach of one of its registers,
+counted at that register alone, not to a change at every register. The frame
+summary's registers (``descriptor_output.active``, ``descriptor_output.pending`` and
+``tracker.replaced``), which release 1.2 changed and where the next change of a summary
+field lands, are held as a unit of their own. On the layout of release 1.3 a whole
+change lies within reach of 67 of the summary's 105 register places (10 um squares),
+of 144 of the tracker's 2,115, 7 of the descriptor output's 320 and 70 of the
+labeler's 939 (make spare-report). A change elsewhere in a unit takes its cells from
+two groups or more, beyond the reach for some legs, and those legs then take a spare
+buffer. Holding every register of the units that change most to a whole change would
+take several times the area that the goals leave.
 
 The units are the modules under the pixel and blob paths, each merge lane and
-classifier with its lane, and stream control. The paths' own registers (the frame
-counters of the blob path) and the two reset synchronizers are reported but not held
-to a change of release 1.2's size. On the layout of release 1.3 the first two steps
-gave 17 groups and the third 5, for the merge lanes and classifiers, the binner, the
-configuration, the pixel output, the row aligner and the sensor FIFO.
+classifier with its lane, stream control and the frame summary. The paths' own
+registers (the frame counters of the blob path) and the two reset synchronizers are
+reported but not held to a change of release 1.2's size. The sensor FIFO and the
+configuration registers run on ``sns_clk`` and are held to the gates alone, since a
+spare flop runs on ``core_clk``. On the layout of release 1.3 the first two steps gave
+17 groups and the third 12.
 
 A group stands in two rows next to its anchor, the flops and the first half of the
 gates in the row nearest it and the rest in the next row with room, each row's cells
@@ -1081,9 +1094,9 @@ Ties, clocks and chains
 
 * Every input of a group's gates, and each flop's D, is on the group's tie low
   (``conb_1`` LO): 48 pins, about 0.12 pF on a net that spans some 35 um. The tie has no
-  timing arc, so no slew, its LO allows 1.79 pF at the slow corner, and the
-  constraints set no fanout limit. The outputs are open. A metal-only change frees an
-  input by cutting its tie wire.
+  timing arc, so no slew, its LO allows 1.921 pF at the slow corner, and the
+  constraints set no fanout limit. The reset flop's RESET_B is on the tie's HI. The
+  outputs are open. A metal-only change frees an input by cutting its tie wire.
 * The flops are scan flops on ``core_clk`` without a gate: the stage connects their
   clock to the port and the trunks and the tree builder give them leaves of the free
   tree. SCE is on ``scan_en``, whose tree the stage builds after them, and the stitch
@@ -1119,10 +1132,28 @@ The report
 one by default; ``make signoff`` gives the final one): each group with its kinds and
 place, and a miss for a spare that is missing, resized, moved, not fixed, not kept from
 optimization, not tied, not open at its output, or, for a flop, not clocked by
-``core_clk``, not on ``scan_en`` or on no chain. For each unit it gives the distance
-from its registers to the nearest spare of each kind, at the worst and the typical
-(median) register, the spares of each kind within reach, and a miss where that falls
-short of a change of release 1.2's size. ``make spare-report-broken`` makes four
+``core_clk``, not on ``scan_en``, on no chain or, for the reset flop, with RESET_B off
+the tie's HI. For each unit it gives the distance from its registers to the nearest
+spare of each kind, at the worst and the typical (median) register, the register
+places at which a whole change of release 1.2's size lies within reach, and a miss for
+a unit held to the rule at none of them. ``make spare-report-broken`` makes four
 copies with one fault each at the first group (an inverter moved by a site, a nand2
 resized, a nor2 input untied, an inverter removed), each of which must fail on that
 spare alone. CI runs both on the placed database.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+The next change that the metal layers alone can carry is built as release 1.2's was,
+with its own sign-off configuration and a frozen table that keeps the placement, the
+clock tree (but for listed clock pins), the pins, the outline and the base layers, and
+no cell added or removed. Its ECO stage maps the new logic onto spares of the table
+above, taking the nearest free spare of each kind within reach, cuts the tie wires of
+the inputs it uses, and routes the changed nets. Dead logic stays in place with its
+output cut. No cell is resized. A slew miss takes a spare ``buf_2``, a hold miss a
+spare buffer or inverter pair or a nearer spare, and an antenna a jump to a higher
+layer. Fill stays as it is. The change lists the spares that it uses beside the plan,
+and the spare report checks those as connected and fixed in place and counts only the
+others as free. The ECO stage of release 1.2 adds and removes cells, and the spare
+report of release 1.3 does not yet read such a list: both are the next change's work.
+
