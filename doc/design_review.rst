@@ -441,3 +441,102 @@ the plan and one sentence of the interface.
      - No fault: the scan checks trace every chain from the netlist they are given, so
        the ECO netlist's lengths are read from it.
      - scan shift simulation and layout check on the ECO layout
+
+Release 1.3 respin
+------------------
+
+The changes of release 1.3 that alter the architecture (the spare cells, the sensor
+FIFO's and configuration registers' falling-edge writes and the flow's reservation of
+the trunks' clearance, Specification of lamp_detector, sections Spare cells, Clock
+structure and Modes and test) were reviewed by one reviewer who had no part in them and
+got only the requirements, those sections with their estimates, the locked limits and
+the sign-off configuration. The review worked by reading and arithmetic on the plan and
+on a development layout (commit 4ae0a85). It worked six cases: a metal-only change of
+release 1.2's size in the tracker, the spare flops against the chain rule and shift,
+the spares under sign-off's structural checks, hold and setup of the half-cycle writes
+with the capture insertion, area and power against the goals, and the trunk
+reservation at the crowded macro pins and channel mouths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - Release 1.2's change touched 15 registers within 40 um of (2150, 630). Only two
+       groups lay within 140 um of any of them, 17 cells short of the 65 that the change
+       needs, and the next two groups stood 154 to 195 um away. The plan counted a
+       unit's spares within reach of any of its registers, so the tracker reported 11
+       whole groups, and the blob table's three counted groups lay 347 to 556 um apart.
+     - A unit is held to a whole change within reach of one register, counted at that
+       register alone, and the frame summary's registers are held as a unit of their
+       own. The plan grew from 22 to 29 groups. At the summary's registers a whole
+       change now lies within reach of 67 of its 105 register places. A change
+       elsewhere in a large unit still takes legs beyond the reach, with spare buffers,
+       as the specification says.
+     - make spare-report (the rule, per unit), in CI and make signoff
+   * - T2
+     - medium
+     - The spare flops are ``sdfxtp_1`` on the free ``core_clk`` tree. A register that
+       the core reset clears (1,222 of them) has no spare twin, and a synchronous
+       stand-in would keep a write enable through the first edge of a reset, against
+       the rule that no SRAM is written in reset. The sensor domain's units were held
+       to 5 spare flops that they cannot use, and a gated register's replacement needs
+       its gate's enable, which the count left out.
+     - One flop of each group is an ``sdfrtp_1`` with RESET_B on the tie's HI. The
+       sensor FIFO and the configuration registers are held to gates alone. The
+       specification states how a replacement of a gated register takes its clock or
+       its enable.
+     - make spare-report (RESET_B on the tie, the sensor units' rule)
+   * - T3
+     - medium
+     - A change that uses spares disconnects their ties and loads their outputs, and
+       the spare report then fails on every used spare, so make signoff of that change
+       would fail.
+     - None in release 1.3, which uses no spare. The specification gives the rule for
+       the next change: it lists its used spares beside the plan, and the report checks
+       those as connected and counts only the others as free.
+     - open: the next metal-only change
+   * - T4
+     - medium
+     - The only ECO stage, release 1.2's, adds and removes cells and takes the fill out,
+       each of which a frozen base-layer table rejects. A metal-only change had no
+       procedure.
+     - The specification gives the procedure (section Spare cells, A metal-only
+       change): spares only, dead logic left in place, no resizing, hold and slew from
+       spare buffers, fill kept, and its own frozen table.
+     - open: the next metal-only change
+   * - T5
+     - low
+     - The plan quoted 1.79 pF as the tie's LO capacitance limit, which is its HI limit.
+       LO allows 1.921 pF at the slow corner.
+     - Corrected. The tie net carries about 0.12 pF.
+     - sign-off electrical
+   * - T6
+     - low
+     - The crossing section said that the active set changes before its frame-start
+       entry is written. Both are now written on the same falling edge.
+     - Reworded. The bound holds: the write pointer moves half a sensor cycle later,
+       and the core copies the set at least two core cycles after that.
+     - sign-off crossings; the testbench's configuration runs
+
+Checked and found sound by the review: the spare counts, the mapping of release 1.2's
+cells onto the kinds and the reach arithmetic; the tie nets' load, with no timing arc
+and no fanout limit; the spares' open outputs, which make no unconstrained endpoint,
+and their flops' data pins, which are constrained; equivalence with the spare flops
+seen only through the scan inputs; the chain lengths and the falling-edge-first order,
+with about 1.5 ns of the 3.2 ns budget used on the longest scan input route and about
+15 ns on the link from falling- to rising-edge flops; hold half a cycle away at the FIFO
+entries and configuration registers, about 12 ns of setup from the capture register
+and 8 ns from the write enable to the gates on the inverted clock, and no glitch on
+the gated inverted clock; the capture insertion 16 ps under its 1.0 ns bound; the
+crossing of the entries, about 23 ns beyond its bound; area and power under the goals;
+and the trunk reservation, which costs only the one track beside each trunk that the
+rule needs anyway, with the ``core_clk`` rise taking three of about 78 tracks in the A2
+and A3 gap. A trunk that lands between one and two spacings from a fixed shape, such as
+a strap or a macro pin, can only stop the flow, not be repaired by it.
