@@ -316,12 +316,70 @@ lamp_detector_func.sdc   99350      b3c8ae1f6542f01dfd6bab44e8e73a21c6c7c66d2505
 lamp_detector_shift.sdc  119028     4cec1bb5708753ec080d8be9e8523eab4674ee9fafbcb7cf877294bec3459e61
 =======================  =========  ================================================================
 
+Make signoff in one call
+------------------------
+
+``make signoff`` was then run once, end to end, on a clean clone of commit ea2ebea with
+an empty build folder (``/var/cache/lamp_detector/r12once_build``), as the Commands
+section gives it. It ran from 2026-12-21 20:49:30 to 22:39:45 UTC and ended with exit
+code 2 and ``6 failed``. The machine also carried the development runs of release 1.3
+at the time, at eight threads and more beside the sign-off command's own.
+
+==================================  ===================  ===================  ===========
+Part of the recipe                  Start (UTC)          End (UTC)            Verdict
+==================================  ===================  ===================  ===========
+build to GDS, views and manifest    20:49:30             20:52:37             passed
+base scripts (25)                   20:52:37             20:57:00             all passed
+base sign-off run                   20:57:00             21:55:22             SIGNOFF FAIL
+make eco-views                      21:55:22             21:56:54             passed
+ECO scripts (20)                    21:56:54             21:59:05             15 passed, 5
+                                                                              failed
+ECO sign-off run                    21:59:05             22:39:45             SIGNOFF PASS
+==================================  ===================  ===================  ===========
+
+The base sign-off run failed on one item of gatesim, and passed every other check::
+
+    FAIL  gatesim      23 of 24 items passed, 1935 s
+            fail final/test=workload,frames=1,tail=1: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    SIGNOFF FAIL lamp_detector (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, faults
+
+The workload run on the final netlist reached no verdict within the command's 20
+minutes, from any of its four starts, while the same run on the synthesized netlist
+and the other eleven runs on both netlists passed. That run passed in the earlier base
+sign-off run of this release (section Verdicts), on the same netlist, whose views
+equal the record's. It was not run again alone, so the cause is taken, not shown, to be
+the machine's load. The figures of the run equal those of release 1.1: setup
++1.092 ns, hold +0.088 ns, 81.36 mW, 488,804 um2 of cells.
+
+The ECO configuration's sign-off run passed every check::
+
+    SIGNOFF PASS lamp_detector_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Five ECO scripts failed, and their failure is the recipe's. The ECO make calls take the
+patched RTL's file list from the patched copy's design file when make reads the
+recipe, and in a clean build that copy does not yet exist then, since ``make
+eco-views`` writes it later in the same recipe. The four simulations (``xcheck``,
+``latency-check``, ``label-check``, ``gate-assertions``) therefore compiled their
+testbenches without RTL (``no module ... is named lamp_detector``), and ``sdc-check``
+stopped on a synthesis without files. In the earlier run these scripts ran after the
+copy existed, and passed. Release 1.3 builds the change from its own RTL and has no
+ECO configuration, so the fault is not carried on. The other fifteen ECO scripts
+passed, each broken input among them failing as expected, and so did all 25 base
+scripts.
+
+Both manifests that the run wrote, ``build/lamp_detector`` (the release 1.1 base) and
+``build/lamp_detector_eco`` (release 1.2), equal the manifests above in every checksum,
+the GDS included.
+
 What was not checked
 --------------------
 
-* ``make signoff`` was not run end to end in one call, as the run table says. Its
-  steps all ran on one build from a clean clone, the base ones at commit 3f5b1cd and the
-  ECO ones at ea2ebea, whose differences the base part does not read.
+* ``make signoff`` did not pass in one call. The run of section Make signoff in one
+  call failed on its own recipe (five ECO scripts without their RTL) and on the base
+  sign-off run's gate-level workload run, which reached no verdict under load. Every
+  step passed on one build from a clean clone in the earlier run, the base ones at
+  commit 3f5b1cd and the ECO ones at ea2ebea, whose differences the base part does not
+  read. The gate-level workload run was not repeated alone on the second build.
 * The sign-off command's notes: the SRAMs are black boxes in DRC and LVS, density was
   not checked, the router's checker skips some LEF58 enclosure rules and held the trunk
   nets to the LEF's spacing rather than their rule, paths through the SRAMs and their
