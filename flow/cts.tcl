@@ -8,11 +8,16 @@ source flow/lib/spares.tcl
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The trunks and the tree builder connect the clock pins anew, which a cell
-# kept from optimization refuses, so the spare flops are freed
-# for them and kept again once the tree stands.
+# The spare flops leave the clock until the tree stands, so that the
+# builder's clusters follow the logic's registers alone. A spare group away
+# from them had pulled a leaf 0.59 ns late, and four descriptor port
+# registers with it. A cell kept from optimization refuses new connections,
+# so the flops are freed here and kept again once they hang on the tree.
 set spare_flop_names [spare_flops]
-foreach name $spare_flop_names { unset_dont_touch $name }
+foreach name $spare_flop_names {
+    unset_dont_touch $name
+    [[[ord::get_db_block] findInst $name] findITerm CLK] disconnect
+}
 
 # band between the sram rows
 set south_top 0.0
@@ -80,6 +85,7 @@ puts "cts: [join_paired_gates $gate_pairs] paired clock gates joined on one leaf
 foreach clock {core_clk sns_clk} {
     puts "cts: [join_register_branches $clock] SRAM leaf buffers of $clock moved onto register branches"
 }
+puts "cts: [join_nearest_register_leaf core_clk $spare_flop_names] spare flops joined the nearest register leaf of core_clk"
 puts "cts: [keep_clock_nets_low {core_clk sns_clk}] clock nets held to met1-met4"
 foreach name $spare_flop_names { set_dont_touch $name }
 

@@ -433,6 +433,25 @@ proc join_register_branches {clock {reach 300.0}} {
     return $moved
 }
 
+# Flops that the tree builder did not see take the clock from the leaf
+# buffer of the clock's ungated tree nearest to each.
+proc join_nearest_register_leaf {clock names} {
+    set leaves [register_leaf_buffers $clock]
+    if {![llength $leaves]} { error "clock: $clock has no register leaf" }
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set x [microns $x]
+        set y [microns $y]
+        set nearest [lindex [lsort -real -index 0 [lmap entry $leaves {
+            list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 0]
+        }]] 0 1]
+        [$inst findITerm CLK] connect [output_net $nearest]
+    }
+    llength $names
+}
+
 # clock gates beside their registers
 proc clock_gates {} {
     lmap inst [[ord::get_db_block] getInsts] {
