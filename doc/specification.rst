@@ -1097,16 +1097,19 @@ Ties, clocks and chains
   timing arc, so no slew, its LO allows 1.921 pF at the slow corner, and the
   constraints set no fanout limit. The reset flop's RESET_B is on the tie's HI. The
   outputs are open. A metal-only change frees an input by cutting its tie wire.
-* The flops are scan flops on ``core_clk`` without a gate: the stage connects their
-  clock to the port and the trunks and the tree builder give them leaves of the free
-  tree. SCE is on ``scan_en``, whose tree the stage builds after them, and the stitch
-  by location puts the flops into the six ``core_clk`` chains (section Modes and
-  test), which then differ by one flop at most.
+* The flops are scan flops on ``core_clk`` without a gate. The place stage connects
+  their clocks to the port, SCE to ``scan_en``, whose tree it builds after them, and
+  the stitch by location puts the flops into the six ``core_clk`` chains (section
+  Modes and test), which then differ by one flop at most. The tree stage takes the
+  flops off the clock while the trunks and the tree builder work, so that the tree
+  follows the logic's registers alone, and then hangs each on the nearest register
+  leaf of the free tree. Given to the builder, a group away from the logic's
+  registers had pulled a leaf 0.59 ns late, and four descriptor port registers with
+  it, over the 0.5 ns port skew limit.
 * The gates, the ties and the tie nets are kept from optimization (dont_touch) when
   they are made, the flops once the stitch and the enable tree have connected them,
-  since a kept cell's pins cannot be connected again. The tree stage frees
-  the flops for the trunks and the tree builder and keeps them again once the tree
-  stands.
+  since a kept cell's pins cannot be connected again. The tree stage frees the flops
+  for their new clock connection and keeps them again once they hang on the tree.
 
 Area and power
 ~~~~~~~~~~~~~~
