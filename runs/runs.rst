@@ -66,6 +66,18 @@ spares     4c908a0     routed,   +1.090  0      +0.053       0         0     2,5
 trunk      00f7ec7     routed    +1.186  0      +0.073       0         0     2,591,268    Trunk clearance
 clearance                                                                                 reserved by the
                                                                                           flow
+FIFO       7d2089b     routed    +0.468  0      +0.084       0         0     --           Release 1.3
+falling
+edge
+config     918d632     routed    +1.051  0      +0.074       0         0     --           Release 1.3
+falling
+edge
+spares at  6230d3d     routed    +1.028  0      +0.094       0         0     --           Release 1.3
+one
+register
+spare      63bd109     routed    +1.122  0      +0.084       0         0     2,595,993    Release 1.3
+flops
+after tree
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -126,6 +138,13 @@ by the clock, slack, electrical, parasitics, routing and antenna checks of the s
 command (setup at the slow corner, hold at the fast one), and DRC the detailed router's
 count; its area is the standard cells' 493,516 um2, the spares' 3,386 um2 among them,
 and the macros' 2,048,133 um2 (runs/spares.rst).
+
+FIFO falling edge to spare flops after tree: the flow of each commit at eight threads,
+with the route stage's and the ECO stage's own figures (setup at the slow corner, hold
+the worse of both corners, after extraction) and DRC the detailed router's count.
+Spares at one register: the sign-off command's clock check failed on port skew there
+(0.586 ns against 0.5 ns), which the next row mends. Its area is the ECO stage's
+design area figure.
 
 Trunk clearance: the flow of that commit with the release 1.2 RTL, judged by the
 routing, antenna, DRC, LVS, slack and electrical checks of the sign-off command alone

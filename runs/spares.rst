@@ -111,3 +111,31 @@ about 3,494 um2 in all. The layout holds 493,516 um2 of standard cells as sign-o
 counts them (no fill, decap or tap), with 1,029 hold buffers, 383 of them into the
 sensor FIFO. At the typical corner with the timer's default activity, the spare flops
 draw 0.15 mW and the gates a few nW.
+
+After the review
+----------------
+
+The review of release 1.3 (Design review of lamp_detector, section Release 1.3 respin,
+T1 and T2) showed that the plan above counted a unit's spares within reach of any of its
+registers, so that release 1.2's own change, at the frame summary's registers near
+(2150, 630), found only two groups within reach, 17 cells short. Commit 6230d3d holds
+each unit to a whole change within reach of one register, counted there alone, adds
+the frame summary as a unit, gives each group a reset flop (``sdfrtp_1``, RESET_B on
+the tie's HI) and holds the sensor domain's units to gates alone. On the layout of that
+commit the plan took 29 groups, 725 cells and 4,608.2 um2: 11 spread over the logic, 6
+over the units that change most and 12 for short units. At the summary's registers a
+whole change lies within 140 um of 67 of their 105 register places, where none did
+before.
+
+On that layout the sign-off command's clock check failed on port skew::
+
+    fail port_skew/func/ss_100C_1v60/core_clk: 0.58638 ns (at most 0.5), u_blob_path.u_descriptor_output.held[0]$_DFF_PP0_/CLK at 4.18, mean 3.593; 4 of 627 port registers over
+
+The four ``descriptor_output.held`` flops shared a leaf with the two flops of group g13
+at 4.18 ns, while the tree's mean was 3.59 ns. The tree builder had clustered the spare
+flops with the logic's registers, and the group, away from them, pulled the leaf late.
+Commit 63bd109 takes the spare flops off the clock while the trees are built and hangs
+each on the nearest register leaf afterwards. The clock check then passed (16 of 16),
+with ``core_clk`` arriving from 3.135 to 3.811 ns at the slow corner (views of that
+build), and the flow's figures moved from +1.028 to +1.122 ns of setup and from +0.094
+to +0.084 ns of hold.
