@@ -2,7 +2,7 @@ Integration notes for lamp_detector
 ===================================
 
 ``lamp_detector`` is a hard block in sky130hd, 2,890.18 x 1,933.92 um, with about
-38,000 standard cells and nine SRAM macros. It takes the sensor stream of one camera
+38,600 standard cells and nine SRAM macros. It takes the sensor stream of one camera
 input on ``sns_clk`` and delivers merged pixels and blob descriptors on ``core_clk``.
 It describes up to 96 blobs alive at once in a frame, and the frame summary counts any
 further blobs. The chip holds two instances of the same layout, one for each camera
@@ -10,28 +10,30 @@ input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both
 the same views and budgets. The ports and their behaviour are specified in Interface
 of lamp_detector.
 
-The views and the figures below come from release 1.2, commit ea2ebea
-(runs/release_1_2.rst), the release 1.1 layout with the frame summary's ``replaced``
-field added by a functional ECO. The sign-off figures are those of the ECO
-configuration's release run, and the others come from the project's scripts on the
-ECO layout in ``make signoff`` on the same build, unless a figure names another run.
+The views and the figures below come from release 1.3, commit d13bba4
+(runs/release_1_3.rst). The sign-off figures are those of its release run. The others
+come from the project's scripts in ``make signoff`` on a clean clone of commit d13bba4
+(build folder /var/cache/lamp_detector/r13_build), which ran ahead of its sign-off
+run, unless a figure names another run.
 
-Release 1.2 changes one descriptor field. Bits 4:0 of the frame summary, 0 in release
-1.1, carry ``replaced``: the valid tracks that new blobs took over in the frame,
-saturating at 31, and 0 for a frame that was not tracked (Interface of lamp_detector,
-section Descriptors). A count above 0 means that every track was in use when a new
-blob came. Software that ignored the reserved bits reads release 1.2 unchanged. The
-ports, pins, outline, timing budgets and power grid are those of release 1.1.
+Release 1.3 is a base-layer respin of release 1.2. Its RTL contains the change that
+release 1.2 made by a functional ECO, and the layout is built anew on release 1.2's
+floorplan, pins and power grid, with spare cells for later changes in the metal layers
+alone. The frame summary's ``replaced`` field (bits 4:0) reads as in release 1.2, so
+software sees no change (Interface of lamp_detector, section Descriptors). Inside the
+block the sensor FIFO's entries and the configuration registers now load on the
+falling edge of ``sns_clk``, and the flow reserves the clock trunks' double spacing.
+The ports, pins, outline, timing budgets and power grid are those of release 1.2, and
+all layers of the GDS are new.
 
 Views
 -----
 
-``make eco-views`` builds every view of release 1.2 from the ECO's final database, in
-build/lamp_detector_eco, and ``make views`` those of the release 1.1 base in
-build/lamp_detector. ``make views-manifest`` lists them with their sizes,
-checksums and the commit that built them, and ``make views-check`` reads each view
-back in a fresh session of the router. The release record holds the manifest of the
-released views, with their checksums.
+``make views`` builds every view from the final database in build/lamp_detector.
+``make views-manifest`` lists them with their sizes, checksums and the commit that
+built them, and ``make views-check`` reads each view back in a fresh session of the
+router. The release record holds the manifest of the released views, with their
+checksums.
 
 ==========================  ==================================================================
 View                        Content
@@ -55,8 +57,9 @@ lamp_detector_shift.sdc     shift-mode constraints as timed on this layout
 Every output port is driven by a flop or a buffer whose net has no other load, so the
 chip's load on a port cannot slow a path inside the block. The ECO stage of the flow
 buffers the ports that synthesis and repair had left on shared nets or behind logic,
-35 in the release: ``pix_valid`` behind its reset gate, ``pix_lamp[0]``,
-``pix_frame_end``, ``pix_line_end`` and 31 ``desc_data`` bits.
+25 in this layout: ``pix_valid`` behind its reset gate, ``pix_lamp[0]`` and 23
+``desc_data`` bits (0, 4, 10, 11, 13 to 16, 18 to 23, 26, 27, 29, 34, 39, 42, 48, 55
+and 60).
 
 Each timing model is written in a session that loads its own corner alone, because
 with both corners loaded the fast model takes the slow clock-to-output delays. The
@@ -69,15 +72,69 @@ not in them, and their checks on those paths are tighter than the block's constr
 ``scan_en`` and ``test_mode`` have no arcs, because func mode holds them, and there is
 no model of shift mode. The reset inputs have setup arcs, and ``core_rst_n`` also has a
 combinational arc to ``pix_valid`` and ``desc_valid``, which it holds low while it is
-low. In the slow model the worst clock-to-output, counted from the ``core_clk`` pin,
-is 6.286 ns at the pixel outputs and 5.414 ns at the descriptor outputs, within 10 ps
-of the flat routed design timed the same way without derates (``make views-check``).
+low.
+
+In the slow model the worst clock-to-output, counted from the ``core_clk`` pin, is
+6.345 ns at the pixel outputs (``pix_line_end``) and 5.585 ns at the descriptor
+outputs (``desc_valid``), 5 ps above the flat routed design timed the same way without
+derates (``make views-check``). The fast model gives 2.189 ns and 1.962 ns. The sensor
+inputs need a setup of 0.265 ns before the ``sns_clk`` edge at the pin in the slow
+model and -0.004 ns in the fast one.
+
+``scan_in[6]`` and ``scan_in[7]`` have their setup and hold arcs on the falling edge of
+``sns_clk``, because each ``sns_clk`` chain starts on a falling-edge flop (section Scan
+and test). The other ports' arcs on ``sns_clk`` take its rising edge. The slow model's
+minimum period of ``sns_clk`` is 17.231 ns (7.961 ns in release 1.2), now that the
+paths between its rising- and falling-edge registers have half a period, and it stays
+under the 26.936 ns period.
 
 The two SDC files are written from the layout, so the clocks are propagated and the
 budgets' reference points are resolved to register clock pins of this netlist. Neither
 reads another file. The driving cells name the kit's slow library, which must be
 loaded when the files are read. With final.v and the SPEF of a corner they time the
 block flat, as sign-off does.
+
+Compatibility with release 1.2
+------------------------------
+
+Release 1.3 is pin-compatible with release 1.2. Its abstract was compared with the
+abstract of release 1.2 that ``make signoff`` of commit ea2ebea wrote in one call on a
+clean clone (build folder /var/cache/lamp_detector/r12once_build), whose checksum is the
+released one (runs/release_1_2.rst, section Views manifest). The outline, origin, class
+and symmetry, the 240 pins with their names, order, directions and uses, all 314 pin
+shapes with their layers and rectangles, and the obstructions are equal. So is the pin
+section of the final DEF. The antenna figures differ on 232 of the 240 pins, because
+the block is placed and routed anew:
+
+==============================  =================================  ================================
+Antenna figure                  Pins that differ                   Reason
+==============================  =================================  ================================
+metal and cut areas of the      214                                the port nets are routed anew
+net inside the block
+gate area                       6 inputs (``core_rst_n``,          the cells behind the input
+                                ``desc_ready``, ``scan_in[7:6]``,  changed with the new netlist and
+                                ``sns_rst_n``, ``test_mode``)      placement
+gate area, same value given     5 sensor inputs                    the routing changed
+for another layer
+diffusion area                  47 outputs                         the cell that drives the port
+                                                                   changed kind or size
+diffusion area, same value      13 outputs                         the routing changed
+given for another layer
+diffusion area removed          ``desc_ready``                     release 1.2's route had put an
+                                                                   antenna diode on the net
+maximum antenna ratios          117 inputs                         they follow the metal and gate
+                                                                   areas
+==============================  =================================  ================================
+
+``core_clk``, VDD, VSS and five signal pins keep all their figures. The chip's antenna
+check of the wires that it draws to the pins must read release 1.3's abstract.
+
+The timing models keep release 1.2's pins, buses and directions, and their figures
+follow the new layout (section Views). Their pin capacitances follow the port nets, and
+the largest at an input is now 57 fF (``sns_line_start``), against 78 fF
+(``desc_ready``) in release 1.2. The netlist has the same 238 ports with new cells and
+instance names, the spare cells among them. The constraints keep the budgets and
+resolve their reference points to registers of this netlist.
 
 Instances and orientation
 -------------------------
@@ -107,7 +164,7 @@ south    ``desc_*``,       met2, ``core_clk`` on  x 1,596.66 to 2,227.09  86
 The west pins include ``sns_clk`` (y 982.94) and ``sns_rst_n``. ``core_clk`` stands at
 x 1,596.66, between the third and the fourth macro of the south row, and the block's
 root buffer stands next to it, so the chip's clock driver sees a short port net (about
-10 fF). The ``sns_clk`` port net loads its driver with about 16 fF.
+10 fF). The ``sns_clk`` port net loads its driver with about 17 fF.
 
 Orientation
 ~~~~~~~~~~~
@@ -166,22 +223,34 @@ The mean arrivals below are counted from an ideal edge at the input of a
 sign-off measures them, and, for the timing models, from an ideal edge at the pin
 itself. The chip's own clock driver takes the place of the ``buf_2``.
 
-=======================================================  ===========  ===========  ===========
-Clock arrival (ns)                                       ss_100C      tt_025C      ff_n40C
-                                                         1v60         1v80         1v95
-=======================================================  ===========  ===========  ===========
-``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.457        1.929        1.286
-``core_clk`` mean, timing model, edge at the pin         3.383        --           1.227
-``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.648        1.482        0.988
-``sns_clk`` mean, timing model, edge at the pin          2.435        --           0.891
-sensor capture register, clock report, ``buf_2``         0.948 to     --           0.382 to
-                                                         0.972                     0.395
-sensor capture register, timing model, edge at the pin   0.765 to     --           0.317 to
-                                                         0.790                     0.329
-=======================================================  ===========  ===========  ===========
+=======================================================  ==============  ==============  ==============
+Clock arrival (ns)                                       ss_100C         tt_025C         ff_n40C
+                                                         1v60            1v80            1v95
+=======================================================  ==============  ==============  ==============
+``core_clk`` mean, sign-off, ``buf_2`` at the pin        FIGURE-TO-FILL  FIGURE-TO-FILL  FIGURE-TO-FILL
+``core_clk`` mean, timing model, edge at the pin         3.608           --              1.310
+``sns_clk`` mean, sign-off, ``buf_2`` at the pin         FIGURE-TO-FILL  FIGURE-TO-FILL  FIGURE-TO-FILL
+``sns_clk`` mean, timing model, edge at the pin          1.365           --              0.527
+sensor capture register, clock report, ``buf_2``         0.960 to        --              0.386 to
+                                                         0.982                           0.398
+sensor capture register, timing model, edge at the pin   0.772 to        --              0.320 to
+                                                         0.795                           0.331
+=======================================================  ==============  ==============  ==============
 
-The port registers lie within 0.238 ns of their clock's mean at the slow corner. The sensor capture register is clocked ahead of the rest
-of its domain on purpose, so that the 1.0 ns minimum input delay meets hold at it.
+The port registers lie within FIGURE-TO-FILL of their clock's mean at the slow corner.
+The sensor capture register is clocked ahead of the rest of its domain on purpose, so
+that the 1.0 ns minimum input delay meets hold at it.
+
+The timing models' ``sns_clk`` means, like the constraints' budgets, count the 141
+registers that take the rising edge of that clock, 102 of them the capture register.
+The 1,894 FIFO entries and configuration registers take the falling edge, through the
+block's clock inverters (Specification of lamp_detector, section Clock structure),
+and are left out. The mean therefore lies 1.070 ns (ss) and 0.364 ns (ff) earlier than
+in release 1.2. This changes nothing at the sensor ports, because the capture register
+still takes the sensor inputs on the rising edge and their budget is counted from the
+edge at the pin. The mean is the reference of the ``sns_clk`` scan ports, and in shift
+mode of all ``sns_clk`` ports. Those budgets keep their values, so the chip's logic
+on the far side of them must be clocked to the new mean.
 
 ``core_rst_n`` and ``sns_rst_n`` are active low, asserted asynchronously and released
 inside the block through two-flop synchronizers. They carry no timing budget: each is
@@ -219,12 +288,14 @@ Ports                                  Clock       Min (ns)  Max (ns)  In block 
 ``desc_valid``, ``desc_data``          core_clk    0.0       7.3       5.6             mean arrival
 ``scan_in[5:0]``, ``scan_en``          core_clk    0.333     5.333     7.6             mean arrival
 ``scan_out[5:0]``                      core_clk    0.0       5.333     7.6             mean arrival
-``scan_in[7:6]``, ``scan_en``          sns_clk     0.673     10.774    15.8            mean arrival
+``scan_in[7:6]``, ``scan_en``          sns_clk     0.673     10.774    2.3             mean arrival
 ``scan_out[7:6]``                      sns_clk     0.0       10.774    15.8            mean arrival
 =====================================  ==========  ========  ========  ==============  ===========================
 
 The last but one column is the time left inside the block after the 0.4 ns setup
 uncertainty. ``desc_ready`` crosses the die too, so it has the longer budget.
+``scan_in[7:6]`` reach falling-edge flops at the head of the ``sns_clk`` chains, and
+``scan_en`` reaches all flops, so their column counts half the period (13.468 ns).
 ``scan_en`` and ``test_mode`` are held low by case analysis in func mode, so the
 ``scan_en`` budgets are written down but not timed.
 
@@ -242,6 +313,8 @@ Ports                                                              Clock       M
 =================================================================  ==========  ========  ========
 
 Shift mode holds ``scan_en``, ``test_mode`` and both resets high by case analysis.
+``scan_in[7:6]`` are taken on the falling edge there too, 20 ns after the edge that
+their budget counts from, which leaves 3.6 ns inside the block.
 
 Power
 -----
@@ -255,10 +328,29 @@ the grid at all of them. The block uses met5 across its whole area, so the chip'
 met5 cannot pass over it.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail, measured
-from those pins, with 4 mW assumed for each SRAM. Its static drop was 9.18 mV, 0.51% of
-the supply, and its power 81.36 mW at tt_025C_1v80 on one workload frame, 65.6 mW of
-it the SRAMs' share. Both figures are estimates, because the SRAMs'
-power is only the assumed figure. The chip's drop up to the pins adds to the block's.
+from those pins, with 4 mW assumed for each SRAM. Its static drop and its power at
+tt_025C_1v80 on one workload frame are FIGURE-TO-FILL. Both figures are estimates,
+because the SRAMs' power is only the assumed figure. The chip's drop up to the pins
+adds to the block's.
+
+Spare cells
+-----------
+
+The block carries 725 spare cells in 29 groups of 25, 4,608.2 um2 in all
+(``make spare-report``), so that a later change can be made in the metal layers
+alone. They stand among the logic inside the outline and add nothing at the ports.
+The inputs of the spare gates and the data inputs of the spare flops are tied low to
+their group's tie cell, and the reset flops' RESET_B is tied high. The gates' outputs
+are open, so a chip-level check of unloaded outputs will list them (instances
+``spare_g00_*`` to ``spare_g28_*`` in final.v). The 58 spare flops are clocked by the
+ungated ``core_clk`` tree and stitched into the ``core_clk`` chains, so they shift
+with the other flops and capture 0. The spares are part of the block's area and power
+figures. Their flops take clock power at each ``core_clk`` edge, and their gates draw
+leakage only.
+
+A later metal-only change rewires spares and keeps the placement, the clock tree, the
+pins, the outline and the base layers, so that only the metal layers of the block
+change (Specification of lamp_detector, section Spare cells).
 
 Scan and test
 -------------
@@ -270,17 +362,21 @@ shift the tester sets both high, holds both resets high and runs both clocks at
 =======  ==============  ==========================================  ==============
 Chains   Shift clock     Ports                                       Flops a chain
 =======  ==============  ==========================================  ==============
-0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,410 or 1,411
+0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,419 or 1,420
 6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``         1,017 or 1,018
 =======  ==============  ==========================================  ==============
 
-No chain mixes clock domains, and a full shift takes 1,411 cycles of the shift clock
-(56.4 us at 25 MHz). The five flops that release 1.2 added joined five of the
-``core_clk`` chains. Every flop is on a chain, including those behind clock gates,
-because ``scan_en`` opens the gates. In test mode the reset synchronizers pass the
-reset inputs through, so the tester controls both resets. Only shift is timed.
-Capture at speed is not part of the sign-off modes, and no test patterns are
-delivered.
+No chain mixes clock domains, and a full shift takes 1,420 cycles of the shift clock
+(56.8 us at 25 MHz). The ``core_clk`` chains hold the 58 spare flops. Each ``sns_clk``
+chain shifts its falling-edge flops, the FIFO entries and configuration registers,
+ahead of its rising-edge flops. ``scan_in[7:6]`` are therefore taken on the falling
+edge and ``scan_out[7:6]`` change after the rising edge, and a bit moves one flop in
+each shift cycle (Specification of lamp_detector, section Modes and test).
+
+Every flop is on a chain, including those behind clock gates, because ``scan_en``
+opens the gates. In test mode the reset synchronizers pass the reset inputs through,
+so the tester controls both resets. Only shift is timed. Capture at speed is not part
+of the sign-off modes, and no test patterns are delivered.
 
 SRAM timing
 -----------
@@ -299,16 +395,15 @@ and are estimates too.
 Corner      Worst SRAM input slew     Pins over 0.10 ns       Worst setup and hold slack
                                                               at an SRAM input
 ==========  ========================  ======================  ===========================
-ss          0.138 ns                  309 of 409              2.468 ns setup, 0.548 ns hold
-tt          0.080 ns                  0                       7.685 ns setup, 0.281 ns hold
-ff          0.060 ns                  0                       0.177 ns hold
+ss          0.132 ns                  310 of 409              2.028 ns setup, 0.568 ns hold
+tt          0.081 ns                  0                       7.442 ns setup, 0.303 ns hold
+ff          0.061 ns                  0                       0.196 ns hold
 ==========  ========================  ======================  ===========================
 
-These figures come from ``make sram-slew`` on the ECO layout in the release build.
-The setup figures are 0.034 ns (ss) and 0.026 ns (tt) below release 1.1's, at the
-tracker's B2 read address: the path keeps its cells, and a few of its nets gained load
-from the ECO's new gates or their rerouting. The worst pin at
-the slow corner is ``addr0[7]`` of the A3 macro in the labeler.
+These figures come from ``make sram-slew``. The worst slew at the slow corner is at
+``din0[3]`` of the A3 macro in the labeler, the worst setup slack at the read address
+``addr1[3]`` of the tracker's B2 macro, and the worst hold slack at ``addr0[9]`` of
+A3.
 
 What sign-off did not cover
 ---------------------------
@@ -317,17 +412,19 @@ The sign-off run states what it left out, and the chip team should take these as
 
 * The SRAMs are black boxes in DRC and LVS. Their insides are the kit's.
 * Density was not checked by DRC.
-* The router's checker skips some LEF58 enclosure rules, and held the trunk nets to the
-  LEF's spacing, not to their own rule. The project's trunk report measures the drawn
-  width and clearance instead. The smallest trunk clearance is 0.60 um, exactly the
-  rule, between the ``sns_clk`` capture branch and a scan enable net.
+* The router's checker skips some LEF58 enclosure rules, and holds the trunk nets to
+  the LEF's spacing, not to their own rule. The flow therefore reserves the double
+  spacing beside the trunks itself, and the project's trunk report measures the drawn
+  width and clearance. The smallest trunk clearance is 0.68 um on met4, against the
+  rule's 0.60 um, between the ``core_clk`` rise and its west branch. These two trunk
+  nets meet at a first-level buffer, so only the check in the route and ECO stages
+  holds them to the rule. On met5 no shape stands within 4.80 um of a trunk.
 * Paths through the SRAMs, their power and the IR drop rest on typical views and the
   assumed 4 mW a macro.
 * Power comes from a simulation without cell delays, so glitch power is left out.
-* 59 of 32,024 compare points of the RTL against the final netlist rest on 20,000
-  random cycles rather than a proof. The ECO layout is proved equal to the synthesized
-  netlist of the patched RTL. Equivalence was checked with ``scan_en`` low,
-  and the scan outputs were not compared.
+* FIGURE-TO-FILL compare points of the RTL against the final netlist rest on 20,000
+  random cycles rather than a proof. Equivalence was checked with ``scan_en`` low, and
+  the scan outputs were not compared.
 * Shift mode was not searched for clock-domain crossings. The crossing check is
   structural, and Gray coding and data stability are left to the testbench.
 * The resets are timed by a maximum delay alone, with no port budget.
