@@ -476,9 +476,9 @@ reservation at the crowded macro pins and channel mouths.
      - A unit is held to a whole change within reach of one register, counted at that
        register alone, and the frame summary's registers are held as a unit of their
        own. The plan grew from 22 to 29 groups. At the summary's registers a whole
-       change now lies within reach of 67 of its 105 register places. A change
-       elsewhere in a large unit still takes legs beyond the reach, with spare buffers,
-       as the specification says.
+       change now lies within reach of 66 of its 104 register places on the final
+       layout. A change elsewhere in a large unit still takes legs beyond the reach,
+       with spare buffers, as the specification says.
      - make spare-report (the rule, per unit), in CI and make signoff
    * - T2
      - medium

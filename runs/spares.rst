@@ -124,8 +124,8 @@ the frame summary as a unit, gives each group a reset flop (``sdfrtp_1``, RESET_
 the tie's HI) and holds the sensor domain's units to gates alone. On the layout of that
 commit the plan took 29 groups, 725 cells and 4,608.2 um2: 11 spread over the logic, 6
 over the units that change most and 12 for short units. At the summary's registers a
-whole change lies within 140 um of 67 of their 105 register places, where none did
-before.
+whole change lies within 140 um of 67 of their 105 register places on the placed
+database, and of 66 of 104 on the final one, where none did before.
 
 On that layout the sign-off command's clock check failed on port skew::
 
