@@ -16,8 +16,9 @@ Runs
 The testbench has twelve runs. Together they simulate 40.2 ms, which took 33 s in the
 sign-off command's bench check on a shared machine and 39 to 48 s while other builds
 loaded it, against a budget of 40 s. The directed steps below add 0.33 ms of it, and
-the timed comb frame of the basic case 0.1 ms. The release 1.2 testbench, which the
-ECO patch gives, adds the checks of the summary's replaced field (0.9 ms). Its runs
+the timed comb frame of the basic case 0.1 ms. The checks of the summary's replaced
+field, which release 1.2's patch added and main's testbench holds from release 1.3 on,
+add 0.9 ms. Its runs
 took 34.5 to 37.5 s of processor time one after another, against 31 to 37 s for the
 release 1.1 testbench in the same hour, and 48 and 49 s in the bench check while an
 eight-thread placement shared the machine. The frame cut short in the broken case adds
@@ -149,8 +150,9 @@ run failed on that alone, on the RTL and on the copy.
 The summary's replaced field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This section describes the release 1.2 testbench, which the ECO patch in eco/ gives
-and which runs on the patched RTL. From release 1.2 the frame summary's bits 4:0 carry the number of valid tracks that new
+Release 1.2 added these checks in its ECO patch, and from release 1.3 on they are part
+of the testbench on main's RTL. From release 1.2 the frame summary's bits 4:0 carry
+the number of valid tracks that new
 blobs took over in the frame, saturating at 31. The testbench compares every summary
 word whole, so the field is checked in every run. Where the case files cannot give the
 count, the testbench keeps a shadow of the tracks, which applies matching, new tracks
