@@ -340,7 +340,9 @@ Coverage and mutants
 In ``make mutants`` on commit c28fe71 (build/signoff/mutants), the runs reach 99.69%
 of the RTL's lines (1,299 of 1,303) and 98.17% of its branches (590 of 601). Of the
 sign-off command's mutants, 29 of 30 over all modules and 20 of 20 in control logic
-are caught.
+are caught. On release 1.3's RTL, with the clock inverters of the falling-edge writes,
+the sign-off command draws another mutant among the 30, and its run on the release
+1.3 layout (runs/release_1_3.rst) catches 28 of 30 and 20 of 20 at the same coverage.
 The count's increment and its saturation are both reached, and so are the resolver's
 abort and the arms of the replaced, lamps and unmarked fields for a resolve cut short.
 Before the broken case held frame 21, those four branches were left out, with 1,296
@@ -361,7 +363,7 @@ runs start every flop at 1 and the flop then writes at the first edge of the pow
 reset, and from any start by the tracking cut of the resets run (section SRAM writes
 in reset).
 
-One mutant survives, and it cannot change an output. The tracker's state bit stuck at
+Two mutants survive, and neither can change an output. The tracker's state bit stuck at
 1 in the clear of the new-track marks also clears them while the tracker idles. The
 only way out of idle is the start state, which clears them unconditionally, and
 nothing in either state reads them. The tracker's clock runs in idle only in the cycle
@@ -371,6 +373,16 @@ marks are also cleared in the idle state, which is the mutant written as RTL, ga
 RTL's hash in all twelve runs (2,502,442 samples in the workload run). The case random
 run with stall seed 2 instead of 1 gave another hash, so the hash does see a change of
 output timing. The trial's copies are not kept.
+
+The second survivor inverts the input of the configuration registers' clock inverter,
+so that the shadow and active sets load on the rising edge of ``sns_clk`` instead of
+the falling one, as they did in release 1.2. Their data comes from the capture register
+and the beat decode, which hold for a whole ``sns_clk`` cycle, so either edge loads the
+same values, and the active set is still stable long before the core copies it at the
+frame start that leaves the FIFO. The edge matters for hold margin alone, which the
+sign-off command's timing checks on the layout. The mutant passed all twelve runs in
+the sign-off command's own trial of it, and no specified behaviour at the ports can
+tell the two edges apart in a simulation without delays.
 
 Known gaps
 ----------
