@@ -1064,10 +1064,10 @@ A unit is held to a whole change of that size within reach of one of its registe
 counted at that register alone, not to a change at every register. The frame
 summary's registers (``descriptor_output.active``, ``descriptor_output.pending`` and
 ``tracker.replaced``), which release 1.2 changed and where the next change of a summary
-field lands, are held as a unit of their own. On the layout of release 1.3 a whole
-change lies within reach of 67 of the summary's 105 register places (10 um squares),
-of 144 of the tracker's 2,115, 7 of the descriptor output's 320 and 70 of the
-labeler's 939 (make spare-report). A change elsewhere in a unit takes its cells from
+field lands, are held as a unit of their own. On the final layout of release 1.3 a
+whole change lies within reach of 66 of the summary's 104 register places (10 um
+squares), of 97 of the tracker's 2,115, 123 of the descriptor output's 321 and 70 of
+the labeler's 940 (make spare-report in the release build). A change elsewhere in a unit takes its cells from
 two groups or more, beyond the reach for some legs, and those legs then take a spare
 buffer. Holding every register of the units that change most to a whole change would
 take several times the area that the goals leave.
@@ -1114,19 +1114,18 @@ Ties, clocks and chains
 Area and power
 ~~~~~~~~~~~~~~
 
-The spare set is 550 cells and 3,385.7 um2, 1,156.1 um2 of it the flops. Around it the
-layout of release 1.3 holds 19 hold buffers on the scan links into and out of the
-spare flops (86 um2) and 2 more enable buffers (22.5 um2), so the spares cost about
-3,490 um2 of the about 3,500 um2 that the release plan allows them, the clock tree's
-few extra leaves aside. With the sensor FIFO's hold buffers
-and the link buffers recovered, that keeps the block within its locked goals of
-495,000 um2 and 85.0 mW (release 1.2: 489,102 um2 and 81.36 mW); the layout with the
-spares and without that recovery holds 493,516 um2 of cells.
+The spare set is 725 cells and 4,608.2 um2, 1,669.1 um2 of it the flops. The falling-edge
+writes of the sensor FIFO and the configuration registers (section Clock structure)
+took the hold buffers of release 1.1's layout from 815 cells and 5,082 um2 to 554
+and 2,572 um2 on the layout of release 1.3, 4 of them on the spare flops' scan inputs,
+which pays for most of the spares. That layout holds 492,439 um2 of standard cells
+against the locked goal of 495,000 um2 and draws 81.58 mW against 85.0 mW
+(release 1.2: 489,102 um2 and 81.36 mW), in the release run of runs/release_1_3.rst.
 
 The gates and ties draw leakage only, a few nW. The flops load the free ``core_clk``
-tree with 44 clock pins. At the typical corner, with the timer's default activity on
-their data pins, the 44 flops draw 0.15 mW, nearly all of it in their clocks; their
-leaves of the tree add a few tens of uW.
+tree with 58 clock pins. On the first spare layout (runs/spares.rst), 44 such flops
+drew 0.15 mW at the typical corner with the timer's default activity on their data
+pins, nearly all of it in their clocks.
 
 The report
 ~~~~~~~~~~
