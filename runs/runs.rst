@@ -77,7 +77,11 @@ one
 register
 spare      63bd109     routed    +1.122  0      +0.084       0         0     2,595,993    Release 1.3
 flops
-after tree
+after
+tree
+release    12c0f1f     routed,   +0.260  0      +0.085       0         0     2,540,572    Release 1.3
+1.3                    signed
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -150,3 +154,8 @@ Trunk clearance: the flow of that commit with the release 1.2 RTL, judged by the
 routing, antenna, DRC, LVS, slack and electrical checks of the sign-off command alone
 (setup at the slow corner, hold at the fast one, DRC the deck's marker count). Its
 area is the ECO stage's own design area figure, as in the record of that name.
+
+Release 1.3: ``make signoff`` and the release run on a clean clone of that commit,
+recorded in runs/release_1_3.rst. Its worst setup path starts at a scan input, and
+the logic paths keep +1.340 ns. Its area is the standard cells' 492,439 um2, the
+spares' 4,608 um2 among them, and the macros' 2,048,133 um2.
