@@ -10,11 +10,11 @@ input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both
 the same views and budgets. The ports and their behaviour are specified in Interface
 of lamp_detector.
 
-The views and the figures below come from release 1.3, commit d13bba4
+The views and the figures below come from release 1.3, commit 12c0f1f
 (runs/release_1_3.rst). The sign-off figures are those of its release run. The others
-come from the project's scripts in ``make signoff`` on a clean clone of commit d13bba4
-(build folder /var/cache/lamp_detector/r13_build), which ran ahead of its sign-off
-run, unless a figure names another run.
+come from the project's scripts in ``make signoff`` on a clean clone of commit 12c0f1f
+(/work/r13w, build folder /var/cache/lamp_detector/r13w_build), which ran ahead of its
+sign-off run, unless a figure names another run.
 
 Release 1.3 is a base-layer respin of release 1.2. Its RTL contains the change that
 release 1.2 made by a functional ECO, and the layout is built anew on release 1.2's
@@ -227,9 +227,9 @@ itself. The chip's own clock driver takes the place of the ``buf_2``.
 Clock arrival (ns)                                       ss_100C         tt_025C         ff_n40C
                                                          1v60            1v80            1v95
 =======================================================  ==============  ==============  ==============
-``core_clk`` mean, sign-off, ``buf_2`` at the pin        FIGURE-TO-FILL  FIGURE-TO-FILL  FIGURE-TO-FILL
+``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.711           2.069           1.379
 ``core_clk`` mean, timing model, edge at the pin         3.608           --              1.310
-``sns_clk`` mean, sign-off, ``buf_2`` at the pin         FIGURE-TO-FILL  FIGURE-TO-FILL  FIGURE-TO-FILL
+``sns_clk`` mean, sign-off, ``buf_2`` at the pin         3.075           1.718           1.157
 ``sns_clk`` mean, timing model, edge at the pin          1.365           --              0.527
 sensor capture register, clock report, ``buf_2``         0.960 to        --              0.386 to
                                                          0.982                           0.398
@@ -237,11 +237,13 @@ sensor capture register, timing model, edge at the pin   0.772 to        --     
                                                          0.795                           0.331
 =======================================================  ==============  ==============  ==============
 
-The port registers lie within FIGURE-TO-FILL of their clock's mean at the slow corner.
+The port registers lie within 0.316 ns of their clock's mean at the slow corner.
 The sensor capture register is clocked ahead of the rest of its domain on purpose, so
 that the 1.0 ns minimum input delay meets hold at it.
 
-The timing models' ``sns_clk`` means, like the constraints' budgets, count the 141
+The sign-off command's ``sns_clk`` mean in the table averages every register of the
+clock, each from the edge that it takes. The timing models' ``sns_clk`` means, like the
+constraints' budgets, count only the 141
 registers that take the rising edge of that clock, 102 of them the capture register.
 The 1,894 FIFO entries and configuration registers take the falling edge, through the
 block's clock inverters (Specification of lamp_detector, section Clock structure),
@@ -329,9 +331,9 @@ met5 cannot pass over it.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail, measured
 from those pins, with 4 mW assumed for each SRAM. Its static drop and its power at
-tt_025C_1v80 on one workload frame are FIGURE-TO-FILL. Both figures are estimates,
-because the SRAMs' power is only the assumed figure. The chip's drop up to the pins
-adds to the block's.
+tt_025C_1v80 on one workload frame are 9.16 mV (0.51%) and 81.58 mW. Both figures are
+estimates, because the SRAMs' power is only the assumed figure. The chip's drop up to
+the pins adds to the block's.
 
 Spare cells
 -----------
@@ -422,7 +424,7 @@ The sign-off run states what it left out, and the chip team should take these as
 * Paths through the SRAMs, their power and the IR drop rest on typical views and the
   assumed 4 mW a macro.
 * Power comes from a simulation without cell delays, so glitch power is left out.
-* FIGURE-TO-FILL compare points of the RTL against the final netlist rest on 20,000
+* 59 of 32,024 compare points of the RTL against the final netlist rest on 20,000
   random cycles rather than a proof. Equivalence was checked with ``scan_en`` low, and
   the scan outputs were not compared.
 * Shift mode was not searched for clock-domain crossings. The crossing check is
