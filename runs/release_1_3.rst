@@ -74,6 +74,10 @@ and the release ran in the clone above, where the lock check compares the projec
 limits with the locked ones and passed. The second build's views equal the release
 build's in every checksum (section Views manifest).
 
+After the release run, a rehearsal of CI on commit 7cbacb8, which adds only this record
+and documents to the release commit (``.ci/run`` on a clean clone with an empty home
+folder), passed its 21 steps in 708 s.
+
 Verdicts
 --------
 
