@@ -77,3 +77,7 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck signoff verilator tclsh python3; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# the logic of a metal-only change on the spare kinds alone:
+# $(call ECO_SYNTH,top,files,folder)
+ECO_SYNTH = ECO_TOP=$(1) ECO_FILES="$(2)" ECO_OUT=$(3) THREADS=$(THREADS) gatesyn tools/eco_synth.tcl
