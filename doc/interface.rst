@@ -262,8 +262,27 @@ Both pixels of a pair share one binned column, so ``pix_lamp[1]`` always equals
 ``pix_lamp[0]``.
 The active set is replaced only between frames: the set chosen by the last completed
 tracking becomes active when the next frame's first entry leaves the FIFO, unless the
-set is being replaced at that moment (section Where requests meet). After a core
-reset no box is active until the first tracking has completed.
+set is being replaced at that moment (section Where requests meet) or a run of broken
+frames holds it back (section Lamp set age). After a core reset no box is active until
+the first tracking has completed.
+
+Lamp set age
+~~~~~~~~~~~~
+
+From release 1.4 the active set does not outlast a run of four broken frames. Frames
+that close broken are counted in a row from the last frame that closed tracked, or from
+a core reset. Every cause in section Frames, overflow and broken frames counts, a close
+during tracking included. When the fourth frame in a row closes broken, no box is active
+from the next frame start on, and that frame has no lamp bit set in any line. Marking
+resumes when a set becomes active that was chosen by the tracking of a frame closed
+after the fourth broken frame. Such a set becomes active as any set does, at the first
+frame start after its tracking has completed.
+
+A set chosen by the tracking of a frame that closed before the fourth broken frame never
+becomes active after it, also where that tracking was still running during the broken
+frames. Every further broken frame in the run keeps the active set empty in the same way.
+The run changes no track, history, blob descriptor or frame summary, and a stream without
+four broken frames in a row is marked as in release 1.3.
 
 Tracking
 --------
@@ -298,7 +317,8 @@ each with a bounding box, a miss count, a lamp flag and a history of eight peak 
    id first among equals.
 
 A broken frame is not tracked: tracks, histories and the lamp set are left as they
-are, and the frame sends no blob descriptors.
+are, and the frame sends no blob descriptors. The fourth broken frame in a row ends
+the active set at the next frame start (section Lamp set age).
 
 Descriptors
 -----------
@@ -364,7 +384,9 @@ and its summary follows when tracking ends. Descriptors already in the output qu
 (4 entries) are always sent.
 
 Summaries leave in frame order. The summary of a broken frame that closes during
-tracking waits behind the tracked frame's summary. The block holds one pending
+tracking waits behind the tracked frame's summary. When several frames close during
+one tracking, each one's summary replaces the one that waits, so only the last of them
+is sent, and the gap shows in the frame field. The block holds one pending
 summary. A newer summary replaces a pending one only while the output queue is full,
 or in the cycle in which the older one would become pending. It then adds the older
 one's dropped count to its own, saturating at 255, and the gap shows in the frame
@@ -465,4 +487,28 @@ Lamp set ready and frame start in one cycle                the new set applies f
 Frame start while a lamp set not yet active is replaced    the frame keeps the set already active, and the replaced set
                                                            never becomes active. The replacement takes about the last 66
                                                            cycles of tracking.
+Fourth broken close and a frame start in one cycle         the close is counted first, and the frame that starts shows no
+                                                           box. A frame opens only after the frame before it has closed,
+                                                           also where its own start entry closes that frame
+Set ready at the frame start after a fourth broken close   the frame shows no box, and the set never becomes active. It was
+                                                           chosen by a tracking that began before the fourth broken close,
+                                                           because no frame closes between the two
+Tracking running at a fourth broken close                  its set never becomes active, whether a frame start comes after
+                                                           the tracking has completed or the set still waits when the next
+                                                           frame closes tracked, which discards it
+Frames close during a tracking that follows a run of four  each is broken and counts. With up to three of them the
+                                                           tracking's set becomes active at the first frame start after it
+                                                           has completed. A fourth of them completes a new run, and that
+                                                           set never becomes active
+Tracked close and a frame start in one cycle               the frame that starts keeps the set active before, or no box
+                                                           after a run of four, because the tracking has not completed.
+                                                           Marking resumes with the first set of that tracking or a later
+                                                           one that becomes active
+Core reset during a run of broken frames                   the count returns to 0. No box is active until the first
+                                                           tracking after the reset has completed, and its frame closes
+                                                           tracked, so broken frames before the reset never join a later
+                                                           run
+Sensor reset that breaks the open frame                    the frame closes broken at the next frame start and counts, as
+                                                           does a frame broken by beats that the reset drops. A frame that
+                                                           never opens is not counted
 =========================================================  ===================================================================

@@ -1,0 +1,42 @@
+// The change as the spare cells carry it: the lamp set's age, the marker's
+// expired line and the two register inputs that it cuts into, which are the
+// lamp bit's and the tracker's set-ready flag's.
+module lamp_age_spares (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic frame_open,
+  input  logic frame_close,
+  input  logic tracked_close,
+  input  logic set_take,
+  input  logic row_start,
+  input  logic column_any,
+  input  logic ready_next,
+  output logic lamp_next,
+  output logic ready_kept
+);
+
+  logic set_withdraw;
+  logic set_expired;
+  logic expired_row;
+
+  lamp_age u_lamp_age (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .frame_open    (frame_open),
+    .frame_close   (frame_close),
+    .tracked_close (tracked_close),
+    .set_take      (set_take),
+    .set_withdraw  (set_withdraw),
+    .set_expired   (set_expired)
+  );
+
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      expired_row <= set_expired;
+    end
+  end
+
+  assign lamp_next = column_any & ~expired_row;
+  assign ready_kept = ready_next & ~set_withdraw;
+
+endmodule
