@@ -1143,6 +1143,43 @@ copies with one fault each at the first group (an inverter moved by a site, a na
 resized, a nor2 input untied, an inverter removed), each of which must fail on that
 spare alone. CI runs both on the placed database.
 
+A metal-only change lists the spares that it used beside its database
+(``spares_used.txt``, given to the report as ``SPARE_USED``). Each line names a spare,
+its kind and the cell of the change that it carries, and lines that start with ``#``
+are comments. The spares on the list are held to the rules below, and every other
+spare is free and held to the rules above. A line that does not parse, a name that the
+plan lacks, a kind other than the plan's and a listed tie are misses.
+
+==========  ===========================================================================
+Used spare  Rule
+==========  ===========================================================================
+any         the plan's cell, place and orientation, fixed (FIRM or LOCKED)
+gate        an input off its tie, and the output on a net with a load. Inputs still on
+            the tie are reported, not failed, since a change may use a gate with fewer
+            inputs than it has
+flop        D off its tie, the clock on the rising ``core_clk``, SCE on ``scan_en``, on
+            a chain, and Q with a load besides the chain
+reset flop  as a flop, and RESET_B on the core reset instead of the tie's HI
+==========  ===========================================================================
+
+The core reset is the driver, through buffers and inverters, that most reset flops on
+``core_clk`` share (the reset synchronizer's output behind its test mode multiplexer).
+With a list, the report traces every chain from its ``scan_in`` to its ``scan_out`` and
+holds it to the length that it has in the netlist the place stage wrote beside the plan
+(``placed.v`` of the start layout), since a metal-only change adds no flop. The
+distances are then measured to the free spares. Each unit's line gives the register
+places at which the plan's spares hold a whole change of release 1.2's size within
+reach and how many of them still hold one on the free spares, and the report lists
+the units that held one before and hold none on the free spares. Such a unit is
+reported, not failed, because the plan's rule is met by the layout as placed, and the
+next change in that unit takes its cells from more than one group.
+
+``make spare-report-broken-used`` adds two faults to the list given (or to an empty
+list), at the first spare of the kind that the list leaves free: a nand2 listed as used
+whose inputs are all still on its tie, and a copy of the database in which an
+inverter's output drives the input of the nearest logic gate. Each must fail, on that
+spare alone.
+
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
 

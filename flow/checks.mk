@@ -69,29 +69,38 @@ xcheck-broken:
 # group's kinds and place, ties, fixed places and kept cells, and for each
 # unit the distance from its registers to the nearest spare of each kind
 # and the spares within reach. SPARE_DB checks another database; CI checks
-# the placed one, make signoff the final one.
+# the placed one, make signoff the final one. SPARE_USED names the list of
+# spares that a metal-only change used: those are checked as connected, the
+# others as free, the reach is counted on the free ones too, and the chains
+# must keep the lengths of the start layout's netlist, which the place stage
+# wrote beside the plan.
 SPARE_DB ?= $(RESULTS)/placed.odb
 SPARE_PLAN = $(RESULTS)/spare_plan.txt
-.PHONY: spare-report spare-report-broken
+SPARE_USED ?=
+SPARE_START_NETLIST ?= $(dir $(SPARE_PLAN))placed.v
+SPARE_LOG = $(CHECKS_DIR)/spares/$(notdir $(basename $(SPARE_DB)))$(if $(SPARE_USED),_used).log
+.PHONY: spare-report spare-report-broken spare-report-broken-used
 spare-report: $(SPARE_DB)
 	mkdir -p $(CHECKS_DIR)/spares
-	SPARE_DB=$(SPARE_DB) SPARE_PLAN=$(SPARE_PLAN) $(ROUTER) -log $(CHECKS_DIR)/spares/$(notdir $(basename $(SPARE_DB))).log \
-	    flow/spare_report.tcl > /dev/null 2>&1; \
-	    status=$$?; grep '^spares:' $(CHECKS_DIR)/spares/$(notdir $(basename $(SPARE_DB))).log \
-	        || tail -20 $(CHECKS_DIR)/spares/$(notdir $(basename $(SPARE_DB))).log; exit $$status
+	$(if $(SPARE_USED),tclsh tests/scan/chains.tcl lengths $(SPARE_START_NETLIST) $(CHECKS_DIR)/spares/chains.txt > /dev/null)
+	SPARE_DB=$(SPARE_DB) SPARE_PLAN=$(SPARE_PLAN) SPARE_USED=$(SPARE_USED) SPARE_CHAINS=$(CHECKS_DIR)/spares/chains.txt \
+	    $(ROUTER) -log $(SPARE_LOG) flow/spare_report.tcl > /dev/null 2>&1; \
+	    status=$$?; grep '^spares:' $(SPARE_LOG) || tail -20 $(SPARE_LOG); exit $$status
 
 # Copies of the database with one spare of the first group moved by a site,
 # resized, untied or removed must each fail on that spare alone.
 spare-report-broken: $(SPARE_DB)
 	rm -rf $(CHECKS_DIR)/spares-broken
 	mkdir -p $(CHECKS_DIR)/spares-broken
+	$(if $(SPARE_USED),tclsh tests/scan/chains.tcl lengths $(SPARE_START_NETLIST) $(CHECKS_DIR)/spares-broken/chains.txt > /dev/null)
 	for fault in moved resized untied missing; do \
 	    copy=$(CHECKS_DIR)/spares-broken/$$fault.odb; \
 	    log=$(CHECKS_DIR)/spares-broken/$$fault.log; \
 	    SPARE_FAULT=$$fault SPARE_SOURCE=$(SPARE_DB) SPARE_COPY=$$copy $(ROUTER) \
 	        -log $(CHECKS_DIR)/spares-broken/make_$$fault.log tests/cases/make_bad_spares.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(CHECKS_DIR)/spares-broken/make_$$fault.log; exit 1; }; \
-	    SPARE_DB=$$copy SPARE_PLAN=$(SPARE_PLAN) $(ROUTER) -log $$log flow/spare_report.tcl > /dev/null 2>&1; \
+	    SPARE_DB=$$copy SPARE_PLAN=$(SPARE_PLAN) SPARE_USED=$(SPARE_USED) SPARE_CHAINS=$(CHECKS_DIR)/spares-broken/chains.txt \
+	        $(ROUTER) -log $$log flow/spare_report.tcl > /dev/null 2>&1; \
 	    status=$$?; \
 	    rm -f $$copy; \
 	    if [ $$status -eq 0 ]; then echo "spare-report-broken: the $$fault spare passed"; exit 1; fi; \
@@ -105,3 +114,64 @@ spare-report-broken: $(SPARE_DB)
 	        || { echo "spare-report-broken: not the expected failure for $$fault"; grep '^spares: FAIL' $$log || tail -20 $$log; exit 1; }; \
 	done
 	@echo "spare-report-broken: each faulty spare fails as expected"
+
+# With a list of used spares (SPARE_USED, or none), a listed spare whose
+# inputs are all still on its tie, and a copy of the database with a free
+# inverter's output on a logic cell's input, must each fail, and on that
+# spare alone.
+spare-report-broken-used: $(SPARE_DB)
+	rm -rf $(CHECKS_DIR)/spares-broken-used
+	mkdir -p $(CHECKS_DIR)/spares-broken-used
+	tclsh tests/scan/chains.tcl lengths $(SPARE_START_NETLIST) $(CHECKS_DIR)/spares-broken-used/chains.txt > /dev/null
+	folder=$(CHECKS_DIR)/spares-broken-used; \
+	for fault in tied loaded; do \
+	    SPARE_FAULT=$$fault SPARE_SOURCE=$(SPARE_DB) SPARE_PLAN=$(SPARE_PLAN) SPARE_USED=$(SPARE_USED) \
+	        SPARE_COPY=$$folder/$$fault.odb SPARE_LIST_COPY=$$folder/$$fault.txt $(ROUTER) \
+	        -log $$folder/make_$$fault.log tests/cases/make_bad_used.tcl > /dev/null 2>&1 \
+	        || { tail -20 $$folder/make_$$fault.log; exit 1; }; \
+	    spare=$$(sed -n "s/^bad used spares: $$fault //p" $$folder/make_$$fault.log); \
+	    test -n "$$spare" || { echo "spare-report-broken-used: no $$fault spare made"; exit 1; }; \
+	    case $$fault in \
+	        tied) database=$(SPARE_DB); expected="$$spare is used, but every input is still tied" ;; \
+	        loaded) database=$$folder/$$fault.odb; expected="$$spare/Y is not open: it drives $${spare}_loaded" ;; \
+	    esac; \
+	    SPARE_DB=$$database SPARE_PLAN=$(SPARE_PLAN) SPARE_USED=$$folder/$$fault.txt SPARE_CHAINS=$$folder/chains.txt \
+	        $(ROUTER) -log $$folder/$$fault.log flow/spare_report.tcl > /dev/null 2>&1; \
+	    status=$$?; \
+	    rm -f $$folder/$$fault.odb; \
+	    if [ $$status -eq 0 ]; then echo "spare-report-broken-used: the $$fault spare passed"; exit 1; fi; \
+	    grep "^spares: FAIL $$expected\$$" $$folder/$$fault.log \
+	        && ! grep '^spares: FAIL' $$folder/$$fault.log | grep -v "^spares: FAIL $$spare[/ ]" \
+	        || { echo "spare-report-broken-used: not the expected failure for $$fault"; \
+	             grep '^spares: FAIL' $$folder/$$fault.log || tail -20 $$folder/$$fault.log; exit 1; }; \
+	done
+	@echo "spare-report-broken-used: each faulty spare fails as expected"
+
+# The GDS of a metal-only change against the GDS of the layout it started
+# from, layer by layer: the layers that differ are the masks to order, and a
+# difference on a layer that the plan keeps (GDS_KEPT) fails.
+GDS_BASE ?= build/$(TOP)/final.gds
+GDS_ECO ?= build/$(TOP)_eco/final.gds
+GDS_KEPT ?= li1 met4 via3 met5 via4
+.PHONY: gds-layers gds-layers-broken
+gds-layers: $(GDS_BASE) $(GDS_ECO)
+	mkdir -p $(CHECKS_DIR)/gds-layers
+	python3 flow/gds_layers.py $(GDS_BASE) $(GDS_ECO) --kept $(GDS_KEPT) > $(CHECKS_DIR)/gds-layers/gds_layers.log 2>&1; \
+	    status=$$?; cat $(CHECKS_DIR)/gds-layers/gds_layers.log; exit $$status
+
+# A copy of the base GDS with one met4 wire of the top moved by 1 um must
+# fail on met4 alone.
+gds-layers-broken: $(GDS_BASE)
+	rm -rf $(CHECKS_DIR)/gds-layers-broken
+	mkdir -p $(CHECKS_DIR)/gds-layers-broken
+	python3 tests/cases/move_gds_shape.py $(GDS_BASE) $(CHECKS_DIR)/gds-layers-broken/moved.gds
+	python3 flow/gds_layers.py $(GDS_BASE) $(CHECKS_DIR)/gds-layers-broken/moved.gds --kept $(GDS_KEPT) \
+	    > $(CHECKS_DIR)/gds-layers-broken/gds_layers.log 2>&1; \
+	    status=$$?; \
+	    rm -f $(CHECKS_DIR)/gds-layers-broken/moved.gds; \
+	    if [ $$status -eq 0 ]; then echo "gds-layers-broken: the moved wire passed"; exit 1; fi; \
+	    grep -x 'gds layers: mask list: met4' $(CHECKS_DIR)/gds-layers-broken/gds_layers.log \
+	        && grep '^gds layers: FAIL met4 ' $(CHECKS_DIR)/gds-layers-broken/gds_layers.log \
+	        && [ $$(grep -c '^gds layers: FAIL' $(CHECKS_DIR)/gds-layers-broken/gds_layers.log) -eq 1 ] \
+	        || { echo "gds-layers-broken: not the expected failure"; tail -20 $(CHECKS_DIR)/gds-layers-broken/gds_layers.log; exit 1; }
+	@echo "gds-layers-broken: the moved wire fails on met4 as expected"
