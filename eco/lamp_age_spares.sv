@@ -1,14 +1,17 @@
 // The change as the spare cells carry it: the lamp set's age, the marker's
 // expired line and the two register inputs that it cuts into, which are the
-// lamp bit's and the tracker's set-ready flag's.
+// lamp bit's and the tracker's set-ready flag's. The nets of the frame close,
+// the tracked close and the marker's line start run on met4, which the
+// change keeps, so the close is taken a cycle ahead into a copy of its
+// register, and the other two from their inverted nets.
 module lamp_age_spares (
   input  logic clk,
   input  logic rst_n,
   input  logic frame_open,
-  input  logic frame_close,
-  input  logic tracked_close,
+  input  logic close_ahead,
+  input  logic tracked_close_n,
   input  logic set_take,
-  input  logic row_start,
+  input  logic row_start_n,
   input  logic column_any,
   input  logic ready_next,
   output logic lamp_next,
@@ -18,20 +21,29 @@ module lamp_age_spares (
   logic set_withdraw;
   logic set_expired;
   logic expired_row;
+  logic frame_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_close <= 1'b0;
+    end else begin
+      frame_close <= close_ahead;
+    end
+  end
 
   lamp_age u_lamp_age (
     .clk           (clk),
     .rst_n         (rst_n),
     .frame_open    (frame_open),
     .frame_close   (frame_close),
-    .tracked_close (tracked_close),
+    .tracked_close (~tracked_close_n),
     .set_take      (set_take),
     .set_withdraw  (set_withdraw),
     .set_expired   (set_expired)
   );
 
   always_ff @(posedge clk) begin
-    if (row_start) begin
+    if (!row_start_n) begin
       expired_row <= set_expired;
     end
   end

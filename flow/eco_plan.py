@@ -26,6 +26,20 @@ OUTPUTS = {"Q", "Y", "X"}
 # lamp_detector, section Spare cells, Reach).
 WIRE_UM = {"inv": 387, "nand2": 299, "nor2": 155, "o21ai": 141, "a22oi": 120, "buf": 671, "flop": 340, "rflop": 340}
 REACH_UM = 140
+
+
+def branch_limit(master):
+    """The leg that a cell of the start layout drives to a new pin: the reach
+    for a small gate, a flop's wire, more for a larger drive. Extraction in
+    the ECO stage judges the slew that results."""
+    if re.match(r"sky130_fd_sc_hd__s?dfr?tp_", master):
+        return WIRE_UM["flop"]
+    size = re.search(r"_(\d+)$", master)
+    if size and int(size.group(1)) >= 4:
+        return 600
+    if size and int(size.group(1)) >= 2:
+        return 300
+    return REACH_UM
 REPEATERS = re.compile(r"sky130_fd_sc_hd__(clk)?buf_\d+$")
 
 
@@ -363,6 +377,11 @@ def main():
     def branch_anchor(port, point):
         kind, target = port_nets[port]
         candidates = target if kind == "tree" else [target]
+        # A net that gains a pin keeps its wires, and the change draws no
+        # met4, so a net with met4 wires is never joined.
+        candidates = [net for net in candidates if not layers[net] & {"met4", "M3M4", "met5", "M4M5"}]
+        if not candidates:
+            fail(f"every net that {port} could join has met4 wires")
         best = None
         for candidate in candidates:
             for inst, _ in nets[candidate]:
@@ -382,8 +401,9 @@ def main():
             if net in ports and ports[net] == "input":
                 for cell, pin in loads:
                     length, candidate, anchor = branch_anchor(net, places[cell])
-                    legs.append((net, f"{candidate} at {anchor}", f"{chosen[cell]}/{pin}", length, REACH_UM))
-                    if length > REACH_UM:
+                    limit = branch_limit(components[driver(candidate)[0]][0])
+                    legs.append((net, f"{candidate} at {anchor}", f"{chosen[cell]}/{pin}", length, limit))
+                    if length > limit:
                         misses.append(("branch", net, cell, pin, length))
                 continue
             source = [(cell, pin) for cell, pin in pins if pin in OUTPUTS]
@@ -444,7 +464,8 @@ def main():
             point = place(anchor)
             far = [(load, load_pin) for load, load_pin in nets_of_change()[net]
                    if load_pin not in OUTPUTS and load_pin != "RESET_B"
-                   and (forcing or branch_anchor(net, places[load])[0] > REACH_UM)]
+                   and (forcing or branch_anchor(net, places[load])[0]
+                        > branch_limit(components[driver(branch_anchor(net, places[load])[1])[0]][0]))]
         else:
             point = places[cell]
             far = [(load, load_pin) for load, load_pin in nets_of_change()[net]

@@ -1,6 +1,7 @@
-"""Splices the routes of a pass of a metal-only change into the layout: a net
-drawn again or new takes the route that the pass drew, and an extended net
-keeps its wires and gains the branch. Every other line stays as it is."""
+"""Splices the routes of a metal-only change into the patched layout: each
+changed net takes the route that the change's session drew, which for a net
+that only gained pins holds its old wires too. Every other line stays as it
+is."""
 
 import argparse
 import re
@@ -85,9 +86,8 @@ def main():
         if kind != "extended" and kept:
             sys.exit(f"eco splice: {net} should have lost its wires")
         if kept:
-            entry += "\n      NEW" + route + " ;\n"
-        else:
-            entry += "\n      + ROUTED" + route + " ;\n"
+            entry = entry[:entry.index("+ ROUTED")].rstrip()
+        entry += "\n      + ROUTED" + route + " ;\n"
         replacements[first] = (last, entry)
         print(f"eco splice: {kind} {net}")
 

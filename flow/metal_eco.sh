@@ -3,13 +3,12 @@
 # changed nets among the start's wires and splices the routes into the
 # patched layout. Spares near a violation that the router leaves go to
 # other spares in the next round, a net that breaks an antenna rule runs on
-# met1 and met2, an extended net that touches another net's metal branches
-# from another of its pins, and a net over its slew limit after extraction
-# takes a spare buffer. ROUTER, RESULTS, START_DEF,
+# met1 and met2, and a net over its slew limit after extraction takes a
+# spare buffer. ROUTER, RESULTS, START_DEF,
 # START_PLAN, NETLIST, BINDINGS, LEF and ROUNDS come from flow/eco.mk.
 set -euo pipefail
 
-for list in avoid low barred force; do
+for list in avoid low force; do
     rm -f "$RESULTS"/metal_eco_$list.txt
     touch "$RESULTS"/metal_eco_$list.txt
 done
@@ -68,17 +67,10 @@ for round in $(seq 1 "$ROUNDS"); do
         continue
     fi
     sed -n 's/^metal eco: antenna on //p' "$RESULTS"/metal_eco_database.log >> "$RESULTS"/metal_eco_low.txt
-    shorted=$(sed -n 's/.*RCX-0572\] Net \([^ ]*\) touches metal of another net.*/\1/p' "$RESULTS"/metal_eco_database.log)
-    barred=0
-    for net in $shorted; do
-        if grep -q "^$(printf '%s' "$net" | sed 's/[][\\.*^$]/\\&/g') " "$RESULTS"/metal_eco_anchors.txt; then
-            grep "^$(printf '%s' "$net" | sed 's/[][\\.*^$]/\\&/g') " "$RESULTS"/metal_eco_anchors.txt >> "$RESULTS"/metal_eco_barred.txt
-            barred=$((barred + 1))
-        fi
-    done
-    if [ -n "$shorted" ]; then
-        echo "metal eco: shorts on $(echo $shorted), $barred anchors barred"
-        [ $barred -gt 0 ] || { echo "metal eco: shorts without an extended net"; exit 1; }
+    if ! grep -q '^metal eco: no shorts' "$RESULTS"/metal_eco_database.log; then
+        echo "metal eco: shorts on $(sed -n 's/.*RCX-0572\] Net \([^ ]*\) touches metal of another net.*/\1/p' \
+            "$RESULTS"/metal_eco_database.log | tr '\n' ' ')"
+        exit 1
     fi
 done
 echo "metal eco: violations left after $ROUNDS rounds"

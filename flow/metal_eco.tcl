@@ -4,8 +4,8 @@
 # what it routes, so every other net is held as fixed shapes of its own, in
 # a session read from the DEF, and only the changed nets' routes are
 # written. A new net and a net that loses a pin are drawn whole. A net that
-# only gains pins keeps its wires and gets a branch from its pin nearest the
-# new ones (its anchor), unless an earlier round barred that pin.
+# only gains pins keeps its wires, from which the router goes on to the new
+# pins.
 
 set results $::env(FLOW_RESULTS)
 set kit $::env(KIT_DIR)
@@ -36,45 +36,41 @@ proc wire_layers {net} {
     return $layers
 }
 
-# The wire of a net as fixed shapes of a net. What lies inside the keepout
-# box up to met2 is left out: contacts whole, and the part of a wire inside
-# the box.
-proc hold_wire {net target {keepout {}}} {
+# the wire of a net as fixed shapes of its own
+proc hold_wire {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} return
-    set swire [odb::dbSWire_create $target ROUTED]
+    set swire [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     $shapes begin $wire
     while {[$shapes next $shape]} {
         set box [$shape getBox]
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        set inside 0
-        if {[llength $keepout]} {
-            lassign $keepout kx0 ky0 kx1 ky1
-            set inside [expr {$x1 > $kx0 && $x0 < $kx1 && $y1 > $ky0 && $y0 < $ky1}]
-        }
         if {[$shape isVia]} {
-            if {$inside && [regexp {^(L1M1|M1M2)} [[$shape getTechVia] getName]]} continue
-            odb::dbSBox_create $swire [$shape getTechVia] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] NONE
-            continue
-        }
-        set layer [$shape getTechLayer]
-        if {!$inside || [$layer getName] ni {li1 met1 met2}} {
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-            continue
-        }
-        foreach piece [list [list $x0 $y0 $x1 [expr {min($y1, $ky0)}]] [list $x0 [expr {max($y0, $ky1)}] $x1 $y1] \
-                           [list $x0 [expr {max($y0, $ky0)}] [expr {min($x1, $kx0)}] [expr {min($y1, $ky1)}]] \
-                           [list [expr {max($x0, $kx1)}] [expr {max($y0, $ky0)}] $x1 [expr {min($y1, $ky1)}]]] {
-            lassign $piece px0 py0 px1 py1
-            if {$px1 > $px0 && $py1 > $py0} { odb::dbSBox_create $swire $layer $px0 $py0 $px1 $py1 NONE }
+            odb::dbSBox_create $swire [$shape getTechVia] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}] NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
         }
     }
     odb::dbWire_destroy $wire
+}
+
+# the shapes of a net's wire on the layers that the change keeps
+proc kept_shapes {net} {
+    set found {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $found }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set name [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+        if {![regexp {^(li1|met4|met5|M3M4|M4M5)} $name]} continue
+        set box [$shape getBox]
+        lappend found [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $found]
 }
 
 # the pins that the plan gives each net
@@ -130,92 +126,60 @@ set routed [dict keys $changed]
 set held {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getName] in $routed} continue
-    hold_wire $net $net
+    hold_wire $net
     $net setSpecial
     lappend held $net
 }
 
-# Extended nets keep their wires as fixed shapes of a held copy, which takes
-# their pins of the start but the anchor. The held copy leaves out what lies
-# up to met2 within 0.3 um of the anchor pin, which would shut the pin.
-# Another changed net could touch that metal unseen, which the rounds find
-# by extraction.
-set barred {}
-if {[file exists $results/metal_eco_barred.txt]} {
-    set channel [open $results/metal_eco_barred.txt]
-    set barred [split [string trim [read $channel]] \n]
-    close $channel
+# Extended nets stay as they are, their wires included, and the router
+# goes on from those wires to the new pins. The plan joins no net with met4
+# wires, so no changed net has wire above met3.
+set kept_before [dict create]
+foreach net_name $routed {
+    dict set kept_before $net_name [kept_shapes [$block findNet $net_name]]
 }
-set anchors [dict create]
-set file [open $results/metal_eco_anchors.txt w]
-foreach net_name [dict keys [dict filter $changed value extended]] {
-    set net [$block findNet $net_name]
-    set new_iterms [dict get $gained $net_name]
-    set xs 0
-    set ys 0
-    foreach iterm $new_iterms {
-        lassign [$iterm getAvgXY] found x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-    }
-    set cx [expr {$xs / [llength $new_iterms]}]
-    set cy [expr {$ys / [llength $new_iterms]}]
-    set anchor ""
-    set best 1e18
-    foreach iterm [$net getITerms] {
-        if {$iterm in $new_iterms} continue
-        if {"$net_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $barred} continue
-        lassign [$iterm getAvgXY] found x y
-        set length [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$length < $best} {
-            set best $length
-            set anchor $iterm
-        }
-    }
-    if {$anchor eq ""} { error "metal eco: $net_name has no pin of the start" }
-    set box [$anchor getBBox]
-    set parked [odb::dbNet_create $block held_$net_name]
-    hold_wire $net $parked [list [expr {[$box xMin] - 300}] [expr {[$box yMin] - 300}] \
-                                [expr {[$box xMax] + 300}] [expr {[$box yMax] + 300}]]
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $anchor || $iterm in $new_iterms} continue
-        $iterm disconnect
-        $iterm connect $parked
-    }
-    $parked setSpecial
-    lappend held $parked
-    puts [format "metal eco: %s branches from %s/%s, %.1f um from its new pins" $net_name \
-        [[$anchor getInst] getName] [[$anchor getMTerm] getName] [expr {$best / 1000.0}]]
-    puts $file "$net_name [[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
-    dict set anchors $net_name $anchor
-}
-close $file
 
 # routes on met1 to met3
 # A net that broke an antenna rule in an earlier round runs on met1 and met2,
-# which the rule judges by the thinner met2's sides. The router's result
-# depends on its thread count, which is therefore pinned.
+# which the rule judges by the thinner met2's sides.
 set_routing_layers -signal met1-met3
 source $::env(ROUTER_HOOKS)
+set low {}
 if {[file exists $results/metal_eco_low.txt]} {
     set channel [open $results/metal_eco_low.txt]
-    foreach net_name [lsort -unique [split [string trim [read $channel]] \n]] {
-        if {$net_name eq "" || $net_name ni $routed} continue
-        route_net_on_layers $net_name met1-met2
-        puts "metal eco: $net_name on met1 and met2"
-    }
+    set low [lsort -unique [split [string trim [read $channel]] \n]]
     close $channel
 }
-# The router cures antennas with metal bridges alone, since a cell that it
-# added would not be a metal change, and a cell count after routing holds
-# it to that.
+foreach net_name $routed {
+    if {$net_name in $low} {
+        route_net_on_layers $net_name met1-met2
+        puts "metal eco: $net_name on met1 and met2"
+    } else {
+        route_net_on_layers $net_name met1-met3
+    }
+}
+
+# Each changed net keeps to met1 to met3, and a check after the router holds
+# the kept layers to their start. Its antenna cure
+# would add cells or bridge over met4, so it is left out, and the rounds move
+# a net that breaks an antenna rule to met1 and met2. The router's result
+# depends on its thread count, which is therefore pinned.
 set cells [llength [$block getInsts]]
 global_route
 set_thread_count 8
 detailed_route -output_drc $results/metal_eco_drc.rpt -verbose 1 -bottom_routing_layer met1 -top_routing_layer met3 \
-    -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -bridge_antennas
+    -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -skip_antennas
 if {[llength [$block getInsts]] != $cells} {
     error "metal eco: the router added [expr {[llength [$block getInsts]] - $cells}] cells"
+}
+foreach net_name $routed {
+    set after [kept_shapes [$block findNet $net_name]]
+    set before [dict get $kept_before $net_name]
+    if {$after ne $before} {
+        foreach shape $after { if {$shape ni $before} { puts "metal eco: $net_name gains $shape" } }
+        foreach shape $before { if {$shape ni $after} { puts "metal eco: $net_name loses $shape" } }
+        error "metal eco: the router changed $net_name on a kept layer: [llength $before] shapes before, [llength $after] after"
+    }
 }
 
 # A violation that the router leaves near a used spare sends the plan to
@@ -225,12 +189,15 @@ set report [read $channel]
 close $channel
 set violations 0
 set crowded {}
+# Markers between held shapes alone are not the change's and are not
+# counted.
 foreach {all sources x0 y0 x1 y1} [regexp -all -inline \
     {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
-    set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {
-        regsub {^held_} [string range $source 4 end] {}
-    }]]
-    if {[llength $nets] == 1 && [regexp {net:held_} $sources] && [dict exists $anchors [lindex $nets 0]]} continue
+    set ours 0
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+        if {[string range $source 4 end] in $routed} { set ours 1 }
+    }
+    if {!$ours && [regexp {net:} $sources]} continue
     incr violations
     foreach {inst_name pin net_name} $eco_connections {
         set box [[$block findInst $inst_name] getBBox]
