@@ -272,17 +272,25 @@ Lamp set age
 From release 1.4 the active set does not outlast a run of four broken frames. Frames
 that close broken are counted in a row from the last frame that closed tracked, or from
 a core reset. Every cause in section Frames, overflow and broken frames counts, a close
-during tracking included. When the fourth frame in a row closes broken, no box is active
-from the next frame start on, and that frame has no lamp bit set in any line. Marking
-resumes when a set becomes active that was chosen by the tracking of a frame closed
-after the fourth broken frame. Such a set becomes active as any set does, at the first
-frame start after its tracking has completed.
+during tracking included, but one. A frame whose last folds are cut short by the first
+binned pixel of the next frame counts as closed tracked for the age of the set, because
+that cause is known only after the next frame has started. Its tracking is then aborted
+and its summary is broken. When the fourth frame in a row closes broken, no box is
+active from the next frame start on, and that frame has no lamp bit set in any line.
+Marking resumes when a set becomes active that was chosen by the tracking of a frame
+closed after the fourth broken frame. Such a set becomes active as any set does, at the
+first frame start after its tracking has completed.
 
 A set chosen by the tracking of a frame that closed before the fourth broken frame never
 becomes active after it, also where that tracking was still running during the broken
 frames. Every further broken frame in the run keeps the active set empty in the same way.
 The run changes no track, history, blob descriptor or frame summary, and a stream without
 four broken frames in a row is marked as in release 1.3.
+
+A frame cut short that is the first to close tracked after a run of four ends nothing by
+itself. Its aborted tracking chooses no set, so no box is active until the set of a
+later tracking becomes active. A set still waiting at its close is discarded, as at any
+first tracked close after a run.
 
 Tracking
 --------
@@ -504,6 +512,11 @@ Tracked close and a frame start in one cycle               the frame that starts
                                                            after a run of four, because the tracking has not completed.
                                                            Marking resumes with the first set of that tracking or a later
                                                            one that becomes active
+A frame's last folds cut short by the next frame           the frame was counted as closed tracked at its close, and the
+                                                           abort leaves the count as it is. After three broken frames the
+                                                           set stays active, and the next broken frame is the first of a
+                                                           new run. After a run of four, the aborted tracking chooses no
+                                                           set, and a set that waited at the close never becomes active
 Core reset during a run of broken frames                   the count returns to 0. No box is active until the first
                                                            tracking after the reset has completed, and its frame closes
                                                            tracked, so broken frames before the reset never join a later

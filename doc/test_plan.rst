@@ -237,6 +237,65 @@ with at most two pairs ahead of it (which bounds the pixel latency at 10 cycles)
 credit count, the binning banks, the row aligner's read and write columns and the fold
 returns.
 
+The lamp set's age
+------------------
+
+Release 1.4's patch adds the rule of Interface of lamp_detector, section Lamp set age,
+to the RTL, the model, the cases and the testbench. The sign-off command takes at most
+twelve bench runs, so the patch adds no run: the broken case's run becomes ``+test=case
++case=broken +age=expiry``. After the broken case it resets both domains, plays frames
+0 to 5 of the ``expiry`` case, then applies a core reset with three broken frames
+counted and plays the whole case. A table of thirteen frames judges the first line of
+each frame where the set changes against the model. The broken run took 5.1 s in place
+of 2.4 s, and the twelve runs 39 to 45 s, as the machine's load went.
+
+=========================================  ====================================================
+Condition                                  Outcome checked at the frame start
+=========================================  ====================================================
+three broken frames in a row               the set stays active
+four broken frames in a row                no box from the next frame start
+a later tracked frame                      its set becomes active again
+a tracking that ran through the run        its set never becomes active, also once withdrawn
+a frame started during a tracking          no box while the run holds
+a core reset with three broken counted     the first frame after it, before any tracking
+three broken frames, then a frame cut      both later frames marked, since the cut frame
+short by the next one, then a tracked one  counts as closed tracked
+=========================================  ====================================================
+
+Copies of the patched RTL with each of these faults fail the run (the frame numbers of
+the expiry case in parentheses):
+
+=========================================================  ==============================
+Fault                                                      Failing checks
+=========================================================  ==============================
+the count saturates at 1                                   two broken keep the set (5)
+the count saturates at 2                                   three broken keep the set (6),
+                                                           the fourth shows it (10)
+``expired_row`` held at 0                                  empty set (11), inactive set (18)
+the expiry applied a line late                             11, 12, 18, 19
+``set_expired`` never cleared                              set active again (12)
+any take ends the expiry                                   inactive set (18)
+the first tracking kept through a fourth broken close      18, 25
+no withdraw                                                withdrawn set (25)
+frame starts during tracking not counted                   24, 25
+the first tracking cleared by any broken close             26
+the marker's box reset lost                                first frame after the reset (0)
+a close with folds pending counted as broken               cut frame (31), next frame (32)
+=========================================================  ==============================
+
+Two faults change no outcome at the ports and no check fails on them: the first
+tracking's copy a cycle later replaced by the flag itself, and the age registers
+without their reset. The copy guards a take and a tracked close in one cycle, which
+the frame timing cannot bring about. A core reset clears the count, but no set is
+active after a reset until a frame closes tracked, which clears it too.
+
+The patched RTL's mutants, drawn by the sign-off command's default draw, gave 28 of 30
+and 20 of 20. The only mutant of the new logic drawn (a frame start inverted) was
+caught, and the two survivors are release 1.3's. A draw with another seed gave 28 of 30
+and 19 of 20, its new-logic mutant caught and its three survivors in release 1.3's
+logic (a resolver slot bit stuck, a labeler flag without reset and a resolver compare
+inverted). These runs were made on the patched RTL alone, outside a sign-off run.
+
 Recorded timing
 ~~~~~~~~~~~~~~~
 
