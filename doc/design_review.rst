@@ -501,7 +501,8 @@ reservation at the crowded macro pins and channel mouths.
      - None in release 1.3, which uses no spare. The specification gives the rule for
        the next change: it lists its used spares beside the plan, and the report checks
        those as connected and counts only the others as free.
-     - open: the next metal-only change
+     - release 1.4: make spare-report on the ECO layout with its list, and
+       spare-report-broken-used
    * - T4
      - medium
      - The only ECO stage, release 1.2's, adds and removes cells and takes the fill out,
@@ -510,7 +511,7 @@ reservation at the crowded macro pins and channel mouths.
      - The specification gives the procedure (section Spare cells, A metal-only
        change): spares only, dead logic left in place, no resizing, hold and slew from
        spare buffers, fill kept, and its own frozen table.
-     - open: the next metal-only change
+     - release 1.4: the metal-only stage and the ECO sign-off run
    * - T5
      - low
      - The plan quoted 1.79 pF as the tie's LO capacitance limit, which is its HI limit.
@@ -540,3 +541,93 @@ and the trunk reservation, which costs only the one track beside each trunk that
 rule needs anyway, with the ``core_clk`` rise taking three of about 78 tracks in the A2
 and A3 gap. A trunk that lands between one and two spacings from a fixed shape, such as
 a strap or a macro pin, can only stop the flow, not be repaired by it.
+
+Release 1.4 metal-only change
+-----------------------------
+
+The lamp set's age and its metal-only change on the release 1.3 layout (Interface of
+lamp_detector, section Lamp set age, and Specification of lamp_detector, section
+Release 1.4 metal-only change) were reviewed by one reviewer who had no part in them.
+The reviewer got the requirements, the interface's rule and the ECO plan of a
+development layout of the change: the cells by kind, the chosen spares, the legs, the
+changed nets, the bindings, the reset connections, the frozen table and goals, and the
+stage's timing log. The review traced the rule through the RTL cycle by cycle,
+enumerated the spare gates against the RTL over every state and input, and read the
+1.3 and ECO layouts with small scripts. It worked five cases: the rule where it meets
+other requests, the spares against reach, slew, hold and the reset's recovery and
+removal, the frozen table against what the change touches, equivalence and scan with
+spare flops in the new registers' place, and antennas with met4 and met5 kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - A frame whose last folds the next frame's first binned pixel cuts short closes
+       tracked in the RTL, and is broken only when its resolve aborts later. The model
+       counted it as broken, so three broken frames and such a frame expired the set
+       in the model and not in the RTL.
+     - The interface states that such a frame counts as closed tracked for the set's
+       age, since its cause is known only after the next frame has started, and the
+       model counts it so. The RTL is unchanged.
+     - the model's test of the cut frame; the expiry case's frames 27 to 32 in the
+       broken run, which fail on an RTL that counts the cut frame as broken
+   * - E2
+     - medium
+     - Four changed nets were over the reach, three of them over the 0.9 ns slew budget
+       at the slow corner though under the 1.0 ns limit, among them the branch from the
+       binner's close to the copy of its register (0.985 ns), where no spare buffer
+       lies within 140 um.
+     - The stage holds every net that a spare drives to 0.9 ns and buffers the others
+       in the next round. A branch from a cell of the start is held to the Liberty and
+       SDC limit.
+     - the stage's finish log; the release record's leg table
+   * - E3
+     - medium
+     - The stage's evidence held no rule deck check of the final layout, and an earlier
+       layout of the change had failed mcon length and spacing and met1 spacing at new
+       contacts beside the anchor pins that it routed from.
+     - The stage no longer hides any of the start's shapes: the router starts each
+       extended net from its own wires.
+     - sign-off drc and routing on the ECO layout
+   * - E4
+     - low
+     - The pending row for the frozen li1 item called it a fault of the command and gave
+       no figure. The check reports real li1 pads and is coarse, not wrong.
+     - The row states the check's limit, the contacts' pads inside their pins' li1 and
+       the mask comparison that finds li1 unchanged.
+     - make gds-layers
+   * - E5
+     - low
+     - An extended net said to keep its wires was partly drawn again: about 314 um of a
+       core reset net's 570 um.
+     - The specification says that the router starts from an extended net's wires and
+       may draw parts of them again on met1 to met3, and the release record gives the
+       wire of each changed net before and after.
+     - the release record
+   * - E6
+     - low
+     - Equivalence runs with scan_en low and leaves the scan outputs uncompared, so the
+       spare flops' chains, their captures in test and the two flops without reset
+       rest on other checks.
+     - The ECO's part of make signoff runs the scan shift through every chain and the
+       four-state run on the ECO netlist, and the sign-off's gate-level runs play the
+       broken run with the expiry case on it.
+     - make signoff: scan-sim, xcheck; sign-off gatesim
+
+Checked and found sound by the review: the rule at the fourth broken close with a frame
+start that takes a set, through a tracking that runs over four broken frames, at a
+core reset in mid-count and at a sensor reset that breaks the open frame; the spare
+gates against the RTL over all 128 states and inputs; setup on the changed pins (2.2 ns
+and more at the slow corner), hold (0.159 ns and more at the fast corner), and the six
+reset flops' recovery (9.46 ns and more) and removal (0.60 ns and more); the frozen
+table against the layout, with no clock net gaining a load, every used input off its
+tie and every free one on it; the chains' order and lengths; and no antenna marker on
+the new legs. The review did not judge the antenna ratios of the longest met3 legs,
+which only the sign-off's antenna item shows.

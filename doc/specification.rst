@@ -824,10 +824,10 @@ Release 1.2 adds the frame summary's ``replaced`` field (Interface of lamp_detec
 section Descriptors) as a functional ECO on the routed release 1.1 layout. The RTL and
 scripts of release 1.1 stayed as they were, so that make rebuilt its database, and the
 rebuilt views equalled release 1.1's manifest. This section describes that release as
-built from its commit. From release 1.3 on, the change is part of the RTL, and the
-ECO stage's scripts (flow/functional_eco.tcl, flow/eco_cones.py and the flow
-library's ECO file) stay for the next functional change, with spare cells for a
-change in the metal layers alone (section Spare cells).
+built from its commit. From release 1.3 on, the change is part of the RTL. Its ECO
+stage, which adds and removes cells, stands in release 1.2's commit, and from release
+1.4 on the flow holds the metal-only stage instead (section Release 1.4 metal-only
+change).
 
 The change
 ~~~~~~~~~~
@@ -862,7 +862,7 @@ The ECO stage
 1. Synthesis runs on the patched RTL with the release 1.1 settings.
 2. Every net of the routed 1.1 netlist and of the new netlist gets a signature, its
    value over 8,192 random patterns from the cells' Liberty functions, with register
-   and macro outputs and input ports as free inputs (flow/eco_cones.py). Half the
+   and macro outputs and input ports as free inputs. Half the
    patterns are drawn at even odds, a quarter mostly low and a quarter mostly high.
    Register and clock gate inputs whose signature differs from the layout's are
    changed. The cone in front of each is walked back until it meets a net whose
@@ -1183,16 +1183,108 @@ spare alone.
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
 
-The next change that the metal layers alone can carry is built as release 1.2's was,
-with its own sign-off configuration and a frozen table that keeps the placement, the
-clock tree (but for listed clock pins), the pins, the outline and the base layers, and
-no cell added or removed. Its ECO stage maps the new logic onto spares of the table
-above, taking the nearest free spare of each kind within reach, cuts the tie wires of
-the inputs it uses, and routes the changed nets. Dead logic stays in place with its
-output cut. No cell is resized. A slew miss takes a spare ``buf_2``, a hold miss a
-spare buffer or inverter pair or a nearer spare, and an antenna a jump to a higher
-layer. Fill stays as it is. The change lists the spares that it uses beside the plan,
-and the spare report checks those as connected and fixed in place and counts only the
-others as free. The ECO stage of release 1.2 adds and removes cells, and the spare
-report of release 1.3 does not yet read such a list: both are the next change's work.
+A change that the metal layers alone can carry keeps every cell of the layout it starts
+from, fill included, in its place and size, adds and removes none, and draws only
+met1 to met3 with their contacts and vias. Its new logic goes onto spares of the table
+above, whose tie wires are cut for the inputs it uses. Release 1.4 is the first such
+change (section Release 1.4 metal-only change).
 
+Release 1.4 metal-only change
+-----------------------------
+
+Release 1.4 bounds the age of the active lamp set during a run of broken frames
+(Interface of lamp_detector, section Lamp set age) as a change in the metal layers
+of the release 1.3 layout. The RTL, model, cases and testbench of the change are a
+patch that make applies to a copy, and main's RTL and flow stay release 1.3's, so that
+make rebuilds the 1.3 database from which the change starts.
+
+The logic on the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change's new registers sit in ``u_blob_path.u_lamp_age``: a count of broken
+closes in a row up to three, the pending expiry, the expiry itself, the first tracking
+after the fourth broken close and that flag a cycle later. The marker gains
+``expired_row``, which samples the expiry at each line start and masks the lamp bit,
+and the tracker withdraws a waiting set at the first tracked close after a run. The
+registers are plain registers with enables, since a spare flop runs on the free
+``core_clk`` tree. The change as the spares carry it (eco/lamp_age_spares.sv) holds
+that logic and the two register inputs it cuts into, the lamp bit's and the set-ready
+flag's. Synthesis maps it onto the spare kinds alone.
+
+A net that gains a pin keeps its wires, and the change draws no met4, so the change
+joins no net with met4 wires. Three of its inputs run on met4 in the 1.3 layout: the
+frame close, the tracked close (the tracked gate's enable) and the marker's line start.
+The tracked close and the line start are taken from their inverted nets, which have no
+met4. The frame close is taken from the frame counter's gate enable, which is the
+close or the core reset. While the core reset is low every register of the count is
+held in its reset, so the enable's reset term changes nothing. A copy of the close's
+register, fed a cycle ahead, was tried first, but its branch from the weak register
+reached 1.004 ns of slew, since no spare buffer lies within 200 um of it. The ports' bindings (eco/lamp_age_spares.bind) name
+the nets and pins of the 1.3 layout, and check the three gates of it that have
+synthesized names.
+
+The plan
+~~~~~~~~
+
+``make eco-plan`` gives the plan before any routing. Each cell takes the nearest free
+spare of its kind to the mean place of what it connects to, flops first, with 25 um of
+leg charged for each neighbour in use, since abutting spares in use crowd each other's
+pin access. A leg from a spare is held to the wire that its kind drives within the
+slew budget (section Reach), a branch from a cell of the start to the reach, a flop's
+wire or, for a drive of 2 or 4 and more, 300 or 600 um, and a longer one takes a spare
+``buf_2``. Each reset flop's RESET_B joins the nearest net of the core reset's buffer
+tree. On the release 1.3 layout:
+
+=====  =======  =======================================================
+Kind   Cells    Use
+=====  =======  =======================================================
+rflop  5        the count (2), pending expiry, expiry, first tracking
+flop   2        the first tracking a cycle later, the expired line
+nand2  8
+nor2   7
+o21ai  5
+inv    7
+buf    9        legs over their limit, and one net over its slew limit
+                after extraction
+all    44       in groups g05, g06, g08, g11, g12, g15, g16, g17, g20
+=====  =======  =======================================================
+
+The change draws 36 new nets and extends 16 nets with new pins. 17 nets lose a pin and
+are drawn again: the low tie nets of the nine groups, the two cut register inputs'
+nets, and the high tie nets of the six groups whose reset flop the change uses, which
+are then left with their tie output alone and no wire. The plan's estimate of nets rerouted is 75, which the
+ECO configuration holds as a goal.
+
+The stage
+~~~~~~~~~
+
+The stage (flow/metal_eco.sh) runs in rounds. A round plans the spares, makes the
+connections on the 1.3 DEF and routes the changed nets on met1 to met3 in a session
+where every other signal net is held as fixed shapes of its own, because the router
+moves the neighbours of what it routes. The router starts an extended net from its
+own wires and goes on from them to the new pins, and it may draw parts of those wires
+again on met1 to met3. The router's antenna cure is left out, since
+it adds diodes or bridges over met4. After routing a check holds each changed net's li1
+and met4 shapes to the start's, and the instance count to the start's. The changed
+nets' routes are spliced into the patched DEF, which becomes the ECO's route database
+with the start's kept and locked flags. A round that leaves a routing violation near a
+used spare sends those spares to other spares, a net that breaks an antenna rule runs
+on met1 and met2 in the next round, and a net over its slew or load limit after
+extraction, or a net that a spare drives over the reach's budget of 0.9 ns, takes a
+spare buffer. A clock net whose capacitance at the typical corner rose by more than
+0.3 fF over the start's, by the sign-off command's extraction rules, is kept 0.3 um
+further from new wires on met1 to met3 in the next round, since the clock pins' slew at
+the typical corner stands within 1 ps of its limit. The stages after routing run unchanged in the ECO's results folder.
+
+The masks and the frozen table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds-layers`` compares the ECO GDS with the 1.3 GDS layer by layer, merged, and
+lists the layers that differ, which are the masks to order: mcon, met1, via, met2, via2
+and met3. It fails on a difference in li1, via3, met4, via4 or met5. The ECO
+configuration's frozen table keeps the base layers, placement, clock tree, pins, pin
+order and outline, and the layers li1, via3, met4, via4 and met5. Its goals are no cell
+added, removed, resized or moved, and at most 75 nets rerouted. The sign-off command
+counts each new contact on li1 as a change of li1, since a contact carries an li1 pad,
+also where the pad lies within the pin it lands on. That item stands open on the
+pending list, and the mask comparison, which finds li1 unchanged, stands in for it.

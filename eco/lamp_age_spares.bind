@@ -2,7 +2,7 @@
 clk            clock  core_clk
 rst_n          tree   u_blob_path.u_tracker.lamp_set_ready$_DFFE_PP0P_/RESET_B
 frame_open     net    u_pixel_path.u_stream_control.frame_open
-close_ahead    pin    u_pixel_path.u_binner.frame_close$_DFF_PP0_/D
+close_or_reset pin    u_blob_path.u_count_gate.u_cell/GATE
 tracked_close_n pin   _25419_/Y
 set_take       tree   u_pixel_path.u_stream_control.lamp_set_take$_DFF_PP0_/Q
 row_start_n    tree   _41394_/Y

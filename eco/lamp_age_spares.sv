@@ -2,13 +2,15 @@
 // expired line and the two register inputs that it cuts into, which are the
 // lamp bit's and the tracker's set-ready flag's. The nets of the frame close,
 // the tracked close and the marker's line start run on met4, which the
-// change keeps, so the close is taken a cycle ahead into a copy of its
-// register, and the other two from their inverted nets.
+// change keeps. The close is taken from the frame counter's gate enable,
+// which is the close or the core reset: while the reset is low every
+// register of the count is held in reset, so the enable's reset term changes
+// nothing. The other two come from their inverted nets.
 module lamp_age_spares (
   input  logic clk,
   input  logic rst_n,
   input  logic frame_open,
-  input  logic close_ahead,
+  input  logic close_or_reset,
   input  logic tracked_close_n,
   input  logic set_take,
   input  logic row_start_n,
@@ -21,21 +23,12 @@ module lamp_age_spares (
   logic set_withdraw;
   logic set_expired;
   logic expired_row;
-  logic frame_close;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_close <= 1'b0;
-    end else begin
-      frame_close <= close_ahead;
-    end
-  end
 
   lamp_age u_lamp_age (
     .clk           (clk),
     .rst_n         (rst_n),
     .frame_open    (frame_open),
-    .frame_close   (frame_close),
+    .frame_close   (close_or_reset),
     .tracked_close (~tracked_close_n),
     .set_take      (set_take),
     .set_withdraw  (set_withdraw),

@@ -430,34 +430,40 @@ def main():
     # A spare buffer takes a branch or a net over its limit, or a net that
     # broke its slew limit after extraction in an earlier round.
     forced = [line.split()[0] for line in open(arguments.force) if line.strip()] if arguments.force else []
-    buffer_count = 0
+    counts = {"slew": 0, "leg": 0}
     for _ in range(12 + len(forced)):
         legs, misses = measure()
-        if forced:
-            net = forced.pop(0)
-            if net not in nets_of_change():
-                fail(f"{net}, which an earlier round buffers, is no net of the change")
+        ready = [net for net in forced if net in nets_of_change()]
+        if ready:
+            # a net that the buffering below names comes into being on the way
+            net = ready[0]
+            forced.remove(net)
             loads = [(cell, pin) for cell, pin in nets_of_change()[net] if pin not in OUTPUTS and pin != "RESET_B"]
             if not loads:
                 fail(f"{net}, which an earlier round buffers, has no load")
             if net in ports and ports[net] == "input":
                 kind, cell, pin, length = "branch", loads[0][0], loads[0][1], 0.0
             else:
-                driver = [cell for cell, pin in nets_of_change()[net] if pin in OUTPUTS][0]
-                kind, cell, pin, length = "net", driver, None, 0.0
+                source_cell = [cell for cell, pin in nets_of_change()[net] if pin in OUTPUTS][0]
+                kind, cell, pin, length = "net", source_cell, None, 0.0
             forcing = True
         elif misses:
             kind, net, cell, pin, length = max(misses, key=lambda miss: miss[4])
             forcing = False
         else:
+            if forced:
+                fail(f"{forced[0]}, which an earlier round buffers, is no net of the change")
             break
         taken = set(chosen.values())
         buffers = [spare for spare in free.get("buf", []) if spare not in taken]
         if not buffers:
             fail("no free spare buffer is left")
-        buffer_count += 1
-        name = f"eco_{'slew_' if forcing else ''}buffer_{buffer_count}"
-        buffered = f"eco_{'slew_' if forcing else ''}buffered_{buffer_count}"
+        # the two kinds are numbered apart, so that a net that an earlier round
+        # named keeps its name when forced buffers come first
+        counts["slew" if forcing else "leg"] += 1
+        number = counts["slew" if forcing else "leg"]
+        name = f"eco_{'slew_' if forcing else ''}buffer_{number}"
+        buffered = f"eco_{'slew_' if forcing else ''}buffered_{number}"
         if kind == "branch":
             # the buffer stands at the anchor and takes the port's far loads
             _, candidate, anchor = branch_anchor(net, places[cell])

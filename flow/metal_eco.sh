@@ -8,7 +8,7 @@
 # START_PLAN, NETLIST, BINDINGS, LEF and ROUNDS come from flow/eco.mk.
 set -euo pipefail
 
-for list in avoid low force; do
+for list in avoid low force clocks; do
     rm -f "$RESULTS"/metal_eco_$list.txt
     touch "$RESULTS"/metal_eco_$list.txt
 done
@@ -16,6 +16,9 @@ cp "$START_PLAN" "$RESULTS"/spare_plan.txt
 FLOW_RESULTS="$RESULTS" ECO_START_DB="$START_DB" $ROUTER -log "$RESULTS"/metal_eco_kept.log flow/metal_eco_kept.tcl \
     > /dev/null 2>&1 || { tail -20 "$RESULTS"/metal_eco_kept.log; exit 1; }
 grep '^metal eco:' "$RESULTS"/metal_eco_kept.log
+FLOW_RESULTS="$RESULTS" ECO_COUPLING_DB="$START_DB" ECO_COUPLING_SPEF="$RESULTS"/metal_eco_start_typical.spef \
+    $ROUTER -log "$RESULTS"/metal_eco_coupling.log flow/metal_eco_coupling.tcl > /dev/null 2>&1 \
+    || { tail -20 "$RESULTS"/metal_eco_coupling.log; exit 1; }
 
 for round in $(seq 1 "$ROUNDS"); do
     echo "metal eco: round $round"
@@ -59,7 +62,20 @@ for round in $(seq 1 "$ROUNDS"); do
             tail -20 "$RESULTS"/metal_eco_finish.log; exit 1; }
         grep '^metal eco: [a-z]' "$RESULTS"/metal_eco_finish.log | grep -v '^metal eco: leg '
         if grep -q '^metal eco: 0 changed nets over' "$RESULTS"/metal_eco_finish.log; then
-            exit 0
+
+            # clock nets that the new wires couple to
+            FLOW_RESULTS="$RESULTS" ECO_COUPLING_DB="$RESULTS"/route.odb \
+                ECO_COUPLING_SPEF="$RESULTS"/metal_eco_typical.spef $ROUTER -log "$RESULTS"/metal_eco_coupling.log \
+                flow/metal_eco_coupling.tcl > /dev/null 2>&1 || { tail -20 "$RESULTS"/metal_eco_coupling.log; exit 1; }
+            python3 flow/eco_clock_coupling.py --start "$RESULTS"/metal_eco_start_typical.spef \
+                --change "$RESULTS"/metal_eco_typical.spef --def "$RESULTS"/eco.def --rise 0.3 \
+                --output "$RESULTS"/metal_eco_coupled.txt | tail -4
+            new=$(awk '{ print $1 }' "$RESULTS"/metal_eco_coupled.txt | grep -vxF -f "$RESULTS"/metal_eco_clocks.txt || true)
+            if [ -z "$new" ]; then
+                exit 0
+            fi
+            echo "$new" >> "$RESULTS"/metal_eco_clocks.txt
+            continue
         fi
         for net in $(sed -n 's/^metal eco: slew over on //p' "$RESULTS"/metal_eco_finish.log); do
             awk -v net="$net" '$2 == net { print $1 }' "$RESULTS"/eco_nets.txt | head -1 >> "$RESULTS"/metal_eco_force.txt

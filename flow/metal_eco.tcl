@@ -36,10 +36,22 @@ proc wire_layers {net} {
     return $layers
 }
 
-# the wire of a net as fixed shapes of its own
+# The wire of a net as fixed shapes of its own. A clock net that an earlier
+# round's wires coupled to grows by 0.3 um a side on met1 to met3, so that
+# new wires keep further from it: the clock pins' slew at the typical corner
+# stands within 1 ps of its limit in release 1.3.
+set kept_away {}
+if {[file exists $results/metal_eco_clocks.txt]} {
+    set channel [open $results/metal_eco_clocks.txt]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line]} { lappend kept_away [lindex $line 0] }
+    }
+    close $channel
+}
 proc hold_wire {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} return
+    set grow [expr {[$net getName] in $::kept_away ? 300 : 0}]
     set swire [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
@@ -50,7 +62,10 @@ proc hold_wire {net} {
             odb::dbSBox_create $swire [$shape getTechVia] [expr {([$box xMin] + [$box xMax]) / 2}] \
                 [expr {([$box yMin] + [$box yMax]) / 2}] NONE
         } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            set layer [$shape getTechLayer]
+            set margin [expr {[$layer getName] in {met1 met2 met3} ? $grow : 0}]
+            odb::dbSBox_create $swire $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] NONE
         }
     }
     odb::dbWire_destroy $wire

@@ -59,9 +59,26 @@ puts [format "metal eco: design worst setup %.3f ns, worst hold %.3f ns" [sta::w
 if {$worst_hold < 0 || $worst_setup < 0} { error "metal eco: the change's legs miss timing" }
 
 # A changed net over its slew or load limit takes a spare buffer in the
-# next round; any other net over a limit stops the stage.
+# next round; any other net over a limit stops the stage. A net that a spare
+# drives is held to the reach's budget of 0.9 ns as well.
 sta::with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
 set over {}
+foreach net_name $changed {
+    set net [$block findNet $net_name]
+    set spare_driven 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match spare_* [[$iterm getInst] getName]]} { set spare_driven 1 }
+    }
+    if {!$spare_driven} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [get_pins [format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]] slew_max]
+        if {$slew ne "" && $slew > 0.9 && $net_name ni $over} {
+            puts [format "metal eco: %s reaches %.3f ns of slew, over the 0.9 ns budget" $net_name $slew]
+            lappend over $net_name
+        }
+    }
+}
 foreach line [split $limits \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
     set pin [get_pins $pin_name]
