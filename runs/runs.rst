@@ -82,6 +82,8 @@ tree
 release    12c0f1f     routed,   +0.260  0      +0.085       0         0     2,540,572    Release 1.3
 1.3                    signed
                        off
+first      2f690ac *   routed    +0.260  0      +0.085       0         0     2,540,573    Release 1.4, not
+metal ECO                                                                                 released
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -159,3 +161,9 @@ Release 1.3: ``make signoff`` and the release run on a clean clone of that commi
 recorded in runs/release_1_3.rst. Its worst setup path starts at a scan input, and
 the logic paths keep +1.340 ns. Its area is the standard cells' 492,439 um2, the
 spares' 4,608 um2 among them, and the macros' 2,048,133 um2.
+
+First metal ECO: the ECO stage of that commit on the routed release 1.3 layout, judged
+by the whole sign-off run of the ECO configuration, which failed the clock pin slew at
+the typical corner (151.06 ps) and the record, with the frozen li1 item open
+(runs/release_1_4.rst). Its area is the standard cells' 492,440 um2 and the macros'
+2,048,133 um2.
