@@ -95,3 +95,7 @@ What is open
 * The review's findings E2 and E5 are met in the stage and the specification but no
   layout of the stage that meets them has been judged (Design review of lamp_detector,
   section Release 1.4 metal-only change).
+
+A rehearsal of CI on a clean clone of commit d609825 with an empty home folder passed
+all 24 steps in 18 min 56 s, the release 1.4 patch's model tests and its testbench's
+mutants among them.
