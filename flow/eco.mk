@@ -17,7 +17,7 @@ ECO_CHANGE_DIR = $(ECO_RESULTS)/change
 ECO_START_DEF = build/$(TOP)/final.def
 ECO_START_DB = build/$(TOP)/final.odb
 ECO_START_PLAN = build/$(TOP)/spare_plan.txt
-ECO_ROUNDS = 10
+ECO_ROUNDS = 16
 ECO_FILES = $(shell find rtl tb model tests -type f | LC_ALL=C sort) design.json
 eco_design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(ECO_SOURCE)/design.json $(1))
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_RESULTS=$(ECO_RESULTS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
@@ -69,7 +69,7 @@ ifndef ECO
 ECO_STAGE_FILES = $(ECO_RESULTS)/route.odb $(ECO_RESULTS)/route.def $(ECO_RESULTS)/route_slow.spef \
                   $(ECO_RESULTS)/route_fast.spef $(ECO_RESULTS)/spares_used.txt $(ECO_RESULTS)/eco_plan.txt
 $(ECO_RESULTS)/metal_eco.sha: $(ECO_START_DEF) $(ECO_START_DB) $(ECO_START_PLAN) $(ECO_CHANGE_DIR)/$(ECO_CHANGE).v eco/$(ECO_CHANGE).bind \
-                              flow/metal_eco.sh flow/metal_eco_kept.tcl flow/metal_eco_coupling.tcl flow/eco_clock_coupling.py flow/eco_plan.py flow/metal_eco.tcl flow/eco_splice.py \
+                              flow/metal_eco.sh flow/metal_eco_kept.tcl flow/metal_eco_clock_slew.tcl flow/eco_clock_slew.py flow/eco_plan.py flow/metal_eco.tcl flow/eco_splice.py \
                               flow/metal_eco_database.tcl \
                               flow/metal_eco_finish.tcl $(STAGE_INPUTS)
 $(ECO_STAGE_FILES) &: $(ECO_RESULTS)/metal_eco.sha

@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--used", default="", help="spares that earlier changes used")
     parser.add_argument("--avoid", default="", help="spares that an earlier round could not route")
     parser.add_argument("--force", default="", help="nets of the change that an earlier round buffers")
+    parser.add_argument("--clocks", default="", help="clock nets near their slew limit, whose spare flops stay free")
     parser.add_argument("--nets-out", default="", help="each net of the change with its net in the layout")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--plan", required=True, help="the readable plan")
@@ -183,6 +184,7 @@ def main():
     spares = read_spare_plan(arguments.spares)
     earlier = read_used(arguments.used)
     avoided = read_used(arguments.avoid)
+    slow_clocks = read_used(arguments.clocks)
 
     pin_net = {}
     for net, pins in nets.items():
@@ -273,6 +275,9 @@ def main():
     free = {}
     for name, (kind, master, group, x, y, orient) in spares.items():
         if name in earlier or name in avoided:
+            continue
+        # a used flop's new wires would land beside its clock pin
+        if kind in {"flop", "rflop"} and pin_net.get((name, "CLK")) in slow_clocks:
             continue
         free.setdefault(kind, []).append(name)
     for kind, names in need.items():
@@ -439,7 +444,7 @@ def main():
             net = ready[0]
             forced.remove(net)
             loads = [(cell, pin) for cell, pin in nets_of_change()[net] if pin not in OUTPUTS and pin != "RESET_B"]
-            if not loads:
+            if not loads and net not in cut_pins:
                 fail(f"{net}, which an earlier round buffers, has no load")
             if net in ports and ports[net] == "input":
                 kind, cell, pin, length = "branch", loads[0][0], loads[0][1], 0.0
@@ -476,22 +481,25 @@ def main():
             point = places[cell]
             far = [(load, load_pin) for load, load_pin in nets_of_change()[net]
                    if load_pin not in OUTPUTS and (forcing or distance(places[load], point) > 60)]
-            if not far:
+            # An output port's cut pin goes behind the buffer like a far load,
+            # and the port's layout net is then the buffer's output.
+            cut_far = net in cut_pins and (forcing or distance(place(cut_pins[net][0]), point) > 60)
+            if not far and not cut_far:
                 fail(f"{net}: over its limit with every load near its driver")
-            if net in cut_pins:
-                fail(f"{net}: the leg to its cut pin is over the limit")
         spare = min(buffers, key=lambda spare: distance(spare_place(spare), point))
         for index, (name_, master, connections) in enumerate(cells):
             for load, load_pin in far:
                 if name_ == load:
                     connections[load_pin] = buffered
+        if kind != "branch" and cut_far:
+            cut_pins[buffered] = cut_pins.pop(net)
         cells.append((name, "sky130_fd_sc_hd__buf_2", {"A": net, "X": buffered}))
         cell_kind[name] = "buf"
         chosen[name] = spare
         places[name] = spare_place(spare)
         need.setdefault("buf", []).append(name)
         reason = "slew after extraction" if forcing else f"{kind}, {length:.0f} um"
-        print(f"eco plan: {spare} buffers {net} for {len(far)} loads ({reason})")
+        print(f"eco plan: {spare} buffers {net} for {len(far)} loads{' and its cut pin' if kind != 'branch' and cut_far else ''} ({reason})")
     legs, misses = measure()
     misses = [f"{net}: {'branch to ' + chosen[cell] + '/' + pin if kind == 'branch' else 'legs from ' + chosen[cell]} "
               f"{length:.0f} um, over its limit" for kind, net, cell, pin, length in misses]

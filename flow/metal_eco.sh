@@ -3,9 +3,11 @@
 # changed nets among the start's wires and splices the routes into the
 # patched layout. Spares near a violation that the router leaves go to
 # other spares in the next round, a net that breaks an antenna rule runs on
-# met1 and met2, and a net over its slew limit after extraction takes a
-# spare buffer. ROUTER, RESULTS, START_DEF,
-# START_PLAN, NETLIST, BINDINGS, LEF and ROUNDS come from flow/eco.mk.
+# met1 and met2, a net over its slew budget after extraction takes a spare
+# buffer, and a clock net whose pins the new wires push over the slew budget
+# at the typical corner is kept further from them. ROUTER, RESULTS,
+# START_DEF, START_PLAN, NETLIST, BINDINGS, LEF and ROUNDS come from
+# flow/eco.mk.
 set -euo pipefail
 
 for list in avoid low force clocks; do
@@ -16,9 +18,11 @@ cp "$START_PLAN" "$RESULTS"/spare_plan.txt
 FLOW_RESULTS="$RESULTS" ECO_START_DB="$START_DB" $ROUTER -log "$RESULTS"/metal_eco_kept.log flow/metal_eco_kept.tcl \
     > /dev/null 2>&1 || { tail -20 "$RESULTS"/metal_eco_kept.log; exit 1; }
 grep '^metal eco:' "$RESULTS"/metal_eco_kept.log
-FLOW_RESULTS="$RESULTS" ECO_COUPLING_DB="$START_DB" ECO_COUPLING_SPEF="$RESULTS"/metal_eco_start_typical.spef \
-    $ROUTER -log "$RESULTS"/metal_eco_coupling.log flow/metal_eco_coupling.tcl > /dev/null 2>&1 \
-    || { tail -20 "$RESULTS"/metal_eco_coupling.log; exit 1; }
+ECO_SLEW_DEF="$START_DEF" ECO_SLEW_SPEF="$RESULTS"/metal_eco_start_typical.spef \
+    ECO_SLEW_OUT="$RESULTS"/metal_eco_start_clock_slew.txt openroad -no_splash -no_init -threads 4 -exit \
+    flow/metal_eco_clock_slew.tcl > "$RESULTS"/metal_eco_clock_slew.log 2>&1 \
+    || { tail -20 "$RESULTS"/metal_eco_clock_slew.log; exit 1; }
+python3 flow/eco_clock_slew.py --start "$RESULTS"/metal_eco_start_clock_slew.txt --halos "$RESULTS"/metal_eco_clocks.txt
 
 for round in $(seq 1 "$ROUNDS"); do
     echo "metal eco: round $round"
@@ -27,6 +31,7 @@ for round in $(seq 1 "$ROUNDS"); do
     python3 flow/eco_plan.py --def "$START_DEF" --lef "$LEF" --netlist "$NETLIST" --bindings "$BINDINGS" \
         --spares "$START_PLAN" --avoid "$RESULTS"/metal_eco_avoid.txt --plan "$RESULTS"/eco_plan.txt \
         --tcl "$RESULTS"/eco_plan.tcl --used-out "$RESULTS"/spares_used.txt --force "$RESULTS"/metal_eco_force.txt \
+        --clocks "$RESULTS"/metal_eco_clocks.txt \
         --nets-out "$RESULTS"/eco_nets.txt > "$RESULTS"/eco_plan.log 2>&1 \
         || { cat "$RESULTS"/eco_plan.log; exit 1; }
     grep '^eco plan:\|^  [a-z0-9]* *[0-9]* *of\|^legs over' "$RESULTS"/eco_plan.log
@@ -63,18 +68,18 @@ for round in $(seq 1 "$ROUNDS"); do
         grep '^metal eco: [a-z]' "$RESULTS"/metal_eco_finish.log | grep -v '^metal eco: leg '
         if grep -q '^metal eco: 0 changed nets over' "$RESULTS"/metal_eco_finish.log; then
 
-            # clock nets that the new wires couple to
-            FLOW_RESULTS="$RESULTS" ECO_COUPLING_DB="$RESULTS"/route.odb \
-                ECO_COUPLING_SPEF="$RESULTS"/metal_eco_typical.spef $ROUTER -log "$RESULTS"/metal_eco_coupling.log \
-                flow/metal_eco_coupling.tcl > /dev/null 2>&1 || { tail -20 "$RESULTS"/metal_eco_coupling.log; exit 1; }
-            python3 flow/eco_clock_coupling.py --start "$RESULTS"/metal_eco_start_typical.spef \
-                --change "$RESULTS"/metal_eco_typical.spef --def "$RESULTS"/eco.def --rise 0.3 \
-                --output "$RESULTS"/metal_eco_coupled.txt | tail -4
-            new=$(awk '{ print $1 }' "$RESULTS"/metal_eco_coupled.txt | grep -vxF -f "$RESULTS"/metal_eco_clocks.txt || true)
-            if [ -z "$new" ]; then
+            # clock pins that the new wires slow down
+            ECO_SLEW_DEF="$RESULTS"/route.def ECO_SLEW_SPEF="$RESULTS"/metal_eco_typical.spef \
+                ECO_SLEW_OUT="$RESULTS"/metal_eco_clock_slew.txt openroad -no_splash -no_init -threads 4 -exit \
+                flow/metal_eco_clock_slew.tcl > "$RESULTS"/metal_eco_clock_slew.log 2>&1 \
+                || { tail -20 "$RESULTS"/metal_eco_clock_slew.log; exit 1; }
+            python3 flow/eco_clock_slew.py --start "$RESULTS"/metal_eco_start_clock_slew.txt \
+                --change "$RESULTS"/metal_eco_clock_slew.txt --halos "$RESULTS"/metal_eco_clocks.txt \
+                > "$RESULTS"/eco_clock_slew.log || { cat "$RESULTS"/eco_clock_slew.log; exit 1; }
+            cat "$RESULTS"/eco_clock_slew.log
+            if grep -q '^metal eco: 0 clock nets over' "$RESULTS"/eco_clock_slew.log; then
                 exit 0
             fi
-            echo "$new" >> "$RESULTS"/metal_eco_clocks.txt
             continue
         fi
         for net in $(sed -n 's/^metal eco: slew over on //p' "$RESULTS"/metal_eco_finish.log); do

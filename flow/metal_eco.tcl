@@ -36,22 +36,24 @@ proc wire_layers {net} {
     return $layers
 }
 
-# The wire of a net as fixed shapes of its own. A clock net that an earlier
-# round's wires coupled to grows by 0.3 um a side on met1 to met3, so that
-# new wires keep further from it: the clock pins' slew at the typical corner
-# stands within 1 ps of its limit in release 1.3.
-set kept_away {}
+# The wire of a net as fixed shapes of its own. A clock net whose pins an
+# earlier round's wires pushed over the slew budget grows on met2 and met3 by
+# the amount the round gives, so that new wires run further from it. met1
+# stays as drawn, since grown stubs at the clock pins shut in the pins beside
+# them.
+set kept_away [dict create]
 if {[file exists $results/metal_eco_clocks.txt]} {
     set channel [open $results/metal_eco_clocks.txt]
     foreach line [split [read $channel] \n] {
-        if {[llength $line]} { lappend kept_away [lindex $line 0] }
+        if {[llength $line] == 2} { dict set kept_away [lindex $line 0] [lindex $line 1] }
     }
     close $channel
 }
 proc hold_wire {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} return
-    set grow [expr {[$net getName] in $::kept_away ? 300 : 0}]
+    set grow 0
+    if {[dict exists $::kept_away [$net getName]]} { set grow [dict get $::kept_away [$net getName]] }
     set swire [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
@@ -63,7 +65,7 @@ proc hold_wire {net} {
                 [expr {([$box yMin] + [$box yMax]) / 2}] NONE
         } else {
             set layer [$shape getTechLayer]
-            set margin [expr {[$layer getName] in {met1 met2 met3} ? $grow : 0}]
+            set margin [expr {[$layer getName] in {met2 met3} ? $grow : 0}]
             odb::dbSBox_create $swire $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                 [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] NONE
         }
