@@ -92,9 +92,10 @@ eco-bench: $(ECO_SOURCE)/design.json
 
 # the region of the change, its spares selected, for the release record; the
 # selection needs the GUI, which draws off screen
-doc/images/eco_region.png: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/spares_used.txt flow/eco_picture.tcl
+doc/images/eco_region.png: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/spares_used.txt $(ECO_RESULTS)/metal_eco_changed.txt flow/eco_picture.tcl
 	{ cat flow/eco_picture.tcl; echo exit; } > $(ECO_RESULTS)/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.5 \
+	    PICTURE_NETS=$(ECO_RESULTS)/metal_eco_changed.txt \
 	    PICTURE_NEW="^($$(awk '!/^#/ && NF { printf "%s%s", sep, $$1; sep = "|" }' $(ECO_RESULTS)/spares_used.txt))$$" \
 	    KIT_DIR=$(KIT_DIR) openroad -no_init -gui $(ECO_RESULTS)/eco_picture.tcl \
 	    > $(ECO_RESULTS)/eco_picture.log 2>&1 || { tail -5 $(ECO_RESULTS)/eco_picture.log; exit 1; }

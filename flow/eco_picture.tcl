@@ -1,5 +1,5 @@
 # Draws the region of the ECO's new cells from the ECO's final DEF, with the
-# new cells selected, for the release record.
+# new cells selected and the changed nets alone drawn, for the release record.
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set kit $::env(KIT_DIR)
@@ -20,6 +20,19 @@ foreach net [$block getNets] {
     }
 }
 
+# the changed nets' wires alone
+set changed {}
+set channel [open $::env(PICTURE_NETS)]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} { lappend changed [lindex $line 1] }
+}
+close $channel
+if {![llength $changed]} { error "picture: no changed net in $::env(PICTURE_NETS)" }
+foreach net [$block getNets] {
+    if {[$net getName] in $changed} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 # new cells: the ECO's gates, buffers and repair cells, and the new registers
 set xs {}
 set ys {}
@@ -36,6 +49,9 @@ foreach inst [$block getInsts] {
 if {!$count} { error "picture: no cell matches $::env(PICTURE_NEW)" }
 foreach name $new_names {
     select -type Inst -name [string map {\\ {}} $name] -highlight 1
+}
+foreach name $changed {
+    select -type Net -name [string map {\\ {}} $name] -highlight 2
 }
 set units [$block getDbUnitsPerMicron]
 set margin [expr {40 * $units}]
