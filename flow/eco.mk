@@ -100,3 +100,10 @@ doc/images/eco_region.png: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/spares_used.t
 	    KIT_DIR=$(KIT_DIR) openroad -no_init -gui $(ECO_RESULTS)/eco_picture.tcl \
 	    > $(ECO_RESULTS)/eco_picture.log 2>&1 || { tail -5 $(ECO_RESULTS)/eco_picture.log; exit 1; }
 	grep '^picture:' $(ECO_RESULTS)/eco_picture.log
+
+# the changed nets' wires and timing, for the release record
+.PHONY: eco-nets-table
+eco-nets-table: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/metal_eco_changed.txt flow/eco_nets_table.py
+	python3 flow/eco_nets_table.py --start $(ECO_START_DEF) --eco $(ECO_RESULTS)/final.def \
+	    --changed $(ECO_RESULTS)/metal_eco_changed.txt --finish $(ECO_RESULTS)/metal_eco_finish.log \
+	    --output $(ECO_RESULTS)/eco_nets.rst
