@@ -1,6 +1,11 @@
 include = "signoff/lamp_detector.limits.toml"
 design = "design.json"
 
+# The gate-level workload run of the final netlist takes about 1,150 s of one
+# core, close to the checks' 20 minute time-out, and three of its four runs
+# reached no verdict beside the run's other checks.
+patience = 2
+
 # the flow's results folder; -D results=FOLDER judges another run of the flow
 [vars]
 results = "build/lamp_detector"

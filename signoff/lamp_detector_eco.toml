@@ -1,6 +1,11 @@
 include = "signoff/lamp_detector.limits.toml"
 design = "build/lamp_detector_eco/source/design.json"
 
+# The gate-level workload run of the final netlist takes about 1,150 s of one
+# core, close to the checks' 20 minute time-out, and three of its four runs
+# reached no verdict beside the run's other checks.
+patience = 2
+
 # Release 1.4: the metal-only change on the release 1.3 layout. make
 # eco-source writes the patched copy and its design file; -D results=FOLDER
 # judges another run.
