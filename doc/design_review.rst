@@ -587,7 +587,7 @@ spare flops in the new registers' place, and antennas with met4 and met5 kept.
      - The stage holds every net that a spare drives to 0.9 ns and buffers the others
        in the next round. A branch from a cell of the start is held to the Liberty and
        SDC limit.
-     - the stage's finish log; the release record's leg table
+     - the stage's finish log; the release record's table of the changed nets
    * - E3
      - medium
      - The stage's evidence held no rule deck check of the final layout, and an earlier

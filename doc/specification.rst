@@ -1240,20 +1240,22 @@ Kind   Cells    Use
 =====  =======  =======================================================
 rflop  5        the count (2), pending expiry, expiry, first tracking
 flop   2        the first tracking a cycle later, the expired line
-nand2  8
-nor2   7
-o21ai  5
-inv    7
-buf    9        legs over their limit, and one net over its slew limit
-                after extraction
-all    44       in groups g05, g06, g08, g11, g12, g15, g16, g17, g20
+nand2  6
+nor2   5
+o21ai  6
+a22oi  1
+inv    8
+buf    7        five legs over their limit, and two nets over the slew
+                budget after extraction
+all    40       in groups g05, g06, g08, g11, g12, g14, g16, g17, g20
+                and g24
 =====  =======  =======================================================
 
-The change draws 36 new nets and extends 16 nets with new pins. 17 nets lose a pin and
-are drawn again: the low tie nets of the nine groups, the two cut register inputs'
-nets, and the high tie nets of the six groups whose reset flop the change uses, which
-are then left with their tie output alone and no wire. The plan's estimate of nets rerouted is 75, which the
-ECO configuration holds as a goal.
+The change draws 33 new nets and extends 15 nets with new pins. 17 nets lose a pin and
+are drawn again: the low tie nets of the ten groups, the two cut register inputs' nets,
+and the high tie nets of the five groups whose reset flop the change uses, which are
+then left with their tie output alone and no wire. The plan's estimate of nets
+rerouted is 75, which the ECO configuration holds as a goal.
 
 The stage
 ~~~~~~~~~
@@ -1271,10 +1273,18 @@ with the start's kept and locked flags. A round that leaves a routing violation 
 used spare sends those spares to other spares, a net that breaks an antenna rule runs
 on met1 and met2 in the next round, and a net over its slew or load limit after
 extraction, or a net that a spare drives over the reach's budget of 0.9 ns, takes a
-spare buffer. A clock net whose capacitance at the typical corner rose by more than
-0.3 fF over the start's, by the sign-off command's extraction rules, is kept 0.3 um
-further from new wires on met1 to met3 in the next round, since the clock pins' slew at
-the typical corner stands within 1 ps of its limit. The stages after routing run unchanged in the ECO's results folder.
+spare buffer.
+
+The clock pins' slew at the typical corner stands within 1 ps of its 150 ps limit in
+release 1.3, at the leaf of ``labeler.update_fresh`` (149.36 ps), so the stage times
+it after each round on parasitics extracted as the sign-off command extracts them.
+A clock net whose pins start within 1 ps of the limit is kept away from the change from
+the first round: its wires grow by 0.8 um a side on met2 and met3 for the router, and
+the spare flops that it clocks stay free, since a used flop's new wires land beside its
+clock pin. A clock net that the change still pushes over 149.8 ps grows by another
+0.8 um in the next round. met1 keeps its drawn size, because grown stubs at the clock
+pins shut in the data pins beside them. The stages after routing run unchanged in the
+ECO's results folder.
 
 The masks and the frozen table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
