@@ -136,6 +136,53 @@ the largest at an input is now 57 fF (``sns_line_start``), against 78 fF
 instance names, the spare cells among them. The constraints keep the budgets and
 resolve their reference points to registers of this netlist.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of the release 1.3 layout. It bounds the age of the
+active lamp set during a run of broken frames (Interface of lamp_detector, section Lamp
+set age). Its views are built in build/lamp_detector_eco by the same scripts, from the
+ECO's final database, and the release record holds their manifest
+(runs/release_1_4.rst). The figures of the sections below stay release 1.3's unless
+this section gives another.
+
+Pins and abstract
+    The abstract holds the same 240 pins as release 1.3's, each with the same shapes,
+    layers and antenna figures, and the same outline and obstructions. It lists the
+    pins VDD and VSS first, where release 1.3's lists them last, because the ECO's
+    database is read back from DEF, which puts the special nets first. No port net
+    is touched by the change. The PINS section of the final DEF is equal.
+
+Timing models
+    The slow and fast models are written anew from the ECO layout and must replace
+    release 1.3's. Their pins, buses and arcs are release 1.3's. The worst
+    clock-to-output and input setup figures of section Views are unchanged to the
+    picosecond. Values in about 650 tables move by at most 5.3 ps, and seven input pins'
+    capacitance by under 0.3 fF, from the new wires' coupling to the nets behind
+    them. The change loads no clock net and no port net. The netlist
+    keeps every cell and its name, and its changed nets are the change's (65, with
+    the spares' tie nets). The SPEF files follow it.
+
+System software
+    The rule of the lamp set's age is the only change a driver can see. After the
+    fourth frame in a row that closes broken, no pixel is marked as a lamp until the
+    set of a later tracked frame becomes active, so a stream of broken frames no
+    longer marks the boxes of an old scene. Tracks, histories, descriptors and
+    summaries are unchanged. A stream without four broken frames in a row is marked
+    as in release 1.3.
+
+Masks
+    mcon, met1, via, met2, via2 and met3 differ from release 1.3, which makes six
+    masks to cut again (``make gds-layers``). li1, via3, met4, via4 and met5, every
+    base layer and the fill are release 1.3's.
+
+Spares
+    The change uses 40 of the 725 spares, in ten of the 29 groups, and 656 stay free
+    beside the 29 tie cells. The blob table, the descriptor output, the frame
+    resolver, the frame summary and the labeler no longer hold a whole change of
+    release 1.2's size within reach on the free spares (runs/release_1_4.rst,
+    section The spares).
+
 Instances and orientation
 -------------------------
 

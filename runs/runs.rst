@@ -82,8 +82,14 @@ tree
 release    12c0f1f     routed,   +0.260  0      +0.085       0         0     2,540,572    Release 1.3
 1.3                    signed
                        off
-first      2f690ac *   routed    +0.260  0      +0.085       0         0     2,540,573    Release 1.4, not
-metal ECO                                                                                 released
+first      2f690ac *   routed    +0.260  0      +0.085       0         0     2,540,573    Release 1.4
+metal ECO
+clock      417f6eb *   routed    +0.260  0      +0.085       0         0     2,540,573    Release 1.4
+slew
+stage
+release    b416cd0     routed,   +0.260  0      +0.085       0         0     2,540,573    Release 1.4
+1.4                    open
+                       (li1)
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -167,3 +173,13 @@ by the whole sign-off run of the ECO configuration, which failed the clock pin s
 the typical corner (151.06 ps) and the record, with the frozen li1 item open
 (runs/release_1_4.rst). Its area is the standard cells' 492,440 um2 and the macros'
 2,048,133 um2.
+
+Clock slew stage: the ECO stage of that commit, which keeps new wires away from the
+clock leaf nearest its slew limit, judged by the whole sign-off run of the ECO
+configuration in the development build. Every check passed but the gate-level
+workload run, which reached no verdict within the time-out, with the frozen li1 item
+open (runs/release_1_4.rst).
+
+Release 1.4: ``make signoff`` on a clean clone of that commit, recorded in
+runs/release_1_4.rst. The ECO's sign-off run ends in SIGNOFF OPEN on the frozen li1
+item alone.
