@@ -262,6 +262,10 @@ three broken frames, then a frame cut      both later frames marked, since the c
 short by the next one, then a tracked one  counts as closed tracked
 =========================================  ====================================================
 
+In the release 1.4 sign-off run the gate-level runs played this run on the synthesized
+and the final ECO netlists, from three random starts and from ones, and it passed on
+each (runs/release_1_4.rst).
+
 Copies of the patched RTL with each of these faults fail the run (the frame numbers of
 the expiry case in parentheses):
 
