@@ -6,7 +6,6 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/targets.mk
 include tests/targets/targets.mk
-include flow/eco.mk
 
 .DEFAULT_GOAL := place
 
@@ -33,8 +32,7 @@ early: build/$(TOP)/placed.odb
 # what CI runs: every step, then one line of counts
 CI_STEPS = tools-check model-test cases-check mutants flow-ci spare-report spare-report-broken spare-report-broken-used \
            scan-sim scan-sim-broken xcheck xcheck-broken latency-check latency-check-broken label-check \
-           label-check-broken gate-assertions gate-assertions-broken reset-writes-broken sdc-check sdc-check-broken early \
-           eco-model-test eco-mutants
+           label-check-broken gate-assertions gate-assertions-broken reset-writes-broken sdc-check sdc-check-broken early
 
 # sign-off of the layout: the project's own scripts on the routed design,
 # then the whole sign-off run, whose misses must stand on its pending list
@@ -45,13 +43,6 @@ SIGNOFF_SCRIPTS = layout-check layout-check-broken trunk-report trunk-report-bro
                   gate-assertions gate-assertions-broken views-check views-check-broken views-manifest-broken \
                   spare-report spare-report-broken reset-writes-broken
 
-# The ECO layout runs the same scripts, with its list of used spares, but
-# for the broken inputs that patch the RTL or the constraints: those
-# checkers are the same, and their failure on a bad input is shown on the
-# base layout just before.
-ECO_SIGNOFF_SCRIPTS = $(filter-out sdc-check-broken xcheck-broken latency-check-broken label-check-broken \
-                        gate-assertions-broken reset-writes-broken,$(SIGNOFF_SCRIPTS)) spare-report-broken-used
-
 signoff: $(RESULTS)/final.gds views views-manifest
 	@failed=0; \
 	for step in $(SIGNOFF_SCRIPTS); do \
@@ -61,33 +52,8 @@ signoff: $(RESULTS)/final.gds views views-manifest
 	done; \
 	echo "== signoff run"; \
 	signoff run $(CONFIG) -D results=$(RESULTS) || { failed=$$((failed + 1)); echo "FAILED: signoff run"; }; \
-	echo "== eco"; \
-	$(MAKE) --no-print-directory eco-signoff || { failed=$$((failed + 1)); echo "FAILED: eco"; }; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
-
-# The ECO's part of make signoff. Its prerequisites make the patched copy
-# before the recipe reads the copy's file list.
-.PHONY: eco-signoff eco-mutants
-eco-signoff: $(ECO_SOURCE)/design.json eco-synth eco-views
-	@failed=0; \
-	for step in $(ECO_SIGNOFF_SCRIPTS); do \
-	    echo "== eco $$step"; \
-	    $(ECO_MAKE) $$step SCAN_NETLIST=$(ECO_RESULTS)/final.v SDC_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v \
-	        SPARE_DB=$(ECO_RESULTS)/final.odb || { failed=$$((failed + 1)); echo "FAILED: eco $$step"; }; \
-	done; \
-	for step in gds-layers gds-layers-broken; do \
-	    echo "== $$step"; \
-	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
-	done; \
-	echo "== eco signoff run"; \
-	signoff run $(ECO_CONFIG) -D results=$(ECO_RESULTS) || { failed=$$((failed + 1)); echo "FAILED: eco signoff run"; }; \
-	echo "$$failed eco steps failed"; \
-	test $$failed -eq 0
-
-# the patched testbench, its coverage and mutants on the patched RTL
-eco-mutants: $(ECO_SOURCE)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco-mutants
 
 test:
 	@passed=0; failed=0; \

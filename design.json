@@ -11,6 +11,7 @@
     "rtl/descriptor_output.sv",
     "rtl/frame_resolver.sv",
     "rtl/labeler.sv",
+    "rtl/lamp_age.sv",
     "rtl/lamp_detector.sv",
     "rtl/lamp_marker.sv",
     "rtl/lowest_set.sv",
@@ -73,7 +74,7 @@
       "+test=case +case=codes",
       "+test=case +case=gaps +stall=1",
       "+test=case +case=config +verilator+rand+reset+2",
-      "+test=case +case=broken",
+      "+test=case +case=broken +age=expiry",
       "+test=case +case=random +stall=1",
       "+test=resets",
       "+test=overflow +case=overflow",

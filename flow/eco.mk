@@ -1,3 +1,7 @@
+# Not part of the build: the Makefile does not include this file, since the
+# release 1.4 change is in the RTL. It runs with the Makefile of commit
+# b416cd0 (tag v1.4), which includes it.
+#
 # Release 1.4 is a metal-only change on the release 1.3 layout. The patches
 # in eco/ are applied to a copy of the RTL, testbench, model and cases, which
 # synthesis reads for the reference netlist of the change. The change's own

@@ -621,6 +621,9 @@ class LampDetector:
         self.descriptors = []
         self.frames = []
         self.last_descriptors = 0
+        self.broken_closes = 0
+        self.set_expired = False
+        self.fresh_set = False
 
     def run(self, beats):
         shadow = Config()
@@ -662,12 +665,7 @@ class LampDetector:
                 if capture is not None:
                     self.close(capture, closed_inside=False)
                 active.check_size()
-                # a frame that starts while the previous one is tracked keeps that frame's boxes
-                if self.frame_count in self.tracking_frames and self.frames:
-                    boxes = list(self.frames[-1].lamp_boxes)
-                else:
-                    boxes = list(self.tracker.lamp_boxes)
-                capture = FrameCapture(replace(active), boxes, index)
+                capture = FrameCapture(replace(active), self.start_boxes(), index)
             if capture is None:
                 continue
             capture.overflow |= entry_overflow
@@ -681,6 +679,20 @@ class LampDetector:
         if self.cut_frames - set(range(self.frame_count - 1)):
             raise ModelError("a frame cut short is not followed by another frame")
         return Result(self.pairs, self.descriptors, self.frames, len(beats))
+
+    def start_boxes(self):
+        # After four broken closes in a row a frame shows no box until a tracking that
+        # began after them has chosen a set. A frame that starts during that tracking
+        # keeps the empty set of the frame before it.
+        if self.set_expired:
+            if not self.fresh_set or self.frame_count in self.tracking_frames:
+                return []
+            self.set_expired = False
+
+        # a frame that starts while the previous one is tracked keeps that frame's boxes
+        if self.frame_count in self.tracking_frames and self.frames:
+            return list(self.frames[-1].lamp_boxes)
+        return list(self.tracker.lamp_boxes)
 
     def close(self, capture, closed_inside):
         config = capture.config
@@ -790,6 +802,17 @@ class LampDetector:
         broken = bool(reasons)
         overflow = "overflow" in reasons
 
+        # A frame cut short closes tracked for the age of the set, because the cut comes
+        # only after the next frame has opened. Its tracking is aborted and chooses no set.
+        if broken and "cut" not in reasons:
+            self.broken_closes += 1
+            if self.broken_closes >= 4:
+                self.set_expired = True
+                self.fresh_set = False
+        else:
+            self.broken_closes = 0
+            self.fresh_set |= self.set_expired and not broken
+
         # tracking and descriptors
         descriptors = []
         if broken:
@@ -843,8 +866,17 @@ class LampDetector:
         # The previous frame is still tracking, so none of its blob descriptors has
         # been sent. They are all dropped, and its summary counts them.
         previous = self.frames[-1] if self.frames else None
-        if previous is None or previous.index != index - 1 or previous.broken:
+        if previous is None or previous.index != index - 1:
             raise ModelError(f"frame {index} closes during tracking, but frame {index - 1} is not tracked")
+
+        # A broken frame that closed during the same tracking waits behind it, and
+        # this frame's summary takes its place.
+        if previous.broken:
+            if previous.index not in self.tracking_frames:
+                raise ModelError(f"frame {index} closes during tracking, but frame {index - 1} is not tracked")
+            del self.descriptors[self.last_descriptors:]
+            previous.descriptors = 0
+            return
         words = self.descriptors[self.last_descriptors:]
         blobs = len(words) - 1
         summary = words[-1] | min(blobs, COUNT_LIMIT) << 7
@@ -935,7 +967,7 @@ def main(argv=None):
     parser.add_argument("--overflow-frame", type=int, action="append", default=[],
                         help="frame that the testbench overflows (repeatable)")
     parser.add_argument("--tracking-frame", type=int, action="append", default=[],
-                        help="frame that closes while the previous frame is tracked (repeatable)")
+                        help="frame that closes while the last tracked frame is still tracked (repeatable)")
     parser.add_argument("--dropped-beat", type=int, action="append", default=[],
                         help="beat that the testbench makes the input FIFO drop (repeatable)")
     parser.add_argument("--cut-frame", type=int, action="append", default=[],

@@ -34,6 +34,7 @@ module blob_path
   output logic [LAMP_BOXES-1:0]      lamp_set_valid,
   output logic [LAMP_BOXES*40-1:0]   lamp_set_boxes,
   input  logic                       lamp_set_take,
+  output logic                       lamp_set_expired,
 
   // descriptors
   output logic                       desc_valid,
@@ -175,6 +176,20 @@ module blob_path
     alt_count <= frame_config.alt_count;
   end
 
+  // age of the active lamp set
+  logic lamp_set_withdraw;
+
+  lamp_age u_lamp_age (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .frame_open    (frame_open),
+    .frame_close   (frame_close),
+    .tracked_close (frame_close && close_tracked),
+    .set_take      (lamp_set_take),
+    .set_withdraw  (lamp_set_withdraw),
+    .set_expired   (lamp_set_expired)
+  );
+
   tracked_gate_closes: cover property (@(posedge clk) disable iff (!rst_n)
     $past(frame_close && close_tracked) && !(frame_close && close_tracked));
 
@@ -298,7 +313,8 @@ module blob_path
     .lamp_set_ready (lamp_set_ready),
     .lamp_set_valid (lamp_set_valid),
     .lamp_set_boxes (lamp_set_boxes),
-    .lamp_set_take  (lamp_set_take)
+    .lamp_set_take  (lamp_set_take),
+    .lamp_set_withdraw (lamp_set_withdraw)
   );
 
   descriptor_output #(

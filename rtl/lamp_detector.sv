@@ -55,6 +55,7 @@ module lamp_detector (
   logic        bin_row_end;
   logic        lamp_set_ready;
   logic        lamp_set_take;
+  logic        lamp_set_expired;
   logic [LAMP_BOXES-1:0]       lamp_set_valid;
   logic [LAMP_BOXES*40-1:0]    lamp_set_boxes;
 
@@ -115,7 +116,8 @@ module lamp_detector (
     .lamp_set_ready  (lamp_set_ready),
     .lamp_set_valid  (lamp_set_valid),
     .lamp_set_boxes  (lamp_set_boxes),
-    .lamp_set_take   (lamp_set_take)
+    .lamp_set_take   (lamp_set_take),
+    .lamp_set_expired (lamp_set_expired)
   );
 
   blob_path u_blob_path (
@@ -138,6 +140,7 @@ module lamp_detector (
     .lamp_set_valid  (lamp_set_valid),
     .lamp_set_boxes  (lamp_set_boxes),
     .lamp_set_take   (lamp_set_take),
+    .lamp_set_expired (lamp_set_expired),
     .desc_valid      (descriptor_valid),
     .desc_ready      (desc_ready),
     .desc_data       (desc_data)

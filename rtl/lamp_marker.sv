@@ -3,6 +3,7 @@ module lamp_marker (
   input  logic                                        rst_n,
   input  logic                                        scan_en,
   input  logic                                        set_take,
+  input  logic                                        set_expired,
   input  logic [lamp_pkg::LAMP_BOXES-1:0]             set_valid,
   input  logic [lamp_pkg::LAMP_BOXES*40-1:0]          set_boxes,
   input  logic                                        row_start,
@@ -53,6 +54,15 @@ module lamp_marker (
     end
   end
 
+  // an expired set stops marking from the next line, as an empty set would
+  logic expired_row;
+
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      expired_row <= set_expired;
+    end
+  end
+
   // columns of each pair
   logic [LAMP_BOXES-1:0] column_match;
 
@@ -66,7 +76,7 @@ module lamp_marker (
     if (!rst_n) begin
       lamp <= 1'b0;
     end else begin
-      lamp <= |column_match;
+      lamp <= |column_match & ~expired_row;
     end
   end
 

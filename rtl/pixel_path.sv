@@ -45,7 +45,8 @@ module pixel_path (
   input  logic                                lamp_set_ready,
   input  logic [lamp_pkg::LAMP_BOXES-1:0]     lamp_set_valid,
   input  logic [lamp_pkg::LAMP_BOXES*40-1:0]  lamp_set_boxes,
-  output logic                                lamp_set_take
+  output logic                                lamp_set_take,
+  input  logic                                lamp_set_expired
 );
 
   import lamp_pkg::*;
@@ -265,6 +266,7 @@ module pixel_path (
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
     .set_take  (lamp_set_take),
+    .set_expired (lamp_set_expired),
     .set_valid (lamp_set_valid),
     .set_boxes (lamp_set_boxes),
     .row_start (fifth_row_start),

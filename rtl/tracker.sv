@@ -33,7 +33,8 @@ module tracker
   output logic                         lamp_set_ready,
   output logic [LAMP_BOXES-1:0]        lamp_set_valid,
   output logic [LAMP_BOXES*40-1:0]     lamp_set_boxes,
-  input  logic                         lamp_set_take
+  input  logic                         lamp_set_take,
+  input  logic                         lamp_set_withdraw
 );
 
   typedef enum logic [4:0] {
@@ -727,6 +728,8 @@ module tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lamp_set_ready <= 1'b0;
+    end else if (lamp_set_withdraw) begin
       lamp_set_ready <= 1'b0;
     end else if (state == TRACK_FINISH) begin
       lamp_set_ready <= 1'b1;

@@ -70,6 +70,30 @@ module lamp_detector_tb;
   localparam int MEET_RESET = 32;
   localparam int MEET_CUT = 64;
 
+  // First lines of the age case that the lamp set age rule decides. The core reset comes after frame 5, the
+  // third broken frame in a row, and the case is then played again from its start.
+  localparam int AGE_CHECKS = 13;
+  localparam int AGE_RESET_FRAME = 6;
+  int age_phases [AGE_CHECKS] = '{1, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
+  int age_frames [AGE_CHECKS] = '{5, 0, 6, 10, 11, 12, 18, 19, 24, 25, 26, 31, 32};
+  bit age_marked [AGE_CHECKS] = '{1, 0, 1, 1, 0, 1, 0, 1, 0, 0, 1, 1, 1};
+  string age_rules [AGE_CHECKS] = '{
+    "two broken frames in a row keep the set up to the core reset",
+    "a core reset after three broken frames leaves no box until a tracking completes",
+    "three broken frames in a row keep the set",
+    "the fourth broken frame in a row still shows the set",
+    "four broken frames in a row empty the set from the next frame start",
+    "the set of the frame tracked after four broken frames becomes active",
+    "a set tracked while four frames close broken is taken but stays inactive",
+    "the set of the frame tracked after four broken frames becomes active",
+    "a frame that starts during tracking after four broken frames shows no box",
+    "a set still waiting when a frame closes tracked after four broken frames is withdrawn",
+    "the set of the frame tracked after four broken frames becomes active",
+    "a frame cut short after three broken frames counts as tracked and keeps the set",
+    "a broken frame after a frame cut short is the first of a new run"};
+  bit age_judged [AGE_CHECKS];
+  int age_phase;
+
   // a sensor reset behind a dropped frame end
   localparam int HELD_STALL = 140;
 
@@ -142,6 +166,7 @@ module lamp_detector_tb;
   // run settings
   string test_name;
   string case_name;
+  string age_case;
   string cases_folder;
   int stall_mode;
   int seed;
@@ -325,6 +350,7 @@ module lamp_detector_tb;
 
   // SRAM writes around core resets
   bit edge_in_reset;
+  bit power_up_edge;
   int writes_seen [3];
   int core_resets;
   int resets_on_writes [3];
@@ -335,6 +361,7 @@ module lamp_detector_tb;
   int out_pair;
   longint last_pix_cycle [0:FRAMES_MAX-1];
   int pairs_seen [0:FRAMES_MAX-1];
+  bit first_line_lamp [0:FRAMES_MAX-1];
   int line_ends_seen [0:FRAMES_MAX-1];
   bit frame_end_seen [0:FRAMES_MAX-1];
   int whole_pairs [0:FRAMES_MAX-1];
@@ -368,6 +395,7 @@ module lamp_detector_tb;
   int desc_first [0:FRAMES_MAX-1];
   int desc_blobs [0:FRAMES_MAX-1];
   logic [63:0] desc_summary [0:FRAMES_MAX-1];
+  bit desc_listed [0:FRAMES_MAX-1];
   int desc_file_frames;
   int stim_frames;
   int stim_lines;
@@ -919,6 +947,7 @@ module lamp_detector_tb;
     #1;
     core_rst_n = 1'b0;
     sns_rst_n = 1'b0;
+    power_up_edge = 1'b1;
     shadow_settings = reset_settings();
     active_settings = reset_settings();
     shadow_reset();
@@ -1234,6 +1263,12 @@ module lamp_detector_tb;
       if (pix_frame_start) begin
         first_pix_cycle[out_frame] = core_cycle;
       end
+      if (out_line == 0) begin
+        first_line_lamp[out_frame] |= |pix_lamp;
+      end
+      if (age_phase != 0 && out_line == 1 && out_pair == 0) begin
+        judge_first_line(out_frame);
+      end
       last_pix_cycle[out_frame] = core_cycle;
       pairs_seen[out_frame]++;
       line_ends_seen[out_frame] += int'(pix_line_end);
@@ -1437,7 +1472,8 @@ module lamp_detector_tb;
     end
 
     frame = summary_frame(word);
-    if (frame <= last_summary_frame || frame >= FRAMES_MAX || (!drops_run && frame != last_summary_frame + 1)) begin
+    if (frame <= last_summary_frame || frame >= FRAMES_MAX
+        || (!drops_run && frame != next_listed_frame(last_summary_frame))) begin
       report_error($sformatf("summary of frame %0d after the summary of frame %0d: %s", frame, last_summary_frame,
                              descriptor_text(word)));
       if (frame >= FRAMES_MAX || frame <= last_summary_frame) begin
@@ -1493,9 +1529,19 @@ module lamp_detector_tb;
     last_summary_frame = frame;
     summary_frames.push_back(frame);
     if (described_frame <= frame) begin
-      described_frame = frame + 1;
+      described_frame = drops_run ? frame + 1 : next_listed_frame(frame);
       described_position = 0;
     end
+  endfunction
+
+  // the next frame after this one that has a summary in the case
+  function automatic int next_listed_frame(int frame);
+    int next;
+    next = frame + 1;
+    while (next < desc_file_frames && !desc_listed[file_frame_of(next)]) begin
+      next++;
+    end
+    return next;
   endfunction
 
   // A broken frame's 0 is telling only when the last tracking counted takeovers and had finished before the
@@ -1698,15 +1744,18 @@ module lamp_detector_tb;
     writes_seen = sram_writes;
   end
 
+  // A reset that is low from the start of simulation acts only at the first clock edge, so the writes counted
+  // at that edge after power-up come from the random start state and are not judged.
   always @(negedge core_clk) begin
     if (edge_in_reset) begin
       for (int k = 0; k < 3; k++) begin
-        if (checking && sram_writes[k] != writes_seen[k]) begin
+        if (checking && !power_up_edge && sram_writes[k] != writes_seen[k]) begin
           report_error($sformatf("%0d writes into %s SRAMs at a core_clk edge while the core is in reset",
                                  sram_writes[k] - writes_seen[k], macro_size(k)));
         end
       end
       writes_seen = sram_writes;
+      power_up_edge = 1'b0;
     end
   end
 
@@ -1782,15 +1831,17 @@ module lamp_detector_tb;
       pairs_seen[f] = 0;
       line_ends_seen[f] = 0;
       frame_end_seen[f] = 1'b0;
+      first_line_lamp[f] = 1'b0;
     end
   endfunction
 
   // case files
 
-  task automatic load_case();
+  task automatic load_case(string name);
     string folder;
     int frame;
-    folder = {cases_folder, "/", case_name, "/"};
+    int blob_first;
+    folder = {cases_folder, "/", name, "/"};
     $readmemh({folder, "stim.hex"}, stim);
     $readmemh({folder, "pix.hex"}, pix_words);
     $readmemh({folder, "desc.hex"}, desc_words);
@@ -1834,19 +1885,34 @@ module lamp_detector_tb;
         pix_file_frames++;
       end
     end
+    // Summaries are filed by their frame field. A broken frame that closed during the same tracking as a
+    // later one has no summary in the case, because the later one's took its place.
     desc_file_frames = 0;
-    desc_first[0] = 0;
-    desc_blobs[0] = 0;
+    blob_first = 0;
     for (int i = 0; i < desc_count && desc_file_frames < FRAMES_MAX - 1; i++) begin
       if (desc_words[i][63]) begin
-        desc_summary[desc_file_frames] = desc_words[i];
-        desc_file_frames++;
-        desc_first[desc_file_frames] = i + 1;
-        desc_blobs[desc_file_frames] = 0;
-      end else begin
-        desc_blobs[desc_file_frames]++;
+        frame = summary_frame(desc_words[i]);
+        if (frame < desc_file_frames || frame >= FRAMES_MAX - 1) begin
+          report_error($sformatf("%sdesc.hex line %0d: summary of frame %0d out of order", folder, i + 1, frame));
+          finish_run();
+        end
+        while (desc_file_frames < frame) begin
+          desc_summary[desc_file_frames] = '0;
+          desc_listed[desc_file_frames] = 1'b0;
+          desc_first[desc_file_frames] = i;
+          desc_blobs[desc_file_frames] = 0;
+          desc_file_frames++;
+        end
+        desc_summary[frame] = desc_words[i];
+        desc_listed[frame] = 1'b1;
+        desc_first[frame] = blob_first;
+        desc_blobs[frame] = i - blob_first;
+        desc_file_frames = frame + 1;
+        blob_first = i + 1;
       end
     end
+    desc_first[desc_file_frames] = blob_first;
+    desc_blobs[desc_file_frames] = 0;
     frame = -1;
     for (int i = 0; i < stim_count; i++) begin
       if (!stim[i][103] && stim[i][102]) begin
@@ -1855,7 +1921,7 @@ module lamp_detector_tb;
     end
     stim_frames = frame + 1;
     stim_lines = stim_height();
-    $display("case %s: %0d sensor beats in %0d frames, %0d pairs, %0d descriptors in %0d frames", case_name,
+    $display("case %s: %0d sensor beats in %0d frames, %0d pairs, %0d descriptors in %0d frames", name,
              stim_count, stim_frames, pix_count, desc_count, desc_file_frames);
   endtask
 
@@ -2039,7 +2105,7 @@ module lamp_detector_tb;
   endtask
 
   task automatic run_case();
-    load_case();
+    load_case(case_name);
     pixel_check = CHECK_FILE;
     desc_check = CHECK_FILE;
     latency_check = (stall_mode == 0);
@@ -2054,7 +2120,86 @@ module lamp_detector_tb;
     if (case_name == RESOLVE_CASE) begin
       judge_resolve();
     end
+    if (age_case != "") begin
+      run_lamp_age();
+    end
   endtask
+
+  // The age case from both resets up to its third broken frame in a row, then a core reset and the whole case
+  // again. The first line of each frame in the age table is judged as it ends.
+  task automatic run_lamp_age();
+    load_case(age_case);
+    watchdog_ns = $realtime + 1.5 * case_duration() + 3.0e6;
+    reset_both();
+    sns_idle(20);
+    age_phase = 1;
+    play_stim(AGE_RESET_FRAME);
+    wait_prefix(AGE_RESET_FRAME - 1, 100000);
+    sns_idle(20);
+    pulse_reset(1'b1, 5.3, 14.0);
+    wait (!core_reset_busy);
+    reset_monitors();
+    play_frame = -1;
+    play_line = 0;
+    play_beat = 0;
+    sns_idle(100);
+    age_phase = 2;
+    play_stim(1 << 30);
+    wait_outputs(1'b1, desc_file_frames - 1, 300000);
+    for (int k = 0; k < AGE_CHECKS; k++) begin
+      if (!age_judged[k]) begin
+        report_error($sformatf("the first line of frame %0d was never judged: %s", age_frames[k], age_rules[k]));
+      end
+    end
+    age_phase = 0;
+  endtask
+
+  // every pair and summary of the case up to frame last
+  task automatic wait_prefix(int last, longint limit);
+    longint start;
+    start = core_cycle;
+    while (pix_index < pix_end_of(last) || last_summary_frame < last) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        report_error($sformatf("outputs of frames 0 to %0d missing after %0d core cycles", last, limit));
+        finish_run();
+      end
+    end
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  // lamp bits of the first line of a frame in the case files
+  function automatic bit file_first_line_marked(int file_frame);
+    bit marked;
+    marked = 1'b0;
+    for (int k = pix_frame_first[file_frame]; k < pix_end_of(file_frame); k++) begin
+      if (k > pix_frame_first[file_frame] && pix_words[k][43]) begin
+        break;
+      end
+      marked |= |pix_words[k][41:40];
+    end
+    return marked;
+  endfunction
+
+  function automatic void judge_first_line(int frame);
+    bit expected;
+    string seen;
+    for (int k = 0; k < AGE_CHECKS; k++) begin
+      if (age_phases[k] == age_phase && age_frames[k] == frame) begin
+        age_judged[k] = 1'b1;
+        expected = age_marked[k];
+        seen = first_line_lamp[frame] ? "marked" : "not marked";
+        if (file_first_line_marked(file_frame_of(frame)) != expected) begin
+          report_error($sformatf("bench: the case does not mark the first line of frame %0d as the age table says",
+                                 frame));
+        end else if (first_line_lamp[frame] != expected) begin
+          report_error($sformatf("%s: the first line of frame %0d is %s", age_rules[k], frame, seen));
+        end else begin
+          $display("%s: the first line of frame %0d is %s", age_rules[k], frame, seen);
+        end
+      end
+    end
+  endfunction
 
   function automatic void judge_resolve();
     if (resolve_cycles < 0) begin
@@ -2094,7 +2239,7 @@ module lamp_detector_tb;
     $display("%0d lines of 1920 pixels began behind %0d cycles of pix_ready low", stalled_lines, STALL_BUDGET);
 
     // the case from a fresh start, with frame 1 overflowed
-    load_case();
+    load_case(case_name);
     watchdog_ns = $realtime + case_duration() + 3.0e6;
     pixel_check = CHECK_FILE;
     desc_check = CHECK_FILE;
@@ -2157,7 +2302,7 @@ module lamp_detector_tb;
 
   task automatic run_drops();
     int survivors;
-    load_case();
+    load_case(case_name);
     drops_run = 1'b1;
     pixel_check = CHECK_FILE;
     desc_check = CHECK_FILE;
@@ -2604,6 +2749,9 @@ module lamp_detector_tb;
     if (!$value$plusargs("cases=%s", cases_folder)) begin
       cases_folder = "tests/cases";
     end
+    if (!$value$plusargs("age=%s", age_case)) begin
+      age_case = "";
+    end
     if (!$value$plusargs("stall=%d", stall_mode)) begin
       stall_mode = 0;
     end
@@ -2686,10 +2834,15 @@ module lamp_detector_tb;
     drops_phase = 0;
     first_replay = -1;
     replaced_met = 0;
+    age_phase = 0;
+    for (int k = 0; k < AGE_CHECKS; k++) begin
+      age_judged[k] = 1'b0;
+    end
     cut_frame = -1;
     cut_valid = 0;
     cut_cycle = 0;
     edge_in_reset = 1'b0;
+    power_up_edge = 1'b0;
     core_resets = 0;
     for (int k = 0; k < 3; k++) begin
       writes_seen[k] = sram_writes[k];

@@ -207,6 +207,7 @@ class Span:
     follows: bool
     during_tracking: bool = False
     cuts_resolve: bool = False
+    outlasts_tracking: bool = False
 
 
 class Stream:
@@ -242,7 +243,8 @@ class Stream:
         return Scene(self.config, self.noise, **options)
 
     def frame(self, scene, lines=None, frame_end=True, short_last=None, long_line=None,
-              gaps=None, follows=False, start_idle=1, writes=None, during_tracking=False, cuts_resolve=False):
+              gaps=None, follows=False, start_idle=1, writes=None, during_tracking=False, cuts_resolve=False,
+              line_idle=HBLANK, outlasts_tracking=False):
         config = scene.config
         width, height = config.width, config.height
         count = height + 1 if lines is None else lines
@@ -268,9 +270,9 @@ class Stream:
                 for address, data in writes.get((line, beat), []):
                     self.write(address, data, idle=HBLANK if beat == 0 else 1, junk=True)
                 if beat == 0 and line == 0:
-                    idle = HBLANK if follows else start_idle
+                    idle = HBLANK if follows or outlasts_tracking else start_idle
                 elif beat == 0:
-                    idle = HBLANK
+                    idle = line_idle
                 else:
                     idle = gaps(line, beat) if gaps else 0
                 last = beat == beats - 1
@@ -283,7 +285,7 @@ class Stream:
                     lpd=tuple(int(v) for v in lpd[4 * beat:4 * beat + 4]),
                     spd=tuple(int(v) for v in spd[4 * beat:4 * beat + 4]),
                 ))
-        self.spans.append(Span(first, len(self.beats) - 1, follows, during_tracking, cuts_resolve))
+        self.spans.append(Span(first, len(self.beats) - 1, follows, during_tracking, cuts_resolve, outlasts_tracking))
 
     def junk(self, count):
         # pixel beats without flags outside any frame, which the core discards
@@ -306,23 +308,37 @@ class Stream:
         if self.spans and self.spans[-1].last != len(self.beats) - 1:
             raise ValueError("beats after the last frame")
         required = 0
+        tracked = 0
         for index, span in enumerate(self.spans):
             frame = result.frames[index]
-            # a frame closed during tracking leaves the previous frame's tracking to finish too
+            # a frame closed during tracking leaves the tracked frame's tracking to finish too
             own = 3000 + (frame.valid_tracks + 4) * (frame.live + 4) + BLANK_MARGIN
             required = max(own, required) if span.during_tracking else own
+            if not span.during_tracking:
+                tracked = index
             if index + 1 == len(self.spans):
                 if required > SENTINEL_IDLE:
                     raise ValueError("final blank longer than the sentinel's idle field")
                 continue
             following = self.spans[index + 1]
-            if following.during_tracking:
+            if following.during_tracking or following.outlasts_tracking:
                 # Matching alone takes about T x B / 2 core cycles, four times this limit.
-                limit = frame.valid_tracks * frame.live // 16
-                close_to_close = self.cycles(span.last + 1, following.last)
-                if close_to_close > limit:
-                    raise ValueError(f"frame {index + 1} closes {close_to_close} sns_clk cycles after frame {index}, "
-                                     f"over {limit}, so its tracking may have ended")
+                source = result.frames[tracked]
+                limit = source.valid_tracks * source.live // 16
+                end = following.first if following.outlasts_tracking else following.last
+                elapsed = self.cycles(self.spans[tracked].last + 1, end)
+                if elapsed > limit:
+                    raise ValueError(f"frame {index + 1} {'starts' if following.outlasts_tracking else 'closes'} "
+                                     f"{elapsed} sns_clk cycles after frame {tracked}, over {limit}, "
+                                     f"so its tracking may have ended")
+                if following.outlasts_tracking:
+                    # the model follows such a frame only where four broken closes leave it no box
+                    if index < 3 or not all(result.frames[k].broken for k in range(index - 3, index + 1)):
+                        raise ValueError(f"frame {index + 1} starts during tracking but not behind four broken frames")
+                    elapsed = self.cycles(self.spans[tracked].last + 1, following.last)
+                    if elapsed < required:
+                        raise ValueError(f"frame {index + 1} closes {elapsed} sns_clk cycles after frame {tracked}, "
+                                         f"under {required}, so its tracking may still run")
                 continue
             if following.cuts_resolve:
                 self.check_cut(index, frame)
@@ -1017,6 +1033,89 @@ def case_broken():
     return Case(stream, check=check)
 
 
+def case_expiry():
+    noise = Noise(11)
+    stream = Stream(noise)
+    stream.configure(width=64, height=16, blob_threshold=20000, alternation_count=3)
+
+    # The lamp covers binned rows 0 and 1, so that the first line of a frame shows
+    # whether a set holding it is active. It alternates in every tracked frame.
+    # Four 16 x 4 frames close while a frame of 96 blobs behind 96 tracks is tracked,
+    # and the frame after them starts either once that tracking has finished or
+    # while it still runs, closing after it. After three more broken frames the
+    # folds of a 376 x 4 frame are cut short by a broken 16 x 4 frame.
+    kinds = ["good"] * 3 + ["fewer"] * 3 + ["good"] + ["fewer"] * 4 + ["good", "dots", "dots"]
+    kinds += ["during"] * 4 + ["good", "dots"] + ["during"] * 4 + ["late", "during", "good"]
+    kinds += ["fewer"] * 3 + ["cut", "cutting", "good"]
+    broken_kinds = {"fewer", "during", "cut", "cutting"}
+    sizes = {"dots": (128, 32), "late": (128, 32), "during": (16, 4), "cut": (376, 4), "cutting": (16, 4)}
+    good = 0
+    for kind in kinds:
+        width, height = sizes.get(kind, (64, 16))
+        stream.configure(width=width, height=height)
+        scene = stream.scene()
+        if kind == "cut":
+            # 94 dots that join in the last binned row, as in the broken case
+            for x in range(188):
+                scene.blob(x, 1 - x % 2, 1, 1, 40000)
+            stream.frame(scene, follows=True)
+            continue
+        scene.lamp(2, 0, 2, 2, 700 if good % 2 == 0 else 600)
+        if kind not in ("during", "cutting"):
+            scene.blob(20, 2, 3, 2, 40000)
+        if kind in ("dots", "late"):
+            for index in range(94):
+                scene.blob(30 + 2 * (index % 17), 2 * (index // 17), 1, 1, 30000)
+        options = {}
+        if kind == "fewer":
+            options = {"lines": 16 // 2 + 1}
+        elif kind == "during":
+            options = {"during_tracking": True}
+        elif kind == "late":
+            options = {"outlasts_tracking": True, "line_idle": 400}
+        elif kind == "cutting":
+            options = {"lines": 3, "follows": True, "cuts_resolve": True}
+        stream.frame(scene, **options)
+        if kind not in broken_kinds:
+            good += 1
+
+    # first line of each frame marked (1) or not (0)
+    marked = [0, 0, 0] + [1] * 3 + [1] + [1] * 4 + [0, 1, 1] + [1] * 4 + [0, 1] + [1] * 4 + [0, 0, 1]
+    marked += [1] * 6
+
+    def check(result):
+        flags = [frame.broken for frame in result.frames]
+        expect(flags == [kind in broken_kinds for kind in kinds], f"expiry: flags {flags}")
+        first = 0
+        seen = []
+        for frame in result.frames:
+            line = result.pairs[first:first + frame.width // 2]
+            seen.append(int(any(word >> 40 & 3 for word in line)))
+            first += frame.pairs
+        expect(seen == marked, f"expiry: first lines marked {seen}")
+
+        # the tracked frames before each run of four closes are tracked with 96 blobs behind 96 tracks
+        for number, kind in enumerate(kinds):
+            if kind == "during" and kinds[number - 1] != "during":
+                tracked = result.frames[number - 1]
+                expect(tracked.live == tracked.valid_tracks == 96 and tracked.dropped == 96,
+                       f"expiry: frame {tracked.index} has {tracked.live} blobs behind {tracked.valid_tracks} tracks")
+        expect([frame.descriptors for frame in result.frames[14:18]] == [0, 0, 0, 1],
+               "expiry: summaries of the frames closed during one tracking")
+        lamps = {summary["frame"]: summary["lamps"] for summary in summaries(result)}
+        expect(all(lamps[frame.index] == 1 for frame in result.frames[2:] if not frame.broken),
+               f"expiry: lamps flagged {lamps}")
+
+        # three broken frames, the cut frame and a broken frame that cuts it short
+        cut = kinds.index("cut")
+        reasons = [frame.reasons for frame in result.frames[cut - 3:cut + 2]]
+        expect(reasons == [["line count"]] * 3 + [["cut"], ["line count"]], f"expiry: reasons {reasons}")
+        expect(result.frames[cut].merges == 93 and result.frames[cut].descriptors == 1,
+               f"expiry: frame {cut} has {result.frames[cut].merges} merges")
+
+    return Case(stream, check=check)
+
+
 def case_random():
     noise = Noise(8)
     stream = Stream(noise)
@@ -1117,6 +1216,7 @@ CASES = {
     "gaps": case_gaps,
     "config": case_config,
     "broken": case_broken,
+    "expiry": case_expiry,
     "random": case_random,
     "many": case_many,
     "overflow": case_overflow,

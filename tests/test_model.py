@@ -415,6 +415,95 @@ def test_stream_frame_closed_during_tracking():
     expect_error(ModelError, model.run_model, broken_first, (), (1,))
 
 
+def lamp_setup(config):
+    return [
+        model.config_beat(model.FRAME_WIDTH, config.width),
+        model.config_beat(model.FRAME_HEIGHT, config.height),
+        model.config_beat(model.BLOB_THRESHOLD, 100),
+        model.config_beat(model.TRACKING, Config(alternation_count=2).registers()[model.TRACKING]),
+    ]
+
+
+def lamp_beats(config, bright, rows=None):
+    # one blob over the whole frame, with peak codes 475 (bright) and 373
+    return frame_beats(config, rows or config.height + 1, lpd=3000 if bright else 1000, spd=64)
+
+
+def test_stream_lamp_set_age():
+    # The lamp is flagged from the second tracked frame. Three broken frames in a row
+    # keep its set, and the frame start after a fourth empties it until a frame tracked
+    # after them has chosen a set.
+    config = Config(width=16, height=4)
+    broken = lamp_beats(config, False, rows=3)
+    beats = (lamp_setup(config) + lamp_beats(config, True) + lamp_beats(config, False) + lamp_beats(config, True)
+             + broken * 3 + lamp_beats(config, False) + broken * 5 + lamp_beats(config, True)
+             + lamp_beats(config, False))
+    result = model.run_model(beats)
+    assert [frame.broken for frame in result.frames] == [False] * 3 + [True] * 3 + [False] + [True] * 5 + [False] * 2
+    shown = [bool(frame.lamp_boxes) for frame in result.frames]
+    assert shown == [False, False] + [True] * 9 + [False, False, True]
+    assert all(summary >> 23 & 0xFF == 1 for summary in result.descriptors[3::2] if not summary >> 5 & 1)
+
+    # the first pair of each frame carries the lamp bits of its set
+    first = 0
+    for frame, marked in zip(result.frames, shown):
+        assert (result.pairs[first] >> 40 & 3) == (3 if marked else 0), frame.index
+        first += frame.pairs
+
+
+def test_stream_lamp_set_tracked_through_broken_run():
+    # Four frames close while the fourth tracked frame is tracked. Its set never becomes
+    # active, the frame after them shows no box, and the set of that frame's tracking
+    # becomes active at the frame start after its own tracking, although a frame closed
+    # during it. Each summary waiting behind the tracking is replaced by the next one.
+    config = Config(width=16, height=4)
+    tracked = [lamp_beats(config, number % 2 == 0) for number in range(6)]
+    beats = lamp_setup(config) + sum(tracked[:4], []) + lamp_beats(config, False) * 4 + tracked[4]
+    beats += lamp_beats(config, True) + tracked[5]
+    result = model.run_model(beats, tracking_frames=(4, 5, 6, 7, 9))
+    assert [frame.reasons for frame in result.frames] == [[]] * 4 + [["tracking"]] * 4 + [[], ["tracking"], []]
+    shown = [bool(frame.lamp_boxes) for frame in result.frames]
+    assert shown == [False, False] + [True] * 6 + [False, False, True]
+    assert result.frames[10].lamp_boxes == [(0, 7, 0, 1)]
+
+    summaries = [word for word in result.descriptors if word >> 63]
+    assert [word >> 47 & 0xFFFF for word in summaries] == [0, 1, 2, 3, 7, 8, 9, 10]
+    assert [frame.descriptors for frame in result.frames[3:9]] == [1, 0, 0, 0, 1, 1]
+    assert summaries[3] >> 7 & 0xFF == 1 and summaries[4] >> 7 & 0xFF == 0
+
+    # with three frames closed during the tracking a set stays active
+    shorter = model.run_model(beats[:-3 * 20], tracking_frames=(4, 5, 6))
+    assert [bool(frame.lamp_boxes) for frame in shorter.frames] == [False, False] + [True] * 6
+
+
+def test_stream_lamp_set_age_cut_frame():
+    # A frame cut short closes tracked for the age of the set. After three broken frames
+    # it therefore keeps the set active in the frame that cuts it short.
+    config = Config(width=16, height=4)
+    broken = lamp_beats(config, False, rows=3)
+    tracked = lamp_beats(config, True) + lamp_beats(config, False) + lamp_beats(config, True)
+    beats = lamp_setup(config) + tracked + broken * 3 + lamp_beats(config, False) * 2 + lamp_beats(config, True)
+    result = model.run_model(beats, cut_frames=(6,))
+    assert [frame.reasons for frame in result.frames] == [[]] * 3 + [["line count"]] * 3 + [["cut"], [], []]
+    shown = [bool(frame.lamp_boxes) for frame in result.frames]
+    assert shown == [False, False] + [True] * 7
+    assert result.frames[7].lamp_boxes == result.frames[6].lamp_boxes
+
+    # As the first tracked close after four broken frames it ends nothing, because its
+    # aborted tracking chooses no set. The set of the next tracked frame becomes active.
+    beats = lamp_setup(config) + tracked + broken * 4 + lamp_beats(config, False) * 2 + lamp_beats(config, True) * 2
+    result = model.run_model(beats, cut_frames=(7,))
+    shown = [bool(frame.lamp_boxes) for frame in result.frames]
+    assert shown == [False, False] + [True] * 5 + [False, False, True, True]
+
+    # a set still waiting at its close never becomes active
+    during = lamp_beats(config, False) * 4
+    beats = lamp_setup(config) + tracked + during + lamp_beats(config, False) * 2 + lamp_beats(config, True) * 2
+    result = model.run_model(beats, tracking_frames=(3, 4, 5, 6), cut_frames=(7,))
+    shown = [bool(frame.lamp_boxes) for frame in result.frames]
+    assert shown == [False, False] + [True] * 5 + [False, False, True, True]
+
+
 def dot_beats(config, positions):
     # merged 936 on the four pixels of each binned dot and 0 elsewhere
     lpd = np.full((config.height + 1, config.width), 64)
