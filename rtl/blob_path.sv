@@ -64,6 +64,7 @@ module blob_path
   logic [7:0]                  unlabeled_count;
   logic                        update_valid;
   logic                        update_fresh;
+  logic                        update_fresh_pending;
   logic [LABEL_BITS-1:0]       update_label;
   record_t                     update_record;
   logic                        merge_valid;
@@ -218,6 +219,7 @@ module blob_path
     .update_fresh    (update_fresh),
     .update_label    (update_label),
     .update_record   (update_record),
+    .update_fresh_pending (update_fresh_pending),
     .merge_valid     (merge_valid),
     .merge_absorbed  (merge_absorbed),
     .merge_survivor  (merge_survivor)
@@ -264,6 +266,8 @@ module blob_path
     .label_fresh             (update_fresh),
     .label_address           ({parity, update_label}),
     .label_record            (update_record),
+    .fresh_pending           (update_fresh_pending),
+    .fresh_address           ({parity, update_label}),
     .fold_update_request     (fold_update_request),
     .fold_update_address     (fold_update_address),
     .fold_update_record      (fold_update_record),

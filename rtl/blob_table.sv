@@ -11,6 +11,10 @@ module blob_table
   input  logic [7:0] label_address,
   input  record_t label_record,
 
+  // a new label's first record, still being gathered
+  input  logic    fresh_pending,
+  input  logic [7:0] fresh_address,
+
   // folds
   input  logic    fold_update_request,
   input  logic [7:0] fold_update_address,
@@ -97,13 +101,23 @@ module blob_table
   result_t    new_result;
   record_t    written;
 
+  // A new label's record is written fresh, without a read, once its run
+  // ends. A fold that reached it first would combine into the record of the
+  // label's earlier use and then be overwritten, so folds of that address
+  // wait for the fresh write. Tracking and descriptor reads use the other bank.
+  logic fold_update_ready;
+  logic fold_read_ready;
+
+  assign fold_update_ready = fold_update_request && !(fresh_pending && fold_update_address == fresh_address);
+  assign fold_read_ready = fold_read_request && !(fresh_pending && fold_read_address == fresh_address);
+
   // port priority: labeling, fold updates, fold reads, tracking, descriptors
   always_comb begin
     fold_update_grant = 1'b0;
     fold_read_grant = 1'b0;
     track_grant = 1'b0;
     descriptor_read_grant = 1'b0;
-    selected_valid = label_valid | fold_update_request | fold_read_request
+    selected_valid = label_valid | fold_update_ready | fold_read_ready
                      | track_request | descriptor_read_request;
     selected = '0;
     if (label_valid) begin
@@ -111,12 +125,12 @@ module blob_table
       selected.fresh = label_fresh;
       selected.address = label_address;
       selected.record = label_record;
-    end else if (fold_update_request) begin
+    end else if (fold_update_ready) begin
       fold_update_grant = 1'b1;
       selected.write = 1'b1;
       selected.address = fold_update_address;
       selected.record = fold_update_record;
-    end else if (fold_read_request) begin
+    end else if (fold_read_ready) begin
       fold_read_grant = 1'b1;
       selected.client = CLIENT_FOLD;
       selected.address = fold_read_address;

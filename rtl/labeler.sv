@@ -31,6 +31,7 @@ module labeler
   output logic                  update_fresh,
   output logic [LABEL_BITS-1:0] update_label,
   output record_t               update_record,
+  output logic                  update_fresh_pending,
 
   // merge decided in the cycle before
   output logic                  merge_valid,
@@ -344,6 +345,7 @@ module labeler
   // never holds more than 960 pixels, so its area cannot saturate
   assign run_continues = pixel_valid && run_valid && pixel_label == update_label;
   assign update_valid = run_valid && !run_continues;
+  assign update_fresh_pending = run_valid && update_fresh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
