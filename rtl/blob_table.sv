@@ -170,15 +170,20 @@ module blob_table
   // The issue stage stays on the ungated clock, because the selection settles
   // too late in the cycle to drive a gate. An empty stage holds zeros, as the
   // selection gives none, so the later stages only have to move while an
-  // operation is on its way. Their gate also stays open during reset so that
-  // they start empty.
+  // operation is on its way. The core reset clears the issue stage, and the
+  // gate stays open during reset, so the two edges before the reset's release
+  // empty the later stages even after a pulse that holds no edge.
   logic stage_load;
   logic stage_clk;
 
   assign stage_load = issue_valid | stage1_valid | stage2_valid;
 
-  always_ff @(posedge clk) begin
-    issue <= selected;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue <= '0;
+    end else begin
+      issue <= selected;
+    end
   end
 
   clock_gate u_stage_gate (
