@@ -36,8 +36,8 @@ module config_regs (
   );
 
   // address decode
-  // The gates stay open during reset, so that a simulator that sees no reset
-  // edge still applies the reset values on the first clock.
+  // The shadow gates stay open during reset, so that a simulator that sees no
+  // reset edge still applies the reset values on the first clock.
   logic                 write_beat;
   logic                 copy_beat;
   logic [REGISTERS-1:0] write_hit;
@@ -60,7 +60,7 @@ module config_regs (
 
   clock_gate u_active_gate (
     .clk         (register_clk),
-    .enable      (copy_beat | ~sns_reset_n),
+    .enable      (copy_beat),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -179,12 +179,11 @@ module config_regs (
   };
 
   // active set, copied at each frame start
-  always_ff @(posedge active_clk or negedge sns_reset_n) begin
-    if (!sns_reset_n) begin
-      active <= CONFIG_RESET;
-    end else begin
-      active <= shadow;
-    end
+  // It has no reset, because the core may be copying it when the sensor reset
+  // comes. The core takes the reset values instead for a frame that opens
+  // on an entry written before that reset.
+  always_ff @(posedge active_clk) begin
+    active <= shadow;
   end
 
 endmodule

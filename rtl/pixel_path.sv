@@ -65,6 +65,7 @@ module pixel_path (
   logic        head_line_end;
   logic        head_no_pixel;
   logic        head_overflow;
+  logic        head_stale_config;
   logic        take_pair;
   logic        take_entry;
   logic [23:0] pair_lpd;
@@ -100,6 +101,7 @@ module pixel_path (
     .head_line_end    (head_line_end),
     .head_no_pixel    (head_no_pixel),
     .head_overflow    (head_overflow),
+    .head_stale_config (head_stale_config),
     .take_pair        (take_pair),
     .take_entry       (take_entry),
     .pair_lpd         (pair_lpd),
@@ -154,6 +156,7 @@ module pixel_path (
     .head_line_end    (head_line_end),
     .head_no_pixel    (head_no_pixel),
     .head_overflow    (head_overflow),
+    .head_stale_config (head_stale_config),
     .take_pair        (take_pair),
     .take_entry       (take_entry),
     .credit_available (credit_available),

@@ -33,6 +33,7 @@ module sensor_fifo (
   output logic        head_line_end,
   output logic        head_no_pixel,
   output logic        head_overflow,
+  output logic        head_stale_config,
   input  logic        take_pair,
   input  logic        take_entry,
   output logic [23:0] pair_lpd,
@@ -378,6 +379,45 @@ module sensor_fifo (
   assign head_line_end = head.line_end;
   assign head_no_pixel = head.no_pixel;
   assign head_overflow = head.overflow;
+
+  // entries written before a sensor reset
+  // The sensor reset does not clear the active configuration, because the
+  // core may be copying it then. A frame that opens on an entry written
+  // before the reset, or while the core sees the reset, takes the reset
+  // values instead. The write pointer stands still from the reset until
+  // after its release, so the entries seen while the reset is seen are the
+  // ones written before it.
+  logic       sensor_running;
+  logic [4:0] write_seen_pointer;
+  logic [4:0] stale_entries;
+
+  sync_2ff #(.RESET_VALUE(1'b1)) u_sensor_running_sync (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (sns_reset_n),
+    .q     (sensor_running)
+  );
+
+  always_comb begin
+    write_seen_pointer[4] = write_gray_seen[4];
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      write_seen_pointer[bit_index] = write_seen_pointer[bit_index + 1] ^ write_gray_seen[bit_index];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      stale_entries <= '0;
+    end else if (clear_done) begin
+      stale_entries <= '0;
+    end else if (!sensor_running) begin
+      stale_entries <= write_seen_pointer - (pop ? read_next : read_pointer);
+    end else if (pop && stale_entries != '0) begin
+      stale_entries <= stale_entries - 5'd1;
+    end
+  end
+
+  assign head_stale_config = ~sensor_running | (stale_entries != '0);
 
   always_ff @(posedge core_clk) begin
     if (take_pair) begin

@@ -16,6 +16,7 @@ module stream_control (
   input  logic              head_line_end,
   input  logic              head_no_pixel,
   input  logic              head_overflow,
+  input  logic              head_stale_config,
   output logic              take_pair,
   output logic              take_entry,
 
@@ -233,7 +234,9 @@ module stream_control (
     close_event || line_end_event |-> line_load);
 
   // frame configuration, copied as the frame opens
-  // the gate stays open during reset so that the reset values load on a clock
+  // A frame that opens on an entry from before a sensor reset runs on the
+  // reset values. The gate stays open during reset so that the reset values
+  // load on a clock.
   logic config_clk;
 
   clock_gate u_config_gate (
@@ -247,7 +250,7 @@ module stream_control (
     if (!rst_n) begin
       frame_config <= CONFIG_RESET;
     end else begin
-      frame_config <= active_config;
+      frame_config <= head_stale_config ? CONFIG_RESET : active_config;
     end
   end
 
