@@ -311,9 +311,9 @@ bounded only to one ``core_clk`` period inside the block. At power-up:
 #. Release the resets. The testbench releases ``core_rst_n`` first and ``sns_rst_n``
    2.9 ns later. The other order at power-up was not simulated.
 
-The first beat that reaches the core is then the one sampled at about the tenth
-``sns_clk`` edge, and the ports transfer as Interface of lamp_detector, section
-Resets, gives. After power-up either reset may be asserted alone at any time, for any
+Beats sampled up to the ninth ``sns_clk`` edge after the release are cleared, every
+beat from the eleventh edge on is accepted, and the ports transfer as Interface of
+lamp_detector, section Resets, gives. After power-up either reset may be asserted alone at any time, for any
 width.
 
 Port budgets

@@ -51,6 +51,12 @@ high, the first beat of the frame also has ``sns_frame_start`` high and the last
 of the frame also has ``sns_frame_end`` high. Beats may be separated by any number of
 idle cycles. ``WIDTH`` and ``HEIGHT`` are the configured frame size.
 
+The core takes a frame-start entry only after the previous frame's close has left the
+pixel pipeline, and it reads only slightly faster than the sensor writes. A frame start
+must therefore follow the previous frame's last beat by at least 6 idle ``sns_clk``
+cycles, with ``pix_ready`` high, for no beat to be dropped. Small frames sent back to
+back with fewer idle cycles build a backlog that overflows the input FIFO.
+
 The large-photodiode (LPD) samples of sensor line ``r`` pair with the small-photodiode
 (SPD) samples of sensor line ``r + 1``. Output line ``r`` (0 to ``HEIGHT - 1``) is
 made from those two, so the SPD samples of sensor line 0 and the LPD samples of the
@@ -71,7 +77,8 @@ The shadow set is copied to the active set on every pixel beat with
 ``sns_frame_start`` high, before that beat is processed, whether the beat is accepted
 or dropped. The core side takes its copy of the active set when that frame's first
 entry leaves the input FIFO, and uses that copy until the next frame start, including
-tracking in the following blank. Writes to undefined addresses are ignored.
+tracking in the following blank. A tracking keeps its own frame's ``TRACKING`` values,
+also after the next frame start. Writes to undefined addresses are ignored.
 Configuration beats are accepted at any time outside sensor-domain reset, also inside
 a line. Before the first frame start after a sensor reset, configuration writes take
 effect as usual and pixel beats are dropped.
@@ -181,7 +188,8 @@ The core opens a frame on an entry with a frame start, and closes it at the firs
 * the end of sensor line ``HEIGHT`` (the ``HEIGHT + 1``-th line), or
 * an entry with a frame start while a frame is open; the new frame then opens with it.
 
-Entries outside an open frame are discarded. A frame with too many lines closes at
+A frame start closes the open frame as broken, also where its line start ends line
+``HEIGHT``. Entries outside an open frame are discarded. A frame with too many lines closes at
 the end of sensor line ``HEIGHT`` and is not broken, because its line count is right
 at the close. Its further lines and their frame end are then discarded as entries
 outside a frame.
@@ -235,7 +243,8 @@ line only as the last sensor line of a frame.
 
 The input FIFO holds 16 beats. When it is full, the pixels of a beat are dropped. The
 drop is marked on the next entry written, and the frame open when the core takes that
-entry has its overflow flag set. A mark on an entry outside an open frame is ignored.
+entry has its overflow flag set. A mark on the entry that opens a frame sets that
+frame's flag. A mark on an entry outside an open frame is ignored.
 The flags of a dropped beat are not lost. A dropped ``sns_line_start`` or
 ``sns_frame_start`` is attached to the next pixel beat written, never to an entry
 without pixels. A dropped ``sns_line_end`` or ``sns_frame_end`` is written on its own,
@@ -248,7 +257,10 @@ Pixel port
 
 The pixel path does not stall: stalls of ``pix_ready`` are absorbed by the input
 FIFO. With ``pix_ready`` high, a pixel pair is presented at most 10 core cycles after
-its entry leaves the input FIFO, also after a stall. At the 1080p60 raster,
+its entry leaves the input FIFO, also after a stall. With the pixel pipeline empty and
+``pix_ready`` high, the first pair of a pixel beat is presented one ``sns_clk`` period
+and 9 to 10 ``core_clk`` periods (147 to 161 ns) after the ``sns_clk`` edge that
+samples the beat. At the 1080p60 raster,
 ``pix_ready`` may be low for up to 24 core cycles in each line without loss, and the
 block sustains two pixels per core cycle once ready is high. Longer stalls overflow
 as described above.
@@ -362,8 +374,9 @@ Bits    Field               Meaning
 38:31   unlabeled           pixels left without a label, saturating at 255
 30:23   lamps               tracks flagged as lamps (0 for a broken frame)
 22:15   unmarked            flagged tracks left out of the lamp set (0 for a broken frame)
-14:7    dropped             descriptors dropped, saturating at 255
-6       overflow            a beat of the frame was dropped
+14:7    dropped             descriptors dropped, saturating at 255 (a broken frame has
+                            none of its own)
+6       overflow            a beat of the frame was dropped on a full FIFO
 5       broken              the frame is broken
 4:0     replaced            valid tracks taken over by new blobs in tracking step 2,
                             saturating at 31 (0 for a broken frame)
@@ -391,7 +404,8 @@ still being tracked, all of its descriptors are dropped (``dropped`` equals ``li
 and its summary follows when tracking ends. Descriptors already in the output queue
 (4 entries) are always sent.
 
-Summaries leave in frame order. The summary of a broken frame that closes during
+Summaries leave in frame order. Every output of a frame leaves, or is lost by
+replacement, before any output of a later frame. The summary of a broken frame that closes during
 tracking waits behind the tracked frame's summary. When several frames close during
 one tracking, each one's summary replaces the one that waits, so only the last of them
 is sent, and the gap shows in the frame field. The block holds one pending
@@ -447,13 +461,16 @@ Release                            First transfer
                                    accepted, and only if it carries ``sns_frame_start``.
                                    Configuration beats are also accepted from the third edge.
 ``core_rst_n`` after a long reset  The FIFO read side is active from the fifth ``core_clk`` edge.
-                                   The sensor side accepts beats about five ``sns_clk`` periods
-                                   after the release.
+                                   The beat sampled at the fourth ``sns_clk`` edge is always
+                                   dropped, and every beat from the sixth edge on is accepted.
 ``core_rst_n`` pulse, 2 to 30 ns   The FIFO read side is active 7 to 12 ``core_clk`` periods after
-                                   the release, and the sensor side accepts beats 6 to 8
-                                   ``sns_clk`` periods after it.
-both, at power-up                  The first beat that reaches the core is the one sampled at about
-                                   the tenth ``sns_clk`` edge. Earlier beats are cleared.
+                                   the release. The beat sampled at the fifth ``sns_clk`` edge is
+                                   always dropped, and every beat from the ninth edge on is
+                                   accepted.
+both, at power-up                  Beats sampled up to the ninth ``sns_clk`` edge are cleared. From
+                                   the eleventh edge on every beat is accepted, once a beat with
+                                   ``sns_frame_start`` has arrived, as after the release of
+                                   ``sns_rst_n`` alone.
 =================================  ==================================================================
 
 No beat is repeated, reordered or corrupted by a reset of either domain, however short
