@@ -100,6 +100,31 @@ proc feeds_one_flop {inst} {
     expr {[is_scan_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"}
 }
 
+# A register that captures an SRAM's read data, through at most three
+# gates of its enable's multiplexer. Its leaf follows the macro's clock,
+# which the tree builder set up to 0.7 ns ahead of the port registers' mean
+# arrival, so a chain must not end on one either.
+proc captures_sram_data {inst} {
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set level 0} {$level < 4} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[[$driver getMaster] isBlock]} { return 1 }
+                if {[is_scan_flop $driver]} continue
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
 # Flops of one domain in a snake through bands of the die, so that each
 # chain cut from it covers one area.
 proc snake_order {insts band} {
@@ -153,9 +178,11 @@ proc stitch_scan_chains {chains} {
                                 [lrange $rises $first_rise [expr {$end_rise - 1}]]]
 
             # the chain's last flop feeds scan_out, so it must not be a first stage
+            # or an SRAM's capture register
             set end [expr {[llength $members] - 1}]
             set swap $end
-            while {$swap > 0 && [feeds_one_flop [lindex $members $swap]]} { incr swap -1 }
+            while {$swap > 0 && ([feeds_one_flop [lindex $members $swap]]
+                                 || [captures_sram_data [lindex $members $swap]])} { incr swap -1 }
             if {$swap != $end} {
                 set moved [lindex $members $swap]
                 set members [lreplace $members $swap $swap [lindex $members $end]]
