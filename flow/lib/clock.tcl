@@ -435,21 +435,51 @@ proc join_register_branches {clock {reach 300.0}} {
 
 # Flops that the tree builder did not see take the clock from the leaf
 # buffer of the clock's ungated tree nearest to each.
+# Each spare flop joins the register leaf whose box of sinks and buffer
+# grows least by it, the nearest buffer first among equals. Joined to the
+# nearest buffer alone, one leaf took four spare flops 100 to 140 um beyond
+# its registers and reached 151.8 ps at the typical corner after routing,
+# against sign-off's 150 ps.
 proc join_nearest_register_leaf {clock names} {
     set leaves [register_leaf_buffers $clock]
     if {![llength $leaves]} { error "clock: $clock has no register leaf" }
     set block [ord::get_db_block]
+    set boxes [dict create]
+    foreach entry $leaves {
+        lassign $entry buffer x y
+        set box [list $x $y $x $y]
+        foreach iterm [[output_net $buffer] getITerms] {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set box [grown_box $box [microns $sink_x] [microns $sink_y]]
+        }
+        dict set boxes $buffer $box
+    }
     foreach name $names {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
         set x [microns $x]
         set y [microns $y]
-        set nearest [lindex [lsort -real -index 0 [lmap entry $leaves {
-            list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 0]
-        }]] 0 1]
-        [$inst findITerm CLK] connect [output_net $nearest]
+        set ranked [lsort -real -index 0 [lsort -real -index 1 [lmap entry $leaves {
+            set buffer [lindex $entry 0]
+            set box [dict get $boxes $buffer]
+            set growth [expr {[box_span [grown_box $box $x $y]] - [box_span $box]}]
+            list $growth [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] $buffer
+        }]]]
+        set chosen [lindex $ranked 0 2]
+        [$inst findITerm CLK] connect [output_net $chosen]
+        dict set boxes $chosen [grown_box [dict get $boxes $chosen] $x $y]
     }
     llength $names
+}
+
+proc grown_box {box x y} {
+    lassign $box x_min y_min x_max y_max
+    list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]
+}
+
+proc box_span {box} {
+    lassign $box x_min y_min x_max y_max
+    expr {$x_max - $x_min + $y_max - $y_min}
 }
 
 # clock gates beside their registers
