@@ -77,7 +77,7 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 scheme = "qualified"
 from = ["u_pixel_path.u_config_regs.active"]
 to = ["u_pixel_path.u_stream_control.frame_config"]
-reason = "the active set is copied at a frame start on the sensor side and held for the frame; the core takes it when that frame start leaves the FIFO, behind the synchronized write pointer"
+reason = "the active set changes only when a frame-start beat arrives, and a sensor reset leaves it as it is; the core takes it when that frame start leaves the FIFO, behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "reset"
@@ -94,7 +94,15 @@ modes = ["func"]
 reason = "the sensor reset port, released through two flops; the FIFO's write side catches it in one flop ahead of a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_sns_reset_sync.stage2"]
+to = ["u_pixel_path.u_sensor_fifo.u_sensor_running_sync.stage1"]
+reason = "the core sees the sensor reset through two flops, and a frame that opens on an entry written before the reset takes the reset values instead of the active set, which the reset leaves as it is"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_sns_reset_sync.stage2"]
+to = ["u_pixel_path.u_sensor_fifo.u_handshake_sns_reset.stage1", "u_pixel_path.u_sensor_fifo.u_handshake_sns_reset.stage2",
+      "u_pixel_path.u_sensor_fifo.u_handshake_core_reset.stage1", "u_pixel_path.u_sensor_fifo.u_handshake_core_reset.stage2"]
 modes = ["func"]
-reason = "the FIFO's clear handshake is reset only while both port resets are low, through a two-flop reset synchronizer in each domain"
+reason = "each domain's synchronized reset reaches the other domain only at the reset synchronizers of the FIFO's clear handshake, which is reset only while both port resets are low"
