@@ -245,8 +245,11 @@ that a blob whose parts merge late (a U shape) does not keep two labels to the e
 the frame.
 
 A label absorbed in binned row y can still be read from A3 during row y + 1, where it
-translates to its root. Its record is folded into the root's record during the even
-line that follows row y, when the blob table is otherwise idle. The fold engine has
+translates to its root. Its record is folded into the root's record in the blob
+table's free cycles, which come during row y + 1 between runs and at the latest in the
+even line that follows row y, when the table is otherwise idle. A fold into a root
+whose first run is still being gathered waits for that run's write (section Blob
+table). The fold engine has
 three slots, so up to three folds are in flight at once. At most 95 labels can be
 absorbed in a row, and a fold takes about 3 cycles, so the folds need at most about
 285 of the roughly 1,100 cycles of the even line. The label returns to the free mask
@@ -267,6 +270,13 @@ The update pipeline forwards a record that is still being written, so two update
 one label in consecutive cycles see each other and no read meets a write of the same
 address. A newly allocated label starts from a fresh record instead of the read data,
 so the table is never cleared. Area adds saturate at 16,383.
+
+The fresh record is written when the label's first run ends, and until then a recycled
+label's stored record is still that of its earlier use. A fold read or update of that
+address therefore waits while the labeler's run register holds the fresh record. The
+fold then combines into the fresh record, and the fresh write never replaces a record
+that a fold has combined into. Tracking and descriptor reads use the other bank and
+never meet such a record.
 
 The address is the bank parity followed by the label. Labeling writes one bank while
 tracking and the descriptor output read the previous tracked frame from the other.
@@ -409,16 +419,37 @@ The two clocks are asynchronous. These signals cross between them:
 * the FIFO write and read pointers, Gray coded, through ``sync_2ff``,
 * the FIFO storage, read by the core under the synchronized write pointer,
 * the active configuration set, copied by the core,
+* the sensor reset, seen by the core through ``sync_2ff``,
 * the FIFO clear request and its acknowledge, through ``sync_2ff``.
 
 Each crossing is bounded to one ``core_clk`` period (``set_max_delay
 -ignore_clock_latency``) and is not checked for hold. No clock groups are used, so the
 bound is still timed. The configuration copy needs no synchronizer. The active set
-changes at the falling edge at which the frame-start beat's entry is written, and the
-core copies it when that entry leaves the FIFO, at least two core cycles after the
-write pointer has moved past the entry, half a sensor cycle after the write. The next frame start is at least 20 beats later
-and the FIFO holds 16, so for a frame that lost no beats the set is stable from before
-the write until well after the copy.
+changes only at the falling edge at which a frame-start beat is taken, and the core
+copies it when that beat's entry leaves the FIFO, at least two core cycles after the
+write pointer has moved past the entry, half a sensor cycle after the write. The next
+frame start is at least 20 beats later and the FIFO holds 16, so for a frame that lost
+no beats the set is stable from before the write until well after the copy.
+
+A sensor reset would break that argument if it cleared the active set, since the clear
+is asynchronous to ``core_clk`` and can fall on the edge of a copy. The active set
+therefore has no reset. The core sees the sensor reset through ``sync_2ff`` and, while
+it does, keeps a count of the entries that the synchronized write pointer shows, so
+that after the release it knows which entries were written before the reset. A frame
+that opens on one of those entries, or while the reset is seen, copies the reset
+values instead of the active set. Entries written after the reset carry a frame start
+only once the sensor side has taken a new frame-start beat, which has loaded the
+active set from the shadow set, so every copy is either a stable active set or the
+reset values.
+
+The count holds every entry that can open a frame. A beat sampled before the reset
+can still be written in the next half sensor cycle, but the pointer moves a full sensor
+cycle after the beat was sampled, more than a core cycle after the reset, so the core
+sees that move no earlier than the reset. Beats sampled after the reset are written,
+if at all, as entries without pixels or flags, which open no frame, so it does not
+matter whether the count holds them. After the release the pointer next moves at
+least two sensor cycles later, when the first frame-start beat is written, and by then
+the core has stopped counting.
 
 Resets
 ~~~~~~
@@ -454,9 +485,10 @@ Core reset alone
 
 Sensor reset alone
    The write pointer and the entries already written are kept and are delivered in
-   order. The sensor side clears its overflow mark and held flags, returns the
-   configuration to its reset values and, after release, drops beats until one with
-   ``sns_frame_start``.
+   order. The sensor side clears its overflow mark and held flags, returns the shadow
+   set to its reset values and, after release, drops beats until one with
+   ``sns_frame_start``. A frame that opens on an entry written before the reset runs
+   on the reset values (section Clocks and resets).
 
 Both resets
    The state of the clear handshake is reset only while both resets are low, so that
@@ -724,12 +756,21 @@ reset flops opens while its reset is low, as section Modes and test says; the
 tracker's 101 state flops, behind their gate since release 1.0, reset asynchronously
 and are written only while tracking runs.
 
+The blob table's stages are the one group of that kind whose content must be empty
+after a reset, because the assertion beside their gate compares it. Every core reset
+gives two ``core_clk`` edges with the reset still applied, the last two before the
+synchronizer releases it, and a pulse that holds no edge gives no more. The ungated
+issue register in front of the stages is therefore cleared by the core reset, and
+the two edges empty stage 1 and stage 2 behind the open gate. The other groups that
+load on edges during reset either have reset flops or hold data that a valid flag
+qualifies (the lamp marker's boxes, under their valid bits).
+
 ==================================  =====  ======================================================  ======
 Gate (unit)                         Flops  Opens on                                                Kind
 ==================================  =====  ======================================================  ======
 entry x16 (sensor FIFO)             1,632  a write to that entry                                   1.0
-shadow x9, active (configuration)   262    a write to that word, the copy at a frame start,        1.0
-                                           sensor reset
+shadow x9, active (configuration)   262    a write to that word or sensor reset (shadow), the      1.0
+                                           copy at a frame start (active)
 line (stream control)               21     a head entry with a frame or line flag, core reset      wider
 config (stream control)             131    a frame opening, core reset                             1.0
 slot x9 (pixel output)              405    a pair stored in that slot, or the slots moving up      load
