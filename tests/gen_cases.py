@@ -723,6 +723,22 @@ def case_codes():
     scene.blob(arm_x, hooks_top, teeth[-1] - arm_x, 1, 20000)
     stream.frame(scene)
 
+    # Label 1 is absorbed in row 1 and allocated again at (1, 3), and the same run
+    # absorbs label 2 at (2, 3). The fold of label 2 then falls while label 1's
+    # first run is still gathered, at a point that the phase of the two clocks
+    # moves. The frames start 3,648 sns_clk cycles apart, 7/8 of a core_clk
+    # period in phase, so that the eight of them meet eight phases.
+    stream.configure(width=32, height=16)
+    recycled_period = 3648
+    recycled_frames = 8
+    for _ in range(recycled_frames):
+        scene = stream.scene()
+        scene.blob(15, 0, 1, 1, 40000)
+        scene.blob(13, 1, 2, 1, 40000)
+        scene.blob(3, 2, 1, 1, 60000)
+        scene.blob(1, 3, 9, 1, 40000)
+        stream.frame(scene, start_idle=recycled_period - 17 * 8 - 16 * HBLANK)
+
     def check(result):
         # folds of older labels
         folds = result.frames[3].folds
@@ -762,6 +778,19 @@ def case_codes():
         expect(max(peaks) == 1023, "codes: largest code")
         area_codes = sorted(field(word, 4, 0) for word in blob_words(result)[3] if field(word, 34, 25) < hooks_top)
         expect(area_codes == sorted(model.area_code(a) for a in areas), f"codes: area codes {area_codes}")
+
+        # the recycled label's blob holds the absorbed label's pixel and peak
+        first = len(result.frames) - recycled_frames
+        starts = [frame.first_beat for frame in result.frames[first:]]
+        periods = {stream.cycles(one, other - 1) for one, other in zip(starts, starts[1:])}
+        expect(periods == {recycled_period}, f"codes: recycled frames {periods} sns_clk cycles apart")
+        for frame, words in zip(result.frames[first:], blob_words(result)[first:]):
+            folds = [(fold.row, fold.root.label, fold.absorbed.label, fold.root.area) for fold in frame.folds]
+            expect(folds == [(1, 0, 1, 1), (3, 1, 2, 1)], f"codes: frame {frame.index} folds {folds}")
+            boxes = [(field(w, 54, 45), field(w, 44, 35), field(w, 34, 25), field(w, 24, 15), field(w, 14, 5),
+                      field(w, 4, 0)) for w in words]
+            expect(boxes[1] == (1, 9, 2, 3, model.peak_code(4 * 60000), model.area_code(10)),
+                   f"codes: frame {frame.index} recycled blob {boxes[1]}")
 
     return Case(stream, check=check)
 

@@ -173,6 +173,18 @@ def test_label_recycled_root_absorbs_older_label():
     assert [(b.label, b.box, b.area) for b in result.blobs] == [(0, (0, 2, 0, 1), 5), (1, (4, 7, 0, 4), 10)]
 
 
+def test_label_recycled_root_absorbs_in_its_first_run():
+    # label 1 is absorbed in row 1, taken again at (1, 3) and absorbs label 2 in the same run
+    result = label([
+        "...............#",
+        ".............##.",
+        "...#............",
+        ".#########......",
+    ])
+    assert [(f.row, f.root.label, f.absorbed.label, f.root.area) for f in result.folds] == [(1, 0, 1, 1), (3, 1, 2, 1)]
+    assert [(b.label, b.box, b.area) for b in result.blobs] == [(0, (13, 15, 0, 1), 3), (1, (1, 9, 2, 3), 10)]
+
+
 def test_label_capacity():
     # with four labels, the fifth dot and both pixels of the bar go unlabeled
     result = label([
