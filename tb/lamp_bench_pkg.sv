@@ -23,6 +23,9 @@ package lamp_bench_pkg;
   int sram_writes [3] = '{0, 0, 0};
   int sram_requests [3] = '{0, 0, 0};
 
+  // read requests standing now at port 1 of the 32x256 macros (C0 and C1, the blob table)
+  int blob_table_reads = 0;
+
   typedef struct {
     int width;
     int height;

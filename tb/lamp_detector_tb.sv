@@ -42,11 +42,27 @@ module lamp_detector_tb;
   localparam int NUMBERED = 1;
   localparam int FLASHING = 2;
   localparam int DOTS = 3;
+  localparam int COMB = 4;
 
   // dots of one binned pixel, three columns and two rows apart, one per label
   localparam int DOT_COLUMNS = 16;
   localparam int DOT_ROWS = BLOB_CAPACITY / DOT_COLUMNS;
   localparam int DOTS_BLANK = 7000;
+
+  // A comb of teeth one binned pixel wide in even columns, closed by a bar in the row below them, gives the
+  // blob table labeling updates in the teeth rows, folds in the bar row and tracking after the close.
+  localparam int COMB_TEETH = 16;
+  localparam int COMB_BAR_ROW = 4;
+
+  // Core reset pulses of 2 to 13 ns, each falling 0.15 ns after a rising core_clk edge at which the blob
+  // table took an operation, seen as a read request at its macros, and ending before the next rising edge.
+  // The aim starts at the sensor line that carries binned row 1 (labeling), the bar row (folds) or the last
+  // line, whose close starts tracking.
+  localparam int SHORT_RESETS = 9;
+  localparam int SHORT_BLANK = 300;
+  localparam int SHORT_AIM_LIMIT = 3000;
+  int short_aim_lines [3] = '{4, 2 * COMB_BAR_ROW + 2, 17};
+  string short_activities [3] = '{"labeling", "folds", "tracking"};
 
   // sns_clk cycles from the end of a dot frame to the core reset that cuts its tracking. On the RTL as it
   // stands the reset falls in the new-track step, after 17 of the 96 takeovers.
@@ -355,6 +371,12 @@ module lamp_detector_tb;
   int core_resets;
   int resets_on_writes [3];
 
+  // short core resets
+  longint reset_fall_cycle;
+  int pulse_edges;
+  bit short_reset_done;
+  int short_resets_met [3];
+
   // output side
   int out_frame;
   int out_line;
@@ -535,7 +557,17 @@ module lamp_detector_tb;
     return DOT_COLUMNS * row + shift / 3;
   endfunction
 
+  function automatic int comb_at(int x, int y);
+    if (x < 2 * COMB_TEETH - 1 && (y == COMB_BAR_ROW || (y < COMB_BAR_ROW && x % 2 == 0))) begin
+      return 0;
+    end
+    return -1;
+  endfunction
+
   function automatic int blob_at(int f, int x, int y);
+    if (frames[f].kind == COMB) begin
+      return comb_at(x, y);
+    end
     return (frames[f].kind == DOTS) ? dot_at(f, x, y) : square_at(f, x, y);
   endfunction
 
@@ -899,6 +931,7 @@ module lamp_detector_tb;
       end
       core_reset_busy = 1'b1;
       core_rst_n = 1'b0;
+      reset_fall_cycle = core_cycle;
       shadow_reset();
       mark_frames_in_flight();
       epoch_first_frame = frames_sent;
@@ -907,6 +940,7 @@ module lamp_detector_tb;
       out_frame = -1;
       #(width);
       core_rst_n = 1'b1;
+      pulse_edges = int'(core_cycle - reset_fall_cycle);
       core_release_time = $realtime;
       reset_released = 1'b1;
       @(posedge core_clk);
@@ -2621,6 +2655,59 @@ module lamp_detector_tb;
              frames[f + 2].replaced, kept_count);
   endfunction
 
+  // One comb frame for each short core reset, then a clean frame.
+  task automatic short_reset_rounds();
+    settings_t comb;
+    int f;
+    comb = reset_settings();
+    comb.width = 64;
+    comb.height = 16;
+    sns_idle(RESET_BLANK);
+    write_settings(comb);
+    for (int k = 0; k < SHORT_RESETS; k++) begin
+      sns_idle(SHORT_BLANK);
+      f = new_frame(COMB, k, comb.width, comb.height);
+      short_reset_done = 1'b0;
+      fork
+        short_reset(k, sensor_lines_started + short_aim_lines[k % 3]);
+      join_none
+      send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+      wait (short_reset_done);
+    end
+    sns_idle(SHORT_BLANK);
+    f = new_frame(NUMBERED, 0, comb.width, comb.height);
+    send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+    $display("short core resets without a rising core_clk edge, just after the blob table took an operation: %s",
+             $sformatf("%0d in labeling, %0d in folds, %0d in tracking", short_resets_met[0], short_resets_met[1],
+                       short_resets_met[2]));
+  endtask
+
+  task automatic short_reset(int k, int aim_line);
+    realtime width;
+    int edges;
+    width = 2.0 + 11.0 * k / (SHORT_RESETS - 1);
+    wait (sensor_lines_started >= aim_line);
+    edges = 0;
+    do begin
+      @(posedge core_clk);
+      #(0.1);
+      edges++;
+    end while (blob_table_reads == 0 && edges < SHORT_AIM_LIMIT);
+    if (blob_table_reads == 0) begin
+      report_error($sformatf("bench: no read at the blob table in %0d core cycles for the short core reset in %s",
+                             SHORT_AIM_LIMIT, short_activities[k % 3]));
+    end else begin
+      pulse_reset(1'b1, 0.05, width);
+      if (pulse_edges != 0) begin
+        report_error($sformatf("bench: the core reset of %0.1f ns in %s held %0d rising core_clk edges", width,
+                               short_activities[k % 3], pulse_edges));
+      end else begin
+        short_resets_met[k % 3]++;
+      end
+    end
+    short_reset_done = 1'b1;
+  endtask
+
   // Some core reset must have met a write in flight to the blob table, whose write enable has a reset of its own.
   function automatic void judge_reset_writes();
     $display("core resets on a write request, of %0d: %0d at the 8x1024 SRAMs, %0d at the 32x512, %0d at the 32x256",
@@ -2646,7 +2733,8 @@ module lamp_detector_tb;
     latency_check = 1'b0;
     rounds = RESET_ROUNDS + 2;
     watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 11.0 * (TRACKED_BLANK + 500)
-                   + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + 3.0 * RESET_BLANK + DOTS_BLANK + CUT_DELAY + 6000.0)
+                   + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + SHORT_RESETS * (SHORT_BLANK + 600.0) + 4.0 * RESET_BLANK
+                   + DOTS_BLANK + CUT_DELAY + 6000.0)
                   * SNS_PERIOD + 4.0e6;
 
     // merged = the LPD sample, no foreground
@@ -2691,6 +2779,7 @@ module lamp_detector_tb;
       send_frame(f, 8, (n == 6) ? 37 : -1, 1'b1, 5.3, 14.0, 1'b0);
     end
     run_lamp_sweep();
+    short_reset_rounds();
     sns_idle(RESET_BLANK);
     wait_outputs(1'b0, 0, 100000);
     judge_held_flags();
@@ -2847,7 +2936,11 @@ module lamp_detector_tb;
     for (int k = 0; k < 3; k++) begin
       writes_seen[k] = sram_writes[k];
       resets_on_writes[k] = 0;
+      short_resets_met[k] = 0;
     end
+    reset_fall_cycle = 0;
+    pulse_edges = 0;
+    short_reset_done = 1'b0;
     shadow_reset();
     for (int f = 0; f < FRAMES_MAX; f++) begin
       stim_frame_of[f] = -1;

@@ -35,6 +35,20 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     end
   end
 
+  // read requests at port 1, counted for the testbench's short core resets
+  bit reading = 1'b0;
+
+  always @(csb1) begin
+    if ((csb1 === 1'b0) != reading) begin
+      reading = !reading;
+      if (reading) begin
+        lamp_bench_pkg::blob_table_reads++;
+      end else begin
+        lamp_bench_pkg::blob_table_reads--;
+      end
+    end
+  end
+
   // inputs are registered on the rising edge, and writes counted there
   always @(posedge clk0) begin
     csb0_reg <= csb0;
