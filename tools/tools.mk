@@ -29,6 +29,8 @@ SIMULATE_THREADS = --threads 3 --build-threads 3
 # The kit's cell models run in their functional views. Flops and latches get
 # one step of clock-to-q, so that data never races a gated clock.
 SIMULATE_CELLS = -DFUNCTIONAL -DUNIT_DELAY=\#1
+# The testbench's probes of names inside the RTL, for runs on the RTL alone.
+SIMULATE_PROBES = -DRTL_PROBES
 
 # equivalence
 EQUIV_DIR ?= build/$(TOP)/equiv
