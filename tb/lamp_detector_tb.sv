@@ -64,6 +64,15 @@ module lamp_detector_tb;
   int short_aim_lines [3] = '{4, 2 * COMB_BAR_ROW + 2, 17};
   string short_activities [3] = '{"labeling", "folds", "tracking"};
 
+  // A sensor reset while a frame-start entry waits at the FIFO head for the close of the frame before it to
+  // drain. Trial k lets the reset fall COPY_FIRST + k * COPY_STEP ns after the last beat of the frame before is
+  // driven, so that some trials fall in the core_clk period before the edge at which the waiting frame opens.
+  // The ports cannot show which did, and the probes inside the RTL count them.
+  localparam int COPY_TRIALS = 6;
+  localparam real COPY_FIRST = 248.0;
+  localparam real COPY_STEP = 3.0;
+  localparam int COPY_BLANK = 300;
+
   // sns_clk cycles from the end of a dot frame to the core reset that cuts its tracking. On the RTL as it
   // stands the reset falls in the new-track step, after 17 of the 96 takeovers.
   localparam int CUT_DELAY = 5200;
@@ -274,6 +283,7 @@ module lamp_detector_tb;
     int marked_x;
     int other_x;
     bit sweep;
+    bit followed;  // the next frame's start beat follows its last beat at once
     int lamp_set;
     int phase;
     int last_phase;
@@ -788,6 +798,7 @@ module lamp_detector_tb;
     frames[f].marked_x = (kind == FLASHING && number >= 4) ? 8 : -1;
     frames[f].other_x = -1;
     frames[f].sweep = 1'b0;
+    frames[f].followed = 1'b0;
     frames[f].lamp_set = SET_UNKNOWN;
     frames[f].phase = 0;
     frames[f].last_phase = 0;
@@ -807,6 +818,7 @@ module lamp_detector_tb;
                             realtime reset_width, bit stop_at_release);
     int beats;
     int beat_count;
+    int idles;
     logic [47:0] lpd;
     logic [47:0] spd;
     beats = frames[f].width / 4;
@@ -856,7 +868,8 @@ module lamp_detector_tb;
           break;
         end
       end
-      for (int idle = 0; idle < line_idle && !abort_frame; idle++) begin
+      idles = (frames[f].followed && line == frames[f].height) ? 0 : line_idle;
+      for (int idle = 0; idle < idles && !abort_frame; idle++) begin
         sns_idle(1);
         abort_frame = stop_at_release && reset_released;
       end
@@ -1793,6 +1806,53 @@ module lamp_detector_tb;
     end
   end
 
+`ifdef RTL_PROBES
+  // The core copies the active configuration set with plain flops at the edge at which a frame opens. A copy
+  // equal to the active set is sound only if the set held still for the whole core_clk period before that
+  // edge. A sensor reset that clears the set within that period breaks this, although a simulation without
+  // delays copies clean reset values. The names inside the design exist in the RTL alone.
+  realtime active_change_time;
+  realtime sensor_reset_time;
+  int copies_checked;
+  int copies_after_reset;
+
+  always @(dut.u_pixel_path.u_config_regs.active) begin
+    active_change_time = $realtime;
+  end
+
+  always @(negedge sns_rst_n) begin
+    sensor_reset_time = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.u_pixel_path.u_stream_control.open_frame === 1'b1) begin
+      check_copy($realtime);
+    end
+  end
+
+  task automatic check_copy(realtime edge_time);
+    #(0.001);
+    copies_checked++;
+    if (sensor_reset_time > edge_time - core_period && sensor_reset_time < edge_time) begin
+      copies_after_reset++;
+    end
+    if (dut.u_pixel_path.u_stream_control.frame_config === dut.u_pixel_path.u_config_regs.active
+        && active_change_time > edge_time - core_period) begin
+      report_error($sformatf("the frame that opened at %0.3f ns copied the active configuration set %0.3f ns %s",
+                             edge_time, edge_time - active_change_time, "after it changed, within one core_clk period"));
+    end
+  endtask
+
+  // the copy sweep of the resets run must meet the period before an opening
+  function automatic void judge_copies();
+    $display("%0d frame openings copied the configuration, %0d of them within a core_clk period after a sensor reset",
+             copies_checked, copies_after_reset);
+    if (copies_after_reset == 0) begin
+      report_error("no sensor reset fell in the core_clk period before a frame opening");
+    end
+  endfunction
+`endif
+
   // completion
 
   function automatic bit generated_done();
@@ -2708,6 +2768,33 @@ module lamp_detector_tb;
     short_reset_done = 1'b1;
   endtask
 
+  // Each frame of the identity configuration is followed at once by the start beat of the next, and a sensor
+  // reset falls while that beat's entry waits for the close to drain. A clean frame closes the last one.
+  task automatic copy_rounds(settings_t identity);
+    int f;
+    for (int k = 0; k < COPY_TRIALS; k++) begin
+      sns_idle(COPY_BLANK);
+      if (!same_settings(shadow_settings, identity)) begin
+        write_settings(identity);
+        sns_idle(20);
+      end
+      f = new_frame(NUMBERED, 0, identity.width, identity.height);
+      frames[f].followed = 1'b1;
+      send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+      f = new_frame(NUMBERED, 0, identity.width, identity.height);
+      fork
+        pulse_reset(1'b0, COPY_FIRST + k * COPY_STEP, 2.0);
+      join_none
+      send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+      wait (!sns_reset_busy);
+    end
+    sns_idle(COPY_BLANK);
+    write_settings(identity);
+    sns_idle(20);
+    f = new_frame(NUMBERED, 0, identity.width, identity.height);
+    send_frame(f, 8, -1, 1'b0, 0.0, 0.0, 1'b0);
+  endtask
+
   // Some core reset must have met a write in flight to the blob table, whose write enable has a reset of its own.
   function automatic void judge_reset_writes();
     $display("core resets on a write request, of %0d: %0d at the 8x1024 SRAMs, %0d at the 32x512, %0d at the 32x256",
@@ -2733,7 +2820,8 @@ module lamp_detector_tb;
     latency_check = 1'b0;
     rounds = RESET_ROUNDS + 2;
     watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 11.0 * (TRACKED_BLANK + 500)
-                   + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + SHORT_RESETS * (SHORT_BLANK + 600.0) + 4.0 * RESET_BLANK
+                   + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + SHORT_RESETS * (SHORT_BLANK + 600.0)
+                   + COPY_TRIALS * (COPY_BLANK + 300.0) + 4.0 * RESET_BLANK
                    + DOTS_BLANK + CUT_DELAY + 6000.0)
                   * SNS_PERIOD + 4.0e6;
 
@@ -2780,12 +2868,16 @@ module lamp_detector_tb;
     end
     run_lamp_sweep();
     short_reset_rounds();
+    copy_rounds(identity);
     sns_idle(RESET_BLANK);
     wait_outputs(1'b0, 0, 100000);
     judge_held_flags();
     judge_lamp_sweep();
     judge_tracking_reset();
     judge_reset_writes();
+`ifdef RTL_PROBES
+    judge_copies();
+`endif
     if (backlogs_drained != rounds) begin
       report_error($sformatf("%0d backlogs drained, %0d expected", backlogs_drained, rounds));
     end
@@ -2941,6 +3033,12 @@ module lamp_detector_tb;
     reset_fall_cycle = 0;
     pulse_edges = 0;
     short_reset_done = 1'b0;
+`ifdef RTL_PROBES
+    active_change_time = 0.0;
+    sensor_reset_time = -1.0e9;
+    copies_checked = 0;
+    copies_after_reset = 0;
+`endif
     shadow_reset();
     for (int f = 0; f < FRAMES_MAX; f++) begin
       stim_frame_of[f] = -1;
