@@ -59,7 +59,7 @@ label-check-broken:
 	@echo "label-check-broken: the stale W neighbour fails as expected"
 
 # every run of the testbench on the RTL with its assertions on, those beside
-# the clock gates among them
+# the clock gates among them, and with the testbench's probes inside the RTL
 TB_DIR ?= tb
 DESIGN_JSON ?= design.json
 BENCH_FILES = $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) $(TB_DIR)/lamp_bench_pkg.sv $(TB_DIR)/lamp_detector_tb.sv
@@ -73,8 +73,8 @@ gate-assertions:
 	failed=0; index=0; \
 	for run in $(BENCH_RUNS); do \
 	    index=$$((index + 1)); log=$(CHECKS_DIR)/assertions/run$$index.log; \
-	    if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/assertions/files.f --top lamp_detector_tb \
-	        --seed 1 $$(echo $$run | tr , ' ') > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    if $(SIMULATE) $(SIMULATE_CELLS) $(SIMULATE_PROBES) $(SIMULATE_THREADS) -f $(CHECKS_DIR)/assertions/files.f \
+	        --top lamp_detector_tb --seed 1 $$(echo $$run | tr , ' ') > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
 	        echo "gate-assertions: $$run passes"; \
 	    else \
 	        echo "gate-assertions: FAIL $$run"; tail -5 $$log; failed=$$((failed + 1)); \
