@@ -34,6 +34,14 @@ processor time without it and 31.9 to 41.6 s with it, 31.8 and 31.9 s in the qui
 round. The bench check counted 49 s in ``make bench`` and 56 s in ``make mutants`` on
 commit c28fe71, against 50 s in ``make mutants`` on commit 906fb61 in the same hour.
 
+The recycled-label frames of the codes case add 0.80 ms and the short core resets and
+configuration copies of the resets run 0.32 ms (section Fold order, short core resets
+and the configuration copy). Played one after another, the least of two plays each,
+the codes run took 1.07 s of processor time in place of 0.70 s and the resets run 3.05 s
+in place of 2.38 s. The twelve runs took 27.1 s on the RTL of commit 93823db with them
+and 24.9 s on that of commit 629886f without them. In the bench check, on four
+processors of a quiet machine, they took 27.7 and 23.9 s.
+
 ================================  ===========================================================  ==================
 Run                               What it checks                                               Findings
 ================================  ===========================================================  ==================
@@ -51,9 +59,11 @@ case capacity, stalls             65 stacked U shapes, a full table, a comb, mor
                                   the capacity, high labels absorbed while the row above
                                   holds them, takeover counts of 17, 5 and 6 and one of 45
                                   sent as 31 (release 1.2)
-case codes                        saturated frame, 2 x 2 lamp, code limits, area saturation,   R6, S5
+case codes                        saturated frame, 2 x 2 lamp, code limits, area saturation,   R6, R14, S5
                                   folds whose absorbed records hold the box's extremes, the
-                                  left edge among them from the third fold slot
+                                  left edge among them from the third fold slot, a recycled
+                                  label that absorbs another in the run that allocates it,
+                                  at eight clock phases
 case gaps, stalls                 random sparse images with gaps inside lines, the merge       R7, R8
                                   just before a gap
 case config, random start         configuration changes, a wide frame then a narrow one,       R9
@@ -73,7 +83,10 @@ resets                            each reset alone at swept phases and pointer v
                                   finishing around the next frame start in one-cycle steps,
                                   and in release 1.2 a core reset while 96 dots are tracked
                                   behind 96 tracks, in a cycle in which a result write waits
-                                  at the blob table
+                                  at the blob table, core pulses of 2 to 13 ns without a
+                                  rising edge just after the blob table took an operation,
+                                  sensor resets while a frame-start entry waits for the
+                                  close before it
 overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4
                                   line, 100 cycles ending on the last beat, a frame start
                                   dropped behind a full FIFO just after a configuration write
@@ -146,6 +159,59 @@ unknown in that simulator, so it writes nothing at power-up. In a trial with a c
 the testbench whose tracking cut came at the earlier fixed time, 10,506 cycles after
 the frame's last pair, no core reset fell on a request at the 32x256 macros, and the
 run failed on that alone, on the RTL and on the copy.
+
+Fold order, short core resets and the configuration copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three tests hold rules that the RTL of commit 629886f breaks. Each fails there and
+passes on the RTL of commit 93823db.
+
+A recycled label that absorbs another label in the run that allocates it must keep the
+absorbed label's record (Interface of lamp_detector, section Labeling). Frames 4 to 11
+of the codes case play one such frame at eight phases of the two clocks (Test cases,
+section Cases), and the model gives their descriptors.
+
+The resets run applies nine core reset pulses of 2 to 13 ns that hold no rising edge of
+``core_clk``. Each falls 0.15 ns after an edge at which the blob table took an
+operation, which the testbench sees as a read request at the 32x256 macros, and the run
+fails where no such request comes or a pulse holds an edge. Three pulses fall in the
+labeling of a comb frame's teeth, three in the folds of its bar row and three in its
+tracking. The operation left behind is not valid, so no port shows it. The assertion
+``stage_gate_hold`` beside the blob table's stage gate does, three edges after the
+release. The sign-off command's bench evaluates the RTL's assertions too and stops the
+run there.
+
+The same run sends six sensor resets, each while the frame-start entry of a frame of the
+identity configuration waits at the FIFO head for the close of the frame before it. The
+reset falls 248 to 263 ns after the last beat of that frame, 3 ns later in each trial.
+The core copies the active set with plain flops as the frame opens, so the set must hold
+still for the ``core_clk`` period before that edge. A simulation without delays cannot
+show a mixed copy, so a probe in the testbench judges the timing. At every frame opening
+of every run it fails the run where the copy equals the active set and that set changed
+within the period before the edge. It also counts the openings within a period after a
+sensor reset, and the resets run fails where there are none. The probe names signals
+inside the design, which the netlists lack, so it is compiled only under
+``RTL_PROBES``, which ``make gate-assertions`` defines.
+
+=====================  ==========  ================================================  ===================================
+Rule                   Run         On commit 629886f                                 On commit 93823db
+=====================  ==========  ================================================  ===================================
+recycled label keeps   case codes  "frame 4 descriptor 1: expected ... x 1..9 y      ``BENCH PASS`` in both checks
+the absorbed record                2..3 peak 2f5 area 4, seen ... x 1..9 y 3..3
+                                   peak 2ce area 4", and the same for frames 5 to
+                                   9 until the run stops at 12 errors, in ``make
+                                   gate-assertions`` and the bench check (all eight
+                                   frames in a trial without the error limit)
+stages empty after a   resets      ``stage_gate_hold`` failed three edges after      "3 in labeling, 3 in folds, 3 in
+short core reset                   each of the nine pulses in ``make                 tracking", no assertion failed
+                                   gate-assertions``, and the bench check stopped
+                                   the run at the first
+copy of a settled      resets      in ``make gate-assertions``, six errors such as   no error, and "97 frame openings
+active set                         "the frame that opened at 4312742.293 ns copied   copied the configuration, 6 of
+                                   the active configuration set 10.057 ns after it   them within a core_clk period
+                                   changed, within one core_clk period", 1.0 to      after a sensor reset"
+                                   12.9 ns after the change
+=====================  ==========  ================================================  ===================================
 
 The summary's replaced field
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +430,9 @@ cell census          each stage's cells by the step that added them, every   a c
                      to
 gate-assertions      every run of the testbench on the RTL in the            the labeler with its mask
                      simulator, with the assertions beside the clock gates   gate closed to foreground
-                     on, which sign-off's bench build leaves out             pixels (basic case)
+                     on and the probes inside the RTL compiled               pixels (basic case); the
+                                                                             RTL of commit 629886f
+                                                                             (case codes, resets)
 slew-trace           each slew and capacitance buffer tree by its driver,    the floorplan database,
                      with loads, span and area                               which has none (run once)
 sram-slew            every SRAM input within the 0.15 ns of the flow's       copies of the flow's SRAM
@@ -410,6 +478,13 @@ The count's increment and its saturation are both reached, and so are the resolv
 abort and the arms of the replaced, lamps and unmarked fields for a resolve cut short.
 Before the broken case held frame 21, those four branches were left out, with 1,296
 lines and 586 branches reached.
+
+On the RTL of commit 93823db, with the recycled-label frames, the short core resets and
+the configuration copies, the sign-off command's coverage and mutants on four processors
+reach 99.85% of the lines (1,336 of 1,338) and 98.54% of the branches (609 of 618), and
+catch 28 of 30 mutants over all modules and 20 of 20 in control logic. The two survivors
+are the tracker's state bit and the configuration registers' clock inverter, below. One
+more mutant of the draw was proved to change no output and was replaced.
 
 Before the comb frame was timed, the release 1.1 RTL left only 27 of 30 caught,
 because two mutants of the fold engine change only the cycle in which a frame's
@@ -476,6 +551,11 @@ These are not tested by any run:
   simulated time. A trial harness with the block alone and no checks took 5.1 s for
   it, against about 30 s for all twelve runs, and the mutant and netlist runs repeat
   every run.
+* The configuration of a frame whose frame-start entry waits in the FIFO when a sensor
+  reset comes. Such a frame runs on the reset values, but the frames of the resets run
+  that meet this deliver no pairs, so no port shows which set they copied, and the
+  probe of the configuration copy judges only its timing. A copy of the RTL whose active
+  set had no reset and whose frames always copied it passed the resets run.
 * The label release delayed beyond row y + 2 by an unfinished fold. No legal frame
   delays it. Row y holds at most one merge in every second column, and at most 95, and
   its folds run beside labeling and through the whole even line of row y + 1, whose

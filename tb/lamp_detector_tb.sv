@@ -1809,8 +1809,8 @@ module lamp_detector_tb;
 `ifdef RTL_PROBES
   // The core copies the active configuration set with plain flops at the edge at which a frame opens. A copy
   // equal to the active set is sound only if the set held still for the whole core_clk period before that
-  // edge. A sensor reset that clears the set within that period breaks this, although a simulation without
-  // delays copies clean reset values. The names inside the design exist in the RTL alone.
+  // edge, which the copied values cannot show in a simulation without delays. The names inside the design
+  // exist in the RTL alone.
   realtime active_change_time;
   realtime sensor_reset_time;
   int copies_checked;
