@@ -384,10 +384,11 @@ module sensor_fifo (
   // The sensor reset does not clear the active configuration, because the
   // core may be copying it then. A frame that opens on an entry written
   // before the reset, or while the core sees the reset, takes the reset
-  // values instead. The write pointer stands still from the reset until
-  // after its release, so the entries seen while the reset is seen are the
-  // ones written before it.
+  // values instead. The count loads for one cycle more than the reset is
+  // seen, which puts its last pointer sample about a core cycle from the
+  // last move before the reset and from the first move after it.
   logic       sensor_running;
+  logic       sensor_running_late;
   logic [4:0] write_seen_pointer;
   logic [4:0] stale_entries;
 
@@ -397,6 +398,14 @@ module sensor_fifo (
     .d     (sns_reset_n),
     .q     (sensor_running)
   );
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sensor_running_late <= 1'b1;
+    end else begin
+      sensor_running_late <= sensor_running;
+    end
+  end
 
   always_comb begin
     write_seen_pointer[4] = write_gray_seen[4];
@@ -410,7 +419,7 @@ module sensor_fifo (
       stale_entries <= '0;
     end else if (clear_done) begin
       stale_entries <= '0;
-    end else if (!sensor_running) begin
+    end else if (!sensor_running || !sensor_running_late) begin
       stale_entries <= write_seen_pointer - (pop ? read_next : read_pointer);
     end else if (pop && stale_entries != '0) begin
       stale_entries <= stale_entries - 5'd1;
