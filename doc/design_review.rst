@@ -631,3 +631,94 @@ table against the layout, with no clock net gaining a load, every used input off
 tie and every free one on it; the chains' order and lengths; and no antenna marker on
 the new legs. The review did not judge the antenna ratios of the longest met3 legs,
 which only the sign-off's antenna item shows.
+
+Release 1.5 mends
+-----------------
+
+The three mends of release 1.5 (the fold order of a recycled label, the blob table's
+issue register under the core reset, and the configuration copy against a sensor
+reset) were reviewed by one reviewer who had no part in them. The reviewer got the
+requirements and the changed sections of the plan: the specification's Input FIFO,
+Frames, Label recycling and capacity, Blob table, Clocks and resets, Resets and Clock
+gates, and the interface's Sensor stream, Configuration beats, Frames and Resets. The
+review worked sensor reset pulses at every phase of both clocks, a frame-start beat
+sampled just before the reset, two resets close together, a sensor reset around a
+core reset and at power-up, a frame-start entry held at the FIFO head by
+``pix_ready``, pointer wrap and a full FIFO, labels recycled, merged and folded in one
+run, and reset pulses with and without a clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - The plan did not say which reset the core samples. With the port's reset, a
+       2 ns pulse between two ``core_clk`` edges is never seen, and a frame-start
+       entry written just before it runs on the old set. With the sensor domain's
+       synchronized reset, the count's last pointer sample came only 0.27 ns after
+       the last move before the reset, once each crossing takes its full core cycle.
+     - The core samples the synchronized reset, which lasts at least a sensor cycle,
+       and the count loads for one cycle more, so its last sample stands about 13.6 ns
+       after the last move before the reset and 13.9 ns before the first move after
+       it. The specification derives both margins.
+     - Specification, section Clocks and resets; the resets run's sensor resets at a
+       waiting frame start (make gate-assertions)
+   * - M2
+     - high
+     - The plan did not say that the count is cleared by the core reset and the FIFO
+       clear. Loaded from stale pointers around a core reset, it would make the first
+       frames after the clear run on the reset values, and at power-up it would load
+       from pointers that have no reset.
+     - No fault of the RTL: the core reset and the clear set the count to zero, and no
+       entry is read before the clear. The specification now says so.
+     - the four-state run (make xcheck); the resets run
+   * - M3
+     - medium
+     - A frame that opens a few ``core_clk`` cycles after ``sns_rst_n`` falls, before
+       the core sees the reset, runs on the set that was active, where the interface
+       promised the reset values.
+     - The interface gives the window: a frame that opens within three ``core_clk``
+       periods after ``sns_rst_n`` falls may still run on the set that was active.
+     - Interface of lamp_detector, section Resets; no run checks which set such a
+       frame uses (Test plan of lamp_detector, known gaps)
+   * - M4
+     - medium
+     - A fold of a closed frame could wait for, and then combine into, the next frame's
+       fresh record if the next frame labelled into the same bank.
+     - No fault: folds run after a close only for a frame that closes tracked, and the
+       next frame then labels into the other bank; an untracked close clears the fold
+       slots at once, and a cut-short resolve clears them when it aborts.
+     - the broken case's cut-short resolve; the codes case's recycled labels
+   * - M5
+     - low
+     - The stages' hold assertion would fail at the two reset edges, when the open gate
+       loads the cleared issue register.
+     - No fault: every gate's assertion is disabled while its reset is applied. The
+       specification now says so.
+     - make gate-assertions
+   * - M6
+     - low
+     - A frame-start entry held at the FIFO head while the FIFO fills lets the next
+       frame's frame-start beat be dropped, and that beat still loads the active set,
+       which can change during the held frame's copy. The held frame lost no beats of
+       its own.
+     - Open. It stands since release 1.0 and needs ``pix_ready`` low past the stall
+       budget. Loading the active set only when the held start flag is written would
+       close it, and is left to a later release.
+     - none
+
+Checked and found sound by the review: the first entry after the release arrives after
+the count stops loading; a configuration write after the release takes effect at the
+next frame start; two sensor resets close together; the copy of a frame that lost no
+beats comes at least 26.8 ns after the active set changes; pointer wrap and a full
+FIFO; the stages after reset pulses with and without an edge and with a metastable
+release; a recycled label allocated and absorbed in its first run; the last run of a
+frame with the resolver's folds; and the fold budget, since folds wait only in binned
+rows. The review also asked for a sentence on beats sampled in the sensor reset,
+which the specification's Resets section now gives.

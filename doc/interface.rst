@@ -447,7 +447,8 @@ Reset                      Effect
                            core is then closed by that frame start, as broken. A frame whose
                            frame-start entry still waits in the FIFO when the reset comes runs on
                            the reset values, and is broken because its remaining beats are
-                           dropped.
+                           dropped. A frame that opens within three ``core_clk`` periods after
+                           ``sns_rst_n`` falls may still run on the set that was active.
 both                       Both effects.
 =========================  ==========================================================================
 

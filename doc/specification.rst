@@ -433,23 +433,31 @@ no beats the set is stable from before the write until well after the copy.
 
 A sensor reset would break that argument if it cleared the active set, since the clear
 is asynchronous to ``core_clk`` and can fall on the edge of a copy. The active set
-therefore has no reset. The core sees the sensor reset through ``sync_2ff`` and, while
-it does, keeps a count of the entries that the synchronized write pointer shows, so
-that after the release it knows which entries were written before the reset. A frame
-that opens on one of those entries, or while the reset is seen, copies the reset
-values instead of the active set. Entries written after the reset carry a frame start
-only once the sensor side has taken a new frame-start beat, which has loaded the
-active set from the shadow set, so every copy is either a stable active set or the
-reset values.
+therefore has no reset. The core sees the sensor domain's synchronized reset through
+``sync_2ff``, and while it does, and for one cycle after, it loads a count of the
+entries that the synchronized write pointer shows beyond its read pointer. A frame that
+opens on one of those entries, or while the reset is seen, copies the reset values
+instead of the active set. The core reset and the FIFO clear that follows it set the
+count to zero. Entries written after the reset carry a frame start only once the
+sensor side has taken a new frame-start beat, which has loaded the active set from
+the shadow set, so a frame that lost no beats copies either a stable active set or
+the reset values. A frame whose own beats arrived but whose successor's frame-start
+beat was dropped on a full FIFO can still see the active set change during its copy,
+as before (review finding M6).
 
-The count holds every entry that can open a frame. A beat sampled before the reset
-can still be written in the next half sensor cycle, but the pointer moves a full sensor
-cycle after the beat was sampled, more than a core cycle after the reset, so the core
-sees that move no earlier than the reset. Beats sampled after the reset are written,
-if at all, as entries without pixels or flags, which open no frame, so it does not
-matter whether the count holds them. After the release the pointer next moves at
-least two sensor cycles later, when the first frame-start beat is written, and by then
-the core has stopped counting.
+The count's last pointer sample must fall after the last pointer move that can carry a
+frame start from before the reset, and before the first move after it. A beat sampled
+before the reset is written by the next falling edge of ``sns_clk`` and moves the
+pointer at the next rising edge, at least one sensor cycle before the synchronized
+reset is released at the second rising edge after the port's release. Beats sampled
+after the reset are written, if at all, as entries without pixels or flags, which open
+no frame, so it does not matter whether the count holds them. The first move after the
+release comes two sensor cycles after it, when the first frame-start beat is written.
+With each crossing allowed a full core cycle and one more cycle for a metastable first
+stage, the last sample falls between one and three core cycles after the release, so
+it comes about 13.6 ns after the last move before the reset and 13.9 ns before the
+first move after it. A frame that opens within three core cycles of the assertion of
+``sns_rst_n``, before the core sees the reset, runs on the set that was active.
 
 Resets
 ~~~~~~
@@ -487,8 +495,10 @@ Sensor reset alone
    The write pointer and the entries already written are kept and are delivered in
    order. The sensor side clears its overflow mark and held flags, returns the shadow
    set to its reset values and, after release, drops beats until one with
-   ``sns_frame_start``. A frame that opens on an entry written before the reset runs
-   on the reset values (section Clocks and resets).
+   ``sns_frame_start``. A beat sampled while the synchronized reset is asserted is
+   written, if at all, as an entry without pixels or flags, because the capture
+   register samples that reset beside the beat. A frame that opens on an entry written
+   before the reset runs on the reset values (section Clocks and resets).
 
 Both resets
    The state of the clear handshake is reset only while both resets are low, so that
@@ -744,8 +754,9 @@ registers load under several conditions, the gate opens on a wider condition
 (``wider``), under which each register's next value equals its present one whenever
 its own condition is false. An assertion beside each such gate states that, or that
 the enable covers every register's own condition, and the testbench's runs check it
-(``*_hold`` and ``*_enable`` in the RTL). Where the enable is the load condition
-itself, a cover of the gate closing stands beside it.
+(``*_hold`` and ``*_enable`` in the RTL). They are disabled while their reset is
+applied, when the gates open for the reset values. Where the enable is the load
+condition itself, a cover of the gate closing stands beside it.
 
 Every reset is asserted asynchronously and released through a synchronizer. Flags that
 say whether a gated register holds valid data, such as the occupancy of a queue entry
