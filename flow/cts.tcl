@@ -85,7 +85,7 @@ puts "cts: [join_paired_gates $gate_pairs] paired clock gates joined on one leaf
 foreach clock {core_clk sns_clk} {
     puts "cts: [join_register_branches $clock] SRAM leaf buffers of $clock moved onto register branches"
 }
-puts "cts: [join_nearest_register_leaf core_clk $spare_flop_names] spare flops joined the register leaf that grows least"
+puts "cts: [join_nearest_register_leaf core_clk $spare_flop_names] spare flops joined the leaf of the nearest register"
 puts "cts: [keep_clock_nets_low {core_clk sns_clk}] clock nets held to met1-met4"
 foreach name $spare_flop_names { set_dont_touch $name }
 

@@ -435,51 +435,73 @@ proc join_register_branches {clock {reach 300.0}} {
 
 # Flops that the tree builder did not see take the clock from the leaf
 # buffer of the clock's ungated tree nearest to each.
-# Each spare flop joins the register leaf whose box of sinks and buffer
-# grows least by it, the nearest buffer first among equals. Joined to the
-# nearest buffer alone, one leaf took four spare flops 100 to 140 um beyond
-# its registers and reached 151.8 ps at the typical corner after routing,
-# against sign-off's 150 ps.
+# Each spare flop joins the leaf of the nearest register clock pin, so that
+# its wire starts beside the leaf's own, and a leaf takes at most two spare
+# flops. A spare flop with no register clock pin within 40 um gets a
+# clkbuf_4 of its own beside it, shared with its group, on the branch net
+# that feeds that nearest leaf. Joined to the nearest buffer, one leaf took
+# four spare flops 100 to 140 um beyond its registers and reached 151.8 ps at
+# the typical corner after routing, against sign-off's 150 ps; joined to a
+# register 111 um away, a clkbuf_8 leaf reached 159.8 ps.
 proc join_nearest_register_leaf {clock names} {
     set leaves [register_leaf_buffers $clock]
     if {![llength $leaves]} { error "clock: $clock has no register leaf" }
     set block [ord::get_db_block]
-    set boxes [dict create]
+    set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    set sinks {}
     foreach entry $leaves {
-        lassign $entry buffer x y
-        set box [list $x $y $x $y]
+        set buffer [lindex $entry 0]
         foreach iterm [[output_net $buffer] getITerms] {
-            lassign [[$iterm getInst] getLocation] sink_x sink_y
-            set box [grown_box $box [microns $sink_x] [microns $sink_y]]
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list [microns $x] [microns $y] $buffer]
         }
-        dict set boxes $buffer $box
     }
+    set taken [dict create]
+    set own {}
+    set own_count 0
     foreach name $names {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
         set x [microns $x]
         set y [microns $y]
-        set ranked [lsort -real -index 0 [lsort -real -index 1 [lmap entry $leaves {
-            set buffer [lindex $entry 0]
-            set box [dict get $boxes $buffer]
-            set growth [expr {[box_span [grown_box $box $x $y]] - [box_span $box]}]
-            list $growth [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] $buffer
-        }]]]
-        set chosen [lindex $ranked 0 2]
+        set ranked [lsort -real -index 0 [lmap sink $sinks {
+            list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] [lindex $sink 2]
+        }]]
+        if {[lindex $ranked 0 0] > 40.0} {
+            set shared ""
+            foreach entry $own {
+                lassign $entry own_x own_y own_net
+                if {abs($own_x - $x) + abs($own_y - $y) <= 20.0} { set shared $own_net; break }
+            }
+            if {$shared eq ""} {
+                set branch [[[lindex $ranked 0 1] findITerm A] getNet]
+                set spare_buffer [odb::dbInst_create $block $buffer_master clkbuf_spare_${own_count}_$clock]
+                $spare_buffer setLocation [dbu $x] [dbu $y]
+                $spare_buffer setPlacementStatus PLACED
+                [$spare_buffer findITerm A] connect $branch
+                set shared [odb::dbNet_create $block clknet_spare_${own_count}_$clock]
+                $shared setSigType CLOCK
+                [$spare_buffer findITerm X] connect $shared
+                lappend own [list $x $y $shared]
+                incr own_count
+            }
+            [$inst findITerm CLK] connect $shared
+            continue
+        }
+        set chosen ""
+        foreach entry $ranked {
+            set buffer [lindex $entry 1]
+            if {[dict exists $taken $buffer] && [dict get $taken $buffer] >= 2} continue
+            set chosen $buffer
+            break
+        }
+        if {$chosen eq ""} { error "clock: no leaf of $clock left for $name" }
         [$inst findITerm CLK] connect [output_net $chosen]
-        dict set boxes $chosen [grown_box [dict get $boxes $chosen] $x $y]
+        dict incr taken $chosen
     }
+    puts "clock: $own_count clkbuf_4 of their own for spare flops of $clock"
     llength $names
-}
-
-proc grown_box {box x y} {
-    lassign $box x_min y_min x_max y_max
-    list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]
-}
-
-proc box_span {box} {
-    lassign $box x_min y_min x_max y_max
-    expr {$x_max - $x_min + $y_max - $y_min}
 }
 
 # clock gates beside their registers

@@ -177,12 +177,14 @@ proc stitch_scan_chains {chains} {
             set members [concat [lrange $falls $first_fall [expr {$end_fall - 1}]] \
                                 [lrange $rises $first_rise [expr {$end_rise - 1}]]]
 
-            # the chain's last flop feeds scan_out, so it must not be a first stage
-            # or an SRAM's capture register
+            # the chain's last flop feeds scan_out, so it must not be a first stage,
+            # an SRAM's capture register or a spare, which joins the clock after
+            # the tree is balanced
             set end [expr {[llength $members] - 1}]
             set swap $end
             while {$swap > 0 && ([feeds_one_flop [lindex $members $swap]]
-                                 || [captures_sram_data [lindex $members $swap]])} { incr swap -1 }
+                                 || [captures_sram_data [lindex $members $swap]]
+                                 || [string match spare_* [[lindex $members $swap] getName]])} { incr swap -1 }
             if {$swap != $end} {
                 set moved [lindex $members $swap]
                 set members [lreplace $members $swap $swap [lindex $members $end]]
