@@ -168,13 +168,36 @@ proc stitch_scan_chains {chains} {
             set ${edge}s [snake_order [dict get $edges $clock,$edge] $band]
             puts "scan: [llength [set ${edge}s]] flops of $clock on its $edge edge"
         }
+
+        # A chain that starts on a falling-edge flop has half a cycle from its
+        # scan input, so it starts on the falling-edge flop nearest that input.
+        # The FIFO's entries lie 2.7 mm from the sensor chains' inputs, and the
+        # first layout of release 1.5 missed setup there by 0.031 ns.
+        set heads {}
+        if {[llength $falls] >= $count} {
+            for {set chain 0} {$chain < $count} {incr chain} {
+                lassign [[[ord::get_db_block] findBTerm scan_in\[[expr {$port + $chain}]\]] getFirstPinLocation] found pin_x pin_y
+                set nearest 0
+                set distance -1
+                set index 0
+                foreach inst $falls {
+                    lassign [$inst getLocation] x y
+                    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                    if {$distance < 0 || $d < $distance} { set distance $d; set nearest $index }
+                    incr index
+                }
+                lappend heads [lindex $falls $nearest]
+                set falls [lreplace $falls $nearest $nearest]
+            }
+        }
+
         set total [expr {[llength $falls] + [llength $rises]}]
         for {set chain 0} {$chain < $count} {incr chain} {
             set first_fall [expr {$chain * [llength $falls] / $count}]
             set end_fall [expr {($chain + 1) * [llength $falls] / $count}]
             set first_rise [expr {$chain * $total / $count - $first_fall}]
             set end_rise [expr {($chain + 1) * $total / $count - $end_fall}]
-            set members [concat [lrange $falls $first_fall [expr {$end_fall - 1}]] \
+            set members [concat [lrange $heads $chain $chain] [lrange $falls $first_fall [expr {$end_fall - 1}]] \
                                 [lrange $rises $first_rise [expr {$end_rise - 1}]]]
 
             # the chain's last flop feeds scan_out, so it must not be a first stage,
