@@ -543,15 +543,21 @@ Every flop is a scan flop. The flops are swapped after the floorplan and stitche
 location after a first global placement into eight chains. Each chain stays in one
 clock domain. The chains are split by flop count: each clock gets the nearest whole
 share of the eight chains, and the chains of one clock differ by at most one flop. The
-longest chain sets the shift time. With 8,461 flops and the 58 spare flops on
+longest chain sets the shift time. With 8,474 flops and the 58 spare flops on
 ``core_clk`` (section Spare cells) and 2,035 flops on ``sns_clk``, chains 0 to 5 shift
-on ``core_clk`` with 1,419 or 1,420 flops and chains 6 and 7 on ``sns_clk`` with 1,017
-or 1,018, so a shift takes 1,420 cycles. Of the ``sns_clk`` flops, the 1,894 of the FIFO
+on ``core_clk`` with 1,422 flops each and chains 6 and 7 on ``sns_clk`` with 1,017
+or 1,018, so a shift takes 1,422 cycles. Of the ``sns_clk`` flops, the 1,894 of the FIFO
 entries and the configuration registers take the falling edge (section Clock
 structure). Each ``sns_clk`` chain holds its share of those first and its share of the
 rising-edge flops after them, so that no bit passes two flops in one shift cycle and
-every chain ends on a rising edge, as the scan ports are timed. No chain ends on the
-first stage of a synchronizer. In test mode the reset synchronizers pass their inputs
+every chain ends on a rising edge, as the scan ports are timed. Its first flop has half
+a cycle from the scan input, whose 40% budget leaves it little, so each ``sns_clk``
+chain starts on the falling-edge flop nearest its scan input (a configuration
+register, 1.8 mm from the south edge's scan pins, where the FIFO entries lie 2.7 mm
+away). No chain ends on the
+first stage of a synchronizer, on an SRAM's capture register, whose leaf the tree
+builder can set up to 0.7 ns ahead of the port registers' mean, or on a spare flop.
+In test mode the reset synchronizers pass their inputs
 through, so the tester controls both resets.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper
@@ -1154,10 +1160,14 @@ Ties, clocks and chains
   the stitch by location puts the flops into the six ``core_clk`` chains (section
   Modes and test), which then differ by one flop at most. The tree stage takes the
   flops off the clock while the trunks and the tree builder work, so that the tree
-  follows the logic's registers alone, and then hangs each on the nearest register
-  leaf of the free tree. Given to the builder, a group away from the logic's
-  registers had pulled a leaf 0.59 ns late, and four descriptor port registers with
-  it, over the 0.5 ns port skew limit.
+  follows the logic's registers alone, and then hangs each on the leaf of the
+  nearest register clock pin of the free tree, at most two spare flops to a leaf. A
+  group with no register within 40 um gets a ``clkbuf_4`` of its own beside it, on
+  the branch net that feeds that leaf, since a leaf wire that long took a
+  ``clkbuf_8`` leaf to 159.8 ps at the typical corner. Given to the builder, a group
+  away from the logic's registers had pulled a leaf 0.59 ns late, and four descriptor
+  port registers with it, over the 0.5 ns port skew limit. No chain ends on a spare
+  flop, since its arrival is not balanced with the port registers'.
 * The gates, the ties and the tie nets are kept from optimization (dont_touch) when
   they are made, the flops once the stitch and the enable tree have connected them,
   since a kept cell's pins cannot be connected again. The tree stage frees the flops
@@ -1246,9 +1256,11 @@ Release 1.4 metal-only change
 
 Release 1.4 bounds the age of the active lamp set during a run of broken frames
 (Interface of lamp_detector, section Lamp set age) as a change in the metal layers
-of the release 1.3 layout. The RTL, model, cases and testbench of the change are a
-patch that make applies to a copy, and main's RTL and flow stay release 1.3's, so that
-make rebuilds the 1.3 database from which the change starts.
+of the release 1.3 layout. This section describes that release as built from its
+commit, b416cd0, where the RTL, model, cases and testbench of the change are a patch
+that make applies to a copy and the flow rebuilds the 1.3 database from which the
+change starts. From release 1.5 on, the change is part of the RTL, and its metal-only
+stage stands in the tree outside the build.
 
 The logic on the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
