@@ -103,9 +103,13 @@ puts "place: $sized drivers sized ahead of buffering"
 # Setup is met once the repair has buffered, by 0.046 ns at release 1.0.
 # Sizing all cells together then took 6,701 of them, 1,695 of those the
 # new buffers, to 1.3 ns of slack for 15,900 um2. The setup repair is kept
-# to the paths that fail, as at the tree stage.
+# to the paths that fail, as at the tree stage, and a margin under zero ends
+# it before its finish, which gives slack away. At release 1.5, with a
+# margin of zero, six cells mended the one end that failed by 0.289 ns, and
+# the finish then resized 5,648 more for 22,000 um2. With -0.5 ns two cells
+# mend it, and the tree stage repairs on the built clocks.
 repair_design
-repair_failing_paths -setup
+repair_failing_paths -setup -setup_margin -0.5
 detailed_placement
 global_connect
 check_placement -verbose

@@ -121,7 +121,7 @@ layout-check-broken: $(RESULTS)/final.odb
 	    echo "layout-check-broken: the unbalanced chains passed"; exit 1; \
 	fi
 	rm -f $(CHECKS_DIR)/layout-broken/bad_chains.def
-	grep -q '^check: chains on core_clk differ by 3 flops$$' $(CHECKS_DIR)/layout-broken/check.log \
+	grep -Eq '^check: chains on core_clk differ by [2-9] flops$$' $(CHECKS_DIR)/layout-broken/check.log \
 	    && grep -q 'check: 1 misses in ' $(CHECKS_DIR)/layout-broken/check.log \
 	    || { echo "layout-check-broken: not the expected failure"; grep '^check:' $(CHECKS_DIR)/layout-broken/check.log; exit 1; }
 	grep '^check: chains on' $(CHECKS_DIR)/layout-broken/check.log

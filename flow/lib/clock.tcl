@@ -435,11 +435,11 @@ proc join_register_branches {clock {reach 300.0}} {
 
 # Flops that the tree builder did not see take the clock from the leaf
 # buffer of the clock's ungated tree nearest to each.
-# Each spare flop joins the leaf of the nearest register clock pin, so that
-# its wire starts beside the leaf's own, and a leaf takes at most two spare
-# flops. A spare flop with no register clock pin within 40 um gets a
-# clkbuf_4 of its own beside it, shared with its group, on the branch net
-# that feeds that nearest leaf. Joined to the nearest buffer, one leaf took
+# Each spare flop joins the leaf of the nearest register clock pin within
+# 40 um whose leaf has room, so that its wire starts beside the leaf's own,
+# and a leaf takes at most two spare flops. A spare flop with no such pin
+# gets a clkbuf_4 of its own beside it, shared with its group, on the branch
+# net that feeds the leaf of its nearest register. Joined to the nearest buffer, one leaf took
 # four spare flops 100 to 140 um beyond its registers and reached 151.8 ps at
 # the typical corner after routing, against sign-off's 150 ps; joined to a
 # register 111 um away, a clkbuf_8 leaf reached 159.8 ps.
@@ -468,7 +468,15 @@ proc join_nearest_register_leaf {clock names} {
         set ranked [lsort -real -index 0 [lmap sink $sinks {
             list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] [lindex $sink 2]
         }]]
-        if {[lindex $ranked 0 0] > 40.0} {
+        set chosen ""
+        foreach entry $ranked {
+            if {[lindex $entry 0] > 40.0} break
+            set buffer [lindex $entry 1]
+            if {[dict exists $taken $buffer] && [dict get $taken $buffer] >= 2} continue
+            set chosen $buffer
+            break
+        }
+        if {$chosen eq ""} {
             set shared ""
             foreach entry $own {
                 lassign $entry own_x own_y own_net
@@ -489,14 +497,6 @@ proc join_nearest_register_leaf {clock names} {
             [$inst findITerm CLK] connect $shared
             continue
         }
-        set chosen ""
-        foreach entry $ranked {
-            set buffer [lindex $entry 1]
-            if {[dict exists $taken $buffer] && [dict get $taken $buffer] >= 2} continue
-            set chosen $buffer
-            break
-        }
-        if {$chosen eq ""} { error "clock: no leaf of $clock left for $name" }
         [$inst findITerm CLK] connect [output_net $chosen]
         dict incr taken $chosen
     }
