@@ -10,21 +10,21 @@ input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both
 the same views and budgets. The ports and their behaviour are specified in Interface
 of lamp_detector.
 
-The views and the figures below come from release 1.3, commit 12c0f1f
-(runs/release_1_3.rst). The sign-off figures are those of its release run. The others
-come from the project's scripts in ``make signoff`` on a clean clone of commit 12c0f1f
-(/work/r13w, build folder /var/cache/lamp_detector/r13w_build), which ran ahead of its
-sign-off run, unless a figure names another run.
+The views and the figures below come from release 1.5, commit f0290e8
+(runs/release_1_5.rst). The sign-off figures are those of its sign-off run in ``make
+signoff`` on a clean clone of that commit (/work/r15b, build folder
+/var/cache/lamp_detector/r15b_build), and the others come from the project's scripts
+that ran ahead of it in the same call, unless a figure names another run.
 
-Release 1.3 is a base-layer respin of release 1.2. Its RTL contains the change that
-release 1.2 made by a functional ECO, and the layout is built anew on release 1.2's
-floorplan, pins and power grid, with spare cells for later changes in the metal layers
-alone. The frame summary's ``replaced`` field (bits 4:0) reads as in release 1.2, so
-software sees no change (Interface of lamp_detector, section Descriptors). Inside the
-block the sensor FIFO's entries and the configuration registers now load on the
-falling edge of ``sns_clk``, and the flow reserves the clock trunks' double spacing.
-The ports, pins, outline, timing budgets and power grid are those of release 1.2, and
-all layers of the GDS are new.
+Release 1.5 is a base-layer respin of release 1.4. Its RTL contains the bound on the
+active lamp set's age that release 1.4 made in the metal layers, and three mends: a
+blob's record is no longer lost when a recycled label absorbs another label in its
+first run, a core reset pulse of any width empties the blob table's pipeline, and a
+frame that opens on an entry written before a sensor reset runs on the reset values
+without the risk of a copy that mixes two sets. The layout is built anew on release
+1.4's floorplan, pins and power grid, with a new set of spare cells. The ports, pins,
+outline, timing budgets and power grid are those of release 1.4, and all layers of
+the GDS are new.
 
 Views
 -----
@@ -94,94 +94,49 @@ reads another file. The driving cells name the kit's slow library, which must be
 loaded when the files are read. With final.v and the SPEF of a corner they time the
 block flat, as sign-off does.
 
-Compatibility with release 1.2
+Compatibility with release 1.4
 ------------------------------
 
-Release 1.3 is pin-compatible with release 1.2. Its abstract was compared with the
-abstract of release 1.2 that ``make signoff`` of commit ea2ebea wrote in one call on a
-clean clone (build folder /var/cache/lamp_detector/r12once_build), whose checksum is the
-released one (runs/release_1_2.rst, section Views manifest). The outline, origin, class
-and symmetry, the 240 pins with their names, order, directions and uses, all 314 pin
-shapes with their layers and rectangles, and the obstructions are equal. So is the pin
-section of the final DEF. The antenna figures differ on 232 of the 240 pins, because
-the block is placed and routed anew:
+Release 1.5 is pin-compatible with release 1.4. Its abstract was compared with release
+1.4's, written by a build of commit b416cd0 on the same machine
+(/var/cache/lamp_detector/r14_build). The outline, the 240 pins with their names,
+directions, layers and shapes, and the obstructions are equal. The antenna figures
+differ on 233 of the 240 pins, because the block is placed and routed anew. VDD, VSS
+and five signal pins (``desc_data[60]``, ``pix_lamp[1:0]``, ``scan_in[1:0]``) keep all
+of theirs.
 
-==============================  =================================  ================================
-Antenna figure                  Pins that differ                   Reason
-==============================  =================================  ================================
-metal and cut areas of the      214                                the port nets are routed anew
-net inside the block
-gate area                       6 inputs (``core_rst_n``,          the cells behind the input
-                                ``desc_ready``, ``scan_in[7:6]``,  changed with the new netlist and
-                                ``sns_rst_n``, ``test_mode``)      placement
-gate area, same value given     5 sensor inputs                    the routing changed
-for another layer
-diffusion area                  47 outputs                         the cell that drives the port
-                                                                   changed kind or size
-diffusion area, same value      13 outputs                         the routing changed
-given for another layer
-diffusion area removed          ``desc_ready``                     release 1.2's route had put an
-                                                                   antenna diode on the net
-maximum antenna ratios          117 inputs                         they follow the metal and gate
-                                                                   areas
-==============================  =================================  ================================
+==============================  ===================  ===================
+Antenna figure                  Inputs that differ   Outputs that differ
+==============================  ===================  ===================
+metal and side areas            94                   116
+cut area                        5                    53
+gate area                       106                  --
+diffusion area                  --                   110
+maximum ratios                  116                  --
+==============================  ===================  ===================
 
-``core_clk``, VDD, VSS and five signal pins keep all their figures. The chip's antenna
-check of the wires that it draws to the pins must read release 1.3's abstract.
-
-The timing models keep release 1.2's pins, buses and directions, and their figures
-follow the new layout (section Views). Their pin capacitances follow the port nets, and
-the largest at an input is now 57 fF (``sns_line_start``), against 78 fF
-(``desc_ready``) in release 1.2. The netlist has the same 238 ports with new cells and
-instance names, the spare cells among them. The constraints keep the budgets and
-resolve their reference points to registers of this netlist.
-
-Release 1.4
------------
-
-Release 1.4 is a metal-only change of the release 1.3 layout. It bounds the age of the
-active lamp set during a run of broken frames (Interface of lamp_detector, section Lamp
-set age). Its views are built in build/lamp_detector_eco by the same scripts, from the
-ECO's final database, and the release record holds their manifest
-(runs/release_1_4.rst). The figures of the sections below stay release 1.3's unless
-this section gives another.
-
-Pins and abstract
-    The abstract holds the same 240 pins as release 1.3's, each with the same shapes,
-    layers and antenna figures, and the same outline and obstructions. It lists the
-    pins VDD and VSS first, where release 1.3's lists them last, because the ECO's
-    database is read back from DEF, which puts the special nets first. No port net
-    is touched by the change. The PINS section of the final DEF is equal.
-
-Timing models
-    The slow and fast models are written anew from the ECO layout and must replace
-    release 1.3's. Their pins, buses and arcs are release 1.3's. The worst
-    clock-to-output and input setup figures of section Views are unchanged to the
-    picosecond. Values in about 650 tables move by at most 5.3 ps, and seven input pins'
-    capacitance by under 0.3 fF, from the new wires' coupling to the nets behind
-    them. The change loads no clock net and no port net. The netlist
-    keeps every cell and its name, and its changed nets are the change's (65, with
-    the spares' tie nets). The SPEF files follow it.
+The chip's antenna check of the wires that it draws to the pins must read release 1.5's
+abstract. The timing models keep release 1.4's pins, buses and arcs, with the figures of
+the new layout (section Views). The netlist has the same 238 ports with new cells and
+instance names, the spare cells among them, and the constraints resolve their
+reference points to registers of this netlist.
 
 System software
-    The rule of the lamp set's age is the only change a driver can see. After the
-    fourth frame in a row that closes broken, no pixel is marked as a lamp until the
-    set of a later tracked frame becomes active, so a stream of broken frames no
-    longer marks the boxes of an old scene. Tracks, histories, descriptors and
-    summaries are unchanged. A stream without four broken frames in a row is marked
-    as in release 1.3.
+    Two changes can be seen. A blob whose recycled label absorbed another label in
+    the run that allocated it is reported with its whole box, area and peak, where
+    releases 1.3 and 1.4 could lose the absorbed part, and its track and any lamp box
+    taken from it follow. A frame that opens on an entry written before a sensor reset
+    runs on the reset values at any timing of the reset, except one that opens within
+    three ``core_clk`` periods after ``sns_rst_n`` falls, which may run on the set
+    that was active (Interface of lamp_detector, section Resets). The bound on the
+    lamp set's age is release 1.4's.
 
 Masks
-    mcon, met1, via, met2, via2 and met3 differ from release 1.3, which makes six
-    masks to cut again (``make gds-layers``). li1, via3, met4, via4 and met5, every
-    base layer and the fill are release 1.3's.
+    Every layer is new, the base layers included.
 
 Spares
-    The change uses 40 of the 725 spares, in ten of the 29 groups, and 656 stay free
-    beside the 29 tie cells. The blob table, the descriptor output, the frame
-    resolver, the frame summary and the labeler no longer hold a whole change of
-    release 1.2's size within reach on the free spares (runs/release_1_4.rst,
-    section The spares).
+    The block carries a new set of 700 spare cells in 28 groups (section Spare
+    cells), all of them free.
 
 Instances and orientation
 -------------------------
@@ -385,13 +340,13 @@ the pins adds to the block's.
 Spare cells
 -----------
 
-The block carries 725 spare cells in 29 groups of 25, 4,608.2 um2 in all
+The block carries 700 spare cells in 28 groups of 25, 4,449.3 um2 in all
 (``make spare-report``), so that a later change can be made in the metal layers
 alone. They stand among the logic inside the outline and add nothing at the ports.
 The inputs of the spare gates and the data inputs of the spare flops are tied low to
 their group's tie cell, and the reset flops' RESET_B is tied high. The gates' outputs
 are open, so a chip-level check of unloaded outputs will list them (instances
-``spare_g00_*`` to ``spare_g28_*`` in final.v). The 58 spare flops are clocked by the
+``spare_g00_*`` to ``spare_g27_*`` in final.v). The 56 spare flops are clocked by the
 ungated ``core_clk`` tree and stitched into the ``core_clk`` chains, so they shift
 with the other flops and capture 0. The spares are part of the block's area and power
 figures. Their flops take clock power at each ``core_clk`` edge, and their gates draw
@@ -411,12 +366,12 @@ shift the tester sets both high, holds both resets high and runs both clocks at
 =======  ==============  ==========================================  ==============
 Chains   Shift clock     Ports                                       Flops a chain
 =======  ==============  ==========================================  ==============
-0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,419 or 1,420
+0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,422
 6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``         1,017 or 1,018
 =======  ==============  ==========================================  ==============
 
-No chain mixes clock domains, and a full shift takes 1,420 cycles of the shift clock
-(56.8 us at 25 MHz). The ``core_clk`` chains hold the 58 spare flops. Each ``sns_clk``
+No chain mixes clock domains, and a full shift takes 1,422 cycles of the shift clock
+(56.9 us at 25 MHz). The ``core_clk`` chains hold the 56 spare flops. Each ``sns_clk``
 chain shifts its falling-edge flops, the FIFO entries and configuration registers,
 ahead of its rising-edge flops. ``scan_in[7:6]`` are therefore taken on the falling
 edge and ``scan_out[7:6]`` change after the rising edge, and a bit moves one flop in
