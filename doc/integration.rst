@@ -84,9 +84,9 @@ model and -0.004 ns in the fast one.
 ``scan_in[6]`` and ``scan_in[7]`` have their setup and hold arcs on the falling edge of
 ``sns_clk``, because each ``sns_clk`` chain starts on a falling-edge flop (section Scan
 and test). The other ports' arcs on ``sns_clk`` take its rising edge. The slow model's
-minimum period of ``sns_clk`` is 17.231 ns (7.961 ns in release 1.2), now that the
-paths between its rising- and falling-edge registers have half a period, and it stays
-under the 26.936 ns period.
+minimum period of ``sns_clk`` is 15.645 ns, set by the paths between its rising- and
+falling-edge registers, which have half a period, and it stays under the 26.936 ns
+period.
 
 The two SDC files are written from the layout, so the clocks are propagated and the
 budgets' reference points are resolved to register clock pins of this netlist. Neither
@@ -229,17 +229,17 @@ itself. The chip's own clock driver takes the place of the ``buf_2``.
 Clock arrival (ns)                                       ss_100C         tt_025C         ff_n40C
                                                          1v60            1v80            1v95
 =======================================================  ==============  ==============  ==============
-``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.711           2.069           1.379
-``core_clk`` mean, timing model, edge at the pin         3.608           --              1.310
-``sns_clk`` mean, sign-off, ``buf_2`` at the pin         3.075           1.718           1.157
-``sns_clk`` mean, timing model, edge at the pin          1.365           --              0.527
-sensor capture register, clock report, ``buf_2``         0.960 to        --              0.386 to
-                                                         0.982                           0.398
-sensor capture register, timing model, edge at the pin   0.772 to        --              0.320 to
-                                                         0.795                           0.331
+``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.438           1.922           1.288
+``core_clk`` mean, timing model, edge at the pin         3.349           --              1.224
+``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.555           1.425           0.962
+``sns_clk`` mean, timing model, edge at the pin          1.193           --              0.465
+sensor capture register, clock report, ``buf_2``         0.954 to        --              0.384 to
+                                                         0.964                           0.391
+sensor capture register, timing model, edge at the pin   0.766 to        --              0.318 to
+                                                         0.776                           0.324
 =======================================================  ==============  ==============  ==============
 
-The port registers lie within 0.316 ns of their clock's mean at the slow corner.
+The port registers lie within 0.339 ns of their clock's mean at the slow corner.
 The sensor capture register is clocked ahead of the rest of its domain on purpose, so
 that the 1.0 ns minimum input delay meets hold at it.
 
@@ -249,8 +249,8 @@ constraints' budgets, count only the 141
 registers that take the rising edge of that clock, 102 of them the capture register.
 The 1,894 FIFO entries and configuration registers take the falling edge, through the
 block's clock inverters (Specification of lamp_detector, section Clock structure),
-and are left out. The mean therefore lies 1.070 ns (ss) and 0.364 ns (ff) earlier than
-in release 1.2. This changes nothing at the sensor ports, because the capture register
+and are left out, so that mean lies well ahead of the sign-off's mean over every
+register of the clock. This changes nothing at the sensor ports, because the capture register
 still takes the sensor inputs on the rising edge and their budget is counted from the
 edge at the pin. The mean is the reference of the ``sns_clk`` scan ports, and in shift
 mode of all ``sns_clk`` ports. Those budgets keep their values, so the chip's logic
@@ -333,7 +333,7 @@ met5 cannot pass over it.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail, measured
 from those pins, with 4 mW assumed for each SRAM. Its static drop and its power at
-tt_025C_1v80 on one workload frame are 9.16 mV (0.51%) and 81.58 mW. Both figures are
+tt_025C_1v80 on one workload frame are 9.12 mV (0.51%) and 81.49 mW. Both figures are
 estimates, because the SRAMs' power is only the assumed figure. The chip's drop up to
 the pins adds to the block's.
 
@@ -399,15 +399,14 @@ and are estimates too.
 Corner      Worst SRAM input slew     Pins over 0.10 ns       Worst setup and hold slack
                                                               at an SRAM input
 ==========  ========================  ======================  ===========================
-ss          0.132 ns                  310 of 409              2.028 ns setup, 0.568 ns hold
-tt          0.081 ns                  0                       7.442 ns setup, 0.303 ns hold
-ff          0.061 ns                  0                       0.196 ns hold
+ss          0.133 ns                  313 of 409              2.047 ns setup, 0.592 ns hold
+tt          0.082 ns                  0                       7.429 ns setup, 0.307 ns hold
+ff          0.061 ns                  0                       0.197 ns hold
 ==========  ========================  ======================  ===========================
 
 These figures come from ``make sram-slew``. The worst slew at the slow corner is at
-``din0[3]`` of the A3 macro in the labeler, the worst setup slack at the read address
-``addr1[3]`` of the tracker's B2 macro, and the worst hold slack at ``addr0[9]`` of
-A3.
+``din0[1]`` of the tracker's B2 macro, the worst setup slack at its read address
+``addr1[7]``, and the worst hold slack at ``addr0[8]`` of the labeler's A3 macro.
 
 What sign-off did not cover
 ---------------------------

@@ -90,6 +90,15 @@ stage
 release    b416cd0     routed,   +0.260  0      +0.085       0         0     2,540,573    Release 1.4
 1.4                    open
                        (li1)
+mended     93823db     routed    +0.222  0      +0.104       0         0     2,538,883    Release 1.5
+RTL
+spare      540fc07     routed    -0.031  -0.03  --           0         --    2,555,329    Release 1.5
+leaves
+chain      f0290e8     routed    +0.586  0      +0.098       0         0     2,555,633    Release 1.5
+heads
+release    5683546     routed,   +0.376  0      +0.089       0         0     2,540,867    Release 1.5
+1.5                    signed
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -183,3 +192,14 @@ open (runs/release_1_4.rst).
 Release 1.4: ``make signoff`` on a clean clone of that commit, recorded in
 runs/release_1_4.rst. The ECO's sign-off run ends in SIGNOFF OPEN on the frozen li1
 item alone.
+
+Mended RTL: the flow of that commit on the RTL with the three mends, judged by the
+sign-off command without its function checks, which failed the clock pin slew at the
+typical corner (151.81 ps) and the port skew (0.5745 ns). Spare leaves and chain heads:
+the whole sign-off runs of ``make signoff`` on clean clones of those commits. The first
+missed setup at a scan input and was stopped after it, so its hold and DRC were not
+judged and its area is the layout's standard cells (507,196 um2) and macros; the
+second missed the cell area goal (507,500 um2) and the record. Release 1.5: ``make
+signoff`` on a clean clone of that commit, recorded in runs/release_1_5.rst. Its area
+is the standard cells' 492,734 um2, the spares' 4,449 um2 among them, and the macros'
+2,048,133 um2.

@@ -9,7 +9,7 @@ lamp_detector,exceptions,12
 lamp_detector,hold_slack_ns,0.088638
 lamp_detector,max_delays_ns,13.333
 lamp_detector,period_ns,13.333
-lamp_detector,power_mw,81.403
+lamp_detector,power_mw,81.4878
 lamp_detector,setup_slack_ns,0.376427
 lamp_detector,synth_cells,33607
 lamp_detector,timed_endpoints,44349
