@@ -1180,9 +1180,9 @@ The spare set of release 1.5 is 700 cells and 4,449.3 um2, 1,611.5 um2 of it the
 writes of the sensor FIFO and the configuration registers (section Clock structure)
 took the hold buffers of release 1.1's layout from 815 cells and 5,082 um2 to 554
 and 2,572 um2 on the layout of release 1.3, 4 of them on the spare flops' scan inputs,
-which pays for most of the spares. That layout holds 492,439 um2 of standard cells
-against the locked goal of 495,000 um2 and draws 81.58 mW against 85.0 mW
-(release 1.2: 489,102 um2 and 81.36 mW), in the release run of runs/release_1_3.rst.
+which pays for most of the spares. The layout of release 1.5 holds 492,734 um2 of
+standard cells against the locked goal of 495,000 um2 and draws 81.49 mW against
+85.0 mW, in the release run of runs/release_1_5.rst.
 
 The gates and ties draw leakage only, a few nW. The flops load the free ``core_clk``
 tree with 56 clock pins. On the first spare layout (runs/spares.rst), 44 such flops
