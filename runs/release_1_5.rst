@@ -47,6 +47,10 @@ its first 2 min 20 s (the manifest was written at 07:42:01), then ran the projec
 scripts and broken inputs and the whole sign-off run. The release run judged the same
 build folder again.
 
+A rehearsal of CI on commit 2be9543, which adds this record and documents to the
+release commit (``.ci/run`` on a clean clone with an empty home folder), passed its 22
+steps in 6 min 30 s.
+
 The development build (/var/cache/lamp_detector/main_build) wrote views equal to the
 release build's in every checksum, the GDS included, from the flow and RTL of commit
 052e15e, which equal the release commit's.
