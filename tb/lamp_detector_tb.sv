@@ -73,6 +73,21 @@ module lamp_detector_tb;
   localparam real COPY_STEP = 3.0;
   localparam int COPY_BLANK = 300;
 
+  // A frame whose frame-start entry waits at the FIFO head, behind the close of the frame before it, while the
+  // next frame's frame-start beat arrives on a full FIFO (review finding M6). pix_ready goes low for
+  // HELD_START_STALL core cycles from the first beat of the first frame's last sensor line, past the stall
+  // budget. The configuration written between the waiting frame and the next frame start changes only the SPD
+  // black level, so every pair shows which set its frame ran on. Each trial waits HELD_START_STEP sns_clk
+  // cycles longer before it starts, which moves the clocks' phase by about 1.6 ns.
+  localparam int HELD_START_TRIALS = 8;
+  localparam int HELD_START_STALL = 68;
+  localparam int HELD_START_BLANK = 400;
+  localparam int HELD_START_STEP = 6;
+  localparam int HELD_START_BLACK = 100;
+  localparam int SPD_BEFORE = 300;
+  localparam int SPD_WAITING = 600;
+  localparam int SPD_NEXT = 2000;
+
   // sns_clk cycles from the end of a dot frame to the core reset that cuts its tracking. On the RTL as it
   // stands the reset falls in the new-track step, after 17 of the 96 takeovers.
   localparam int CUT_DELAY = 5200;
@@ -343,6 +358,12 @@ module lamp_detector_tb;
   int held_frame;
   realtime held_end_time;
   bit held_ready_low;
+
+  // frame start behind a waiting frame start
+  bit held_start_run;
+  logic [47:0] held_start_pairs [$];
+  logic [63:0] held_start_summaries [$];
+  int flat_start_openings;
 
   // lamp set sweep
   bit sweep_hold;
@@ -1324,6 +1345,9 @@ module lamp_detector_tb;
     if (drop_frame > 0 && out_frame == drop_frame - 1) begin
       drop_stuck_pairs++;
     end
+    if (held_start_run) begin
+      held_start_pairs.push_back(seen);
+    end
     if (pixel_check == CHECK_FILE) begin
       check_file_pixel(seen);
     end else if (pixel_check == CHECK_GENERATED) begin
@@ -1712,6 +1736,9 @@ module lamp_detector_tb;
       check_file_descriptor(word);
     end else if (desc_check == CHECK_GENERATED) begin
       check_generated_descriptor(word);
+    end
+    if (held_start_run && word[63]) begin
+      held_start_summaries.push_back(word);
     end
     if (word[63]) begin
       check_summary_time(word);
@@ -2311,11 +2338,16 @@ module lamp_detector_tb;
     int f;
     int last_beat;
 
+    // a frame start behind a waiting frame start
+    power_up();
+    held_start_trials();
+    reset_monitors();
+
     // 24 cycles of pix_ready low in every line at the full line length
     pixel_check = CHECK_GENERATED;
     desc_check = CHECK_GENERATED;
     trigger_kind = TRIGGER_EVERY_LINE;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = $realtime + 3.0e6;
     power_up();
     wide = reset_settings();
     wide.width = 1920;
@@ -2885,6 +2917,168 @@ module lamp_detector_tb;
     $display("summaries came at most %0d core cycles after the last pixel of their frame", tracking_worst);
   endtask
 
+  // A 16 x 4 frame of five sensor lines of four beats: every LPD sample is 100 and the SPD sample of sensor
+  // line l, column c is 1 + spd_base + 16 l + c. With the held-start settings the merged value is the SPD
+  // sample less the SPD black level, so the bases keep the frames and the two sets apart.
+  task automatic send_flat_frame(int spd_base, bit stall_last_line, int line_idle);
+    logic [47:0] lpd;
+    logic [47:0] spd;
+    for (int line = 0; line <= 4; line++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int p = 0; p < 4; p++) begin
+          lpd[12*p +: 12] = 12'd100;
+          spd[12*p +: 12] = 12'(1 + spd_base + 16 * line + 4 * beat + p);
+        end
+        sns_cycle(1'b1, 1'b0, line == 0 && beat == 0, line == 4 && beat == 3, beat == 0, beat == 3, lpd, spd);
+        if (stall_last_line && line == 4 && beat == 0) begin
+          pix_plan.push_back(HELD_START_STALL);
+        end
+`ifdef RTL_PROBES
+        // the falling edge after the start beat was sampled, at which a frame start loads the active set
+        if (line == 0 && beat == 1) begin
+          flat_start_openings = copies_checked;
+        end
+`endif
+      end
+      sns_idle(line_idle);
+    end
+  endtask
+
+  // whether a pair's left value belongs to the frame of spd_base run with the SPD black level black
+  function automatic bit flat_frame_of(int value, int spd_base, int black);
+    return (value >= 17 + spd_base - black && value <= 80 + spd_base - black) ? 1 : 0;
+  endfunction
+
+  function automatic void judge_held_start(int trial, int openings);
+    int value;
+    int first_left;
+    int first_right;
+    int waiting_pairs;
+    int waiting_new;
+    int next_pairs;
+    int next_old;
+    int before_new;
+    int other;
+    first_left = -1;
+    first_right = -1;
+    waiting_pairs = 0;
+    waiting_new = 0;
+    next_pairs = 0;
+    next_old = 0;
+    before_new = 0;
+    other = 0;
+    foreach (held_start_pairs[i]) begin
+      value = int'(held_start_pairs[i][19:0]);
+      if (flat_frame_of(value, SPD_WAITING, 0) || flat_frame_of(value, SPD_WAITING, HELD_START_BLACK)) begin
+        if (held_start_pairs[i][45] && first_left < 0) begin
+          first_left = value;
+          first_right = int'(held_start_pairs[i][39:20]);
+        end
+        waiting_pairs++;
+        waiting_new += flat_frame_of(value, SPD_WAITING, HELD_START_BLACK);
+      end else if (flat_frame_of(value, SPD_NEXT, 0) || flat_frame_of(value, SPD_NEXT, HELD_START_BLACK)) begin
+        next_pairs++;
+        next_old += flat_frame_of(value, SPD_NEXT, 0);
+      end else if (flat_frame_of(value, SPD_BEFORE, HELD_START_BLACK)) begin
+        before_new++;
+      end else if (!flat_frame_of(value, SPD_BEFORE, 0)) begin
+        other++;
+      end
+    end
+    $display("held start trial %0d: the waiting frame began %0d and %0d, %0d of its pairs on the new set, %s", trial,
+             first_left, first_right, waiting_new,
+             $sformatf("the next frame %0d pairs, %0d on the old set, %0d frame openings after the waiting frame's",
+                       next_pairs, next_old, openings));
+    if (first_left != 17 + SPD_WAITING || first_right != 18 + SPD_WAITING) begin
+      report_error($sformatf("held start trial %0d: the waiting frame's first pair is %0d and %0d, expected %0d and %0d",
+                             trial, first_left, first_right, 17 + SPD_WAITING, 18 + SPD_WAITING));
+    end
+    if (waiting_new != 0 || before_new != 0) begin
+      report_error($sformatf("held start trial %0d: %0d pairs of the waiting frame and %0d of the frame before it %s",
+                             trial, waiting_new, before_new, "ran on the set written after their frame start"));
+    end
+    if (next_pairs == 0 || next_old != 0) begin
+      report_error($sformatf("held start trial %0d: the next frame delivered %0d pairs, %0d of them on the old set",
+                             trial, next_pairs, next_old));
+    end
+    if (other != 0) begin
+      report_error($sformatf("held start trial %0d: %0d pairs belong to no frame sent", trial, other));
+    end
+    if (held_start_summaries.size() != 3) begin
+      report_error($sformatf("held start trial %0d: %0d frame summaries, expected 3", trial,
+                             held_start_summaries.size()));
+    end else if (!held_start_summaries[1][6]) begin
+      report_error($sformatf("held start trial %0d: the waiting frame lost no beats, so the FIFO was never full: %s",
+                             trial, descriptor_text(held_start_summaries[1])));
+    end
+  endfunction
+
+  // trials on a fresh start, with the checks of generated and file frames off
+  task automatic held_start_trials();
+    settings_t first_set;
+    settings_t second_set;
+    int openings;
+    int waited;
+    real phase;
+    pixel_check = CHECK_NONE;
+    desc_check = CHECK_NONE;
+    latency_check = 1'b0;
+    watchdog_ns = $realtime + HELD_START_TRIALS * (HELD_START_BLANK + HELD_START_STEP * HELD_START_TRIALS + 200)
+                * SNS_PERIOD + 2.0e6;
+    first_set = reset_settings();
+    first_set.width = 16;
+    first_set.height = 4;
+    first_set.black_lpd = 0;
+    first_set.black_spd = 0;
+    first_set.exposure_ratio = 'h010;
+    first_set.knee_start = 0;
+    first_set.knee_shift = 0;
+    first_set.saturation = 4095;
+    first_set.pulse_shift = 15;
+    first_set.blob_threshold = 'h3fffff;
+    second_set = first_set;
+    second_set.black_spd = HELD_START_BLACK;
+    waited = 0;
+    for (int trial = 0; trial < HELD_START_TRIALS; trial++) begin
+      write_settings(first_set);
+      sns_idle(HELD_START_BLANK + HELD_START_STEP * trial);
+      held_start_pairs.delete();
+      held_start_summaries.delete();
+      held_start_run = 1'b1;
+      send_flat_frame(SPD_BEFORE, 1'b1, 0);
+      sns_idle(6);
+      send_flat_frame(SPD_WAITING, 1'b0, 0);
+`ifdef RTL_PROBES
+      openings = flat_start_openings;
+`endif
+      sns_idle(3);
+      write_settings(second_set);
+      sns_idle(2);
+      phase = next_sns_edge() - core_edge_ps / 1000.0;
+      $display("held start trial %0d: the next frame's start beat sampled at %0.3f ns, %0.3f ns after a core_clk edge",
+               trial, next_sns_edge(), phase - core_period * $floor(phase / core_period));
+      send_flat_frame(SPD_NEXT, 1'b0, 8);
+`ifdef RTL_PROBES
+      // frame openings from the waiting frame's start beat to the next frame's
+      openings = flat_start_openings - openings;
+      waited += int'(openings == 0);
+`else
+      openings = -1;
+`endif
+      sns_idle(HELD_START_BLANK);
+      held_start_run = 1'b0;
+      judge_held_start(trial, openings);
+    end
+`ifdef RTL_PROBES
+    // The ports cannot show that the waiting frame had not opened when the next start beat came.
+    $display("held start: the waiting frame had not opened at the next frame's start beat in %0d of %0d trials",
+             waited, HELD_START_TRIALS);
+    if (waited != HELD_START_TRIALS) begin
+      report_error("held start: the waiting frame opened first_set the next frame's start beat in some trials");
+    end
+`endif
+  endtask
+
   // takeover counts that each run must meet, so that the checks of the replaced field are reached
   function automatic int replaced_needed();
     if (test_name == "workload") begin
@@ -3014,6 +3208,7 @@ module lamp_detector_tb;
     drops_run = 1'b0;
     drops_phase = 0;
     first_replay = -1;
+    held_start_run = 1'b0;
     replaced_met = 0;
     age_phase = 0;
     for (int k = 0; k < AGE_CHECKS; k++) begin
