@@ -706,12 +706,16 @@ run, and reset pulses with and without a clock edge.
      - low
      - A frame-start entry held at the FIFO head while the FIFO fills lets the next
        frame's frame-start beat be dropped, and that beat still loads the active set,
-       which can change during the held frame's copy. The held frame lost no beats of
-       its own.
-     - Open. It stands since release 1.0 and needs ``pix_ready`` low past the stall
-       budget. Loading the active set only when the held start flag is written would
-       close it, and is left to a later release.
-     - none
+       which can change during the held frame's copy, or before it, so that the held
+       frame runs on the next frame's set. The held frame has then lost beats of its
+       own on the full FIFO and is broken.
+     - Fixed in release 1.6. The active set loads only as a frame-start entry is
+       written, and the writer writes no frame start while its synchronized read
+       pointer shows the previous frame-start entry in the FIFO; such a beat is
+       dropped and its frame start held. The specification derives the set's still
+       time around each copy.
+     - the overflow run's held-start trials (eight clock phases); the model's dropped
+       frame start
 
 Checked and found sound by the review: the first entry after the release arrives after
 the count stops loading; a configuration write after the release takes effect at the

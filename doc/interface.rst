@@ -73,10 +73,15 @@ Configuration beats
 A beat with ``sns_config`` high is a register write: the address is ``sns_lpd[7:0]``
 and the data is ``sns_spd[23:0]``. Its other fields and its frame and line flags are
 ignored, and it does not enter the pixel path. Writes go to a shadow set of registers.
-The shadow set is copied to the active set on every pixel beat with
-``sns_frame_start`` high, before that beat is processed, whether the beat is accepted
-or dropped. The core side takes its copy of the active set when that frame's first
-entry leaves the input FIFO, and uses that copy until the next frame start, including
+The shadow set is copied to the active set as the input FIFO writes a frame's
+frame-start entry: with the beat that carries ``sns_frame_start``, before that beat
+is processed, or, where that beat is dropped, with the next pixel beat written, which
+takes over the held frame start (section Frames, overflow and broken frames). A frame
+whose frame-start beat is accepted runs on the registers written before that beat. A
+frame whose frame-start beat is dropped is broken, and runs on the registers written
+before its first accepted beat. A dropped frame-start beat copies nothing. The core
+side takes its copy of the active set when the frame opens on its frame-start entry at
+the head of the input FIFO, and uses that copy until the next frame start, including
 tracking in the following blank. A tracking keeps its own frame's ``TRACKING`` values,
 also after the next frame start. Writes to undefined addresses are ignored.
 Configuration beats are accepted at any time outside sensor-domain reset, also inside
@@ -251,6 +256,14 @@ without pixels. A dropped ``sns_line_end`` or ``sns_frame_end`` is written on it
 as an entry without pixels, as soon as the FIFO has room, and before any later beat.
 An end flag is never attached to a beat of a later line or frame. A frame whose start
 beat and end beat were both dropped never opens.
+A beat that would write a frame start, its own or a held one, is also dropped as on a
+full FIFO while the sensor side still sees the frame-start entry written before it in
+the FIFO. The sensor side sees that entry leave two to three ``sns_clk`` cycles after
+the core has taken it, which it does as it opens the entry's frame or a cycle later. Until then the new frame's beats are dropped and their
+flags held as above, and its frame start goes with its first beat written after that.
+The FIFO holds fewer beats than a frame of the legal sizes (20 beats at the
+least), so this happens only where beats of the frame before were dropped, or after a
+frame that ended early.
 
 Pixel port
 ----------
@@ -494,6 +507,8 @@ Case                                                       Outcome
 =========================================================  ===================================================================
 FIFO full and a beat arrives                               pixels dropped, flags kept as above, overflow marked
 Held end flags written and a beat arrives in one cycle     the beat is dropped as on a full FIFO, and its flags are held
+Frame start while the previous frame-start entry is in     the beat is dropped as on a full FIFO, and its flags are held;
+the FIFO                                                   the active set does not change until the frame start is written
 FIFO empty                                                 the pixel path and binning idle; labeling keeps applying merges
 FIFO entry written and read in one cycle                   order is free; an entry is read only after its pointer has passed
                                                            the synchronizer, at least two core cycles after it was written

@@ -41,7 +41,7 @@ lamp boxes that the pixel path marks in the next frame.
    * - config_regs
      - sns_clk
      - Decodes configuration beats into the shadow set, which becomes the active set
-       at the next frame start.
+       as the next frame-start entry is written into the FIFO.
      - flip-flops
    * - row_aligner
      - core_clk
@@ -125,6 +125,17 @@ without pixels as soon as there is room, ahead of any later beat, so that the fr
 closes on time and the next frame is not damaged (Interface of lamp_detector, section
 Frames, overflow and broken frames). A beat that arrives in the cycle in which that
 entry is written is dropped in turn, and its flags are held.
+
+The writer keeps the pointer of the last frame-start entry it wrote and a flag that
+stays high while its synchronized read pointer shows that entry still in the FIFO. A
+beat that would write another frame start, its own or a held one, is dropped while the
+flag is high, as on a full FIFO, and so are the beats behind it, whose frame start
+stays held. The flag falls at the ``sns_clk`` edge after the synchronized read pointer
+has passed the entry, so the next frame start can be written two to three sensor cycles
+after the entry has left the FIFO. The active configuration set loads as a
+frame-start entry is written (section Clocks and resets). A frame needs at least 17
+beats for its start entry to have left before the next frame start when no beat is
+dropped, since the writer sees the FIFO full until it does, and legal frames have 20.
 
 Depth and stall budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -425,11 +436,17 @@ The two clocks are asynchronous. These signals cross between them:
 Each crossing is bounded to one ``core_clk`` period (``set_max_delay
 -ignore_clock_latency``) and is not checked for hold. No clock groups are used, so the
 bound is still timed. The configuration copy needs no synchronizer. The active set
-changes only at the falling edge at which a frame-start beat is taken, and the core
-copies it when that beat's entry leaves the FIFO, at least two core cycles after the
-write pointer has moved past the entry, half a sensor cycle after the write. The next
-frame start is at least 20 beats later and the FIFO holds 16, so for a frame that lost
-no beats the set is stable from before the write until well after the copy.
+changes only at the falling edge of ``sns_clk`` at which the FIFO writes a frame-start
+entry, and the writer writes a frame-start entry only once its synchronized read pointer
+shows that the previous one has left the FIFO (section Input FIFO). The core copies the
+set as a frame opens on its frame-start entry, at least two core cycles after the write
+pointer has moved past the entry, which it does half a sensor cycle after the write. The
+entry leaves the FIFO at that edge or later, and its pointer crosses back through two
+``sns_clk`` flops before the writer's flag falls at the next rising edge, so the next
+load comes at least two and a half sensor cycles (67 ns) after the copy. The set is
+therefore still from half a sensor cycle and two core cycles (40 ns) before each copy
+until 67 ns after it, whatever beats were dropped, against a crossing bounded to one
+core cycle.
 
 A sensor reset would break that argument if it cleared the active set, since the clear
 is asynchronous to ``core_clk`` and can fall on the edge of a copy. The active set
@@ -438,12 +455,10 @@ therefore has no reset. The core sees the sensor domain's synchronized reset thr
 entries that the synchronized write pointer shows beyond its read pointer. A frame that
 opens on one of those entries, or while the reset is seen, copies the reset values
 instead of the active set. The core reset and the FIFO clear that follows it set the
-count to zero. Entries written after the reset carry a frame start only once the
-sensor side has taken a new frame-start beat, which has loaded the active set from
-the shadow set, so a frame that lost no beats copies either a stable active set or
-the reset values. A frame whose own beats arrived but whose successor's frame-start
-beat was dropped on a full FIFO can still see the active set change during its copy,
-as before (review finding M6).
+count to zero. Every entry with a frame start loads the active set from the shadow set
+as it is written, the first after the reset too, so a frame copies either a stable
+active set or the reset values. A beat sampled in the reset that carries a frame start
+loads the set too, though its entry carries no flags and opens no frame.
 
 The count's last pointer sample must fall after the last pointer move that can carry a
 frame start from before the reset, and before the first move after it. A beat sampled
@@ -723,8 +738,8 @@ gated branches that the early capture clock leads, release 1.1 needed 319 hold b
 on the entries' data and scan pins and 54 on the configuration registers (815 in all),
 and a layout of the rising-edge design with this release's tree needed 188 on the
 configuration registers alone. The write pointer still moves on the rising edge after
-the write, so the core never sees a pointer ahead of its entry, and the active set is
-copied at the same falling edge as the frame-start entry that the core copies it at.
+the write, so the core never sees a pointer ahead of its entry, and the active set loads
+at the same falling edge as the frame-start entry is written.
 
 A report read from the routed database gives each trunk segment's layers, width,
 spacing, load and slow-corner transition, for the port nets as well. Each segment must
@@ -786,8 +801,8 @@ qualifies (the lamp marker's boxes, under their valid bits).
 Gate (unit)                         Flops  Opens on                                                Kind
 ==================================  =====  ======================================================  ======
 entry x16 (sensor FIFO)             1,632  a write to that entry                                   1.0
-shadow x9, active (configuration)   262    a write to that word or sensor reset (shadow), the      1.0
-                                           copy at a frame start (active)
+shadow x9, active (configuration)   262    a write to that word or sensor reset (shadow), a        1.0
+                                           frame-start entry written (active)
 line (stream control)               21     a head entry with a frame or line flag, core reset      wider
 config (stream control)             131    a frame opening, core reset                             1.0
 slot x9 (pixel output)              405    a pair stored in that slot, or the slots moving up      load

@@ -641,7 +641,6 @@ class LampDetector:
 
             # sensor side
             if beat.frame_start:
-                active = replace(shadow)
                 synchronized = True
             if not synchronized:
                 continue
@@ -659,6 +658,10 @@ class LampDetector:
                 beat = replace(beat, frame_start=beat.frame_start or held_frame_start,
                                line_start=beat.line_start or held_line_start)
             held_frame_start = held_line_start = overflow_mark = False
+
+            # the active set loads as a frame-start entry is written
+            if beat.frame_start:
+                active = replace(shadow)
 
             # core side
             if beat.frame_start:

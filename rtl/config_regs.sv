@@ -4,9 +4,9 @@ module config_regs (
   input  logic              scan_en,
   input  logic              beat_valid,
   input  logic              beat_config,
-  input  logic              beat_frame_start,
   input  logic [7:0]        beat_address,
   input  logic [23:0]       beat_data,
+  input  logic              start_written,
   output lamp_pkg::config_t active
 );
 
@@ -39,13 +39,11 @@ module config_regs (
   // The shadow gates stay open during reset, so that a simulator that sees no
   // reset edge still applies the reset values on the first clock.
   logic                 write_beat;
-  logic                 copy_beat;
   logic [REGISTERS-1:0] write_hit;
   logic [REGISTERS-1:0] shadow_clk;
   logic                 active_clk;
 
   assign write_beat = beat_valid & beat_config & beat_accept;
-  assign copy_beat = beat_valid & ~beat_config & beat_frame_start & beat_accept;
 
   for (genvar address = 0; address < REGISTERS; address++) begin : g_shadow_gate
     assign write_hit[address] = write_beat & (beat_address == 8'(address));
@@ -58,9 +56,11 @@ module config_regs (
     );
   end
 
+  // The active set loads on the falling edge at which the input FIFO writes
+  // a beat that carries a frame start.
   clock_gate u_active_gate (
     .clk         (register_clk),
-    .enable      (copy_beat),
+    .enable      (start_written),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -178,7 +178,7 @@ module config_regs (
     alt_count: shadow_alt_count
   };
 
-  // active set, copied at each frame start
+  // active set, copied as each frame-start entry is written
   // It has no reset, because the core may be copying it when the sensor reset
   // comes. The core takes the reset values instead for a frame that opens
   // on an entry written before that reset.

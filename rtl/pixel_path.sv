@@ -54,7 +54,7 @@ module pixel_path (
   // input FIFO and configuration registers
   logic        beat_valid;
   logic        beat_config;
-  logic        beat_frame_start;
+  logic        start_written;
   logic [7:0]  beat_address;
   logic [23:0] beat_data;
   logic        head_valid;
@@ -90,9 +90,9 @@ module pixel_path (
     .sns_spd          (sns_spd),
     .beat_valid       (beat_valid),
     .beat_config      (beat_config),
-    .beat_frame_start (beat_frame_start),
     .beat_address     (beat_address),
     .beat_data        (beat_data),
+    .start_written    (start_written),
     .head_valid       (head_valid),
     .head_pair        (head_pair),
     .head_frame_start (head_frame_start),
@@ -114,9 +114,9 @@ module pixel_path (
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_config      (beat_config),
-    .beat_frame_start (beat_frame_start),
     .beat_address     (beat_address),
     .beat_data        (beat_data),
+    .start_written    (start_written),
     .active           (active_config)
   );
 

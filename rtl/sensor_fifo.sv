@@ -20,9 +20,9 @@ module sensor_fifo (
   // captured beat for the configuration registers
   output logic        beat_valid,
   output logic        beat_config,
-  output logic        beat_frame_start,
   output logic [7:0]  beat_address,
   output logic [23:0] beat_data,
+  output logic        start_written,
 
   // read side
   output logic        head_valid,
@@ -78,7 +78,6 @@ module sensor_fifo (
 
   assign beat_valid = capture_valid;
   assign beat_config = capture_config;
-  assign beat_frame_start = capture_frame_start;
   assign beat_address = capture_lpd[7:0];
   assign beat_data = capture_spd[23:0];
 
@@ -169,6 +168,8 @@ module sensor_fifo (
   assign full = write_gray == {~read_gray_seen[4:3], read_gray_seen[2:0]};
 
   // write decision
+  // A beat that would write a frame start waits, as on a full FIFO, while the
+  // frame-start entry written before it may still be in the FIFO.
   logic accepting;
   logic pixel_beat;
   logic waiting_frame;
@@ -179,19 +180,62 @@ module sensor_fifo (
   logic held_line_end;
   logic held_end;
   logic overflow_pending;
+  logic start_waiting;
+  logic start_blocked;
   logic write_held_end;
   logic write_beat;
   logic write_entry;
+  logic write_start;
   logic drop_beat;
 
   assign accepting = write_run & ~request_seen & ~clearing;
   assign pixel_beat = capture_valid & ~capture_config;
   assign beat_live = accepting & pixel_beat & (~waiting_frame | capture_frame_start);
   assign held_end = held_frame_end | held_line_end;
+  assign start_blocked = start_waiting & (capture_frame_start | held_frame_start);
   assign write_held_end = accepting & held_end & ~full;
-  assign write_beat = beat_live & ~held_end & ~full;
+  assign write_beat = beat_live & ~held_end & ~full & ~start_blocked;
   assign write_entry = write_held_end | write_beat;
-  assign drop_beat = beat_live & (held_end | full);
+  assign write_start = write_beat & (capture_frame_start | held_frame_start);
+  assign drop_beat = beat_live & (held_end | full | start_blocked);
+
+  // the last frame-start entry written, while the sensor side may still see
+  // it in the FIFO
+  // The flag falls once the synchronized read pointer has passed the entry,
+  // and so after the core has opened its frame and copied the active set.
+  // The active set loads only as the next beat that carries a frame start is
+  // written, so it holds still from before a frame's entry is written until
+  // after the core has copied it.
+  logic [4:0] start_pointer;
+  logic [4:0] read_seen_pointer;
+  logic       start_in_fifo;
+
+  always_comb begin
+    read_seen_pointer[4] = read_gray_seen[4];
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      read_seen_pointer[bit_index] = read_seen_pointer[bit_index + 1] ^ read_gray_seen[bit_index];
+    end
+  end
+
+  assign start_in_fifo = (start_pointer - read_seen_pointer) < (write_pointer - read_seen_pointer);
+
+  always_ff @(posedge sns_clk) begin
+    if (request_seen) begin
+      start_waiting <= 1'b0;
+    end else if (write_start) begin
+      start_waiting <= 1'b1;
+    end else if (!start_in_fifo) begin
+      start_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge sns_clk) begin
+    if (write_start) begin
+      start_pointer <= write_pointer;
+    end
+  end
+
+  assign start_written = write_start;
 
   always_ff @(posedge sns_clk) begin
     if (request_seen) begin

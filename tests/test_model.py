@@ -617,6 +617,12 @@ def test_stream_dropped_frame_start():
     assert [word & 0xFFFFF for word in kept.pairs[32:40]] == [800, 800, 900, 900, 1000, 1000, 1100, 1100]
     assert result.pairs[40:] == kept.pairs[40:]
 
+    # The active set loads as the held frame start is written, with the next beat, so a
+    # write between the dropped start beat and that beat applies to the frame.
+    late = beats[:dropped + 1] + [model.config_beat(model.BLACK_LEVEL, 300 | 64 << 12)] + beats[dropped + 1:]
+    late_result = model.run_model(late, dropped_beats=(dropped,))
+    assert [word & 0xFFFFF for word in late_result.pairs[32:40]] == [800, 800, 900, 900, 1000, 1000, 0, 0]
+
     # the mark of a drop inside line 0 goes to the open frame
     inside = model.run_model(beats, dropped_beats=(dropped + 2,))
     assert [frame.reasons for frame in inside.frames] == [[], ["overflow", "line length"]]
