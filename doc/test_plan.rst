@@ -87,9 +87,11 @@ resets                            each reset alone at swept phases and pointer v
                                   rising edge just after the blob table took an operation,
                                   sensor resets while a frame-start entry waits for the
                                   close before it
-overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4
-                                  line, 100 cycles ending on the last beat, a frame start
-                                  dropped behind a full FIFO just after a configuration write
+overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4,
+                                  line, 100 cycles ending on the last beat, a frame start      M6
+                                  dropped behind a full FIFO just after a configuration write,
+                                  and in release 1.6 eight trials of a frame start that meets
+                                  a full FIFO while the frame before it waits at the FIFO head
 drops                             desc_ready low for 1.5 frames, then for three frames, one    R4, S6
                                   pending summary with the summed dropped count, and in
                                   release 1.2 the newer frame's own takeover count
@@ -159,6 +161,52 @@ unknown in that simulator, so it writes nothing at power-up. In a trial with a c
 the testbench whose tracking cut came at the earlier fixed time, 10,506 cycles after
 the frame's last pair, no core reset fell on a request at the 32x256 macros, and the
 run failed on that alone, on the RTL and on the copy.
+
+Frame start behind a waiting frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame runs on the registers written before its own frame-start beat, also where its
+frame-start entry waits at the FIFO head while the next frame's frame-start beat
+arrives (Interface of lamp_detector, section Configuration beats; review finding M6).
+The overflow run begins with eight trials of that case from a fresh start, with the
+generated and file checks off. Each trial writes the nine registers so that the merged
+value is the SPD sample and no pixel is foreground (black levels 0, ratio 0x010, knee 0,
+saturation 4095, pulse shift 15, blob threshold 0x3FFFFF), then sends three 16 x 4
+frames of five sensor lines of four beats with every LPD sample at 100:
+
+* the first, back to back, with ``pix_ready`` low for 68 core cycles from the first
+  beat of its last sensor line, past the stall budget, so that its close stays in the
+  pixel pipeline;
+* six idle cycles later the waiting frame, back to back, whose frame-start entry waits
+  at the FIFO head behind that close while its beats fill the FIFO;
+* three idle cycles later the nine registers again with the SPD black level at 100,
+  and two idle cycles later the next frame, with eight idle cycles after each line,
+  whose frame-start beat meets the full FIFO.
+
+The SPD samples of the three frames start at 301, 601 and 2001, and the sample of line
+``l``, column ``c`` adds ``16 l + c``, so each pair's value shows both its frame and the
+set it ran on. A trial fails where the waiting frame's first pair is not 617 and 618,
+where any pair of the first two frames ran on the new set or any pair of the next
+frame on the old one, where the next frame delivers no pair, or where the waiting
+frame's summary does not show the overflow that proves the FIFO was full. Each trial
+starts six sensor cycles later than the one before, so the next frame's start beat
+is sampled 1.9 to 9.9 ns after a ``core_clk`` edge across the eight trials. The ports
+cannot show that the waiting frame had not yet opened when that beat came, so under
+``RTL_PROBES`` (``make gate-assertions``) the run also fails unless no frame opened
+between the waiting frame's start beat and the falling edge after the next one's, in
+every trial. The model's test of a dropped frame start shows that a write between the
+dropped beat and the next beat written applies to the frame.
+
+=====================  ==========  ================================================  ===================================
+Rule                   Run         On commit 74bac0a (RTL of release 1.5)            On commit 192f574
+=====================  ==========  ================================================  ===================================
+a waiting frame runs   overflow    "held start trial 0: the waiting frame's first    "the waiting frame began 617 and
+on the registers                   pair is 517 and 518, expected 617 and 618", 12    618, 0 of its pairs on the new
+written before its                 or 14 of its pairs on the new set, in every       set" in all eight trials, and "the
+start beat                         trial until the run stops at 12 errors, in        waiting frame had not opened at the
+                                   ``make gate-assertions``, in the simulator        next frame's start beat in 8 of 8
+                                   without the probes and in the bench check         trials"
+=====================  ==========  ================================================  ===================================
 
 Fold order, short core resets and the configuration copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
