@@ -10,21 +10,19 @@ input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both
 the same views and budgets. The ports and their behaviour are specified in Interface
 of lamp_detector.
 
-The views and the figures below come from release 1.5, commit f0290e8
-(runs/release_1_5.rst). The sign-off figures are those of its sign-off run in ``make
-signoff`` on a clean clone of that commit (/work/r15b, build folder
-/var/cache/lamp_detector/r15b_build), and the others come from the project's scripts
+The views and the figures below come from release 1.6, commit 7b6abb6
+(runs/release_1_6.rst). The sign-off figures are those of its sign-off run in ``make
+signoff`` on a clean clone of that commit (/work/r16c, build folder
+/var/cache/lamp_detector/r16c_build), and the others come from the project's scripts
 that ran ahead of it in the same call, unless a figure names another run.
 
-Release 1.5 is a base-layer respin of release 1.4. Its RTL contains the bound on the
-active lamp set's age that release 1.4 made in the metal layers, and three mends: a
-blob's record is no longer lost when a recycled label absorbs another label in its
-first run, a core reset pulse of any width empties the blob table's pipeline, and a
-frame that opens on an entry written before a sensor reset runs on the reset values
-without the risk of a copy that mixes two sets. The layout is built anew on release
-1.4's floorplan, pins and power grid, with a new set of spare cells. The ports, pins,
-outline, timing budgets and power grid are those of release 1.4, and all layers of
-the GDS are new.
+Release 1.6 is a base-layer respin of release 1.5 with one mend of the RTL: a frame
+whose frame-start entry waits at the input FIFO's head while the next frame's
+frame-start beat arrives runs on the registers written before its own frame start,
+and the active configuration set no longer changes while the core may copy it. The
+layout is built anew on release 1.5's floorplan, pins and power grid, with a new set
+of spare cells. The ports, pins, outline, timing budgets and power grid are those of
+release 1.5, and all layers of the GDS are new.
 
 Views
 -----
@@ -57,9 +55,8 @@ lamp_detector_shift.sdc     shift-mode constraints as timed on this layout
 Every output port is driven by a flop or a buffer whose net has no other load, so the
 chip's load on a port cannot slow a path inside the block. The ECO stage of the flow
 buffers the ports that synthesis and repair had left on shared nets or behind logic,
-25 in this layout: ``pix_valid`` behind its reset gate, ``pix_lamp[0]`` and 23
-``desc_data`` bits (0, 4, 10, 11, 13 to 16, 18 to 23, 26, 27, 29, 34, 39, 42, 48, 55
-and 60).
+50 in this layout: ``pix_lamp[0]`` and 49 ``desc_data`` bits (0, 2 to 6, 8, 10 to 14,
+16, 18 to 27, 29 to 37, 39 to 41, 43 to 48, 50, 51, 53, 58 to 61 and 63).
 
 Each timing model is written in a session that loads its own corner alone, because
 with both corners loaded the fast model takes the slow clock-to-output delays. The
@@ -75,16 +72,16 @@ combinational arc to ``pix_valid`` and ``desc_valid``, which it holds low while 
 low.
 
 In the slow model the worst clock-to-output, counted from the ``core_clk`` pin, is
-6.345 ns at the pixel outputs (``pix_line_end``) and 5.585 ns at the descriptor
+6.611 ns at the pixel outputs (``pix_line_end``) and 5.800 ns at the descriptor
 outputs (``desc_valid``), 5 ps above the flat routed design timed the same way without
-derates (``make views-check``). The fast model gives 2.189 ns and 1.962 ns. The sensor
-inputs need a setup of 0.265 ns before the ``sns_clk`` edge at the pin in the slow
-model and -0.004 ns in the fast one.
+derates (``make views-check``). The fast model gives 2.272 ns and 2.043 ns. The sensor
+inputs need a setup of 0.330 ns before the ``sns_clk`` edge at the pin in the slow
+model and 0.022 ns in the fast one.
 
 ``scan_in[6]`` and ``scan_in[7]`` have their setup and hold arcs on the falling edge of
 ``sns_clk``, because each ``sns_clk`` chain starts on a falling-edge flop (section Scan
 and test). The other ports' arcs on ``sns_clk`` take its rising edge. The slow model's
-minimum period of ``sns_clk`` is 15.645 ns, set by the paths between its rising- and
+minimum period of ``sns_clk`` is 18.029 ns, set by the paths between its rising- and
 falling-edge registers, which have half a period, and it stays under the 26.936 ns
 period.
 
@@ -94,48 +91,50 @@ reads another file. The driving cells name the kit's slow library, which must be
 loaded when the files are read. With final.v and the SPEF of a corner they time the
 block flat, as sign-off does.
 
-Compatibility with release 1.4
+Compatibility with release 1.5
 ------------------------------
 
-Release 1.5 is pin-compatible with release 1.4. Its abstract was compared with release
-1.4's, written by a build of commit b416cd0 on the same machine
-(/var/cache/lamp_detector/r14_build). The outline, the 240 pins with their names,
+Release 1.6 is pin-compatible with release 1.5. Its abstract was compared with release
+1.5's, from the release build of commit 5683546 on the same machine
+(/var/cache/lamp_detector/r15c_build). The outline, the 240 pins with their names,
 directions, layers and shapes, and the obstructions are equal. The antenna figures
 differ on 233 of the 240 pins, because the block is placed and routed anew. VDD, VSS
-and five signal pins (``desc_data[60]``, ``pix_lamp[1:0]``, ``scan_in[1:0]``) keep all
-of theirs.
+and five signal pins (``core_clk``, ``pix_lamp[1]``, ``scan_en``, ``scan_in[4]``,
+``sns_lpd[32]``) keep all of theirs.
 
 ==============================  ===================  ===================
 Antenna figure                  Inputs that differ   Outputs that differ
 ==============================  ===================  ===================
-metal and side areas            94                   116
-cut area                        5                    53
-gate area                       106                  --
-diffusion area                  --                   110
-maximum ratios                  116                  --
+metal and side areas            114                  118
+cut area                        6                    73
+gate area                       12                   --
+diffusion area                  --                   87
+maximum ratios                  114                  --
 ==============================  ===================  ===================
 
-The chip's antenna check of the wires that it draws to the pins must read release 1.5's
-abstract. The timing models keep release 1.4's pins, buses and arcs, with the figures of
+The chip's antenna check of the wires that it draws to the pins must read release 1.6's
+abstract. The timing models keep release 1.5's pins, buses and arcs, with the figures of
 the new layout (section Views). The netlist has the same 238 ports with new cells and
 instance names, the spare cells among them, and the constraints resolve their
 reference points to registers of this netlist.
 
 System software
-    Two changes can be seen. A blob whose recycled label absorbed another label in
-    the run that allocated it is reported with its whole box, area and peak, where
-    releases 1.3 and 1.4 could lose the absorbed part, and its track and any lamp box
-    taken from it follow. A frame that opens on an entry written before a sensor reset
-    runs on the reset values at any timing of the reset, except one that opens within
-    three ``core_clk`` periods after ``sns_rst_n`` falls, which may run on the set
-    that was active (Interface of lamp_detector, section Resets). The bound on the
-    lamp set's age is release 1.4's.
+    One change can be seen, and only after beats were dropped. A frame whose
+    frame-start entry waits at the FIFO head while the next frame's frame-start beat
+    arrives runs on the registers written before its own frame start, where release
+    1.5 could run it on the next frame's registers or on a mix of both sets. A
+    frame-start beat that comes while the sensor side still sees the previous
+    frame-start entry in the FIFO is now dropped as on a full FIFO, so the next frame
+    is broken and runs on the registers written before its first accepted beat
+    (Interface of lamp_detector, sections Configuration beats and Frames, overflow and
+    broken frames). With frames of the legal sizes and no dropped beat nothing
+    changes.
 
 Masks
     Every layer is new, the base layers included.
 
 Spares
-    The block carries a new set of 700 spare cells in 28 groups (section Spare
+    The block carries a new set of 725 spare cells in 29 groups (section Spare
     cells), all of them free.
 
 Instances and orientation
@@ -229,23 +228,23 @@ itself. The chip's own clock driver takes the place of the ``buf_2``.
 Clock arrival (ns)                                       ss_100C         tt_025C         ff_n40C
                                                          1v60            1v80            1v95
 =======================================================  ==============  ==============  ==============
-``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.438           1.922           1.288
-``core_clk`` mean, timing model, edge at the pin         3.349           --              1.224
-``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.555           1.425           0.962
-``sns_clk`` mean, timing model, edge at the pin          1.193           --              0.465
-sensor capture register, clock report, ``buf_2``         0.954 to        --              0.384 to
-                                                         0.964                           0.391
+``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.561           1.989           1.332
+``core_clk`` mean, timing model, edge at the pin         3.462           --              1.267
+``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.634           1.463           0.977
+``sns_clk`` mean, timing model, edge at the pin          1.281           --              0.500
+sensor capture register, clock report, ``buf_2``         0.953 to        --              0.384 to
+                                                         0.976                           0.395
 sensor capture register, timing model, edge at the pin   0.766 to        --              0.318 to
-                                                         0.776                           0.324
+                                                         0.788                           0.328
 =======================================================  ==============  ==============  ==============
 
-The port registers lie within 0.339 ns of their clock's mean at the slow corner.
+The port registers lie within 0.452 ns of their clock's mean at the slow corner.
 The sensor capture register is clocked ahead of the rest of its domain on purpose, so
 that the 1.0 ns minimum input delay meets hold at it.
 
 The sign-off command's ``sns_clk`` mean in the table averages every register of the
 clock, each from the edge that it takes. The timing models' ``sns_clk`` means, like the
-constraints' budgets, count only the 141
+constraints' budgets, count only the 147
 registers that take the rising edge of that clock, 102 of them the capture register.
 The 1,894 FIFO entries and configuration registers take the falling edge, through the
 block's clock inverters (Specification of lamp_detector, section Clock structure),
@@ -333,20 +332,20 @@ met5 cannot pass over it.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail, measured
 from those pins, with 4 mW assumed for each SRAM. Its static drop and its power at
-tt_025C_1v80 on one workload frame are 9.12 mV (0.51%) and 81.49 mW. Both figures are
+tt_025C_1v80 on one workload frame are 9.12 mV (0.51%) and 81.67 mW. Both figures are
 estimates, because the SRAMs' power is only the assumed figure. The chip's drop up to
 the pins adds to the block's.
 
 Spare cells
 -----------
 
-The block carries 700 spare cells in 28 groups of 25, 4,449.3 um2 in all
+The block carries 725 spare cells in 29 groups of 25, 4,608.2 um2 in all
 (``make spare-report``), so that a later change can be made in the metal layers
 alone. They stand among the logic inside the outline and add nothing at the ports.
 The inputs of the spare gates and the data inputs of the spare flops are tied low to
 their group's tie cell, and the reset flops' RESET_B is tied high. The gates' outputs
 are open, so a chip-level check of unloaded outputs will list them (instances
-``spare_g00_*`` to ``spare_g27_*`` in final.v). The 56 spare flops are clocked by the
+``spare_g00_*`` to ``spare_g28_*`` in final.v). The 58 spare flops are clocked by the
 ungated ``core_clk`` tree and stitched into the ``core_clk`` chains, so they shift
 with the other flops and capture 0. The spares are part of the block's area and power
 figures. Their flops take clock power at each ``core_clk`` edge, and their gates draw
@@ -366,12 +365,12 @@ shift the tester sets both high, holds both resets high and runs both clocks at
 =======  ==============  ==========================================  ==============
 Chains   Shift clock     Ports                                       Flops a chain
 =======  ==============  ==========================================  ==============
-0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,422
-6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``         1,017 or 1,018
+0 to 5   ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``         1,422 or 1,423
+6, 7     ``sns_clk``     ``scan_in[7:6]``, ``scan_out[7:6]``         1,020 or 1,021
 =======  ==============  ==========================================  ==============
 
-No chain mixes clock domains, and a full shift takes 1,422 cycles of the shift clock
-(56.9 us at 25 MHz). The ``core_clk`` chains hold the 56 spare flops. Each ``sns_clk``
+No chain mixes clock domains, and a full shift takes 1,423 cycles of the shift clock
+(56.9 us at 25 MHz). The ``core_clk`` chains hold the 58 spare flops. Each ``sns_clk``
 chain shifts its falling-edge flops, the FIFO entries and configuration registers,
 ahead of its rising-edge flops. ``scan_in[7:6]`` are therefore taken on the falling
 edge and ``scan_out[7:6]`` change after the rising edge, and a bit moves one flop in

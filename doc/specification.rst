@@ -558,18 +558,18 @@ Every flop is a scan flop. The flops are swapped after the floorplan and stitche
 location after a first global placement into eight chains. Each chain stays in one
 clock domain. The chains are split by flop count: each clock gets the nearest whole
 share of the eight chains, and the chains of one clock differ by at most one flop. The
-longest chain sets the shift time. With 8,476 flops and the 56 spare flops on
-``core_clk`` (section Spare cells) and 2,035 flops on ``sns_clk``, chains 0 to 5 shift
-on ``core_clk`` with 1,422 flops each and chains 6 and 7 on ``sns_clk`` with 1,017
-or 1,018, so a shift takes 1,422 cycles. Of the ``sns_clk`` flops, the 1,894 of the FIFO
+longest chain sets the shift time. With 8,476 flops and the 58 spare flops on
+``core_clk`` (section Spare cells) and 2,041 flops on ``sns_clk``, chains 0 to 5 shift
+on ``core_clk`` with 1,422 or 1,423 flops each and chains 6 and 7 on ``sns_clk`` with
+1,020 or 1,021, so a shift takes 1,423 cycles. Of the ``sns_clk`` flops, the 1,894 of the FIFO
 entries and the configuration registers take the falling edge (section Clock
 structure). Each ``sns_clk`` chain holds its share of those first and its share of the
 rising-edge flops after them, so that no bit passes two flops in one shift cycle and
 every chain ends on a rising edge, as the scan ports are timed. Its first flop has half
 a cycle from the scan input, whose 40% budget leaves it little, so each ``sns_clk``
 chain starts on the falling-edge flop nearest its scan input (a configuration
-register, 1.8 mm from the south edge's scan pins, where the FIFO entries lie 2.7 mm
-away). No chain ends on the
+register, about 1.9 mm from the south edge's scan pins, where the FIFO entries lie
+2.7 mm away). No chain ends on the
 first stage of a synchronizer, on an SRAM's capture register, whose leaf the tree
 builder can set up to 0.7 ns ahead of the port registers' mean, or on a spare flop.
 In test mode the reset synchronizers pass their inputs
@@ -1028,18 +1028,18 @@ One of a group's two flops has an asynchronous reset, for a register that the co
 reset clears.
 
 =====  =============================  =========  =========  ==========
-Kind   Cell                           Per group  28 groups  Area (um2)
+Kind   Cell                           Per group  29 groups  Area (um2)
 =====  =============================  =========  =========  ==========
-flop   ``sky130_fd_sc_hd__sdfxtp_1``  1          28         735.7
-rflop  ``sky130_fd_sc_hd__sdfrtp_1``  1          28         875.8
-nand2  ``sky130_fd_sc_hd__nand2_1``   5          140        525.5
-nor2   ``sky130_fd_sc_hd__nor2_1``    5          140        525.5
-o21ai  ``sky130_fd_sc_hd__o21ai_1``   4          112        560.5
-a22oi  ``sky130_fd_sc_hd__a22oi_1``   2          56         420.4
-inv    ``sky130_fd_sc_hd__inv_1``     4          112        420.4
-buf    ``sky130_fd_sc_hd__buf_2``     2          56         280.3
-tie    ``sky130_fd_sc_hd__conb_1``    1          28         105.1
-all                                   25         700        4,449.3
+flop   ``sky130_fd_sc_hd__sdfxtp_1``  1          29         762.0
+rflop  ``sky130_fd_sc_hd__sdfrtp_1``  1          29         907.1
+nand2  ``sky130_fd_sc_hd__nand2_1``   5          145        544.3
+nor2   ``sky130_fd_sc_hd__nor2_1``    5          145        544.3
+o21ai  ``sky130_fd_sc_hd__o21ai_1``   4          116        580.6
+a22oi  ``sky130_fd_sc_hd__a22oi_1``   2          58         435.4
+inv    ``sky130_fd_sc_hd__inv_1``     4          116        435.4
+buf    ``sky130_fd_sc_hd__buf_2``     2          58         290.3
+tie    ``sky130_fd_sc_hd__conb_1``    1          29         108.9
+all                                   25         725        4,608.2
 =====  =============================  =========  =========  ==========
 
 Release 1.2's change added 5 flops, 43 gates and 4 scan link buffers (runs/
@@ -1137,10 +1137,10 @@ A unit is held to a whole change of that size within reach of one of its registe
 counted at that register alone, not to a change at every register. The frame
 summary's registers (``descriptor_output.active``, ``descriptor_output.pending`` and
 ``tracker.replaced``), which release 1.2 changed and where the next change of a summary
-field lands, are held as a unit of their own. On the final layout of release 1.5 a
-whole change lies within reach of 15 of the summary's 107 register places (10 um
-squares), of 80 of the tracker's 2,200, 61 of the descriptor output's 294 and 32 of
-the labeler's 939 (make spare-report in the release build). A change elsewhere in a unit takes its cells from
+field lands, are held as a unit of their own. On the final layout of release 1.6 a
+whole change lies within reach of 86 of the summary's 105 register places (10 um
+squares), of 142 of the tracker's 2,151, 125 of the descriptor output's 299 and 92 of
+the labeler's 954 (make spare-report in the release build). A change elsewhere in a unit takes its cells from
 two groups or more, beyond the reach for some legs, and those legs then take a spare
 buffer. Holding every register of the units that change most to a whole change would
 take several times the area that the goals leave.
@@ -1150,8 +1150,8 @@ classifier with its lane, stream control and the frame summary. The paths' own
 registers (the frame counters of the blob path) and the two reset synchronizers are
 reported but not held to a change of release 1.2's size. The sensor FIFO and the
 configuration registers run on ``sns_clk`` and are held to the gates alone, since a
-spare flop runs on ``core_clk``. On the layout of release 1.5 the first two steps gave
-17 groups and the third 11.
+spare flop runs on ``core_clk``. On the layout of release 1.6 the first two steps gave
+17 groups and the third 12.
 
 A group stands in two rows next to its anchor, the flops and the first half of the
 gates in the row nearest it and the rest in the next row with room, each row's cells
@@ -1191,16 +1191,16 @@ Ties, clocks and chains
 Area and power
 ~~~~~~~~~~~~~~
 
-The spare set of release 1.5 is 700 cells and 4,449.3 um2, 1,611.5 um2 of it the flops. The falling-edge
+The spare set of release 1.6 is 725 cells and 4,608.2 um2, 1,669.1 um2 of it the flops. The falling-edge
 writes of the sensor FIFO and the configuration registers (section Clock structure)
 took the hold buffers of release 1.1's layout from 815 cells and 5,082 um2 to 554
 and 2,572 um2 on the layout of release 1.3, 4 of them on the spare flops' scan inputs,
-which pays for most of the spares. The layout of release 1.5 holds 492,734 um2 of
-standard cells against the locked goal of 495,000 um2 and draws 81.49 mW against
-85.0 mW, in the release run of runs/release_1_5.rst.
+which pays for most of the spares. The layout of release 1.6 holds 493,865 um2 of
+standard cells against the locked goal of 495,000 um2 and draws 81.67 mW against
+85.0 mW, in the release run of runs/release_1_6.rst.
 
 The gates and ties draw leakage only, a few nW. The flops load the free ``core_clk``
-tree with 56 clock pins. On the first spare layout (runs/spares.rst), 44 such flops
+tree with 58 clock pins. On the first spare layout (runs/spares.rst), 44 such flops
 drew 0.15 mW at the typical corner with the timer's default activity on their data
 pins, nearly all of it in their clocks.
 

@@ -89,9 +89,10 @@ resets                            each reset alone at swept phases and pointer v
                                   close before it
 overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4,
                                   line, 100 cycles ending on the last beat, a frame start      M6
-                                  dropped behind a full FIFO just after a configuration write,
-                                  and in release 1.6 eight trials of a frame start that meets
-                                  a full FIFO while the frame before it waits at the FIFO head
+                                  dropped behind a full FIFO just after a configuration
+                                  write, and in release 1.6 eight trials of a frame start
+                                  that meets a full FIFO while the frame before it waits at
+                                  the FIFO head
 drops                             desc_ready low for 1.5 frames, then for three frames, one    R4, S6
                                   pending summary with the summed dropped count, and in
                                   release 1.2 the newer frame's own takeover count
@@ -163,7 +164,7 @@ the frame's last pair, no core reset fell on a request at the 32x256 macros, and
 run failed on that alone, on the RTL and on the copy.
 
 Frame start behind a waiting frame start
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame runs on the registers written before its own frame-start beat, also where its
 frame-start entry waits at the FIFO head while the next frame's frame-start beat
@@ -534,6 +535,12 @@ catch 28 of 30 mutants over all modules and 20 of 20 in control logic. The two s
 are the tracker's state bit and the configuration registers' clock inverter, below. One
 more mutant of the draw was proved to change no output and was replaced.
 
+On the RTL of commit 192f574, with the held-start trials, the whole sign-off run of the
+release 1.6 layout reaches 99.85% of the lines (1,355 of 1,357) and 98.56% of the
+branches (617 of 626), and catches 28 of 30 mutants over all modules and 20 of 20 in
+control logic, with the same two survivors. One control mutant falls in the new logic
+(the load of the writer's start pointer stuck on), and the held-start trials catch it.
+
 Before the comb frame was timed, the release 1.1 RTL left only 27 of 30 caught,
 because two mutants of the fold engine change only the cycle in which a frame's
 resolve ends (section Recorded timing). Before the SRAM models counted writes, 19 of 20
@@ -599,6 +606,9 @@ These are not tested by any run:
   simulated time. A trial harness with the block alone and no checks took 5.1 s for
   it, against about 30 s for all twelve runs, and the mutant and netlist runs repeat
   every run.
+* A configuration write between a frame's dropped frame-start beat and its first
+  accepted beat, which applies to that frame. The model's test of a dropped frame start
+  shows it; no testbench run sends such a write.
 * The configuration of a frame whose frame-start entry waits in the FIFO when a sensor
   reset comes. Such a frame runs on the reset values, but the frames of the resets run
   that meet this deliver no pairs, so no port shows which set they copied, and the
