@@ -99,6 +99,9 @@ heads
 release    5683546     routed,   +0.376  0      +0.089       0         0     2,540,867    Release 1.5
 1.5                    signed
                        off
+release    7b6abb6     routed,   +0.129  0      +0.089       0         0     2,541,998    Release 1.6
+1.6                    signed
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -202,4 +205,6 @@ judged and its area is the layout's standard cells (507,196 um2) and macros; the
 second missed the cell area goal (507,500 um2) and the record. Release 1.5: ``make
 signoff`` on a clean clone of that commit, recorded in runs/release_1_5.rst. Its area
 is the standard cells' 492,734 um2, the spares' 4,449 um2 among them, and the macros'
-2,048,133 um2.
+2,048,133 um2. Release 1.6: ``make signoff`` on a clean clone of that commit, recorded
+in runs/release_1_6.rst, the first layout of the mended RTL; its area is the standard
+cells' 493,865 um2, the spares' 4,608 um2 among them, and the macros' 2,048,133 um2.
