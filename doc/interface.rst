@@ -258,9 +258,10 @@ An end flag is never attached to a beat of a later line or frame. A frame whose 
 beat and end beat were both dropped never opens.
 A beat that would write a frame start, its own or a held one, is also dropped as on a
 full FIFO while the sensor side still sees the frame-start entry written before it in
-the FIFO. The sensor side sees that entry leave two to three ``sns_clk`` cycles after
-the core has taken it, which it does as it opens the entry's frame or a cycle later. Until then the new frame's beats are dropped and their
-flags held as above, and its frame start goes with its first beat written after that.
+the FIFO. A frame start can be written again 2.5 to 4 ``sns_clk`` cycles after the
+core has taken that entry, which it does as it opens the entry's frame or a cycle
+later. Until then the new frame's beats are dropped and their flags held as above, and
+its frame start goes with its first beat written after that.
 The FIFO holds fewer beats than a frame of the legal sizes (20 beats at the
 least), so this happens only where beats of the frame before were dropped, or after a
 frame that ended early.
@@ -461,7 +462,10 @@ Reset                      Effect
                            frame-start entry still waits in the FIFO when the reset comes runs on
                            the reset values, and is broken because its remaining beats are
                            dropped. A frame that opens within three ``core_clk`` periods after
-                           ``sns_rst_n`` falls may still run on the set that was active.
+                           ``sns_rst_n`` falls may still run on the set that was active. While
+                           that frame-start entry, or one of a beat sampled in the reset, still
+                           waits in the FIFO, the first frame start after the release is
+                           dropped and held as on a full FIFO, and its frame is broken.
 both                       Both effects.
 =========================  ==========================================================================
 

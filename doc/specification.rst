@@ -131,9 +131,10 @@ stays high while its synchronized read pointer shows that entry still in the FIF
 beat that would write another frame start, its own or a held one, is dropped while the
 flag is high, as on a full FIFO, and so are the beats behind it, whose frame start
 stays held. The flag falls at the ``sns_clk`` edge after the synchronized read pointer
-has passed the entry, so the next frame start can be written two to three sensor cycles
-after the entry has left the FIFO. The active configuration set loads as a
-frame-start entry is written (section Clocks and resets). A frame needs at least 17
+has passed the entry, so the next frame start can be written at a falling edge 2.5 to 4
+sensor cycles after the entry has left the FIFO, one cycle more where the first
+synchronizer stage goes metastable. The active configuration set loads as a beat that
+carries a frame start is written (section Clocks and resets). A frame needs at least 17
 beats for its start entry to have left before the next frame start when no beat is
 dropped, since the writer sees the FIFO full until it does, and legal frames have 20.
 
@@ -436,9 +437,10 @@ The two clocks are asynchronous. These signals cross between them:
 Each crossing is bounded to one ``core_clk`` period (``set_max_delay
 -ignore_clock_latency``) and is not checked for hold. No clock groups are used, so the
 bound is still timed. The configuration copy needs no synchronizer. The active set
-changes only at the falling edge of ``sns_clk`` at which the FIFO writes a frame-start
-entry, and the writer writes a frame-start entry only once its synchronized read pointer
-shows that the previous one has left the FIFO (section Input FIFO). The core copies the
+changes only at the falling edge of ``sns_clk`` at which the FIFO writes a beat that
+carries a frame start, also a beat sampled in the sensor reset whose entry carries no
+flags, and the writer writes such a beat only once its synchronized read pointer shows
+that the previous one has left the FIFO (section Input FIFO). The core copies the
 set as a frame opens on its frame-start entry, at least two core cycles after the write
 pointer has moved past the entry, which it does half a sensor cycle after the write. The
 entry leaves the FIFO at that edge or later, and its pointer crosses back through two

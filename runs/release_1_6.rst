@@ -139,7 +139,20 @@ as the issue saw; the review record's claim that it lost no beats of its own was
 wrong and is corrected. The reference model now loads the active set where the held
 frame start is written, and its test of a dropped frame start adds a write between the
 dropped beat and the next one, which applies to the frame; the committed cases are
-unchanged. No reviewer other than the change's author read the mend.
+unchanged.
+
+After the release runs, one reviewer who had no part in the change read the RTL and
+the documents against it: pointer wrap, the FIFO clear after a core reset, sensor
+resets and beats sampled in them, held end flags, power-up with the unreset start
+flag and pointer, and the still time around a copy. The review found no fault in the
+mend. It found three sentences imprecise (the cycles until a frame start can be
+written again, and a beat sampled in the sensor reset that loads the set though its
+entry has no flags), which the interface, the specification and the crossing's reason
+now state exactly, and one change of behaviour, which the interface now states: a
+frame that follows a frame cut short by the sensor, or the first frame after a sensor
+reset while an earlier frame-start entry still waits, loses its first beats and is
+broken where release 1.5 took it whole. A stream of frames of the legal sizes without
+dropped beats or resets never meets it.
 
 Against release 1.5
 -------------------
@@ -225,8 +238,8 @@ What was not checked
 * A configuration write between a dropped frame-start beat and the frame's first
   accepted beat applies to that frame. The model's test shows it; no run of the
   testbench sends such a write.
-* The interface's figure of two to three ``sns_clk`` cycles from the entry leaving the
-  FIFO to the next frame start being written comes from the RTL's structure, not from a
+* The interface's figure of 2.5 to 4 ``sns_clk`` cycles from the entry leaving the FIFO
+  to the next frame start being written comes from the RTL's structure, not from a
   measurement.
 * The random 46 x 12 frame of release 1.5's issue is still not in the cases.
 * The SRAMs are black boxes to DRC and LVS, and their timing rests on typical views

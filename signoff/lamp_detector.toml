@@ -77,7 +77,7 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 scheme = "qualified"
 from = ["u_pixel_path.u_config_regs.active"]
 to = ["u_pixel_path.u_stream_control.frame_config"]
-reason = "the active set loads only as the FIFO writes a frame-start entry, which the writer does only once its synchronized read pointer shows the previous frame-start entry gone, and a sensor reset leaves it as it is; the core copies it as the frame opens on that entry, behind the synchronized write pointer, so the set is still from 40 ns before each copy to 67 ns after it"
+reason = "the active set loads only as the FIFO writes a beat that carries a frame start, which the writer does only once its synchronized read pointer shows the previous such entry gone, and a sensor reset leaves it as it is; the core copies it as the frame opens on that entry, behind the synchronized write pointer, so the set is still from 40 ns before each copy to 67 ns after it"
 
 [[crossing]]
 scheme = "reset"
