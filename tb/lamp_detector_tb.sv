@@ -88,6 +88,26 @@ module lamp_detector_tb;
   localparam int SPD_WAITING = 600;
   localparam int SPD_NEXT = 2000;
 
+  // A frame start right after a sensor reset alone. In a start trial a frame-start beat is sampled at the first
+  // rising sns_clk edge after a reset of RESET_START_WIDTH ns that holds no rising edge, RESET_START_IDLE cycles
+  // after the last frame closed, and a frame of two sensor lines, with no frame end, starts at the third edge,
+  // the first that the sensor port takes. The registers are then at their reset values, under which the
+  // merged value is the LPD sample less 64, so every pair shows the beat it came from. In a wait trial the
+  // frame-start entry of a frame waits at the FIFO head behind the close of the frame before it while a
+  // sensor reset of RESET_WAIT_WIDTH ns falls about five cycles after its start beat; pix_ready is low from
+  // the last sensor line of the frame before until eight core cycles after the reset falls. After the
+  // release the nine registers are written again, and the next frame starts at the 13th edge with its beats
+  // one to four cycles apart. Each trial moves the reset against the clocks.
+  localparam int RESET_START_TRIALS = 3;
+  localparam int RESET_WAIT_TRIALS = 4;
+  localparam int RESET_START_IDLE = 2000;
+  localparam real RESET_START_WIDTH = 16.7;
+  localparam real RESET_WAIT_WIDTH = 8.0;
+  localparam int RESET_WAIT_READY = 8;
+  localparam int LPD_BROKEN = 200;
+  localparam int LPD_WHOLE = 1000;
+  localparam int LPD_NEXT = 300;
+
   // sns_clk cycles from the end of a dot frame to the core reset that cuts its tracking. On the RTL as it
   // stands the reset falls in the new-track step, after 17 of the 96 takeovers.
   localparam int CUT_DELAY = 5200;
@@ -2844,6 +2864,12 @@ module lamp_detector_tb;
     int f;
     int rounds;
     realtime widths [0:2];
+
+    // a frame start right after a sensor reset
+    power_up();
+    reset_start_trials();
+    reset_monitors();
+
     widths[0] = 2.0;
     widths[1] = 14.0;
     widths[2] = 30.0;
@@ -2851,7 +2877,7 @@ module lamp_detector_tb;
     desc_check = CHECK_GENERATED;
     latency_check = 1'b0;
     rounds = RESET_ROUNDS + 2;
-    watchdog_ns = (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 11.0 * (TRACKED_BLANK + 500)
+    watchdog_ns = $realtime + (rounds * 2.0 * (RESET_BLANK + 200) + rounds * 1000.0 + 11.0 * (TRACKED_BLANK + 500)
                    + SWEEP_TRIALS * (SWEEP_GAP + 600.0) + SHORT_RESETS * (SHORT_BLANK + 600.0)
                    + COPY_TRIALS * (COPY_BLANK + 300.0) + 4.0 * RESET_BLANK
                    + DOTS_BLANK + CUT_DELAY + 6000.0)
@@ -3077,6 +3103,240 @@ module lamp_detector_tb;
       report_error("held start: the waiting frame opened first_set the next frame's start beat in some trials");
     end
 `endif
+  endtask
+
+  // A frame of sensor lines of four beats for the reset-start trials. The LPD sample of sensor line l, column c
+  // is 1 + lpd_base + 16 l + c, or 100 where lpd_base is negative, and the SPD sample 1 + spd_base + 16 l + c.
+  // With gaps above 0, (3 n + gap_offset) mod gaps idle cycles follow beat n. Only the first beats are sent
+  // where beats is not negative. From the first beat of sensor line hold_line, pix_ready stays low until the
+  // trial sets sweep_release.
+  task automatic send_trial_frame(int lpd_base, int spd_base, int lines, bit frame_end, int gaps, int gap_offset,
+                                  int beats, int hold_line);
+    logic [47:0] lpd;
+    logic [47:0] spd;
+    int sent;
+    sent = 0;
+    for (int line = 0; line < lines; line++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        if (sent == beats) begin
+          return;
+        end
+        for (int p = 0; p < 4; p++) begin
+          lpd[12*p +: 12] = 12'((lpd_base < 0) ? 100 : 1 + lpd_base + 16 * line + 4 * beat + p);
+          spd[12*p +: 12] = 12'(1 + spd_base + 16 * line + 4 * beat + p);
+        end
+        sns_cycle(1'b1, 1'b0, line == 0 && beat == 0, frame_end && line == lines - 1 && beat == 3, beat == 0,
+                  beat == 3, lpd, spd);
+        if (line == hold_line && beat == 0) begin
+          sweep_release = core_cycle + 1000000;
+          sweep_hold = 1'b1;
+        end
+        if (gaps > 0) begin
+          sns_idle((3 * sent + gap_offset) % gaps);
+        end
+        sent++;
+      end
+    end
+  endtask
+
+  // the pair that output line line, pair pair of a reset-start frame must be: merged is LPD less 64 under the
+  // reset values, and SPD less black_spd under the trials' flat set
+  function automatic logic [39:0] reset_start_pair(int base, int line, int pair, bit reset_values, int black_spd);
+    int left;
+    left = reset_values ? 1 + base + 16 * line + 2 * pair - 64 : 1 + base + 16 * (line + 1) + 2 * pair - black_spd;
+    return {20'(left + 1), 20'(left)};
+  endfunction
+
+  // Compares the pairs from the first one with a frame start at or after from with the pairs of lines output
+  // lines of width 16 of a reset-start frame; returns the index after them, or -1 on a miss.
+  function automatic int judge_trial_frame(string trial, string name, int from, int lines, int base,
+                                           bit reset_values, int black_spd);
+    int first;
+    logic [47:0] seen;
+    logic [39:0] expected;
+    first = -1;
+    for (int i = from; i < held_start_pairs.size() && first < 0; i++) begin
+      if (held_start_pairs[i][45]) begin
+        first = i;
+      end
+    end
+    if (first < 0) begin
+      report_error($sformatf("%s: %s never opened", trial, name));
+      return -1;
+    end
+    for (int k = 0; k < 8 * lines; k++) begin
+      expected = reset_start_pair(base, k / 8, k % 8, reset_values, black_spd);
+      if (first + k >= held_start_pairs.size()) begin
+        report_error($sformatf("%s: %s delivered %0d pairs, expected %0d", trial, name, k, 8 * lines));
+        return -1;
+      end
+      seen = held_start_pairs[first + k];
+      if (seen[39:0] != expected || seen[45] != (k == 0) || seen[43] != (k % 8 == 0)
+          || seen[42] != (k % 8 == 7)) begin
+        report_error($sformatf("%s: %s pair %0d is %s, expected %0d and %0d", trial, name, k, pair_text(seen),
+                               int'(expected[19:0]), int'(expected[39:20])));
+        return -1;
+      end
+    end
+    $display("%s: %s began %0d and %0d and delivered %0d pairs in order", trial, name,
+             int'(held_start_pairs[first][19:0]), int'(held_start_pairs[first][39:20]), 8 * lines);
+    return first + 8 * lines;
+  endfunction
+
+  // frame summaries: count, and the flags of summary index
+  function automatic void judge_trial_summary(string trial, string name, int count, int index, bit overflow,
+                                              bit broken);
+    if (held_start_summaries.size() != count) begin
+      report_error($sformatf("%s: %0d frame summaries, expected %0d", trial, held_start_summaries.size(), count));
+    end else if (held_start_summaries[index][6] != overflow || held_start_summaries[index][5] != broken) begin
+      report_error($sformatf("%s: %s's summary shows overflow %0d broken %0d, expected %0d and %0d: %s", trial,
+                             name, held_start_summaries[index][6], held_start_summaries[index][5], overflow, broken,
+                             descriptor_text(held_start_summaries[index])));
+    end
+  endfunction
+
+  task automatic reset_start_trial(int trial, settings_t flat);
+    logic [47:0] lpd;
+    string name;
+    realtime fell;
+    int next;
+    name = $sformatf("reset start trial %0d", trial);
+    write_settings(flat);
+    sns_idle(20);
+    held_start_pairs.delete();
+    held_start_summaries.delete();
+    held_start_run = 1'b1;
+    send_trial_frame(-1, SPD_BEFORE, 5, 1'b1, 0, 0, -1, -1);
+    sns_idle(RESET_START_IDLE + trial);
+
+    // The reset falls 3 to 7 ns after a rising edge and rises before the next. The frame-start beat driven
+    // in it is sampled at the first edge after the release, and the new frame starts at the third.
+    fork
+      pulse_reset(1'b0, SNS_PERIOD / 2.0 + 3.0 + 1.9 * trial, RESET_START_WIDTH);
+    join_none
+    for (int p = 0; p < 4; p++) begin
+      lpd[12*p +: 12] = 12'(LPD_WHOLE + 500 + p);
+    end
+    sns_cycle(1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, lpd, '0);
+    sns_idle(1);
+    // The start beat was driven a cycle ago and sampled half a cycle ago; the reset lies between the rising
+    // edge before that beat was driven and the edge that sampled it.
+    fell = sns_release_time - RESET_START_WIDTH;
+    if (fell <= $realtime - 1.5 * SNS_PERIOD || sns_release_time >= $realtime - 0.5 * SNS_PERIOD) begin
+      report_error($sformatf("bench: %s: the reset from %0.3f to %0.3f ns missed its place", name, fell,
+                             sns_release_time));
+    end
+    send_trial_frame(LPD_BROKEN, 0, 2, 1'b0, 0, 0, -1, -1);
+    sns_idle(60);
+    write_config(REG_FRAME_WIDTH, 16);
+    write_config(REG_FRAME_HEIGHT, 4);
+    sns_idle(20);
+    send_trial_frame(LPD_WHOLE, 0, 5, 1'b1, 0, 0, -1, -1);
+    sns_idle(HELD_START_BLANK);
+    held_start_run = 1'b0;
+
+    // the frame before on the flat set, then output line 0 of the broken frame and the whole frame after it
+    next = judge_trial_frame(name, "the frame before the reset", 0, 4, SPD_BEFORE, 1'b0, 0);
+    if (next >= 0) begin
+      next = judge_trial_frame(name, "the frame after the reset", next, 1, LPD_BROKEN, 1'b1, 0);
+    end
+    if (next >= 0) begin
+      next = judge_trial_frame(name, "the next frame", next, 4, LPD_WHOLE, 1'b1, 0);
+    end
+    if (next >= 0 && next != held_start_pairs.size()) begin
+      report_error($sformatf("%s: %0d pairs after the next frame", name, held_start_pairs.size() - next));
+    end
+    judge_trial_summary(name, "the frame after the reset", 3, 1, 1'b0, 1'b1);
+  endtask
+
+  task automatic reset_wait_trial(int trial, settings_t first_set, settings_t second_set);
+    string name;
+    int next;
+    int waiting;
+    realtime fell;
+    name = $sformatf("reset wait trial %0d", trial);
+    write_settings(first_set);
+    sns_idle(HELD_START_BLANK + 5 * trial);
+    held_start_pairs.delete();
+    held_start_summaries.delete();
+    held_start_run = 1'b1;
+    send_trial_frame(-1, SPD_BEFORE, 5, 1'b1, 0, 0, -1, 4);
+    sns_idle(6);
+    send_trial_frame(-1, SPD_WAITING, 2, 1'b0, 0, 0, 5, -1);
+
+    // the reset falls 1.5 to 2.2 cycles after the waiting frame's fifth beat is driven
+    reset_released = 1'b0;
+    fork
+      pulse_reset(1'b0, 1.5 * SNS_PERIOD + 6.1 * trial, RESET_WAIT_WIDTH);
+    join_none
+    fork
+      begin
+        wait (sns_reset_busy);
+        sweep_release = core_cycle + RESET_WAIT_READY;
+      end
+    join_none
+    do begin
+      sns_idle(1);
+    end while (!reset_released);
+    fell = sns_release_time - RESET_WAIT_WIDTH;
+    wait_sensor_port_open();
+    write_settings(second_set);
+    sns_idle(1);
+    $display("%s: the reset fell at %0.3f ns, the next frame's start beat is sampled at %0.3f ns", name, fell,
+             next_sns_edge());
+    send_trial_frame(LPD_NEXT, SPD_NEXT, 5, 1'b1, 4, trial, -1, -1);
+    sns_idle(HELD_START_BLANK);
+    held_start_run = 1'b0;
+
+    // The waiting frame opened after the reset on the reset values (LPD 100 less 64), which shows that its
+    // entry waited in the FIFO across the reset. The next frame must run whole on the set written after it.
+    next = judge_trial_frame(name, "the frame before", 0, 4, SPD_BEFORE, 1'b0, 0);
+    waiting = 0;
+    while (next >= 0 && next < held_start_pairs.size() && held_start_pairs[next][39:0] == {20'd36, 20'd36}
+           && (held_start_pairs[next][45] || waiting > 0)) begin
+      waiting++;
+      next++;
+    end
+    if (next >= 0 && waiting == 0) begin
+      report_error($sformatf("bench: %s: the waiting frame delivered no pair on the reset values", name));
+    end else if (next >= 0) begin
+      $display("%s: the waiting frame delivered %0d pairs on the reset values", name, waiting);
+      next = judge_trial_frame(name, "the next frame", next, 4, SPD_NEXT, 1'b0, HELD_START_BLACK);
+    end
+    if (next >= 0 && next != held_start_pairs.size()) begin
+      report_error($sformatf("%s: %0d pairs after the next frame", name, held_start_pairs.size() - next));
+    end
+    judge_trial_summary(name, "the next frame", 3, 2, 1'b0, 1'b0);
+  endtask
+
+  // trials on a fresh start, with the checks of generated and file frames off
+  task automatic reset_start_trials();
+    settings_t first_set;
+    settings_t second_set;
+    pixel_check = CHECK_NONE;
+    desc_check = CHECK_NONE;
+    latency_check = 1'b0;
+    watchdog_ns = $realtime + (RESET_START_TRIALS * (RESET_START_IDLE + HELD_START_BLANK + 400)
+                               + RESET_WAIT_TRIALS * (2 * HELD_START_BLANK + 400)) * SNS_PERIOD + 2.0e6;
+    first_set = reset_settings();
+    first_set.width = 16;
+    first_set.height = 4;
+    first_set.black_lpd = 0;
+    first_set.black_spd = 0;
+    first_set.exposure_ratio = 'h010;
+    first_set.knee_start = 0;
+    first_set.knee_shift = 0;
+    first_set.saturation = 4095;
+    first_set.pulse_shift = 15;
+    first_set.blob_threshold = 'h3fffff;
+    second_set = first_set;
+    second_set.black_spd = HELD_START_BLACK;
+    for (int trial = 0; trial < RESET_START_TRIALS; trial++) begin
+      reset_start_trial(trial, first_set);
+    end
+    for (int trial = 0; trial < RESET_WAIT_TRIALS; trial++) begin
+      reset_wait_trial(trial, first_set, second_set);
+    end
   endtask
 
   // takeover counts that each run must meet, so that the checks of the replaced field are reached
