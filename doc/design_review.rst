@@ -713,7 +713,9 @@ run, and reset pulses with and without a clock edge.
        written, and the writer writes no frame start while its synchronized read
        pointer shows the previous frame-start entry in the FIFO; such a beat is
        dropped and its frame start held. The specification derives the set's still
-       time around each copy.
+       time around each copy. From release 1.7 the sensor reset clears that flag and a
+       beat sampled in the reset loads nothing (Specification of lamp_detector, section
+       Clocks and resets).
      - the overflow run's held-start trials (eight clock phases); the model's dropped
        frame start
 

@@ -462,10 +462,7 @@ Reset                      Effect
                            frame-start entry still waits in the FIFO when the reset comes runs on
                            the reset values, and is broken because its remaining beats are
                            dropped. A frame that opens within three ``core_clk`` periods after
-                           ``sns_rst_n`` falls may still run on the set that was active. While
-                           that frame-start entry, or one of a beat sampled in the reset, still
-                           waits in the FIFO, the first frame start after the release is
-                           dropped and held as on a full FIFO, and its frame is broken.
+                           ``sns_rst_n`` falls may still run on the set that was active.
 both                       Both effects.
 =========================  ==========================================================================
 

@@ -133,8 +133,9 @@ flag is high, as on a full FIFO, and so are the beats behind it, whose frame sta
 stays held. The flag falls at the ``sns_clk`` edge after the synchronized read pointer
 has passed the entry, so the next frame start can be written at a falling edge 2.5 to 4
 sensor cycles after the entry has left the FIFO, one cycle more where the first
-synchronizer stage goes metastable. The active configuration set loads as a beat that
-carries a frame start is written (section Clocks and resets). A frame needs at least 17
+synchronizer stage goes metastable. The flag also falls while the write side is in
+reset. The active configuration set loads as an entry that carries a frame start is
+written (section Clocks and resets). A frame needs at least 17
 beats for its start entry to have left before the next frame start when no beat is
 dropped, since the writer sees the FIFO full until it does, and legal frames have 20.
 
@@ -437,10 +438,10 @@ The two clocks are asynchronous. These signals cross between them:
 Each crossing is bounded to one ``core_clk`` period (``set_max_delay
 -ignore_clock_latency``) and is not checked for hold. No clock groups are used, so the
 bound is still timed. The configuration copy needs no synchronizer. The active set
-changes only at the falling edge of ``sns_clk`` at which the FIFO writes a beat that
-carries a frame start, also a beat sampled in the sensor reset whose entry carries no
-flags, and the writer writes such a beat only once its synchronized read pointer shows
-that the previous one has left the FIFO (section Input FIFO). The core copies the
+changes only at the falling edge of ``sns_clk`` at which the FIFO writes an entry that
+carries a frame start, and the writer writes such an entry only once its synchronized
+read pointer shows that the previous one has left the FIFO, or after a sensor reset
+(below; section Input FIFO). The core copies the
 set as a frame opens on its frame-start entry, at least two core cycles after the write
 pointer has moved past the entry, which it does half a sensor cycle after the write. The
 entry leaves the FIFO at that edge or later, and its pointer crosses back through two
@@ -459,8 +460,21 @@ opens on one of those entries, or while the reset is seen, copies the reset valu
 instead of the active set. The core reset and the FIFO clear that follows it set the
 count to zero. Every entry with a frame start loads the active set from the shadow set
 as it is written, the first after the reset too, so a frame copies either a stable
-active set or the reset values. A beat sampled in the reset that carries a frame start
-loads the set too, though its entry carries no flags and opens no frame.
+active set or the reset values. A beat sampled in the reset loads nothing, since its
+entry carries no flags.
+
+The writer's flag for the last frame-start entry falls while the write side is in
+reset, so a frame-start entry written before the reset holds back no frame start after
+the release. Every frame that opens on such an entry copies the reset values, except
+one that opens within three core cycles of the assertion of ``sns_rst_n``, which copies
+the active set at most 40 ns after the assertion. The first frame start after the
+release is sampled at the third rising edge after it and loads the set at the falling
+edge that follows, at least two and a half sensor cycles (67 ns) after the assertion,
+so that copy too has the set still for 27 ns after it, more than the crossing's one
+core cycle. The capture register samples the synchronized reset, which falls
+asynchronously, beside each beat. A sample taken as it falls has the rest of the cycle
+to settle: half a cycle before the entry and the active set load, and a whole cycle
+before the writer's flag.
 
 The count's last pointer sample must fall after the last pointer move that can carry a
 frame start from before the reset, and before the first move after it. A beat sampled
@@ -495,7 +509,9 @@ sections on the units describe.
 
 No FIFO pointer changes asynchronously. The write pointer changes only on ``sns_clk``
 edges, and the sensor reset reaches the logic that steers it through a pulse catcher
-on ``sns_rst_n`` and a two-stage synchronizer, so a reset pulse of any width is seen.
+on ``sns_rst_n`` and a two-stage synchronizer, so a reset pulse of any width is seen,
+and through the writer's frame-start flag, a cycle behind the capture register's
+sample of the synchronized reset (section Clocks and resets).
 The read pointer changes only on ``core_clk`` edges. The resets act on the FIFO as
 follows.
 
@@ -510,9 +526,9 @@ Core reset alone
 
 Sensor reset alone
    The write pointer and the entries already written are kept and are delivered in
-   order. The sensor side clears its overflow mark and held flags, returns the shadow
-   set to its reset values and, after release, drops beats until one with
-   ``sns_frame_start``. A beat sampled while the synchronized reset is asserted is
+   order. The sensor side clears its overflow mark, held flags and frame-start flag,
+   returns the shadow set to its reset values and, after release, drops beats until
+   one with ``sns_frame_start``, which it writes as it comes. A beat sampled while the synchronized reset is asserted is
    written, if at all, as an entry without pixels or flags, because the capture
    register samples that reset beside the beat. A frame that opens on an entry written
    before the reset runs on the reset values (section Clocks and resets).

@@ -169,7 +169,8 @@ module sensor_fifo (
 
   // write decision
   // A beat that would write a frame start waits, as on a full FIFO, while the
-  // frame-start entry written before it may still be in the FIFO.
+  // frame-start entry written before it may still be in the FIFO. A beat
+  // sampled in the sensor reset writes no frame start (see entry contents).
   logic accepting;
   logic pixel_beat;
   logic waiting_frame;
@@ -187,7 +188,9 @@ module sensor_fifo (
   logic write_entry;
   logic write_start;
   logic drop_beat;
+  logic beat_void;
 
+  assign beat_void = ~capture_live;
   assign accepting = write_run & ~request_seen & ~clearing;
   assign pixel_beat = capture_valid & ~capture_config;
   assign beat_live = accepting & pixel_beat & (~waiting_frame | capture_frame_start);
@@ -196,16 +199,20 @@ module sensor_fifo (
   assign write_held_end = accepting & held_end & ~full;
   assign write_beat = beat_live & ~held_end & ~full & ~start_blocked;
   assign write_entry = write_held_end | write_beat;
-  assign write_start = write_beat & (capture_frame_start | held_frame_start);
+  assign write_start = write_beat & ~beat_void & (capture_frame_start | held_frame_start);
   assign drop_beat = beat_live & (held_end | full | start_blocked);
 
   // the last frame-start entry written, while the sensor side may still see
   // it in the FIFO
   // The flag falls once the synchronized read pointer has passed the entry,
   // and so after the core has opened its frame and copied the active set.
-  // The active set loads only as the next beat that carries a frame start is
-  // written, so it holds still from before a frame's entry is written until
-  // after the core has copied it.
+  // The active set loads only as the next frame-start entry is written, so it
+  // holds still from before a frame's entry is written until after the core
+  // has copied it. The flag also falls while the write side is in reset: a
+  // frame that opens on an entry written before the reset copies the reset
+  // values, or, within three core cycles of the reset, the active set, which
+  // no frame start can load until two and a half sensor cycles after the
+  // release.
   logic [4:0] start_pointer;
   logic [4:0] read_seen_pointer;
   logic       start_in_fifo;
@@ -220,7 +227,7 @@ module sensor_fifo (
   assign start_in_fifo = (start_pointer - read_seen_pointer) < (write_pointer - read_seen_pointer);
 
   always_ff @(posedge sns_clk) begin
-    if (request_seen) begin
+    if (request_seen || !write_run) begin
       start_waiting <= 1'b0;
     end else if (write_start) begin
       start_waiting <= 1'b1;
@@ -275,12 +282,12 @@ module sensor_fifo (
 
   // entry contents
   // A beat sampled while the sensor reset is asserted is written, if at all,
-  // as an entry without pixels or flags. The mark only steers data, because
-  // it is sampled straight from the asynchronous reset.
+  // as an entry without pixels or flags, and it writes no frame start for the
+  // active set and the writer's flag. The mark is sampled from the reset
+  // synchronizer's output, which falls asynchronously, so a sample at that
+  // fall has the rest of the cycle to settle: half a cycle before the entry
+  // and the active set load, a whole one before the flag.
   entry_t write_data;
-  logic   beat_void;
-
-  assign beat_void = ~capture_live;
 
   always_comb begin
     write_data.frame_start = ~held_end & ~beat_void & (capture_frame_start | held_frame_start);

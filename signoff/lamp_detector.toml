@@ -77,7 +77,7 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 scheme = "qualified"
 from = ["u_pixel_path.u_config_regs.active"]
 to = ["u_pixel_path.u_stream_control.frame_config"]
-reason = "the active set loads only as the FIFO writes a beat that carries a frame start, which the writer does only once its synchronized read pointer shows the previous such entry gone, and a sensor reset leaves it as it is; the core copies it as the frame opens on that entry, behind the synchronized write pointer, so the set is still from 40 ns before each copy to 67 ns after it"
+reason = "the active set loads only as the FIFO writes an entry that carries a frame start, which the writer does only once its synchronized read pointer shows the previous such entry gone, or after a sensor reset, whose own beats load nothing; the core copies it as the frame opens on that entry, behind the synchronized write pointer, so the set is still from 40 ns before each copy to 67 ns after it; a frame that opens on an entry written before a sensor reset copies the reset values instead, except within three core cycles of the reset, and then the set is still for 27 ns after the copy"
 
 [[crossing]]
 scheme = "reset"
