@@ -73,6 +73,57 @@ source /opt/signoff/sdc.tcl
 set core_mean [at_mean_arrival core_clk]
 set sns_mean [at_mean_arrival sns_clk]
 
+# In the router, the arrival helper averages the rising-edge registers alone.
+# On sns_clk those are 147 of 2,041, most of them the capture register on its
+# early branch, whose mean is about 1.4 ns ahead of the mean over both edges
+# that sign-off's timer takes. The flow therefore budgeted the sensor chains'
+# scan inputs against a reference 2.1 ns earlier than sign-off's, and its
+# repair never saw that the first flop of such a chain, on the falling edge,
+# had lost its margin: the first layout of the sensor-reset mend met that
+# path by 2.05 ns in the flow and missed it by 0.071 ns at sign-off. Once the
+# tree is built, the flow takes as its reference the rising-edge register
+# whose latency is nearest the mean over the registers of both edges, at
+# every corner, as sign-off does.
+proc flow_mean_reference {clock period} {
+    set means {}
+    set rising {}
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    foreach edge {rise fall} mark {^ v} offset [list 0.0 [expr {$period / 2.0}]] {
+        set head "($clock $mark) r "
+        foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+            set cell [$pin instance]
+            if {[get_property $cell is_macro] || [string match sky130_sram_* [get_property $cell ref_name]]} continue
+            if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+            foreach scene $scenes {
+                with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+                set at [string first $head $text]
+                if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+                    error "lamp_detector.sdc: no $edge arrival of $clock at [get_full_name $pin] in $scene"
+                }
+                set latency [expr {($early + $late) / 2.0 - $offset}]
+                dict lappend means $scene $latency
+                if {$edge eq "rise"} { dict set rising $pin $scene $latency }
+            }
+        }
+    }
+    if {![dict size $rising]} { error "lamp_detector.sdc: $clock reaches no rising-edge register" }
+    dict for {scene values} $means { dict set means $scene [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
+    set ranked {}
+    dict for {pin latencies} $rising {
+        set off 0.0
+        dict for {scene latency} $latencies { set off [expr {max($off, abs($latency - [dict get $means $scene]))}] }
+        lappend ranked [list $off [get_full_name $pin] $pin]
+    }
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    puts [format "lamp_detector.sdc: %s referenced to %s, %.3f ns from the mean of both edges" $clock \
+              [lindex $chosen 1] [lindex $chosen 0]]
+    list -clock $clock -reference_pin [lindex $chosen 2]
+}
+if {$sdc_mode eq "flow" && $sdc_tree_built} {
+    set core_mean [flow_mean_reference core_clk $core_period]
+    set sns_mean [flow_mean_reference sns_clk $sns_period]
+}
+
 set sensor_inputs [get_ports {sns_valid sns_frame_* sns_line_* sns_config sns_lpd* sns_spd*}]
 set pixel_outputs [get_ports {pix_valid pix_frame_* pix_line_* pix_data* pix_lamp*}]
 set descriptor_outputs [get_ports {desc_valid desc_data*}]
