@@ -86,7 +86,8 @@ resets                            each reset alone at swept phases and pointer v
                                   at the blob table, core pulses of 2 to 13 ns without a
                                   rising edge just after the blob table took an operation,
                                   sensor resets while a frame-start entry waits for the
-                                  close before it
+                                  close before it, and in release 1.7 seven trials of a
+                                  frame start right after a sensor reset
 overflow                          24 ready-low cycles per line without loss, 2 x 16 in one     R2, R13, S3, S4,
                                   line, 100 cycles ending on the last beat, a frame start      M6
                                   dropped behind a full FIFO just after a configuration
@@ -208,6 +209,64 @@ start beat                         trial until the run stops at 12 errors, in   
                                    ``make gate-assertions``, in the simulator        next frame's start beat in 8 of 8
                                    without the probes and in the bench check         trials"
 =====================  ==========  ================================================  ===================================
+
+Frame start right after a sensor reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a release of ``sns_rst_n`` alone, the beat sampled at the third ``sns_clk`` edge
+is the first that can be accepted, if it carries ``sns_frame_start``, and neither a
+beat sampled in the reset nor a frame-start entry written before it holds that frame
+start back (Interface of lamp_detector, section Resets). The resets run begins with
+seven trials of this from a fresh start, with the generated and file checks off, on
+16 x 4 frames of five sensor lines of four beats.
+
+Start trials (three). The nine registers are written as in the held-start trials, a
+whole frame follows with every LPD sample at 100, and 2,000 to 2,002 idle cycles leave
+the FIFO empty and the pixel path idle. ``sns_rst_n`` then falls 3.0 to 6.8 ns after a
+rising edge and stays low for 16.7 ns, so the reset holds no rising edge. A beat with
+``sns_frame_start`` and ``sns_line_start`` is sampled at the first edge after the
+release, an idle beat at the second, and from the third edge on a frame of two sensor
+lines with no frame end, whose LPD sample of line ``l``, column ``c`` is
+``201 + 16 l + c``. Under the reset values the merged value is the LPD sample less 64,
+so its output line 0 must be 137, 138 to 151, 152 in eight pairs. Sixty idle cycles
+later ``FRAME_WIDTH`` 16 and ``FRAME_HEIGHT`` 4 are written, and 20 idle cycles later
+a whole frame with LPD samples from 1001, which must deliver its 32 pairs from 937 and
+938 in order and close the frame before as broken. A trial fails where the reset missed
+its place, where a frame's pairs differ in value or flags or in number, where pairs
+follow the last frame, or where the broken frame's summary shows overflow.
+
+Wait trials (four). The first frame is sent back to back with ``pix_ready`` low from
+the first beat of its last sensor line, so that the next frame's frame-start entry
+waits at the FIFO head behind its close. Six idle cycles later the waiting frame sends
+its first five beats, and 1.5 to 2.2 cycles after the last of them is driven,
+``sns_rst_n`` is low for 8 ns. ``pix_ready`` rises at the eighth core cycle after the
+reset falls. From the third edge after the release the nine registers are written again
+with the SPD black level at 100, and at the 13th edge the next frame starts, with zero
+to three idle cycles after each beat. The first and next frames run on the set of the
+held-start trials, so their pairs are the SPD samples less the black level. The waiting
+frame must deliver at least one pair and only pairs of 36 and 36, the LPD sample less
+64, which shows at the ports that it opened after the reset on an entry from before
+it; the next frame must deliver its 32 pairs from 1917 and 1918 in order, and its
+summary must show neither overflow nor a broken frame.
+
+=====================  ==========  ================================================  ===================================
+Rule                   Run         On commit 6dd20d8 (RTL of release 1.6)            On commit 672748b
+=====================  ==========  ================================================  ===================================
+a frame start at the   resets      "reset start trial 0: the frame after the reset   "the frame after the reset began
+third edge after a                 pair 0 is ... data 0009600095, expected 137 and   137 and 138 and delivered 8 pairs
+sensor reset opens its             138" (it opened on its fourth beat, 149 and       in order" and "the next frame began
+frame                              150), and its summary shows overflow, in all      937 and 938 and delivered 32 pairs
+                                   three start trials                                in order" in all three trials
+a frame-start entry    resets      "reset wait trial 0: the next frame pair 2 is     "the waiting frame delivered 2 pairs
+from before a sensor               ... data 0000000000, expected 1921 and 1922",     on the reset values" and "the next
+reset holds back no                and its summary shows overflow and a broken       frame began 1917 and 1918 and
+frame start                        frame, in each wait trial until the run stops     delivered 32 pairs in order" in all
+                                   at 12 errors                                      four trials
+=====================  ==========  ================================================  ===================================
+
+These messages come from the simulator without the probes (``+test=resets``, seed 1).
+On commit 672748b the run also passes with the probes in ``make gate-assertions`` and
+in the sign-off command's bench check.
 
 Fold order, short core resets and the configuration copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
