@@ -2,27 +2,31 @@ Integration notes for lamp_detector
 ===================================
 
 ``lamp_detector`` is a hard block in sky130hd, 2,890.18 x 1,933.92 um, with about
-38,600 standard cells and nine SRAM macros. It takes the sensor stream of one camera
-input on ``sns_clk`` and delivers merged pixels and blob descriptors on ``core_clk``.
-It describes up to 96 blobs alive at once in a frame, and the frame summary counts any
-further blobs. The chip holds two instances of the same layout, one for each camera
-input. Each instance has its own sensor stream, ``sns_clk`` and resets, and both use
-the same views and budgets. The ports and their behaviour are specified in Interface
-of lamp_detector.
+38,700 standard cells, the spare cells among them, and nine SRAM macros. It takes the
+sensor stream of one camera input on ``sns_clk`` and delivers merged pixels and blob
+descriptors on ``core_clk``. It describes up to 96 blobs alive at once in a frame,
+and the frame summary counts any further blobs. The chip holds two instances of the
+same layout, one for each camera input. Each instance has its own sensor stream,
+``sns_clk`` and resets, and both use the same views and budgets. The ports and their
+behaviour are specified in Interface of lamp_detector.
 
-The views and the figures below come from release 1.6, commit 7b6abb6
-(runs/release_1_6.rst). The sign-off figures are those of its sign-off run in ``make
-signoff`` on a clean clone of that commit (/work/r16c, build folder
-/var/cache/lamp_detector/r16c_build), and the others come from the project's scripts
+The views and the figures below come from release 1.7, commit 0a2c3ec
+(runs/release_1_7.rst). The sign-off figures are those of its sign-off run in ``make
+signoff`` on a clean clone of that commit (/work/r17c, build folder
+/var/cache/lamp_detector/r17c_build), and the others come from the project's scripts
 that ran ahead of it in the same call, unless a figure names another run.
 
-Release 1.6 is a base-layer respin of release 1.5 with one mend of the RTL: a frame
-whose frame-start entry waits at the input FIFO's head while the next frame's
-frame-start beat arrives runs on the registers written before its own frame start,
-and the active configuration set no longer changes while the core may copy it. The
-layout is built anew on release 1.5's floorplan, pins and power grid, with a new set
-of spare cells. The ports, pins, outline, timing budgets and power grid are those of
-release 1.5, and all layers of the GDS are new.
+Release 1.7 is a base-layer respin of release 1.6 with one mend of the RTL. The input
+FIFO's writer now lowers its frame-start flag while its write side is in sensor reset,
+and a beat sampled in the reset writes no frame start. Neither such a beat nor a
+frame-start entry written before the reset holds back the first frame start after the
+release or loads the active configuration set. The layout is built anew from synthesis
+on release 1.6's floorplan, pins and power grid, with its spare cells planned again on
+the new placement. Once the clock tree is built, the flow now times the scan and
+stream ports against the rising-edge register nearest the mean clock arrival over the
+registers of both edges, as sign-off takes it. This changes the layout, not the
+budgets of the delivered constraints. The ports, pins, outline, timing budgets and
+power grid are those of release 1.6, and all layers of the GDS are new.
 
 Views
 -----
@@ -55,8 +59,8 @@ lamp_detector_shift.sdc     shift-mode constraints as timed on this layout
 Every output port is driven by a flop or a buffer whose net has no other load, so the
 chip's load on a port cannot slow a path inside the block. The ECO stage of the flow
 buffers the ports that synthesis and repair had left on shared nets or behind logic,
-50 in this layout: ``pix_lamp[0]`` and 49 ``desc_data`` bits (0, 2 to 6, 8, 10 to 14,
-16, 18 to 27, 29 to 37, 39 to 41, 43 to 48, 50, 51, 53, 58 to 61 and 63).
+4 in this layout: ``desc_valid``, ``pix_lamp[0]``, ``desc_data[35]`` and
+``desc_data[53]``.
 
 Each timing model is written in a session that loads its own corner alone, because
 with both corners loaded the fast model takes the slow clock-to-output delays. The
@@ -72,16 +76,16 @@ combinational arc to ``pix_valid`` and ``desc_valid``, which it holds low while 
 low.
 
 In the slow model the worst clock-to-output, counted from the ``core_clk`` pin, is
-6.611 ns at the pixel outputs (``pix_line_end``) and 5.800 ns at the descriptor
-outputs (``desc_valid``), 5 ps above the flat routed design timed the same way without
-derates (``make views-check``). The fast model gives 2.272 ns and 2.043 ns. The sensor
-inputs need a setup of 0.330 ns before the ``sns_clk`` edge at the pin in the slow
-model and 0.022 ns in the fast one.
+6.411 ns at the pixel outputs (``pix_line_start``) and 5.866 ns at the descriptor
+outputs (``desc_valid``), 5 ps and 7 ps above the flat routed design timed the same way
+without derates (``make views-check``). The fast model gives 2.236 ns and 1.991 ns. The
+sensor inputs need a setup of 0.289 ns before the ``sns_clk`` edge at the pin in the
+slow model and 0.004 ns in the fast one.
 
 ``scan_in[6]`` and ``scan_in[7]`` have their setup and hold arcs on the falling edge of
 ``sns_clk``, because each ``sns_clk`` chain starts on a falling-edge flop (section Scan
 and test). The other ports' arcs on ``sns_clk`` take its rising edge. The slow model's
-minimum period of ``sns_clk`` is 18.029 ns, set by the paths between its rising- and
+minimum period of ``sns_clk`` is 19.427 ns, set by the paths between its rising- and
 falling-edge registers, which have half a period, and it stays under the 26.936 ns
 period.
 
@@ -91,44 +95,52 @@ reads another file. The driving cells name the kit's slow library, which must be
 loaded when the files are read. With final.v and the SPEF of a corner they time the
 block flat, as sign-off does.
 
-Compatibility with release 1.5
+Compatibility with release 1.6
 ------------------------------
 
-Release 1.6 is pin-compatible with release 1.5. Its abstract was compared with release
-1.5's, from the release build of commit 5683546 on the same machine
-(/var/cache/lamp_detector/r15c_build). The outline, the 240 pins with their names,
-directions, layers and shapes, and the obstructions are equal. The antenna figures
-differ on 233 of the 240 pins, because the block is placed and routed anew. VDD, VSS
-and five signal pins (``core_clk``, ``pix_lamp[1]``, ``scan_en``, ``scan_in[4]``,
-``sns_lpd[32]``) keep all of theirs.
+Release 1.7 is pin-compatible with release 1.6. Its abstract was compared with release
+1.6's, written by ``make views`` in a clean clone of commit 7b6abb6 on the same
+machine (/var/cache/lamp_detector/r16v_build). Every view of that build, the LEF
+among them (SHA-256 59c00312...), has the checksum of release 1.6's manifest. The
+outline, the 240 pins with their names, directions, layers and shapes, and the
+obstructions are equal, and the two files differ only in antenna figures. These differ
+on 235 of the 240 pins, because the block is placed and routed anew. VDD, VSS and three
+signal pins (``pix_lamp[1]``, ``scan_in[0]``, ``scan_in[2]``) keep all of theirs.
 
 ==============================  ===================  ===================
 Antenna figure                  Inputs that differ   Outputs that differ
 ==============================  ===================  ===================
-metal and side areas            114                  118
-cut area                        6                    73
+metal and side areas            97                   118
+cut area                        3                    40
 gate area                       12                   --
-diffusion area                  --                   87
-maximum ratios                  114                  --
+diffusion area                  --                   85
+maximum ratios                  116                  --
 ==============================  ===================  ===================
 
-The chip's antenna check of the wires that it draws to the pins must read release 1.6's
-abstract. The timing models keep release 1.5's pins, buses and arcs, with the figures of
+The chip's antenna check of the wires that it draws to the pins must read release 1.7's
+abstract. The timing models keep release 1.6's pins, buses and arcs, with the figures of
 the new layout (section Views). The netlist has the same 238 ports with new cells and
 instance names, the spare cells among them, and the constraints resolve their
 reference points to registers of this netlist.
 
 System software
-    One change can be seen, and only after beats were dropped. A frame whose
-    frame-start entry waits at the FIFO head while the next frame's frame-start beat
-    arrives runs on the registers written before its own frame start, where release
-    1.5 could run it on the next frame's registers or on a mix of both sets. A
-    frame-start beat that comes while the sensor side still sees the previous
-    frame-start entry in the FIFO is now dropped as on a full FIFO, so the next frame
-    is broken and runs on the registers written before its first accepted beat
-    (Interface of lamp_detector, sections Configuration beats and Frames, overflow and
-    broken frames). With frames of the legal sizes and no dropped beat nothing
-    changes.
+    Against release 1.6 one change can be seen. After a sensor reset the first frame
+    start is taken as it comes, as in release 1.5 (Interface of lamp_detector, section
+    Resets). Release 1.6 dropped it as on a full FIFO while a frame-start entry written
+    before the reset, or one of a beat sampled in the reset, still waited in the FIFO,
+    so that frame lost its first beats and was broken.
+
+    Against release 1.5 the change of release 1.6 remains. A frame start that comes
+    while the sensor side still sees the previous frame-start entry in the FIFO is
+    dropped as on a full FIFO, and its frame is broken and runs on the registers
+    written before its first accepted beat. This happens where beats of the frame
+    before were dropped, or after a frame that ended early, which drops no beat of its
+    own but can cost the next frame its first beats. The frame whose entry waited runs
+    on the registers written before its own frame start, where release 1.5 could run it
+    on the next frame's registers or on a mix of both sets (Interface of lamp_detector,
+    sections Configuration beats and Frames, overflow and broken frames). With frames
+    of the legal sizes sent whole and no dropped beats nothing changes. The notes of
+    release 1.6 gave this change as seen only after dropped beats, which was wrong.
 
 Masks
     Every layer is new, the base layers included.
@@ -228,17 +240,17 @@ itself. The chip's own clock driver takes the place of the ``buf_2``.
 Clock arrival (ns)                                       ss_100C         tt_025C         ff_n40C
                                                          1v60            1v80            1v95
 =======================================================  ==============  ==============  ==============
-``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.561           1.989           1.332
-``core_clk`` mean, timing model, edge at the pin         3.462           --              1.267
-``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.634           1.463           0.977
-``sns_clk`` mean, timing model, edge at the pin          1.281           --              0.500
-sensor capture register, clock report, ``buf_2``         0.953 to        --              0.384 to
-                                                         0.976                           0.395
-sensor capture register, timing model, edge at the pin   0.766 to        --              0.318 to
-                                                         0.788                           0.328
+``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.494           1.947           1.299
+``core_clk`` mean, timing model, edge at the pin         3.393           --              1.233
+``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.757           1.527           1.024
+``sns_clk`` mean, timing model, edge at the pin          1.324           --              0.515
+sensor capture register, clock report, ``buf_2``         0.955 to        --              0.385 to
+                                                         0.980                           0.397
+sensor capture register, timing model, edge at the pin   0.771 to        --              0.319 to
+                                                         0.796                           0.331
 =======================================================  ==============  ==============  ==============
 
-The port registers lie within 0.452 ns of their clock's mean at the slow corner.
+The port registers lie within 0.135 ns of their clock's mean at the slow corner.
 The sensor capture register is clocked ahead of the rest of its domain on purpose, so
 that the 1.0 ns minimum input delay meets hold at it.
 
@@ -332,7 +344,7 @@ met5 cannot pass over it.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail, measured
 from those pins, with 4 mW assumed for each SRAM. Its static drop and its power at
-tt_025C_1v80 on one workload frame are 9.12 mV (0.51%) and 81.67 mW. Both figures are
+tt_025C_1v80 on one workload frame are 9.13 mV (0.51%) and 81.43 mW. Both figures are
 estimates, because the SRAMs' power is only the assumed figure. The chip's drop up to
 the pins adds to the block's.
 
@@ -398,14 +410,14 @@ and are estimates too.
 Corner      Worst SRAM input slew     Pins over 0.10 ns       Worst setup and hold slack
                                                               at an SRAM input
 ==========  ========================  ======================  ===========================
-ss          0.133 ns                  313 of 409              2.047 ns setup, 0.592 ns hold
-tt          0.082 ns                  0                       7.429 ns setup, 0.307 ns hold
-ff          0.061 ns                  0                       0.197 ns hold
+ss          0.134 ns                  314 of 409              1.282 ns setup, 0.660 ns hold
+tt          0.081 ns                  0                       7.051 ns setup, 0.346 ns hold
+ff          0.060 ns                  0                       0.222 ns hold
 ==========  ========================  ======================  ===========================
 
 These figures come from ``make sram-slew``. The worst slew at the slow corner is at
-``din0[1]`` of the tracker's B2 macro, the worst setup slack at its read address
-``addr1[7]``, and the worst hold slack at ``addr0[8]`` of the labeler's A3 macro.
+``din0[3]`` of the labeler's A3 macro, the worst setup slack at the read address
+``addr1[3]`` of the tracker's B2 macro, and the worst hold slack at ``addr0[5]`` of A3.
 
 What sign-off did not cover
 ---------------------------
@@ -417,14 +429,15 @@ The sign-off run states what it left out, and the chip team should take these as
 * The router's checker skips some LEF58 enclosure rules, and holds the trunk nets to
   the LEF's spacing, not to their own rule. The flow therefore reserves the double
   spacing beside the trunks itself, and the project's trunk report measures the drawn
-  width and clearance. The smallest trunk clearance is 0.68 um on met4, against the
-  rule's 0.60 um, between the ``core_clk`` rise and its west branch. These two trunk
-  nets meet at a first-level buffer, so only the check in the route and ECO stages
-  holds them to the rule. On met5 no shape stands within 4.80 um of a trunk.
+  width and clearance. The smallest trunk clearance is 0.88 um on met4, against the
+  rule's 0.60 um, between the ``sns_clk`` rise and a VSS strap. The ``core_clk`` rise
+  and its west branch meet at a first-level buffer and stand 1.18 um apart, and only
+  the check in the route and ECO stages holds such a pair to the rule. On met5 no shape
+  stands within 4.80 um of a trunk.
 * Paths through the SRAMs, their power and the IR drop rest on typical views and the
   assumed 4 mW a macro.
 * Power comes from a simulation without cell delays, so glitch power is left out.
-* 59 of 32,024 compare points of the RTL against the final netlist rest on 20,000
+* 61 of 32,087 compare points of the RTL against the final netlist rest on 20,000
   random cycles rather than a proof. Equivalence was checked with ``scan_en`` low, and
   the scan outputs were not compared.
 * Shift mode was not searched for clock-domain crossings. The crossing check is

@@ -5,7 +5,7 @@ The block ``lamp_detector`` takes the split-pixel stream of one 1080p60 camera i
 It merges the large-photodiode (LPD) and small-photodiode (SPD) sample of each pixel
 into one 20-bit HDR value, marks the pixels that belong to flickering lamps, and
 reports each bright blob of a frame as a 64-bit descriptor. It runs at 75 MHz in
-sky130hd with about 38,000 placed standard cells and nine SRAM macros. The chip has two
+sky130hd with about 38,700 standard cells and nine SRAM macros. The chip has two
 camera inputs and holds one instance of the same layout for each.
 
 The block is hardened flat as one level. A partition would cut the labeler's
@@ -586,8 +586,8 @@ rising-edge flops after them, so that no bit passes two flops in one shift cycle
 every chain ends on a rising edge, as the scan ports are timed. Its first flop has half
 a cycle from the scan input, whose 40% budget leaves it little, so each ``sns_clk``
 chain starts on the falling-edge flop nearest its scan input (a configuration
-register, about 1.9 mm from the south edge's scan pins, where the FIFO entries lie
-2.7 mm away). No chain ends on the
+register, about 1.9 mm from the south edge's scan pins, where the nearest FIFO entry
+lies 2.2 mm away). No chain ends on the
 first stage of a synchronizer, on an SRAM's capture register, whose leaf the tree
 builder can set up to 0.7 ns ahead of the port registers' mean, or on a spare flop.
 In test mode the reset synchronizers pass their inputs
@@ -1155,10 +1155,10 @@ A unit is held to a whole change of that size within reach of one of its registe
 counted at that register alone, not to a change at every register. The frame
 summary's registers (``descriptor_output.active``, ``descriptor_output.pending`` and
 ``tracker.replaced``), which release 1.2 changed and where the next change of a summary
-field lands, are held as a unit of their own. On the final layout of release 1.6 a
-whole change lies within reach of 86 of the summary's 105 register places (10 um
-squares), of 142 of the tracker's 2,151, 125 of the descriptor output's 299 and 92 of
-the labeler's 954 (make spare-report in the release build). A change elsewhere in a unit takes its cells from
+field lands, are held as a unit of their own. On the final layout of release 1.7 a
+whole change lies within reach of 46 of the summary's 100 register places (10 um
+squares), of 152 of the tracker's 2,112, 118 of the descriptor output's 302 and 21 of
+the labeler's 929 (make spare-report in the release build). A change elsewhere in a unit takes its cells from
 two groups or more, beyond the reach for some legs, and those legs then take a spare
 buffer. Holding every register of the units that change most to a whole change would
 take several times the area that the goals leave.
@@ -1168,7 +1168,7 @@ classifier with its lane, stream control and the frame summary. The paths' own
 registers (the frame counters of the blob path) and the two reset synchronizers are
 reported but not held to a change of release 1.2's size. The sensor FIFO and the
 configuration registers run on ``sns_clk`` and are held to the gates alone, since a
-spare flop runs on ``core_clk``. On the layout of release 1.6 the first two steps gave
+spare flop runs on ``core_clk``. On the layout of release 1.7 the first two steps gave
 17 groups and the third 12.
 
 A group stands in two rows next to its anchor, the flops and the first half of the
@@ -1209,13 +1209,13 @@ Ties, clocks and chains
 Area and power
 ~~~~~~~~~~~~~~
 
-The spare set of release 1.6 is 725 cells and 4,608.2 um2, 1,669.1 um2 of it the flops. The falling-edge
+The spare set of release 1.7 is 725 cells and 4,608.2 um2, 1,669.1 um2 of it the flops. The falling-edge
 writes of the sensor FIFO and the configuration registers (section Clock structure)
 took the hold buffers of release 1.1's layout from 815 cells and 5,082 um2 to 554
 and 2,572 um2 on the layout of release 1.3, 4 of them on the spare flops' scan inputs,
-which pays for most of the spares. The layout of release 1.6 holds 493,865 um2 of
-standard cells against the locked goal of 495,000 um2 and draws 81.67 mW against
-85.0 mW, in the release run of runs/release_1_6.rst.
+which pays for most of the spares. The layout of release 1.7 holds 488,029 um2 of
+standard cells against the locked goal of 495,000 um2 and draws 81.43 mW against
+85.0 mW, in the sign-off run of the release build (runs/release_1_7.rst).
 
 The gates and ties draw leakage only, a few nW. The flops load the free ``core_clk``
 tree with 58 clock pins. On the first spare layout (runs/spares.rst), 44 such flops

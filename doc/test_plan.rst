@@ -42,6 +42,10 @@ in place of 2.38 s. The twelve runs took 27.1 s on the RTL of commit 93823db wit
 and 24.9 s on that of commit 629886f without them. In the bench check, on four
 processors of a quiet machine, they took 27.7 and 23.9 s.
 
+The start and wait trials of the resets run (section Frame start right after a sensor
+reset) add 0.31 ms. In the bench check of the development build's whole sign-off run
+of release 1.7, the twelve runs with them took 61 s, as in release 1.6's release run.
+
 ================================  ===========================================================  ==================
 Run                               What it checks                                               Findings
 ================================  ===========================================================  ==================
@@ -249,20 +253,20 @@ frame must deliver at least one pair and only pairs of 36 and 36, the LPD sample
 it; the next frame must deliver its 32 pairs from 1917 and 1918 in order, and its
 summary must show neither overflow nor a broken frame.
 
-=====================  ==========  ================================================  ===================================
+=====================  ==========  ================================================  ======================================
 Rule                   Run         On commit 6dd20d8 (RTL of release 1.6)            On commit 672748b
-=====================  ==========  ================================================  ===================================
+=====================  ==========  ================================================  ======================================
 a frame start at the   resets      "reset start trial 0: the frame after the reset   "the frame after the reset began
 third edge after a                 pair 0 is ... data 0009600095, expected 137 and   137 and 138 and delivered 8 pairs
-sensor reset opens its             138" (it opened on its fourth beat, 149 and       in order" and "the next frame began
-frame                              150), and its summary shows overflow, in all      937 and 938 and delivered 32 pairs
+sensor reset opens                 138" (it opened on its fourth beat, 149 and       in order" and "the next frame began
+its frame                          150), and its summary shows overflow, in all      937 and 938 and delivered 32 pairs
                                    three start trials                                in order" in all three trials
 a frame-start entry    resets      "reset wait trial 0: the next frame pair 2 is     "the waiting frame delivered 2 pairs
 from before a sensor               ... data 0000000000, expected 1921 and 1922",     on the reset values" and "the next
 reset holds back no                and its summary shows overflow and a broken       frame began 1917 and 1918 and
 frame start                        frame, in each wait trial until the run stops     delivered 32 pairs in order" in all
                                    at 12 errors                                      four trials
-=====================  ==========  ================================================  ===================================
+=====================  ==========  ================================================  ======================================
 
 These messages come from the simulator without the probes (``+test=resets``, seed 1).
 On commit 672748b the run also passes with the probes in ``make gate-assertions`` and

@@ -102,6 +102,12 @@ release    5683546     routed,   +0.376  0      +0.089       0         0     2,5
 release    7b6abb6     routed,   +0.129  0      +0.089       0         0     2,541,998    Release 1.6
 1.6                    signed
                        off
+mend       672748b *   routed    -0.071  -0.07  +0.093       0         0     --           Release 1.7
+first
+layout
+release    0a2c3ec     routed,   +0.349  0      +0.091       0         0     2,536,162    Release 1.7
+1.7                    signed
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -207,4 +213,10 @@ signoff`` on a clean clone of that commit, recorded in runs/release_1_5.rst. Its
 is the standard cells' 492,734 um2, the spares' 4,449 um2 among them, and the macros'
 2,048,133 um2. Release 1.6: ``make signoff`` on a clean clone of that commit, recorded
 in runs/release_1_6.rst, the first layout of the mended RTL; its area is the standard
-cells' 493,865 um2, the spares' 4,608 um2 among them, and the macros' 2,048,133 um2.
+cells' 493,865 um2, the spares' 4,608 um2 among them, and the macros' 2,048,133 um2. Mend
+first layout: the development build of the mended RTL with the constraints of release
+1.6, judged by the sign-off command's size, slack, clocks, electrical and routing
+checks alone, which failed setup at ``scan_in[6]``; its hold is the fast corner's.
+Release 1.7: ``make signoff`` on a clean clone of that commit, recorded in
+runs/release_1_7.rst; its area is the standard cells' 488,029 um2, the spares' 4,608
+um2 among them, and the macros' 2,048,133 um2.
