@@ -471,7 +471,12 @@ the active set at most 40 ns after the assertion. The first frame start after th
 release is sampled at the third rising edge after it and loads the set at the falling
 edge that follows, at least two and a half sensor cycles (67 ns) after the assertion,
 so that copy too has the set still for 27 ns after it, more than the crossing's one
-core cycle. The capture register samples the synchronized reset, which falls
+core cycle. A beat sampled at the last rising edge before the assertion is written at
+the next falling edge as usual, and a frame start on it loads the set there, after the
+assertion where the reset falls within that half cycle. A frame that opens on that
+entry within three core cycles of the assertion copies the set at least 26.8 ns after
+the load, because the entry's pointer moves half a sensor cycle later and crosses two
+core flops, and no other load comes before the release. The capture register samples the synchronized reset, which falls
 asynchronously, beside each beat. A sample taken as it falls has the rest of the cycle
 to settle: half a cycle before the entry and the active set load, and a whole cycle
 before the writer's flag.
