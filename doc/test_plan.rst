@@ -58,7 +58,9 @@ case basic                        three small frames, blobs on every edge, then 
                                   in the last binned row, with its summary timed to the cycle
 case tracking, stalls             steady, dimming and dark-frame lamps, 40 alternating lamps   R5, S2, S5
                                   of distinct peaks, a lamp of sums 4.1 and 2.1 million
-                                  flagged at step 61 and not at 64
+                                  flagged at step 61 and not at 64, then a lamp of code 700
+                                  in every other frame at step 700, flagged where it shows
+                                  again only through the code 0 of the frames it misses
 case capacity, stalls             65 stacked U shapes, a full table, a comb, more blobs than   R14
                                   the capacity, high labels absorbed while the row above
                                   holds them, takeover counts of 17, 5 and 6 and one of 45
@@ -603,6 +605,21 @@ release 1.6 layout reaches 99.85% of the lines (1,355 of 1,357) and 98.56% of th
 branches (617 of 626), and catches 28 of 30 mutants over all modules and 20 of 20 in
 control logic, with the same two survivors. One control mutant falls in the new logic
 (the load of the writer's start pointer stuck on), and the held-start trials catch it.
+
+A one-line fault outside the sign-off command's draw, the tracker writing code 1
+instead of 0 into a track's history for a frame it misses (rtl/tracker.sv, next state
+of the track), passed the tracking run with its first 14 frames. Every lamp of those
+frames that misses frames differs from its other codes by far more than the step, so a
+history entry of 1 in place of 0 flags the same lamps. The tracking case now ends with
+six 64 x 80 frames at alternation step 700 and count 2, with a lamp of code 700 in the
+first, third and fifth. Only a difference to 0 reaches the step, so the lamp is flagged
+where it shows again. With that fault in a copy of the RTL, the tracking run fails
+(12 errors): the summary of the first frame it misses reports 0 lamps where 1 is
+expected, and the next frame's pixels lose their lamp bits. The case's own check,
+with the same fault in a copy of the model, fails on the lamp's flags
+([False, False, False]). The unchanged RTL passes the run, and the faulty copy passes
+the run on the case files of commit a0fb43b. The lamp lies below every earlier track's
+box and margin, so that it starts a track of its own.
 
 Before the comb frame was timed, the release 1.1 RTL left only 27 of 30 caught,
 because two mutants of the fold engine change only the cycle in which a frame's

@@ -508,9 +508,24 @@ def case_tracking():
                 scene.exact(x + dx, y + dy, 4126736 if frame % 2 == 0 else 2097660)
         stream.frame(scene)
 
+    # A lamp that shows in every other frame leaves code 0 in its history for each
+    # frame it misses. With the step set to the lamp's own code, only a difference
+    # to that 0 is large enough, so the lamp is flagged where it shows again. The
+    # frames are taller than the earlier ones and the lamp lies below every earlier
+    # track's box and margin, so that it starts a track of its own.
+    returning_step = 700
+    returning_lamp = (20, 34)
+    returning_frames = 6
+    stream.configure(width=64, height=80, alternation_step=returning_step, alternation_count=2)
+    for frame in range(returning_frames):
+        scene = stream.scene()
+        if frame % 2 == 0:
+            scene.lamp(*returning_lamp, 2, 2, returning_step)
+        stream.frame(scene)
+
     def check(result):
         table = summaries(result)
-        for summary in table[5:]:
+        for summary in table[5:frames]:
             top_flagged = summary["frame"] < step_change
             expect(summary["lamps"] == 40 + top_flagged and summary["unmarked"] == 8 + top_flagged,
                    f"tracking: frame {summary['frame']} has {summary['lamps']} lamps, "
@@ -520,7 +535,7 @@ def case_tracking():
         x, y = top_lamp
         top = [
             [word for word in words if (field(word, 54, 45), field(word, 34, 25)) == (x, y)]
-            for words in blob_words(result)
+            for words in blob_words(result)[:frames]
         ]
         expect(all(len(words) == 1 for words in top), "tracking: top lamp missing")
         codes = [field(words[0], 14, 5) for words in top]
@@ -528,13 +543,27 @@ def case_tracking():
         flags = [bool(field(words[0], 62, 62)) for words in top]
         wanted = [False] * 3 + [True] * (step_change - 3) + [False] * (frames - step_change)
         expect(flags == wanted, f"tracking: top lamp flags {flags}")
-        last = result.frames[-1]
+        last = result.frames[frames - 1]
+        last_first = sum(frame.pairs for frame in result.frames[:frames - 1])
         lamp_pixels = sum(
-            bin(word >> 40 & 3).count("1") for word in result.pairs[-last.pairs:]
+            bin(word >> 40 & 3).count("1") for word in result.pairs[last_first:last_first + last.pairs]
         )
         expect(lamp_pixels == 32 * 16, f"tracking: {lamp_pixels} lamp pixels in the last frame")
         expect(all(not (word >> 40 & 3) for word in result.pairs[:result.frames[0].pairs]),
                "tracking: lamp bits in the first frame")
+
+        # the returning lamp: new where it first shows, flagged where it shows again
+        x, y = returning_lamp
+        returning = [
+            [word for word in words if (field(word, 54, 45), field(word, 34, 25)) == (x, y)]
+            for words in blob_words(result)[frames:]
+        ]
+        expect([len(words) for words in returning] == [1, 0] * (returning_frames // 2),
+               f"tracking: returning lamp seen {[len(words) for words in returning]} times")
+        codes = [field(words[0], 14, 5) for words in returning if words]
+        expect(codes == [returning_step] * (returning_frames // 2), f"tracking: returning lamp codes {codes}")
+        flags = [bool(field(words[0], 62, 62)) for words in returning if words]
+        expect(flags == [False] + [True] * (returning_frames // 2 - 1), f"tracking: returning lamp flags {flags}")
 
     return Case(stream, check=check)
 
