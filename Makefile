@@ -37,7 +37,7 @@ CI_STEPS = tools-check model-test cases-check mutants flow-ci spare-report spare
 # sign-off of the layout: the project's own scripts on the routed design,
 # then the whole sign-off run, whose misses must stand on its pending list
 SIGNOFF_SCRIPTS = layout-check layout-check-broken trunk-report trunk-report-broken clock-report clock-report-broken \
-                  clock-report-broken-sram clock-report-broken-copy sram-slew sram-slew-broken sdc-check sdc-check-broken \
+                  clock-report-broken-sram clock-report-broken-copy clock-report-broken-slew sram-slew sram-slew-broken sdc-check sdc-check-broken \
                   scan-sim scan-sim-broken xcheck xcheck-broken \
                   latency-check latency-check-broken label-check label-check-broken \
                   gate-assertions gate-assertions-broken views-check views-check-broken views-manifest-broken \

@@ -889,6 +889,27 @@ slow corner, as at the sensor trunk. Its rise and fall differ, so the clock puls
 widths and both edges are timed by sign-off, the half cycle of the SRAM reads among
 them.
 
+The builder aims its slew at the register clock pins and sizes only its own cells. It
+leaves a gate or a clock inverter at the top of a tree as it stands, and may hang the
+leaf buffers on it directly, and a net of the tree that drives only buffers can still be
+slow at the slow corner. Release 1.7's layout held 22 clock pins over the 0.5 ns clock
+limit at the slow corner: the lamp box gate's copy 8 drove six leaves and the FIFO
+entries' clock inverter fourteen. After the trees behind the gates and behind the clock
+inverters are built, and before the trees above them, the flow therefore estimates at
+the slow corner, from the placement, the slew at the loads of each such net. A gate or
+inverter whose net exceeds 0.3 ns gets a ``clkbuf_16`` beside it that takes the net's
+loads. A net of the tree that drives four or more buffers and nothing else at over
+0.3 ns has its loads split in two halves along the longer side of their box, each
+behind a ``clkbuf_16`` at its middle; the FIFO entries' root buffers each drove eight to
+eleven leaves over up to 1,000 um of wire. The trees above then balance against the
+added stage.
+
+The clock report checks every pin of the clock network, from the clock ports through
+buffers, inverters and gates to the register, gate and SRAM clock pins, against the
+0.5 ns clock limit at the slow and the fast corner with the routed parasitics of each.
+It also fails on a clock pin that the timer holds to a looser limit than 0.5 ns, or
+that it does not check at all.
+
 Throughput and tracking figures
 -------------------------------
 

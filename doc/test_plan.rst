@@ -536,9 +536,11 @@ clock-report         insertion and skew of each clock, each SRAM clock pin   cop
                      on a leaf net shared with registers, capture register   delay cell on one capture
                      insertion at the slow corner, the lamp set copy's       flop's clock, one SRAM
                      unshared clock path (at most 0.50 ns) and launch to     clock pin behind two
-                     capture (at most 0.05 ns) at the fast corner            buffers of its own, two
-                                                                             delay cells in front of
-                                                                             one lamp box gate
+                     capture (at most 0.05 ns) at the fast corner, the       buffers of its own, two
+                     slew at every pin of the clock network at the slow and  delay cells in front of
+                     the fast corner (at most 0.5 ns, each pin held to that  one lamp box gate, one
+                     limit by the timer)                                     leaf buffer of core_clk
+                                                                             made a clkbuf_1
 cell census          each stage's cells by the step that added them, every   a copy with one cell
                      name in one class, hold buffers by the unit they lead   renamed (run once)
                      to

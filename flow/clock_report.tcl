@@ -273,5 +273,55 @@ if {$corner eq "slow" && $latest > $capture_limit} {
     fail [format "capture register insertion %.3f ns exceeds %.1f ns at the slow corner" $latest $capture_limit]
 }
 
+# slew on clock paths
+# Every pin of the clock network, from the clock ports through buffers,
+# inverters and gates to the register, gate and SRAM clock pins, against
+# the limit that the constraints set on clock paths, as the timer holds it
+# for that pin at this corner. The timer lists each limited pin once.
+set clock_slew_limit 0.5
+with_output_to_variable text [list report_check_types -max_slew -scenes $corner -max_count 10000000 \
+    -no_line_splits -digits 4]
+set checked [dict create]
+set in_table 0
+foreach line [split $text \n] {
+    if {[regexp {^-+$} $line]} { set in_table 1; continue }
+    if {!$in_table || [string trim $line] eq ""} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)( \((VIOLATED|MET)\))?$} $line -> pin limit slew slack]} {
+        error "clock: unread line of the slew report: $line"
+    }
+    dict set checked $pin [list $limit $slew]
+}
+if {![dict size $checked]} { error "clock: the timer reports no slew check at the $corner corner" }
+set clock_pins {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_pins [get_full_name $source] }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        if {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]} { lappend clock_pins [get_full_name $pin] }
+    }
+}
+set over {}
+set worst_slew 0.0
+set worst_pin ""
+foreach pin $clock_pins {
+    if {![dict exists $checked $pin]} { fail "clock pin $pin has no slew check at the $corner corner"; continue }
+    lassign [dict get $checked $pin] limit slew
+    if {$limit > $clock_slew_limit} {
+        fail [format "clock pin %s is held to %.2f ns, not to the clock paths' %.2f ns" $pin $limit $clock_slew_limit]
+    }
+    if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin $pin }
+    if {$slew > min($limit, $clock_slew_limit)} { lappend over [list $slew $pin] }
+}
+puts [format "clock: %s clock path slew at most %.4f ns (%s) over %d clock pins, %d over the %.2f ns limit" \
+    $corner $worst_slew $worst_pin [llength $clock_pins] [llength $over] $clock_slew_limit]
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    lassign $entry slew pin
+    fail [format "clock path slew %.4f ns at %s over %.2f ns at the %s corner" $slew $pin $clock_slew_limit $corner]
+}
+if {[llength $over] > 10} { fail "[expr {[llength $over] - 10}] more clock pins over the slew limit at the $corner corner" }
+
 if {$failures} { error "clock: $failures failures at the $corner corner" }
 puts "clock: every check passes at the $corner corner"

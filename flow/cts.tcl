@@ -77,10 +77,23 @@ foreach buffer [trunk_buffers {core_clk sns_clk}] {
 # it switches about 40 ps sooner than clkbuf_16 at the slow corner. With the
 # other buffers and inverters barred from the builder, the core tree came
 # 0.3 to 0.5 ns later and setup slack 0.3 to 0.7 ns smaller.
-foreach tree_nets [list $gated_nets $inverted_nets [concat $core_leaves $sensor_main]] {
-    clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none -max_skew 0.25 -max_slew 0.2 \
-        -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16}
+# A gate or inverter that drives its tree at over 0.3 ns at the slow corner
+# by placement's estimate gets a buffer before the trees above are built,
+# so that they balance against it. On release 1.7's layout that estimate
+# gave 0.533 and 0.495 ns where the routed layout read 0.571 and 0.510 ns.
+set tree_options {-apply_ndr none -max_skew 0.25 -max_slew 0.2
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16}}
+foreach tree_nets [list $gated_nets $inverted_nets] {
+    clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
+    set strengthened [strengthen_tree_roots $tree_nets 0.3]
+    foreach driver $strengthened {
+        puts "cts: $driver drives its tree through a buffer"
+    }
+    set split [split_slow_tree_nets $tree_nets 0.3]
+    puts "cts: [llength $split] nets of the trees split"
+    if {[llength $strengthened] || [llength $split]} { detailed_placement }
 }
+clock_tree_synthesis -clk_nets [concat $core_leaves $sensor_main] {*}$tree_options
 puts "cts: [join_paired_gates $gate_pairs] paired clock gates joined on one leaf"
 foreach clock {core_clk sns_clk} {
     puts "cts: [join_register_branches $clock] SRAM leaf buffers of $clock moved onto register branches"

@@ -2,8 +2,8 @@ CHECKS_DIR ?= build/checks
 SDC_NETLIST ?= $(SYNTH_NETLIST)
 CLOCK_DB ?= $(RESULTS)/route.odb
 
-.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram clock-report-broken-copy layout-check-broken
-sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram clock-report-broken-copy: THREADS = 4
+.PHONY: sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram clock-report-broken-copy clock-report-broken-slew layout-check-broken
+sdc-check sdc-check-broken clock-report clock-report-broken clock-report-broken-sram clock-report-broken-copy clock-report-broken-slew: THREADS = 4
 
 # derates, uncertainty, transition limits and periods as the timer holds
 # them, in both sign-off modes
@@ -85,6 +85,26 @@ clock-report-broken-sram: $(CLOCK_DB)
 	    || { echo "clock-report-broken-sram: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken-sram/slow.log; exit 1; }
 	grep '^clock: FAIL' $(CHECKS_DIR)/clock-broken-sram/slow.log
 	@echo "clock-report-broken-sram: the SRAM on a tree of its own fails as expected"
+
+# A copy of the database in which one leaf buffer of core_clk is a
+# clkbuf_1 must fail on the slew of its clock pins at the slow corner, and on
+# nothing else.
+clock-report-broken-slew: $(CLOCK_DB)
+	rm -rf $(CHECKS_DIR)/clock-broken-slew
+	mkdir -p $(CHECKS_DIR)/clock-broken-slew
+	CLOCK_SOURCE=$(CLOCK_DB) CLOCK_COPY=$(CHECKS_DIR)/clock-broken-slew/bad_clock_slew.odb $(ROUTER) \
+	    -log $(CHECKS_DIR)/clock-broken-slew/make_bad_clock_slew.log tests/cases/make_bad_clock_slew.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/clock-broken-slew/make_bad_clock_slew.log; exit 1; }
+	if CLOCK_CORNER=slow CLOCK_DB=$(CHECKS_DIR)/clock-broken-slew/bad_clock_slew.odb CLOCK_SPEF=$(basename $(CLOCK_DB))_slow.spef \
+	    $(ROUTER) -log $(CHECKS_DIR)/clock-broken-slew/slow.log flow/clock_report.tcl > /dev/null 2>&1; then \
+	    echo "clock-report-broken-slew: the weak leaf buffer passed"; exit 1; \
+	fi
+	rm -f $(CHECKS_DIR)/clock-broken-slew/bad_clock_slew.odb
+	grep -q '^clock: FAIL clock path slew [0-9.]* ns at .*/CLK over 0\.50 ns at the slow corner$$' $(CHECKS_DIR)/clock-broken-slew/slow.log \
+	    && test $$(grep '^clock: FAIL' $(CHECKS_DIR)/clock-broken-slew/slow.log | grep -c -v '^clock: FAIL clock path slew \|^clock: FAIL [0-9]* more clock pins over the slew limit') -eq 0 \
+	    || { echo "clock-report-broken-slew: not the expected failure"; tail -20 $(CHECKS_DIR)/clock-broken-slew/slow.log; exit 1; }
+	grep '^clock: FAIL' $(CHECKS_DIR)/clock-broken-slew/slow.log
+	@echo "clock-report-broken-slew: the weak leaf buffer fails as expected"
 
 # A copy of the database with two delay cells in front of one lamp box
 # gate must fail on the lamp set copy's unshared clock path and on its

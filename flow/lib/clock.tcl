@@ -228,6 +228,96 @@ proc gated_clock_nets {reach} {
     return $nets
 }
 
+# The tree builder sizes only its own cells. A clock gate or a clock
+# inverter at the top of a tree stays as it is, and the builder may hang the
+# leaf buffers on it directly: the lamp box gate's copy 8 drove six leaves at
+# 0.571 ns and the FIFO entries' clock inverter fourteen at 0.510 ns at the
+# slow corner of the routed layout, over the 0.5 ns that the constraints set
+# on clock paths. Where such a net's slew at its loads exceeds the given
+# limit at the slow corner, by placement's estimate, a clkbuf_16 beside the
+# driver takes its loads. Returns the drivers so buffered.
+proc strengthen_tree_roots {nets limit} {
+    set block [ord::get_db_block]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set strengthened {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "clock: no net $name to strengthen" }
+        set driver [net_driver_inst $net]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getMaster] getName]
+        if {![string match *dlclkp* $master] && ![string match *__clkinv_* $master]} continue
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+        if {$slew <= $limit} continue
+        lassign [$driver getLocation] x y
+        clock_buffer [clock_sinks $net] [list [microns $x] [microns $y]] clock_root_drive
+        puts [format "clock: %s drives its tree at %.3f ns at the slow corner, buffered" [$driver getName] $slew]
+        lappend strengthened [$driver getName]
+    }
+    unset_propagated_clock [all_clocks]
+    return $strengthened
+}
+
+# The builder aims its slew at the register clock pins, and a net of the
+# tree that drives only buffers may still be slow: the FIFO entries' root
+# buffers each drove nine to eleven leaves over 800 to 1,000 um of wire at
+# 0.44 to 0.48 ns at the slow corner. Each such net below the given roots
+# whose slew at its loads exceeds the limit, by placement's estimate, has
+# its loads split in two halves along the longer side of their box, each
+# behind a clkbuf_16 at its middle. Returns the nets so split.
+proc split_slow_tree_nets {roots limit} {
+    set block [ord::get_db_block]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set queue {}
+    foreach name $roots {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "clock: no net $name to split" }
+        lappend queue $net
+    }
+    set slow {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set buffers [buffer_loads $net]
+        foreach buffer $buffers {
+            set out [output_net $buffer]
+            if {$out ne "NULL"} { lappend queue $out }
+        }
+        set loads [clock_sinks $net]
+        if {[llength $loads] < 4 || [llength $buffers] != [llength $loads]} continue
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+        if {$slew > $limit} { lappend slow [list $net $slew] }
+    }
+    set split {}
+    foreach entry $slow {
+        lassign $entry net slew
+        set loads [clock_sinks $net]
+        set xs [lmap sink $loads { lindex $sink 2 }]
+        set ys [lmap sink $loads { lindex $sink 3 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -real -index [expr {$width >= $height ? 2 : 3}] $loads]
+        set half [expr {[llength $sorted] / 2}]
+        foreach group [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+            clock_buffer $group [center_of $group] clock_split
+        }
+        puts [format "clock: %s drives %d buffers at %.3f ns at the slow corner, split in two" \
+            [$net getName] [llength $loads] $slew]
+        lappend split [$net getName]
+    }
+    unset_propagated_clock [all_clocks]
+    return $split
+}
+
 # Nets of clock inverters that drive clock gates, for the tree builder,
 # which would otherwise leave the inverter to drive every gate itself.
 proc inverted_clock_nets {} {
