@@ -10,7 +10,7 @@ set classes {
     timing_buffers   {^rebuffer\d+$}
     rebuilt_logic    {^remap\d+$}
     hold_buffers     {^hold\d+$}
-    clock_tree       {^(clkbuf_|clkload|clock_gate_drive)|^(core|sns)_clk_}
+    clock_tree       {^(clkbuf_|clkload|clock_gate_drive|clock_root_drive|clock_split)|^(core|sns)_clk_}
     antenna          {^(ANTENNA_|antload|antbuf)}
     spares           {^spare_g\d+_}
 }
