@@ -77,19 +77,22 @@ foreach buffer [trunk_buffers {core_clk sns_clk}] {
 # it switches about 40 ps sooner than clkbuf_16 at the slow corner. With the
 # other buffers and inverters barred from the builder, the core tree came
 # 0.3 to 0.5 ns later and setup slack 0.3 to 0.7 ns smaller.
-# A gate or inverter that drives its tree at over 0.3 ns at the slow corner
-# by placement's estimate gets a buffer before the trees above are built,
-# so that they balance against it. On release 1.7's layout that estimate
-# gave 0.533 and 0.495 ns where the routed layout read 0.571 and 0.510 ns.
+# A gate or inverter that drives its tree at over 0.37 ns at the slow
+# corner by placement's estimate gets a buffer, and a tree net that drives
+# buffers alone at over 0.34 ns is split, before the trees above are built,
+# so that they balance against the new stage. With both bounds at 0.3 ns,
+# 10 gates got a buffer and 16 nets were split, and the hold repair behind
+# the changed branches added 259 buffers and took the cell area 90 um2 over
+# its goal; the bounds now take the nets that were slow when routed.
 set tree_options {-apply_ndr none -max_skew 0.25 -max_slew 0.2
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16}}
 foreach tree_nets [list $gated_nets $inverted_nets] {
     clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
-    set strengthened [strengthen_tree_roots $tree_nets 0.3]
+    set strengthened [strengthen_tree_roots $tree_nets 0.37]
     foreach driver $strengthened {
         puts "cts: $driver drives its tree through a buffer"
     }
-    set split [split_slow_tree_nets $tree_nets 0.3]
+    set split [split_slow_tree_nets $tree_nets 0.34]
     puts "cts: [llength $split] nets of the trees split"
     if {[llength $strengthened] || [llength $split]} { detailed_placement }
 }
@@ -99,6 +102,7 @@ foreach clock {core_clk sns_clk} {
     puts "cts: [join_register_branches $clock] SRAM leaf buffers of $clock moved onto register branches"
 }
 puts "cts: [join_nearest_register_leaf core_clk $spare_flop_names] spare flops joined the leaf of the nearest register"
+puts "cts: [llength [size_slow_clock_drivers {core_clk sns_clk} 0.35]] clock tree cells sized up for slew"
 puts "cts: [keep_clock_nets_low {core_clk sns_clk}] clock nets held to met1-met4"
 foreach name $spare_flop_names { set_dont_touch $name }
 

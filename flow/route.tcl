@@ -66,11 +66,13 @@ if {$overflow} { error "route: global route overflows by $overflow tracks" }
 # The tree stage repairs on placement estimates. The global routes' wires
 # can take some of its 0.1 ns hold margin away and push a weak driver's
 # slew past 1.0 ns after extraction, so both are repaired again on them,
-# with the cells legalized and their nets routed anew.
+# with the cells legalized and their nets routed anew. The slew keeps 15%
+# in hand: with 10% a 66 um net from an a221oi_1 reached 1.005 ns at the
+# slow corner in sign-off's extraction.
 estimate_parasitics -global_routing
 report_stage_timing
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 15
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -401,6 +401,47 @@ proc clock_tree_nets {clock} {
 
 # Clock nets other than the trunks stay on met1 to met4, without the trunk
 # rule, which a net split by a new buffer takes over.
+# Once every tree stands, a buffer or inverter of a tree, below the trunks,
+# whose net reaches over the given slew at the slow corner by placement's
+# estimate takes the strongest cell of its kind. One layout hung an SRAM
+# clock pin alone on a clkbuf_4 leaf 556 um away, at 0.47 ns routed.
+# Returns the instances so sized.
+proc size_slow_clock_drivers {clocks limit} {
+    set trunks {}
+    foreach clock $clocks {
+        foreach {net role} [trunk_nets $clock] { lappend trunks [$net getName] }
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set slow {}
+    foreach clock $clocks {
+        foreach net [clock_tree_nets $clock] {
+            if {[$net getName] in $trunks} continue
+            set driver [net_driver_inst $net]
+            if {$driver eq "NULL"} continue
+            set master [[$driver getMaster] getName]
+            if {![regexp {^(sky130_fd_sc_hd__(?:clkbuf|buf|clkinv))_(\d+)$} $master -> kind size] || $size >= 16} continue
+            set slew 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+            }
+            if {$slew > $limit} { lappend slow [list $driver ${kind}_16 $slew] }
+        }
+    }
+    set sized {}
+    foreach entry $slow {
+        lassign $entry driver cell slew
+        set old [[$driver getMaster] getName]
+        replace_cell [$driver getName] $cell
+        puts [format "clock: %s (%s) drives its net at %.3f ns at the slow corner, now %s" \
+            [$driver getName] $old $slew $cell]
+        lappend sized [$driver getName]
+    }
+    unset_propagated_clock [all_clocks]
+    return $sized
+}
+
 proc keep_clock_nets_low {clocks} {
     set trunks {}
     foreach clock $clocks {
