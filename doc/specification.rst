@@ -897,12 +897,20 @@ limit at the slow corner: the lamp box gate's copy 8 drove six leaves and the FI
 entries' clock inverter fourteen. After the trees behind the gates and behind the clock
 inverters are built, and before the trees above them, the flow therefore estimates at
 the slow corner, from the placement, the slew at the loads of each such net. A gate or
-inverter whose net exceeds 0.3 ns gets a ``clkbuf_16`` beside it that takes the net's
+inverter whose net exceeds 0.37 ns gets a ``clkbuf_16`` beside it that takes the net's
 loads. A net of the tree that drives four or more buffers and nothing else at over
-0.3 ns has its loads split in two halves along the longer side of their box, each
+0.34 ns has its loads split in two halves along the longer side of their box, each
 behind a ``clkbuf_16`` at its middle; the FIFO entries' root buffers each drove eight to
 eleven leaves over up to 1,000 um of wire. The trees above then balance against the
-added stage.
+added stage. The balance is not exact, and the hold repair pays for each changed
+branch: with both bounds at 0.3 ns, ten gates took a buffer, sixteen nets were split,
+259 more hold buffers followed and the cell area passed its goal. Once every tree
+stands, a buffer or inverter of a tree below the trunks whose net exceeds 0.35 ns by
+the same estimate takes the strongest cell of its kind, for a leaf that the builder
+put far from its load.
+
+The routing stage's repair on the global routes keeps 15% of the 1.0 ns data limit in
+hand, so that a weak driver stays under the limit after extraction.
 
 The clock report checks every pin of the clock network, from the clock ports through
 buffers, inverters and gates to the register, gate and SRAM clock pins, against the
