@@ -10,11 +10,21 @@ same layout, one for each camera input. Each instance has its own sensor stream,
 ``sns_clk`` and resets, and both use the same views and budgets. The ports and their
 behaviour are specified in Interface of lamp_detector.
 
-The views and the figures below come from release 1.7, commit 0a2c3ec
-(runs/release_1_7.rst). The sign-off figures are those of its sign-off run in ``make
-signoff`` on a clean clone of that commit (/work/r17c, build folder
-/var/cache/lamp_detector/r17c_build), and the others come from the project's scripts
+The views and the figures below come from release 1.8, commit de244f8
+(runs/release_1_8.rst). The sign-off figures are those of its sign-off run in ``make
+signoff`` on a clean clone of that commit (/work/r18c, build folder
+/var/cache/lamp_detector/r18c_build), and the others come from the project's scripts
 that ran ahead of it in the same call, unless a figure names another run.
+
+Release 1.8 respins the layout of release 1.7 with the same RTL, floorplan, pins and
+power grid. Release 1.7's layout held 22 clock pins over the constraints' 0.5 ns
+clock-path slew limit at the slow corner. The clock tree stage now buffers a clock gate
+or inverter that drives its tree slowly, splits a slow tree net and sizes up a slow
+tree cell, and the worst clock pin reaches 0.432 ns at the slow corner. The routing
+stage keeps more slew in hand on data nets. All layers of the GDS are new, and the
+ports, outline, timing budgets and power grid are those of release 1.7.
+
+The notes of release 1.7 follow where they still hold.
 
 Release 1.7 is a base-layer respin of release 1.6 with one mend of the RTL. The input
 FIFO's writer now lowers its frame-start flag while its write side is in sensor reset,
@@ -59,8 +69,8 @@ lamp_detector_shift.sdc     shift-mode constraints as timed on this layout
 Every output port is driven by a flop or a buffer whose net has no other load, so the
 chip's load on a port cannot slow a path inside the block. The ECO stage of the flow
 buffers the ports that synthesis and repair had left on shared nets or behind logic,
-4 in this layout: ``desc_valid``, ``pix_lamp[0]``, ``desc_data[35]`` and
-``desc_data[53]``.
+51 in this layout: ``desc_valid``, ``pix_lamp[0]`` and 49 of the 64 ``desc_data``
+bits.
 
 Each timing model is written in a session that loads its own corner alone, because
 with both corners loaded the fast model takes the slow clock-to-output delays. The
@@ -76,16 +86,16 @@ combinational arc to ``pix_valid`` and ``desc_valid``, which it holds low while 
 low.
 
 In the slow model the worst clock-to-output, counted from the ``core_clk`` pin, is
-6.411 ns at the pixel outputs (``pix_line_start``) and 5.866 ns at the descriptor
+6.413 ns at the pixel outputs (``pix_line_start``) and 5.646 ns at the descriptor
 outputs (``desc_valid``), 5 ps and 7 ps above the flat routed design timed the same way
-without derates (``make views-check``). The fast model gives 2.236 ns and 1.991 ns. The
-sensor inputs need a setup of 0.289 ns before the ``sns_clk`` edge at the pin in the
-slow model and 0.004 ns in the fast one.
+without derates (``make views-check``). The fast model gives 2.238 ns and 1.931 ns. The
+sensor inputs need a setup of 0.338 ns before the ``sns_clk`` edge at the pin in the
+slow model and 0.024 ns in the fast one.
 
 ``scan_in[6]`` and ``scan_in[7]`` have their setup and hold arcs on the falling edge of
 ``sns_clk``, because each ``sns_clk`` chain starts on a falling-edge flop (section Scan
 and test). The other ports' arcs on ``sns_clk`` take its rising edge. The slow model's
-minimum period of ``sns_clk`` is 19.427 ns, set by the paths between its rising- and
+minimum period of ``sns_clk`` is 18.183 ns, set by the paths between its rising- and
 falling-edge registers, which have half a period, and it stays under the 26.936 ns
 period.
 
@@ -94,6 +104,25 @@ budgets' reference points are resolved to register clock pins of this netlist. N
 reads another file. The driving cells name the kit's slow library, which must be
 loaded when the files are read. With final.v and the SPEF of a corner they time the
 block flat, as sign-off does.
+
+Compatibility with release 1.7
+------------------------------
+
+Release 1.8 is pin-compatible with release 1.7. Its abstract was compared with release
+1.7's, written by the flow in a clone of commit 0a2c3ec on the same machine
+(/var/cache/lamp_detector/r17x_build), whose LEF has the checksum of release 1.7's
+manifest (SHA-256 41b200f7...). With the antenna figures left out the two files are
+equal line for line; the antenna figures differ on 125 of the 240 pins, because the
+block is placed and routed anew. The chip's antenna check of the wires that it draws
+to the pins must read release 1.8's abstract. The timing models keep release 1.7's
+pins, buses and arcs, with the figures of the new layout (section Views). The netlist
+has the same ports with new cells and instance names.
+
+System software
+    Nothing changes against release 1.7: the RTL is the same.
+
+Masks
+    Every layer is new, the base layers included.
 
 Compatibility with release 1.6
 ------------------------------
@@ -240,17 +269,18 @@ itself. The chip's own clock driver takes the place of the ``buf_2``.
 Clock arrival (ns)                                       ss_100C         tt_025C         ff_n40C
                                                          1v60            1v80            1v95
 =======================================================  ==============  ==============  ==============
-``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.494           1.947           1.299
-``core_clk`` mean, timing model, edge at the pin         3.393           --              1.233
-``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.757           1.527           1.024
-``sns_clk`` mean, timing model, edge at the pin          1.324           --              0.515
-sensor capture register, clock report, ``buf_2``         0.955 to        --              0.385 to
+``core_clk`` mean, sign-off, ``buf_2`` at the pin        3.537           1.972           1.318
+``core_clk`` mean, timing model, edge at the pin         3.437           --              1.252
+``sns_clk`` mean, sign-off, ``buf_2`` at the pin         2.753           1.533           1.031
+``sns_clk`` mean, timing model, edge at the pin          1.330           --              0.512
+sensor capture register, clock report, ``buf_2``         0.952 to        --              0.384 to
                                                          0.980                           0.397
-sensor capture register, timing model, edge at the pin   0.771 to        --              0.319 to
+sensor capture register, timing model, edge at the pin   0.768 to        --              0.318 to
                                                          0.796                           0.331
 =======================================================  ==============  ==============  ==============
 
-The port registers lie within 0.135 ns of their clock's mean at the slow corner.
+The port registers lie within 0.228 ns of their clock's mean (the sign-off run's port
+skew).
 The sensor capture register is clocked ahead of the rest of its domain on purpose, so
 that the 1.0 ns minimum input delay meets hold at it.
 

@@ -46,6 +46,12 @@ The start and wait trials of the resets run (section Frame start right after a s
 reset) add 0.31 ms. In the bench check of the development build's whole sign-off run
 of release 1.7, the twelve runs with them took 61 s, as in release 1.6's release run.
 
+The six frames of the returning lamp at the end of the tracking case (section Coverage
+and mutants) add 7,779 beats to its 58,245. The twelve runs took 55 s in the bench
+check of release 1.8's release run, 70 s in that of the development build's whole
+sign-off run and 73 s in that of its CI rehearsal, the last two beside other work on
+the machine.
+
 ================================  ===========================================================  ==================
 Run                               What it checks                                               Findings
 ================================  ===========================================================  ==================

@@ -108,6 +108,13 @@ layout
 release    0a2c3ec     routed,   +0.349  0      +0.091       0         0     2,536,162    Release 1.7
 1.7                    signed
                        off
+bounds     3b838aa     routed    +0.803  0      +0.091       0         0     2,543,223    Release 1.8
+0.3
+bounds     d3d6182 *   routed    +0.657  0      +0.088       0         --    --           Release 1.8
+0.37
+release    de244f8     routed,   +0.653  0      +0.088       0         0     2,542,179    Release 1.8
+1.8                    signed
+                       off
 =========  ==========  ========  ======  =====  ===========  ========  ====  ===========  ==================
 
 (*) capacity 128: the flow of that commit with the RTL of commit c3a516b. First route:
@@ -219,4 +226,12 @@ first layout: the development build of the mended RTL with the constraints of re
 checks alone, which failed setup at ``scan_in[6]``; its hold is the fast corner's.
 Release 1.7: ``make signoff`` on a clean clone of that commit, recorded in
 runs/release_1_7.rst; its area is the standard cells' 488,029 um2, the spares' 4,608
-um2 among them, and the macros' 2,048,133 um2.
+um2 among them, and the macros' 2,048,133 um2. Bounds 0.3: the whole sign-off run of the development
+build of that commit, which failed the cell area goal alone (495,090 um2 of standard
+cells). Bounds 0.37: the flow of that commit without its route stage's 15% slew
+margin, judged by the sign-off command's size, slack, clocks and electrical checks
+alone, which failed the slew of one data net at ss (1.005 ns); its area and DRC were
+not judged. Release 1.8: ``make signoff`` on a clean clone of that commit, recorded in
+runs/release_1_8.rst; its area is the standard cells' 494,046 um2, the spares' 4,608
+um2 among them, and the macros' 2,048,133 um2. Both bounds rows and release 1.8 give the
+sign-off command's setup at the slow corner and hold at the fast one.
